@@ -147,14 +147,14 @@ Resets
 
 Each clock domain has its own reset, and a reset of one domain leaves the other running. The two domains exchange no data, so no transfer between the clocks can be cut by a reset. Each reset pin feeds a two-flop synchronizer, and both its assertion and its release take effect on clock edges. The minimum reset length is 16 cycles of the domain's own clock.
 
-When ``rst_core_n`` falls, transfers can still happen at the first two rising edges of ``clk_core``. From the third edge on, ``in_ready`` and ``out_valid`` are low, and they stay low until at least the second edge after ``rst_core_n`` rises. The core reset clears the chunk table, every queue and every result in flight, and it aborts the packets in progress on both streams.
+When ``rst_core_n`` falls, transfers can still happen at the first two rising edges of ``clk_core``, or at the first three when the fall lies within the setup and hold window of the first edge. From the edge after those on, ``in_ready`` and ``out_valid`` are low, and they stay low until at least the second edge after ``rst_core_n`` rises. The core reset clears the chunk table, every queue and every result in flight, and it aborts the packets in progress on both streams.
 
 * The ingress source must end any packet that it was sending and start again with a header once ``in_ready`` rises. The block takes the first beat after reset as a header.
 * The egress sink must discard a packet that it was receiving when ``rst_core_n`` fell, since its remaining beats will never come. The first egress beat after reset is a header.
 
 A beat offered in the first cycle in which ``in_ready`` is high after reset is accepted, and ``in_ready`` rises no later than the eighth edge after ``rst_core_n`` rises.
 
-When ``rst_host_n`` falls, ``hbus_out_side[0]`` is low from the third rising edge of ``clk_host`` on, and it stays low until at least the second edge after ``rst_host_n`` rises. The reset clears the sideband register. The data register has no reset, and its value is defined only after a write.
+When ``rst_host_n`` falls, ``hbus_out_side[0]`` is low from the third rising edge of ``clk_host`` on (from the fourth when the fall lies within the setup and hold window of the first edge), and it stays low until at least the second edge after ``rst_host_n`` rises. The reset clears the sideband register. The data register has no reset, and its value is defined only after a write.
 
 Host pass-through
 -----------------
@@ -179,8 +179,13 @@ CONFIG for an entry whose last DATA packet       Accepted. The pending RESULT ke
 ended                                            length and flags.
 CONFIG for an entry whose last DATA packet is    Cannot happen, because packets on the ingress stream do not
 still arriving                                   interleave.
-DATA beats while staging space is short          The chunk's last header waits at ingress (``in_ready`` low)
-                                                 until space is free. No result is dropped.
+Data beats of a last packet while staging is     A data beat of the chunk's last packet waits at ingress
+short                                            (``in_ready`` low once the two-beat buffer is full) until the
+                                                 staging beat that its results will use has been freed by
+                                                 egress. The last header does not wait, and no result is
+                                                 dropped.
+Headers while the egress order queue is full     The header waits at ingress (``in_ready`` low) until egress
+                                                 has sent a packet.
 Results for a beat that is not yet at the head   Held in staging until their beat leaves. The order of beats
 of egress                                        and packets is unchanged.
 Core reset during a packet on either stream      The packet is aborted on both sides, as in Resets.
