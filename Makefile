@@ -1,0 +1,132 @@
+# Cyanite-RRE build, from technology set-up to the layout
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL = synth
+
+include tools/flow.mk
+
+TOP = cyanite_rre
+LANES ?= 4
+BUILD = build
+KIT = $(FLOW_HOME)/platforms/asap7
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set; it names the installed flow with the ASAP7 platform)
+endif
+
+# RTL, package first
+RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# A stage runs again only when the content of its inputs changes. The stamp is rewritten
+# only when the hash of its files and words differs, so its time stamp stands for that content.
+stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum $(2) 2>&1; echo '$(3)'; } | sha256sum \
+          | cut -d' ' -f1 > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) \
+          && rm -f $(BUILD)/stamps/$(1).new || mv -f $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); }; \
+          echo $(BUILD)/stamps/$(1))
+
+.PHONY: tech synth equiv equiv-synth equiv-place lint lint-verilator lint-synthesis clean-front
+
+# technology set-up
+TECH = $(BUILD)/tech
+TECH_SCRIPT = flow/tech/make_tech.py
+TECH_KIT_FILES = $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_*.lib*) \
+                   $(wildcard $(KIT)/lib/NLDM/fakeram_256x*.lib) $(wildcard $(KIT)/lef/*.lef) \
+                   $(KIT)/openRoad/make_tracks.tcl)
+TECH_STAMP := $(call stamp,tech,$(TECH_SCRIPT) $(TECH_KIT_FILES),$(KIT))
+TECH_FILES = $(TECH)/tech.tcl $(TECH)/tracks.tcl $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef \
+             $(TECH)/lib/ss.lib $(TECH)/lib/tt.lib $(TECH)/lib/ff.lib \
+             $(TECH)/lib/fakeram_256x128.lib $(TECH)/lib/fakeram_256x64.lib \
+             $(TECH)/verilog/blackboxes.v $(wildcard $(TECH)/cells/*.txt)
+TECH_LIBS_SS = $(TECH)/lib/ss.lib $(TECH)/lib/fakeram_256x128.lib $(TECH)/lib/fakeram_256x64.lib
+
+tech: $(TECH)/.done
+
+$(TECH)/.done: $(TECH_STAMP)
+	$(PYTHON) $(TECH_SCRIPT) --kit $(KIT) --out $(TECH)
+	touch $@
+
+# The set-up rewrites a file only when its content changes, so later stages see no new time stamp.
+$(TECH_FILES): $(TECH)/.done ;
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = constraints/func.sdc
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/resets.sdc
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(call SYNTH_RUN,,) $(RTL_FILES))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/rtl.f: $(SYNTH_STAMP)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(SYNTH_DIR)/.done: $(SYNTH_STAMP) $(SYNTH_DIR)/rtl.f $(TECH_FILES)
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	$(call SYNTH_RUN,$(SYNTH_DIR)/rtl.f,$(SYNTH_DIR)/run) 2>&1 | tee $(SYNTH_DIR)/run/synth.log
+	$(SYNTH_SUMMARY) --run $(SYNTH_DIR)/run --tech $(TECH) --macros $$(( 2 * $(LANES) + 2 )) \
+	  --rtl $(RTL_FILES) > $(SYNTH_DIR)/run/summary.txt
+	cat $(SYNTH_DIR)/run/summary.txt
+	cp $(SYNTH_DIR)/run/*.txt $(SYNTH_DIR)/run/summary.json $(SYNTH_DIR)/run/registers.tsv $(SYNTH_DIR)/run/synth.log $(SYNTH_DIR)/
+	rm -rf $(SYNTH_DIR)/stages
+	cp -r $(SYNTH_DIR)/run/stages $(SYNTH_DIR)/stages
+	cmp -s $(SYNTH_DIR)/run/$(TOP).v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/run/$(TOP).v $(SYNTH_NETLIST)
+	touch $@
+
+# An unchanged netlist keeps its time stamp, so the layout does not run again for nothing.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/.done ;
+
+# equivalence with the RTL
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_CLOCKS = --clock clk_core --clock clk_host
+EQUIV_LIBS = $(foreach lib,$(TECH_LIBS_SS),--liberty $(lib))
+SCAN_OUTPUTS = scan_out_core scan_out_host
+PHYSICAL_CELLS = $(addprefix --ignore-cell ,TAPCELL* FILLER* DECAP*)
+PLACE_NETLIST = $(BUILD)/place/$(TOP).v
+
+equiv: equiv-synth equiv-place
+
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST) $(SYNTH_DIR)/rtl.f $(TECH_LIBS_SS) tools/equiv.py
+	mkdir -p $(EQUIV_DIR)/reference
+	$(call SYNTH_REFERENCE,$(EQUIV_DIR)/reference/full.v,)
+	$(EQUIV_JOB) --work $(EQUIV_DIR)/synth --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
+	  --golden $(EQUIV_DIR)/reference/full.v --findings $(EQUIV_DIR)/reference/full.findings \
+	  --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages
+	touch $@
+
+# The placed netlist has stitched chains: scan_en is held low and the scan outputs are left out.
+equiv-place: $(EQUIV_DIR)/place.pass
+
+$(EQUIV_DIR)/place.pass: $(PLACE_NETLIST) $(SYNTH_DIR)/rtl.f $(TECH_LIBS_SS) tools/equiv.py
+	mkdir -p $(EQUIV_DIR)/reference
+	$(call SYNTH_REFERENCE,$(EQUIV_DIR)/reference/functional.v,$(SCAN_OUTPUTS))
+	$(EQUIV_JOB) --work $(EQUIV_DIR)/place --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
+	  --golden $(EQUIV_DIR)/reference/functional.v --findings $(EQUIV_DIR)/reference/functional.findings \
+	  --netlist $(PLACE_NETLIST) --stages $(SYNTH_DIR)/stages --constant scan_en=0 \
+	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) $(PHYSICAL_CELLS)
+	touch $@
+
+# lint
+LINT_DIR = $(BUILD)/lint
+
+lint: lint-verilator lint-synthesis
+
+lint-verilator: $(TECH)/verilog/blackboxes.v
+	mkdir -p $(LINT_DIR)
+	$(VERILATOR_LINT) --top-module $(TOP) -DRRE_LANES=$(LANES) $(TECH)/verilog/blackboxes.v $(RTL_FILES) \
+	  2>&1 | tee $(LINT_DIR)/verilator.log
+
+lint-synthesis: $(TECH)/verilog/blackboxes.v
+	mkdir -p $(LINT_DIR)
+	$(call SYNTH_LINT,$(TECH)/verilog/blackboxes.v) 2>&1 | tee $(LINT_DIR)/synthesis.log
+
+clean-front:
+	rm -rf $(TECH) $(SYNTH_DIR) $(EQUIV_DIR) $(LINT_DIR) $(BUILD)/stamps
+
+# floorplan, placement, clock tree, routing and finishing
+include flow/layout.mk
