@@ -1,0 +1,61 @@
+# Layout stages from the floorplan to detailed placement
+
+OPENROAD ?= openroad
+
+LAYOUT_SDC = constraints/func.sdc
+LAYOUT_RC = $(KIT)/setRC.tcl
+LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC)
+LAYOUT_COMMON = flow/layout_setup.tcl $(TECH_FILES) $(SDC_FILES)
+
+FLOORPLAN_DIR = $(BUILD)/floorplan
+SCAN_DIR = $(BUILD)/scan
+GLOBAL_DIR = $(BUILD)/place/global
+PLACE_DIR = $(BUILD)/place
+
+.PHONY: floorplan scan-swap global-place place check-floorplan
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+scan-swap: $(SCAN_DIR)/$(TOP).odb
+global-place: $(GLOBAL_DIR)/$(TOP).odb
+place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/layout.png
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_COMMON)
+	mkdir -p $(FLOORPLAN_DIR)
+	$(LAYOUT_ENV) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_OUT=$(FLOORPLAN_DIR) \
+	  $(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	cat $(FLOORPLAN_DIR)/floorplan.txt
+
+$(SCAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	mkdir -p $(SCAN_DIR)
+	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(SCAN_DIR) \
+	  $(PNR) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
+
+$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	mkdir -p $(GLOBAL_DIR)
+	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(GLOBAL_DIR) LAYOUT_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	  $(PNR) flow/place.tcl > $(GLOBAL_DIR)/place.log 2>&1 || { tail -20 $(GLOBAL_DIR)/place.log; exit 1; }
+	grep -E '^(place|scan stitch):' $(GLOBAL_DIR)/place.log
+
+$(PLACE_DIR)/$(TOP).odb: $(GLOBAL_DIR)/$(TOP).odb flow/detail_place.tcl $(LAYOUT_COMMON)
+	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(PLACE_DIR) \
+	  $(PNR) flow/detail_place.tcl > $(PLACE_DIR)/detail_place.log 2>&1 || { tail -20 $(PLACE_DIR)/detail_place.log; exit 1; }
+	cat $(PLACE_DIR)/placement.txt
+
+$(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(PLACE_DIR)/layout_settings.txt: $(PLACE_DIR)/$(TOP).odb ;
+
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
+	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# The scan-swapped floorplan is held to the starting utilization, the placed design to the rest.
+CHECK_ENV = CHECK_TECH=$(TECH)/tech.tcl CHECK_LIMITS=signoff/$(TOP).limits.toml
+
+check-floorplan: $(SCAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).def flow/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(SCAN_DIR)/$(TOP).def \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PLACE_DIR)/$(TOP).def CHECK_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	  CHECK_SETTINGS=$(PLACE_DIR)/layout_settings.txt \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+$(SCAN_DIR)/$(TOP).def: $(SCAN_DIR)/$(TOP).odb ;
