@@ -130,3 +130,37 @@ clean-front:
 
 # floorplan, placement, clock tree, routing and finishing
 include flow/layout.mk
+
+# continuous integration: the function checks of sign-off, the flow through placement with
+# its own checks, equivalence of the placed netlist, and the early sign-off of the placed DEF
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_STEPS = ci-lint ci-model ci-function ci-flow ci-equiv ci-early
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lint: lint
+
+ci-model:
+	$(PYTHON) -m pytest -q tests
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_function
+
+ci-flow: place check-place check-floorplan
+
+ci-equiv: equiv
+
+ci-early: $(PLACE_DIR)/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early

@@ -12,7 +12,7 @@ SCAN_DIR = $(BUILD)/scan
 GLOBAL_DIR = $(BUILD)/place/global
 PLACE_DIR = $(BUILD)/place
 
-.PHONY: floorplan scan-swap global-place place check-floorplan
+.PHONY: floorplan scan-swap global-place place check-floorplan check-place
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 scan-swap: $(SCAN_DIR)/$(TOP).odb
@@ -59,3 +59,18 @@ check-floorplan: $(SCAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).def flow/check_floor
 	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
 $(SCAN_DIR)/$(TOP).def: $(SCAN_DIR)/$(TOP).odb ;
+
+# The placed design against every mode's constraints, its macros and its supplies. read_sdc
+# only warns of an object that the design lacks, so the log is searched for those warnings.
+CHECK_PLACE_SDC = constraints/func.sdc constraints/shift.sdc
+
+check-place: $(PLACE_DIR)/$(TOP).odb flow/check_place.tcl $(LAYOUT_COMMON)
+	mkdir -p $(BUILD)/check
+	for sdc in $(CHECK_PLACE_SDC); do \
+	  log=$(BUILD)/check/place_$$(basename $$sdc .sdc).log; \
+	  $(LAYOUT_ENV) CHECK_DB=$(PLACE_DIR)/$(TOP).odb CHECK_SDC=$$sdc \
+	    $(PNR) flow/check_place.tcl > $$log 2>&1 || { grep -v '^\[INFO' $$log | tail -40; exit 1; }; \
+	  if grep -E 'STA-03[0-9][0-9]|STA-0471|not found' $$log; then \
+	    echo "check place: $$sdc names an object that the design lacks"; exit 1; fi; \
+	  grep '^check place:' $$log; \
+	done

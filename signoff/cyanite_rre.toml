@@ -1,0 +1,33 @@
+# Sign-off of the one level, cyanite_rre
+include = "signoff/cyanite_rre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cyanite_rre.v"
+def = "build/final/cyanite_rre.def"
+gds = "build/final/cyanite_rre.gds"
+
+# functional mode first, so it is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# kit macros, with our own simulation models (the kit's model ORs writes)
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# scan is added during layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
