@@ -331,10 +331,10 @@ module rre_tracker
   end
 
   // checks
-  overlap_only_behind_single_beat: assert property (@(posedge clk) disable iff (!reset_n)
+  overlap_only_behind_single_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     h1_valid && header_valid |-> h1_last && opcode != OP_DATA);
 
-  no_error_during_header: assert property (@(posedge clk) disable iff (!reset_n)
+  no_error_during_header: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     h1_valid |-> !length_error_valid);
 
 endmodule
