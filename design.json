@@ -17,17 +17,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_host", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_host_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rre_tb",
-    "files": ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram_256x64.sv", "tb/rre_ref_pkg.sv", "tb/rre_tb.sv"],
+    "files": [
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/rre_ref_pkg.sv",
+      "tb/rre_stim_pkg.sv",
+      "tb/rre_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -46,9 +72,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rre_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_beat_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beat_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
