@@ -6,6 +6,7 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = synth
 
 include tools/flow.mk
+include tools/sim.mk
 
 TOP = cyanite_rre
 LANES ?= 4
