@@ -1,0 +1,149 @@
+# Wire RC and setup slack of the routed block: global-route estimate against extraction
+
+proc env_value {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "rc correlation: $name is not set"
+  }
+  return $::env($name)
+}
+
+set tech_file [env_value RC_TECH]
+set database [env_value RC_DB]
+set sdc [env_value RC_SDC]
+set rc_file [env_value RC_RC]
+set rules [env_value RC_RULES]
+set out [env_value RC_OUT]
+set adjustment [env_value RC_LAYER_ADJUSTMENT]
+set step [env_value RC_STEP]
+if {$step ni {measure refit}} {
+  error "rc correlation: RC_STEP must be measure or refit, not '$step'"
+}
+set suffix [expr {$step eq "refit" ? "_fitted" : ""}]
+set fitted [expr {$step eq "refit" ? [env_value RC_FITTED] : ""}]
+foreach file [concat [list $tech_file $database $sdc $rc_file $rules] $fitted] {
+  if {![file readable $file]} {
+    error "rc correlation: cannot read $file"
+  }
+}
+file mkdir $out
+
+# Slow corner, with the flow's wire values and routing layers
+source $tech_file
+foreach lib $tech(lib,ss) {
+  read_liberty $lib
+}
+read_db $database
+set ::clock_tree_built 1
+read_sdc $sdc
+source $rc_file
+if {$fitted ne ""} {
+  source $fitted
+}
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set signal_layers $tech(min_signal_layer)-$tech(max_signal_layer)
+set_routing_layers -signal $signal_layers -clock M4-$tech(max_signal_layer)
+set handle [open $out/signal_layers.txt w]
+puts $handle $signal_layers
+close $handle
+
+# Values in force for the estimates
+report_layer_rc -corner [sta::cmd_corner] > $out/layer_rc$suffix.txt
+
+# Worst setup slack of every endpoint, one line each
+proc write_slacks {file} {
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+      dict set worst $endpoint $slack
+    }
+  }
+  set handle [open $file w]
+  puts $handle "endpoint\tslack_ps"
+  dict for {endpoint slack} $worst {
+    puts $handle "$endpoint\t$slack"
+  }
+  close $handle
+  return [dict size $worst]
+}
+
+# Estimate
+#
+# The routed block is routed globally once more, with the flow's layer
+# adjustment, and timed on those routes as the flow times it before
+# detailed routing.
+set_global_routing_layer_adjustment $signal_layers $adjustment
+global_route
+estimate_parasitics -global_routing
+set endpoints [write_slacks $out/slack_estimate$suffix.tsv]
+puts "rc correlation: $endpoints endpoints timed on the global-route estimate"
+
+# A refit times the estimate with the fitted wire values only.
+if {$step eq "refit"} {
+  exit 0
+}
+
+# Extraction, with the flow's rules
+extract_parasitics -ext_model_file $rules
+write_spef $out/extracted.spef
+read_spef $out/extracted.spef
+set endpoints [write_slacks $out/slack_extracted.tsv]
+puts "rc correlation: $endpoints endpoints timed on extracted parasitics"
+
+# Per net: centre-line length on each layer, vias on each cut layer, and the
+# extracted resistance and capacitance, couplings included
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set layers {M1 M2 M3 M4 M5 M6 M7}
+set cuts {V1 V2 V3 V4 V5 V6}
+set handle [open $out/nets.tsv w]
+puts $handle [join [concat net kind [lmap layer $layers {format length_%s_um $layer}] \
+  [lmap cut $cuts {format vias_%s $cut}] resistance_ohm capacitance_ff] "\t"]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set kind signal
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    set kind clock
+  }
+  foreach name [concat $layers $cuts] {
+    set amount($name) 0
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set cut [string map {M V} [[$via getBottomLayer] getName]]
+      if {![info exists amount($cut)]} {
+        error "rc correlation: via $cut on net [$net getName] is outside the signal layers"
+      }
+      incr amount($cut)
+    } elseif {![$shapes isPatch]} {
+      set layer [[$shape getTechLayer] getName]
+      if {![info exists amount($layer)]} {
+        error "rc correlation: wire on $layer on net [$net getName] is outside the signal layers"
+      }
+      set long [expr {max([$shape getDX], [$shape getDY])}]
+      set short [expr {min([$shape getDX], [$shape getDY])}]
+      set amount($layer) [expr {$amount($layer) + $long - $short}]
+    }
+  }
+  set lengths [lmap layer $layers {format %.4f [expr {double($amount($layer)) / $units}]}]
+  set vias [lmap cut $cuts {set amount($cut)}]
+  puts $handle [join [concat [list [$net getName] $kind] $lengths $vias \
+    [list [$net getTotalResistance 0] [$net getTotalCapacitance 0 1]]] "\t"]
+  incr nets
+}
+close $handle
+puts "rc correlation: $nets routed nets written"
+exit 0

@@ -1,0 +1,137 @@
+# The project's own sign-off checks, for what the sign-off command does not measure
+
+include tools/signoff_tools.mk
+
+# Layout under check: final by default, or place, cts or route while the later stages are missing
+OWN_STAGE ?= final
+OWN_DIR = $(BUILD)/own
+OWN_DB = $(BUILD)/$(OWN_STAGE)/$(TOP).odb
+OWN_NETLIST = $(BUILD)/$(OWN_STAGE)/$(TOP).v
+OWN_CHAINS = $(BUILD)/place/scan_chains.txt
+OWN_RC = $(LAYOUT_RC)
+OWN_RULES = $(KIT)/rcx_patterns.rules
+
+# Limits of the specification
+OWN_SLVT_MAX_PCT = 28
+OWN_ASPECT = 1.2
+OWN_IR_MAX_PCT = 3
+OWN_SRAM_MW = 3
+OWN_RC_MAX_PCT = 5
+OWN_SLACK_MAX_PS = 15
+OWN_SLACK_PATHS = 200
+
+# The layout scripts hold the placed design to this, to leave the clock tree
+# and repairs room, and the finished layout is held to it as well.
+OWN_UTILIZATION_MAX_PCT = 62
+
+# No workload activity is read yet, so power for the drop is an estimate.
+OWN_IR_ACTIVITY = 0.1
+OWN_IR_OFFSET_STEP_UM = 5
+
+# The flow's global routing keeps this share of M2 to M7 back.
+OWN_LAYER_ADJUSTMENT = 0.25
+
+OWN_CHECKS = own-scan own-vt own-outline own-ir own-rc own-margins own-xcheck
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	passed=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$check"; echo "== $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# scan shift through every chain
+SCAN_OWN = $(OWN_DIR)/scan
+SCAN_MODELS = tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
+SCAN_FILES = $(SCAN_OWN)/cells.v $(SCAN_MODELS) $(OWN_NETLIST) signoff/scripts/scan_shift_tb.sv
+
+own-scan: $(OWN_NETLIST) $(OWN_CHAINS) $(TECH)/tech.tcl $(TECH)/lib/tt.lib $(SCAN_MODELS) \
+  signoff/scripts/scan_chains.tcl signoff/scripts/cell_models.tcl signoff/scripts/scan_shift_tb.sv
+	rm -rf $(SCAN_OWN)
+	mkdir -p $(SCAN_OWN)
+	SCAN_TECH=$(TECH)/tech.tcl SCAN_NETLIST=$(OWN_NETLIST) SCAN_CHAINS=$(OWN_CHAINS) \
+	  SCAN_INCLUDE=$(SCAN_OWN)/scan_chains.svh $(OWN_PNR) signoff/scripts/scan_chains.tcl \
+	  > $(SCAN_OWN)/chains.log 2>&1 || { grep -v '^\[' $(SCAN_OWN)/chains.log | tail -5; exit 1; }
+	grep '^scan chains:' $(SCAN_OWN)/chains.log
+	MODEL_TECH=$(TECH)/tech.tcl MODEL_OUT=$(SCAN_OWN)/cells.v $(OWN_YOSYS) signoff/scripts/cell_models.tcl \
+	  > $(SCAN_OWN)/models.log 2>&1 || { tail -5 $(SCAN_OWN)/models.log; exit 1; }
+	$(call OWN_SIM_RUN,$(SCAN_OWN),$(SCAN_FILES),scan_shift_tb) > $(SCAN_OWN)/shift.log 2>&1 \
+	  || { grep -v ' 0 mismatches$$' $(SCAN_OWN)/shift.log | tail -20; exit 1; }
+	grep -E '^(core|host) chain [0-9]+: length' $(SCAN_OWN)/shift.log
+	grep -q '^SCAN PASS: 18 chains$$' $(SCAN_OWN)/shift.log
+	grep '^SCAN PASS' $(SCAN_OWN)/shift.log
+
+# Vt mix of the standard cells
+own-vt: $(OWN_NETLIST) $(TECH)/tech.tcl signoff/scripts/vt_mix.tcl
+	mkdir -p $(OWN_DIR)
+	VT_TECH=$(TECH)/tech.tcl VT_NETLIST=$(OWN_NETLIST) VT_SLVT_MAX_PCT=$(OWN_SLVT_MAX_PCT) \
+	  $(OWN_PNR) signoff/scripts/vt_mix.tcl > $(OWN_DIR)/vt_mix.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(vt mix|VT MIX)' $(OWN_DIR)/vt_mix.log || tail -5 $(OWN_DIR)/vt_mix.log; \
+	[ $$status -eq 0 ] && grep -q '^VT MIX PASS' $(OWN_DIR)/vt_mix.log
+
+# outline, die area and utilization
+own-outline: $(OWN_DB) signoff/scripts/outline.tcl
+	mkdir -p $(OWN_DIR)
+	OUTLINE_DB=$(OWN_DB) OUTLINE_ASPECT=$(OWN_ASPECT) \
+	  OUTLINE_UTILIZATION_MAX_PCT=$(OWN_UTILIZATION_MAX_PCT) \
+	  $(OWN_PNR) signoff/scripts/outline.tcl > $(OWN_DIR)/outline.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(outline|pass|FAIL|OUTLINE)' $(OWN_DIR)/outline.log || tail -5 $(OWN_DIR)/outline.log; \
+	[ $$status -eq 0 ] && grep -q '^OUTLINE PASS' $(OWN_DIR)/outline.log
+
+# static IR drop at every offset of the bump grid
+IR_OWN = $(OWN_DIR)/ir
+
+own-ir: $(OWN_DB) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl
+	rm -rf $(IR_OWN)
+	mkdir -p $(IR_OWN)
+	IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_OUT=$(IR_OWN) \
+	  IR_MAX_PCT=$(OWN_IR_MAX_PCT) IR_SRAM_MW=$(OWN_SRAM_MW) IR_ACTIVITY=$(OWN_IR_ACTIVITY) \
+	  IR_OFFSET_STEP=$(OWN_IR_OFFSET_STEP_UM) $(OWN_PNR) flow/ir_drop.tcl > $(IR_OWN)/ir_drop.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(ir drop|IR DROP)' $(IR_OWN)/ir_drop.log || tail -5 $(IR_OWN)/ir_drop.log; \
+	[ $$status -eq 0 ] && grep -q '^IR DROP PASS' $(IR_OWN)/ir_drop.log
+
+# layer RC and path slack of the routed block, estimate against extraction
+RC_OWN = $(OWN_DIR)/rc
+RC_DB = $(BUILD)/route/$(TOP).odb
+RC_ENV = RC_TECH=$(TECH)/tech.tcl RC_DB=$(RC_DB) RC_SDC=constraints/func.sdc RC_RC=$(OWN_RC) \
+  RC_RULES=$(OWN_RULES) RC_OUT=$(RC_OWN) RC_LAYER_ADJUSTMENT=$(OWN_LAYER_ADJUSTMENT)
+RC_JUDGE = $(PYTHON) signoff/scripts/rc_correlation.py --run $(RC_OWN) --fitted-out $(RC_OWN)/fitted_layer_rc.tcl \
+  --rc-limit-pct $(OWN_RC_MAX_PCT) --slack-limit-ps $(OWN_SLACK_MAX_PS) --paths $(OWN_SLACK_PATHS)
+
+# The fitted values are timed once more for information; the verdict is that of the flow's values.
+own-rc: $(RC_DB) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/rc_correlation.tcl signoff/scripts/rc_correlation.py
+	rm -rf $(RC_OWN)
+	mkdir -p $(RC_OWN)
+	$(RC_ENV) RC_STEP=measure $(OWN_PNR) flow/rc_correlation.tcl > $(RC_OWN)/measure.log 2>&1 \
+	  || { grep -v '^\[' $(RC_OWN)/measure.log | tail -5; exit 1; }
+	grep '^rc correlation:' $(RC_OWN)/measure.log
+	$(RC_JUDGE) > $(RC_OWN)/judge.txt && status=0 || status=$$?; \
+	if [ -s $(RC_OWN)/fitted_layer_rc.tcl ]; then \
+	  $(RC_ENV) RC_STEP=refit RC_FITTED=$(RC_OWN)/fitted_layer_rc.tcl $(OWN_PNR) flow/rc_correlation.tcl \
+	    > $(RC_OWN)/refit.log 2>&1 || { grep -v '^\[' $(RC_OWN)/refit.log | tail -5; exit 1; }; \
+	  $(RC_JUDGE) --refit > $(RC_OWN)/judge.txt || true; \
+	fi; \
+	cat $(RC_OWN)/judge.txt; \
+	[ $$status -eq 0 ] && grep -q '^RC CORRELATION PASS' $(RC_OWN)/judge.txt
+
+# stage margins against the fall to sign-off, from the figures that each stage writes beside its database
+SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
+STAGE_DATABASES = $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(TOP).odb)
+
+own-margins: $(STAGE_DATABASES) signoff/stage_margins.csv signoff/scripts/stage_margins.py
+	$(PYTHON) signoff/scripts/stage_margins.py --margins signoff/stage_margins.csv \
+	  --stage place=$(BUILD)/place/placement.txt --stage cts=$(BUILD)/cts/cts.txt --stage route=$(BUILD)/route/route.txt \
+	  --signoff-report $(SIGNOFF_REPORT) --signoff-def $(BUILD)/final/$(TOP).def --final $(BUILD)/final/final.txt \
+	  --out $(OWN_DIR)/stage_margins.txt
+
+# four-state reset check of the testbench
+own-xcheck:
+	$(MAKE) --no-print-directory -f tools/sim.mk xcheck
