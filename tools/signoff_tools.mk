@@ -1,0 +1,10 @@
+# Tools of the project's own sign-off checks and their command lines
+
+# Layout databases, netlists and timing, on four threads
+OWN_PNR = timeout 3600 laypnr -threads 4 -exit
+
+# Simulation: $(call OWN_SIM_RUN,include folder,files,top)
+OWN_SIM_RUN = timeout 1800 poppy sim --timescale 1ns/1ps --threads 4 -I $(1) $(2) --top $(3)
+
+# Cell models from Liberty
+OWN_YOSYS = yosys -q -c
