@@ -1,0 +1,119 @@
+# Layout stages after placement: clock tree, global and detailed routing, ECO and finishing
+
+include tools/backend_tools.mk
+
+KLAYOUT ?= klayout
+BACKEND_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS)
+BACKEND_COMMON = flow/backend_setup.tcl $(BACKEND_HOOKS) $(LAYOUT_COMMON)
+CLOCK_CORNERS = ss tt ff
+
+CTS_DIR = $(BUILD)/cts
+GLOBAL_ROUTE_DIR = $(BUILD)/route/global
+ROUTE_DIR = $(BUILD)/route
+ECO_DIR = $(BUILD)/eco
+FINAL_DIR = $(BUILD)/final
+FINAL_VIEWS = $(addprefix $(FINAL_DIR)/$(TOP),.def .v .sdc $(foreach corner,$(CLOCK_CORNERS),_$(corner).spef))
+
+# Sign-off's parasitics for the ECO, and the slack (ps) below which it mends an end
+ECO_SPEF_SS ?=
+ECO_SPEF_FF ?=
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+.PHONY: cts global-route route eco final backend-figures clean-backend
+
+cts: $(CTS_DIR)/$(TOP).odb $(foreach corner,$(CLOCK_CORNERS),$(CTS_DIR)/clock_$(corner).txt)
+global-route: $(GLOBAL_ROUTE_DIR)/$(TOP).odb
+route: $(ROUTE_DIR)/$(TOP).odb
+eco: $(ECO_DIR)/$(TOP).odb
+final: $(FINAL_VIEWS) $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/layout.png \
+  $(foreach corner,$(CLOCK_CORNERS),$(FINAL_DIR)/clock_$(corner).txt)
+
+# Run a stage script: $(call run_stage,script,input database,output folder,log name,extra environment)
+run_stage = mkdir -p $(3) && $(BACKEND_ENV) LAYOUT_IN=$(2) LAYOUT_OUT=$(3) $(5) \
+  $(PNR) $(1) > $(3)/$(4).log 2>&1 || { tail -20 $(3)/$(4).log; exit 1; }
+
+# Overflow from the last congestion table of a global routing log
+overflow = awk '/Final congestion report/ { table = 1 } table && /^Total/ { value = $$NF; table = 0 } \
+  END { if (value == "") exit 1; print "overflow", value }' $(1) >> $(2)
+
+# clock tree
+$(CTS_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).odb flow/cts.tcl $(BACKEND_COMMON)
+	$(call run_stage,flow/cts.tcl,$<,$(CTS_DIR),cts)
+	cat $(CTS_DIR)/cts.txt
+
+$(CTS_DIR)/$(TOP).def $(CTS_DIR)/$(TOP).v: $(CTS_DIR)/$(TOP).odb ;
+
+$(CTS_DIR)/clock_%.txt: $(CTS_DIR)/$(TOP).odb flow/clock_report.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	  $(STA) flow/clock_report.tcl > $(CTS_DIR)/clock_$*.log 2>&1 || { tail -20 $(CTS_DIR)/clock_$*.log; exit 1; }
+	cat $@
+
+# global routing, whose overflow must be zero before detailed routing starts
+$(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb flow/route.tcl $(BACKEND_COMMON)
+	$(call run_stage,flow/route.tcl,$<,$(GLOBAL_ROUTE_DIR),global_route,ROUTE_STEP=global)
+	$(call overflow,$(GLOBAL_ROUTE_DIR)/global_route.log,$(GLOBAL_ROUTE_DIR)/global_route.txt)
+	cat $(GLOBAL_ROUTE_DIR)/global_route.txt
+	test "$$(awk '$$1 == "overflow" { print $$2 }' $(GLOBAL_ROUTE_DIR)/global_route.txt)" = 0
+
+# Detailed routing and repair on extracted wires. Routing starts only when the
+# global routes miss setup by no more than 2% of the core period, which the
+# repair after routing can still close.
+ROUTE_START_WNS_PS = -20
+
+$(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb flow/route.tcl $(BACKEND_COMMON)
+	awk -v least=$(ROUTE_START_WNS_PS) '$$1 == "setup_wns_ps" && $$4 < least { bad = 1; \
+	  print "route: setup slack on the global routes is", $$4, "ps on", $$3, "at", $$2 ", under", least } \
+	  END { exit bad }' \
+	  $(GLOBAL_ROUTE_DIR)/global_route.txt
+	$(call run_stage,flow/route.tcl,$<,$(ROUTE_DIR),route,ROUTE_STEP=detail)
+	cat $(ROUTE_DIR)/route.txt
+
+# ECO on the routed database; it passes the database on unchanged when nothing
+# fails. Its stamp follows the parasitics and margins given to it.
+ECO_STAMP := $(call stamp,eco,flow/eco.tcl $(ECO_SPEF_SS) $(ECO_SPEF_FF),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).odb $(ECO_STAMP) flow/eco.tcl $(BACKEND_COMMON) $(ECO_SPEF_SS) $(ECO_SPEF_FF)
+	$(call run_stage,flow/eco.tcl,$<,$(ECO_DIR),eco,ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	cat $(ECO_DIR)/eco.txt
+
+# fill, final views and parasitics
+$(FINAL_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).odb flow/finish.tcl $(BACKEND_COMMON)
+	$(call run_stage,flow/finish.tcl,$<,$(FINAL_DIR),finish)
+	cat $(FINAL_DIR)/final.txt
+
+$(FINAL_VIEWS): $(FINAL_DIR)/$(TOP).odb ;
+
+$(FINAL_DIR)/clock_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_%.spef flow/clock_report.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_SPEF=$(FINAL_DIR)/$(TOP)_$*.spef CLOCK_REPORT=$@ \
+	  $(STA) flow/clock_report.tcl > $(FINAL_DIR)/clock_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/clock_$*.log; exit 1; }
+	cat $@
+
+# GDS: the final DEF streamed with the platform's layer map, the kit's cell
+# layouts merged in as instances, and the SRAMs as the platform gives them
+GDS_CELLS = $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef
+	$(KLAYOUT) -zz -rd design_def=$< -rd out=$@ -rd top=$(TOP) -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef)" -rd gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fakeram_.*' -r flow/merge_gds.py > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -1 $(FINAL_DIR)/gds.log
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# Figures of every stage, one 'stage key ...' line each
+backend-figures:
+	@for file in $(CTS_DIR)/cts.txt $(CTS_DIR)/clock_*.txt $(GLOBAL_ROUTE_DIR)/global_route.txt \
+	  $(ROUTE_DIR)/route.txt $(ECO_DIR)/eco.txt $(FINAL_DIR)/final.txt $(FINAL_DIR)/clock_*.txt; do \
+	  test -f $$file || { echo "backend-figures: $$file is missing" >&2; exit 1; }; \
+	  stage=$$(basename $$(dirname $$file))/$$(basename $$file .txt); \
+	  sed "s|^|$$stage |" $$file; \
+	done
+
+clean-backend:
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/stamps/eco

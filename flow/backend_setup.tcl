@@ -1,0 +1,144 @@
+# Shared set-up of the clock tree, routing, ECO and finishing stages
+source [file join [file dirname [info script]] layout_setup.tcl]
+source [env_value BACKEND_HOOKS]
+
+# Slow and fast corners in one session, so that every repair sees both. The
+# SRAMs have a typical view only, and it serves at each corner with the
+# derate of the constraints.
+set corners {ss ff}
+
+proc open_corners {db} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::tech(lib,$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db
+  source [env_value LAYOUT_RC]
+  set_upper_layer_rc
+  apply_dont_use
+  set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
+    -clock M4-$::tech(max_signal_layer)
+}
+
+# The platform leaves M8 and M9 without resistance, which stops drop
+# analysis and extraction over the mesh. The values are those of the
+# extraction rules.
+proc set_upper_layer_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# The mode's constraints, read again whenever the clock tree changes, since
+# port budgets count from the mean clock arrival at the registers
+proc read_constraints {} {
+  read_sdc [env_value LAYOUT_SDC]
+}
+
+# Latency of a register clock pin at one corner: the rising edge, midway
+# between early and late, as the port budgets take it
+proc pin_latency {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Extracted parasitics for the timer, passed through a SPEF file
+proc extract_for_timing {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Stage figures
+#
+# One line a figure, 'key value' or 'key corner group value', in ps and um, so that
+# the run table can be built from these files alone.
+proc group_slack {group side corner} {
+  set paths [find_timing_paths -path_group [list $group] -path_delay $side -scenes $corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc group_tns {group side corner {below 0}} {
+  set tns 0.0
+  set failing [find_timing_paths -path_group [list $group] -path_delay $side -scenes $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $below]
+  foreach path $failing {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  return [list $tns [llength $failing]]
+}
+
+# Every clock must have paths. The reset bounds (path delay) and the
+# asynchronous and gating groups are reported where they hold paths.
+proc write_figures {file stage} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out "stage $stage"
+  foreach corner $::corners {
+    foreach group {clk_core clk_host asynchronous {path delay} {gated clock}} {
+      set key [string map {" " _} $group]
+      foreach {side label} {max setup min hold} {
+        set wns [group_slack $group $side $corner]
+        if {$wns eq ""} {
+          if {$group in {clk_core clk_host}} {
+            error "figures: no $label path for $group at $corner"
+          }
+          continue
+        }
+        lassign [group_tns $group $side $corner] tns count
+        puts $out [format "%s_wns_ps %s %s %.1f" $label $corner $key $wns]
+        puts $out [format "%s_tns_ps %s %s %.1f" $label $corner $key $tns]
+        puts $out [format "%s_failing %s %s %d" $label $corner $key $count]
+      }
+    }
+  }
+
+  set cells 0
+  set cell_area 0.0
+  set fixed_area 0.0
+  set fill 0
+  array set flavour {L 0 R 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [master_area $master]
+    if {[$master isBlock] || $name in $::tech(tap_cell)} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+      incr fill
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+        incr flavour($vt)
+      }
+    }
+  }
+  with_output_to_variable text {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+  puts $out "electrical_violations [regexp -all {VIOLATED} $text]"
+
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  puts $out "cells $cells"
+  puts $out "fill_cells $fill"
+  puts $out [format "cell_area_um2 %.1f" $cell_area]
+  puts $out [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
+  puts $out [format "slvt_pct %.2f" [expr {100.0 * $flavour(SL) / $cells}]]
+  close $out
+}
+
+proc append_figure {file line} {
+  set out [open $file a]
+  puts $out $line
+  close $out
+}
+

@@ -1,0 +1,117 @@
+# Insertion delay, skew and slew of each clock at one corner
+
+source [file join [file dirname [info script]] backend_setup.tcl]
+
+set corner [env_value CLOCK_CORNER]
+define_corners $corner
+foreach lib $tech(lib,$corner) {
+  read_liberty -corner $corner $lib
+}
+read_db [env_value LAYOUT_IN]
+source [env_value LAYOUT_RC]
+set_upper_layer_rc
+set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+read_constraints
+
+proc summary {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list $low $high $mean]
+}
+
+# Registers at the ports
+#
+# scan_en is held constant in the functional mode and the resets reach only
+# their synchronizers, so these three ports do not count.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en rst_core_n rst_host_n}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers [dict create]
+foreach inst [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+  dict set port_registers [get_full_name $inst] 1
+}
+foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  dict set port_registers [get_full_name $inst] 1
+}
+
+# Every register must be reached by one of the clocks.
+set clocked 0
+foreach clock {clk_core clk_host} {
+  incr clocked [llength [all_registers -clock $clock -clock_pins]]
+}
+set unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]
+if {$unclocked != 0} {
+  error "clock report: $unclocked register clock pins are reached by no clock"
+}
+
+set out [open [env_value CLOCK_REPORT] w]
+foreach clock {clk_core clk_host} {
+  set registers {}
+  set at_ports {}
+  set slews {}
+  set macros {}
+  set gates {}
+  set missing 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    set latency [pin_latency $pin $clock $corner]
+    if {$latency eq ""} {
+      incr missing
+      continue
+    }
+    if {[get_property $inst ref_name] in $tech(macros)} {
+      lappend macros [list [get_full_name $inst] $latency]
+      continue
+    }
+    lappend registers $latency
+    lappend slews [get_property $pin slew_max_rise]
+    if {[dict exists $port_registers [get_full_name $inst]]} {
+      lappend at_ports $latency
+    }
+  }
+  foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set pin [get_pins [get_full_name $inst]/CLK]
+    set latency [pin_latency $pin $clock $corner]
+    if {$latency ne ""} {
+      lappend gates $latency
+    }
+  }
+  if {[llength $registers] == 0 || $missing > 0} {
+    error "clock report: $missing register clock pins of $clock have no latency from the clock"
+  }
+
+  lassign [summary $registers] low high mean
+  puts $out [format "registers %s %s %d" $corner $clock [llength $registers]]
+  puts $out [format "insertion_ps %s %s %.1f" $corner $clock $mean]
+  puts $out [format "insertion_min_ps %s %s %.1f" $corner $clock $low]
+  puts $out [format "insertion_max_ps %s %s %.1f" $corner $clock $high]
+  puts $out [format "skew_ps %s %s %.1f" $corner $clock [expr {$high - $low}]]
+  puts $out [format "clock_pin_slew_max_ps %s %s %.1f" $corner $clock [tcl::mathfunc::max {*}$slews]]
+  if {[llength $at_ports] > 0} {
+    set offset 0.0
+    foreach latency $at_ports {
+      set offset [expr {max($offset, abs($latency - $mean))}]
+    }
+    puts $out [format "port_registers %s %s %d" $corner $clock [llength $at_ports]]
+    puts $out [format "port_register_offset_ps %s %s %.1f" $corner $clock $offset]
+  }
+  if {[llength $gates] > 0} {
+    lassign [summary $gates] gate_low gate_high gate_mean
+    puts $out [format "clock_gates %s %s %d" $corner $clock [llength $gates]]
+    puts $out [format "clock_gate_latency_ps %s %s %.1f %.1f" $corner $clock $gate_low $gate_high]
+  }
+  foreach entry $macros {
+    lassign $entry name latency
+    puts $out [format "sram_offset_ps %s %s %s %.1f" $corner $clock $name [expr {$latency - $mean}]]
+  }
+}
+close $out

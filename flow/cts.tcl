@@ -1,0 +1,146 @@
+# Clock tree, timing repair at both corners and detailed placement
+source [file join [file dirname [info script]] backend_setup.tcl]
+
+open_corners [env_value LAYOUT_IN]
+read_constraints
+set block [ord::get_db_block]
+set out [env_value LAYOUT_OUT]
+file mkdir $out
+set cells_before [llength [$block getInsts]]
+
+# Port buffers
+#
+# Sign-off wants a buffer between each switching port and its logic. Every
+# port whose net reaches another kind of cell gets one, placed among the
+# cells of its net. Placed at the port, the host bus buffers were pushed off
+# the spines by the legalizer and their wires crowded the north edge. The
+# buffers are kept through the repairs, which would take out any that cost
+# time.
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net isSpecial] || $name in {clk_core clk_host}} {
+    continue
+  }
+  set bare 0
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  if {!$bare} {
+    continue
+  }
+  set count [llength [$net getITerms]]
+  set location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend port_buffers [insert_buffer -net [get_nets -of_objects [get_ports $name]] -location $location \
+      -buffer_cell $port_buffer -buffer_name port_input -net_name port_input]
+  } else {
+    lappend port_buffers [insert_buffer -load_pins [get_ports $name] -location $location \
+      -buffer_cell $port_buffer -buffer_name port_output -net_name port_output]
+  }
+}
+if {[llength $port_buffers] > 0} {
+  set_dont_touch $port_buffers
+  detailed_placement
+}
+puts "cts: [llength $port_buffers] ports got a buffer"
+
+# Clock wires
+#
+# The tree is routed on M4 and up, so it is estimated with M5's values. The
+# platform's clock value has 2.7 times M5's resistance and gives a deeper
+# tree than is needed.
+set_wire_rc -clock -layer M5
+
+# Tree
+#
+# Skew is bounded because sign-off holds the registers at the ports close to
+# the mean arrival, and the tree builder would otherwise spend skew on data
+# paths. The slew aim at the slow corner keeps the typical corner inside its
+# 60 ps limit at the clock pins.
+set clock_buffers [list BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set tree_slew 55
+set tree_skew 40
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr half \
+  {*}[clock_tree_limits $tree_slew $tree_skew]
+report_cts -out_file $out/cts.rpt
+
+# A clock of a few registers can be left without a tree, which sign-off
+# refuses, so a clock port that still drives registers gets a buffer.
+foreach port {clk_core clk_host} {
+  set net [[$block findBTerm $port] getNet]
+  if {[llength [$net getITerms]] > 1} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx12_ASAP7_75t_L \
+      -buffer_name ${port}_root -net_name ${port}_root
+    puts "cts: $port drove [llength [$net getITerms]] pins and got a buffer"
+  }
+}
+set tree_cells [expr {[llength [$block getInsts]] - $cells_before - [llength $port_buffers]}]
+puts "cts: $tree_cells cells in the trees"
+
+# Timing with the tree
+#
+# The constraints are read again once the tree has wires, so that the port
+# budgets count from the register nearest the mean arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+write_figures $out/tree.txt tree
+
+# SRAM clocks
+#
+# The tree builder gives each SRAM a leaf buffer of its own on the register
+# tree. An SRAM clocked far from its registers would need hundreds of hold
+# buffers on its inputs, so the stage stops if one lies more than 25 ps
+# from the registers' mean arrival.
+set registers {}
+set macros {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set latency [pin_latency $pin clk_core ss]
+  if {[get_property [$pin instance] ref_name] in $tech(macros)} {
+    lappend macros [get_full_name $pin] $latency
+  } else {
+    lappend registers $latency
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+foreach {pin latency} $macros {
+  set offset [expr {$latency - $mean}]
+  append_figure $out/tree.txt [format "sram_offset_ps ss clk_core %s %.1f" $pin $offset]
+  if {abs($offset) > 25.0} {
+    error [format "cts: %s is clocked %.1f ps from the registers' mean" $pin $offset]
+  }
+}
+
+# Repair at both corners
+#
+# The hold margin is room for what routing and extraction change in the
+# tree.
+repair_timing -setup_margin 10 -hold_margin 8
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set repaired_cells [expr {[llength [$block getInsts]] - $cells_before - $tree_cells - [llength $port_buffers]}]
+write_figures $out/cts.txt cts
+append_figure $out/cts.txt "port_buffers [llength $port_buffers]"
+append_figure $out/cts.txt "tree_cells $tree_cells"
+append_figure $out/cts.txt "repair_cells $repaired_cells"
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/setup_paths_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $out/hold_paths_$corner.rpt
+}
+save_stage $out
+write_verilog $out/$design.v

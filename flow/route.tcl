@@ -1,0 +1,77 @@
+# Global routing with timing repair, or detailed routing with post-route repair
+source [file join [file dirname [info script]] backend_setup.tcl]
+
+open_corners [env_value LAYOUT_IN]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+set block [ord::get_db_block]
+set out [env_value LAYOUT_OUT]
+file mkdir $out
+set step [env_value ROUTE_STEP]
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set cells_before [llength [$block getInsts]]
+
+if {$step eq "global"} {
+  # A quarter of each layer's tracks is held back for the detailed router,
+  # as in the platform's own set-up.
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  global_route -congestion_report_file $out/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  write_figures $out/global_route_before_repair.txt global_route_before_repair
+
+  # Repair on the global routes
+  repair_design
+  repair_timing -setup_margin 5 -hold_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  write_figures $out/global_route.txt global_route
+  append_figure $out/global_route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+  save_stage $out
+} elseif {$step eq "detail"} {
+  # Detailed route
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+  # Repair on extracted wires, in ps
+  set setup_margin 5
+  set hold_margin 3
+  repair_after_route $setup_margin $hold_margin $rules
+
+  # Checks
+  #
+  # The router's checker runs on the whole die once more, since the repair
+  # rounds reroute only what they touched.
+  lassign [check_routing $out/drc.rpt] markers macro_markers
+  if {![design_is_routed -verbose]} {
+    error "route: nets are left unrouted"
+  }
+  set lef [open [lindex $tech(lef) 0]]
+  set antenna_rules [regexp -all {ANTENNA} [read $lef]]
+  close $lef
+  set antenna_violations [check_antennas -report_file $out/antenna.rpt]
+
+  # The database is written before extraction, which drops the router's patches.
+  save_stage $out
+  write_verilog $out/$design.v
+
+  extract_for_timing $rules $out/$design.spef
+  write_figures $out/route.txt route
+  append_figure $out/route.txt "drc_markers $markers"
+  append_figure $out/route.txt "drc_markers_at_macros $macro_markers"
+  append_figure $out/route.txt "antenna_rules $antenna_rules"
+  append_figure $out/route.txt "antenna_violations $antenna_violations"
+  append_figure $out/route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+  foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $out/setup_paths_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      -digits 1 > $out/hold_paths_$corner.rpt
+  }
+} else {
+  error "route: unknown step $step"
+}
