@@ -1,0 +1,39 @@
+# Steps of the clock tree, routing and finishing stages that use the place-and-route tool's own commands
+
+# Skew and slew limits of the clock tree builder, in the session's time unit
+proc clock_tree_limits {slew skew} {
+  return [list -max_slew $slew -max_skew $skew]
+}
+
+# Timing repair on extracted wires: each round repairs, routes the changed nets
+# again and extracts, and a round that loses is taken back.
+proc repair_after_route {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# The router's check of the whole die. It returns the marker count and how
+# many of those markers name a macro among their sources.
+proc check_routing {file} {
+  drt::check_drc -output_file $file
+  set block [ord::get_db_block]
+  set markers 0
+  set at_macros 0
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [regexp -all -inline {inst:\S+} $line] {
+        set inst [$block findInst [string range $source 5 end]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          incr at_macros
+          break
+        }
+      }
+    }
+  }
+  close $report
+  return [list $markers $at_macros]
+}
