@@ -131,6 +131,8 @@ clean-front:
 
 # floorplan, placement, clock tree, routing and finishing
 include flow/layout.mk
+include flow/backend.mk
+include signoff/own.mk
 
 # continuous integration: the function checks of sign-off, the flow through placement with
 # its own checks, equivalence of the placed netlist, and the early sign-off of the placed DEF
@@ -165,3 +167,17 @@ ci-equiv: equiv
 
 ci-early: $(PLACE_DIR)/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early
+
+# sign-off: the whole flow, the bump feed points of the final grid, the sign-off command
+# and the project's own checks
+SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff signoff-run
+
+signoff: final
+	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/power_sources.toml
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory own-checks
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)

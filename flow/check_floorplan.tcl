@@ -181,7 +181,10 @@ proc check_macros {block} {
   if {[array size column] == 4} {
     set abut_1 [expr {[lindex $column(1) 0] - [lindex $column(0) 1]}]
     set abut_2 [expr {[lindex $column(3) 0] - [lindex $column(2) 1]}]
-    judge spines [expr {$abut_1 >= 0 && $abut_1 < $site_width && $abut_2 >= 0 && $abut_2 < $site_width}] \
+    # back to back, at least the M4 spacing apart and less than a site more
+    set m4_spacing 0.072
+    set most [expr {$m4_spacing + $site_width}]
+    judge spines [expr {$abut_1 >= $m4_spacing && $abut_1 < $most && $abut_2 >= $m4_spacing && $abut_2 < $most}] \
       [format "columns of lanes 0 and 1 %.3f um apart, of lanes 2 and 3 %.3f um" $abut_1 $abut_2]
     set west [expr {[lindex $column(0) 0] - $core_left}]
     set middle [expr {[lindex $column(2) 0] - [lindex $column(1) 1]}]

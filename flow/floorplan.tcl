@@ -203,7 +203,10 @@ foreach {region area} [list west $west_logic middle $middle_logic east $east_log
 }
 
 set macro_width [microns [[$bins(0) getMaster] getWidth]]
-set column_pitch [expr {ceil($macro_width / $site_width - 1e-9) * $site_width}]
+# The two columns of a spine stand apart by at least the M4 spacing, since each
+# macro's M4 obstruction otherwise lies too close to the other's M4 supply pins.
+set m4_spacing 0.072
+set column_pitch [expr {ceil(($macro_width + $m4_spacing) / $site_width - 1e-9) * $site_width}]
 set spine_width [expr {$column_pitch + $macro_width}]
 set staging_width [microns [[$staging_north getMaster] getWidth]]
 set staging_height [microns [[$staging_north getMaster] getHeight]]

@@ -1,5 +1,5 @@
 # Sign-off of the one level, cyanite_rre
-include = "signoff/cyanite_rre.limits.toml"
+include = ["signoff/cyanite_rre.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_host_n"]
+reason = "each reset pin is asynchronous to its clock and enters a two-flop synchronizer whose output resets its domain"
