@@ -132,6 +132,7 @@ clean-front:
 # floorplan, placement, clock tree, routing and finishing
 include flow/layout.mk
 include flow/backend.mk
+include flow/views.mk
 include signoff/own.mk
 
 # continuous integration: the function checks of sign-off, the flow through placement with

@@ -1,0 +1,93 @@
+# Hand-off views of the final block
+
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = ss tt ff
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEWS_COMMON = flow/views.tcl flow/layout_setup.tcl $(TECH_FILES)
+VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_IN=$(FINAL_DIR)/$(TOP).odb
+
+# Warnings of an SDC line that matches nothing
+SDC_UNMATCHED = STA-03[0-9][0-9]|STA-0471|not found
+
+.PHONY: views views-check clean-views
+
+views: $(VIEW_FILES)
+	$(check_views)
+
+# copies of the final stage
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP)_%.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The functional constraints as the final stage wrote them, with propagated
+# clocks and the port budgets taken at the routed tree. The driving cell loses
+# its library name, so that the file serves the Liberty of any corner.
+$(VIEWS_DIR)/$(TOP).sdc: $(FINAL_DIR)/$(TOP).sdc
+	mkdir -p $(VIEWS_DIR)
+	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $< > $@
+
+# The timing models are written without port drivers, since the clock port's
+# driving cell would otherwise be counted into every arc.
+$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP).sdc
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+# abstract
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_STEP=abstract VIEWS_OUT=$@ \
+	  $(PNR) flow/views.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+
+# timing model of one corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_COMMON)
+	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEWS_OUT=$@ \
+	  $(STA) flow/views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	if grep -E '$(SDC_UNMATCHED)' $(VIEWS_WORK)/model_$*.log; then \
+	  echo "views: the model's constraints name an object that the design lacks"; exit 1; fi
+
+# Read-back of every view. Nothing is rebuilt here, so a missing view fails.
+# scan_en is held by case analysis in the functional mode and has no arc in
+# the models.
+VIEWS_CHECK_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) CHECK_UNTIMED=scan_en
+VIEWS_CHECK_DIR = $(VIEWS_WORK)/check
+
+define check_views
+for file in $(VIEW_FILES); do \
+  test -s $$file || { echo "views-check: $$file is missing or empty"; exit 1; }; \
+done
+mkdir -p $(VIEWS_CHECK_DIR)
+$(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd top=$(TOP) \
+  -r flow/check_gds.py > $(VIEWS_CHECK_DIR)/gds.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
+cat $(VIEWS_CHECK_DIR)/gds.log
+for corner in $(VIEW_CORNERS); do \
+  for step in layout model; do \
+    log=$(VIEWS_CHECK_DIR)/$${step}_$$corner.log; \
+    $(VIEWS_CHECK_ENV) CHECK_STEP=$$step CHECK_CORNER=$$corner \
+      $(STA) flow/views_check.tcl > $$log 2>&1 || { grep -v '^\[INFO' $$log | tail -20; exit 1; }; \
+    if grep -E '$(SDC_UNMATCHED)' $$log; then \
+      echo "views-check: the constraints name an object that the netlist lacks"; exit 1; fi; \
+    grep '^views check:' $$log; \
+  done; \
+done
+$(VIEWS_CHECK_ENV) CHECK_STEP=corners CHECK_CORNERS="$(VIEW_CORNERS)" \
+  $(STA) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/corners.log 2>&1 \
+  || { tail -20 $(VIEWS_CHECK_DIR)/corners.log; exit 1; }
+grep '^views check:' $(VIEWS_CHECK_DIR)/corners.log
+endef
+
+views-check:
+	$(check_views)
+
+clean-views:
+	rm -rf $(VIEWS_DIR)
