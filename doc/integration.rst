@@ -102,19 +102,25 @@ Each of the 10 SRAMs is taken at 3 mW on top of its Liberty power, 30 mW for all
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database of a clean checkout. The views are built, not committed.
+``make views`` builds every view in ``build/views/`` from the final routed database, and ``make views-check`` reads each one back in a fresh session. The views are built, not committed.
 
 ==============  ===============================================================
 View            Content
 ==============  ===============================================================
-GDS             The block's layout, merged with the standard cells and macros
-LEF             Abstract with the outline, pins, obstructions on M1 to M7 and
-                the M8 and M9 power pins
+GDS             The block's layout merged with the standard cells. The kit's
+                SRAM macros have no layout, so their cells are empty.
+LEF             Abstract with the outline, the signal pins on M4 to M7, the
+                VDD and VSS pins on the M9 straps, and obstructions over the
+                whole block on M1 to M9
 Liberty         Timing model of the block, one file per corner: SS (0.63 V,
-                100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
-Netlist         Gate-level Verilog of the routed block, scan chains included
-SPEF            Parasitics extracted from the routed block
-SDC             The block's constraints for the func and shift modes
+                100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Each is written
+                in a session that loads only its own corner.
+Netlist         Gate-level Verilog of the routed block, scan chains included,
+                taps kept and fill cells left out
+SPEF            Parasitics extracted from the routed block (one extraction
+                serves the three corners)
+SDC             The func mode constraints as the final stage writes them,
+                with propagated clocks
 ==============  ===============================================================
 
-The Liberty model takes the SRAMs from their typical view with a 10% derate, so its timing at SS and FF is an estimate as well.
+The Liberty models keep the block's own 5% OCV and the 10% SRAM derate, so a top that applies its own derate counts them twice. They take the SRAMs from their typical view, so their timing at SS and FF is an estimate as well.
