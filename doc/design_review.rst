@@ -1,7 +1,7 @@
 Cyanite-RRE design review
 =========================
 
-The plan for Cyanite-RRE was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it step by step (ordinary traffic, limits, errors and mode changes, and budgets against the kit's figures), and they reported only the faults that they could show with a failing case. Rows R1 to R9 come from that review. Rows S1 to S4 come from a second reading of the plan, each also with a failing case. Every fix below is part of Cyanite-RRE specification, and the result column is filled in as the runs are made.
+The plan for Cyanite-RRE was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it step by step (ordinary traffic, limits, errors and mode changes, and budgets against the kit's figures), and they reported only the faults that they could show with a failing case. Rows R1 to R9 come from that review. Rows S1 to S4 come from a second reading of the plan, each also with a failing case. Every fix below is part of Cyanite-RRE specification, and the result column gives the outcome of the runs. Sign-off run 1 is the full sign-off of the layout of commit f205321, recorded under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -16,66 +16,66 @@ The plan for Cyanite-RRE was reviewed before design work by reviewers who had on
      - High
      - Egress takes pipe results straight into a window of the next two data beats, and staging holds only what the window cannot take. Staging is reserved in whole beats at the last header, and each data beat of a last packet waits at ingress only until its own staging beat is free, so adjacent 512-element last packets do not stall.
      - ``+test=workload`` with both traffic orders and adjacent 512-element last packets at N = 2, ``beat_cycles`` at most 4.04. ``+test=stalls`` toggles ``out_ready`` to exercise the staging reload.
-     - Not run yet
+     - Pass. ``beat_cycles`` is 3.993 in sign-off run 1 and in the simulator, and ``+test=stalls`` passes.
    * - **R2.** Lanes 0 and 2 share pipe 0. A lane can hold an operation only at L0, and a one-entry skid is still full when the next last operation gets there, so each lane issues every four cycles and a last packet takes eight cycles a beat. At LANES = 6 pipe 0 is asked for 1.5 results a cycle, an operation issued before the skid filled finds it full, a result is lost and egress hangs.
      - High
      - Three-entry skids, and a lane issues a last operation at L0 only on a credit that counts the last operations already in flight.
      - RTL assertion that no skid is written while full, in every testbench run. A short ``+test=random`` run built with LANES = 6, outside sign-off.
-     - Not run yet
+     - Pass. The assertion held in every run, and the six-lane build passed ``+test=workload`` (3.079 cycles a beat) and ``+test=random``.
    * - **R3.** Chunk A of length 3 takes staging entries 0 to 2, and chunk B of length 2 takes entries 3 and 4. B's element 0 is even, so pipe 0 writes it into bank 0 over A's element 2, and entry 3 never becomes valid.
      - High
      - Staging is allocated in whole beats, so every chunk starts on a beat and each bank holds its own parity.
      - ``+test=odd_lengths``: chunks of lengths 1, 3, 5, 7 and 511 back to back while ``out_ready`` is low, every result checked against the reference model.
-     - Not run yet
+     - Pass in sign-off run 1.
    * - **R4.** A header leaves at edge 1, but egress sees a registered ``out_ready`` only in cycle 1, shows the header again, and it leaves twice. Dropping ``out_valid`` instead would withdraw a beat that was not taken.
      - High
      - ``out_ready`` drives the output stage's load enable directly. Only ``in_ready`` comes from a flop.
      - The testbench's egress monitor checks every packet's beat count, with ``out_ready`` held high (``+test=workload``) and random (``+test=stalls``, ``+test=random``).
-     - Not run yet
+     - Pass in sign-off run 1.
    * - **R5.** Gate-level simulation starts from all ones and ``rst_core_n`` is held for 16 cycles. A chunk entry's clock gate opens only on a CONFIG write, so the entry keeps its all-ones state, reads as active, and every later CONFIG is rejected.
      - High
      - Every clock gate's enable includes its domain's synchronized reset. The host data register, which has no reset value, is the one exception.
      - Sign-off's gate-level simulation from all ones, the four-state reset simulation, and ``+test=reset_both`` from a random start state.
-     - Not run yet
+     - Pass. Sign-off run 1 passed gate-level simulation of both netlists (24 runs). The four-state check and the random-start runs pass. With the reset taken out of a chunk-state gate's enable, ``+test=reset_both`` fails.
    * - **R6.** ``rst_core_n`` falls 300 ps after an edge while ``in_valid`` and ``in_ready`` are high. The logic is already in reset, but the ``in_ready`` flop holds 1 until the next edge, the source counts a transfer there, and ingress loses it. ``out_valid`` and ``hbus_out_side[0]`` behave the same way.
      - High
      - ``in_ready``, ``out_valid`` and ``hbus_out_side[0]`` are ANDed after their flops with the reset synchronizer's output, which also resets the logic, so a port closes in the cycle in which its logic enters reset. S2 sets when that cycle is.
      - ``+test=reset_core``, ``+test=reset_host`` and ``+test=reset_both`` assert each reset between edges in mid-transfer. A port monitor fails on any handshake from the third edge after the reset pin falls until the port reopens.
-     - Not run yet
+     - Pass in sign-off run 1.
    * - **R7.** A spine's four SRAMs draw 12 mW over 33 by 126 um, about 2.85 W/mm2. Scaling a measured case of the kit (2.7% at 1.6 W/mm2, one feed point per bump every 50 um) gives at least 3.4%, and a sheet model of this floorplan gives 2.1% to 4.9% from the SRAMs alone, depending on where the bump grid falls.
      - High, from a model
      - Each bump is modelled as feed points on every M9 strap under its 16 um pad, the M8 and M9 straps over the spines are widened, and the integration notes fix the bump grid's position.
      - Sign-off's IR check at that position, and the project's IR run at the grid's worst offset.
-     - Not run yet
+     - Pass, an estimate. Sign-off run 1 gives 1.42% at the bump grid's position. Our own run gives 2.40% on VDD and 2.10% on VSS at the worst offset, with a default activity of 0.1.
    * - **R8.** With five lane stages, an element whose queue is empty but whose read meets an earlier element's write slips to 9 cycles, so an assertion on "queue empty" fires on legal traffic.
      - Medium
      - The window compare moved into the read stage, and reads and writes got fixed even and odd cycles. An element whose queue is empty now takes 5 or 6 cycles.
      - The RTL latency assertion on each element that finds its lane queue empty, in every testbench run, with traffic that leaves one- and two-cycle gaps between beats (``+test=stalls``, ``+test=random``).
-     - Not run yet
+     - Pass in sign-off run 1.
    * - **R9.** Chunk bases are multiples of 8 and slot s is in lane s mod 4, so element parity equals lane parity and pipe 0 only hears from lanes 0 and 2. Four of eight skids and a four-way arbiter per pipe never carry data (about 800 flops).
      - Medium
      - With an even LANES, lane l feeds only pipe l mod 2. The crossbar is built only for an odd LANES.
      - The trial synthesis report lists the finalizer's flops, and sign-off's structure check finds no unread or constant register.
-     - Not run yet
+     - Pass. The finalizer has 2,412 skid flops at four lanes (four skids), and sign-off run 1's structure check passed.
    * - **S1.** A chunk of 8 elements ends with a last DATA packet of two data beats. The whole RESULT can leave before the extra beat arrives, so its header cannot report that the packet was long.
      - Medium
      - RESULT header flags report only earlier packets. A short or long last packet is reported by a STATUS with code 0x06 directly after the chunk's RESULT, and egress waits after the RESULT until the last packet has ended.
      - ``+test=errors`` sends short and long last packets, with gaps before the extra beats, and checks for the 0x06 STATUS (header and tag) directly after the RESULT and for RESULT flags from earlier packets only.
-     - Not run yet
+     - Pass in sign-off run 1.
    * - **S2.** With asynchronous reset assertion, ``rst_core_n`` falling between edges drops ``in_ready`` and ``out_valid`` at once, and ``rst_host_n`` drops ``hbus_out_side[0]``. A neighbour that keeps running sees its input change at any time, inside its setup window, and can go metastable or count a transfer that did not happen.
      - High
      - A plain two-flop synchronizer with synchronous assertion and release. The logic's reset and the port gating both come from its output, so the handshake outputs change only in step with their clock. The reset pins' paths are bounded by set_max_delay into the first synchronizer stage.
-     - ``+test=reset_core``, ``+test=reset_host`` and ``+test=reset_both`` assert the resets at random times between edges, and a monitor checks that the three outputs change only just after a rising edge of their clock. Sign-off's timing and crossing checks cover the bound and the synchronizers.
-     - Not run yet
+     - ``+test=reset_core``, ``+test=reset_host`` and ``+test=reset_both`` assert the resets at random times between edges, and a monitor fails when any of the three outputs changes away from a rising edge of its own clock. Sign-off's timing and crossing checks cover the bound and the synchronizers.
+     - Pass. Sign-off run 1 passed crossings (two synchronizers), constrained and timing. A copy with asynchronous assertion fails the edge monitor in ``+test=reset_core`` and ``+test=reset_host``.
    * - **S3.** At LANES = 4 a CONFIG with base 1016 and length 16 reaches slot 1,024, which is lane 0 at address 256. The 8-bit address wraps to 0 and the chunk overwrites the slots of the chunk at 0 to 7. Base 0xFFF8 with length 16 also wraps a 16-bit sum to 8.
      - High
      - A CONFIG whose base + length exceeds 256 x LANES is rejected with code 0x03, and the sum is taken on 17 bits.
      - ``+test=errors`` sends both CONFIGs while a chunk at slots 0 to 7 is active, and checks for the 0x03 STATUS and for that chunk's results.
-     - Not run yet
+     - Pass in sign-off run 1.
    * - **S4.** A core reset arrives while both streams are in mid-packet. The framing afterwards was not agreed with the neighbours. A source that goes on with its remaining data beats has one taken as a header (a low byte of 0x01 reads as a CONFIG), and a sink that waits for the rest of a cut RESULT joins it to the next packet.
      - High
      - A core reset aborts the packets in progress on both streams. The source restarts with a header, and the sink discards its partial packet, as in Cyanite-RRE interface, Resets.
      - ``+test=reset_core`` resets in mid-packet on both streams. The testbench source restarts with a header, its sink discards the partial packet, and every result after the reset is checked against the reference model.
-     - Not run yet
+     - Pass in sign-off run 1.
 
 Two risks were suspected without a failing case, and the specification closes them anyway. Egress takes a chunk's tag and length from a descriptor queued at the last header, not from the chunk entry that a new CONFIG can rewrite. The host bus's 32 sideband flops are ungated, so no sideband change is lost while write valid is low.

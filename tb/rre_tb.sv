@@ -149,6 +149,28 @@ module rre_tb;
     $finish;
   endtask
 
+  // Handshake outputs may change only at a rising edge of their own clock, never when
+  // a reset pin falls between edges (S2). Checked once the domain's reset has acted.
+  realtime core_edge_time = -1.0;
+  realtime host_edge_time = -1.0;
+
+  always @(posedge clk_core) core_edge_time = $realtime;
+  always @(posedge clk_host) host_edge_time = $realtime;
+
+  always @(in_ready or out_valid) begin
+    if (core_armed && $realtime != core_edge_time) begin
+      fail($sformatf("in_ready=%b out_valid=%b changed at %0.3f ns, away from a clk_core edge (last %0.3f ns)",
+                     in_ready, out_valid, $realtime, core_edge_time));
+    end
+  end
+
+  always @(hbus_out_side[0]) begin
+    if (host_armed && $realtime != host_edge_time) begin
+      fail($sformatf("hbus_out_side[0]=%b changed at %0.3f ns, away from a clk_host edge (last %0.3f ns)",
+                     hbus_out_side[0], $realtime, host_edge_time));
+    end
+  end
+
   // core domain: reset, monitors, ingress source and egress sink on one edge
   always @(posedge clk_core) begin
     bit data_beat;
