@@ -139,7 +139,7 @@ include signoff/own.mk
 # its own checks, equivalence of the placed netlist, and the early sign-off of the placed DEF
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-lint ci-model ci-function ci-flow ci-equiv ci-early
 
 .PHONY: ci $(CI_STEPS)
