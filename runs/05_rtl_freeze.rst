@@ -1,0 +1,18 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ad575f0. Sign-off run 1 judged a layout of that RTL and every check passed except ``record``, which needs a recorded run, so no sign-off result called for an RTL change. After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
+The frozen outline, from the floorplan of the same RTL:
+
+==========================  ===============================
+Figure                      Value
+==========================  ===============================
+Die                         212.544 x 177.120 um (1.200:1)
+Die area                    37,645.8 um2
+Core                        208.224 x 172.800 um, 35,981.1 um2
+Starting utilization        52.38% (cells after scan 9,014.7 um2, macros 9,831.4 um2)
+Final utilization           57.28%
+==========================  ===============================
+
+Egress's paths from each finalizer pipe to the window entries and the staging bank of the other parity are unreachable at any lane count, because the finalizer's pipe p carries only results whose staging entry has parity p. The mutant analysis found them (survivors in ``u_egress``'s window and staging write selects), and they are left in the frozen RTL. They cost a few hundred cells and carry no function.
