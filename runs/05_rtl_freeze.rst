@@ -15,4 +15,4 @@ Starting utilization        52.38% (cells after scan 9,014.7 um2, macros 9,831.4
 Final utilization           57.28%
 ==========================  ===============================
 
-Egress's paths from each finalizer pipe to the window entries and the staging bank of the other parity are unreachable at any lane count, because the finalizer's pipe p carries only results whose staging entry has parity p. The mutant analysis found them (survivors in ``u_egress``'s window and staging write selects), and they are left in the frozen RTL. They cost a few hundred cells and carry no function.
+Egress's paths from each finalizer pipe to the window entries and the staging bank of the other parity are unreachable at any lane count, because the finalizer's pipe p carries only results whose staging entry has parity p. The mutant analysis found them (survivors in ``u_egress``'s window and staging write selects), and they are left in the frozen RTL. They carry no function, and their cell count was not measured.
