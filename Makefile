@@ -182,3 +182,9 @@ signoff: final
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)
+
+# the README's small picture, from the final layout's
+.PHONY: readme-picture
+
+readme-picture: $(FINAL_DIR)/layout.png
+	convert $< -resize 640x -strip -colors 128 doc/layout.png
