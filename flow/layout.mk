@@ -3,9 +3,9 @@
 OPENROAD ?= openroad
 
 LAYOUT_SDC = constraints/func.sdc
-LAYOUT_RC = $(KIT)/setRC.tcl
+LAYOUT_RC = flow/layer_rc.tcl
 LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC)
-LAYOUT_COMMON = flow/layout_setup.tcl $(TECH_FILES) $(SDC_FILES)
+LAYOUT_COMMON = flow/layout_setup.tcl $(LAYOUT_RC) $(TECH_FILES) $(SDC_FILES)
 
 FLOORPLAN_DIR = $(BUILD)/floorplan
 SCAN_DIR = $(BUILD)/scan

@@ -24,6 +24,14 @@ if {$step eq "global"} {
   # Repair on the global routes
   repair_design
   repair_timing -setup_margin 5 -hold_margin 5
+
+  # The scan-enable tree is constant under this mode's case analysis, so the
+  # repairs since placement can load its inverters past the slew limit unseen.
+  # It is repaired once more with the case lifted.
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_constraints
+
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
