@@ -40,6 +40,12 @@ read_sdc $sdc
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# The flow's wire model is fitted on the signal layers alone, so the M1 rails and
+# the cuts above M7 take the platform's values.
+set_layer_rc -layer M1 -resistance 7.04175E-02
+set_layer_rc -via V7 -resistance 8.20E-03
+set_layer_rc -via V8 -resistance 6.30E-03
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set supply 0.7
