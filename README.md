@@ -6,7 +6,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Signed off.** The RTL is frozen at commit ad575f0 (`runs/05_rtl_freeze.rst`). Sign-off run 2 (`runs/07_signoff_run_2.rst`), the full sign-off of the layout built from commit 309ff53, gave SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`. The project's own checks on the same layout pass, except the path-slack half of the layer RC correlation, which stays open in `signoff/pending`.
+**Not signed off yet.** The RTL is frozen at commit ad575f0 (`runs/05_rtl_freeze.rst`). Sign-off run 2 (`runs/07_signoff_run_2.rst`), the full sign-off of the layout built from commit 309ff53, gave SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`. The project's own checks on the same layout pass, except the path-slack half of the layer RC correlation, which stays open in `signoff/pending`, so `make signoff` still ends in a failure. That run was also made in the working build, not from a clean checkout.
 
 | Target | Specification | Measured (sign-off run 2 and own checks) | Status |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 | Stage margins | each stage's fall within its written margin | place -4.1, clock tree -23.9, route -7.7 ps against 50, 15, 20 ps | met |
 | Coverage | 90% lines and branches | 99.0% lines, 97.7% branches | met |
 | Mutants | 26 of 30, 14 of 20 control | 96.7%, 100% | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | met |
 
 Power on the workload is 75.1 mW, of which the SRAMs take 58.6 mW. Power and IR figures rest on the SRAMs' typical-only Liberty plus 3 mW each, so they are estimates. The path-slack gap comes from the timing-driven router, which gives critical nets more room than a per-layer estimate sees (`runs/06_layer_rc.rst`). Known weaknesses: hold at FF has 3.1 ps left; egress keeps write paths for results of the other parity that no lane count can use, which leave mutant survivors; the bench does not judge throughput itself (sign-off's goal does).
 
