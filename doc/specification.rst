@@ -263,18 +263,20 @@ The data beat time is 8 / (LANES / 2) cycles. The two pipes take two results a c
 Floorplan
 ---------
 
-The main sizes are derived below from the macro sizes and the planned cell count. These are planning figures. The trial netlist's figures will replace them, and the outline is frozen at RTL freeze.
+The main sizes are derived below from the macro sizes and the planned cell count. The floorplan script computes the outline from the netlist's own cell area in the same way, and the frozen outline of the RTL freeze is the last column.
 
-=============================================  ==================
-Item                                           Figure
-=============================================  ==================
-Macros at LANES = 4                            9,831 um2
-Standard cells after scan (estimate)           8,400 um2
-Utilization (cells and macros over the core)   52%
-Core, (9,831 + 8,400) / 0.52                   35,060 um2
-Aspect ratio, north and south long             1.2 : 1
-Die                                            about 205 x 171 um
-=============================================  ==================
+=============================================  ==================  ==========================
+Item                                           Plan                Frozen outline
+=============================================  ==================  ==========================
+Macros at LANES = 4                            9,831 um2           9,831 um2
+Standard cells after scan                      8,400 um2 (est.)    9,015 um2
+Utilization (cells and macros over the core)   52%                 52.38%
+Core                                           35,060 um2          35,981 um2
+Aspect ratio, north and south long             1.2 : 1             1.200 : 1
+Die                                            about 205 x 171 um  212.544 x 177.120 um
+=============================================  ==================  ==========================
+
+The core is 2.16 um inside the die on every side, and its height moves in whole 2.16 um rows, so utilization lands near, not on, 52%. The two columns of a spine stand 0.074 um apart, one M4 spacing, so that each macro's M4 obstruction keeps its distance from the other macro's M4 supply pins.
 
 The macros have all their signal pins on one vertical face, on M4, so each lane's logic must lie beside its macros. We stand the lane macros in two spines, each two columns (33.4 um) wide. In the first spine lane 0's macros face west and lane 1's face east, and the second spine does the same for lanes 2 and 3. In each column the 256x128 stands against the north edge and the 256x64 against the south edge, 126 um of macro in 171 um, which leaves a gap of about 45 um at mid-height.
 
