@@ -6,7 +6,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off yet.** The RTL is frozen at commit ad575f0 (`runs/05_rtl_freeze.rst`). Sign-off run 2 (`runs/07_signoff_run_2.rst`), the full sign-off of the layout built from commit 309ff53, gave SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`. The project's own checks on the same layout pass, except the path-slack half of the layer RC correlation, which stays open in `signoff/pending`, so `make signoff` still ends in a failure. That run was also made in the working build, not from a clean checkout.
+**Not signed off yet.** The RTL is frozen at commit ad575f0 (`runs/05_rtl_freeze.rst`). Sign-off run 2 (`runs/07_signoff_run_2.rst`), the full sign-off of the layout built from commit 309ff53, gave SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`. The project's own checks on the same layout pass, except the path-slack half of the layer RC correlation, which stays open in `signoff/pending`, so `make signoff` still ends in a failure. The same verdict and figures came from `make signoff` in a clean checkout of commit 6e74689, which rebuilt an identical layout (`runs/08_clean_signoff.rst`).
 
 | Target | Specification | Measured (sign-off run 2 and own checks) | Status |
 |---|---|---|---|
