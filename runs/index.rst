@@ -10,6 +10,7 @@ place-1     draft     detailed place   +62.5   0      -9.8    \-        \-     9
 layout-1    ad575f0   final (GDS)      +30.9   0      +5.9    0         1,320  10,439  First layout to GDS
 layout-2    f205321   final (GDS)      +50.1   0      +6.8    0         0      10,642  Sign-off run 1
 layout-3    309ff53   final (GDS)      +41.1   0      +4.8    0         0      10,417  Sign-off run 2
+layout-4    6e74689   final (GDS)      +41.1   0      +4.8    0         0      10,417  Sign-off from a clean checkout
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -18,3 +19,4 @@ Notes on the rows:
 * layout-1 started from a placement of ad575f0 (setup +49.4 ps placed, +18.5 ps after the clock tree, +31.2 ps routed). A partial sign-off run on its DEF and GDS passed slack, clocks, electrical, routing, placement, parasitics, DRC, LVS, grid and macros.
 * layout-2 is layout-1 with the spine columns one M4 spacing apart (setup +38.8 ps placed, +26.6 ps after the clock tree, +49.1 ps at global route, +50.5 ps routed).
 * layout-3 is layout-2 with the wire model fitted to extraction (Layer RC correlation) and the scan-enable repair at global route (setup +45.1 ps placed, +25.3 ps after the clock tree, +41.5 ps routed). Sign-off read +49.2 ps setup and +3.1 ps hold on it.
+* layout-4 is layout-3 rebuilt by ``make signoff`` from a clean checkout; its DEF is identical.
