@@ -163,7 +163,7 @@ Egress
 
 Egress sends packets in the order of the order queue. A STATUS is one beat built from its record. A RESULT is a header built from the descriptor and then B data beats, and its data beat k belongs to staging beat (first + k) mod 64. The staging beats of successive RESULTs follow on from each other, so the data beats leave in staging-beat order.
 
-Egress keeps a window that holds the next two data beats to leave. A pipe result whose staging beat is in the window is written straight into it. This is the normal path, and with ``out_ready`` high it sends a data beat every four cycles without touching the staging memories. A result for a later beat is written to staging, in bank (index mod 2) at address dest div 2, where dest is the 9-bit entry number (staging beat x 8 + index mod 8), and its valid bit is set. That happens only while the port or an earlier packet holds the window back. When the window moves on, egress reloads the new beat's staged results, four from each bank, one a cycle. A pipe write to a bank waits a cycle for such a read, and the credits carry the wait back to the lanes.
+Egress keeps a window that holds the next two data beats to leave. A pipe result whose staging beat is in the window is written straight into it. This is the normal path, and with ``out_ready`` high it sends a data beat every four cycles without touching the staging memories. A result for a later beat is written to staging, in bank (index mod 2) at address dest div 2, where dest is the 9-bit entry number (staging beat x 8 + index mod 8), and its valid bit is set. That happens only while the port or an earlier packet holds the window back. When the window moves on, egress reloads the new beat's staged results, four from each bank, one a cycle. A pipe write to a bank waits a cycle for such a read, and the credits carry the wait back to the lanes. Because pipe p carries only indices of parity p, it writes only staging bank p and the window entries of its parity, and an RTL assertion checks the parity of every result that a pipe delivers.
 
 A staging beat is freed when its data beat leaves egress. Ingress holds each data beat of a last packet until the staging beat that it will use is free, so staging is never overwritten. Space is only reserved at the last header, never waited for there, so two adjacent 512-element last packets (64 beats each) run at full rate. Each beat of the second chunk reuses a staging beat that the first chunk freed 64 beats earlier.
 

@@ -224,29 +224,22 @@ module rre_egress
     end
   end
 
-  // pipe writes to staging wait for a read of the same bank
-  logic [1:0][1:0] grant;
+  // Pipe writes to staging wait for a read of the same bank. The finalizer's
+  // pipe p carries only results whose element has parity p, so pipe p writes
+  // staging bank p alone (checked below by pipe_carries_its_parity).
   logic [1:0]      write_issue;
   logic [1:0][7:0] write_addr;
   logic [1:0][63:0] write_data;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      grant[b][0] = stage_request[0] && result_bank[0] == 1'(b) && !read_issue[b];
-      grant[b][1] = stage_request[1] && result_bank[1] == 1'(b) && !read_issue[b]
-                  && !(stage_request[0] && result_bank[0] == 1'(b));
-      write_issue[b] = grant[b][0] || grant[b][1];
-      if (grant[b][1]) begin
-        write_addr[b] = result[1].dest[DEST_W-1:1];
-        write_data[b] = result[1].value;
-      end else begin
-        write_addr[b] = result[0].dest[DEST_W-1:1];
-        write_data[b] = result[0].value;
-      end
+      write_issue[b] = stage_request[b] && !read_issue[b];
+      write_addr[b] = result[b].dest[DEST_W-1:1];
+      write_data[b] = result[b].value;
     end
 
     for (int p = 0; p < 2; p++) begin
-      result_ready[p] = direct[p] || grant[0][p] || grant[1][p];
+      result_ready[p] = direct[p] || write_issue[p];
     end
   end
 
@@ -292,7 +285,7 @@ module rre_egress
       set_mask = '0;
       for (int p = 0; p < 2; p++) begin
         if (result_ready[p] && stage_request[p] && result_beat[p] == STAGE_BEAT_W'(s)) begin
-          set_mask[result_element[p]] = 1'b1;
+          set_mask[{result_element[p][2:1], 1'(p)}] = 1'b1;
         end
       end
     end
@@ -319,24 +312,20 @@ module rre_egress
     assign staged[s] = bits;
   end
 
-  // window writes
+  // Window writes. Entry e takes results from pipe e % 2 alone, the pipe of
+  // its parity, and words read back from staging bank e % 2.
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     for (genvar e = 0; e < ELEMENTS_PER_BEAT; e++) begin : gen_entry
-      logic [1:0] pipe_hit;
+      logic       pipe_hit;
       logic       read_hit;
       logic       entry_write;
       logic       entry_gated_clk;
 
-      always_comb begin
-        for (int p = 0; p < 2; p++) begin
-          pipe_hit[p] = result_valid[p] && direct[p]
-                      && result_beat[p][0] == 1'(s) && result_element[p] == 3'(e);
-        end
-      end
-
+      assign pipe_hit = result_valid[e % 2] && direct[e % 2]
+                      && result_beat[e % 2][0] == 1'(s) && result_element[e % 2][2:1] == 2'(e / 2);
       assign read_hit = read_pending[e % 2] && read_pending_slot[e % 2] == 1'(s)
                       && read_pending_index[e % 2] == 2'(e / 2);
-      assign entry_write = pipe_hit[0] || pipe_hit[1] || read_hit;
+      assign entry_write = pipe_hit || read_hit;
 
       rre_clock_gate u_entry_gate (
         .clk         (clk),
@@ -350,10 +339,8 @@ module rre_egress
       always_ff @(posedge entry_gated_clk) begin
         if (read_hit) begin
           value <= read_data[e % 2];
-        end else if (pipe_hit[1]) begin
-          value <= result[1].value;
         end else begin
-          value <= result[0].value;
+          value <= result[e % 2].value;
         end
       end
 
@@ -380,7 +367,7 @@ module rre_egress
       end
 
       one_source_per_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-        $onehot0({pipe_hit, read_hit}));
+        !(pipe_hit && read_hit));
 
       no_window_overwrite: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
         entry_write |-> !slot_valid[s][e]);
@@ -603,6 +590,11 @@ module rre_egress
     beat_leave |-> to_read[head_slot] == '0);
 
   for (genvar p = 0; p < 2; p++) begin : gen_result_checks
+    // The finalizer's pipe p carries only results whose staging entry (element)
+    // has parity p; the write paths above rely on it.
+    pipe_carries_its_parity: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      result_valid[p] |-> result_bank[p] == 1'(p));
+
     no_staging_overwrite: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       stage_request[p] && result_ready[p] |-> !staged[result_beat[p]][result_element[p]]);
 
