@@ -92,3 +92,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_beat_cycles"
 max = 4.04
+
+# frozen outline: 212.544 x 177.120 um at 1.2:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37646
