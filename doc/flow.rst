@@ -1,0 +1,267 @@
+Cyanite-RRE flow guide
+======================
+
+Cyanite-RRE was the first block of the NIC to go through this flow, and the blocks after it inherit its scripts. The flow is a chain of make rules with one script per stage. Each stage reads the database that the stage before it saved under ``build/`` and saves its own, so any stage can be run again alone and its result opened in OpenROAD. ``FLOW_HOME`` must name the installed flow with the ASAP7 platform, and the kit is read from there at build time. The tool that runs each step and its version are listed in Tools, the page of the ``tools/`` folder.
+
+Stages
+------
+
+Every layout stage saves ``cyanite_rre.odb`` and ``cyanite_rre.def`` in its own folder under ``build/``. Figures files hold one figure a line, as ``key value`` or ``key corner group value``, in ps and um, so the run table can be built from them alone. ``make backend-figures`` prints those of the clock tree and later stages, and fails when one is missing.
+
+================================  ===========================  ==================  =========================  ===================================
+Stage                             Script                       Reads               Writes under ``build/``    Figures
+================================  ===========================  ==================  =========================  ===================================
+Technology set-up                 ``flow/tech/make_tech.py``   the kit             ``tech/``                  ``tech/summary.json``
+Synthesis                         ``tools/synth.tcl``,         RTL, ``func.sdc``,  ``synth/cyanite_rre.v``,   ``synth/summary.txt``,
+                                  ``tools/synth_summary.py``   ``tech/``           ``synth/stages/``          ``synth/summary.json``
+Floorplan                         ``flow/floorplan.tcl`` with  netlist             ``floorplan/``             ``floorplan/floorplan.txt``
+                                  ``pins.tcl``, ``pdn.tcl``
+Scan swap                         ``flow/scan_swap.tcl``       ``floorplan/``      ``scan/``                  a ``scan swap:`` line in
+                                                                                                              ``scan/scan_swap.log``
+Global placement and scan stitch  ``flow/place.tcl`` with      ``scan/``           ``place/global/``,         ``place:`` and ``scan stitch:``
+                                  ``scan_stitch.tcl``                              ``place/scan_chains.txt``  lines in ``place/global/place.log``
+Detailed placement                ``flow/detail_place.tcl``    ``place/global/``   ``place/`` with netlist,   ``place/placement.txt``
+                                                                                   ``layout_settings.txt``
+Clock tree                        ``flow/cts.tcl``,            ``place/``          ``cts/`` with netlist      ``cts/tree.txt``, ``cts/cts.txt``,
+                                  ``flow/clock_report.tcl``                                                   ``cts/clock_{ss,tt,ff}.txt``
+Global route                      ``flow/route.tcl`` (global)  ``cts/``            ``route/global/``          ``route/global/global_route.txt``
+Detailed route with repair        ``flow/route.tcl`` (detail)  ``route/global/``   ``route/`` with netlist,   ``route/route.txt``
+                                                                                   SPEF
+ECO                               ``flow/eco.tcl``             ``route/``          ``eco/`` with SPEF         ``eco/eco_before.txt``,
+                                                                                                              ``eco/eco.txt``
+Finish                            ``flow/finish.tcl``,         ``eco/``            ``final/`` with netlist,   ``final/final.txt``,
+                                  ``flow/clock_report.tcl``                        SDC, SPEF per corner       ``final/clock_{ss,tt,ff}.txt``
+GDS merge                         ``flow/merge_gds.py``        final DEF           ``final/cyanite_rre.gds``  last line of ``final/gds.log``
+Views                             ``flow/views.tcl``,          ``final/``          ``views/``                 ``views check:`` lines in
+                                  ``flow/views.mk``                                                           ``views/work/check/``
+================================  ===========================  ==================  =========================  ===================================
+
+The stages do the following.
+
+Technology set-up
+    Builds the merged views, tracks and cell lists described below.
+
+Synthesis
+    Maps the RTL at the slow corner with LVT cells only (``SYNTH_VT`` in ``tools/flow.mk``), keeps the registers by name and the instantiated clock gates, and leaves register paths 5% of extra derate as room for layout. The summary fails when a flop has no scan twin or the netlist does not hold the expected SRAMs. The netlist is copied to ``synth/`` only when its content changes.
+
+Floorplan
+    Sizes the core from the netlist's cell and macro area at the starting utilization, counting every flop that will be swapped at its scan twin's size, then places the macros, rows and taps, builds the power grid and places the pins. The derivation is in Cyanite-RRE specification, Floorplan.
+
+Scan swap
+    Rebuilds every flop, except those of the reset synchronizers, as its scan twin on the same nets, with SE on ``scan_en``. A register without a twin stops the stage.
+
+Global placement and scan stitch
+    Fences the host-pipe cells, places once for wire length, stitches the chains on that placement and writes their order, then places again with timing and repairs slew and load on the placement estimate.
+
+Detailed placement
+    Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
+
+Clock tree
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+
+Global route
+    Routes with a quarter of the M2 to M7 tracks held back, repairs on the global routes and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
+
+Detailed route with repair
+    Routes, repairs timing on extracted wires, runs the router's checker over the whole die, and fails on an unrouted net. The database is saved before extraction, which would drop the router's patches.
+
+ECO
+    Times the routed block on sign-off's parasitics when ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` are given, else on its own extraction, and mends only the ends below ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (both 0 ps by default) and the slew, load and fanout misses. Cells that did not change stay locked, and only the touched nets are routed again. With nothing to mend the database passes unchanged.
+
+Finish
+    Fills every row with decaps and fillers, offering each flavour so that a gap can take its neighbours' threshold voltage. It checks the routing again, writes the DEF, the netlist without fill and the SDC, and extracts once. The kit's extraction rules hold one model, so the three SPEF files differ only in name.
+
+GDS merge
+    KLayout streams the final DEF with the platform's layer map and copies in the kit's cell layouts. The SRAM cells stay empty, since the kit has no layout for them. A missing cell layout or port label fails the merge, and the same DEF always gives the same file.
+
+Views
+    Abstract, timing model per corner and copies of the final files, each read back by ``make views``. Their content is in Cyanite-RRE integration notes, Hand-off views.
+
+``make place`` and ``make final`` also write a layout picture (``layout.png``) of their DEF with OpenROAD.
+
+Rebuilds
+--------
+
+Three stages carry a content stamp in ``build/stamps/``: the technology set-up, synthesis and ECO. When make reads the Makefile it hashes each stamped stage's files and settings, and it rewrites the stamp only when the hash differs, so a touched or freshly checked-out file does not start the stage and an edited one does. The technology set-up and synthesis in turn rewrite an output only when its content changes, so an unchanged Liberty or netlist keeps its date and the layout does not run again for it.
+
+=================  ===========================================================  ==================================
+Stamp              Files hashed                                                 Settings hashed
+=================  ===========================================================  ==================================
+``tech``           ``make_tech.py``, the kit's NLDM Liberty, SRAM Liberty,      the kit's path
+                   LEF and track file
+``synth``          RTL, ``tools/synth.tcl``, the four SDC files                 the synthesis command line (top,
+                                                                                lanes, Vt, threads) and RTL list
+``eco``            ``flow/eco.tcl``, ``ECO_SPEF_SS``, ``ECO_SPEF_FF``           ``ECO_SETUP_MARGIN``,
+                                                                                ``ECO_HOLD_MARGIN``
+=================  ===========================================================  ==================================
+
+The other stages follow make's usual dates. Each depends on the previous stage's database and on its own scripts, so editing or touching a script runs its stage and every stage after it again, since each saves a new database.
+
+======================  ====================================================================
+Stage                   Runs again when this changes (besides the previous database)
+======================  ====================================================================
+Every layout stage      ``flow/layout_setup.tcl``, ``flow/layer_rc.tcl``, a file of
+                        ``build/tech/``, any of the four SDC files
+Floorplan               ``floorplan.tcl``, ``pins.tcl``, ``pdn.tcl``, the netlist
+Scan swap               ``scan_swap.tcl``
+Global placement        ``place.tcl``, ``scan_stitch.tcl``
+Detailed placement      ``detail_place.tcl``
+Clock tree and later    ``flow/backend_setup.tcl``, ``tools/backend_hooks.tcl``
+Clock tree              ``cts.tcl``
+Both route steps        ``route.tcl``
+ECO                     its stamp, ``eco.tcl``
+Finish                  ``finish.tcl``
+Clock reports           ``clock_report.tcl``, and at finish the SPEF of the corner
+GDS merge               the final DEF, ``merge_gds.py``, the set-up's LEF
+Views                   the final database, ``views.tcl``, the SPEF and SDC
+======================  ====================================================================
+
+No layout stage depends on ``tools/flow.mk``, and no stage on the kit's extraction rules or on the sign-off command's SDC helper that the constraints source. After a change there, remove the stages' folders. ``make clean-front`` removes the set-up, synthesis, equivalence and lint, ``make clean-backend`` the clock tree to the final stage, and ``make clean-views`` the views. No target removes ``floorplan/``, ``scan/`` or ``place/``.
+
+These targets group the stages and checks.
+
+=====================  ==================================================================================
+Target                 Runs
+=====================  ==================================================================================
+``tech``               The technology set-up
+``synth``              Set-up and synthesis (the default target)
+``place``              Through detailed placement, and its picture
+``cts``                Through the clock tree, with the clock reports at SS, TT and FF
+``route``              Through detailed routing (``global-route`` stops before it)
+``final``              Through finish: DEF, netlist, SDC, SPEF per corner, GDS, picture, clock reports
+``views``              The hand-off views and their read-back (``views-check`` reads back only)
+``check-floorplan``    The floorplan check on the scan DEF (starting utilization) and on the placed DEF
+                       (placed utilization, host pipe, scan chains), in OpenROAD
+``check-place``        The placed database against the func and shift constraints, its macros and supplies
+``equiv``              Equivalence of the synthesized and the placed netlist with the RTL
+``own-checks``         The project's own sign-off checks on ``build/$(OWN_STAGE)``, final by default
+``ci``                 Lint, the model's tests, sign-off's function checks, ``place`` with both checks
+                       above, ``equiv`` and sign-off's early check of the placed DEF
+``signoff``            ``final``, the bump feed points, the whole sign-off command and ``own-checks``
+=====================  ==================================================================================
+
+Note that ``make signoff`` rewrites the committed ``signoff/power_sources.toml`` from the final DEF.
+
+Technology set-up
+-----------------
+
+``make tech`` writes the set-up into ``build/tech/`` from the installed platform, so nothing of the kit is copied into the repository. ``tech.tcl`` gathers every path, layer and list for the scripts.
+
+For each corner (SS, TT, FF) the generator merges the fifteen NLDM libraries of the five cell families at LVT, RVT and SLVT into one Liberty (``lib/ss.lib`` and so on), with one characterization release per family. The kit's later SIMPLE RVT FF library is left out because it has no SS and TT twins. A template that shares a name with an earlier one but differs is renamed for its source, and differing units or a cell defined twice stop the set-up. Each SRAM has one typical Liberty, which is copied unchanged and serves every corner, and the constraints derate it. The technology LEF is copied, and the cell LEFs of the three flavours and the SRAM LEFs are merged into ``lef/cells.lef``. ``verilog/blackboxes.v`` holds port-only modules of every cell and SRAM for lint.
+
+The tracks of M1 to M7 come from the platform's track file, because its offsets, not the LEF's, put the M4 tracks through the SRAM pins. Each layer's pitch is held to the LEF (except M2, which runs several offsets within one row pitch), and every SRAM signal pin must lie on M4, centred on an M4 track. M8 and M9 get no tracks. ``tech.tcl`` sets the signal layers to M2 to M7, the SRAM pin layer to M4 and the pin layers to M4 (horizontal) and M5 (vertical). The stage scripts set clock nets to M4 to M7 themselves, and ``pins.tcl`` names its own layers (M4 and M6, M5 and M7).
+
+The lists below come from ``make tech`` at commit 9a9da5e. Each line of ``cells/dont_use_reasons.tsv`` gives a barred cell with its reason, and a cell barred for two reasons carries the first.
+
+==================  =======  =============================================================  ================================
+List                Entries  Holds                                                          Read by
+==================  =======  =============================================================  ================================
+Don't-use           270      Cells barred, by reason in the next table                      Synthesis, every layout stage
+Clock buffers       7        BUFx4, BUFx6f, BUFx8, BUFx12, BUFx12f, BUFx16f, BUFx24 (LVT)   no stage
+Clock inverters     6        CKINVDCx5p33 to CKINVDCx20 (LVT)                               no stage
+Hold buffers        2        BUFx2 in RVT and LVT                                           no stage
+Tie cells           2        TIEHIx1 (pin H) and TIELOx1 (pin L), LVT                       Synthesis
+Tap cell            1        TAPCELL (LVT), also used as end cap                            Floorplan
+Filler cells        2        FILLER, FILLERxp5 (LVT)                                        Finish, in every flavour
+Decap cells         5        DECAPx10, x6, x4, x2, x1 (LVT)                                 Finish, in every flavour
+Scan twins          18       DFFHQNx1 to x3 and DFFLQNx1 to x3 with SDFH and SDFL of the    Scan swap, floorplan, synthesis
+                             same drive, in each flavour                                    summary, floorplan check
+==================  =======  =============================================================  ================================
+
+The generator checks that no clock or hold buffer is barred and that each tie pin's function is constant. A scan pair is listed only when, at every corner, both cells clock on the same edge and have the same outputs, the twin adds only SE and SI, and it loads D with SE low and SI with SE high. The clock tree stage names its own buffers instead of reading the clock list, and the repairs choose their own hold buffers.
+
+==========================================================  =====  ==========================================
+Don't-use reason (as the generator writes it)               Cells  Which cells
+==========================================================  =====  ==========================================
+weak drive, barred by the platform to ease routing          189    drive strength with ``xp`` or ``x1p`` in
+                                                                   the name, the platform's own rule, which
+                                                                   also takes NAND2x1p5 and NOR2x1p5
+clock gate, placed only by explicit instance                30     ICG cells
+scan flop, placed only by the scan swap                     24     SDFH and SDFL, x1 to x4
+latch, full scan has no functional latch                    18     DHL and DLL
+no scan twin with the same output                           6      DFFHQx4 and DFFLQx4 (Q output)
+asynchronous set or clear, no scan twin                     3      DFFASRHQNx1
+no layout view                                              0
+==========================================================  =====  ==========================================
+
+Synthesis also bars every flavour that ``SYNTH_VT`` does not name. The layout stages lift the bar on the scan flops, because those exist from the scan swap on and the repairs must be able to size them.
+
+A new block
+-----------
+
+A new block brings its own floorplan, constraints, sign-off configuration and limits, and inherits the technology set-up, the stage scripts, the hooks in ``tools/`` and the own checks. The wire model is inherited only as a start and must be fitted again on the new block.
+
+==========================  ============================================  =================================================
+The block sets              Where                                         Notes
+==========================  ============================================  =================================================
+Top, RTL, size parameter    ``Makefile``, ``design.json``                 ``TOP``, ``RTL_FILES``, ``LANES``, the SRAM count
+                                                                          given to the synthesis summary
+SRAMs                       ``MACROS`` in ``make_tech.py``, the kit       The set-up knows only the two fakeram sizes
+                            files in the ``Makefile``
+Outline                     ``flow/floorplan.tcl``                        Starting utilization, aspect, die margin, macro
+                                                                          step
+Macro placement             ``flow/floorplan.tcl``                        Regions, spines, halos, tap distance
+Pins                        ``flow/pins.tcl``                             Edges, layers, scan ports
+Power grid                  ``flow/pdn.tcl``                              Straps, mesh widened over the macros, macro grid
+Placement                   ``flow/place.tcl``                            Host-pipe fences, density
+Scan chains                 ``flow/scan_stitch.tcl``                      Chains per clock and their ports
+Constraints                 ``constraints/``                              One file per mode, shared drive, load and
+                                                                          derates, reset bounds, a reason for every
+                                                                          exception
+Cell counts, utilization    ``signoff/<top>.limits.toml``,                Planned size, 51% to 53% at the start, at most
+                            ``check_floorplan.tcl``, ``own.mk``           62% placed
+Floorplan check             ``flow/check_floorplan.tcl``                  Checks this block's shape, written anew
+Sign-off                    ``signoff/<top>.toml``,                       Modes, macro models, inserted scan, crossings,
+                            ``signoff/<top>.limits.toml``                 the specification's locked limits
+Bump grid                   ``signoff/scripts/power_sources.py``          Pad, pitch and first pads
+Own check limits            ``OWN_*`` in ``signoff/own.mk``               Also the chain count that ``own-scan`` expects
+Stage margins               ``signoff/stage_margins.csv``                 From the block's own runs
+Route start                 ``ROUTE_START_WNS_PS`` in                     2% of the core period
+                            ``flow/backend.mk``
+==========================  ============================================  =================================================
+
+==========================  ============================================  =================================================
+The block inherits          Where                                         Notes
+==========================  ============================================  =================================================
+Technology set-up           ``flow/tech/make_tech.py``                    Only ``MACROS`` changes
+Stage scripts               the rest of ``flow/``                         After the names in the next table are changed
+Tool command lines, hooks   ``tools/``                                    Synthesis script, repair after routing, the
+                                                                          tree's limits, the router's checker
+Wire model                  ``flow/layer_rc.tcl``,                        Fitted again from the block's routed runs
+                            ``flow/tech/layer_rc.py``
+Own checks                  ``signoff/own.mk``, ``signoff/scripts/``,     Scan shift, Vt mix, outline, IR drop, layer RC,
+                            ``flow/ir_drop.tcl``,                         stage margins, four-state reset
+                            ``flow/rc_correlation.tcl``
+==========================  ============================================  =================================================
+
+The inherited scripts still name parts of this block. These must be changed to match the new one.
+
+==========================================  ==========================================================
+Name                                        Scripts
+==========================================  ==========================================================
+Design name ``cyanite_rre``                 ``flow/layout_setup.tcl``
+Reset synchronizers (``*reset_sync*``)      ``flow/layout_setup.tcl``
+Clocks ``clk_core`` and ``clk_host``        ``flow/scan_stitch.tcl``, ``detail_place.tcl``,
+                                            ``backend_setup.tcl``, ``cts.tcl``, ``eco.tcl``,
+                                            ``clock_report.tcl``
+Scan enable ``scan_en``                     ``flow/scan_swap.tcl``, ``route.tcl``, ``clock_report.tcl``,
+                                            ``views.mk``
+Reset ports                                 ``flow/clock_report.tcl``
+Host pipe and host bus                      ``flow/place.tcl``
+Fakeram macros and their lanes              ``flow/layout_setup.tcl``, ``pdn.tcl``, ``backend.mk``
+Size parameter ``RRE_LANES``                ``tools/synth.tcl``, ``tools/flow.mk``
+Clocks and scan outputs of equivalence      ``Makefile``
+18 scan chains                              ``signoff/own.mk``
+==========================================  ==========================================================
+
+Refitting the wire model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by every layout stage and by the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. ``make own-rc`` on a routed block compares the estimate with extraction and writes a table of every net (``build/own/rc/nets.tsv``). It empties its folder on every run, so each table must be copied out before the next. The fit pools the tables of all runs given to it:
+
+::
+
+   python3 flow/tech/layer_rc.py --lef build/tech/lef/tech.lef --out flow/layer_rc.tcl \
+     --run NAME=TABLE --run NAME=TABLE ...
+
+It fits per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values, and it fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers. The new file names its runs in its header and is committed with the generator. Since every layout stage reads it, a refit runs the flow again from the floorplan. On this block three routed runs were pooled before the per-layer part of the check passed (run record Layer RC correlation).

@@ -39,6 +39,7 @@ Power on the workload is 75.1 mW, of which the SRAMs take 58.6 mW. Power and IR 
 | [doc/specification.rst](doc/specification.rst) | The design: number format, units, pipelines, memories, clocks and resets, floorplan, power grid, flow results |
 | [doc/interface.rst](doc/interface.rst) | Ports, packets, error codes, ordering, resets and results, as the testbench checks them |
 | [doc/integration.rst](doc/integration.rst) | Clocks, resets, port budgets, pin sides, scan, bump grid, SRAM power figures, hand-off views |
+| [doc/flow.rst](doc/flow.rst) | The flow for the next block: stages, what each target rebuilds, the technology set-up, and what a block sets against what it inherits |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
 | [runs/](runs/) | The table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools behind synthesis, layout, simulation and equivalence, their versions and which step each runs |
