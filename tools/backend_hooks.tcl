@@ -5,11 +5,28 @@ proc clock_tree_limits {slew skew} {
   return [list -max_slew $slew -max_skew $skew]
 }
 
+# Detailed routing without the router's timing mode. With it, the router gives
+# late nets free neighbouring tracks that no estimate before routing sees, and
+# the worst paths came out up to 31 ps faster than estimated. Late nets get
+# their layers at global routing and their repair on the global-route estimate.
+proc route_in_detail {drc_file} {
+  detailed_route -output_drc $drc_file -verbose 1 -no_timing
+}
+
+# Repair on the global routes gives long late nets a rule that keeps the next
+# tracks free, so that the room which the detailed router would otherwise give
+# them unseen is part of the estimate.
+proc late_net_rules {} {
+  set_opt_config -wide_late_nets 1
+}
+
 # Timing repair on extracted wires: each round repairs, routes the changed nets
-# again and extracts, and a round that loses is taken back.
+# again and extracts, and a round that loses is taken back. Its routing is
+# without the timing mode too, and late long nets are not moved up to faster
+# layers after global routing.
 proc repair_after_route {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -route_args [list -no_timing] -skip_layers
 }
 
 # The router's check of the whole die. It returns the marker count and how

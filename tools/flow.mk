@@ -8,7 +8,7 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_VT = LVT
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) top $(TOP) files $(1) lanes $(LANES) tech $(TECH) sdc $(SYNTH_SDC) \
-  out $(2) threads $(THREADS) vt "$(SYNTH_VT)"
+  rc $(SYNTH_RC) out $(2) threads $(THREADS) vt "$(SYNTH_VT)"
 SYNTH_SUMMARY = $(PYTHON) tools/synth_summary.py
 
 # equivalence reference from the RTL: $(call SYNTH_REFERENCE,output,outputs to leave out)

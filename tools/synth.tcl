@@ -1,7 +1,7 @@
 # Synthesis at the slow corner: gatesyn tools/synth.tcl key value ...
 
 array set option $argv
-foreach key {top files lanes tech sdc out threads vt} {
+foreach key {top files lanes tech sdc rc out threads vt} {
   if {![info exists option($key)]} {
     puts stderr "synth.tcl: missing option $key"
     exit 2
@@ -16,7 +16,11 @@ set_thread_count $option(threads)
 # libraries, standard cells first since the first sets the units
 read_liberty {*}$tech(lib,ss)
 read_lef {*}$tech(lef)
+
+# Wire values: the platform's for the layers that the fitted model leaves out
+# (M1, M8, M9), then the layout's own fitted values, as every layout stage uses
 flow_source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
+flow_source $option(rc)
 
 # Vt use: the base Vt always, the others only where named
 set barred $tech(dont_use)
