@@ -29,6 +29,10 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum $(2) 2>&1; echo '$(3)'; 
 
 .PHONY: tech synth equiv equiv-synth equiv-place lint lint-verilator lint-synthesis clean-front
 
+# $(call sources,name,files): a stamp that changes with the files' content and the
+# layout tool's command line only
+sources = $(call stamp,sources_$(1),$(2),$(PNR))
+
 # technology set-up
 TECH = $(BUILD)/tech
 TECH_SCRIPT = flow/tech/make_tech.py
@@ -56,7 +60,8 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/resets.sdc
-SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(call SYNTH_RUN,,) $(RTL_FILES))
+SYNTH_RC = flow/layer_rc.tcl
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_RC),$(call SYNTH_RUN,,) $(RTL_FILES))
 
 synth: $(SYNTH_NETLIST)
 

@@ -4,7 +4,8 @@ include tools/backend_tools.mk
 
 KLAYOUT ?= klayout
 BACKEND_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS)
-BACKEND_COMMON = flow/backend_setup.tcl $(BACKEND_HOOKS) $(LAYOUT_COMMON)
+BACKEND_SOURCES = flow/backend_setup.tcl $(BACKEND_HOOKS) tools/backend_tools.mk $(LAYOUT_SOURCES)
+BACKEND_COMMON = $(LAYOUT_COMMON)
 CLOCK_CORNERS = ss tt ff
 
 CTS_DIR = $(BUILD)/cts
@@ -38,19 +39,19 @@ overflow = awk '/Final congestion report/ { table = 1 } table && /^Total/ { valu
   END { if (value == "") exit 1; print "overflow", value }' $(1) >> $(2)
 
 # clock tree
-$(CTS_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).odb flow/cts.tcl $(BACKEND_COMMON)
+$(CTS_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).odb $(call sources,cts,flow/cts.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(call run_stage,flow/cts.tcl,$<,$(CTS_DIR),cts)
 	cat $(CTS_DIR)/cts.txt
 
 $(CTS_DIR)/$(TOP).def $(CTS_DIR)/$(TOP).v: $(CTS_DIR)/$(TOP).odb ;
 
-$(CTS_DIR)/clock_%.txt: $(CTS_DIR)/$(TOP).odb flow/clock_report.tcl $(BACKEND_COMMON)
+$(CTS_DIR)/clock_%.txt: $(CTS_DIR)/$(TOP).odb $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_REPORT=$@ \
 	  $(STA) flow/clock_report.tcl > $(CTS_DIR)/clock_$*.log 2>&1 || { tail -20 $(CTS_DIR)/clock_$*.log; exit 1; }
 	cat $@
 
 # global routing, whose overflow must be zero before detailed routing starts
-$(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb flow/route.tcl $(BACKEND_COMMON)
+$(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb $(call sources,global_route,flow/route.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(call run_stage,flow/route.tcl,$<,$(GLOBAL_ROUTE_DIR),global_route,ROUTE_STEP=global)
 	$(call overflow,$(GLOBAL_ROUTE_DIR)/global_route.log,$(GLOBAL_ROUTE_DIR)/global_route.txt)
 	cat $(GLOBAL_ROUTE_DIR)/global_route.txt
@@ -61,7 +62,7 @@ $(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb flow/route.tcl $(BACKEND_C
 # repair after routing can still close.
 ROUTE_START_WNS_PS = -20
 
-$(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb flow/route.tcl $(BACKEND_COMMON)
+$(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb $(call sources,route,flow/route.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	awk -v least=$(ROUTE_START_WNS_PS) '$$1 == "setup_wns_ps" && $$4 < least { bad = 1; \
 	  print "route: setup slack on the global routes is", $$4, "ps on", $$3, "at", $$2 ", under", least } \
 	  END { exit bad }' \
@@ -73,19 +74,19 @@ $(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb flow/route.tcl $(BACKEND
 # fails. Its stamp follows the parasitics and margins given to it.
 ECO_STAMP := $(call stamp,eco,flow/eco.tcl $(ECO_SPEF_SS) $(ECO_SPEF_FF),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
-$(ECO_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).odb $(ECO_STAMP) flow/eco.tcl $(BACKEND_COMMON) $(ECO_SPEF_SS) $(ECO_SPEF_FF)
+$(ECO_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).odb $(ECO_STAMP) $(call sources,eco_scripts,$(BACKEND_SOURCES)) $(BACKEND_COMMON) $(ECO_SPEF_SS) $(ECO_SPEF_FF)
 	$(call run_stage,flow/eco.tcl,$<,$(ECO_DIR),eco,ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	cat $(ECO_DIR)/eco.txt
 
 # fill, final views and parasitics
-$(FINAL_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).odb flow/finish.tcl $(BACKEND_COMMON)
+$(FINAL_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).odb $(call sources,finish,flow/finish.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(call run_stage,flow/finish.tcl,$<,$(FINAL_DIR),finish)
 	cat $(FINAL_DIR)/final.txt
 
 $(FINAL_VIEWS): $(FINAL_DIR)/$(TOP).odb ;
 
-$(FINAL_DIR)/clock_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_%.spef flow/clock_report.tcl $(BACKEND_COMMON)
+$(FINAL_DIR)/clock_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_%.spef $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_SPEF=$(FINAL_DIR)/$(TOP)_$*.spef CLOCK_REPORT=$@ \
 	  $(STA) flow/clock_report.tcl > $(FINAL_DIR)/clock_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/clock_$*.log; exit 1; }
 	cat $@
@@ -94,14 +95,14 @@ $(FINAL_DIR)/clock_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_%.spef flo
 # layouts merged in as instances, and the SRAMs as the platform gives them
 GDS_CELLS = $(foreach flavour,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def $(call sources,merge_gds,flow/merge_gds.py) $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef
 	$(KLAYOUT) -zz -rd design_def=$< -rd out=$@ -rd top=$(TOP) -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef)" -rd gds="$(GDS_CELLS)" \
 	  -rd allow_empty='fakeram_.*' -r flow/merge_gds.py > $(FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -1 $(FINAL_DIR)/gds.log
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def $(call sources,picture,flow/picture.tcl)
 	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }

@@ -142,3 +142,71 @@ proc append_figure {file line} {
   close $out
 }
 
+
+# Scan-enable tree
+#
+# scan_en is constant under the case analysis of both modes, so repairs leave
+# its tree alone and the timer does not check its slew. The stage that builds
+# or loads the tree repairs it with the case lifted, and each later stage
+# checks it against every mode's constraints.
+proc scan_enable_pins {} {
+  set block [ord::get_db_block]
+  set names {}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_constraints
+}
+
+proc check_scan_enable {figures} {
+  set names [scan_enable_pins]
+  if {[llength $names] < 2} {
+    error "scan enable: no tree found behind scan_en"
+  }
+  foreach sdc [env_value LAYOUT_MODE_SDCS] {
+    read_sdc $sdc
+    unset_case_analysis [get_ports scan_en]
+    set worst 0.0
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "scan enable: no pin $name in the timer"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set failing {}
+    foreach line [split $text "\n"] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words end] eq "(VIOLATED)" && [lindex $words 0] in $names} {
+        lappend failing [lindex $words 0]
+      }
+    }
+    set mode [file rootname [file tail $sdc]]
+    append_figure $figures [format "scan_enable_slew_ps %s %.1f" $mode $worst]
+    append_figure $figures "scan_enable_violations $mode [llength $failing]"
+    if {[llength $failing] > 0} {
+      error "scan enable: [llength $failing] pins of the tree break a limit in $mode mode, first [lindex $failing 0]"
+    }
+  }
+  read_constraints
+}

@@ -54,13 +54,6 @@ if {[llength $port_buffers] > 0} {
 }
 puts "cts: [llength $port_buffers] ports got a buffer"
 
-# Clock wires
-#
-# The tree is routed on M4 and up, so it is estimated with M5's values. The
-# platform's clock value has 2.7 times M5's resistance and gives a deeper
-# tree than is needed.
-set_wire_rc -clock -layer M5
-
 # Tree
 #
 # Skew is bounded because sign-off holds the registers at the ports close to
@@ -126,6 +119,7 @@ foreach {pin latency} $macros {
 # The hold margin is room for what routing and extraction change in the
 # tree.
 repair_timing -setup_margin 10 -hold_margin 8
+repair_scan_enable
 detailed_placement
 check_placement -verbose
 
@@ -144,3 +138,4 @@ foreach corner $corners {
 }
 save_stage $out
 write_verilog $out/$design.v
+check_scan_enable $out/cts.txt

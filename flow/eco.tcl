@@ -108,7 +108,7 @@ if {$setup_misses + $hold_misses + $limit_misses == 0} {
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  route_in_detail $out/route_drc.rpt
   check_placement -verbose
 }
 
@@ -126,3 +126,4 @@ append_figure $out/eco.txt "drc_markers_at_macros $macro_markers"
 append_figure $out/eco.txt "eco_setup_misses $setup_misses"
 append_figure $out/eco.txt "eco_hold_misses $hold_misses"
 append_figure $out/eco.txt "eco_limit_misses $limit_misses"
+check_scan_enable $out/eco.txt

@@ -4,8 +4,13 @@ OPENROAD ?= openroad
 
 LAYOUT_SDC = constraints/func.sdc
 LAYOUT_RC = flow/layer_rc.tcl
-LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC)
-LAYOUT_COMMON = flow/layout_setup.tcl $(LAYOUT_RC) $(TECH_FILES) $(SDC_FILES)
+LAYOUT_MODE_SDCS = constraints/func.sdc constraints/shift.sdc
+LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC) \
+  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)"
+# Scripts and settings count by content through a stamp, so a new checkout of
+# the same files does not run the layout again. Generated files count by date.
+LAYOUT_SOURCES = flow/layout_setup.tcl $(LAYOUT_RC) $(SDC_FILES) tools/flow.mk
+LAYOUT_COMMON = $(TECH_FILES)
 
 FLOORPLAN_DIR = $(BUILD)/floorplan
 SCAN_DIR = $(BUILD)/scan
@@ -19,31 +24,31 @@ scan-swap: $(SCAN_DIR)/$(TOP).odb
 global-place: $(GLOBAL_DIR)/$(TOP).odb
 place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/layout.png
 
-$(FLOORPLAN_DIR)/$(TOP).odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_COMMON)
+$(FLOORPLAN_DIR)/$(TOP).odb: $(SYNTH_NETLIST) $(call sources,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(FLOORPLAN_DIR)
 	$(LAYOUT_ENV) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_OUT=$(FLOORPLAN_DIR) \
 	  $(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	cat $(FLOORPLAN_DIR)/floorplan.txt
 
-$(SCAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+$(SCAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).odb $(call sources,scan_swap,flow/scan_swap.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(SCAN_DIR)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(SCAN_DIR) \
 	  $(PNR) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
 
-$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(GLOBAL_DIR)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(GLOBAL_DIR) LAYOUT_CHAINS=$(PLACE_DIR)/scan_chains.txt \
 	  $(PNR) flow/place.tcl > $(GLOBAL_DIR)/place.log 2>&1 || { tail -20 $(GLOBAL_DIR)/place.log; exit 1; }
 	grep -E '^(place|scan stitch):' $(GLOBAL_DIR)/place.log
 
-$(PLACE_DIR)/$(TOP).odb: $(GLOBAL_DIR)/$(TOP).odb flow/detail_place.tcl $(LAYOUT_COMMON)
+$(PLACE_DIR)/$(TOP).odb: $(GLOBAL_DIR)/$(TOP).odb $(call sources,detail_place,flow/detail_place.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(PLACE_DIR) \
 	  $(PNR) flow/detail_place.tcl > $(PLACE_DIR)/detail_place.log 2>&1 || { tail -20 $(PLACE_DIR)/detail_place.log; exit 1; }
 	cat $(PLACE_DIR)/placement.txt
 
 $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(PLACE_DIR)/layout_settings.txt: $(PLACE_DIR)/$(TOP).odb ;
 
-$(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).def $(call sources,picture,flow/picture.tcl)
 	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }

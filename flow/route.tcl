@@ -22,15 +22,10 @@ if {$step eq "global"} {
   write_figures $out/global_route_before_repair.txt global_route_before_repair
 
   # Repair on the global routes
+  late_net_rules
   repair_design
   repair_timing -setup_margin 5 -hold_margin 5
-
-  # The scan-enable tree is constant under this mode's case analysis, so the
-  # repairs since placement can load its inverters past the slew limit unseen.
-  # It is repaired once more with the case lifted.
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  read_constraints
+  repair_scan_enable
 
   global_route -start_incremental
   detailed_placement
@@ -41,9 +36,10 @@ if {$step eq "global"} {
   write_figures $out/global_route.txt global_route
   append_figure $out/global_route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
   save_stage $out
+  check_scan_enable $out/global_route.txt
 } elseif {$step eq "detail"} {
   # Detailed route
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  route_in_detail $out/route_drc.rpt
 
   # Repair on extracted wires, in ps
   set setup_margin 5
@@ -80,6 +76,7 @@ if {$step eq "global"} {
     report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
       -digits 1 > $out/hold_paths_$corner.rpt
   }
+  check_scan_enable $out/route.txt
 } else {
   error "route: unknown step $step"
 }

@@ -5,7 +5,7 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .sdc \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEWS_COMMON = flow/views.tcl flow/layout_setup.tcl $(TECH_FILES)
+VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl) $(TECH_FILES)
 VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_IN=$(FINAL_DIR)/$(TOP).odb
 
 # Warnings of an SDC line that matches nothing
