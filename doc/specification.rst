@@ -316,14 +316,14 @@ The flow measures two results on this block.
 Result              Measure                                                           Limit
 ==================  ================================================================  ==========
 Layer RC            Per-layer R and C used before routing against extraction, on      5% per
-                    each signal layer (M1 to M7) of the routed block                  layer
+                    each routed signal layer (M2 to M7) of the routed block           layer
 Path slack          Slack of the worst 200 setup paths of the routed block, timed      15 ps
                     with the pre-routing layer RC against extracted parasitics
 Stage margins       Fall in worst setup slack from placement, clock tree and          Each stage's
                     routing to sign-off, in the final run                             margin
 ==================  ================================================================  ==========
 
-Each stage margin is written from this block's runs, and the runs table gives the figures and the run that made each one. No run has been made yet.
+Signals are routed on M2 to M7, since M1 holds the cell pins and rails, so M1 carries no routed wire to judge. Each stage margin is written from this block's runs. The results of the release run, with the runs behind the wire model and the margins, are in Cyanite-RRE flow guide, Flow results.
 
 Sign-off
 --------
@@ -344,6 +344,7 @@ Both clocks in shift                       10 ns
 Port budgets                               As in Cyanite-RRE integration notes, Port
                                            budgets
 ``bench_beat_cycles``                      4.04 at most
+Die area                                   37,646 um2 at most (the frozen outline)
 =========================================  ============================================
 
 The command checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics and 5% OCV, port budgets and skew at the port registers, slew, capacitance and fanout, placement, routing, the power grid, static IR drop, DRC and LVS. The sign-off configuration names both reset pins as asynchronous inputs into their synchronizers.
