@@ -3,7 +3,8 @@
 VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .sdc \
+VIEW_MODES = func shift
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl) $(TECH_FILES)
 VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_IN=$(FINAL_DIR)/$(TOP).odb
@@ -29,16 +30,24 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP)_%.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The functional constraints as the final stage wrote them, with propagated
-# clocks and the port budgets taken at the routed tree. The driving cell loses
-# its library name, so that the file serves the Liberty of any corner.
-$(VIEWS_DIR)/$(TOP).sdc: $(FINAL_DIR)/$(TOP).sdc
-	mkdir -p $(VIEWS_DIR)
-	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $< > $@
+# Constraints of one mode, written as the final stage writes the functional
+# ones: both timing corners loaded, the SS parasitics read, propagated clocks,
+# and the port budgets taken at the routed tree. The driving cell loses its
+# library name, so that the file serves the Liberty of any corner.
+DRIVER_LIBRARY = '/^set_driving_cell/s/ -library [^ ]+//'
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_ss.spef $(SDC_FILES) $(VIEWS_COMMON)
+	mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE_SDC=$< VIEWS_SPEF=$(FINAL_DIR)/$(TOP)_ss.spef \
+	  VIEWS_OUT=$(VIEWS_WORK)/$*.sdc $(STA) flow/views.tcl > $(VIEWS_WORK)/constraints_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/constraints_$*.log; exit 1; }
+	if grep -E '$(SDC_UNMATCHED)' $(VIEWS_WORK)/constraints_$*.log; then \
+	  echo "views: the $* constraints name an object that the design lacks"; exit 1; fi
+	sed -E $(DRIVER_LIBRARY) $(VIEWS_WORK)/$*.sdc > $@
 
 # The timing models are written without port drivers, since the clock port's
 # driving cell would otherwise be counted into every arc.
-$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP).sdc
+$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -67,18 +76,25 @@ for file in $(VIEW_FILES); do \
   test -s $$file || { echo "views-check: $$file is missing or empty"; exit 1; }; \
 done
 mkdir -p $(VIEWS_CHECK_DIR)
+sed -E $(DRIVER_LIBRARY) $(FINAL_DIR)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_func.sdc \
+  || { echo "views-check: the func constraints differ from those of the final stage"; exit 1; }
+echo "views check: func constraints equal those of the final stage"
 $(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd top=$(TOP) \
   -r flow/check_gds.py > $(VIEWS_CHECK_DIR)/gds.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
 cat $(VIEWS_CHECK_DIR)/gds.log
 for corner in $(VIEW_CORNERS); do \
-  for step in layout model; do \
-    log=$(VIEWS_CHECK_DIR)/$${step}_$$corner.log; \
-    $(VIEWS_CHECK_ENV) CHECK_STEP=$$step CHECK_CORNER=$$corner \
+  for mode in $(VIEW_MODES); do \
+    log=$(VIEWS_CHECK_DIR)/layout_$${corner}_$$mode.log; \
+    $(VIEWS_CHECK_ENV) CHECK_STEP=layout CHECK_CORNER=$$corner CHECK_MODE=$$mode \
       $(STA) flow/views_check.tcl > $$log 2>&1 || { grep -v '^\[INFO' $$log | tail -20; exit 1; }; \
     if grep -E '$(SDC_UNMATCHED)' $$log; then \
-      echo "views-check: the constraints name an object that the netlist lacks"; exit 1; fi; \
+      echo "views-check: the $$mode constraints name an object that the netlist lacks"; exit 1; fi; \
     grep '^views check:' $$log; \
   done; \
+  log=$(VIEWS_CHECK_DIR)/model_$$corner.log; \
+  $(VIEWS_CHECK_ENV) CHECK_STEP=model CHECK_CORNER=$$corner \
+    $(STA) flow/views_check.tcl > $$log 2>&1 || { grep -v '^\[INFO' $$log | tail -20; exit 1; }; \
+  grep '^views check:' $$log; \
 done
 $(VIEWS_CHECK_ENV) CHECK_STEP=corners CHECK_CORNERS="$(VIEW_CORNERS)" \
   $(STA) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/corners.log 2>&1 \

@@ -27,6 +27,24 @@ if {$step eq "abstract"} {
   read_spef [env_value VIEWS_SPEF]
   write_timing_model -library_name ${design}_$corner -cell_name $design $out
 
+# Constraints of one mode
+#
+# The final stage writes the functional constraints with the slow and fast
+# corners loaded and the SS parasitics read, and the port budgets follow the
+# clock arrival that this gives, so every mode is written the same way.
+} elseif {$step eq "constraints"} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib $tech(lib,$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [env_value LAYOUT_IN]
+  read_spef [env_value VIEWS_SPEF]
+  set ::clock_tree_built 1
+  read_sdc [env_value VIEWS_MODE_SDC]
+  write_sdc $out
+
 } else {
   error "views: unknown step $step"
 }

@@ -129,9 +129,10 @@ proc compare_pins {what expected found} {
 
 set lef $views/$design.lef
 
-# Abstract, netlist, constraints and parasitics of one corner
+# Abstract, netlist, constraints of one mode and parasitics of one corner
 if {$step eq "layout"} {
   set corner [env_value CHECK_CORNER]
+  set mode [env_value CHECK_MODE]
 
   foreach file $tech(lef) {
     read_lef $file
@@ -203,11 +204,12 @@ if {$step eq "layout"} {
   compare_pins "netlist" [abstract_pins $lef] $ports
 
   # Constraints
-  read_sdc $views/$design.sdc
+  read_sdc $views/${design}_$mode.sdc
   set clocks [lmap clock [all_clocks] {get_name $clock}]
   if {[llength $clocks] == 0} {
-    fail "constraints: no clock"
+    fail "constraints: no clock in $mode"
   }
+  note "constraints: $mode clocks [lmap clock [all_clocks] {list [get_name $clock] [get_property $clock period]}] ps"
 
   # Parasitics
   #
@@ -252,9 +254,10 @@ if {$step eq "layout"} {
     foreach {side label} {max setup min hold} {
       set paths [find_timing_paths -path_group [list $clock] -path_delay $side -group_path_count 1]
       if {[llength $paths] == 0} {
-        fail "constraints: no $label path on $clock at $corner"
+        fail "constraints: no $label path on $clock at $corner in $mode"
       } else {
-        note [format "timing: %s %s slack %.1f ps at %s" $clock $label [get_property [lindex $paths 0] slack] $corner]
+        note [format "timing: %s %s slack %.1f ps at %s in %s" $clock $label [get_property [lindex $paths 0] slack] \
+          $corner $mode]
       }
     }
   }
