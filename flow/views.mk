@@ -82,6 +82,11 @@ echo "views check: func constraints equal those of the final stage"
 $(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd top=$(TOP) \
   -r flow/check_gds.py > $(VIEWS_CHECK_DIR)/gds.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
 cat $(VIEWS_CHECK_DIR)/gds.log
+$(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd def_file=$(FINAL_DIR)/$(TOP).def \
+  -rd lyt=$(KIT)/KLayout/asap7.lyt -rd top=$(TOP) -r flow/check_pins.py > $(VIEWS_CHECK_DIR)/pins.log 2>&1 \
+  || { grep '^views check:' $(VIEWS_CHECK_DIR)/pins.log | tail -20 || tail -20 $(VIEWS_CHECK_DIR)/pins.log; exit 1; }
+grep '^views check:' $(VIEWS_CHECK_DIR)/pins.log
+grep -q '^views check: pins passed$$' $(VIEWS_CHECK_DIR)/pins.log
 for corner in $(VIEW_CORNERS); do \
   for mode in $(VIEW_MODES); do \
     log=$(VIEWS_CHECK_DIR)/layout_$${corner}_$$mode.log; \
