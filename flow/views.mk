@@ -67,9 +67,17 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(VIEWS_DIR)/$(TOP)_%.spef $(
 
 # Read-back of every view. Nothing is rebuilt here, so a missing view fails.
 # scan_en is held by case analysis in the functional mode and has no arc in
-# the models.
-VIEWS_CHECK_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) CHECK_UNTIMED=scan_en
+# the models. The reset pins are bound in context by a path delay that no
+# model arc can carry, so their arcs are printed and not compared.
+VIEWS_CHECK_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) CHECK_UNTIMED=scan_en \
+  CHECK_ASYNCHRONOUS="rst_core_n rst_host_n"
 VIEWS_CHECK_DIR = $(VIEWS_WORK)/check
+
+# Models against in-context timing. The tolerance covers the linear load
+# interpolation of the models' output tables and their 0.01 ps rounding, and
+# stays well under the 8 ps hold uncertainty.
+ARC_CORNERS = $(VIEW_CORNERS)
+ARC_TOLERANCE_PS = 2
 
 define check_views
 for file in $(VIEW_FILES); do \
@@ -100,6 +108,18 @@ for corner in $(VIEW_CORNERS); do \
   $(VIEWS_CHECK_ENV) CHECK_STEP=model CHECK_CORNER=$$corner \
     $(STA) flow/views_check.tcl > $$log 2>&1 || { grep -v '^\[INFO' $$log | tail -20; exit 1; }; \
   grep '^views check:' $$log; \
+done
+for corner in $(ARC_CORNERS); do \
+  table=$(VIEWS_CHECK_DIR)/context_$$corner.txt; \
+  for step in context arcs; do \
+    log=$(VIEWS_CHECK_DIR)/$${step}_$$corner.log; \
+    $(VIEWS_CHECK_ENV) CHECK_STEP=$$step CHECK_CORNER=$$corner CHECK_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+      CHECK_TIMES=$$table CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_ARC_TOLERANCE_PS=$(ARC_TOLERANCE_PS) \
+      $(STA) flow/views_check.tcl > $$log 2>&1 || { grep -v '^\[INFO' $$log | tail -20; exit 1; }; \
+    if grep -E '$(SDC_UNMATCHED)' $$log; then \
+      echo "views-check: the model constraints name an object that the netlist lacks"; exit 1; fi; \
+    grep '^views check:' $$log; \
+  done; \
 done
 $(VIEWS_CHECK_ENV) CHECK_STEP=corners CHECK_CORNERS="$(VIEW_CORNERS)" \
   $(STA) flow/views_check.tcl > $(VIEWS_CHECK_DIR)/corners.log 2>&1 \

@@ -127,6 +127,39 @@ proc compare_pins {what expected found} {
   }
 }
 
+# Required times of an input, or arrival times of an output, by clock, as
+# {late_rise late_fall early_rise early_fall} with --- where there is none
+proc port_times {port} {
+  set command [expr {[get_property $port direction] eq "input" ? "report_required" : "report_arrival"}]
+  with_output_to_variable text [list $command -digits 3 $port]
+  set times [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock early_rise late_rise early_fall late_fall]} {
+      error "views check: unread line from $command [get_full_name $port]: $line"
+    }
+    dict set times $clock [list $late_rise $late_fall $early_rise $early_fall]
+  }
+  return $times
+}
+
+proc clock_ports {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}
+
+proc optional_list {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
 set lef $views/$design.lef
 
 # Abstract, netlist, constraints of one mode and parasitics of one corner
@@ -313,6 +346,307 @@ if {$step eq "layout"} {
   note "model at $corner: nom_voltage [header_value $model nom_voltage],\
     nom_temperature [header_value $model nom_temperature], latest clock-to-output $latest ps,\
     minimum period [lsort -stride 2 $periods] ps"
+
+# In-context port timing of one corner
+#
+# The block is timed with the constraints that its models were written
+# from, and each port's required or arrival times go to a table with the
+# die edge that the abstract puts the port on.
+} elseif {$step eq "context"} {
+  set corner [env_value CHECK_CORNER]
+
+  foreach file $tech(lef) {
+    read_lef $file
+  }
+  read_lef $lef
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} {
+    error "views check: $lef holds no $design"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set edges [dict create]
+  foreach mterm [$master getMTerms] {
+    set box [$mterm getBBox]
+    set sides {}
+    foreach {side touches} [list west [expr {[$box xMin] == 0}] east [expr {[$box xMax] == $width}] \
+                              south [expr {[$box yMin] == 0}] north [expr {[$box yMax] == $height}]] {
+      if {$touches} {
+        lappend sides $side
+      }
+    }
+    dict set edges [$mterm getName] [join $sides +]
+  }
+
+  foreach lib $tech(lib,$corner) {
+    read_liberty $lib
+  }
+  read_verilog $views/$design.v
+  link_design $design
+  read_sdc [env_value CHECK_MODEL_SDC]
+  read_spef $views/${design}_$corner.spef
+
+  set clocks [clock_ports]
+  set table [open [env_value CHECK_TIMES] w]
+  set rows 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clocks} {
+      continue
+    }
+    if {![dict exists $edges $name] || [dict get $edges $name] eq ""} {
+      error "views check: $name lies on no edge of the abstract"
+    }
+    dict for {clock times} [port_times $port] {
+      puts $table [list $name [get_property $port direction] [dict get $edges $name] $clock {*}$times]
+      incr rows
+    }
+  }
+  close $table
+  if {$rows == 0} {
+    error "views check: no port is timed in context at $corner"
+  }
+  note "context at $corner: $rows port and clock pairs"
+
+# Timing model against the in-context table
+#
+# The model is placed alone in a top of its own and timed with the same
+# constraints, less those that name the block's inside. Each input gets a
+# zero input delay on the clock that times it in context, since required
+# times do not depend on it. Differences are the model's figure less the
+# block's, for setup and hold required times at inputs and for late and
+# early arrival times at outputs.
+} elseif {$step eq "arcs"} {
+  set corner [env_value CHECK_CORNER]
+  set tolerance [env_value CHECK_ARC_TOLERANCE_PS]
+  set work [env_value CHECK_WORK]
+  set untimed [optional_list CHECK_UNTIMED]
+  set asynchronous [optional_list CHECK_ASYNCHRONOUS]
+
+  # In-context table
+  set context [dict create]
+  set in [open [env_value CHECK_TIMES]]
+  while {[gets $in line] >= 0} {
+    if {[catch {llength $line} count] || $count != 8} {
+      error "views check: unread line in the in-context table: $line"
+    }
+    lassign $line name direction edge clock
+    dict set context $name direction $direction
+    dict set context $name edge $edge
+    dict set context $name clocks $clock [lrange $line 4 end]
+  }
+  close $in
+  if {[dict size $context] == 0} {
+    error "views check: the in-context table at $corner is empty"
+  }
+
+  # The model in a top of its own
+  set model $views/${design}_$corner.lib
+  read_liberty $model
+  set cells [get_lib_cells -quiet ${design}_$corner/$design]
+  if {[llength $cells] != 1} {
+    error "views check: $model holds no cell $design in a library ${design}_$corner"
+  }
+  set buses [dict create]
+  set scalars {}
+  foreach pin [get_lib_pins -of_objects $cells] {
+    set name [get_name $pin]
+    set direction [get_property $pin direction]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      if {[dict exists $buses $bus]} {
+        lassign [dict get $buses $bus] direction low high
+        set bit [list [expr {min($low, $bit)}] [expr {max($high, $bit)}]]
+      } else {
+        set bit [list $bit $bit]
+      }
+      dict set buses $bus [list $direction {*}$bit]
+    } else {
+      lappend scalars [list $name $direction]
+    }
+  }
+  set names {}
+  set declarations {}
+  set connections {}
+  dict for {bus range} $buses {
+    lassign $range direction low high
+    lappend names $bus
+    lappend declarations "  $direction \[$high:$low\] $bus;"
+    lappend connections ".$bus\($bus\)"
+  }
+  foreach scalar $scalars {
+    lassign $scalar name direction
+    lappend names $name
+    lappend declarations "  $direction $name;"
+    lappend connections ".$name\($name\)"
+  }
+  set top_file $work/model_top_$corner.v
+  set out [open $top_file w]
+  puts $out "module ${design}_top ([join $names {, }]);"
+  puts $out [join $declarations "\n"]
+  puts $out "  $design block ([join $connections {, }]);"
+  puts $out "endmodule"
+  close $out
+  read_verilog $top_file
+  link_design ${design}_top
+
+  # The constraints as a top sees the block
+  #
+  # Port delays name clock pins inside the block and give way to the zero
+  # input delays. The path exceptions start only at the asynchronous
+  # inputs, which are not compared, and the SRAM derates name cells inside
+  # the block. The constraints' own derates are read last, so the model is
+  # timed once without them.
+  set in [open [env_value CHECK_MODEL_SDC]]
+  set commands {}
+  set command ""
+  while {[gets $in line] >= 0} {
+    if {[string index $line end] eq "\\"} {
+      append command [string range $line 0 end-1]
+      continue
+    }
+    append command $line
+    if {[string trim $command] ne "" && [string index [string trim $command] 0] ne "#"} {
+      lappend commands [string trim $command]
+    }
+    set command ""
+  }
+  close $in
+  set kept {}
+  set derates {}
+  set dropped [dict create]
+  foreach command $commands {
+    set word [lindex [split $command] 0]
+    switch -- $word {
+      create_clock - set_clock_uncertainty - set_propagated_clock - set_load - set_case_analysis {
+        lappend kept $command
+      }
+      set_timing_derate {
+        if {[string match {*\[get_*} $command]} {
+          dict incr dropped $word
+        } else {
+          lappend derates $command
+        }
+      }
+      current_design - set_input_delay - set_output_delay - set_max_delay - set_false_path {
+        dict incr dropped $word
+      }
+      default {
+        error "views check: the constraints hold $word, which the check does not place in a top"
+      }
+    }
+  }
+  set base_sdc $work/model_top_$corner.sdc
+  set derate_sdc $work/model_top_derates_$corner.sdc
+  set out [open $base_sdc w]
+  puts $out [join $kept "\n"]
+  close $out
+  set out [open $derate_sdc w]
+  puts $out [join $derates "\n"]
+  close $out
+  read_sdc $base_sdc
+  dict for {name facts} $context {
+    if {[dict get $facts direction] eq "input"} {
+      foreach clock [dict keys [dict get $facts clocks]] {
+        set_input_delay 0 -clock [get_clocks $clock] -add_delay [get_ports $name]
+      }
+    }
+  }
+  note "arcs at $corner: [llength $kept] constraints and [llength $derates] derates placed in the top,\
+    left out [lsort -stride 2 $dropped]"
+
+  # Ports of the model and of the table
+  set clocks [clock_ports]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clocks || $name in $untimed} {
+      if {[dict exists $context $name]} {
+        fail "arcs: $name is timed in context, though listed as a clock or untimed input"
+      }
+    } elseif {![dict exists $context $name]} {
+      fail "arcs: $name has no in-context timing at $corner"
+    }
+  }
+
+  # Model against context, without and with the derates
+  set kinds(input) {setup setup hold hold}
+  set kinds(output) {late late early early}
+  set transitions {rise fall rise fall}
+  foreach pass {bare derated} {
+    if {$pass eq "derated"} {
+      read_sdc $derate_sdc
+    }
+    set worst [dict create]
+    set compared 0
+    set outside {}
+    dict for {name facts} $context {
+      set direction [dict get $facts direction]
+      set model_times [port_times [get_ports $name]]
+      if {$name in $asynchronous} {
+        if {$pass eq "derated"} {
+          note "arcs at $corner: $name not compared, in context [dict get $facts clocks], model $model_times"
+        }
+        continue
+      }
+      dict for {clock times} [dict get $facts clocks] {
+        if {![dict exists $model_times $clock]} {
+          fail "arcs: the model at $corner has no $clock timing on $name"
+          continue
+        }
+        foreach block_time $times model_time [dict get $model_times $clock] \
+          kind $kinds($direction) transition $transitions {
+          if {$block_time eq "---" && $model_time eq "---"} {
+            continue
+          }
+          if {$block_time eq "---" || $model_time eq "---"} {
+            fail "arcs: $name $kind $transition on $clock is $block_time in context and $model_time in the model"
+            continue
+          }
+          set difference [expr {$model_time - $block_time}]
+          set key [list [dict get $facts edge] $direction $kind]
+          if {![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 0])} {
+            dict set worst $key [list $difference $name $transition]
+          }
+          if {$pass eq "derated" && abs($difference) > $tolerance} {
+            lappend outside [format "%s %s %s on %s %+.3f ps (model %s, context %s)" \
+              $name $kind $transition $clock $difference $model_time $block_time]
+          }
+          incr compared
+        }
+      }
+      foreach clock [dict keys $model_times] {
+        if {![dict exists $facts clocks $clock]} {
+          fail "arcs: the model at $corner times $name on $clock, which the block does not"
+        }
+      }
+    }
+    if {$pass eq "bare"} {
+      foreach {direction kind} {input setup input hold output late output early} {
+        set largest 0.0
+        set where ""
+        dict for {key found} $worst {
+          if {[lrange $key 1 2] eq [list $direction $kind] && abs([lindex $found 0]) >= abs($largest)} {
+            set largest [lindex $found 0]
+            set where [lindex $found 1]
+          }
+        }
+        note [format "arcs at %s: without the derates in the top, %s %s differs by up to %+.2f ps (%s)" \
+          $corner $direction $kind $largest $where]
+      }
+    }
+  }
+  if {$compared == 0} {
+    error "views check: no figure compared at $corner"
+  }
+  if {[llength $outside] > 0} {
+    fail "arcs: [llength $outside] figures differ by more than $tolerance ps at $corner, first [join [lrange $outside 0 4] {; }]"
+  }
+  foreach key [lsort [dict keys $worst]] {
+    lassign $key edge direction kind
+    lassign [dict get $worst $key] difference name transition
+    note [format "arcs at %s: %-5s %-6s %-5s worst %+.3f ps (%s %s)" $corner $edge $direction $kind \
+      $difference $name $transition]
+  }
+  note "arcs at $corner: $compared figures compared, tolerance $tolerance ps"
 
 # Models against each other
 #
