@@ -11,6 +11,7 @@ layout-1    ad575f0   final (GDS)      +30.9   0      +5.9    0         1,320  1
 layout-2    f205321   final (GDS)      +50.1   0      +6.8    0         0      10,642  Sign-off run 1
 layout-3    309ff53   final (GDS)      +41.1   0      +4.8    0         0      10,417  Sign-off run 2
 layout-4    6e74689   final (GDS)      +41.1   0      +4.8    0         0      10,417  Sign-off from a clean checkout
+layout-5    9a9da5e   final (GDS)      +39.8   0      +4.6    0         0      10,192  Hand-off views
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -20,3 +21,4 @@ Notes on the rows:
 * layout-2 is layout-1 with the spine columns one M4 spacing apart (setup +38.8 ps placed, +26.6 ps after the clock tree, +49.1 ps at global route, +50.5 ps routed).
 * layout-3 is layout-2 with the wire model fitted to extraction (Layer RC correlation) and the scan-enable repair at global route (setup +45.1 ps placed, +25.3 ps after the clock tree, +41.5 ps routed). Sign-off read +49.2 ps setup and +3.1 ps hold on it.
 * layout-4 is layout-3 rebuilt by ``make signoff`` from a clean checkout; its DEF is identical.
+* layout-5 is the layout of 9a9da5e, whose egress pipes write only the staging entries of their own parity, built for the hand-off views and their checks. No sign-off ran on it.
