@@ -1,7 +1,9 @@
 Cyanite-RRE integration notes
 =============================
 
-Cyanite-RRE is delivered as one flat hard block, ``cyanite_rre``, on ASAP7. It has two asynchronous clock domains, a core domain for the sum engine and a host domain for a 544-bit bus that passes through it with one flop stage. Ingress enters on the west edge and egress leaves on the east edge. The host bus enters on the north edge and leaves on the south edge, so the block can sit across the host's DMA write path. The planned outline is about 205 um wide and 171 um tall, and the real figure comes from the trial netlist (see Cyanite-RRE specification, Floorplan). The function and the packets are in Cyanite-RRE interface.
+Cyanite-RRE is delivered as one flat hard block, ``cyanite_rre``, on ASAP7. It has two asynchronous clock domains, a core domain for the sum engine and a host domain for a 544-bit bus that passes through it with one flop stage. Ingress enters on the west edge and egress leaves on the east edge. The host bus enters on the north edge and leaves on the south edge, so the block can sit across the host's DMA write path. The die is the frozen outline of the RTL freeze, 212.544 um wide and 177.120 um tall (see Cyanite-RRE specification, Floorplan). The function and the packets are in Cyanite-RRE interface.
+
+Figures that depend on the layout, such as slack, chain lengths, drop and the results of the view checks, are collected in one table at the end, `Figures of the release layout`_, which names the layout that they were taken from. The rest of this page holds for any layout of the frozen RTL and floorplan.
 
 Pins
 ----
@@ -19,7 +21,7 @@ North  ``hbus_in_data[511:0]``, ``hbus_in_side[31:0]``, ``clk_host``,     546   
 South  ``hbus_out_data[511:0]``, ``hbus_out_side[31:0]``                  544    M5, M7
 =====  ================================================================  =====  ========
 
-The egress pins take the middle of the east edge, between the two staging macros. The host bus pins on the north and south edges line up with the two macro spines, so the chip should route the bus straight north and south over the block. Signals use M1 to M7. M8 and M9 carry power only, and the chip must not route signals over the block on them.
+Every signal pin is one rectangle on the die edge. The egress pins take the middle of the east edge, between the two staging macros. Host bus bit i enters on the north edge and leaves on the south edge at the same x, over the spine whose gap holds its flop, so the chip's bus wires meet the block from straight north and straight south. The block's signals are routed on layers up to M7, and M8 and M9 carry its power mesh. The abstract blocks every layer from M1 to M9 over the whole die, so the chip routes nothing across the block. The supply pins are the M9 straps of VDD and VSS.
 
 Clocks
 ------
@@ -31,7 +33,7 @@ Clock           Edge   Functional period    Shift   Hold uncertainty  Setup unce
 ``clk_host``    North  909 ps (1.1 GHz)     10 ns   8 ps              27 ps
 ==============  =====  ===================  ======  ================  =================
 
-The two clocks are asynchronous, and no signal crosses between them inside the block, so they can come from unrelated sources. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
+The two clocks are asynchronous, and no signal crosses between them inside the block, so they can come from unrelated sources. The block's constraints declare no clock groups, and its timing models have no arc from one domain to the other, so the chip sees no path between them through the block. Each clock drives its own tree inside the block, and the insertion delay from the clock pin to the registers is given in the table at the end. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 
 Resets
 ------
@@ -45,7 +47,9 @@ Reset           Clock       Minimum length
 ``rst_host_n``  clk_host    16 cycles of ``clk_host``
 ==============  ==========  ==================================
 
-Either reset may be asserted alone, and the other domain keeps running. A core reset aborts the packets in progress on both streams. The ingress source must restart with a header, and the egress sink must discard a partial packet. The edges at which the ports close and reopen are given in Cyanite-RRE interface, Resets. The path from each reset pin to its first synchronizer stage is bounded at 0.9 ns inside the block, so the chip's reset only has to arrive cleanly, with no timing relation to the clock.
+Either reset may be asserted alone, and the other domain keeps running. A core reset aborts the packets in progress on both streams. The ingress source must restart with a header, and the egress sink must discard a partial packet. The edges at which the ports close and reopen are given in Cyanite-RRE interface, Resets.
+
+Inside the block the wire from each reset pin to the first synchronizer stage is bounded by a maximum delay of 0.8 ns, against the specification's limit of 0.9 ns, with no hold check. The chip's reset therefore only has to arrive cleanly, with no timing relation to the clock. Note that the timing models cannot carry that bound. They give each reset pin an ordinary setup check against its clock, taken from the synchronizer's first flop, so the chip should time its reset nets as asynchronous (for example with a false path to the block's reset pins) rather than against those arcs.
 
 Port budgets
 ------------
@@ -63,64 +67,196 @@ East          ``out_valid``, ``out_last``,           clk_core                400
               ``out_data``
 North         ``hbus_in_data``, ``hbus_in_side``     clk_host    480 ps                 402 ps
 South         ``hbus_out_data``, ``hbus_out_side``   clk_host                480 ps     402 ps
-West          ``scan_en``, ``scan_in_core``,         clk_core    500 ps     500 ps      470 ps
-              ``scan_out_core``
+West          ``scan_in_core``, ``scan_out_core``    clk_core    500 ps     500 ps      470 ps
 West          ``scan_in_host``, ``scan_out_host``    clk_host    500 ps     500 ps      382 ps
+West          ``scan_en``                            both        500 ps                 470 ps, 382 ps
 ============  =====================================  ==========  =========  ==========  =============
 
 These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
 
+``scan_en`` is held constant by case analysis in both modes (0 in func, 1 in shift), so its budget is nominal and its switching is not timed by the block's sign-off. See `Scan`_ for when it may change.
+
 Scan
 ----
 
-The block has full scan in both domains, with 16 core chains and 2 host chains. No chain mixes the clocks or includes a reset synchronizer. Chain i of a domain runs from ``scan_in_core[i]`` to ``scan_out_core[i]`` (or ``scan_in_host[i]`` to ``scan_out_host[i]``), and the chains are stitched by location during layout, so their order is set by placement.
+The block has full scan in both domains, with 16 core chains and 2 host chains. No chain mixes the clocks or includes a reset synchronizer. Chain i of a domain runs from ``scan_in_core[i]`` to ``scan_out_core[i]`` (or ``scan_in_host[i]`` to ``scan_out_host[i]``). The chains are stitched by location after global placement, so their order and exact lengths are set by placement.
+
+==============  ======  ==================================================================
+Domain          Chains  Stitching
+==============  ======  ==================================================================
+``clk_core``    16      Core chain i serves the i-th of 16 horizontal strips from the north,
+                        with equal flop counts. It runs east through the upper half of its
+                        strip and back west through the lower half, so both of its ports
+                        sit on the west edge beside the strip.
+``clk_host``    2       One chain in each spine gap, in rows that alternate in direction.
+                        The ports sit on the west edge at mid-height.
+==============  ======  ==================================================================
 
 ======  ==================  =====================  ======================================
 Mode    ``scan_en``         Clocks                 Use
 ======  ==================  =====================  ======================================
-func    0                   As in Clocks           Normal operation
+func    0                   As in Clocks           Normal operation and capture
 shift   1                   Both at 100 MHz        Loading and unloading the chains
 ======  ==================  =====================  ======================================
 
-``scan_en`` must be held at 0 in functional operation. While it is high, every clock gate is open and the SRAMs' enables are held off, so shifting never writes a macro.
+While ``scan_en`` is high, every clock gate is open and the SRAMs' enables are held off, so shifting never writes a macro. ``scan_en`` must be held at 0 in functional operation.
+
+The shift protocol is as follows.
+
+1. Raise ``scan_en`` and run both clocks at 100 MHz. The two clocks need no fixed phase relation.
+2. Drive ``scan_in_core`` and ``scan_in_host`` within the shift budgets. The block's own check changes them at the falling edge of their clock.
+3. Sample ``scan_out_core`` and ``scan_out_host`` within the shift budgets, for example at the falling edge as well.
+4. A bit driven before rising edge k is taken by the chain's first flop at that edge and leaves the chain's output after rising edge k + L - 1, where L is the chain's length. Every scan flop passes the chain on from its QN output, so each stage inverts, and the output is the input inverted when L is odd.
+5. Change ``scan_en`` at least 2 ns away from every rising edge of either clock, for example at the falling edge while the clocks run in phase. Neither mode times its switching. Its buffer tree reaches the scan enables of the flops and clock gates over about a nanosecond (see the table at the end), and 2 ns covers that spread with the clock insertion delay, so the first shift or capture cycle after the change is clean.
+
+The lengths of the chains, and so the inversion of each, come from the chain list that placement writes (``build/place/scan_chains.txt``). The shift was checked on the final netlist with both resets released and the functional inputs held quiet, by a simulation that loads a random pattern, flushes a 0011 sequence behind it and compares every bit at the outputs (``make own-scan``).
 
 Power
 -----
 
-The supply nets are VDD and VSS. The block's power mesh uses M8 and M9, which carry no signals, and the straps over the two macro spines are wider than the rest. The block has no power switches and no other supply.
+The supply nets are VDD and VSS. The block's power mesh uses M8 and M9, which carry no signals, and the M9 straps over the two macro spines are twice as wide as the rest. The block has no power switches and no other supply.
 
 The block is fed only from the chip's bumps above it, and its IR-drop check assumes one bump grid position, which integration must keep:
 
 * a 16 um pad per rail every 50 um,
-* the VDD and VSS grids offset by 25 um,
-* the first VDD pad centred at (25 um, 25 um) from the die's lower left corner.
+* the VDD and VSS grids offset by 25 um in x and in y,
+* the first VDD pad centred at (25 um, 25 um) from the die's lower left corner, so the first VSS pad is centred at (50 um, 50 um).
 
-Sign-off checks the static drop at this position, with each bump modelled as feed points on every M9 strap under its pad. The drop is also checked at the grid's worst offset, so a shift of the grid costs margin but should not break the limit. The limit is 3% per rail at the typical corner (21 mV of 0.7 V), and it covers the drop from the bumps to the cells inside the block. Any drop above the bumps, in the package and the chip's redistribution, belongs to the chip and adds to it.
+Each pad is modelled as feed points on every M9 strap of its rail that lies under it, not as one point, because one point a bump concentrates the current and overstates the drop. ``signoff/scripts/power_sources.py`` reads the M9 straps from the final DEF and places a feed point every 4 um along the centre line of each strap under a pad. ``make signoff`` runs it before the sign-off command, so the feed points follow the straps of the layout being signed off (``signoff/power_sources.toml`` holds those of the last signed-off layout). The project's own drop run places the points every micron in the same way, and it also moves the grid over one pitch in 5 um steps in both directions to find the worst offset, so a shift of the grid costs margin but should not break the limit.
 
-Each of the 10 SRAMs is taken at 3 mW on top of its Liberty power, 30 mW for all of them. The SRAM views are typical-only, so the power and IR figures are estimates.
+The limit is 3% per rail at the typical corner (21 mV of 0.7 V), and it covers the drop from the bumps to the cells inside the block. Any drop above the bumps, in the package and the chip's redistribution, belongs to the chip and adds to it. The share of the limit that the block uses is given in the table at the end. The drop is an estimate, because the SRAM figures below are estimates and the own run takes a default activity rather than a workload.
+
+SRAM power
+----------
+
+The ten SRAMs are the kit's ``fakeram_256x128`` (four, the lanes' high halves) and ``fakeram_256x64`` (six, the lanes' low halves and the two staging banks). Their Liberty views exist for the typical corner only (0.7 V, 25 C), and both sizes give the same power figures.
+
+==================================================================  =====================
+Liberty figure, each macro                                          Value
+==================================================================  =====================
+Internal energy of ``clk``                                          1.345 pJ each edge
+Internal energy of ``we_in``, ``ce_in``, ``addr_in`` and ``wd_in``  0.013 pJ a transition
+Leakage                                                             128.9 uW
+==================================================================  =====================
+
+With the clock running every cycle at 1.0 GHz, the clock pin alone takes 2.69 mW, so each macro draws about 2.8 mW by its Liberty view. The specification takes each macro at 3 mW on top of its Liberty power for power and IR drop (30 mW for the ten), and sign-off applies it through its configuration. The per-macro figures of the layout are in the table at the end. SS and FF have no SRAM power view, and the timing at those corners takes the typical view with a 10% derate, so every power, drop and SRAM timing figure of the block is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` builds every view in ``build/views/`` from the final routed database, and ``make views-check`` reads each one back in a fresh session. The views are built, not committed.
+``make views`` builds every view in ``build/views/`` from the final routed database, and ``make views-check`` reads each one back in fresh sessions. The views are built, not committed.
 
-==============  ===============================================================
-View            Content
-==============  ===============================================================
-GDS             The block's layout merged with the standard cells. The kit's
-                SRAM macros have no layout, so their cells are empty.
-LEF             Abstract with the outline, the signal pins on M4 to M7, the
-                VDD and VSS pins on the M9 straps, and obstructions over the
-                whole block on M1 to M9
-Liberty         Timing model of the block, one file per corner: SS (0.63 V,
-                100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Each is written
-                in a session that loads only its own corner.
-Netlist         Gate-level Verilog of the routed block, scan chains included,
-                taps kept and fill cells left out
-SPEF            Parasitics extracted from the routed block (one extraction
-                serves the three corners)
-SDC             The func mode constraints as the final stage writes them,
-                with propagated clocks
-==============  ===============================================================
+====================  ==============================  =================================================
+View                  File                            How it is built
+====================  ==============================  =================================================
+GDS                   ``cyanite_rre.gds``             The final DEF streamed with the platform's layer
+                                                      map, with the kit's cell layouts merged in. The
+                                                      kit's SRAM macros have no layout, so their cells
+                                                      are empty and the chip must merge real ones.
+LEF                   ``cyanite_rre.lef``             Abstract written from the final database: the
+                                                      outline, the signal pins on M4 to M7, the VDD and
+                                                      VSS pins on the M9 straps, and obstructions over
+                                                      the whole die on M1 to M9.
+Liberty               ``cyanite_rre_ss.lib``,         Timing model of one corner, written in a session
+                      ``cyanite_rre_tt.lib``,         that loads only that corner's cells, with that
+                      ``cyanite_rre_ff.lib``          corner's parasitics and the func constraints less
+                                                      their ``set_driving_cell`` lines. SS is 0.63 V,
+                                                      100 C, TT 0.7 V, 25 C and FF 0.77 V, 0 C.
+Netlist               ``cyanite_rre.v``               Gate-level Verilog of the routed block, as the
+                                                      final stage writes it, scan chains included, taps
+                                                      kept and fill and decap cells left out.
+SPEF                  ``cyanite_rre_ss.spef``,        The final stage's extraction. The kit's rules hold
+                      ``cyanite_rre_tt.spef``,        one model, so the three files are the same
+                      ``cyanite_rre_ff.spef``         extraction under each corner's name.
+SDC                   ``cyanite_rre_func.sdc``,       Each mode's constraints read on the final database
+                      ``cyanite_rre_shift.sdc``       with the SS and FF cells and the SS parasitics, as
+                                                      the final stage does for func, and written out. The
+                                                      port budgets then refer to a register near the
+                                                      mean clock arrival, and the clocks are propagated.
+====================  ==============================  =================================================
 
-The Liberty models keep the block's own 5% OCV and the 10% SRAM derate, so a top that applies its own derate counts them twice. They take the SRAMs from their typical view, so their timing at SS and FF is an estimate as well.
+The timing models are written without port drivers, because the clock port's driving cell would otherwise be counted into every arc. Writing each corner in its own session matters, since a model written with several corners loaded takes the slow corner's clock-to-output delays.
+
+Note that the models' setup and hold constraints include the block's own derates (5% OCV and the SRAMs' 10%), while their clock-to-output arcs do not. The chip must therefore put a cell-delay derate of 5% each way (or a larger one of its own) on the block's cell, as the check below does, and no check derate, which would count the block's derate twice on the constraints. Without the derate the outputs come out too early for setup and too late for hold, by about 5% of their clock-to-output time (up to 32 ps at SS, see the table at the end).
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make views-check`` rebuilds nothing, so a missing or empty view fails it, and so does any check that cannot run (a missing file, a line that a check cannot read, a tool that stops). It makes these checks.
+
+==========================  ============================================================================
+Check                       Passes when
+==========================  ============================================================================
+Constraints                 The func SDC equals the one the final stage wrote.
+GDS                         The GDS has the one top cell ``cyanite_rre``, the abstract's outline, and a
+                            label for every pin of the abstract.
+Pins                        The abstract, the GDS and the final DEF hold exactly the same ports. Each
+                            signal pin is one rectangle on a die edge, on the same layer and with the
+                            same corners in the abstract, the DEF (its placed shape) and the GDS (the
+                            pin shape under its label), and the DEF's placed point lies within it. Each
+                            supply net has the same M9 rectangles in the abstract and the DEF, its label
+                            lies on one of them, and together they are exactly the GDS pin shapes that
+                            no signal claims.
+Layout, each corner, mode   The abstract is a BLOCK with every pin on a routing layer and every routing
+                            layer up to the highest pin obstructed. The netlist's ports equal the
+                            abstract's pins. The mode's SDC reads with no unmatched object and gives
+                            clocks, every loaded driver has parasitics, and every clock has setup and
+                            hold paths.
+Model, each corner          The model's pins equal the abstract's, its voltage and temperature are those
+                            of the corner's cells, and every port but the clocks and ``scan_en`` has a
+                            clock-to-output arc or a setup check.
+Corners                     Each faster corner has a shorter latest clock-to-output delay and a shorter
+                            minimum period on every clock.
+Arcs, each corner           The model agrees with the block's in-context port timing within 2 ps (below).
+==========================  ============================================================================
+
+The arcs check times the routed netlist with its parasitics and the constraints that the models were written from, and writes each port's required times (inputs) or arrival times (outputs) by clock. In a second session the model alone is placed in a top of its own and timed with the same constraints, less those that name the block's inside (port delays with their reference pins, the reset paths' exceptions, the SRAM derates). Each input gets a zero input delay on the clock that times it in context, since a required time does not depend on it. The check then compares, for every port, the setup and hold required times of inputs and the late and early arrival times of outputs, rising and falling, and reports the model's figure less the block's, worst by die edge. It also prints the same comparison without the derates in the top, which shows the clock-to-output behaviour described above. ``scan_en`` is held by case analysis and has no arc in the model. The reset pins are bound in context by the 0.8 ns path delay, which no model arc carries, so their figures are printed and not compared.
+
+The tolerance is 2 ps. A correct model can differ from the block only in how it evaluates an output. It re-times each output's driver at the load points of its table and interpolates linearly between them, while in context the driver sees its extracted wire and the 5 fF load. The Liberty also rounds every figure to 0.01 ps. Together these gave under 0.7 ps on the layout in the table at the end. The tolerance leaves room for another layout's wires and stays a quarter of the 8 ps hold uncertainty, so a chip timed with the model is within 2 ps of flat timing at the block's ports. An edited arc or a model from the wrong corner is far outside it.
+
+The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abstract or in the GDS, a pin left out of the abstract, a setup value and a clock-to-output row edited in the SS model, and a missing GDS, DEF, layer map, model, parasitics file or in-context table, a cut table line and an unknown constraint. The runs are recorded in the run record Hand-off views.
+
+Figures of the release layout
+-----------------------------
+
+These figures were taken from **layout-5**, the layout of commit 9a9da5e built by ``make final`` (final DEF sha256 573a124ca9a722be), with ``make views views-check``, ``make own-scan`` and ``make own-ir``. They are replaced by those of the release layout when it is built.
+
+=============================================  ===============================================================
+Figure                                         Layout-5
+=============================================  ===============================================================
+Cells placed, standard-cell area               60,462, 10,192 um2
+Setup slack at SS, flow's final stage          clk_core +39.8 ps, clk_host +97.5 ps
+Hold slack at FF, flow's final stage           clk_core +9.5 ps, clk_host +4.6 ps
+Clock insertion at SS, min to max (mean)       clk_core 251 to 282 ps (267), clk_host 208 to 216 ps (211)
+Model minimum period at SS                     clk_core 960.2 ps, clk_host 456.2 ps
+Latest clock-to-output in the models           620.6 ps at SS, 457.7 ps at TT, 363.7 ps at FF
+Signal pins by edge and layer                  West 340 on M4 and 214 on M6, east 304 and 211, north 274 on
+                                               M5 and 272 on M7, south 272 and 272
+Pins check                                     2,159 signal and 2 supply pins, all equal in abstract, DEF
+                                               and GDS (2,195 GDS pin shapes)
+Arcs at SS, west edge, model less context      Inputs setup +0.005 ps and hold +0.132 ps, outputs late
+                                               +0.526 ps and early -0.261 ps
+Arcs at SS, east edge                          Inputs setup -0.001 ps and hold -0.005 ps, outputs late
+                                               +0.617 ps and early -0.617 ps
+Arcs at SS, north edge                         Inputs setup -0.005 ps and hold +0.005 ps
+Arcs at SS, south edge                         Outputs late +0.613 ps and early -0.680 ps
+Arcs check at TT and FF, worst                 0.51 ps at TT, 0.40 ps at FF (both outputs)
+Arcs check without derates in the top          Outputs late -31.9 ps and early +23.3 ps at SS (``in_ready``),
+                                               -18.4 and +13.6 ps at FF. Inputs within 0.13 ps.
+Reset pins, required time at SS                ``rst_core_n`` 767.5 ps in context and 1167.8 ps by the
+                                               model, ``rst_host_n`` 760.7 and 1028.1 ps (not compared)
+Scan chain lengths                             Core 919 (chains 0, 5 and 10, which invert) and 918 (the
+                                               others), host 272 and 272, 15,235 scan flops in all
+``scan_en`` to the scan enables at SS          38 ps to 1.12 ns after the pin (15,412 pins)
+SRAM power at TT, activity 0.1                 2.82 to 2.86 mW each, 28.4 mW for the ten, 58.2 mW with the
+                                               3 mW allowances
+Block power at TT, activity 0.1                67.7 mW by Liberty, 92.6 mW with the SRAM allowances (no
+                                               workload, an estimate)
+Bump feed points from the final DEF            VDD 102, VSS 105 (the committed sign-off file holds layout-3's
+                                               102 and 120)
+Static drop at the nominal bump grid           VDD 11.1 mV (1.59%, 53% of the limit), VSS 8.6 mV (1.23%)
+Static drop at the worst grid offset           VDD 16.3 mV (2.33%, 78% of the limit) at (45, 10) um, VSS
+                                               14.7 mV (2.10%) at (25, 40) um
+=============================================  ===============================================================
+
+The slack and drop figures here are the flow's and the project's own, not sign-off's. Sign-off has not been run on layout-5. The last sign-off, run 2 on layout-3 (commit 309ff53), read +49.2 ps setup at SS, +3.1 ps hold at FF and a drop of 1.42% at the bump grid on its workload (run record Sign-off run 2).

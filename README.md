@@ -38,7 +38,7 @@ Power on the workload is 75.1 mW, of which the SRAMs take 58.6 mW. Power and IR 
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | The design: number format, units, pipelines, memories, clocks and resets, floorplan, power grid, flow results |
 | [doc/interface.rst](doc/interface.rst) | Ports, packets, error codes, ordering, resets and results, as the testbench checks them |
-| [doc/integration.rst](doc/integration.rst) | Clocks, resets, port budgets, pin sides, scan, bump grid, SRAM power figures, hand-off views |
+| [doc/integration.rst](doc/integration.rst) | Pins, clocks, resets, port budgets, scan and the shift protocol, bump grid, SRAM power figures, hand-off views and their checks, and the figures of the release layout |
 | [doc/flow.rst](doc/flow.rst) | The flow for the next block: stages, what each target rebuilds, the technology set-up, and what a block sets against what it inherits |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
 | [runs/](runs/) | The table of runs and a record of each run that decided something |
@@ -67,7 +67,8 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
 | `make signoff` | The whole flow from a clean build, the sign-off command and the project's own checks |
-| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode |
+| `make views-check` | Read-back of every view, with the pins of the abstract, GDS and final DEF compared and each timing model against the block's in-context port timing |
 | `make sim-all` | Every testbench run in both simulators, the random-start runs, the six-lane run and the four-state check |
 
 The sign-off command `signoff` is required. It is the project's sign-off, and only its SIGNOFF PASS verdict counts as signed off.
