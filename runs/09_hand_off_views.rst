@@ -24,6 +24,8 @@ Models against in-context port timing           not compared                8,61
 
 The arcs check found that the models' setup and hold constraints include the block's derates while their clock-to-output arcs do not. Timed without a derate, the outputs were up to 31.9 ps early for setup and 23.3 ps late for hold at SS. With the constraints' own 5% cell and net derates placed in the top, every figure agreed within 0.68 ps at SS, 0.51 ps at TT and 0.40 ps at FF. The integration notes had said that the models keep the block's derates, so that a top applying its own would count them twice. They now say that the chip must derate the block's cell delays and must not derate its checks.
 
+The same ``make views`` on a copy of layout-3's final stage (commit 309ff53), with ``FINAL_DIR`` and ``VIEWS_DIR`` pointing at scratch folders, passed every check as well, with a worst arcs difference of 0.65 ps at SS and clock-to-output arcs up to 28.9 ps early without the derate, so the checks do not depend on one layout.
+
 Each new check was run once on a bad input, in a copy of the views folder with links to the good files, and on missing inputs. Every run failed as shown.
 
 .. list-table::
