@@ -19,10 +19,15 @@ set out [env_value IR_OUT]
 set limit_pct [env_value IR_MAX_PCT]
 set sram_extra_w [expr {[env_value IR_SRAM_MW] / 1000.0}]
 set activity [env_value IR_ACTIVITY]
-foreach file [list $tech_file $database $sdc] {
+set activity_scope [env_value IR_ACTIVITY_SCOPE]
+set activity_min_pct [env_value IR_ACTIVITY_MIN_PCT]
+foreach file [list $tech_file $database $sdc $activity] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
+}
+if {[file size $activity] == 0} {
+  fail "the activity file $activity is empty"
 }
 file mkdir $out
 
@@ -52,11 +57,39 @@ set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# Activity
+# Workload activity
 #
-# No workload activity is read here, so every net without a clock toggles at
-# the default rate, and the figures are estimates.
-set_power_activity -global -activity $activity
+# A net counts as annotated when its driver takes its activity from the file.
+# Nets of a free-running clock tree take their clock's rate from the
+# constraints even where the file has them, so they are counted apart.
+read_saif -scope $activity_scope $activity
+set driven 0
+set annotated 0
+set clocked 0
+foreach net [get_nets *] {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 0} {
+    set drivers [get_ports -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $drivers] == 0} {
+    continue
+  }
+  incr driven
+  switch [lindex [get_property [lindex $drivers 0] activity] 2] {
+    saif {incr annotated}
+    clock {incr clocked}
+  }
+}
+if {$driven == 0} {
+  fail "no net with a driver in $database"
+}
+set annotated_pct [expr {100.0 * $annotated / $driven}]
+set annotation [format "%d of %d driven nets (%.2f%%) from %s, %d on free-running clock trees at their clock's rate" \
+  $annotated $driven $annotated_pct $activity $clocked]
+if {$annotated_pct < $activity_min_pct} {
+  fail [format "the activity file annotates %d of %d driven nets (%.2f%%), under %s%%" \
+    $annotated $driven $annotated_pct $activity_min_pct]
+}
 
 # SRAMs: Liberty power plus the specification's allowance each
 set macros {}
@@ -91,6 +124,8 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> liberty_total]} {
   fail "cannot read the total power from the power report"
 }
 set block_total [expr {$liberty_total - $sram_liberty + $sram_total}]
+set cells_total [expr {$liberty_total - $sram_liberty}]
+set sram_allowance [expr {$sram_total - $sram_liberty}]
 
 # M9 straps of each supply, as {left right bottom top} in microns
 proc m9_straps {net_name} {
@@ -229,9 +264,11 @@ close $table
 # Summary
 set summary [open $out/ir_drop.txt w]
 foreach handle [list stdout $summary] {
-  puts $handle [format "ir drop: %s, typical corner, %.1f mW in all, of which %.1f mW in %d SRAMs (Liberty plus %.1f mW each)" \
-    $database [expr {1000.0 * $block_total}] [expr {1000.0 * $sram_total}] [llength $macros] [expr {1000.0 * $sram_extra_w}]]
-  puts $handle "ir drop: activity $activity on every net but the clocks, not from a workload, so the figures are estimates"
+  puts $handle [format "ir drop: %s, typical corner, %.2f mW in all" $database [expr {1000.0 * $block_total}]]
+  puts $handle [format "ir drop: %d SRAMs %.2f mW from Liberty and %.2f mW allowance (%.1f mW each), standard cells %.2f mW" \
+    [llength $macros] [expr {1000.0 * $sram_liberty}] [expr {1000.0 * $sram_allowance}] [expr {1000.0 * $sram_extra_w}] \
+    [expr {1000.0 * $cells_total}]]
+  puts $handle "ir drop: activity of $annotation"
   foreach net_name {VDD VSS} {
     puts $handle [format "ir drop: %s analysis takes %.1f mW" $net_name [expr {1000.0 * $analyzed_power($net_name)}]]
     lassign $nominal($net_name) pct worst pads points

@@ -24,9 +24,15 @@ OWN_SLACK_PATHS = 200
 # and repairs room, and the finished layout is held to it as well.
 OWN_UTILIZATION_MAX_PCT = 62
 
-# No workload activity is read yet, so power for the drop is an estimate.
-OWN_IR_ACTIVITY = 0.1
+# Power for the drop comes from the testbench's workload run on the netlist under check.
+OWN_WORKLOAD = +test=workload +period_ns=1
+OWN_WORKLOAD_INSTANCE = rre_tb.dut
 OWN_IR_OFFSET_STEP_UM = 5
+
+# Every net that the simulated netlist drives has a record in the activity file. The
+# free-running clock trees take their clock's rate instead and are about 0.2% of the nets,
+# so a lower share means that the file comes from another netlist or scope.
+OWN_IR_ACTIVITY_MIN_PCT = 99
 
 # The flow's global routing keeps this share of M2 to M7 back.
 OWN_LAYER_ADJUSTMENT = 0.25
@@ -45,21 +51,27 @@ own-checks:
 	echo "own checks: $$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# simulation models of the kit's cells and macros
+OWN_CELLS = $(OWN_DIR)/cells/cells.v
+OWN_MODELS = $(OWN_CELLS) tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
+
+$(OWN_CELLS): $(TECH)/tech.tcl $(TECH)/lib/tt.lib signoff/scripts/cell_models.tcl
+	mkdir -p $(@D)
+	MODEL_TECH=$(TECH)/tech.tcl MODEL_OUT=$@ $(OWN_YOSYS) signoff/scripts/cell_models.tcl \
+	  > $(@D)/models.log 2>&1 || { tail -5 $(@D)/models.log; exit 1; }
+
 # scan shift through every chain
 SCAN_OWN = $(OWN_DIR)/scan
-SCAN_MODELS = tb/cells/ICGx1_ASAP7_75t_L.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
-SCAN_FILES = $(SCAN_OWN)/cells.v $(SCAN_MODELS) $(OWN_NETLIST) signoff/scripts/scan_shift_tb.sv
+SCAN_FILES = $(OWN_MODELS) $(OWN_NETLIST) signoff/scripts/scan_shift_tb.sv
 
-own-scan: $(OWN_NETLIST) $(OWN_CHAINS) $(TECH)/tech.tcl $(TECH)/lib/tt.lib $(SCAN_MODELS) \
-  signoff/scripts/scan_chains.tcl signoff/scripts/cell_models.tcl signoff/scripts/scan_shift_tb.sv
+own-scan: $(OWN_NETLIST) $(OWN_CHAINS) $(TECH)/tech.tcl $(OWN_MODELS) \
+  signoff/scripts/scan_chains.tcl signoff/scripts/scan_shift_tb.sv
 	rm -rf $(SCAN_OWN)
 	mkdir -p $(SCAN_OWN)
 	SCAN_TECH=$(TECH)/tech.tcl SCAN_NETLIST=$(OWN_NETLIST) SCAN_CHAINS=$(OWN_CHAINS) \
 	  SCAN_INCLUDE=$(SCAN_OWN)/scan_chains.svh $(OWN_PNR) signoff/scripts/scan_chains.tcl \
 	  > $(SCAN_OWN)/chains.log 2>&1 || { grep -v '^\[' $(SCAN_OWN)/chains.log | tail -5; exit 1; }
 	grep '^scan chains:' $(SCAN_OWN)/chains.log
-	MODEL_TECH=$(TECH)/tech.tcl MODEL_OUT=$(SCAN_OWN)/cells.v $(OWN_YOSYS) signoff/scripts/cell_models.tcl \
-	  > $(SCAN_OWN)/models.log 2>&1 || { tail -5 $(SCAN_OWN)/models.log; exit 1; }
 	$(call OWN_SIM_RUN,$(SCAN_OWN),$(SCAN_FILES),scan_shift_tb) > $(SCAN_OWN)/shift.log 2>&1 \
 	  || { grep -v ' 0 mismatches$$' $(SCAN_OWN)/shift.log | tail -20; exit 1; }
 	grep -E '^(core|host) chain [0-9]+: length' $(SCAN_OWN)/shift.log
@@ -85,14 +97,31 @@ own-outline: $(OWN_DB) signoff/scripts/outline.tcl
 	grep -E '^(outline|pass|FAIL|OUTLINE)' $(OWN_DIR)/outline.log || tail -5 $(OWN_DIR)/outline.log; \
 	[ $$status -eq 0 ] && grep -q '^OUTLINE PASS' $(OWN_DIR)/outline.log
 
+# switching activity of the workload run on the netlist under check
+ACTIVITY_OWN = $(OWN_DIR)/activity
+OWN_ACTIVITY = $(ACTIVITY_OWN)/workload.saif
+ACTIVITY_FILES = $(OWN_MODELS) $(OWN_NETLIST) tb/rre_ref_pkg.sv tb/rre_stim_pkg.sv tb/rre_tb.sv
+
+$(OWN_ACTIVITY): $(ACTIVITY_FILES)
+	rm -rf $(ACTIVITY_OWN)
+	mkdir -p $(ACTIVITY_OWN)
+	$(call OWN_SIM_ACTIVITY,$(ACTIVITY_OWN),$(ACTIVITY_FILES),rre_tb,$(OWN_WORKLOAD_INSTANCE),$@) $(OWN_WORKLOAD) \
+	  > $(ACTIVITY_OWN)/workload.log 2>&1 || { tail -20 $(ACTIVITY_OWN)/workload.log; exit 1; }
+	last=$$(grep -v '^- ' $(ACTIVITY_OWN)/workload.log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+	  [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ACTIVITY_OWN)/workload.log \
+	  || { echo "activity: the workload run did not pass, its last line: $$last"; exit 1; }
+	grep -E '^(FIGURE|checked)' $(ACTIVITY_OWN)/workload.log
+	test -s $@
+
 # static IR drop at every offset of the bump grid
 IR_OWN = $(OWN_DIR)/ir
 
-own-ir: $(OWN_DB) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl
+own-ir: $(OWN_DB) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl
 	rm -rf $(IR_OWN)
 	mkdir -p $(IR_OWN)
 	IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_OUT=$(IR_OWN) \
-	  IR_MAX_PCT=$(OWN_IR_MAX_PCT) IR_SRAM_MW=$(OWN_SRAM_MW) IR_ACTIVITY=$(OWN_IR_ACTIVITY) \
+	  IR_MAX_PCT=$(OWN_IR_MAX_PCT) IR_SRAM_MW=$(OWN_SRAM_MW) IR_ACTIVITY=$(OWN_ACTIVITY) \
+	  IR_ACTIVITY_SCOPE=$(subst .,/,$(OWN_WORKLOAD_INSTANCE)) IR_ACTIVITY_MIN_PCT=$(OWN_IR_ACTIVITY_MIN_PCT) \
 	  IR_OFFSET_STEP=$(OWN_IR_OFFSET_STEP_UM) $(OWN_PNR) flow/ir_drop.tcl > $(IR_OWN)/ir_drop.log 2>&1 \
 	  && status=0 || status=$$?; \
 	grep -E '^(ir drop|IR DROP)' $(IR_OWN)/ir_drop.log || tail -5 $(IR_OWN)/ir_drop.log; \
