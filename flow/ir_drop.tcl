@@ -15,13 +15,14 @@ proc fail {message} {
 set tech_file [env_value IR_TECH]
 set database [env_value IR_DB]
 set sdc [env_value IR_SDC]
+set spef [env_value IR_SPEF]
 set out [env_value IR_OUT]
 set limit_pct [env_value IR_MAX_PCT]
 set sram_extra_w [expr {[env_value IR_SRAM_MW] / 1000.0}]
 set activity [env_value IR_ACTIVITY]
 set activity_scope [env_value IR_ACTIVITY_SCOPE]
 set activity_min_pct [env_value IR_ACTIVITY_MIN_PCT]
-foreach file [list $tech_file $database $sdc $activity] {
+foreach file [list $tech_file $database $sdc $spef $activity] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -39,6 +40,7 @@ foreach lib $tech(lib,tt) {
 read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc
+read_spef $spef
 
 # The platform gives M8 and M9 no resistance, and the drop analysis can stop
 # without one. These are the extraction rules' values, as in the flow.

@@ -7,6 +7,7 @@ OWN_STAGE ?= final
 OWN_DIR = $(BUILD)/own
 OWN_DB = $(BUILD)/$(OWN_STAGE)/$(TOP).odb
 OWN_NETLIST = $(BUILD)/$(OWN_STAGE)/$(TOP).v
+OWN_SPEF_TT = $(BUILD)/$(OWN_STAGE)/$(TOP)_tt.spef
 OWN_CHAINS = $(BUILD)/place/scan_chains.txt
 OWN_RC = $(LAYOUT_RC)
 OWN_RULES = $(KIT)/rcx_patterns.rules
@@ -113,13 +114,14 @@ $(OWN_ACTIVITY): $(ACTIVITY_FILES)
 	grep -E '^(FIGURE|checked)' $(ACTIVITY_OWN)/workload.log
 	test -s $@
 
-# static IR drop at every offset of the bump grid
+# Static IR drop at every offset of the bump grid. Switching power takes the wire load of the
+# typical extraction that finishing writes, so this check needs the final stage.
 IR_OWN = $(OWN_DIR)/ir
 
-own-ir: $(OWN_DB) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl
+own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl
 	rm -rf $(IR_OWN)
 	mkdir -p $(IR_OWN)
-	IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_OUT=$(IR_OWN) \
+	IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_SPEF=$(OWN_SPEF_TT) IR_OUT=$(IR_OWN) \
 	  IR_MAX_PCT=$(OWN_IR_MAX_PCT) IR_SRAM_MW=$(OWN_SRAM_MW) IR_ACTIVITY=$(OWN_ACTIVITY) \
 	  IR_ACTIVITY_SCOPE=$(subst .,/,$(OWN_WORKLOAD_INSTANCE)) IR_ACTIVITY_MIN_PCT=$(OWN_IR_ACTIVITY_MIN_PCT) \
 	  IR_OFFSET_STEP=$(OWN_IR_OFFSET_STEP_UM) $(OWN_PNR) flow/ir_drop.tcl > $(IR_OWN)/ir_drop.log 2>&1 \
