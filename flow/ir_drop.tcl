@@ -128,6 +128,13 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> liberty_total]} {
 set block_total [expr {$liberty_total - $sram_liberty + $sram_total}]
 set cells_total [expr {$liberty_total - $sram_liberty}]
 set sram_allowance [expr {$sram_total - $sram_liberty}]
+set handle [open $out/power.csv w]
+puts $handle "part,mw"
+foreach {part watts} [list sram_liberty $sram_liberty sram_allowance $sram_allowance standard_cells $cells_total \
+                        total $block_total] {
+  puts $handle [format "%s,%.4f" $part [expr {1000.0 * $watts}]]
+}
+close $handle
 
 # M9 straps of each supply, as {left right bottom top} in microns
 proc m9_straps {net_name} {

@@ -118,7 +118,8 @@ $(OWN_ACTIVITY): $(ACTIVITY_FILES)
 # typical extraction that finishing writes, so this check needs the final stage.
 IR_OWN = $(OWN_DIR)/ir
 
-own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl
+own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/ir_drop.tcl \
+  signoff/scripts/power_compare.py
 	rm -rf $(IR_OWN)
 	mkdir -p $(IR_OWN)
 	IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_SPEF=$(OWN_SPEF_TT) IR_OUT=$(IR_OWN) \
@@ -128,6 +129,8 @@ own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/fu
 	  && status=0 || status=$$?; \
 	grep -E '^(ir drop|IR DROP)' $(IR_OWN)/ir_drop.log || tail -5 $(IR_OWN)/ir_drop.log; \
 	[ $$status -eq 0 ] && grep -q '^IR DROP PASS' $(IR_OWN)/ir_drop.log
+	$(PYTHON) signoff/scripts/power_compare.py --own $(IR_OWN)/power.csv --signoff-report $(SIGNOFF_REPORT) \
+	  --signoff-def $(BUILD)/$(OWN_STAGE)/$(TOP).def
 
 # layer RC and path slack of the routed block, estimate against extraction
 RC_OWN = $(OWN_DIR)/rc
