@@ -63,7 +63,8 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 #
 # A net counts as annotated when its driver takes its activity from the file.
 # Nets of a free-running clock tree take their clock's rate from the
-# constraints even where the file has them, so they are counted apart.
+# constraints even where the file has them, so they are counted apart. No
+# global activity is set, because it would override the file on every net.
 read_saif -scope $activity_scope $activity
 set driven 0
 set annotated 0
