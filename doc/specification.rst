@@ -303,7 +303,7 @@ Power grid and IR drop
 
 The supplies are VDD and VSS. The standard-cell rows are joined by M5 and M6 straps, which also join the macros' M4 rails, and an M8 and M9 mesh carries power over the whole block. The limit is a static drop of 3% per rail at the typical corner (21 mV of 0.7 V), with each SRAM taken at 3 mW on top of its Liberty power. The four SRAMs of a spine draw 12 mW over 33.4 x 126 um, about 2.85 W/mm2 from the SRAMs alone, so the M8 and M9 straps over the spines are widened.
 
-The block is fed from the chip's bumps above it, a 16 um pad per rail every 50 um. Each bump is modelled as feed points on every M9 strap under its pad, not as a single point, because one point per bump concentrates the current and overstates the drop. The bump grid's position is fixed in Cyanite-RRE integration notes, Power. The drop is checked twice, by sign-off at that position and by a project run at the grid's worst offset, found by moving the grid over one period in both directions. The SRAM figures are typical-only, so the IR figures are estimates.
+The block is fed from the chip's bumps above it, a 16 um pad per rail every 50 um. Each bump is modelled as feed points on every M9 strap under its pad, not as a single point, because one point per bump concentrates the current and overstates the drop. The bump grid's position is fixed in Cyanite-RRE integration notes, Power. The drop is checked twice, by sign-off at that position and by a project run at the grid's worst offset, found by moving the grid over one period in both directions. The project run takes its power from the testbench's workload run, simulated on the final netlist with the cells' Liberty functions, and from the typical extracted parasitics. It stops when fewer than 99% of the driven nets take their activity from that run. The SRAM figures are typical-only, so the IR figures are estimates.
 
 Flow
 ----

@@ -22,3 +22,4 @@ Notes on the rows:
 * layout-3 is layout-2 with the wire model fitted to extraction (Layer RC correlation) and the scan-enable repair at global route (setup +45.1 ps placed, +25.3 ps after the clock tree, +41.5 ps routed). Sign-off read +49.2 ps setup and +3.1 ps hold on it.
 * layout-4 is layout-3 rebuilt by ``make signoff`` from a clean checkout; its DEF is identical.
 * layout-5 is the layout of 9a9da5e, whose egress pipes write only the staging entries of their own parity, built for the hand-off views and their checks. No sign-off ran on it.
+* The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

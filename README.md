@@ -20,7 +20,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 | Outline | 1.2:1, north and south long, start at 52% | 212.5 x 177.1 um, 1.200:1, start 52.38%, final 56.65% | met |
 | Layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
 | Vt mix | LVT base, SLVT at most 28% | SLVT 2.05% of cells | met |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.42% at the bump grid (sign-off); 2.36% VDD, 2.07% VSS at the worst offset (own run) | met, estimate |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.42% at the bump grid (sign-off); 2.07% VDD, 1.87% VSS at the worst offset on the workload's activity (own run, record Own IR drop on the workload) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
 | Element latency | at most 8 cycles | RTL assertion holds in every run | met |
 | Layer RC, per layer | within 5% on each signal layer | within 2.7% on M2 to M7 (M1 has no signal wire) | met |
@@ -30,7 +30,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 | Mutants | 26 of 30, 14 of 20 control | 96.7%, 100% | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS | met |
 
-Power on the workload is 75.1 mW, of which the SRAMs take 58.6 mW. Power and IR figures rest on the SRAMs' typical-only Liberty plus 3 mW each, so they are estimates. The path-slack gap comes from the timing-driven router, which gives critical nets more room than a per-layer estimate sees (`runs/06_layer_rc.rst`). Known weaknesses: hold at FF has 3.1 ps left; egress keeps write paths for results of the other parity that no lane count can use, which leave mutant survivors; the bench does not judge throughput itself (sign-off's goal does).
+Power on the workload is 75.1 mW, of which the SRAMs take 58.6 mW. The own IR run simulates the same workload on the routed netlist and prices the layout at 75.1 mW as well. Power and IR figures rest on the SRAMs' typical-only Liberty plus 3 mW each, so they are estimates. The path-slack gap comes from the timing-driven router, which gives critical nets more room than a per-layer estimate sees (`runs/06_layer_rc.rst`). Known weaknesses: hold at FF has 3.1 ps left; egress keeps write paths for results of the other parity that no lane count can use, which leave mutant survivors; the bench does not judge throughput itself (sign-off's goal does).
 
 ## Documents
 
