@@ -107,6 +107,23 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(TOP).def $(call sources,picture,flow/pic
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# Hold buffers by class, in a stage's database (HOLD_STAGE) or in any other
+# database given as HOLD_DB, with its report as HOLD_REPORT
+HOLD_STAGE ?= final
+HOLD_DB ?= $(BUILD)/$(HOLD_STAGE)/$(TOP).odb
+HOLD_REPORT ?= $(BUILD)/$(HOLD_STAGE)/hold_buffers.txt
+
+.PHONY: hold-report
+
+hold-report: flow/hold_report.tcl flow/layout_setup.tcl $(TECH)/tech.tcl
+	rm -f $(HOLD_REPORT)
+	test -f $(HOLD_DB) || { echo "hold report: no database $(HOLD_DB)"; exit 1; }
+	mkdir -p $(dir $(HOLD_REPORT))
+	LAYOUT_TECH=$(TECH)/tech.tcl HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(HOLD_REPORT) \
+	  $(PNR) flow/hold_report.tcl > $(basename $(HOLD_REPORT)).log 2>&1 \
+	  || { grep -v '^\[INFO' $(basename $(HOLD_REPORT)).log | tail -5; exit 1; }
+	cat $(HOLD_REPORT)
+
 # Figures of every stage, one 'stage key ...' line each
 backend-figures:
 	@for file in $(CTS_DIR)/cts.txt $(CTS_DIR)/clock_*.txt $(GLOBAL_ROUTE_DIR)/global_route.txt \
