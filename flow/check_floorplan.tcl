@@ -762,6 +762,36 @@ proc clock_port_of {iterm} {
   return ""
 }
 
+# Clock gate in front of a clock pin, "ungated" where the clock port reaches
+# the pin through buffers and inverters alone, or "" where the trace breaks
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[lindex $driver 0] eq "port"} {
+      return ungated
+    }
+    set inst [[lindex $driver 1] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [name_of $inst]
+    }
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set next [$input getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc check_scan {block chain_file} {
   set scan_twins [dict create]
   set file [open $::tech(scan_cells)]
@@ -903,6 +933,39 @@ proc check_scan {block chain_file} {
   judge chain_polarity [expr {[llength $inverted] == 0}] "links with an odd number of inverters added: [llength $inverted] [lrange $inverted 0 3]"
   judge chain_clocks [expr {[llength $mixed] == 0}] "flops on another clock than their chain: [llength $mixed] [lrange $mixed 0 3]"
   judge chain_synchronizers [expr {[llength $synchronizers] == 0}] "reset synchronizer flops in chains: [llength $synchronizers]"
+
+  # A chain that leaves a clock gate's flops and comes back to them crosses
+  # between branches of the tree twice where once would do.
+  set split_groups {}
+  set untraced {}
+  set runs 0
+  foreach chain $chains {
+    lassign $chain index clock scan_in scan_out length flops
+    set current ""
+    set left [dict create]
+    foreach name $flops {
+      if {![dict exists $by_name $name]} {
+        continue
+      }
+      set gate [clock_gate_of [[dict get $by_name $name] findITerm CLK]]
+      if {$gate eq ""} {
+        lappend untraced "$index:$name"
+        continue
+      }
+      if {$gate ne $current} {
+        if {[dict exists $left $gate]} {
+          lappend split_groups "$index:$gate"
+        }
+        if {$current ne ""} {
+          dict set left $current 1
+        }
+        set current $gate
+        incr runs
+      }
+    }
+  }
+  judge chain_gate_groups [expr {[llength $untraced] == 0 && [llength $split_groups] == 0}] \
+    "$runs clock gate runs in all chains; a gate's flops entered again after the chain left them: [llength $split_groups] [lrange $split_groups 0 2]; clocks not traced: [llength $untraced]"
 
   set enable [$block findNet scan_en]
   set not_enabled {}

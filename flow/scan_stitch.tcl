@@ -58,10 +58,40 @@ proc remove_dead_driver {net} {
   }
 }
 
+# Clock gate in front of a flop, or "" where the clock reaches it ungated
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [plain_name $driver]
+    }
+    set upstream "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set upstream [$input getNet]
+      }
+    }
+    set net $upstream
+  }
+  return ""
+}
+
 # Scan flops by clock
 #
 # Flops behind a clock gate count with the gate's clock. A flop with no clock
 # port behind it, or a reset synchronizer among the scan flops, stops the stage.
+# Each entry is {flop x y group}, where the group is the clock gate in front
+# of the flop, or the clock itself for ungated flops.
 set domain_flops(clk_core) {}
 set domain_flops(clk_host) {}
 foreach inst [$block getInsts] {
@@ -75,7 +105,11 @@ foreach inst [$block getInsts] {
   if {![info exists domain_flops($clock)]} {
     error "scan stitch: [plain_name $inst] has no known clock (found '$clock')"
   }
-  lappend domain_flops($clock) [concat [list $inst] [flop_center $inst]]
+  set gate [clock_gate $inst]
+  if {$gate eq ""} {
+    set gate $clock
+  }
+  lappend domain_flops($clock) [concat [list $inst] [flop_center $inst] [list $gate]]
 }
 
 # Split into near-equal groups along one axis
@@ -91,40 +125,181 @@ proc split_even {flops count axis} {
   return $groups
 }
 
+proc centroid {flops} {
+  set x 0.0
+  set y 0.0
+  foreach entry $flops {
+    set x [expr {$x + [lindex $entry 1]}]
+    set y [expr {$y + [lindex $entry 2]}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# Flops split by clock group
+proc by_group {flops} {
+  set groups [dict create]
+  foreach entry $flops {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  return [dict values $groups]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Order inside a group
+#
+# The path starts at the flop nearest the end of the chain so far and goes on
+# to the nearest flop left. A stretch of it is then reversed wherever that
+# shortens the path (2-opt), until no reversal helps. Lengths are Manhattan.
+proc group_path {flops from} {
+  set order {}
+  set at $from
+  while {[llength $flops] > 0} {
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach entry $flops {
+      set step [distance $at [lrange $entry 1 2]]
+      if {$nearest_distance eq "" || $step < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $step
+      }
+      incr index
+    }
+    set entry [lindex $flops $nearest]
+    lappend order $entry
+    set flops [lreplace $flops $nearest $nearest]
+    set at [lrange $entry 1 2]
+  }
+
+  # Point 0 is where the path comes from and stays in place.
+  set points [concat [list $from] [lmap entry $order {lrange $entry 1 2}]]
+  set last [llength $order]
+  set slots [list -1]
+  for {set slot 0} {$slot < $last} {incr slot} {
+    lappend slots $slot
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set shorter 0
+    for {set i 1} {$i < $last} {incr i} {
+      set before [lindex $points [expr {$i - 1}]]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set gain [expr {[distance $before [lindex $points $i]] - [distance $before [lindex $points $j]]}]
+        if {$j < $last} {
+          set after [lindex $points [expr {$j + 1}]]
+          set gain [expr {$gain + [distance [lindex $points $j] $after] - [distance [lindex $points $i] $after]}]
+        }
+        if {$gain > 1e-6} {
+          set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+          set slots [lreplace $slots $i $j {*}[lreverse [lrange $slots $i $j]]]
+          set shorter 1
+        }
+      }
+    }
+    if {!$shorter} {
+      break
+    }
+  }
+  return [lmap slot [lrange $slots 1 end] {lindex $order $slot}]
+}
+
+# Groups in the given order, each from the end of the last
+proc stitch_order {groups from} {
+  set order {}
+  foreach group $groups {
+    set part [group_path $group $from]
+    lappend order {*}$part
+    set from [lrange [lindex $part end] 1 2]
+  }
+  return $order
+}
+
+proc port_location {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  lassign [$bterm getFirstPinLocation] placed x y
+  if {!$placed} {
+    error "scan stitch: port $name has no pin"
+  }
+  return [list [microns $x] [microns $y]]
+}
+
 # Core chains
 #
-# Sixteen strips of equal flop count from north to south. Each chain runs
-# east through the upper half of its strip and back west through the lower
-# half, so it starts and ends near its ports on the west edge.
+# Flops behind one clock gate stay together, since a chain that passes from
+# one gate's branch to another's gets hold buffers wherever the two branches'
+# latencies differ. The groups are taken from north to south by their centroid
+# and dealt into sixteen chains of equal flop count. A group that does not fit
+# into what is left of a chain is cut by y, its northern part going to that
+# chain and the rest to the next, which adds no crossing. Each chain
+# runs east through the groups north of its mean and back west through the
+# rest, so it starts and ends near its ports on the west edge.
+set core_chains 16
+set pending {}
+foreach group [by_group $domain_flops(clk_core)] {
+  lappend pending [list [lindex [centroid $group] 1] $group]
+}
+set pending [lmap item [lsort -real -decreasing -index 0 $pending] {lindex $item 1}]
+set total [llength $domain_flops(clk_core)]
+
 set chains {}
-set strips [lreverse [split_even $domain_flops(clk_core) 16 2]]
-set index 0
-foreach strip $strips {
-  set halves [split_even $strip 2 2]
-  set order [concat [lsort -real -increasing -index 1 [lindex $halves 1]] \
-    [lsort -real -decreasing -index 1 [lindex $halves 0]]]
-  lappend chains [list clk_core "scan_in_core\[$index\]" "scan_out_core\[$index\]" $order]
-  incr index
+for {set index 0} {$index < $core_chains} {incr index} {
+  set need [expr {($index + 1) * $total / $core_chains - $index * $total / $core_chains}]
+  set chain_groups {}
+  while {$need > 0} {
+    if {[llength $pending] == 0} {
+      error "scan stitch: core flops ran out at chain $index"
+    }
+    set group [lindex $pending 0]
+    if {[llength $group] <= $need} {
+      lappend chain_groups $group
+      set pending [lrange $pending 1 end]
+      incr need -[llength $group]
+    } else {
+      set group [lsort -real -decreasing -index 2 $group]
+      lappend chain_groups [lrange $group 0 [expr {$need - 1}]]
+      lset pending 0 [lrange $group $need end]
+      set need 0
+    }
+  }
+
+  set all [concat {*}$chain_groups]
+  set middle [lindex [centroid $all] 1]
+  set outward {}
+  set homeward {}
+  foreach group $chain_groups {
+    lassign [centroid $group] x y
+    if {$y >= $middle} {
+      lappend outward [list $x $group]
+    } else {
+      lappend homeward [list $x $group]
+    }
+  }
+  set groups [concat [lmap item [lsort -real -increasing -index 0 $outward] {lindex $item 1}] \
+    [lmap item [lsort -real -decreasing -index 0 $homeward] {lindex $item 1}]]
+  set scan_in "scan_in_core\[$index\]"
+  lappend chains [list clk_core $scan_in "scan_out_core\[$index\]" \
+    [stitch_order $groups [port_location $scan_in]]]
 }
 
 # Host chains
 #
-# The host flops sit in the two spine gaps, one chain a gap, in rows from
-# north to south that alternate in direction.
+# The host flops sit in the two spine gaps, one chain a gap. In each gap the
+# ungated sideband flops and the gated data flops form one run each.
 set index 0
 foreach gap [split_even $domain_flops(clk_host) 2 1] {
-  set order {}
-  set rows [lreverse [split_even $gap [expr {max(1, [llength $gap] / 24)}] 2]]
-  set row_index 0
-  foreach row $rows {
-    if {$row_index % 2 == 0} {
-      set order [concat $order [lsort -real -increasing -index 1 $row]]
-    } else {
-      set order [concat $order [lsort -real -decreasing -index 1 $row]]
-    }
-    incr row_index
+  set groups {}
+  foreach group [by_group $gap] {
+    lappend groups [list [lindex [centroid $group] 0] $group]
   }
-  lappend chains [list clk_host "scan_in_host\[$index\]" "scan_out_host\[$index\]" $order]
+  set groups [lmap item [lsort -real -increasing -index 0 $groups] {lindex $item 1}]
+  set scan_in "scan_in_host\[$index\]"
+  lappend chains [list clk_host $scan_in "scan_out_host\[$index\]" \
+    [stitch_order $groups [port_location $scan_in]]]
   incr index
 }
 
@@ -134,7 +309,7 @@ foreach gap [split_even $domain_flops(clk_host) 2 1] {
 # before it, and the last QN drives the scan output in place of the tie-off
 # that the RTL gave it.
 set chain_file [open [env_value LAYOUT_CHAINS] w]
-puts $chain_file "# scan chains by location; every scan flop has only QN, so each stage inverts"
+puts $chain_file "# scan chains by clock gate group, by location within a group; every scan flop has only QN, so each stage inverts"
 puts $chain_file "# chain NAME CLOCK SCAN_IN SCAN_OUT LENGTH, then one flop a line from the scan-in side"
 set chain_number 0
 foreach chain $chains {
@@ -154,10 +329,22 @@ foreach chain $chains {
   $out_port connect $previous
 
   puts $chain_file "chain $chain_number $clock $scan_in $scan_out [llength $flops]"
+  set runs 0
+  set group ""
+  set length 0.0
+  set at [port_location $scan_in]
   foreach entry $flops {
     puts $chain_file [plain_name [lindex $entry 0]]
+    if {[lindex $entry 3] ne $group} {
+      incr runs
+      set group [lindex $entry 3]
+    }
+    set length [expr {$length + [distance $at [lrange $entry 1 2]]}]
+    set at [lrange $entry 1 2]
   }
-  puts "scan stitch: chain $chain_number $clock $scan_in -> $scan_out, [llength $flops] flops"
+  set length [expr {$length + [distance $at [port_location $scan_out]]}]
+  puts [format "scan stitch: chain %d %s %s -> %s, %d flops in %d clock group runs, %.0f um" \
+    $chain_number $clock $scan_in $scan_out [llength $flops] $runs $length]
   incr chain_number
 }
 close $chain_file
