@@ -77,6 +77,53 @@ foreach port {clk_core clk_host} {
     puts "cts: $port drove [llength [$net getITerms]] pins and got a buffer"
   }
 }
+
+# SRAM leaf buffers
+#
+# The tree builder ends each SRAM's branch in two buffers that drive nothing
+# else. The second stands beside the macro and only delays it to the
+# registers' mean arrival. The SRAM inputs need 50 ps of hold, against over
+# 150 ps of setup slack on the write paths, so that buffer is taken out and
+# the first one drives the clock pin, which brings the SRAM about 20 ps
+# ahead and spares hold buffers on its inputs.
+proc sole_buffer {net} {
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set sram_leaves 0
+foreach sram $srams {
+  set clock_pin [$sram findITerm clk]
+  set leaf_net [$clock_pin getNet]
+  set leaf [sole_buffer $leaf_net]
+  if {$leaf eq ""} {
+    continue
+  }
+  set branch_net [[$leaf findITerm A] getNet]
+  if {[sole_buffer $branch_net] eq ""} {
+    continue
+  }
+  $clock_pin disconnect
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $leaf_net
+  $clock_pin connect $branch_net
+  incr sram_leaves
+}
+puts "cts: $sram_leaves SRAM leaf buffers taken out"
+
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before - [llength $port_buffers]}]
 puts "cts: $tree_cells cells in the trees"
 
@@ -91,10 +138,9 @@ write_figures $out/tree.txt tree
 
 # SRAM clocks
 #
-# The tree builder gives each SRAM a leaf buffer of its own on the register
-# tree. An SRAM clocked far from its registers would need hundreds of hold
-# buffers on its inputs, so the stage stops if one lies more than 25 ps
-# from the registers' mean arrival.
+# An SRAM clocked far from its registers would need hundreds of hold buffers
+# on its inputs, so the stage stops if one lies more than 25 ps from the
+# registers' mean arrival.
 set registers {}
 set macros {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -129,6 +175,7 @@ set repaired_cells [expr {[llength [$block getInsts]] - $cells_before - $tree_ce
 write_figures $out/cts.txt cts
 append_figure $out/cts.txt "port_buffers [llength $port_buffers]"
 append_figure $out/cts.txt "tree_cells $tree_cells"
+append_figure $out/cts.txt "sram_leaf_buffers_removed $sram_leaves"
 append_figure $out/cts.txt "repair_cells $repaired_cells"
 foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
