@@ -79,17 +79,15 @@ These are the functional budgets. In shift mode every port has 4 ns of the 10 ns
 Scan
 ----
 
-The block has full scan in both domains, with 16 core chains and 2 host chains. No chain mixes the clocks or includes a reset synchronizer. Chain i of a domain runs from ``scan_in_core[i]`` to ``scan_out_core[i]`` (or ``scan_in_host[i]`` to ``scan_out_host[i]``). The chains are stitched by location after global placement, so their order and exact lengths are set by placement.
+The block has full scan in both domains, with 16 core chains and 2 host chains. No chain mixes the clocks or includes a reset synchronizer. Chain i of a domain runs from ``scan_in_core[i]`` to ``scan_out_core[i]`` (or ``scan_in_host[i]`` to ``scan_out_host[i]``). The chains are stitched after global placement, so their order and exact lengths are set by placement. The flops behind one clock gate stay together in one stretch of a chain, so that a chain crosses between clock-tree branches only where it moves on to the next gate's flops.
 
 ==============  ======  ==================================================================
 Domain          Chains  Stitching
 ==============  ======  ==================================================================
-``clk_core``    16      Core chain i serves the i-th of 16 horizontal strips from the north,
-                        with equal flop counts. It runs east through the upper half of its
-                        strip and back west through the lower half, so both of its ports
-                        sit on the west edge beside the strip.
-``clk_host``    2       One chain in each spine gap, in rows that alternate in direction.
-                        The ports sit on the west edge at mid-height.
+``clk_core``    16      The flops are grouped by clock gate, and the groups are dealt from
+                        north to south into 16 chains of equal flop count (918 or 919).
+                        Inside a group the order is a short path through the flops.
+``clk_host``    2       The same, with two chains of 272 flops.
 ==============  ======  ==================================================================
 
 ======  ==================  =====================  ======================================

@@ -241,7 +241,7 @@ Clearing the logic takes three edges of the domain's clock, two through the sync
 
 Every register bank with an enable is clock-gated through ``rre_clock_gate`` (an ASAP7 ICG), whose test enable is ``scan_en``. This covers the lane and finalizer stage registers, the ingress buffer, the chunk entries, the egress packer and the host data register. A gate's enable is its bank's enable ORed with the domain's reset from the synchronizer, so that gated registers with a reset value are reset through a gate that would otherwise stay closed. The host data register is the exception. It has no reset value, and its gate opens on write valid alone, so ``hbus_out_data`` changes only on a write.
 
-The modes are ``func`` and ``shift``. In shift ``scan_en`` is 1 and both clocks run at 100 MHz. Full scan uses 16 core chains and 2 host chains. No chain mixes clocks or includes a reset synchronizer. The scan ports stand in the RTL with their outputs tied low, and the flow swaps the flops for scan flops and stitches the chains by location after global placement. The host domain has 544 scan flops, so each host chain holds about 272, the flops of one spine gap. The core chains' length follows from the trial netlist.
+The modes are ``func`` and ``shift``. In shift ``scan_en`` is 1 and both clocks run at 100 MHz. Full scan uses 16 core chains and 2 host chains. No chain mixes clocks or includes a reset synchronizer. The scan ports stand in the RTL with their outputs tied low, and the flow swaps the flops for scan flops and stitches the chains after global placement. The flops behind one clock gate stay together in a chain, and within such a group they follow their placement, because a link from one gate's branch of the clock tree to another's often needs hold buffers. The host domain has 544 scan flops, so each host chain holds about 272, the flops of one spine gap. The core chains' length follows from the trial netlist.
 
 Sizing parameter LANES
 ----------------------

@@ -66,6 +66,7 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make synth` | Synthesized netlist and its summary |
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
+| `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (scan-in, functional, port), with count and area |
 | `make signoff` | The whole flow from a clean build, the sign-off command and the project's own checks |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode |
 | `make views-check` | Read-back of every view, with the pins of the abstract, GDS and final DEF compared and each timing model against the block's in-context port timing |
