@@ -11,7 +11,9 @@ layout-1    ad575f0   final (GDS)      +30.9   0      +5.9    0         1,320  1
 layout-2    f205321   final (GDS)      +50.1   0      +6.8    0         0      10,642  Sign-off run 1
 layout-3    309ff53   final (GDS)      +41.1   0      +4.8    0         0      10,417  Sign-off run 2
 layout-4    6e74689   final (GDS)      +41.1   0      +4.8    0         0      10,417  Sign-off from a clean checkout
-layout-5    9a9da5e   final (GDS)      +39.8   0      +4.6    0         0      10,192  Hand-off views
+layout-5    9a9da5e   final (GDS)      +39.8   0      +4.6    0         0      10,192  Hand-off views, hold buffers
+layout-6    cec3bdf   final (GDS)      +35.8   0      +6.2    0         0      9,991   Hold buffers by class
+layout-7    91e924b   final (GDS)      +45.2   0      +5.2    0         0      9,943   Hold buffers by class
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -21,5 +23,7 @@ Notes on the rows:
 * layout-2 is layout-1 with the spine columns one M4 spacing apart (setup +38.8 ps placed, +26.6 ps after the clock tree, +49.1 ps at global route, +50.5 ps routed).
 * layout-3 is layout-2 with the wire model fitted to extraction (Layer RC correlation) and the scan-enable repair at global route (setup +45.1 ps placed, +25.3 ps after the clock tree, +41.5 ps routed). Sign-off read +49.2 ps setup and +3.1 ps hold on it.
 * layout-4 is layout-3 rebuilt by ``make signoff`` from a clean checkout; its DEF is identical.
-* layout-5 is the layout of 9a9da5e, whose egress pipes write only the staging entries of their own parity, built for the hand-off views and their checks. No sign-off ran on it.
+* layout-5 is the RTL of 9a9da5e, whose egress pipes write only the staging entries of their own parity (about 960 fewer cells than layout-3), through the unchanged flow (setup +81.4 ps placed, +26.9 ps after the clock tree, +40.0 ps routed), with 8,395 hold buffers. The hand-off views and their checks were built on it. No whole sign-off ran on it.
+* layout-6 is layout-5 with the scan chains stitched within clock-gate groups (setup +43.8 ps placed, +21.9 ps after the clock tree, +36.0 ps routed), with 5,934 hold buffers.
+* layout-7 is layout-6 with each SRAM's last tree buffer taken out (setup +21.7 ps after the clock tree, +45.6 ps routed), with 5,218 hold buffers. The sign-off command's slack, clocks and electrical checks passed on it, with +55.6 ps setup at SS and +5.4 ps hold (TT).
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
