@@ -29,8 +29,8 @@ module rre_tb;
   logic rst_core_n = 1'b0;
   logic in_valid = 1'b0;
   logic in_ready;
-  logic in_last = 1'b0;
-  logic [511:0] in_data = '0;
+  logic in_last = 1'b1;
+  logic [511:0] in_data = '1;
   logic out_valid;
   logic out_ready = 1'b0;
   logic out_last;
@@ -81,6 +81,7 @@ module rre_tb;
   rre_random rng;
   rre_random port_rng;
   rre_random host_rng;
+  rre_random idle_rng;
   rre_traffic traffic;
 
   // stimulus controls
@@ -288,6 +289,19 @@ module rre_tb;
         in_last <= beat.last;
         presenting = 1'b1;
         gap_left = next_gap();
+      end
+    end
+
+    // While no beat is offered the source drives junk on in_data and in_last, all ones around
+    // a core reset. Ingress and the tracker load their data registers while in reset, so one
+    // that is not reloaded from the next header shows up in the first packet after the reset.
+    if (!presenting) begin
+      if (!core_armed || core_window || !rst_core_n) begin
+        in_data <= '1;
+        in_last <= 1'b1;
+      end else begin
+        in_data <= idle_rng.word512();
+        in_last <= idle_rng.chance(50);
       end
     end
 
@@ -959,6 +973,7 @@ module rre_tb;
     rng = new(seed, 1);
     port_rng = new(seed, 2);
     host_rng = new(seed, 3);
+    idle_rng = new(seed, 4);
     traffic = new(rng, SLOTS);
     $display("test=%s seed=%0d core %0.3f ns host %0.3f ns LANES=%0d", test_name, seed, core_period, host_period,
              LANES);
