@@ -791,6 +791,27 @@ module rre_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 15;
     traffic.generate_packets(40, 3, 5, 128, 3, 4);
+    wait_quiet();
+
+    // Only a last packet waits for staging. With out_ready low a 512-element chunk reserves
+    // all 64 staging beats, and the first of two packets of the next chunk must still go in.
+    ready_mode = READY_LOW;
+    gap_mode = GAP_NONE;
+    traffic.send_config(0, 0, 512, 1, 32'h6400);
+    traffic.fill_values(512, traffic.wide_percent, traffic.special_percent);
+    traffic.send_data(0, 0);
+    traffic.send_config(1, 512, 64, 2, 32'h6401);
+    traffic.fill_values(64, traffic.wide_percent, traffic.special_percent);
+    traffic.send_data(1, 0);
+    for (int waited = 0; waited < 2000 && (traffic.queue.size() > 0 || presenting); waited++) begin
+      @(posedge clk_core);
+    end
+    if (traffic.queue.size() > 0 || presenting) begin
+      fail("with out_ready low and staging all reserved, a DATA packet that is not its chunk's last was held");
+    end
+    traffic.fill_values(64, traffic.wide_percent, traffic.special_percent);
+    traffic.send_data(1, 1);
+    ready_mode = READY_HIGH;
   endtask
 
   task automatic test_odd_lengths();
