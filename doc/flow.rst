@@ -51,19 +51,21 @@ Scan swap
     Rebuilds every flop, except those of the reset synchronizers, as its scan twin on the same nets, with SE on ``scan_en``. A register without a twin stops the stage.
 
 Global placement and scan stitch
-    Fences the host-pipe cells, places once for wire length, stitches the chains on that placement and writes their order, then places again with timing and repairs slew and load on the placement estimate.
+    Fences the host-pipe cells, places once for wire length, stitches the chains on that placement and writes their order, then places again with timing and repairs slew and load on the placement estimate. The flops behind one clock gate stay together in a chain, in a short path through their places, so that a chain crosses between clock-tree branches only from one gate's group to the next. Stitched by location alone, most links crossed branches, and a third of all hold buffers sat on scan inputs.
 
 Detailed placement
     Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
 
 Clock tree
-    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, and repairs the scan-enable tree with its case analysis lifted. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
 
 Global route
-    Routes with a quarter of the M2 to M7 tracks held back, repairs on the global routes and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
+    Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack, repairs on the global routes (late long nets may get a rule that keeps the next tracks free) and the scan-enable tree, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
 
 Detailed route with repair
-    Routes, repairs timing on extracted wires, runs the router's checker over the whole die, and fails on an unrouted net. The database is saved before extraction, which would drop the router's patches.
+    Routes, repairs timing on extracted wires, runs the router's checker over the whole die, and fails on an unrouted net. The detailed router and the repair's routing run without the router's timing mode, which would give late nets free neighbouring tracks that no estimate before routing sees. Whatever late nets get must come from the global route, where the estimate sees it. The database is saved before extraction, which would drop the router's patches.
+
+    From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation.
 
 ECO
     Times the routed block on sign-off's parasitics when ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` are given, else on its own extraction, and mends only the ends below ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (both 0 ps by default) and the slew, load and fanout misses. Cells that did not change stay locked, and only the touched nets are routed again. With nothing to mend the database passes unchanged.
@@ -82,41 +84,34 @@ Views
 Rebuilds
 --------
 
-Three stages carry a content stamp in ``build/stamps/``: the technology set-up, synthesis and ECO. When make reads the Makefile it hashes each stamped stage's files and settings, and it rewrites the stamp only when the hash differs, so a touched or freshly checked-out file does not start the stage and an edited one does. The technology set-up and synthesis in turn rewrite an output only when its content changes, so an unchanged Liberty or netlist keeps its date and the layout does not run again for it.
-
-=================  ===========================================================  ==================================
-Stamp              Files hashed                                                 Settings hashed
-=================  ===========================================================  ==================================
-``tech``           ``make_tech.py``, the kit's NLDM Liberty, SRAM Liberty,      the kit's path
-                   LEF and track file
-``synth``          RTL, ``tools/synth.tcl``, the four SDC files                 the synthesis command line (top,
-                                                                                lanes, Vt, threads) and RTL list
-``eco``            ``flow/eco.tcl``, ``ECO_SPEF_SS``, ``ECO_SPEF_FF``           ``ECO_SETUP_MARGIN``,
-                                                                                ``ECO_HOLD_MARGIN``
-=================  ===========================================================  ==================================
-
-The other stages follow make's usual dates. Each depends on the previous stage's database and on its own scripts, so editing or touching a script runs its stage and every stage after it again, since each saves a new database.
+Every stage runs again only when the content of its inputs changes. When make reads the Makefile it hashes each stage's scripts and settings into a stamp in ``build/stamps/``, and it rewrites a stamp only when the hash differs, so a touched or freshly checked-out file does not start a stage and an edited one does. The layout stages' stamps also hold the layout tool's command line, thread count included, since runs repeat exactly only at a fixed count. The technology set-up and synthesis rewrite an output only when its content changes, so an unchanged Liberty or netlist keeps its date. Each layout stage also depends on the previous stage's database by date, so a stage that runs again runs every later stage again.
 
 ======================  ====================================================================
-Stage                   Runs again when this changes (besides the previous database)
+Stage                   Stamp holds (besides the previous stage's output)
 ======================  ====================================================================
-Every layout stage      ``flow/layout_setup.tcl``, ``flow/layer_rc.tcl``, a file of
-                        ``build/tech/``, any of the four SDC files
-Floorplan               ``floorplan.tcl``, ``pins.tcl``, ``pdn.tcl``, the netlist
+Technology set-up       ``make_tech.py``, the kit's NLDM Liberty, SRAM Liberty, LEF and
+                        track file, and the kit's path
+Synthesis               RTL, ``tools/synth.tcl``, the four SDC files, ``flow/layer_rc.tcl``,
+                        and the synthesis command line (top, lanes, Vt, threads)
+Every layout stage      ``flow/layout_setup.tcl``, ``flow/layer_rc.tcl``, the four SDC
+                        files, ``tools/flow.mk``, and the files of ``build/tech/`` by date
+Floorplan               ``floorplan.tcl``, ``pins.tcl``, ``pdn.tcl``
 Scan swap               ``scan_swap.tcl``
 Global placement        ``place.tcl``, ``scan_stitch.tcl``
 Detailed placement      ``detail_place.tcl``
-Clock tree and later    ``flow/backend_setup.tcl``, ``tools/backend_hooks.tcl``
+Clock tree and later    ``flow/backend_setup.tcl``, ``tools/backend_hooks.tcl``,
+                        ``tools/backend_tools.mk``
 Clock tree              ``cts.tcl``
 Both route steps        ``route.tcl``
-ECO                     its stamp, ``eco.tcl``
+ECO                     ``flow/eco.tcl``, ``ECO_SPEF_SS``, ``ECO_SPEF_FF``,
+                        ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
 Finish                  ``finish.tcl``
 Clock reports           ``clock_report.tcl``, and at finish the SPEF of the corner
-GDS merge               the final DEF, ``merge_gds.py``, the set-up's LEF
-Views                   the final database, ``views.tcl``, the SPEF and SDC
+GDS merge               ``merge_gds.py``, the set-up's LEF
+Views                   ``views.tcl``, ``layout_setup.tcl``, the SPEF and SDC
 ======================  ====================================================================
 
-No layout stage depends on ``tools/flow.mk``, and no stage on the kit's extraction rules or on the sign-off command's SDC helper that the constraints source. After a change there, remove the stages' folders. ``make clean-front`` removes the set-up, synthesis, equivalence and lint, ``make clean-backend`` the clock tree to the final stage, and ``make clean-views`` the views. No target removes ``floorplan/``, ``scan/`` or ``place/``.
+No stage depends on the kit's extraction rules or on the sign-off command's SDC helper that the constraints source. After a change there, remove the stages' folders. ``make clean-front`` removes the set-up, synthesis, equivalence and lint, ``make clean-backend`` the clock tree to the final stage, and ``make clean-views`` the views. No target removes ``floorplan/``, ``scan/`` or ``place/``.
 
 These targets group the stages and checks.
 

@@ -258,7 +258,7 @@ LANES  Slots  Macros  Macros (um2)  Lanes to pipes             Data beat (cycles
 6      1,536  14      14,045        Lane l to pipe l mod 2     2.67                4
 =====  =====  ======  ============  =========================  ==================  ===================
 
-The data beat time is 8 / (LANES / 2) cycles. The two pipes take two results a cycle, so at LANES = 5 or 6 last packets run at 4 / LANES of the lanes' rate, one beat every four cycles. At LANES = 3 the lanes themselves take 5.33 cycles a beat, which misses the ``beat_cycles`` limit of 4.04, so LANES = 3 cannot sign off against the current limits. The floorplan below is drawn for LANES = 4. Any other value needs a new floorplan.
+The data beat time is 8 / (LANES / 2) cycles. The two pipes take two results a cycle, so at LANES = 5 or 6 last packets run at 4 / LANES of the lanes' rate, one beat every four cycles. At LANES = 3 the lanes themselves take 5.33 cycles a beat, which misses the ``beat_cycles`` limit of 4.04, so LANES = 3 cannot sign off against the current limits. The workload run of the testbench measures ``beat_cycles`` of 5.637, 3.993, 3.456 and 3.079 at LANES = 3, 4, 5 and 6 (simulation of commit 109a834). At LANES = 3 it lies above the 5.33 of the table, and that difference has not been analysed, since LANES = 3 is not built. The floorplan below is drawn for LANES = 4. Any other value needs a new floorplan.
 
 Floorplan
 ---------
