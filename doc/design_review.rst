@@ -1,7 +1,7 @@
 Cyanite-RRE design review
 =========================
 
-The plan for Cyanite-RRE was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it step by step (ordinary traffic, limits, errors and mode changes, and budgets against the kit's figures), and they reported only the faults that they could show with a failing case. Rows R1 to R9 come from that review. Rows S1 to S4 come from a second reading of the plan, each also with a failing case. Every fix below is part of Cyanite-RRE specification, and the result column gives the outcome of the runs. Sign-off run 1 is the full sign-off of the layout of commit f205321, recorded under runs/.
+The plan for Cyanite-RRE was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it step by step (ordinary traffic, limits, errors and mode changes, and budgets against the kit's figures), and they reported only the faults that they could show with a failing case. Rows R1 to R9 come from that review. Rows S1 to S4 come from a second reading of the plan, each also with a failing case. Rows C1 to C8, in the second table, come from a review of the first layout that passed the sign-off command (layout-3, commit 309ff53) and of the flow that made it. Every fix below is part of Cyanite-RRE specification, and the result column gives the outcome of the runs. Sign-off run 1 is the full sign-off of the layout of commit f205321, recorded under runs/.
 
 .. list-table::
    :header-rows: 1
@@ -77,5 +77,58 @@ The plan for Cyanite-RRE was reviewed before design work by reviewers who had on
      - A core reset aborts the packets in progress on both streams. The source restarts with a header, and the sink discards its partial packet, as in Cyanite-RRE interface, Resets.
      - ``+test=reset_core`` resets in mid-packet on both streams. The testbench source restarts with a header, its sink discards the partial packet, and every result after the reset is checked against the reference model.
      - Pass in sign-off run 1.
+
+
+The release run is ``make signoff`` from a clean checkout, recorded under runs/ as Release 1.0. Layouts are named as in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **C1.** The locked limits held no outline figure, so a layout could grow past the frozen die of 212.544 x 177.120 um and still pass.
+     - Low
+     - The frozen outline joins the locked limits as the goal ``die_area_um2`` of at most 37,646 um2.
+     - Sign-off's ``lock`` and ``goals`` checks in the release run.
+     - Pass. Die 37,645.8 um2.
+   * - **C2.** On layout-3 the worst 200 setup paths read up to 31.4 ps faster after extraction than on the global-route estimate (69 of 233 endpoints beyond 15 ps). The detailed router's timing mode gave late nets free neighbouring tracks that no stage before routing sees.
+     - Medium
+     - Detailed routing and its repair run without the timing mode, late nets get their layers and repair at global routing, and the wire values are refitted on runs of the new flow. Estimates from the kit's rules and a tighter slew target at global routing were tried and not taken (Layer RC: the path half).
+     - The project's layer RC check on the release layout, whose nets were not in the fit.
+     - Open. Per layer within 2.1%. Paths -12.2 to +20.4 ps, 10 of 209 endpoints beyond 15 ps, listed in ``signoff/pending``.
+   * - **C3.** Layout-3 had 9,181 hold buffers among 62,213 placed cells, 4,621 of them on scan inputs, because the chains were stitched by location across clock-gate branches. In layout-5, 8,034 of 15,217 chain links crossed from one gate's flops to another's.
+     - Medium
+     - The flops behind one clock gate stay together in a chain, still 16 core and 2 host chains of equal length. The floorplan and scan check fails when a chain returns to a gate it has left.
+     - ``make hold-report`` at each stage, the scan shift simulation through all 18 chains, and the floorplan and scan check (seen failing on the old chains with 7,010 returns).
+     - Pass. Release layout: 5,372 hold buffers (453.3 um2), 55 on scan inputs.
+   * - **C4.** Each SRAM's clock branch ended in a buffer beside the macro that only delayed it to the registers' mean, while its inputs need 50 ps of hold, so 2,204 hold buffers sat on SRAM inputs in layout-6.
+     - Low
+     - The clock tree stage takes that buffer out, which clocks the SRAMs 2 to 14 ps ahead of the registers' mean, inside the 25 ps bound.
+     - ``make hold-report`` and sign-off's clocks and slack checks.
+     - Pass. 1,219 SRAM-input hold buffers in the release layout. The worst hold path at FF is a host-bus input port, set by its budget.
+   * - **C5.** Egress kept write paths from each finalizer pipe to the window entries and staging bank of the other parity. No lane count uses them, because pipe p carries only results of element parity p, and they left mutant survivors.
+     - Low
+     - The paths are removed, and the assertion ``pipe_carries_its_parity`` checks the parity of every result that a pipe delivers, in every testbench run.
+     - Every bench run, and a copy with the pipes swapped, on which the assertion fires in all twelve runs. Mutants at four seeds.
+     - Pass. 959 fewer cells and 155.3 um2 less area at synthesis, and no survivor in egress.
+   * - **C6.** The clock tree stage set M5's wire values for clock nets over the fitted clock value (13% more capacitance), and synthesis used the platform's values.
+     - Low
+     - Every stage, synthesis included, uses the fitted wire values.
+     - The project's layer RC check on the release layout.
+     - Pass.
+   * - **C7.** The clock tree stage's repairs loaded the scan-enable tree past the 320 ps slew limit unseen (ten pins, worst 352 ps, in the trial for layout-3), because both modes hold ``scan_en`` by case analysis, and only global routing repaired it.
+     - Medium
+     - The clock tree and global-route stages each repair the tree with the case lifted after their own repairs. Every stage from the clock tree on checks its slew, load and fanout against the func and shift constraints and stops on a violation.
+     - The stage check in every run (seen failing with a 20 ps limit) and sign-off's electrical check.
+     - Pass. Worst tree slew 246, 254 and 238 ps after the clock tree, global routing and detailed routing in the release layout.
+   * - **C8.** The own IR run took a default activity of 0.1 on every net (92.9 mW on layout-3), while sign-off prices the workload (75.1 mW).
+     - Low
+     - The own IR run simulates the workload on the routed netlist and reads its switching activity, with each SRAM at its Liberty power plus 3 mW.
+     - The own IR run at the worst bump offset in the release run, which fails below 99% of nets annotated.
+     - Pass. 74.80 mW used, against sign-off's RELEASE_POWER mW. 2.06% VDD and 1.87% VSS at the worst offset.
 
 Two risks were suspected without a failing case, and the specification closes them anyway. Egress takes a chunk's tag and length from a descriptor queued at the last header, not from the chunk entry that a new CONFIG can rewrite. The host bus's 32 sideband flops are ungated, so no sideband change is lost while write valid is low.

@@ -259,4 +259,67 @@ Refitting the wire model
    python3 flow/tech/layer_rc.py --lef build/tech/lef/tech.lef --out flow/layer_rc.tcl \
      --run NAME=TABLE --run NAME=TABLE ...
 
-It fits per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values, and it fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers. The new file names its runs in its header and is committed with the generator. Since every layout stage reads it, a refit runs the flow again from the floorplan. On this block three routed runs were pooled before the per-layer part of the check passed (run record Layer RC correlation).
+It fits per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values, and it fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers. The new file names its runs in its header and is committed with the generator. Since synthesis and every layout stage read it, a refit runs the flow again from synthesis. A change to the router's settings moves the layer averages (turning the router's timing mode off moved M6 by 7.5%), so the runs of a fit must come from the flow as it will be used. On this block, values fitted on two such runs passed the per-layer part on every later layout (run record Layer RC: the path half).
+
+Flow results
+------------
+
+The figures below come from the release run, ``make signoff`` from a clean checkout, recorded as Release 1.0 under runs/. Its layout is layout-11 of the runs table, rebuilt.
+
+Layer RC
+~~~~~~~~
+
+The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-8 and layout-9, two runs with the router's timing mode off. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with a term for vias, and compares the layer values with those in use.
+
+=====  ==============  ==============  =======  ==============  ==============  =======
+Layer  R before route  R extracted     Diff     C before route  C extracted     Diff
+       (ohm/um)        (ohm/um)                 (fF/um)         (fF/um)
+=====  ==============  ==============  =======  ==============  ==============  =======
+M2     29.70           29.69           +0.0%    0.1690          0.1718          -1.6%
+M3     31.30           31.28           +0.1%    0.1640          0.1607          +2.1%
+M4     18.00           18.03           -0.2%    0.1690          0.1684          +0.3%
+M5     19.00           19.00           +0.0%    0.1570          0.1585          -1.0%
+M6     11.90           11.88           +0.2%    0.1760          0.1738          +1.3%
+M7     12.50           12.51           -0.1%    0.1490          0.1493          -0.2%
+=====  ==============  ==============  =======  ==============  ==============  =======
+
+Every layer is within the 5% limit. The via resistances agree within 1.7%. M1 carries no routed signal wire and is not judged.
+
+For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, then on its extraction. Over the worst 200 setup endpoints of each view (209 in all) the estimate less the extracted slack runs from -12.2 to +20.4 ps, with a mean of +1.8 ps, and 10 endpoints lie beyond the 15 ps limit, so this half is not met. The n-th worst slacks of the two views agree within -0.8 to +10.0 ps. The ten endpoints furthest apart all belong to one lane stage. The two of them that were traced (bits 57 and 41) share a launch path through an inverter of the smallest size driving 13.4 fF at about 145 ps of slew, and then an AO32 gate whose net carries 22% more capacitance in extraction than its layers' average. The weak driver turns a few femtofarads into about 20 ps.
+
+=============================================  ==============  ==============  ==========
+Endpoint                                       Estimate (ps)   Extracted (ps)  Difference
+=============================================  ==============  ==============  ==========
+``gen_lane[2].u_lane.l3_bin2[57]$_DFF_P_/D``   91.9            71.5            +20.4
+``gen_lane[2].u_lane.l3_bin2[59]$_DFF_P_/D``   43.0            23.0            +20.0
+``gen_lane[2].u_lane.l3_bin2[60]$_DFF_P_/D``   28.9            8.9             +19.9
+``gen_lane[2].u_lane.l3_bin2[58]$_DFF_P_/D``   72.1            52.3            +19.8
+``gen_lane[2].u_lane.l3_bin2[51]$_DFF_P_/D``   31.6            12.0            +19.6
+``gen_lane[2].u_lane.l3_bin2[50]$_DFF_P_/D``   49.4            30.2            +19.2
+``gen_lane[2].u_lane.l3_bin2[49]$_DFF_P_/D``   69.9            50.9            +19.0
+``gen_lane[2].u_lane.l3_bin2[39]$_DFF_P_/D``   96.6            77.7            +18.9
+``gen_lane[2].u_lane.l3_bin2[40]$_DFF_P_/D``   54.6            35.9            +18.6
+``gen_lane[2].u_lane.l3_bin2[41]$_DFF_P_/D``   55.5            36.8            +18.6
+=============================================  ==============  ==============  ==========
+
+The attempts at the path half and their figures are in the run record Layer RC: the path half. It stays in ``signoff/pending``.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in layout-10 and layout-11, rounded up to 5 ps. The falls were 65.0 ps from placement, 12.8 ps from the clock tree and 0.4 ps from routing. ``make own-margins`` compares the release run's stages with the sign-off command's setup slack (func at SS, +31.1 ps).
+
+===========  ===========  ================  ======================  =======
+Stage        Margin (ps)  Stage slack (ps)  Fall to sign-off (ps)   Verdict
+===========  ===========  ================  ======================  =======
+Placement    80           +73.8             42.7                    pass
+Clock tree   30           +21.6             -9.5                    pass
+Routing      20           +8.9              -22.2                   pass
+===========  ===========  ================  ======================  =======
+
+A negative fall is a gain. Sign-off reads better than the flow's own final stage (+8.8 ps), because the flow times both corners in one session with its own extraction.
+
+SRAM power
+~~~~~~~~~~
+
+The ten SRAMs (four ``fakeram_256x128``, six ``fakeram_256x64``) have Liberty views for the typical corner only, so every power, drop and SRAM timing figure is an estimate. On the workload their Liberty power is 2.82 to 2.91 mW each, almost all of it clock pin power, 28.55 mW for the ten in the sign-off command's power report. The specification adds 3 mW to each (30 mW for the ten), which gives 58.55 mW of SRAM power and 74.78 mW for the block. The own IR run simulates the same workload on the routed netlist and uses 28.43 mW of SRAM Liberty power, the same 30 mW of allowance and 16.37 mW of standard cells, 74.80 mW in all. At the worst bump offset it reads 2.06% on VDD and 1.87% on VSS, against the 3% limit.

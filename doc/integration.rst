@@ -122,7 +122,7 @@ The block is fed only from the chip's bumps above it, and its IR-drop check assu
 
 Each pad is modelled as feed points on every M9 strap of its rail that lies under it, not as one point, because one point a bump concentrates the current and overstates the drop. ``signoff/scripts/power_sources.py`` reads the M9 straps from the final DEF and places a feed point every 4 um along the centre line of each strap under a pad. ``make signoff`` runs it before the sign-off command, so the feed points follow the straps of the layout being signed off (``signoff/power_sources.toml`` holds those of the last signed-off layout). The project's own drop run places the points every micron in the same way, and it also moves the grid over one pitch in 5 um steps in both directions to find the worst offset, so a shift of the grid costs margin but should not break the limit.
 
-The limit is 3% per rail at the typical corner (21 mV of 0.7 V), and it covers the drop from the bumps to the cells inside the block. Any drop above the bumps, in the package and the chip's redistribution, belongs to the chip and adds to it. The share of the limit that the block uses is given in the table at the end. The drop is an estimate, because the SRAM figures below are estimates and the own run takes a default activity rather than a workload.
+The limit is 3% per rail at the typical corner (21 mV of 0.7 V), and it covers the drop from the bumps to the cells inside the block. Any drop above the bumps, in the package and the chip's redistribution, belongs to the chip and adds to it. The share of the limit that the block uses is given in the table at the end. The drop is an estimate, because the SRAM figures below are estimates. Both the sign-off command and the own run take the switching activity of the testbench's workload run.
 
 SRAM power
 ----------
@@ -217,44 +217,45 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from **layout-5**, the layout of commit 9a9da5e built by ``make final`` (final DEF sha256 573a124ca9a722be), with ``make views views-check``, ``make own-scan`` and ``make own-ir``. They are replaced by those of the release layout when it is built.
+These figures were taken from the release layout, layout-11 of the runs table (final DEF sha256 b5d351955193), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.0.
 
 =============================================  ===============================================================
-Figure                                         Layout-5
+Figure                                         Release layout
 =============================================  ===============================================================
-Cells placed, standard-cell area               60,462, 10,192 um2
-Setup slack at SS, flow's final stage          clk_core +39.8 ps, clk_host +97.5 ps
-Hold slack at FF, flow's final stage           clk_core +9.5 ps, clk_host +4.6 ps
-Clock insertion at SS, min to max (mean)       clk_core 251 to 282 ps (267), clk_host 208 to 216 ps (211)
-Model minimum period at SS                     clk_core 960.2 ps, clk_host 456.2 ps
-Latest clock-to-output in the models           620.6 ps at SS, 457.7 ps at TT, 363.7 ps at FF
-Signal pins by edge and layer                  West 340 on M4 and 214 on M6, east 304 and 211, north 274 on
-                                               M5 and 272 on M7, south 272 and 272
+Cells placed, standard-cell area               57,432, 9,943 um2
+Setup slack at SS, sign-off                    +31.1 ps (func), +742.1 ps (shift)
+Hold slack, sign-off                           +5.6 ps at FF, +7.4 ps at TT, +7.6 ps at SS
+Setup slack at SS, flow's final stage          clk_core +8.8 ps, clk_host +91.7 ps
+Hold slack at FF, flow's final stage           clk_core +9.3 ps, clk_host +5.2 ps
+Clock insertion at SS, min to max (mean)       clk_core 247 to 272 ps (258), clk_host 204 to 215 ps (207)
+Model minimum period at SS                     clk_core 991.2 ps, clk_host 422.0 ps
+Latest clock-to-output in the models           560.1 ps at SS, 396.1 ps at TT, 310.0 ps at FF
+Signal pins by edge and layer                  West 338 on M4 and 216 on M6, east 300 and 215, north 273 on
+                                               M5 and 273 on M7, south 272 and 272
 Pins check                                     2,159 signal and 2 supply pins, all equal in abstract, DEF
                                                and GDS (2,195 GDS pin shapes)
-Arcs at SS, west edge, model less context      Inputs setup +0.005 ps and hold +0.132 ps, outputs late
-                                               +0.526 ps and early -0.261 ps
-Arcs at SS, east edge                          Inputs setup -0.001 ps and hold -0.005 ps, outputs late
-                                               +0.617 ps and early -0.617 ps
+Arcs at SS, west edge, model less context      Inputs setup +0.005 ps and hold +0.457 ps, outputs late
+                                               +0.497 ps and early -0.576 ps
+Arcs at SS, east edge                          Inputs setup +0.003 ps and hold -0.003 ps, outputs late
+                                               +0.525 ps and early -0.252 ps
 Arcs at SS, north edge                         Inputs setup -0.005 ps and hold +0.005 ps
-Arcs at SS, south edge                         Outputs late +0.613 ps and early -0.680 ps
-Arcs check at TT and FF, worst                 0.51 ps at TT, 0.40 ps at FF (both outputs)
-Arcs check without derates in the top          Outputs late -31.9 ps and early +23.3 ps at SS (``in_ready``),
-                                               -18.4 and +13.6 ps at FF. Inputs within 0.13 ps.
-Reset pins, required time at SS                ``rst_core_n`` 767.5 ps in context and 1167.8 ps by the
-                                               model, ``rst_host_n`` 760.7 and 1028.1 ps (not compared)
-Scan chain lengths                             Core 919 (chains 0, 5 and 10, which invert) and 918 (the
-                                               others), host 272 and 272, 15,235 scan flops in all
-``scan_en`` to the scan enables at SS          38 ps to 1.12 ns after the pin (15,412 pins)
-SRAM power at TT, activity 0.1                 2.82 to 2.86 mW each, 28.4 mW for the ten, 58.2 mW with the
-                                               3 mW allowances
-Block power at TT, activity 0.1                67.7 mW by Liberty, 92.6 mW with the SRAM allowances (no
-                                               workload, an estimate)
-Bump feed points from the final DEF            VDD 102, VSS 105 (the committed sign-off file holds layout-3's
-                                               102 and 120)
-Static drop at the nominal bump grid           VDD 11.1 mV (1.59%, 53% of the limit), VSS 8.6 mV (1.23%)
-Static drop at the worst grid offset           VDD 16.3 mV (2.33%, 78% of the limit) at (45, 10) um, VSS
-                                               14.7 mV (2.10%) at (25, 40) um
+Arcs at SS, south edge                         Outputs late +0.509 ps and early -0.628 ps
+Arcs check at TT and FF, worst                 0.39 ps at TT, 0.35 ps at FF (both outputs)
+Arcs check without derates in the top          Outputs late -28.7 ps and early +27.4 ps at SS
+                                               (``scan_out_core[8]``), -15.9 and +15.0 ps at FF. Inputs
+                                               within 0.46 ps.
+Reset pins, required time at SS                ``rst_core_n`` 767.3 ps in context and 1181.3 ps by the
+                                               model, ``rst_host_n`` 760.6 and 1036.4 ps (not compared)
+Scan chain lengths                             Core 919 (chains 5, 10 and 15) and 918 (the others), host 272
+                                               and 272, 15,235 scan flops in all
+``scan_en`` to the scan enables at SS          63 ps to 1.20 ns after the pin (15,432 flop enables)
+SRAM power at TT, workload                     2.82 to 2.91 mW each by Liberty, 28.55 mW for the ten, 58.55 mW
+                                               with the 3 mW allowances (sign-off)
+Block power at TT, workload                    74.78 mW (sign-off), 74.80 mW (own IR run)
+Bump feed points from the final DEF            VDD 102, VSS 105
+Static drop at the nominal bump grid           1.45% (sign-off). Own run VDD 10.5 mV (1.50%, 50% of the
+                                               limit), VSS 8.3 mV (1.19%)
+Static drop at the worst grid offset           VDD 14.4 mV (2.06%, 69% of the limit) at (45, 10) um, VSS
+                                               13.1 mV (1.87%) at (25, 40) um (own run)
 =============================================  ===============================================================
 
-The slack and drop figures here are the flow's and the project's own, not sign-off's. Sign-off has not been run on layout-5. The last sign-off, run 2 on layout-3 (commit 309ff53), read +49.2 ps setup at SS, +3.1 ps hold at FF and a drop of 1.42% at the bump grid on its workload (run record Sign-off run 2).

@@ -14,6 +14,10 @@ layout-4    6e74689   final (GDS)      +41.1   0      +4.8    0         0      1
 layout-5    9a9da5e   final (GDS)      +39.8   0      +4.6    0         0      10,192  Hand-off views, hold buffers
 layout-6    cec3bdf   final (GDS)      +35.8   0      +6.2    0         0      9,991   Hold buffers by class
 layout-7    91e924b   final (GDS)      +45.2   0      +5.2    0         0      9,943   Hold buffers by class
+layout-8    9a9da5e+  route            +21.6   0      +5.2    0         0      10,182  Layer RC: the path half
+layout-9    63f3230   final (GDS)      +49.0   0      +3.6    0         0      10,224  Layer RC: the path half
+layout-10   a9f5576   final (GDS)      +11.6   0      +4.9    0         0      10,296  Layer RC: the path half
+layout-11   45cb668   final (GDS)      +8.8    0      +5.2    0         0      9,943   Layer RC: the path half
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -26,4 +30,8 @@ Notes on the rows:
 * layout-5 is the RTL of 9a9da5e, whose egress pipes write only the staging entries of their own parity (about 960 fewer cells than layout-3), through the unchanged flow (setup +81.4 ps placed, +26.9 ps after the clock tree, +40.0 ps routed), with 8,395 hold buffers. The hand-off views and their checks were built on it. No whole sign-off ran on it.
 * layout-6 is layout-5 with the scan chains stitched within clock-gate groups (setup +43.8 ps placed, +21.9 ps after the clock tree, +36.0 ps routed), with 5,934 hold buffers.
 * layout-7 is layout-6 with each SRAM's last tree buffer taken out (setup +21.7 ps after the clock tree, +45.6 ps routed), with 5,218 hold buffers. The sign-off command's slack, clocks and electrical checks passed on it, with +55.6 ps setup at SS and +5.4 ps hold (TT).
+* layout-8 is layout-5 routed without the router's timing mode, with the clock tree on the fitted clock wire values (the ``+`` marks a working tree, see Layer RC: the path half). The same change on layout-5's clock tree routed at +28.8 ps against +40.0 ps.
+* layout-9 adds the scan-enable repair in each stage that loads the tree and synthesis on the fitted wire values (setup +60.6 ps placed, +23.3 ps after the clock tree, +50.0 ps at global route, +49.4 ps routed).
+* layout-10 routes layout-9's flow with the wire values refitted on layouts 8 and 9 (setup +50.9 ps placed, +20.4 ps after the clock tree, +20.6 ps at global route, +12.0 ps routed). The sign-off command's slack check read +24.4 ps setup and +4.6 ps hold.
+* layout-11 adds the chains by clock-gate group and the SRAM leaf change of layout-7 (setup +73.8 ps placed, +21.6 ps after the clock tree, +16.4 ps at global route, +8.9 ps routed), with 57,432 cells. The sign-off command's slack check read +31.1 ps setup and +5.6 ps hold.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

@@ -6,31 +6,31 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off yet.** The RTL is frozen at commit ad575f0 (`runs/05_rtl_freeze.rst`). Sign-off run 2 (`runs/07_signoff_run_2.rst`), the full sign-off of the layout built from commit 309ff53, gave SIGNOFF PASS, and its figures are recorded in `runs/signoff.csv`. The project's own checks on the same layout pass, except the path-slack half of the layer RC correlation, which stays open in `signoff/pending`, so `make signoff` still ends in a failure. The same verdict and figures came from `make signoff` in a clean checkout of commit 6e74689, which rebuilt an identical layout (`runs/08_clean_signoff.rst`).
+**Not signed off.** The sign-off command gives SIGNOFF PASS on the layout of the current flow, and every project check passes but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. The figures below come from `make signoff` on layout-11 (commit 45cb668's flow, final DEF sha256 b5d351955193), recorded in `runs/signoff.csv`; the release run, from a clean checkout, is recorded in runs/ as Release 1.0.
 
-| Target | Specification | Measured (sign-off run 2 and own checks) | Status |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | setup slack +49.2 ps | met |
-| Host clock at SS | 1.1 GHz (909 ps), uncertainty 27 ps | met (+49.2 ps is the worst of both clocks) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +3.1 ps at FF | met |
-| Scan shift | 100 MHz, 16 core and 2 host chains | setup +742.6 ps, hold +3.1 ps; all 18 chains flushed | met |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | setup slack +31.1 ps (worst of both clocks) | met |
+| Host clock at SS | 1.1 GHz (909 ps), uncertainty 27 ps | within the +31.1 ps above (+91.7 ps by the flow) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +5.6 ps at FF | met |
+| Scan shift | 100 MHz, 16 core and 2 host chains | setup +742.1 ps, hold +5.6 ps; all 18 chains flushed | met |
 | Port budgets, drive and load | per edge, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass | met |
-| Cells | about 50,000 | 47,376 synthesized; 62,213 placed with scan, tree and repair | met |
+| Cells | about 50,000 | 46,461 synthesized; 57,432 placed with scan, tree and repair | met |
 | SRAM macros | 10 | 10 | met |
-| Outline | 1.2:1, north and south long, start at 52% | 212.5 x 177.1 um, 1.200:1, start 52.38%, final 56.65% | met |
+| Outline | 1.2:1, north and south long, start at 52% | 212.544 x 177.120 um (37,645.8 um2, within the locked 37,646), start 52.38%, final 55.33% | met |
 | Layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
-| Vt mix | LVT base, SLVT at most 28% | SLVT 2.05% of cells | met |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.42% at the bump grid (sign-off); 2.07% VDD, 1.87% VSS at the worst offset on the workload's activity (own run, record Own IR drop on the workload) | met, estimate |
+| Vt mix | LVT base, SLVT at most 28% | SLVT 2.72% of cells | met |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.45% at the bump grid (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run, workload) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
 | Element latency | at most 8 cycles | RTL assertion holds in every run | met |
-| Layer RC, per layer | within 5% on each signal layer | within 2.7% on M2 to M7 (M1 has no signal wire) | met |
-| Layer RC, worst 200 paths | within 15 ps | -31.4 to +8.5 ps, 69 of 233 endpoints beyond | **open** |
-| Stage margins | each stage's fall within its written margin | place -4.1, clock tree -23.9, route -7.7 ps against 50, 15, 20 ps | met |
+| Layer RC, per layer | within 5% on each signal layer | within 2.1% on M2 to M7, on a layout not in the fit (M1 has no signal wire) | met |
+| Layer RC, worst 200 paths | within 15 ps | -12.2 to +20.4 ps, 10 of 209 endpoints beyond | **open** |
+| Stage margins | each stage's fall within its written margin | place 42.7, clock tree -9.5, route -22.2 ps against 80, 30, 20 ps | met |
 | Coverage | 90% lines and branches | 99.0% lines, 97.7% branches | met |
-| Mutants | 26 of 30, 14 of 20 control | 96.7%, 100% | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS | met |
+| Mutants | 26 of 30, 14 of 20 control | 100%, 100% | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met |
 
-Power on the workload is 75.1 mW, of which the SRAMs take 58.6 mW. The own IR run simulates the same workload on the routed netlist and prices the layout at 75.1 mW as well. Power and IR figures rest on the SRAMs' typical-only Liberty plus 3 mW each, so they are estimates. The path-slack gap comes from the timing-driven router, which gives critical nets more room than a per-layer estimate sees (`runs/06_layer_rc.rst`). Known weaknesses: hold at FF has 3.1 ps left; egress keeps write paths for results of the other parity that no lane count can use, which leave mutant survivors; the bench does not judge throughput itself (sign-off's goal does).
+Power on the workload is 74.8 mW, of which the SRAMs take 58.6 mW (28.6 mW by Liberty and the specification's 3 mW each). The own IR run simulates the same workload on the routed netlist and uses 74.8 mW as well. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates. The path-slack misses are single long nets in crowded stretches with weak drivers, whose coupling no per-layer estimate sees (run record Layer RC: the path half). Hold buffers are 5,372 of the 57,432 placed cells (453 um2), down from 9,181 of 62,213, since the scan chains keep each clock gate's flops together. Known weaknesses: hold at FF has 5.6 ps left, on host-bus input ports whose budget allows no minimum input delay; the bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or `out_data` while `out_valid` is low.
 
 ## Documents
 
