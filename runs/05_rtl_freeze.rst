@@ -16,3 +16,5 @@ Final utilization           57.28%
 ==========================  ===============================
 
 Egress's paths from each finalizer pipe to the window entries and the staging bank of the other parity are unreachable at any lane count, because the finalizer's pipe p carries only results whose staging entry has parity p. The mutant analysis found them (survivors in ``u_egress``'s window and staging write selects), and they are left in the frozen RTL. They carry no function, and their cell count was not measured.
+
+**Change after the freeze.** A review of the first signed-off layout asked that every cell serve the function, which is the reason for the one change to the frozen RTL so far. Commit 78dec35 removes those paths: pipe p now writes only staging bank p and the window entries of parity p, and the assertion ``pipe_carries_its_parity``, on in every testbench run, checks that pipe p delivers only results whose staging entry has parity p. It fired in all twelve runs on a copy with the pipes swapped. Trial synthesis gave 46,417 standard cells against 47,376 (959 fewer) and 17,376.6 against 17,532.0 um2 (155.3 um2 less), with 50 fewer registers, since bit 0 of the lanes' destinations lost its last load. The frozen outline was kept, and four mutant draws left no survivor in egress (design review row C5).
