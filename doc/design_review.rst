@@ -129,6 +129,6 @@ The release run is ``make signoff`` from a clean checkout, recorded under runs/ 
      - Low
      - The own IR run simulates the workload on the routed netlist and reads its switching activity, with each SRAM at its Liberty power plus 3 mW.
      - The own IR run at the worst bump offset in the release run, which fails below 99% of nets annotated.
-     - Pass. 74.80 mW used, against sign-off's RELEASE_POWER mW. 2.06% VDD and 1.87% VSS at the worst offset.
+     - Pass. 74.80 mW used, against sign-off's 74.78 mW. 2.06% VDD and 1.87% VSS at the worst offset.
 
 Two risks were suspected without a failing case, and the specification closes them anyway. Egress takes a chunk's tag and length from a descriptor queued at the last header, not from the chunk entry that a new CONFIG can rewrite. The host bus's 32 sideband flops are ungated, so no sideband change is lost while write valid is low.

@@ -18,6 +18,7 @@ layout-8    9a9da5e+  route            +21.6   0      +5.2    0         0      1
 layout-9    63f3230   final (GDS)      +49.0   0      +3.6    0         0      10,224  Layer RC: the path half
 layout-10   a9f5576   final (GDS)      +11.6   0      +4.9    0         0      10,296  Layer RC: the path half
 layout-11   45cb668   final (GDS)      +8.8    0      +5.2    0         0      9,943   Layer RC: the path half
+release     17d5869   final (GDS)      +8.8    0      +5.2    0         0      9,943   Release 1.0
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -34,4 +35,5 @@ Notes on the rows:
 * layout-9 adds the scan-enable repair in each stage that loads the tree and synthesis on the fitted wire values (setup +60.6 ps placed, +23.3 ps after the clock tree, +50.0 ps at global route, +49.4 ps routed).
 * layout-10 routes layout-9's flow with the wire values refitted on layouts 8 and 9 (setup +50.9 ps placed, +20.4 ps after the clock tree, +20.6 ps at global route, +12.0 ps routed). The sign-off command's slack check read +24.4 ps setup and +4.6 ps hold.
 * layout-11 adds the chains by clock-gate group and the SRAM leaf change of layout-7 (setup +73.8 ps placed, +21.6 ps after the clock tree, +16.4 ps at global route, +8.9 ps routed), with 57,432 cells. The sign-off command's slack check read +31.1 ps setup and +5.6 ps hold.
+* release is layout-11 rebuilt by ``make signoff`` from a clean checkout of 17d5869; its DEF is identical. The sign-off command gave SIGNOFF PASS with +31.1 ps setup at SS and +5.6 ps hold at FF.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

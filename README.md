@@ -6,7 +6,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off.** The sign-off command gives SIGNOFF PASS on the layout of the current flow, and every project check passes but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. The figures below come from `make signoff` on layout-11 (commit 45cb668's flow, final DEF sha256 b5d351955193), recorded in `runs/signoff.csv`; the release run, from a clean checkout, is recorded in runs/ as Release 1.0.
+**Not signed off.** The sign-off command gives SIGNOFF PASS on the layout of the current flow, and every project check passes but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. The figures below come from the release run alone: `make signoff` in a clean checkout of commit 17d5869, which rebuilt layout-11 of the runs table (final DEF sha256 b5d351955193) and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.0, `runs/13_release_1_0.rst`).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -28,9 +28,13 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 | Stage margins | each stage's fall within its written margin | place 42.7, clock tree -9.5, route -22.2 ps against 80, 30, 20 ps | met |
 | Coverage | 90% lines and branches | 99.0% lines, 97.7% branches | met |
 | Mutants | 26 of 30, 14 of 20 control | 100%, 100% | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (28 checks) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, record compared) | met |
 
 Power on the workload is 74.8 mW, of which the SRAMs take 58.6 mW (28.6 mW by Liberty and the specification's 3 mW each). The own IR run simulates the same workload on the routed netlist and uses 74.8 mW as well. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates. The path-slack misses are single long nets in crowded stretches with weak drivers, whose coupling no per-layer estimate sees (run record Layer RC: the path half). Hold buffers are 5,372 of the 57,432 placed cells (453 um2), down from 9,181 of 62,213, since the scan chains keep each clock gate's flops together. Known weaknesses: hold at FF has 5.6 ps left, on host-bus input ports whose budget allows no minimum input delay; the bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or `out_data` while `out_valid` is low.
+
+## Release 1.0
+
+Tag `v1.0` marks the release: the RTL with egress pipes that write only their own parity, scan chains kept within clock-gate groups, the router without its timing mode and the wire model refitted on the new flow's runs, the hand-off views with their pin and arc checks, and the flow guide with its result tables. The tag sits on the commit that adds the release run's record to commit 17d5869, and it changes documents only, so `make signoff` at the tag rebuilds the same layout. The block is not signed off while the path half of the layer RC result stays open. The worst paths of the release run are excerpted in `runs/release_1_0_paths.txt`.
 
 ## Documents
 
