@@ -97,7 +97,7 @@ Every layout stage      ``flow/layout_setup.tcl``, ``flow/layer_rc.tcl``, the fo
                         files, ``tools/flow.mk``, and the files of ``build/tech/`` by date
 Floorplan               ``floorplan.tcl``, ``pins.tcl``, ``pdn.tcl``
 Scan swap               ``scan_swap.tcl``
-Global placement        ``place.tcl``, ``scan_stitch.tcl``
+Global placement        ``place.tcl``, ``scan_stitch.tcl``, ``tools/layout_hooks.tcl``
 Detailed placement      ``detail_place.tcl``
 Clock tree and later    ``flow/backend_setup.tcl``, ``tools/backend_hooks.tcl``,
                         ``tools/backend_tools.mk``

@@ -5,8 +5,9 @@ OPENROAD ?= openroad
 LAYOUT_SDC = constraints/func.sdc
 LAYOUT_RC = flow/layer_rc.tcl
 LAYOUT_MODE_SDCS = constraints/func.sdc constraints/shift.sdc
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC) \
-  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)"
+  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 # Scripts and settings count by content through a stamp, so a new checkout of
 # the same files does not run the layout again. Generated files count by date.
 LAYOUT_SOURCES = flow/layout_setup.tcl $(LAYOUT_RC) $(SDC_FILES) tools/flow.mk
@@ -35,7 +36,7 @@ $(SCAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).odb $(call sources,scan_swap,flo
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(SCAN_DIR) \
 	  $(PNR) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
 
-$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
+$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS) $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(GLOBAL_DIR)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(GLOBAL_DIR) LAYOUT_CHAINS=$(PLACE_DIR)/scan_chains.txt \
 	  $(PNR) flow/place.tcl > $(GLOBAL_DIR)/place.log 2>&1 || { tail -20 $(GLOBAL_DIR)/place.log; exit 1; }

@@ -1,5 +1,6 @@
 # Global placement stage
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [env_value LAYOUT_HOOKS]
 
 open_stage [env_value LAYOUT_IN]
 set block [ord::get_db_block]
@@ -112,9 +113,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -timing_driven -density $place_density
 
 # The functional constraints hold scan_en at 0, and repairs leave the nets of
-# such ports alone unless told, so -case_ports gives it its buffer tree.
+# such ports alone unless told, so this repair also gives it its buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 
 report_design_area
 report_worst_slack -max
