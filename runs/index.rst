@@ -36,4 +36,5 @@ Notes on the rows:
 * layout-10 routes layout-9's flow with the wire values refitted on layouts 8 and 9 (setup +50.9 ps placed, +20.4 ps after the clock tree, +20.6 ps at global route, +12.0 ps routed). The sign-off command's slack check read +24.4 ps setup and +4.6 ps hold.
 * layout-11 adds the chains by clock-gate group and the SRAM leaf change of layout-7 (setup +73.8 ps placed, +21.6 ps after the clock tree, +16.4 ps at global route, +8.9 ps routed), with 57,432 cells. The sign-off command's slack check read +31.1 ps setup and +5.6 ps hold.
 * release is layout-11 rebuilt by ``make signoff`` from a clean checkout of 17d5869; its DEF is identical. The sign-off command gave SIGNOFF PASS with +31.1 ps setup at SS and +5.6 ps hold at FF.
+* After the release, fcef327 moved the placement repair's own option into a hook of ``tools/``, and ``make final`` rebuilt the release layout with the same DEF.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
