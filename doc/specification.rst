@@ -296,7 +296,7 @@ North         Host bus in, host clock and reset  546    Over the two spines (66.
 South         Host bus out                       544    As north
 ============  =================================  =====  ===============================
 
-West and east pins use horizontal layers (M4 and M6), and north and south pins vertical ones (M5 and M7). The port list per edge is in Cyanite-RRE integration notes, Pins. Signals route on M1 to M7, and M8 and M9 carry power only. Macro orientation, pin sides and utilization are checked by the project's own floorplan check.
+West and east pins use horizontal layers (M4 and M6), and north and south pins vertical ones (M5 and M7). The port list per edge is in Cyanite-RRE integration notes, Pins. Signals may use M1 to M7 and are routed on M2 to M7, since M1 holds the cells' pins and rails. M8 and M9 carry power only. Macro orientation, pin sides and utilization are checked by the project's own floorplan check.
 
 Power grid and IR drop
 ----------------------

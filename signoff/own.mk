@@ -21,8 +21,9 @@ OWN_RC_MAX_PCT = 5
 OWN_SLACK_MAX_PS = 15
 OWN_SLACK_PATHS = 200
 
-# The layout scripts hold the placed design to this, to leave the clock tree
-# and repairs room, and the finished layout is held to it as well.
+# The floorplan check holds the placed design to the same 62% (written in
+# flow/check_floorplan.tcl), to leave the clock tree and repairs room, and the
+# finished layout is held to it here.
 OWN_UTILIZATION_MAX_PCT = 62
 
 # Power for the drop comes from the testbench's workload run on the netlist under check.
