@@ -6,7 +6,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off.** The sign-off command gives SIGNOFF PASS on the layout of the current flow, and every project check passes but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. The figures below come from the release run alone: `make signoff` in a clean checkout of commit 17d5869, which rebuilt layout-11 of the runs table (final DEF sha256 b5d351955193) and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.0, `runs/13_release_1_0.rst`).
+**Not signed off.** The sign-off command gives SIGNOFF PASS on the layout of the current flow, and every project check passes but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. The figures below come from the release run alone: `make signoff` in a clean checkout of commit 17d5869, which rebuilt layout-11 of the runs table (final DEF sha256 b5d351955193) and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.0 under runs/).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
