@@ -1,8 +1,11 @@
 # Steps of the clock tree, routing and finishing stages that use the place-and-route tool's own commands
 
-# Skew and slew limits of the clock tree builder, in the session's time unit
+# Skew and slew limits of the clock tree builder, in the session's time unit.
+# The tree is built without looking at the data paths. Left to spend skew on
+# them, the builder clocked the gates of one lane up to 10 ps apart and the
+# ungated registers last, which paths between the gated stages paid for.
 proc clock_tree_limits {slew skew} {
-  return [list -max_slew $slew -max_skew $skew]
+  return [list -max_slew $slew -max_skew $skew -no_timing]
 }
 
 # Detailed routing without the router's timing mode. With it, the router gives
