@@ -55,6 +55,97 @@ proc extract_for_timing {rules spef} {
   read_spef $spef
 }
 
+# Weak drivers of long nets
+#
+# The estimate before routing gives each layer its mean capacitance, while a
+# wire in a crowded stretch over the lanes picks up more from its neighbours:
+# up to 46% on nets over 20 um (the 99th percentile in the release 1.0 run).
+# The driver turns that excess into path delay at no more than its drive
+# resistance, the steeper Liberty slope at SS, which also covers the slower
+# edge that it hands on. Half of the 15 ps that the layer RC check allows a
+# path goes to one net, since two such nets were seen on one path, so a
+# driver on a near-critical path must keep R * C_wire <= 7.5 / 0.46 = 16 ps.
+# An x1 gate (10 to 14 kohm) then drives at most 1.1 to 1.6 fF of wire, about
+# 8 um, an x2 twice that and an x4 four times. Near-critical means within
+# 100 ps of failing setup, which takes in the 200 worst endpoints that the
+# check judges (78 ps in the release 1.0 run) and what later stages move.
+set weak_driver_limit_ps 16.3
+set weak_driver_slack_ps 100.0
+
+# Sizes of one cell kind and threshold, from the library of the cell
+proc cell_sizes {cell} {
+  if {![regexp {^(.+?)x(\d+(p\d+)?f?)_ASAP7_75t_([A-Z]+)$} [get_name $cell] -> kind drive - flavour]} {
+    return {}
+  }
+  set library [get_name [get_property $cell library]]
+  set pins [lsort [lmap pin [get_lib_pins -quiet $library/[get_name $cell]/*] {get_name $pin}]]
+  set sizes {}
+  foreach candidate [get_lib_cells -quiet $library/${kind}x*_ASAP7_75t_$flavour] {
+    set name [get_name $candidate]
+    if {![regexp "^${kind}x\\d+(p\\d+)?f?_ASAP7_75t_${flavour}\$" $name] || [get_property $candidate dont_use]} {
+      continue
+    }
+    if {[lsort [lmap pin [get_lib_pins -quiet $library/$name/*] {get_name $pin}]] ne $pins} {
+      continue
+    }
+    lappend sizes [list [get_property $candidate area] $name]
+  }
+  return [lsort -real -index 0 $sizes]
+}
+
+proc output_resistance {cell pin_name} {
+  set library [get_name [get_property $cell library]]
+  return [get_property [get_lib_pins $library/[get_name $cell]/$pin_name] drive_resistance]
+}
+
+# Each driver that breaks the rule gets the smallest size that keeps to it,
+# or the largest there is. Returns the counts of resized drivers and of those
+# still over the limit; with resize 0 it only counts.
+proc strengthen_weak_drivers {{resize 1}} {
+  set scene [sta::find_scene ss]
+  set resized 0
+  set over 0
+  foreach pin [get_pins -hierarchical -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > $::weak_driver_slack_ps} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set port [get_property $pin liberty_port]
+    if {$net eq "" || $port eq ""} {
+      continue
+    }
+    set wire_ff [expr {[$net wire_capacitance $scene max] * 1e15}]
+    set cell [get_property [get_property $pin instance] liberty_cell]
+    set pin_name [get_name $port]
+    set sizes [cell_sizes $cell]
+    if {[llength $sizes] == 0 || [llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    if {[output_resistance $cell $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
+      continue
+    }
+    set chosen ""
+    foreach size $sizes {
+      set name [lindex $size 1]
+      set chosen $name
+      set library [get_name [get_property $cell library]]
+      if {[output_resistance [get_lib_cells $library/$name] $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
+        break
+      }
+    }
+    if {$resize && $chosen ne [get_name $cell]} {
+      replace_cell [get_property $pin instance] $chosen
+      incr resized
+      set cell [get_property [get_property $pin instance] liberty_cell]
+    }
+    if {[output_resistance $cell $pin_name] * $wire_ff > $::weak_driver_limit_ps} {
+      incr over
+    }
+  }
+  return [list $resized $over]
+}
+
 # Stage figures
 #
 # One line a figure, 'key value' or 'key corner group value', in ps and um, so that

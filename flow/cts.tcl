@@ -166,6 +166,7 @@ foreach {pin latency} $macros {
 # tree.
 repair_timing -setup_margin 10 -hold_margin 8
 repair_scan_enable
+lassign [strengthen_weak_drivers] weak_resized weak_over
 detailed_placement
 check_placement -verbose
 
@@ -177,6 +178,8 @@ append_figure $out/cts.txt "port_buffers [llength $port_buffers]"
 append_figure $out/cts.txt "tree_cells $tree_cells"
 append_figure $out/cts.txt "sram_leaf_buffers_removed $sram_leaves"
 append_figure $out/cts.txt "repair_cells $repaired_cells"
+append_figure $out/cts.txt "weak_drivers_resized $weak_resized"
+append_figure $out/cts.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"
 foreach corner $corners {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/setup_paths_$corner.rpt

@@ -22,10 +22,13 @@ if {$step eq "global"} {
   write_figures $out/global_route_before_repair.txt global_route_before_repair
 
   # Repair on the global routes
+  lassign [strengthen_weak_drivers] weak_resized weak_over
   late_net_rules
   repair_design
   repair_timing -setup_margin 5 -hold_margin 5
   repair_scan_enable
+  lassign [strengthen_weak_drivers] weak_resized_again weak_over
+  incr weak_resized $weak_resized_again
 
   global_route -start_incremental
   detailed_placement
@@ -35,6 +38,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   write_figures $out/global_route.txt global_route
   append_figure $out/global_route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+  append_figure $out/global_route.txt "weak_drivers_resized $weak_resized"
+  append_figure $out/global_route.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"
   save_stage $out
   check_scan_enable $out/global_route.txt
 } elseif {$step eq "detail"} {
@@ -70,6 +75,7 @@ if {$step eq "global"} {
   append_figure $out/route.txt "antenna_rules $antenna_rules"
   append_figure $out/route.txt "antenna_violations $antenna_violations"
   append_figure $out/route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
+  append_figure $out/route.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"
   foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $out/setup_paths_$corner.rpt
