@@ -69,6 +69,47 @@ proc write_slacks {file} {
   return [dict size $worst]
 }
 
+# Path points of the worst paths, for the nets behind a difference: each pin
+# with its arrival, and for a driver its net and wire capacitance
+proc write_points {file endpoints} {
+  set scene [sta::cmd_scene]
+  set handle [open $file w]
+  puts $handle "endpoint\tpin\tarrival_ps\trequired_ps\tnet\twire_ff"
+  foreach endpoint $endpoints {
+    set object [get_pins -quiet $endpoint]
+    if {$object eq ""} {
+      set object [get_ports $endpoint]
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $object] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net ""
+      set wire ""
+      if {[get_property $pin direction] eq "output"} {
+        set found [get_nets -quiet -of_objects $pin]
+        if {$found ne ""} {
+          set net [get_full_name $found]
+          set wire [format %.4f [expr {[$found wire_capacitance $scene max] * 1e15}]]
+        }
+      }
+      puts $handle [join [list $endpoint [get_full_name $pin] [get_property $point arrival] \
+        [get_property $point required] $net $wire] "\t"]
+    }
+  }
+  close $handle
+}
+
+proc worst_endpoints {file count} {
+  set rows {}
+  set handle [open $file]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lappend rows [split $line "\t"]
+  }
+  close $handle
+  return [lmap row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {lindex $row 0}]
+}
+
 # Estimate
 #
 # The routed block is routed globally once more, with the flow's layer
@@ -79,6 +120,13 @@ global_route
 estimate_parasitics -global_routing
 set endpoints [write_slacks $out/slack_estimate$suffix.tsv]
 puts "rc correlation: $endpoints endpoints timed on the global-route estimate"
+
+# Points are kept for twice as many endpoints as are judged, so that the
+# worst of the extracted view are among them.
+set recorded [worst_endpoints $out/slack_estimate$suffix.tsv 400]
+if {$step eq "measure"} {
+  write_points $out/points_estimate.tsv $recorded
+}
 
 # A refit times the estimate with the fitted wire values only.
 if {$step eq "refit"} {
@@ -91,6 +139,7 @@ write_spef $out/extracted.spef
 read_spef $out/extracted.spef
 set endpoints [write_slacks $out/slack_extracted.tsv]
 puts "rc correlation: $endpoints endpoints timed on extracted parasitics"
+write_points $out/points_extracted.tsv $recorded
 
 # Per net: centre-line length on each layer, vias on each cut layer, and the
 # extracted resistance and capacitance, couplings included

@@ -98,6 +98,56 @@ def slack_comparison(estimate, extracted, paths):
     return [(name, estimate[name], extracted[name], estimate[name] - extracted[name]) for name in endpoints]
 
 
+def read_points(path):
+    """Worst path of each recorded endpoint: (pin, arrival, required, net, wire fF) in path order."""
+    paths = {}
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise CheckError(f"{path}: no path points")
+    try:
+        for row in rows:
+            wire = float(row["wire_ff"]) if row["wire_ff"] else None
+            paths.setdefault(row["endpoint"], []).append(
+                (row["pin"], float(row["arrival_ps"]), float(row["required_ps"]), row["net"], wire))
+    except (KeyError, ValueError) as error:
+        raise CheckError(f"{path}: cannot read a point ({error})")
+    return paths
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def attribute(estimate, extracted):
+    """Shares of one endpoint's difference: the launch (clock and clock-to-output), each driven net (its driver's
+    delay and its wire), and the capture clock. Where the two views time different paths, the shares start at the
+    first pin of their common end, and what lies before it is one share."""
+    common = 0
+    while (common < min(len(estimate), len(extracted))
+           and estimate[-1 - common][0] == extracted[-1 - common][0]):
+        common += 1
+    if common == 0:
+        return None
+    estimate = estimate[-common:]
+    extracted = extracted[-common:]
+    first = "launch" if common == len(estimate) == len(extracted) else f"before {estimate[0][0]} (paths differ)"
+    shares = [(first, "", None, None, extracted[0][1] - estimate[0][1])]
+    for index in range(1, len(estimate)):
+        pin, arrival, _, net, _ = estimate[index]
+        if net == "" and index + 1 < len(estimate):
+            continue
+        start = index - 1
+        while start > 0 and instance_of(estimate[start][0]) == instance_of(pin):
+            start -= 1
+        following = index + 1 if index + 1 < len(estimate) else index
+        delta = ((extracted[following][1] - extracted[start][1]) - (estimate[following][1] - estimate[start][1]))
+        shares.append((net or pin, pin, estimate[index][4], extracted[index][4], delta))
+    # a lower required time in the extracted view means the capture clock came earlier
+    shares.append(("capture", "", None, None, estimate[-1][2] - extracted[-1][2]))
+    return shares
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="folder of the measure step")
@@ -198,6 +248,39 @@ def main():
             writer.writerow([name, f"{estimated:.2f}", f"{measured:.2f}", f"{difference:.2f}"])
     differences = np.array([pair[3] for pair in pairs])
     largest = max(pairs, key=lambda pair: abs(pair[3]))
+
+    # Nets behind the endpoints beyond the limit, worst share first
+    points_estimate = read_points(run / "points_estimate.tsv")
+    points_extracted = read_points(run / "points_extracted.tsv")
+    lengths = {}
+    with open(run / "nets.tsv", newline="") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            lengths[row["net"]] = " ".join(f"{layer}:{float(row[f'length_{layer}_um']):.0f}" for layer in LAYERS
+                                           if float(row[f"length_{layer}_um"]) >= 1.0)
+    beyond = [pair for pair in pairs if abs(pair[3]) > args.slack_limit_ps]
+    unattributed = []
+    with open(run / "outlier_nets.tsv", "w", newline="") as handle:
+        writer = csv.writer(handle, delimiter="\t")
+        writer.writerow(["endpoint", "difference_ps", "share", "driver_pin", "wire_estimate_ff", "wire_extracted_ff",
+                         "share_ps", "layers_um"])
+        for name, _, _, difference in beyond:
+            shares = None
+            if name in points_estimate and name in points_extracted:
+                shares = attribute(points_estimate[name], points_extracted[name])
+            if shares is None:
+                unattributed.append(name)
+                continue
+            # the difference is estimate minus extracted slack, so a net that is slower when extracted adds to it
+            for share, pin, wire_estimate, wire_extracted, delta in sorted(shares, key=lambda item: -abs(item[4])):
+                if abs(delta) < 0.5:
+                    continue
+                writer.writerow([name, f"{difference:.2f}", share, pin,
+                                 "" if wire_estimate is None else f"{wire_estimate:.2f}",
+                                 "" if wire_extracted is None else f"{wire_extracted:.2f}", f"{delta:+.2f}",
+                                 lengths.get(share, "")])
+    print(f"rc correlation: shares of the {len(beyond)} endpoints beyond the limit in {run / 'outlier_nets.tsv'}"
+          + (f"; {len(unattributed)} without a recorded path or a common end, such as {unattributed[0]}"
+             if unattributed else ""))
     slack_good = abs(largest[3]) <= args.slack_limit_ps
     print(f"rc correlation: worst {args.paths} setup endpoints of each view, {len(pairs)} in all: estimate minus "
           f"extracted slack from {differences.min():+.1f} to {differences.max():+.1f} ps, mean {differences.mean():+.1f} ps")
