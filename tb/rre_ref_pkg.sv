@@ -298,9 +298,39 @@ package rre_ref_pkg;
     int results_checked;
     int packets_checked;
 
+    // bounds reached over the whole run, resets included
+    int length_low;
+    int length_high;
+    int end_high;
+    int active_high;
+    int contributions_low;
+    int contributions_high;
+    int counted_high;
+    int beats_low;
+    int beats_over;
+    int staged;
+    int staged_high;
+    int rejected[string];
+    logic signed [63:0] bin_high[3];
+    logic signed [63:0] bin_low[3];
+
     function new(int slots);
       this.slots = slots;
       slot = new[slots];
+      length_low = 1 << 16;
+      length_high = 0;
+      end_high = 0;
+      active_high = 0;
+      contributions_low = 1 << 16;
+      contributions_high = 0;
+      counted_high = 0;
+      beats_low = 1 << 16;
+      beats_over = 0;
+      staged_high = 0;
+      for (int k = 0; k < 3; k++) begin
+        bin_high[k] = '0;
+        bin_low[k] = '0;
+      end
       reset();
     endfunction
 
@@ -319,6 +349,7 @@ package rre_ref_pkg;
       result = null;
       queue.delete();
       out_beat = 0;
+      staged = 0;
     endfunction
 
     function void status(logic [7:0] code, logic [31:0] status_tag, logic [511:0] word, bit last);
@@ -344,15 +375,30 @@ package rre_ref_pkg;
       k = int'(word[79:64]);
 
       if (!last || b % 8 != 0 || n == 0 || n > 512 || k == 0 || b + n > slots) begin
+        if (!last) begin
+          note_reject("config_not_one_beat");
+        end else if (b % 8 != 0) begin
+          note_reject("base_not_multiple_of_8");
+        end else if (n == 0) begin
+          note_reject("length_0");
+        end else if (n > 512) begin
+          note_reject("length_over_512");
+        end else if (k == 0) begin
+          note_reject("contributions_0");
+        end else begin
+          note_reject(b + n > 16'hFFFF ? "end_past_16_bits" : "end_past_last_slot");
+        end
         status(CODE_FIELD_RANGE, '0, word, last);
         return;
       end
       if (active[c]) begin
+        note_reject(active_count() == 16 ? "entry_active_with_16_active" : "entry_active");
         status(CODE_ENTRY_ACTIVE, '0, word, last);
         return;
       end
       for (int other = 0; other < 16; other++) begin
         if (active[other] && b < base[other] + length[other] && base[other] < b + n) begin
+          note_reject("range_overlap");
           status(CODE_RANGE_OVERLAP, '0, word, last);
           return;
         end
@@ -367,12 +413,33 @@ package rre_ref_pkg;
       short_flag[c] = 1'b0;
       long_flag[c] = 1'b0;
       state = HEADER;
+
+      length_low = n < length_low ? n : length_low;
+      length_high = n > length_high ? n : length_high;
+      end_high = b + n > end_high ? b + n : end_high;
+      contributions_low = k < contributions_low ? k : contributions_low;
+      contributions_high = k > contributions_high ? k : contributions_high;
+      active_high = active_count() > active_high ? active_count() : active_high;
+    endfunction
+
+    function int active_count();
+      int total;
+      total = 0;
+      for (int c = 0; c < 16; c++) begin
+        total = total + active[c];
+      end
+      return total;
+    endfunction
+
+    function void note_reject(string reason);
+      rejected[reason] = rejected.exists(reason) ? rejected[reason] + 1 : 1;
     endfunction
 
     function void data_header(logic [511:0] word, bit last);
       logic [511:0] result_header;
       chunk = int'(word[11:8]);
       if (!active[chunk]) begin
+        note_reject("data_for_idle_entry");
         status(CODE_CHUNK_IDLE, '0, word, last);
         return;
       end
@@ -380,6 +447,7 @@ package rre_ref_pkg;
       first = count[chunk] == 0;
       final_packet = count[chunk] == contributions[chunk] - 1;
       count[chunk] = count[chunk] + 1;
+      counted_high = count[chunk] > counted_high ? count[chunk] : counted_high;
       header = word;
       beats_in = 0;
       result = null;
@@ -409,6 +477,7 @@ package rre_ref_pkg;
         slot[s] = slot_fresh();
       end
       slot[s] = slot_add(slot[s], value);
+      note_bins(slot[s]);
       if (final_packet) begin
         result.value[index] = slot_result(slot[s]);
         result.known[index] = 1'b1;
@@ -425,12 +494,16 @@ package rre_ref_pkg;
       expected = beats_for(length[chunk]);
       is_short = beats_in < expected;
       is_long = beats_in > expected;
+      beats_low = beats_in < beats_low ? beats_in : beats_low;
+      beats_over = beats_in - expected > beats_over ? beats_in - expected : beats_over;
       for (int index = 8 * beats_in; index < length[chunk]; index++) begin
         element(index, '0);
       end
 
       if (final_packet) begin
+        note_staged(is_short ? expected - beats_in : 0);
         if (is_short || is_long) begin
+          note_reject(is_short ? "last_packet_short" : "last_packet_long");
           word = status_word(CODE_LAST_LENGTH, tag[chunk], header);
           packet = new(1'b0, word, 0);
           queue.push_back(packet);
@@ -453,7 +526,10 @@ package rre_ref_pkg;
           case (word[7:0])
             OP_CONFIG: config_header(word, last);
             OP_DATA: data_header(word, last);
-            default: status(CODE_BAD_OPCODE, '0, word, last);
+            default: begin
+              note_reject("unknown_opcode");
+              status(CODE_BAD_OPCODE, '0, word, last);
+            end
           endcase
         end
         DISCARD: begin
@@ -463,6 +539,9 @@ package rre_ref_pkg;
         end
         default: begin
           data_beat = 1'b1;
+          if (final_packet && beats_in < beats_for(length[chunk])) begin
+            note_staged(1);
+          end
           if (beats_in < beats_for(length[chunk])) begin
             for (int j = 0; j < 8; j++) begin
               if (8 * beats_in + j < length[chunk]) begin
@@ -499,6 +578,9 @@ package rre_ref_pkg;
         message = $sformatf("egress beat %0d of %0d: expected last=%0d %h, seen last=%0d %h",
                             out_beat, packet.beats(), expected_last, expected, last, word);
       end
+      if (packet.result && out_beat > 0) begin
+        staged = staged - 1;
+      end
       out_beat = out_beat + 1;
       if (expected_last) begin
         void'(queue.pop_front());
@@ -512,6 +594,48 @@ package rre_ref_pkg;
 
     function bit idle();
       return queue.size() == 0 && state == HEADER;
+    endfunction
+
+    // data beats of last packets taken at ingress and not yet sent at egress
+    function void note_staged(int beats);
+      staged = staged + beats;
+      staged_high = staged > staged_high ? staged : staged_high;
+    endfunction
+
+    function void note_bins(slot_t now);
+      logic signed [63:0] held[3];
+      held = '{now.bin0, now.bin1, now.bin2};
+      for (int k = 0; k < 3; k++) begin
+        bin_high[k] = held[k] > bin_high[k] ? held[k] : bin_high[k];
+        bin_low[k] = held[k] < bin_low[k] ? held[k] : bin_low[k];
+      end
+    endfunction
+
+    // the largest magnitude of bin k of either sign, as a share of 2^56
+    function real bin_reach(int k, bit negative);
+      return (negative ? -real'(bin_low[k]) : real'(bin_high[k])) / (2.0 ** 56);
+    endfunction
+
+    function void report_bounds();
+      string line;
+      if (length_high == 0) begin
+        $display("BOUNDS config none accepted");
+      end else begin
+        $display("BOUNDS config length %0d to %0d, end %0d of %0d slots, %0d active at once, contributions %0d to %0d",
+                 length_low, length_high, end_high, slots, active_high, contributions_low, contributions_high);
+      end
+      if (counted_high > 0) begin
+        $display("BOUNDS data %0d packets counted on one chunk, %0d to B+%0d data beats", counted_high, beats_low,
+                 beats_over);
+        $display("BOUNDS staging %0d data beats of last packets between ingress and egress at once", staged_high);
+      end
+      line = "";
+      foreach (rejected[reason]) begin
+        line = {line, $sformatf(" %s=%0d", reason, rejected[reason])};
+      end
+      $display("BOUNDS errors%s", line == "" ? " none" : line);
+      $display("BOUNDS bins B0 %.6f to %.6f, B1 %.6f to %.6f, B2 %.6f to %.6f of 2^56", -bin_reach(0, 1),
+               bin_reach(0, 0), -bin_reach(1, 1), bin_reach(1, 0), -bin_reach(2, 1), bin_reach(2, 0));
     endfunction
   endclass
 

@@ -113,6 +113,8 @@ module rre_tb;
   int core_releases = 0;
   int first_cycle_beats = 0;
   bit first_ready_pending = 1'b0;
+  int core_reset_shortest = 0;
+  int ready_edge_latest = 0;
 
   // throughput
   longint first_data_cycle = -1;
@@ -127,6 +129,7 @@ module rre_tb;
   bit host_check = 1'b0;
   bit host_prev_window = 1'b0;
   logic [31:0] host_prev_side = '0;
+  int host_reset_shortest = 0;
   bit host_data_known = 1'b0;
   logic [511:0] host_data = '0;
   longint host_writes = 0;
@@ -184,6 +187,9 @@ module rre_tb;
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
     end else begin
+      if (core_low_edges > 0 && (core_reset_shortest == 0 || core_low_edges < core_reset_shortest)) begin
+        core_reset_shortest = core_low_edges;
+      end
       core_high_edges = core_high_edges + 1;
       core_low_edges = 0;
     end
@@ -219,6 +225,9 @@ module rre_tb;
           first_ready_pending = 1'b1;
         end
         if (core_low_edges == 0 && in_ready) begin
+          if (!ready_seen && core_high_edges > ready_edge_latest) begin
+            ready_edge_latest = core_high_edges;
+          end
           ready_seen = 1'b1;
           if (first_ready_pending && in_valid) begin
             first_cycle_beats = first_cycle_beats + 1;
@@ -365,6 +374,9 @@ module rre_tb;
       host_low_edges = host_low_edges + 1;
       host_high_edges = 0;
     end else begin
+      if (host_low_edges > 0 && (host_reset_shortest == 0 || host_low_edges < host_reset_shortest)) begin
+        host_reset_shortest = host_low_edges;
+      end
       host_high_edges = host_high_edges + 1;
       host_low_edges = 0;
     end
@@ -438,6 +450,9 @@ module rre_tb;
     $display("checked %0d egress packets, %0d results, %0d host writes, %0d core and %0d host resets in %0d cycles",
              sb.packets_checked, sb.results_checked, host_writes, core_resets, host_resets, core_cycle);
     $display("a beat went in at the first in_ready cycle after each of %0d core resets", core_releases);
+    sb.report_bounds();
+    $display("BOUNDS resets shortest %0d clk_core and %0d clk_host edges low, in_ready high by edge %0d after release",
+             core_reset_shortest, host_reset_shortest, ready_edge_latest);
     $display("BENCH PASS");
     $finish;
   endtask
