@@ -14,6 +14,7 @@ module rre_tb;
   localparam int CASE_WORDS = 4096;
   localparam int ORDER_CHUNKS = 6;
   localparam int ORDER_ROUNDS = 4;
+  localparam int ORDER_BURST = 24;
 
   // sink and source behaviour
   localparam int READY_HIGH = 0;
@@ -757,6 +758,36 @@ module rre_tb;
     // random mix with many errors
     traffic.reset();
     traffic.generate_packets(250, 25, 20, 64, 4, 6);
+
+    // All 16 entries active over every slot. The next CONFIG finds its entry active, which comes
+    // before its overlap, and one with a length of 0 is out of range before either.
+    for (int c = 0; c < 16; c++) begin
+      traffic.send_config(c, 64 * c, 64, 1, 32'h5100 + c);
+    end
+    traffic.send_config(7, 64 * 7, 8, 1, 32'h5110);
+    traffic.send_config(12, 64 * 12, 0, 1, 32'h5111);
+    for (int c = 15; c >= 0; c--) begin
+      traffic.fill_values(64, 10, 5);
+      traffic.send_data(c, 2);
+    end
+
+    // a burst of STATUS packets with out_ready low fills the order queue, so ingress holds a header
+    wait_sent();
+    if (sb.active_high != 16 || !sb.rejected.exists("entry_active_with_16_active")) begin
+      fail($sformatf("the chunk table held at most %0d active entries, and no CONFIG met a full table",
+                     sb.active_high));
+    end
+    ready_mode = READY_LOW;
+    for (int k = 0; k < ORDER_BURST; k++) begin
+      traffic.push_beat(512'(8'h40 + k), 1'b1);
+    end
+    wait_core(400);
+    if (traffic.queue.size() + presenting == 0) begin
+      fail($sformatf("all %0d headers went in while out_ready was low", ORDER_BURST));
+    end
+    $display("BOUNDS order queue full: %0d of %0d single-beat headers held at ingress after 400 cycles of out_ready low",
+             traffic.queue.size() + presenting, ORDER_BURST);
+    ready_mode = READY_RANDOM;
   endtask
 
   task automatic test_stalls();
