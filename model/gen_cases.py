@@ -226,8 +226,31 @@ def errors(lanes=4):
     return packets
 
 
+# contribution limit
+# The bench builds the same packets itself, and only the egress file is written.
+
+FULL_TOP = 0x404FFFFFFFFFFFFF
+FULL_MIDDLE = 0x3DDFFFFFFFFFFFFF
+LOW_27 = 0x4050000000000000
+LIMIT_PACKETS = 0xFFFF
+LIMIT_MOVE_PEER = 60000
+
+
+def limit_values(peer):
+    last = peer == LIMIT_PACKETS - 1
+    return [FULL_TOP, SIGN | FULL_TOP, LOW_27 if last else FULL_MIDDLE,
+            LOW_27 if peer == LIMIT_MOVE_PEER else SIGN | FULL_MIDDLE]
+
+
+def limit():
+    yield rm.config_packet(0, 0, 4, LIMIT_PACKETS, 0xFFFFFFFF)
+    for peer in range(LIMIT_PACKETS):
+        yield rm.data_packet(0, limit_values(peer), peer=peer)
+
+
 def build(name):
-    generators = {"extremes": (extremes, "arithmetic extremes"), "errors": (errors, "packet errors")}
+    generators = {"extremes": (extremes, "arithmetic extremes"), "errors": (errors, "packet errors"),
+                  "limit": (limit, "contribution limit")}
     stem, direction = name.removesuffix(".hex").rsplit("_", 1)
     generator, title = generators[stem]
     packets = generator()
@@ -238,7 +261,7 @@ def build(name):
     return hex_lines(egress_beats(output), f"{title}, expected egress beats in order")
 
 
-NAMES = ["extremes_in.hex", "extremes_out.hex", "errors_in.hex", "errors_out.hex"]
+NAMES = ["extremes_in.hex", "extremes_out.hex", "errors_in.hex", "errors_out.hex", "limit_out.hex"]
 
 
 def main():

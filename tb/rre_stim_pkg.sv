@@ -89,6 +89,27 @@ package rre_stim_pkg;
     endfunction
   endclass
 
+  // contribution limit
+  localparam logic [63:0] FULL_TOP = 64'h404F_FFFF_FFFF_FFFF;
+  localparam logic [63:0] FULL_MIDDLE = 64'h3DDF_FFFF_FFFF_FFFF;
+  localparam logic [63:0] LOW_27 = 64'h4050_0000_0000_0000;
+  localparam int LIMIT_PACKETS = 65535;
+  localparam int LIMIT_LENGTH = 4;
+  localparam int LIMIT_MOVE_PEER = 60000;
+
+  // FULL_TOP fills the slice at its top position and the upper 13 bits of the next,
+  // FULL_MIDDLE fills the slice below its top and the upper 12 bits of the one below that.
+  // Elements 2 and 3 move the window up by one with 64.0, the lowest bit of position 27,
+  // at the last packet and at peer 60000. A larger value there would round the full bins away.
+  function automatic logic [63:0] limit_value(int element, int peer);
+    case (element)
+      0: return FULL_TOP;
+      1: return {1'b1, FULL_TOP[62:0]};
+      2: return peer == LIMIT_PACKETS - 1 ? LOW_27 : FULL_MIDDLE;
+      default: return peer == LIMIT_MOVE_PEER ? LOW_27 : {1'b1, FULL_MIDDLE[62:0]};
+    endcase
+  endfunction
+
   // ingress packets queued for the source, and a stream-order view of the chunk table
   // that keeps generated traffic mostly legal
   class rre_traffic;

@@ -1029,6 +1029,74 @@ module rre_tb;
     traffic.generate_packets(150, 5, 5, 96, 60, 3);
   endtask
 
+  // One chunk of 65,535 contributions, four elements, whose bins come near the 2^56 bound
+  // in both signs. A RESULT vector from the Python model is checked on top of the scoreboard.
+  task automatic test_limit();
+    longint start_cycle;
+    real reach;
+    real least;
+    real sum;
+    real sum_high;
+    slot_t now;
+
+    if (load_case("tests/cases/limit_out.hex", 1'b1) == 0) begin
+      fail("vector file limit_out.hex is missing or empty");
+    end
+    ready_mode = READY_HIGH;
+    gap_mode = GAP_NONE;
+    start_cycle = core_cycle;
+    traffic.send_config(0, 0, LIMIT_LENGTH, LIMIT_PACKETS, 32'hFFFF_FFFF);
+    for (int peer = 0; peer < LIMIT_PACKETS; peer++) begin
+      traffic.values.delete();
+      for (int i = 0; i < LIMIT_LENGTH; i++) begin
+        traffic.values.push_back(limit_value(i, peer));
+      end
+      traffic.send_data(0, peer);
+      while (traffic.queue.size() > 16) begin
+        @(posedge clk_core);
+      end
+    end
+    wait_quiet();
+    $display("%0d packets in %0d cycles, %0.3f cycles a packet", LIMIT_PACKETS, core_cycle - start_cycle,
+             real'(core_cycle - start_cycle) / real'(LIMIT_PACKETS));
+
+    if (sb.counted_high != LIMIT_PACKETS || sb.results_checked != LIMIT_LENGTH) begin
+      fail($sformatf("%0d packets counted and %0d results checked, expected %0d and %0d", sb.counted_high,
+                     sb.results_checked, LIMIT_PACKETS, LIMIT_LENGTH));
+    end
+
+    // each bin of either sign, as a share of the bound
+    least = 1.0;
+    for (int k = 0; k < 3; k++) begin
+      for (int negative = 0; negative < 2; negative++) begin
+        reach = sb.bin_reach(k, negative);
+        $display("bin B%0d %s peak %0.6f of 2^56", k, negative ? "negative" : "positive", reach);
+        if (reach >= 1.0) begin
+          fail($sformatf("bin B%0d passed the 2^56 bound: %0.6f", k, reach));
+        end
+        least = reach < least ? reach : least;
+      end
+    end
+
+    // Bins below 2^56 keep S below 2^136 + 2^96, so half the 2^137 bound is the most it can reach
+    sum_high = 0.0;
+    for (int i = 0; i < LIMIT_LENGTH; i++) begin
+      now = sb.slot[i];
+      sum = real'(now.bin0) * 2.0 ** 80 + real'(now.bin1) * 2.0 ** 40 + real'(now.bin2);
+      sum = sum < 0.0 ? -sum : sum;
+      sum_high = sum > sum_high ? sum : sum_high;
+    end
+
+    $display("FIGURE bin_reach %0.6f", least);
+    $display("FIGURE sum_reach %0.6f", sum_high / 2.0 ** 137);
+    if (least < 0.9998) begin
+      fail($sformatf("the nearest bin came only %0.6f of the way to 2^56, below 0.9998", least));
+    end
+    if (sum_high / 2.0 ** 137 < 0.4999 || sum_high >= 2.0 ** 137) begin
+      fail($sformatf("S peaked at %0.6f of 2^137, outside 0.4999 to 1", sum_high / 2.0 ** 137));
+    end
+  endtask
+
   // clocks, start-up reset and the run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1084,6 +1152,7 @@ module rre_tb;
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
       "random": test_random();
+      "limit": test_limit();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
