@@ -1,0 +1,173 @@
+Cyanite-RRE testbench
+=====================
+
+The testbench ``rre_tb`` drives ``cyanite_rre`` at its ports only, as Cyanite-RRE interface describes them, and judges every beat that leaves. An ingress source sends queued packets with the gaps that a run asks for, and an egress sink takes beats with ``out_ready`` high, random, toggling or low. A scoreboard follows every accepted ingress beat through the chunk table and the grid arithmetic, and it predicts each egress packet, header and results, bit for bit. The directed runs also load vector files that the Python reference model writes, and each egress beat must then match both the file and the scoreboard. A run passes when its last line of its own is ``BENCH PASS``.
+
+===================  =====================  ==============================================================
+Part                 Where                  Job
+===================  =====================  ==============================================================
+Ingress source       ``rre_tb``             Presents queued beats, drives junk while idle, restarts with a
+                                            header after a core reset
+Egress sink          ``rre_tb``             Sets ``out_ready`` by the run's mode and checks that a beat
+                                            offered is held until taken
+Port monitors        ``rre_tb``             Handshake outputs change only at their own clock's edges, are
+                                            low in each reset window, and ``in_ready`` is high by the
+                                            eighth edge after release. The host bus leaves one cycle later
+Scoreboard           ``rre_ref_pkg``        Chunk table, CONFIG checks in their order, slot bins, rounding,
+                                            and the expected egress packets in order
+Stimulus             ``rre_stim_pkg``       Seeded random numbers, FP64 values and packets
+Vector files         ``tests/cases``        Ingress and expected egress beats from ``model/gen_cases.py``
+                                            (the expected egress alone for the limit run)
+Four-state check     ``xcheck_tb``          No control output is unknown once reset has acted
+===================  =====================  ==============================================================
+
+We keep the bench to what sign-off accepts. It never reaches inside the design, writes no file and has twelve runs in ``design.json``.
+
+Runs
+----
+
+====================  ============================================================================  ========
+Run                   Traffic                                                                       Sign-off
+====================  ============================================================================  ========
+``workload``          16 chunks of 64 at N = 4, two adjacent 512-element chunks at N = 2, and 8     yes
+                      chunks of 128 at N = 3, with ``out_ready`` high. Prints ``beat_cycles``
+``orders``            Six chunks in four arrival orders, whose results must be identical            yes
+``extremes``          Arithmetic extremes from the vector file, then random wide and special        yes
+                      values, many contributions on few slots
+``errors``            Packet errors from the vector file, the last slot, random errors, a full      yes
+                      chunk table and a full order queue
+``stalls``            Random ready and gaps, a long stall that fills staging, staging positions     yes
+                      reused, ready toggling and sparse
+``odd_lengths``       Odd lengths back to back while ``out_ready`` is low                           yes
+``gaps``              One- and two-cycle gaps inside packets                                        yes
+``reset_core``        Core resets in mid-packet on both streams, between edges                      yes
+``reset_host``        Host resets during traffic                                                    yes
+``reset_both``        Both resets together and apart                                                yes
+``random``            Random traffic, seeds 1 and 2                                                 yes
+``limit``             One chunk of 65,535 contributions whose bins come near their bound            no
+====================  ============================================================================  ========
+
+``make -f tools/sim.mk sim-all`` runs all thirteen in both simulators, and sign-off runs the twelve of ``design.json``. The limit run stays out of sign-off, because sign-off takes at most twelve runs, and ``design.json`` already holds twelve (see Contribution limit).
+
+Bounds reached
+--------------
+
+Each run ends with lines that start with ``BOUNDS``. They say what the run reached, as the scoreboard saw it at the ports, so a bound can be shown driven from a log.
+
+==================  =============================================================================
+Line                Content
+==================  =============================================================================
+``config``          Shortest and longest accepted chunk, the highest base + length, the most
+                    entries active at once, the fewest and most contributions
+``data``            The most DATA packets counted on one chunk, and the fewest data beats of a
+                    DATA packet and the most beyond B
+``staging``         The most data beats of last packets taken at ingress and not yet sent
+``errors``          Each rejected or discarded packet by its cause, in the order of the CONFIG
+                    checks (``end_past_16_bits`` is a chunk whose end does not fit 16 bits)
+``bins``            The most negative and most positive value of each bin, as a share of 2^56
+``resets``          The shortest reset of each domain, and the latest edge after release at which
+                    ``in_ready`` was first high
+==================  =============================================================================
+
+The table below takes each bound that Cyanite-RRE interface gives, the run that drives it and the figure of that run. All figures come from the Verilator logs of ``make -f tools/sim.mk sim-all`` on commit 67f4e2b, where every run passed in both simulators. Runs that also reach a bound, but are not needed to show it, are left out.
+
+================================================  ===============================  ================================================
+Bound                                             Run                              Figure
+================================================  ===============================  ================================================
+All 16 chunk entries active at once               ``workload``, ``odd_lengths``,   ``16 active at once``
+                                                  ``errors``
+CONFIG while all 16 are active (0x01 before       ``errors``                       ``entry_active_with_16_active=1``
+0x02)
+Length 1                                          ``errors``, ``extremes``,        ``length 1 to 512``
+                                                  ``odd_lengths``
+Length 512, the largest                           ``workload``, ``errors``,        ``length 64 to 512`` (workload)
+                                                  ``stalls``, ``extremes``
+Length 0 and 513 rejected                         ``errors``                       ``length_0=7 length_over_512=4``
+Base not a multiple of 8                          ``errors``                       ``base_not_multiple_of_8=11``
+Base + length exactly at the last slot (1,024)    ``workload``, ``errors``,        ``end 1024 of 1024 slots``
+                                                  ``stalls``
+Base + length one past the last slot, and past    ``errors``                       ``end_past_last_slot=3 end_past_16_bits=2``
+16 bits (base 0xFFF8, length 16)
+Contributions 1                                   ``errors``, ``extremes``,        ``contributions 1 to 4`` (errors)
+                                                  ``random``
+Contributions 65,535, the largest                 ``limit``                        ``contributions 65535 to 65535``,
+                                                                                   ``65535 packets counted on one chunk``
+Contributions 0 rejected                          ``errors``                       ``contributions_0=8``
+CONFIG of more than one beat                      ``errors``                       ``config_not_one_beat=13``
+DATA packet without data beats                    ``errors``, ``random``           ``0 to B+2 data beats``
+Long DATA packet                                  ``errors``, ``random``           ``0 to B+2 data beats``
+Short and long last packets (0x06)                ``errors``                       ``last_packet_short=13 last_packet_long=10``
+DATA for an idle entry, unknown opcode            ``errors``                       ``data_for_idle_entry=11 unknown_opcode=42``
+Header while the order queue is full              ``errors``                       ``15 of 24 single-beat headers held at
+                                                                                   ingress after 400 cycles of out_ready low``
+Last packet while staging is short                ``stalls``, ``odd_lengths``      ``68 data beats of last packets between
+                                                                                   ingress and egress at once`` (stalls)
+Reset of 16 cycles, the shortest                  every run, and the reset runs    ``shortest 16 clk_core and 16 clk_host
+                                                                                   edges low``
+``in_ready`` high by the eighth edge after        every run                        ``in_ready high by edge 4 after release``
+release
+First beat after a core reset accepted            ``reset_core``                   ``a beat went in at the first in_ready cycle
+                                                                                   after each of 8 core resets``
+``beat_cycles`` at most 4.04                      ``workload``                     ``FIGURE beat_cycles 3.993``
+Bin headroom (below 2^56)                         ``limit``                        ``FIGURE bin_reach 0.999863``
+S below 2^137                                     ``limit``                        ``FIGURE sum_reach 0.499992``
+================================================  ===============================  ================================================
+
+The order queue and staging have no depth in Cyanite-RRE interface, which gives only the behaviour at their limit. Staging holds 64 beats (Cyanite-RRE specification, Egress). The stalls figure of 68 lies above that with ``out_ready`` low, so staging was full and ingress held the rest. The ``errors`` run fails when fewer than 16 entries were active at once, when no CONFIG met a full table, or when all 24 headers went in while ``out_ready`` was low. Sign-off judges ``beat_cycles`` as a goal, and the limit run judges its own figures (see Contribution limit). The other figures are printed only.
+
+Contribution limit
+------------------
+
+A bin holds at most one slice from each contribution, and a slice is at most 2^40 - 1, so 65,535 contributions keep a bin below 2^56 (Cyanite-RRE specification, Number format). The ``limit`` run brings every bin of either sign close to that bound. It sends one chunk of four elements at base 0 with 65,535 contributions and tag 0xFFFFFFFF, and each DATA packet holds one data beat.
+
+We use two values whose slices are full. ``FULL_TOP`` (0x404FFFFFFFFFFFFF, just under 64) has its top bit at bit 39 of grid position 26, so that slice is 2^40 - 1 and position 25 gets the other 13 bits. ``FULL_MIDDLE`` (0x3DDFFFFFFFFFFFFF, just under 2^-33) has one bit at position 26, a full slice at 25 and 12 bits at 24. The window moves up with 64.0, the lowest bit of position 27. A larger value there would round the full bins out of the result, and the result would no longer show a fault in them.
+
+=======  ===================================================  ================================  ==================
+Element  Contributions                                        Bins at the end (share of 2^56)   Result
+=======  ===================================================  ================================  ==================
+0        ``FULL_TOP`` from every peer                         B0 +0.999985, B1 +0.999863        0x414FFFDFFFFFFFFF
+1        ``-FULL_TOP`` from every peer                        B0 -0.999985, B1 -0.999863        0xC14FFFDFFFFFFFFF
+2        ``FULL_MIDDLE``, and 64.0 from the last peer         B2 +0.999969, after B1 reached    0x405000001FFFC000
+         (65,534)                                             +0.999969 before the move
+3        ``-FULL_MIDDLE``, and 64.0 from peer 60,000, so      B2 -0.999969, B0 and B1 near 0    0x404FFFFFC0008000
+         5,534 contributions follow the move
+=======  ===================================================  ================================  ==================
+
+The run prints the peak of each bin and sign, and the least of the six as ``bin_reach``. It fails when a peak reaches 2^56, when ``bin_reach`` is below 0.9998, when the largest S of the four slots is outside 0.4999 to 1 of 2^137, or when fewer than 65,535 packets were counted. Bins below 2^56 keep S below 2^136 + 2^96, so half the 2^137 bound is as near as S can come. The results are checked against the scoreboard and against ``tests/cases/limit_out.hex``, which ``model/gen_cases.py`` writes from the Python model for the same packets. The bins' peaks are the scoreboard's, because the bench cannot read the design's bins. The design's bins are judged through the four results, and the top bits of each near-full bin lie inside a rounded significand.
+
+=============================  ============================  ============================
+Figure                         Verilator                     Poppy
+=============================  ============================  ============================
+Core cycles of the run         196,839                       196,839
+Cycles a packet                3.000                         3.000
+Time (``sim-all``)             2.44 s                        0.86 s
+``bin_reach``                  0.999863                      0.999863
+``sum_reach``                  0.499992                      0.499992
+=============================  ============================  ============================
+
+These are from ``sim-all`` on commit 67f4e2b, with Verilator building on four jobs and Poppy on four threads. Verilator reports 2.43 s of processor time for the run, against 1.01 s for the twelve sign-off runs together, so the thirteen would take 3.4 s, inside the 10 s that ``design.json`` allows. The run count is the limit instead, since sign-off accepts twelve runs. Folding the chunk into an existing run would also put it into every gate-level start, and the release run simulated the final netlist at 1.2 to 1.5 us a second, so the chunk's 197 us would cost about two and a half minutes a start. We leave it out of sign-off for that reason, and it is not seen by sign-off's coverage, mutant or gate-level checks.
+
+Bad inputs
+----------
+
+Each check that the ``limit`` and ``errors`` runs gained was seen to fail once in Verilator, on a copy of the bench, model or vector file of commit 67f4e2b in a scratch folder under ``build/``.
+
+===========================================  ======================================================  ====================================================================
+Check                                        Bad input                                               Message
+===========================================  ======================================================  ====================================================================
+Result against the vector file               ``limit_out.hex`` with element 2 one ulp higher         ``egress beat 1 differs from the vector file``
+Result against the scoreboard                Scoreboard whose results are one ulp higher             ``egress beat 1 of 2: expected last=1 ...``
+Vector file is current                       The same ``limit_out.hex``, in the model's self-test    ``FAIL test_cases_are_current: limit_out.hex is stale``
+Packets counted                              Bench that sends 65,534 packets                         ``65534 packets counted and 0 results checked, expected 65535 and 4``
+No bin at 2^56                               Scoreboard that measures the bins against 2^55          ``bin B0 passed the 2^56 bound: 1.999969``
+Bins near the bound                          ``FULL_TOP`` one exponent lower in bench and model      ``the nearest bin came only 0.499992 of the way to 2^56``
+S near its bound                             Bench that measures S against 2^138                     ``S peaked at 0.249996 of 2^137, outside 0.4999 to 1``
+Full chunk table                             Bench that configures 15 of the 16 entries              ``the chunk table held at most 15 active entries``
+CONFIG that meets a full table               Scoreboard that expects 0x02 there                      ``egress beat 0 of 1: expected ... seen ...`` (code 0x01 seen)
+Order queue full                             Bench that sends a burst of 4 headers                   ``all 4 headers went in while out_ready was low``
+===========================================  ======================================================  ====================================================================
+
+Not checked
+-----------
+
+The bench judges no internal state, so a fault in bits of a bin that fall below a result's rounding shows only through rounding. The limit run has one timing pattern (``out_ready`` high, no gaps, four lanes), and other lane counts do not run it. The bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or ``out_data`` while ``out_valid`` is low.

@@ -45,6 +45,7 @@ Tag `v1.0` marks the release: the RTL with egress pipes that write only their ow
 | [doc/integration.rst](doc/integration.rst) | Pins, clocks, resets, port budgets, scan and the shift protocol, bump grid, SRAM power figures, hand-off views and their checks, and the figures of the release layout |
 | [doc/flow.rst](doc/flow.rst) | The flow for the next block: stages, what each target rebuilds, the technology set-up, and what a block sets against what it inherits |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
+| [doc/verification.rst](doc/verification.rst) | The testbench, its runs, each interface bound with the run that reaches it, and the contribution limit run |
 | [runs/](runs/) | The table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools behind synthesis, layout, simulation and equivalence, their versions and which step each runs |
 
