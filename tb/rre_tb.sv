@@ -14,6 +14,7 @@ module rre_tb;
   localparam int CASE_WORDS = 4096;
   localparam int ORDER_CHUNKS = 6;
   localparam int ORDER_ROUNDS = 4;
+  localparam int ORDER_BURST = 24;
 
   // sink and source behaviour
   localparam int READY_HIGH = 0;
@@ -113,6 +114,8 @@ module rre_tb;
   int core_releases = 0;
   int first_cycle_beats = 0;
   bit first_ready_pending = 1'b0;
+  int core_reset_shortest = 0;
+  int ready_edge_latest = 0;
 
   // throughput
   longint first_data_cycle = -1;
@@ -127,6 +130,7 @@ module rre_tb;
   bit host_check = 1'b0;
   bit host_prev_window = 1'b0;
   logic [31:0] host_prev_side = '0;
+  int host_reset_shortest = 0;
   bit host_data_known = 1'b0;
   logic [511:0] host_data = '0;
   longint host_writes = 0;
@@ -184,6 +188,9 @@ module rre_tb;
       core_low_edges = core_low_edges + 1;
       core_high_edges = 0;
     end else begin
+      if (core_low_edges > 0 && (core_reset_shortest == 0 || core_low_edges < core_reset_shortest)) begin
+        core_reset_shortest = core_low_edges;
+      end
       core_high_edges = core_high_edges + 1;
       core_low_edges = 0;
     end
@@ -219,6 +226,9 @@ module rre_tb;
           first_ready_pending = 1'b1;
         end
         if (core_low_edges == 0 && in_ready) begin
+          if (!ready_seen && core_high_edges > ready_edge_latest) begin
+            ready_edge_latest = core_high_edges;
+          end
           ready_seen = 1'b1;
           if (first_ready_pending && in_valid) begin
             first_cycle_beats = first_cycle_beats + 1;
@@ -365,6 +375,9 @@ module rre_tb;
       host_low_edges = host_low_edges + 1;
       host_high_edges = 0;
     end else begin
+      if (host_low_edges > 0 && (host_reset_shortest == 0 || host_low_edges < host_reset_shortest)) begin
+        host_reset_shortest = host_low_edges;
+      end
       host_high_edges = host_high_edges + 1;
       host_low_edges = 0;
     end
@@ -438,6 +451,9 @@ module rre_tb;
     $display("checked %0d egress packets, %0d results, %0d host writes, %0d core and %0d host resets in %0d cycles",
              sb.packets_checked, sb.results_checked, host_writes, core_resets, host_resets, core_cycle);
     $display("a beat went in at the first in_ready cycle after each of %0d core resets", core_releases);
+    sb.report_bounds();
+    $display("BOUNDS resets shortest %0d clk_core and %0d clk_host edges low, in_ready high by edge %0d after release",
+             core_reset_shortest, host_reset_shortest, ready_edge_latest);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -742,6 +758,36 @@ module rre_tb;
     // random mix with many errors
     traffic.reset();
     traffic.generate_packets(250, 25, 20, 64, 4, 6);
+
+    // All 16 entries active over every slot. The next CONFIG finds its entry active, which comes
+    // before its overlap, and one with a length of 0 is out of range before either.
+    for (int c = 0; c < 16; c++) begin
+      traffic.send_config(c, 64 * c, 64, 1, 32'h5100 + c);
+    end
+    traffic.send_config(7, 64 * 7, 8, 1, 32'h5110);
+    traffic.send_config(12, 64 * 12, 0, 1, 32'h5111);
+    for (int c = 15; c >= 0; c--) begin
+      traffic.fill_values(64, 10, 5);
+      traffic.send_data(c, 2);
+    end
+
+    // a burst of STATUS packets with out_ready low fills the order queue, so ingress holds a header
+    wait_sent();
+    if (sb.active_high != 16 || !sb.rejected.exists("entry_active_with_16_active")) begin
+      fail($sformatf("the chunk table held at most %0d active entries, and no CONFIG met a full table",
+                     sb.active_high));
+    end
+    ready_mode = READY_LOW;
+    for (int k = 0; k < ORDER_BURST; k++) begin
+      traffic.push_beat(512'(8'h40 + k), 1'b1);
+    end
+    wait_core(400);
+    if (traffic.queue.size() + presenting == 0) begin
+      fail($sformatf("all %0d headers went in while out_ready was low", ORDER_BURST));
+    end
+    $display("BOUNDS order queue full: %0d of %0d single-beat headers held at ingress after 400 cycles of out_ready low",
+             traffic.queue.size() + presenting, ORDER_BURST);
+    ready_mode = READY_RANDOM;
   endtask
 
   task automatic test_stalls();
@@ -983,6 +1029,74 @@ module rre_tb;
     traffic.generate_packets(150, 5, 5, 96, 60, 3);
   endtask
 
+  // One chunk of 65,535 contributions, four elements, whose bins come near the 2^56 bound
+  // in both signs. A RESULT vector from the Python model is checked on top of the scoreboard.
+  task automatic test_limit();
+    longint start_cycle;
+    real reach;
+    real least;
+    real sum;
+    real sum_high;
+    slot_t now;
+
+    if (load_case("tests/cases/limit_out.hex", 1'b1) == 0) begin
+      fail("vector file limit_out.hex is missing or empty");
+    end
+    ready_mode = READY_HIGH;
+    gap_mode = GAP_NONE;
+    start_cycle = core_cycle;
+    traffic.send_config(0, 0, LIMIT_LENGTH, LIMIT_PACKETS, 32'hFFFF_FFFF);
+    for (int peer = 0; peer < LIMIT_PACKETS; peer++) begin
+      traffic.values.delete();
+      for (int i = 0; i < LIMIT_LENGTH; i++) begin
+        traffic.values.push_back(limit_value(i, peer));
+      end
+      traffic.send_data(0, peer);
+      while (traffic.queue.size() > 16) begin
+        @(posedge clk_core);
+      end
+    end
+    wait_quiet();
+    $display("%0d packets in %0d cycles, %0.3f cycles a packet", LIMIT_PACKETS, core_cycle - start_cycle,
+             real'(core_cycle - start_cycle) / real'(LIMIT_PACKETS));
+
+    if (sb.counted_high != LIMIT_PACKETS || sb.results_checked != LIMIT_LENGTH) begin
+      fail($sformatf("%0d packets counted and %0d results checked, expected %0d and %0d", sb.counted_high,
+                     sb.results_checked, LIMIT_PACKETS, LIMIT_LENGTH));
+    end
+
+    // each bin of either sign, as a share of the bound
+    least = 1.0;
+    for (int k = 0; k < 3; k++) begin
+      for (int negative = 0; negative < 2; negative++) begin
+        reach = sb.bin_reach(k, negative);
+        $display("bin B%0d %s peak %0.6f of 2^56", k, negative ? "negative" : "positive", reach);
+        if (reach >= 1.0) begin
+          fail($sformatf("bin B%0d passed the 2^56 bound: %0.6f", k, reach));
+        end
+        least = reach < least ? reach : least;
+      end
+    end
+
+    // Bins below 2^56 keep S below 2^136 + 2^96, so half the 2^137 bound is the most it can reach
+    sum_high = 0.0;
+    for (int i = 0; i < LIMIT_LENGTH; i++) begin
+      now = sb.slot[i];
+      sum = real'(now.bin0) * 2.0 ** 80 + real'(now.bin1) * 2.0 ** 40 + real'(now.bin2);
+      sum = sum < 0.0 ? -sum : sum;
+      sum_high = sum > sum_high ? sum : sum_high;
+    end
+
+    $display("FIGURE bin_reach %0.6f", least);
+    $display("FIGURE sum_reach %0.6f", sum_high / 2.0 ** 137);
+    if (least < 0.9998) begin
+      fail($sformatf("the nearest bin came only %0.6f of the way to 2^56, below 0.9998", least));
+    end
+    if (sum_high / 2.0 ** 137 < 0.4999 || sum_high >= 2.0 ** 137) begin
+      fail($sformatf("S peaked at %0.6f of 2^137, outside 0.4999 to 1", sum_high / 2.0 ** 137));
+    end
+  endtask
+
   // clocks, start-up reset and the run
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1038,6 +1152,7 @@ module rre_tb;
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
       "random": test_random();
+      "limit": test_limit();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
