@@ -45,7 +45,7 @@ define bench_runs
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim-all bench-verilator bench-poppy bench-lanes bench-random-start xcheck model-test cases
+.PHONY: sim-all bench-verilator bench-limit bench-poppy bench-lanes bench-random-start xcheck model-test cases
 
 sim-all: model-test bench-verilator bench-poppy bench-lanes bench-random-start xcheck
 
@@ -64,6 +64,10 @@ $(SIM_BUILD)/verilator/rre_tb: $(SIM_FILES)
 
 bench-verilator: $(SIM_BUILD)/verilator/rre_tb $(SIM_DATA)
 	$(call bench_runs,$(BENCH_RUNS),$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/rre_tb)
+
+# the contribution limit alone, for CI: the sign-off bench takes twelve runs and has no room for it
+bench-limit: $(SIM_BUILD)/verilator/rre_tb $(SIM_DATA)
+	$(call bench_runs,test=limit,$(SIM_BUILD)/verilator,$(SIM_BUILD)/verilator/rre_tb)
 
 # every bench run in Poppy, four-state
 bench-poppy: $(SIM_FILES) $(SIM_DATA)
