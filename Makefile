@@ -140,12 +140,12 @@ include flow/backend.mk
 include flow/views.mk
 include signoff/own.mk
 
-# continuous integration: the function checks of sign-off, the flow through placement with
+# continuous integration: the function checks of sign-off, the contribution limit run, the flow through placement with
 # its own checks, equivalence of the placed netlist, and the early sign-off of the placed DEF
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-lint ci-model ci-function ci-flow ci-equiv ci-early
+CI_STEPS = ci-lint ci-model ci-function ci-limit ci-flow ci-equiv ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -163,6 +163,9 @@ ci-lint: lint
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
+
+# the contribution limit, which the sign-off bench has no room for
+ci-limit: bench-limit
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_function
