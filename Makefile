@@ -191,8 +191,14 @@ signoff: final
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)
 
-# the README's small picture, from the final layout's
+# The README's picture: the floorplan of the final layout, with the macros outlined, the
+# registers coloured by unit and the wires left out. PICTURE_TITLE names the run.
 .PHONY: readme-picture
+PICTURE_TITLE ?=
 
-readme-picture: $(FINAL_DIR)/layout.png
-	convert $< -resize 640x -strip -colors 128 doc/layout.png
+readme-picture: $(FINAL_DIR)/$(TOP).def flow/floorplan_picture.tcl flow/draw_floorplan.py
+	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_TABLE=$(FINAL_DIR)/instances.tsv \
+	  $(OPENROAD) -exit -no_init -no_splash flow/floorplan_picture.tcl > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/floorplan_picture.log; exit 1; }
+	$(PYTHON) flow/draw_floorplan.py --table $(FINAL_DIR)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
+	  --out doc/layout.png
