@@ -16,7 +16,7 @@ set cells_before [llength [$block getInsts]]
 # the spines by the legalizer and their wires crowded the north edge. The
 # buffers are kept through the repairs, which would take out any that cost
 # time.
-set port_buffer BUFx4_ASAP7_75t_L
+set port_buffer $tech(port_buffer)
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -60,10 +60,10 @@ puts "cts: [llength $port_buffers] ports got a buffer"
 # the mean arrival, and the tree builder would otherwise spend skew on data
 # paths. The slew aim at the slow corner keeps the typical corner inside its
 # 60 ps limit at the clock pins.
-set clock_buffers [list BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set clock_buffers $tech(clock_buffers)
 set tree_slew 55
 set tree_skew 40
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr half \
+clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $clock_buffers -apply_ndr half \
   {*}[clock_tree_limits $tree_slew $tree_skew]
 report_cts -out_file $out/cts.rpt
 
@@ -72,7 +72,7 @@ report_cts -out_file $out/cts.rpt
 foreach port {clk_core clk_host} {
   set net [[$block findBTerm $port] getNet]
   if {[llength [$net getITerms]] > 1} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx12_ASAP7_75t_L \
+    insert_buffer -net [$net getName] -buffer_cell $tech(clock_port_buffer) \
       -buffer_name ${port}_root -net_name ${port}_root
     puts "cts: $port drove [llength [$net getITerms]] pins and got a buffer"
   }

@@ -78,10 +78,12 @@ proc spread {values count step} {
 # Host bus
 #
 # Bit i enters on the north edge and leaves on the south edge at the same x,
-# over the spine whose gap holds its flop. Half the bits of a spine use M5 and
-# half M7, each at least two tracks apart, so the straight wires over the
-# macros leave tracks between them. A band too narrow for that is widened by
-# one micron a side until the bits fit.
+# over the spine whose gap holds its flop. Half the bits of a spine use the
+# lower vertical pin layer (M5) and half the upper one (M7), each at least two
+# tracks apart, so the straight wires over the macros leave tracks between
+# them. A band too narrow for that is widened by one micron a side until the
+# bits fit.
+lassign $tech(pin_layers_vertical) lower_layer upper_layer
 set spine_bands [spine_bands]
 set host_in_bits [concat [bus_bits hbus_in_data 512] [bus_bits hbus_in_side 32]]
 set host_out_bits [concat [bus_bits hbus_out_data 512] [bus_bits hbus_out_side 32]]
@@ -94,25 +96,25 @@ set first_bit 0
 foreach band $spine_bands {
   set left [lindex $band 0]
   set right [lindex $band 1]
-  set on_m7 [expr {$bits_per_spine / 2}]
-  set on_m5 [expr {$bits_per_spine - $on_m7}]
+  set on_upper [expr {$bits_per_spine / 2}]
+  set on_lower [expr {$bits_per_spine - $on_upper}]
   while {1} {
-    set m5_tracks [free_tracks M5 $left $right]
-    set m7_tracks [free_tracks M7 $left $right]
-    set m5_step [expr {[llength $m5_tracks] / $on_m5}]
-    set m7_step [expr {[llength $m7_tracks] / $on_m7}]
-    if {$m5_step >= 2 && $m7_step >= 2} {
+    set lower_tracks [free_tracks $lower_layer $left $right]
+    set upper_tracks [free_tracks $upper_layer $left $right]
+    set lower_step [expr {[llength $lower_tracks] / $on_lower}]
+    set upper_step [expr {[llength $upper_tracks] / $on_upper}]
+    if {$lower_step >= 2 && $upper_step >= 2} {
       break
     }
     set left [expr {$left - 1.0}]
     set right [expr {$right + 1.0}]
   }
   set slots {}
-  foreach x [spread $m5_tracks $on_m5 $m5_step] {
-    lappend slots [list $x M5]
+  foreach x [spread $lower_tracks $on_lower $lower_step] {
+    lappend slots [list $x $lower_layer]
   }
-  foreach x [spread $m7_tracks $on_m7 $m7_step] {
-    lappend slots [list $x M7]
+  foreach x [spread $upper_tracks $on_upper $upper_step] {
+    lappend slots [list $x $upper_layer]
   }
   set slots [lsort -real -index 0 $slots]
   for {set i 0} {$i < $bits_per_spine} {incr i} {
@@ -121,9 +123,10 @@ foreach band $spine_bands {
     place_pin -pin_name [lindex $host_in_bits $bit] -layer $layer -location [list $x $die_top] -force_to_die_boundary
     place_pin -pin_name [lindex $host_out_bits $bit] -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
   }
-  lappend host_pin_report [format "host_pins %d-%d band_um %.3f %.3f spine_um %.3f %.3f m5_every %d of %d m7_every %d of %d" \
+  lappend host_pin_report [format "host_pins %d-%d band_um %.3f %.3f spine_um %.3f %.3f %s_every %d of %d %s_every %d of %d" \
     $first_bit [expr {$first_bit + $bits_per_spine - 1}] $left $right [lindex $band 0] [lindex $band 1] \
-    $m5_step [llength $m5_tracks] $m7_step [llength $m7_tracks]]
+    [string tolower $lower_layer] $lower_step [llength $lower_tracks] \
+    [string tolower $upper_layer] $upper_step [llength $upper_tracks]]
   incr first_bit $bits_per_spine
 }
 
@@ -132,21 +135,22 @@ foreach band $spine_bands {
 # Core chain i is stitched through the i-th of 16 horizontal strips counted
 # from the north, out to the east and back, so both of its ports sit on the
 # west edge beside that strip. The two host chains live in the spine gaps at
-# mid-height, and their ports sit just beside it.
+# mid-height, and their ports sit just beside it. All of them take the lowest
+# horizontal pin layer (M4).
 set core_chains 16
 set strip_height [expr {($core_top - $core_bottom) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set strip_top [expr {$core_top - $chain * $strip_height}]
-  place_pin -pin_name "scan_in_core\[$chain\]" -layer M4 \
+  place_pin -pin_name "scan_in_core\[$chain\]" -layer $tech(pin_layer_horizontal) \
     -location [list 0 [expr {$strip_top - 0.25 * $strip_height}]] -force_to_die_boundary
-  place_pin -pin_name "scan_out_core\[$chain\]" -layer M4 \
+  place_pin -pin_name "scan_out_core\[$chain\]" -layer $tech(pin_layer_horizontal) \
     -location [list 0 [expr {$strip_top - 0.75 * $strip_height}]] -force_to_die_boundary
 }
 set middle [expr {($core_top + $core_bottom) / 2.0}]
 foreach {chain offset} {0 1.5 1 -0.5} {
-  place_pin -pin_name "scan_in_host\[$chain\]" -layer M4 \
+  place_pin -pin_name "scan_in_host\[$chain\]" -layer $tech(pin_layer_horizontal) \
     -location [list 0 [expr {$middle + $offset}]] -force_to_die_boundary
-  place_pin -pin_name "scan_out_host\[$chain\]" -layer M4 \
+  place_pin -pin_name "scan_out_host\[$chain\]" -layer $tech(pin_layer_horizontal) \
     -location [list 0 [expr {$middle + $offset - 0.5}]] -force_to_die_boundary
 }
 
@@ -161,4 +165,4 @@ set host_high [lindex $spine_bands end 0]
 set_io_pin_constraint -pin_names [ports_matching {in_* clk_core rst_core_n scan_en}] -region left:*
 set_io_pin_constraint -pin_names [ports_matching {out_*}] -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names [ports_matching {clk_host rst_host_n}] -region top:$host_low-$host_high
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+place_pins -hor_layers $tech(pin_layers_horizontal) -ver_layers $tech(pin_layers_vertical)
