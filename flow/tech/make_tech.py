@@ -488,6 +488,9 @@ def scan_twin_holds(plain, scan):
     return True
 
 
+TWIN_REASON = "no scan twin with the same output"
+
+
 def is_buffer(info):
     inputs = [pin for pin, value in info["pins"].items() if value["direction"] == "input"]
     outputs = [value for value in info["pins"].values() if value["direction"] == "output"]
@@ -504,26 +507,33 @@ def cell_lists(descriptions, lef_macros, out_dir):
     typical = descriptions["tt"]
     lef_names = set(lef_macros) - set(MACROS)
 
+    # Don't-use rules, in order; a cell that two rules bar carries the first reason
+    #
+    # Weak drive means a fractional drive strength (xp33, xp5, xp67 and the
+    # like), so NAND2x1p5 and NOR2x1p5 stay in use. The delay cells HB1xp67 to
+    # HB4xp67 are of fractional drive as well and stay barred, so hold repair
+    # pads paths with the hold buffers below.
+    rules = [
+        (lambda name, base, info: name not in lef_names, "no layout view"),
+        (lambda name, base, info: re.search(r"xp\d", base),
+         "fractional drive (xp), weaker than x1, so wire that the estimate misses costs it the most delay"),
+        (lambda name, base, info: base.startswith("SDF"), "scan flop, placed only by the scan swap"),
+        (lambda name, base, info: info["clock_gate"], "clock gate, placed only by explicit instance"),
+        (lambda name, base, info: info["latch"], "latch, full scan has no functional latch"),
+        (lambda name, base, info: info["register"] and info["register"]["asynchronous"],
+         "asynchronous set or clear, no scan twin"),
+    ]
     reasons = {}
 
     def bar(name, reason):
         reasons.setdefault(name, reason)
 
     for name in sorted(names):
-        info = typical[name]
         base = name.split("_ASAP7_75t_")[0]
-        if name not in lef_names:
-            bar(name, "no layout view")
-        if "x1p" in base or "xp" in base:
-            bar(name, "weak drive, barred by the platform to ease routing")
-        if base.startswith("SDF"):
-            bar(name, "scan flop, placed only by the scan swap")
-        if info["clock_gate"]:
-            bar(name, "clock gate, placed only by explicit instance")
-        if info["latch"]:
-            bar(name, "latch, full scan has no functional latch")
-        if info["register"] and info["register"]["asynchronous"]:
-            bar(name, "asynchronous set or clear, no scan twin")
+        for test, reason in rules:
+            if test(name, base, typical[name]):
+                bar(name, reason)
+                break
 
     physical = sorted(lef_names - names)
     for name in physical:
@@ -543,7 +553,7 @@ def cell_lists(descriptions, lef_macros, out_dir):
                                           for c in descriptions):
             pairs.append((name, twin))
         else:
-            bar(name, "no scan twin with the same output")
+            bar(name, TWIN_REASON)
 
     def pick(patterns, vt=BASE_VT):
         chosen = []
@@ -601,7 +611,13 @@ def cell_lists(descriptions, lef_macros, out_dir):
         write_if_changed(os.path.join(out_dir, "cells", f"{key}.txt"), "\n".join(values) + "\n")
     write_if_changed(os.path.join(out_dir, "cells", "dont_use_reasons.tsv"),
                      "".join(f"{name}\t{reasons[name]}\n" for name in sorted(reasons)))
-    return lists
+    counts = {reason: 0 for _, reason in rules}
+    counts[TWIN_REASON] = 0
+    for reason in reasons.values():
+        counts[reason] += 1
+    write_if_changed(os.path.join(out_dir, "cells", "dont_use_rules.tsv"),
+                     "".join(f"{reason}\t{count}\n" for reason, count in counts.items()))
+    return lists, counts
 
 
 def write_blackboxes(descriptions, lef_macros, out_dir):
@@ -703,7 +719,7 @@ def main():
     for corner in CORNERS:
         path, descriptions[corner], sources[corner] = merge_corner(kit, corner, out_dir)
         libs[corner] = [path] + [macro_views[m]["path"] for m in MACROS]
-    lists = cell_lists(descriptions, lef_macros, out_dir)
+    lists, reason_counts = cell_lists(descriptions, lef_macros, out_dir)
     write_blackboxes(descriptions, lef_macros, out_dir)
     write_tech_tcl(out_dir, libs, lists, ports)
 
@@ -714,10 +730,13 @@ def main():
                     for c in CORNERS},
         "lef_macros": len(lef_macros),
         "lists": {key: len(values) for key, values in lists.items()},
+        "dont_use_reasons": reason_counts,
     }
     write_if_changed(os.path.join(out_dir, "summary.json"), json.dumps(summary, indent=2) + "\n")
     for key, count in summary["lists"].items():
         print(f"{key:16s} {count}")
+    for reason, count in summary["dont_use_reasons"].items():
+        print(f"dont_use {count:4d}  {reason}")
     print(f"cells per corner: {', '.join(f'{c} {len(descriptions[c])}' for c in CORNERS)}")
 
 
