@@ -36,6 +36,29 @@ proc read_constraints {} {
   read_sdc [env_value LAYOUT_SDC]
 }
 
+# Hold buffers of the set-up
+#
+# Hold repair picks its buffers itself from all that are not barred, and
+# setup repair pads hold too as it finishes. Each repair from the clock tree
+# on therefore runs with the buffers outside the set-up's hold list barred,
+# and they are freed after it, so its setup side sees that narrow choice as
+# well. Setup and hold stay in one call, because the clock tree stage lost
+# 18 ps of core setup when they were repaired one after the other. The setup
+# repair of detailed placement, which pads 22 ends before the tree exists,
+# runs unbarred. With the bar there, the placement moved and global routing
+# overflowed in the one run made.
+proc hold_buffers_only {script} {
+  set barred {}
+  foreach cell $::tech(buffers) {
+    if {$cell ni $::tech(hold_buffers) && $cell ni $::tech(dont_use)} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+  uplevel 1 $script
+  unset_dont_use $barred
+}
+
 # Latency of a register clock pin at one corner: the rising edge, midway
 # between early and late, as the port budgets take it
 proc pin_latency {pin clock corner} {

@@ -164,7 +164,7 @@ foreach {pin latency} $macros {
 #
 # The hold margin is room for what routing and extraction change in the
 # tree.
-repair_timing -setup_margin 10 -hold_margin 8
+hold_buffers_only {repair_timing -setup_margin 10 -hold_margin 8}
 repair_scan_enable
 detailed_placement
 check_placement -verbose

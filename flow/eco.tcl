@@ -66,10 +66,10 @@ if {$setup_misses + $hold_misses + $limit_misses == 0} {
     repair_design
   }
   if {$setup_misses > 0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    hold_buffers_only {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap}
   }
   if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    hold_buffers_only {repair_timing -hold -hold_margin $hold_margin}
   }
   set locked {}
   foreach inst [$block getInsts] {

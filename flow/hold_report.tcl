@@ -8,11 +8,11 @@ if {$block eq "NULL"} {
   error "hold report: [env_value HOLD_DB] holds no block"
 }
 
-# Hold repair names every buffer that it inserts hold<N>. It chooses the
-# master itself (BUFx2 of the hold-buffer list here) and may upsize it for
-# slew afterwards, so the name decides and the master need only be a buffer.
+# Hold repair names every buffer that it inserts hold<N>, and the stages give
+# it the set-up's hold-buffer list alone. A later repair can still resize a
+# hold buffer or change its Vt, so a hold buffer of any other master stops the
+# report.
 set name_rule {^hold[0-9]+$}
-set buffer_rule {^(BUF|HB)}
 
 proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
@@ -121,6 +121,7 @@ foreach class $classes {
 set detail [dict create]
 set masters [dict create]
 set unclassified {}
+set off_list [dict create]
 set listed_elsewhere 0
 set hold_list $tech(hold_buffers)
 
@@ -133,8 +134,8 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {![regexp $buffer_rule [$master getName]]} {
-    lappend unclassified "$name ([$master getName] is no buffer)"
+  if {[$master getName] ni $hold_list} {
+    dict incr off_list [$master getName]
     continue
   }
   set input [signal_input $inst]
@@ -201,6 +202,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {[dict size $off_list] > 0} {
+  error "hold report: hold buffers whose master is not on the hold-buffer list ($hold_list): $off_list"
+}
 if {[llength $unclassified] > 0} {
   error "hold report: [llength $unclassified] hold buffers cannot be classified, such as [lrange $unclassified 0 4]"
 }
@@ -210,7 +214,7 @@ if {$total == 0} {
 
 set out [open [env_value HOLD_REPORT] w]
 puts $out "database [file normalize [env_value HOLD_DB]]"
-puts $out "rule instance name $name_rule, master $buffer_rule"
+puts $out "rule instance name $name_rule, master on the hold-buffer list ($hold_list)"
 foreach class $classes {
   puts $out [format "hold_cells %s %d" $class $count($class)]
   puts $out [format "hold_area_um2 %s %.1f" $class $area($class)]

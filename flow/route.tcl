@@ -24,7 +24,7 @@ if {$step eq "global"} {
   # Repair on the global routes
   late_net_rules
   repair_design
-  repair_timing -setup_margin 5 -hold_margin 5
+  hold_buffers_only {repair_timing -setup_margin 5 -hold_margin 5}
   repair_scan_enable
 
   global_route -start_incremental
@@ -44,7 +44,7 @@ if {$step eq "global"} {
   # Repair on extracted wires, in ps
   set setup_margin 5
   set hold_margin 3
-  repair_after_route $setup_margin $hold_margin $rules
+  hold_buffers_only {repair_after_route $setup_margin $hold_margin $rules}
 
   # Checks
   #

@@ -574,6 +574,13 @@ def cell_lists(descriptions, lef_macros, out_dir):
     # its port. Every other switching port gets a BUFx4 among the cells of its
     # net; BUFx2 there cost 12 ps of core setup after the tree, and BUFx6f gained
     # nothing.
+    #
+    # Hold repair pads with BUFx2 and BUFx4 in RVT, the two that it picks itself
+    # from all buffers. After the tree and setup repair on the release placement,
+    # BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and
+    # 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2).
+    # The stages bar every other buffer for their hold passes. "buffers" holds
+    # every cell whose function is a buffer, for that bar.
     lists = {
         "dont_use": sorted(reasons),
         "clock_buffers": pick(["BUFx8", "BUFx12", "BUFx12f", "BUFx16f"]),
@@ -582,7 +589,8 @@ def cell_lists(descriptions, lef_macros, out_dir):
         "port_buffer": pick(["BUFx4"]),
         "clock_inverters": pick(["CKINVDCx5p33", "CKINVDCx8", "CKINVDCx10", "CKINVDCx12",
                                  "CKINVDCx16", "CKINVDCx20"]),
-        "hold_buffers": pick(["BUFx2"], "R") + pick(["BUFx2"]),
+        "hold_buffers": pick(["BUFx2", "BUFx4"], "R"),
+        "buffers": sorted(name for name in names if is_buffer(typical[name])),
         "tie_cells": [f"{name} {pin}" for name, pin in
                       zip(pick(["TIEHIx1", "TIELOx1"]), ["H", "L"])],
         "tap_cell": pick(["TAPCELL"]),
