@@ -139,13 +139,15 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/views.mk
 include signoff/own.mk
+include flow/fit.mk
 
-# continuous integration: the function checks of sign-off, the flow through placement with
-# its own checks, equivalence of the placed netlist, and the early sign-off of the placed DEF
+# continuous integration: the function checks of sign-off, the wire model against its runs,
+# the flow through placement with its own checks, equivalence of the placed netlist, and the
+# early sign-off of the placed DEF
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-lint ci-model ci-function ci-flow ci-equiv ci-early
+CI_STEPS = ci-lint ci-model ci-function ci-fit ci-flow ci-equiv ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -166,6 +168,8 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_function
+
+ci-fit: rc-fit-check
 
 ci-flow: place check-place check-floorplan
 

@@ -1,6 +1,6 @@
-# Wire values before routing, fitted to extraction; written by flow/tech/layer_rc.py, do not edit
-# Run layout-8 (/var/cache/cyanite_rre/fit/run_rc1.tsv)
-# Run layout-9 (/var/cache/cyanite_rre/fit/run_a.tsv)
+# Wire values before routing, fitted to extraction; written by flow/tech/layer_rc.py (make rc-fit), do not edit
+# Run layout-8 (flow/fit/layout-8_nets.tsv.xz)
+# Run layout-9 (flow/fit/layout-9_nets.tsv.xz)
 # Fit: least squares over every routed signal net of at least 1 um of all runs together,
 # resistance on wire length per layer and vias per cut layer, capacitance on wire length per layer
 # and all vias

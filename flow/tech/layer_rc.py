@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import lzma
 import re
 import sys
 from pathlib import Path
@@ -42,8 +43,10 @@ def read_directions(lef):
 
 
 def read_nets(path):
-    with open(path, newline="") as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
+    """One run's table, plain or xz, whose lines that start with # are its header."""
+    opener = lzma.open if path.endswith(".xz") else open
+    with opener(path, "rt", newline="") as handle:
+        rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
     if not rows:
         raise FitError(f"{path}: no nets")
     try:
@@ -151,7 +154,7 @@ def main():
 
     # Values go out in kohm and fF per um, the units of the slow corner's Liberty.
     lines = [
-        "# Wire values before routing, fitted to extraction; written by flow/tech/layer_rc.py, do not edit",
+        "# Wire values before routing, fitted to extraction; written by flow/tech/layer_rc.py (make rc-fit), do not edit",
         *[f"# Run {source}" for source in sources],
         f"# Fit: least squares over every routed signal net of at least {MIN_NET_LENGTH_UM:g} um of all runs together,",
         "# resistance on wire length per layer and vias per cut layer, capacitance on wire length per layer",
