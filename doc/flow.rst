@@ -57,7 +57,7 @@ Detailed placement
     Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
 
 Clock tree
-    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, and repairs the scan-enable tree with its case analysis lifted. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, with the set-up's hold buffers as the only buffers on offer, and repairs the scan-enable tree with its case analysis lifted. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
 
 Global route
     Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack, repairs on the global routes (late long nets may get a rule that keeps the next tracks free) and the scan-enable tree, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
@@ -129,9 +129,15 @@ Target                 Runs
                        (placed utilization, host pipe, scan chains), in OpenROAD
 ``check-place``        The placed database against the func and shift constraints, its macros and supplies
 ``equiv``              Equivalence of the synthesized and the placed netlist with the RTL
+``hold-report``        Hold buffers of one stage's database by class; fails on a hold buffer whose master
+                       is not on the set-up's hold list
 ``own-checks``         The project's own sign-off checks on ``build/$(OWN_STAGE)``, final by default
-``ci``                 Lint, the model's tests, sign-off's function checks, ``place`` with both checks
-                       above, ``equiv`` and sign-off's early check of the placed DEF
+``rc-fit``             The wire model ``flow/layer_rc.tcl`` from the runs that ``flow/fit.mk`` names
+``rc-fit-check``       The same fit into ``build/fit/``, which must equal the committed wire model
+``rc-fit-table``       A routed run's net table from ``own-rc``, packed into ``flow/fit/`` as
+                       ``FIT_RUN``'s table
+``ci``                 Lint, the model's tests, sign-off's function checks, ``rc-fit-check``, ``place``
+                       with both checks above, ``equiv`` and sign-off's early check of the placed DEF
 ``signoff``            ``final``, the bump feed points, the whole sign-off command and ``own-checks``
 =====================  ==================================================================================
 
@@ -144,40 +150,49 @@ Technology set-up
 
 For each corner (SS, TT, FF) the generator merges the fifteen NLDM libraries of the five cell families at LVT, RVT and SLVT into one Liberty (``lib/ss.lib`` and so on), with one characterization release per family. The kit's later SIMPLE RVT FF library is left out because it has no SS and TT twins. A template that shares a name with an earlier one but differs is renamed for its source, and differing units or a cell defined twice stop the set-up. Each SRAM has one typical Liberty, which is copied unchanged and serves every corner, and the constraints derate it. The technology LEF is copied, and the cell LEFs of the three flavours and the SRAM LEFs are merged into ``lef/cells.lef``. ``verilog/blackboxes.v`` holds port-only modules of every cell and SRAM for lint.
 
-The tracks of M1 to M7 come from the platform's track file, because its offsets, not the LEF's, put the M4 tracks through the SRAM pins. Each layer's pitch is held to the LEF (except M2, which runs several offsets within one row pitch), and every SRAM signal pin must lie on M4, centred on an M4 track. M8 and M9 get no tracks. ``tech.tcl`` sets the signal layers to M2 to M7, the SRAM pin layer to M4 and the pin layers to M4 (horizontal) and M5 (vertical). The stage scripts set clock nets to M4 to M7 themselves, and ``pins.tcl`` names its own layers (M4 and M6, M5 and M7).
+The tracks of M1 to M7 come from the platform's track file, because its offsets, not the LEF's, put the M4 tracks through the SRAM pins. Each layer's pitch is held to the LEF (except M2, which runs several offsets within one row pitch), and every SRAM signal pin must lie on M4, centred on an M4 track. M8 and M9 get no tracks. ``tech.tcl`` sets the signal layers to M2 to M7 and the SRAM pin layer to M4. The pin layers are the signal layers from M4 up, sorted by their direction in the LEF, so M4 and M6 are horizontal and M5 and M7 vertical. M2 and M3 carry the cells' own pin access, which is why no port goes below M4. ``pins.tcl`` reads both lists, and the lowest layer of each direction (M4 and M5) serves single pins such as the scan ports. The stage scripts set clock nets to M4 to M7 themselves.
 
-The lists below come from ``make tech`` at commit 9a9da5e. Each line of ``cells/dont_use_reasons.tsv`` gives a barred cell with its reason, and a cell barred for two reasons carries the first.
+The lists below come from ``make tech`` at commit 91c7ec8. Each line of ``cells/dont_use_reasons.tsv`` gives a barred cell with its reason, and a cell barred for two reasons carries the first. ``cells/dont_use_rules.tsv`` and ``summary.json`` give every rule's reason with its count of cells.
 
-==================  =======  =============================================================  ================================
-List                Entries  Holds                                                          Read by
-==================  =======  =============================================================  ================================
-Don't-use           270      Cells barred, by reason in the next table                      Synthesis, every layout stage
-Clock buffers       7        BUFx4, BUFx6f, BUFx8, BUFx12, BUFx12f, BUFx16f, BUFx24 (LVT)   no stage
-Clock inverters     6        CKINVDCx5p33 to CKINVDCx20 (LVT)                               no stage
-Hold buffers        2        BUFx2 in RVT and LVT                                           no stage
-Tie cells           2        TIEHIx1 (pin H) and TIELOx1 (pin L), LVT                       Synthesis
-Tap cell            1        TAPCELL (LVT), also used as end cap                            Floorplan
-Filler cells        2        FILLER, FILLERxp5 (LVT)                                        Finish, in every flavour
-Decap cells         5        DECAPx10, x6, x4, x2, x1 (LVT)                                 Finish, in every flavour
-Scan twins          18       DFFHQNx1 to x3 and DFFLQNx1 to x3 with SDFH and SDFL of the    Scan swap, floorplan, synthesis
-                             same drive, in each flavour                                    summary, floorplan check
-==================  =======  =============================================================  ================================
+==================  =======  ==========================================================  ====================================
+List                Entries  Holds                                                       Read by
+==================  =======  ==========================================================  ====================================
+Don't-use           264      Cells barred, by reason in the next table                   Synthesis, every layout stage
+Clock buffers       4        BUFx8, BUFx12, BUFx12f, BUFx16f (LVT)                       Clock tree
+Clock root buffer   1        BUFx24 (LVT)                                                Clock tree
+Clock-port buffer   1        BUFx12 (LVT)                                                Clock tree
+Port buffer         1        BUFx4 (LVT)                                                 Clock tree
+Clock inverters     6        CKINVDCx5p33 to CKINVDCx20 (LVT)                            no stage
+Hold buffers        2        BUFx2 and BUFx4 (RVT)                                       Every timing repair from the clock
+                                                                                         tree on, the hold report
+Buffers             48       Every cell whose Liberty function is a buffer               Every timing repair from the clock
+                                                                                         tree on
+Tie cells           2        TIEHIx1 (pin H) and TIELOx1 (pin L), LVT                    Synthesis
+Tap cell            1        TAPCELL (LVT), also used as end cap                         Floorplan
+Filler cells        2        FILLER, FILLERxp5 (LVT)                                     Finish, in every flavour
+Decap cells         5        DECAPx10, x6, x4, x2, x1 (LVT)                              Finish, in every flavour
+Scan twins          18       DFFHQNx1 to x3 and DFFLQNx1 to x3 with SDFH and SDFL of     Scan swap, floorplan, synthesis
+                             the same drive, in each flavour                             summary, floorplan check
+==================  =======  ==========================================================  ====================================
 
-The generator checks that no clock or hold buffer is barred and that each tie pin's function is constant. A scan pair is listed only when, at every corner, both cells clock on the same edge and have the same outputs, the twin adds only SE and SI, and it loads D with SE low and SI with SE high. The clock tree stage names its own buffers instead of reading the clock list, and the repairs choose their own hold buffers.
+The generator checks that no clock, port or hold buffer is barred, that each of them is a buffer by its Liberty function, and that each tie pin's function is constant. A scan pair is listed only when, at every corner, both cells clock on the same edge and have the same outputs, the twin adds only SE and SI, and it loads D with SE low and SI with SE high. ``make_tech.py`` gives the reason for each clock cell and for the port buffer. For example, the clock list holds the tree's four sizes alone because, offered BUFx4 and BUFx6f as well, the tree builder made 877 tree cells instead of 813 on the release placement, and core setup after the tree fell from +49.6 to +34.9 ps.
 
-==========================================================  =====  ==========================================
-Don't-use reason (as the generator writes it)               Cells  Which cells
-==========================================================  =====  ==========================================
-weak drive, barred by the platform to ease routing          189    drive strength with ``xp`` or ``x1p`` in
-                                                                   the name, the platform's own rule, which
-                                                                   also takes NAND2x1p5 and NOR2x1p5
-clock gate, placed only by explicit instance                30     ICG cells
-scan flop, placed only by the scan swap                     24     SDFH and SDFL, x1 to x4
-latch, full scan has no functional latch                    18     DHL and DLL
-no scan twin with the same output                           6      DFFHQx4 and DFFLQx4 (Q output)
-asynchronous set or clear, no scan twin                     3      DFFASRHQNx1
-no layout view                                              0
-==========================================================  =====  ==========================================
+==============================================  =====  ============================================================
+Cells                                           Count  Reason, as the generator writes it
+==============================================  =====  ============================================================
+Drive ``xp33``, ``xp5``, ``xp67`` and the like  183    fractional drive (xp), weaker than x1, so wire that the
+                                                       estimate misses costs it the most delay
+ICG cells                                       30     clock gate, placed only by explicit instance
+SDFH and SDFL, x1 to x4                         24     scan flop, placed only by the scan swap
+DHL and DLL                                     18     latch, full scan has no functional latch
+DFFHQx4 and DFFLQx4 (Q output)                  6      no scan twin with the same output
+DFFASRHQNx1                                     3      asynchronous set or clear, no scan twin
+Cells without a layout view                     0      no layout view
+==============================================  =====  ============================================================
+
+The fractional-drive rule takes drives under x1 alone, so NAND2x1p5 and NOR2x1p5 (drive 1.5), which the platform's own pattern also bars, are allowed. Synthesis then used 2 NAND2x1p5 and 7 NOR2x1p5, with 46,429 cells and 17,384.3 um2 against 46,471 and 17,377.4 (layout-12 of the runs table). The delay cells HB1xp67 to HB4xp67 fall under the rule and stay barred, so hold repair pads paths with the hold buffers. On layout-12 the layer RC check read M2 capacitance 10.0% above extraction, against -1.6% on the release layout, so the per-layer half fails on M2 until the wire model is fitted on runs of this flow (see Refitting the wire model).
+
+Hold repair picks its buffers itself from every buffer that is not barred. On this block it took BUFx2 and BUFx4 in RVT, and never the BUFx2 in LVT that the list named before. After the tree and setup repair on the release placement, BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2). Every timing repair from the clock tree on runs inside ``hold_buffers_only`` (``flow/backend_setup.tcl``), which bars every buffer outside the hold list and frees them afterwards. Setup repair pads hold as well when it finishes, and a hold pass apart from it cost 18 ps of core setup at the clock tree, so the bar covers the whole repair and setup repair sees the narrow choice too. The setup repair of detailed placement runs unbarred and padded 22 ends on layout-12 before the tree existed. With the bar there, the one run made moved the placement and global routing overflowed. ``make hold-report`` stops on a hold buffer whose master is not on the list, because a later resize or Vt swap could bring one in. The figures of this change are those of layout-13 in the runs table.
 
 Synthesis also bars every flavour that ``SYNTH_VT`` does not name. The layout stages lift the bar on the scan flops, because those exist from the scan swap on and the repairs must be able to size them.
 
@@ -196,7 +211,8 @@ SRAMs                       ``MACROS`` in ``make_tech.py``, the kit       The se
 Outline                     ``flow/floorplan.tcl``                        Starting utilization, aspect, die margin, macro
                                                                           step
 Macro placement             ``flow/floorplan.tcl``                        Regions, spines, halos, tap distance
-Pins                        ``flow/pins.tcl``                             Edges, layers, scan ports
+Pins                        ``flow/pins.tcl``                             Edges and scan ports; the layers come from the
+                                                                          set-up
 Power grid                  ``flow/pdn.tcl``                              Straps, mesh widened over the macros, macro grid
 Placement                   ``flow/place.tcl``                            Host-pipe fences, density
 Scan chains                 ``flow/scan_stitch.tcl``                      Chains per clock and their ports
@@ -223,7 +239,8 @@ Stage scripts               the rest of ``flow/``                         After 
 Tool command lines, hooks   ``tools/``                                    Synthesis script, repair after routing, the
                                                                           tree's limits, the router's checker
 Wire model                  ``flow/layer_rc.tcl``,                        Fitted again from the block's routed runs
-                            ``flow/tech/layer_rc.py``
+                            ``flow/tech/layer_rc.py``, ``flow/fit.mk``,   (Refitting the wire model)
+                            ``flow/fit/``
 Own checks                  ``signoff/own.mk``, ``signoff/scripts/``,     Scan shift, Vt mix, outline, IR drop, layer RC,
                             ``flow/ir_drop.tcl``,                         stage margins, four-state reset
                             ``flow/rc_correlation.tcl``
@@ -252,14 +269,18 @@ Clocks and scan outputs of equivalence      ``Makefile``
 Refitting the wire model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by every layout stage and by the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. ``make own-rc`` on a routed block compares the estimate with extraction and writes a table of every net (``build/own/rc/nets.tsv``). It empties its folder on every run, so each table must be copied out before the next. The fit pools the tables of all runs given to it:
+``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by synthesis, every layout stage and the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. The fit reads one table a run, with the length of every routed net on each layer, its vias on each cut layer and its extracted resistance and capacitance. The measure step of ``make own-rc`` (``flow/rc_correlation.tcl``) writes that table as ``build/own/rc/nets.tsv``. The tables of the fit are committed in ``flow/fit/``, compressed, and ``FIT_RUNS`` in ``flow/fit.mk`` names the runs. This block's model comes from layout-8 and layout-9.
 
-::
+A new block runs the fit as follows.
 
-   python3 flow/tech/layer_rc.py --lef build/tech/lef/tech.lef --out flow/layer_rc.tcl \
-     --run NAME=TABLE --run NAME=TABLE ...
+1. Route two or more layouts with the flow as it will be used, starting from the inherited model. Each should differ in something that moves the wiring, such as a placement or tree change, so that the fit sees more than one routing.
+2. After each one, run ``make own-rc``, then ``make rc-fit-table FIT_RUN=NAME`` with the run's name in the runs table. Note that ``own-rc`` empties its folder on every run, so the table must be packed before the next layout is checked.
+3. Set ``FIT_RUNS`` to those runs, run ``make rc-fit``, and commit the tables, ``flow/fit.mk`` and the new ``flow/layer_rc.tcl`` together. ``make rc-fit-check``, which CI runs, then holds the committed model to its tables.
+4. Run the flow again from synthesis, since synthesis and every layout stage read the model, and run ``make own-rc`` on a layout that is not in the fit.
 
-It fits per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values, and it fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers. The new file names its runs in its header and is committed with the generator. Since synthesis and every layout stage read it, a refit runs the flow again from synthesis. A change to the router's settings moves the layer averages (turning the router's timing mode off moved M6 by 7.5%), so the runs of a fit must come from the flow as it will be used. On this block, values fitted on two such runs passed the per-layer part on every later layout (run record Layer RC: the path half).
+The fit pools every routed signal net of at least 1 um from all runs. It gives per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values. It fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers.
+
+Before the values are taken, the header of the new model should be read. It lists each run's own values beside the pooled ones, and a layer whose runs disagree by several percent can land on either side of the 5% limit on the next layout. M2 is the usual case, because its fit shares the via term with the short pin-access wires. It moved by 7.6% between layout-8 and layout-9, and the pooled value then passed on layout-10 and layout-11. The runs must also come from the flow as it will be used. Turning the router's timing mode off moved M6 by 7.5%, and after the don't-use change the flow's M2 value read +10.0% against extraction on layout-12, against -1.6% on the release layout. The values are taken only when a layout outside the fit passes the per-layer half of ``make own-rc``. On this block, values fitted on layout-8 and layout-9 passed it on layout-10, layout-11 and the release layout (run record Layer RC: the path half).
 
 Flow results
 ------------
@@ -269,7 +290,7 @@ The figures below come from the release run, ``make signoff`` from a clean check
 Layer RC
 ~~~~~~~~
 
-The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-8 and layout-9, two runs with the router's timing mode off. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with a term for vias, and compares the layer values with those in use.
+The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-8 and layout-9, two runs with the router's timing mode off, whose tables are in ``flow/fit/``. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with a term for vias, and compares the layer values with those in use.
 
 =====  ==============  ==============  =======  ==============  ==============  =======
 Layer  R before route  R extracted     Diff     C before route  C extracted     Diff

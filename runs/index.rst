@@ -19,6 +19,8 @@ layout-9    63f3230   final (GDS)      +49.0   0      +3.6    0         0      1
 layout-10   a9f5576   final (GDS)      +11.6   0      +4.9    0         0      10,296  Layer RC: the path half
 layout-11   45cb668   final (GDS)      +8.8    0      +5.2    0         0      9,943   Layer RC: the path half
 release     17d5869   final (GDS)      +8.8    0      +5.2    0         0      9,943   Release 1.0
+layout-12   5602ae8   final (GDS)      +24.1   0      +6.8    0         0      9,917   Don't-use and hold buffers
+layout-13   91c7ec8   final (GDS)      +32.8   0      +5.9    0         0      9,906   Don't-use and hold buffers
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -37,4 +39,7 @@ Notes on the rows:
 * layout-11 adds the chains by clock-gate group and the SRAM leaf change of layout-7 (setup +73.8 ps placed, +21.6 ps after the clock tree, +16.4 ps at global route, +8.9 ps routed), with 57,432 cells. The sign-off command's slack check read +31.1 ps setup and +5.6 ps hold.
 * release is layout-11 rebuilt by ``make signoff`` from a clean checkout of 17d5869; its DEF is identical. The sign-off command gave SIGNOFF PASS with +31.1 ps setup at SS and +5.6 ps hold at FF.
 * After the release, fcef327 moved the placement repair's own option into a hook of ``tools/``, and ``make final`` rebuilt the release layout with the same DEF.
+* 5e56256 moved the clock cells, the port buffer and the pin layers into the technology set-up, and ``make final`` rebuilt the release layout with the same DEF again.
+* layout-12 is the release flow with the don't-use list that allows NAND2x1p5 and NOR2x1p5 (setup +59.0 ps placed, +29.6 ps after the clock tree, +27.0 ps at global route, +24.5 ps routed), with 4,483 hold buffers. Its layer RC check failed on M2 (+10.0%).
+* layout-13 adds the hold buffers from the set-up on layout-12's placement (setup +28.9 ps after the clock tree, +37.3 ps at global route, +33.8 ps routed), with 4,496 hold buffers. Its layer RC check failed on M2 (+7.8%). The sign-off command ran on neither.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

@@ -6,7 +6,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off.** The sign-off command gives SIGNOFF PASS on the layout of the current flow, and every project check passes but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. The figures below come from the release run alone: `make signoff` in a clean checkout of commit 17d5869, which rebuilt layout-11 of the runs table (final DEF sha256 b5d351955193) and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.0 under runs/).
+**Not signed off.** The sign-off command gives SIGNOFF PASS on the release layout, and every project check passes there but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. Since the release, the don't-use list allows NAND2x1p5 and NOR2x1p5 and the stages take their hold buffers from the technology set-up. On the two layouts of those changes (layout-12 and layout-13) the layer RC check also fails its per-layer half on M2 (+10.0% and +7.8% against the 5% limit), so the wire model must be fitted again on runs of this flow, and the sign-off command has not run on them (run record Don't-use and hold buffers). The figures below come from the release run alone: `make signoff` in a clean checkout of commit 17d5869, which rebuilt layout-11 of the runs table (final DEF sha256 b5d351955193) and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.0 under runs/).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -66,11 +66,12 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench and mutant checks, the flow through placement with its constraint, macro, supply and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed DEF |
+| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench and mutant checks, the wire model against the runs it was fitted on, the flow through placement with its constraint, macro, supply and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed DEF |
 | `make synth` | Synthesized netlist and its summary |
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
-| `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (scan-in, functional, port), with count and area |
+| `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (scan-in, functional, port), with count and area; fails on a hold buffer whose master is not on the set-up's hold list |
+| `make rc-fit` | The wire model `flow/layer_rc.tcl` fitted on the routed runs whose tables are in `flow/fit/` (`make rc-fit-check` compares instead of writing) |
 | `make signoff` | The whole flow from a clean build, the sign-off command and the project's own checks |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode |
 | `make views-check` | Read-back of every view, with the pins of the abstract, GDS and final DEF compared and each timing model against the block's in-context port timing |
