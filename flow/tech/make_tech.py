@@ -507,12 +507,13 @@ def cell_lists(descriptions, lef_macros, out_dir):
     typical = descriptions["tt"]
     lef_names = set(lef_macros) - set(MACROS)
 
-    # Don't-use rules, in order; a cell that two rules bar carries the first reason
+    # Don't-use rules
     #
-    # Weak drive means a fractional drive strength (xp33, xp5, xp67 and the
-    # like), so NAND2x1p5 and NOR2x1p5 stay in use. The delay cells HB1xp67 to
-    # HB4xp67 are of fractional drive as well and stay barred, so hold repair
-    # pads paths with the hold buffers below.
+    # A cell that two rules bar carries the first reason. Weak drive means a
+    # fractional drive strength (xp33, xp5, xp67 and the like), so NAND2x1p5
+    # and NOR2x1p5 stay in use. The delay cells HB1xp67 to HB4xp67 are of
+    # fractional drive as well and stay barred, so hold repair pads paths with
+    # the hold buffers below.
     rules = [
         (lambda name, base, info: name not in lef_names, "no layout view"),
         (lambda name, base, info: re.search(r"xp\d", base),
@@ -568,19 +569,20 @@ def cell_lists(descriptions, lef_macros, out_dir):
     #
     # The tree gets BUFx8 to BUFx16f. Offered BUFx4 and BUFx6f as well, the tree
     # builder made 877 tree cells instead of 813 on the release placement, core
-    # setup after the tree fell from +49.6 to +34.9 ps and the SRAMs moved behind
-    # the registers' mean arrival. BUFx24, the kit's strongest buffer, drives the
-    # root. A clock that the tree builder leaves without a tree gets a BUFx12 at
-    # its port. Every other switching port gets a BUFx4 among the cells of its
-    # net; BUFx2 there cost 12 ps of core setup after the tree, and BUFx6f gained
-    # nothing.
+    # setup after the tree fell from +49.6 to +34.9 ps, and eight of the ten
+    # SRAMs moved behind the registers' mean arrival. BUFx24, the kit's strongest
+    # buffer, drives the root. A clock that the tree builder leaves without a
+    # tree gets a BUFx12 at its port. Every other switching port gets a BUFx4
+    # among the cells of its net. BUFx2 there cost 12 ps of core setup after the
+    # tree, and BUFx6f gained nothing.
     #
     # Hold repair pads with BUFx2 and BUFx4 in RVT, the two that it picks itself
     # from all buffers. After the tree and setup repair on the release placement,
     # BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and
     # 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2).
-    # The stages bar every other buffer for their hold passes. "buffers" holds
-    # every cell whose function is a buffer, for that bar.
+    # From the clock tree on, the stages bar every other buffer while they
+    # repair timing. "buffers" holds every cell whose function is a buffer, for
+    # that bar.
     lists = {
         "dont_use": sorted(reasons),
         "clock_buffers": pick(["BUFx8", "BUFx12", "BUFx12f", "BUFx16f"]),
