@@ -25,7 +25,7 @@ if {$step eq "global"} {
   lassign [strengthen_weak_drivers] weak_resized weak_over
   late_net_rules
   repair_design
-  repair_timing -setup_margin 5 -hold_margin 5
+  hold_buffers_only {repair_timing -setup_margin 5 -hold_margin 5}
   repair_scan_enable
   lassign [strengthen_weak_drivers] weak_resized_again weak_over
   incr weak_resized $weak_resized_again
@@ -49,7 +49,7 @@ if {$step eq "global"} {
   # Repair on extracted wires, in ps
   set setup_margin 5
   set hold_margin 3
-  repair_after_route $setup_margin $hold_margin $rules
+  hold_buffers_only {repair_after_route $setup_margin $hold_margin $rules}
 
   # Checks
   #

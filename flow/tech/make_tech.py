@@ -26,11 +26,9 @@ FAMILIES = {
 
 MACROS = ["fakeram_256x128", "fakeram_256x64"]
 
-# Signal layers and the pin layers that the floorplan uses
+# Signal layers and the SRAM pin layer
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 MACRO_PIN_LAYER = "M4"
-PIN_LAYER_HORIZONTAL = "M4"
-PIN_LAYER_VERTICAL = "M5"
 
 UNIT_KEYS = ["time_unit", "capacitive_load_unit", "voltage_unit", "current_unit",
              "pulling_resistance_unit", "leakage_power_unit", "nom_voltage", "nom_temperature"]
@@ -416,6 +414,24 @@ def make_tracks(kit, layers, out_dir):
     return grid
 
 
+def pin_layers(layers):
+    """Port layers by their LEF direction, from the SRAM pin layer to the top signal layer.
+
+    M2 and M3 carry the cells' own pin access, so ports start at M4, where the
+    SRAM pins lie too. The lowest layer of each direction serves single pins.
+    """
+    chosen = {"HORIZONTAL": [], "VERTICAL": []}
+    for layer in SIGNAL_LAYERS[SIGNAL_LAYERS.index(MACRO_PIN_LAYER):]:
+        direction = layers[layer]["direction"]
+        if direction not in chosen:
+            fail(f"technology LEF gives {layer} no horizontal or vertical direction")
+        chosen[direction].append(layer)
+    for direction, names in chosen.items():
+        if not names:
+            fail(f"no {direction.lower()} pin layer among {MACRO_PIN_LAYER} to {SIGNAL_LAYERS[-1]}")
+    return chosen
+
+
 def check_macro_pins(macros, grid):
     """Every fakeram signal pin lies on the macro pin layer, centred on one of its tracks."""
     layer = MACRO_PIN_LAYER
@@ -472,6 +488,15 @@ def scan_twin_holds(plain, scan):
     return True
 
 
+TWIN_REASON = "no scan twin with the same output"
+
+
+def is_buffer(info):
+    inputs = [pin for pin, value in info["pins"].items() if value["direction"] == "input"]
+    outputs = [value for value in info["pins"].values() if value["direction"] == "output"]
+    return len(inputs) == 1 and len(outputs) == 1 and outputs[0]["function"] == inputs[0]
+
+
 def cell_lists(descriptions, lef_macros, out_dir):
     names = set()
     for corner in descriptions:
@@ -482,26 +507,34 @@ def cell_lists(descriptions, lef_macros, out_dir):
     typical = descriptions["tt"]
     lef_names = set(lef_macros) - set(MACROS)
 
+    # Don't-use rules
+    #
+    # A cell that two rules bar carries the first reason. Weak drive means a
+    # fractional drive strength (xp33, xp5, xp67 and the like), so NAND2x1p5
+    # and NOR2x1p5 stay in use. The delay cells HB1xp67 to HB4xp67 are of
+    # fractional drive as well and stay barred, so hold repair pads paths with
+    # the hold buffers below.
+    rules = [
+        (lambda name, base, info: name not in lef_names, "no layout view"),
+        (lambda name, base, info: re.search(r"xp\d", base),
+         "fractional drive (xp), weaker than x1, so wire that the estimate misses costs it the most delay"),
+        (lambda name, base, info: base.startswith("SDF"), "scan flop, placed only by the scan swap"),
+        (lambda name, base, info: info["clock_gate"], "clock gate, placed only by explicit instance"),
+        (lambda name, base, info: info["latch"], "latch, full scan has no functional latch"),
+        (lambda name, base, info: info["register"] and info["register"]["asynchronous"],
+         "asynchronous set or clear, no scan twin"),
+    ]
     reasons = {}
 
     def bar(name, reason):
         reasons.setdefault(name, reason)
 
     for name in sorted(names):
-        info = typical[name]
         base = name.split("_ASAP7_75t_")[0]
-        if name not in lef_names:
-            bar(name, "no layout view")
-        if "x1p" in base or "xp" in base:
-            bar(name, "weak drive, barred by the platform to ease routing")
-        if base.startswith("SDF"):
-            bar(name, "scan flop, placed only by the scan swap")
-        if info["clock_gate"]:
-            bar(name, "clock gate, placed only by explicit instance")
-        if info["latch"]:
-            bar(name, "latch, full scan has no functional latch")
-        if info["register"] and info["register"]["asynchronous"]:
-            bar(name, "asynchronous set or clear, no scan twin")
+        for test, reason in rules:
+            if test(name, base, typical[name]):
+                bar(name, reason)
+                break
 
     physical = sorted(lef_names - names)
     for name in physical:
@@ -521,7 +554,7 @@ def cell_lists(descriptions, lef_macros, out_dir):
                                           for c in descriptions):
             pairs.append((name, twin))
         else:
-            bar(name, "no scan twin with the same output")
+            bar(name, TWIN_REASON)
 
     def pick(patterns, vt=BASE_VT):
         chosen = []
@@ -532,12 +565,34 @@ def cell_lists(descriptions, lef_macros, out_dir):
             chosen.append(name)
         return chosen
 
+    # Clock cells and the port buffer
+    #
+    # The tree gets BUFx8 to BUFx16f. Offered BUFx4 and BUFx6f as well, the tree
+    # builder made 877 tree cells instead of 813 on the release placement, core
+    # setup after the tree fell from +49.6 to +34.9 ps, and eight of the ten
+    # SRAMs moved behind the registers' mean arrival. BUFx24, the kit's strongest
+    # buffer, drives the root. A clock that the tree builder leaves without a
+    # tree gets a BUFx12 at its port. Every other switching port gets a BUFx4
+    # among the cells of its net. BUFx2 there cost 12 ps of core setup after the
+    # tree, and BUFx6f gained nothing.
+    #
+    # Hold repair pads with BUFx2 and BUFx4 in RVT, the two that it picks itself
+    # from all buffers. After the tree and setup repair on the release placement,
+    # BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and
+    # 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2).
+    # From the clock tree on, the stages bar every other buffer while they
+    # repair timing. "buffers" holds every cell whose function is a buffer, for
+    # that bar.
     lists = {
         "dont_use": sorted(reasons),
-        "clock_buffers": pick(["BUFx4", "BUFx6f", "BUFx8", "BUFx12", "BUFx12f", "BUFx16f", "BUFx24"]),
+        "clock_buffers": pick(["BUFx8", "BUFx12", "BUFx12f", "BUFx16f"]),
+        "clock_root_buffer": pick(["BUFx24"]),
+        "clock_port_buffer": pick(["BUFx12"]),
+        "port_buffer": pick(["BUFx4"]),
         "clock_inverters": pick(["CKINVDCx5p33", "CKINVDCx8", "CKINVDCx10", "CKINVDCx12",
                                  "CKINVDCx16", "CKINVDCx20"]),
-        "hold_buffers": pick(["BUFx2"], "R") + pick(["BUFx2"]),
+        "hold_buffers": pick(["BUFx2", "BUFx4"], "R"),
+        "buffers": sorted(name for name in names if is_buffer(typical[name])),
         "tie_cells": [f"{name} {pin}" for name, pin in
                       zip(pick(["TIEHIx1", "TIELOx1"]), ["H", "L"])],
         "tap_cell": pick(["TAPCELL"]),
@@ -545,10 +600,15 @@ def cell_lists(descriptions, lef_macros, out_dir):
         "decap_cells": pick(["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1"]),
         "scan_cells": [f"{plain} {scan}" for plain, scan in pairs],
     }
-    for key in ("clock_buffers", "clock_inverters", "hold_buffers"):
+    buffer_lists = ("clock_buffers", "clock_root_buffer", "clock_port_buffer", "port_buffer", "hold_buffers")
+    for key in buffer_lists + ("clock_inverters",):
         for name in lists[key]:
             if name in reasons:
                 fail(f"{key}: {name} is also on the don't-use list ({reasons[name]})")
+    for key in buffer_lists:
+        for name in lists[key]:
+            if not is_buffer(typical[name]):
+                fail(f"{key}: {name} is not a buffer")
     for entry in lists["tie_cells"]:
         name, pin = entry.split()
         function = typical[name]["pins"].get(pin, {}).get("function")
@@ -561,7 +621,13 @@ def cell_lists(descriptions, lef_macros, out_dir):
         write_if_changed(os.path.join(out_dir, "cells", f"{key}.txt"), "\n".join(values) + "\n")
     write_if_changed(os.path.join(out_dir, "cells", "dont_use_reasons.tsv"),
                      "".join(f"{name}\t{reasons[name]}\n" for name in sorted(reasons)))
-    return lists
+    counts = {reason: 0 for _, reason in rules}
+    counts[TWIN_REASON] = 0
+    for reason in reasons.values():
+        counts[reason] += 1
+    write_if_changed(os.path.join(out_dir, "cells", "dont_use_rules.tsv"),
+                     "".join(f"{reason}\t{count}\n" for reason, count in counts.items()))
+    return lists, counts
 
 
 def write_blackboxes(descriptions, lef_macros, out_dir):
@@ -599,7 +665,11 @@ def tcl_list(values):
     return "[list " + " ".join(values) + "]"
 
 
-def write_tech_tcl(out_dir, libs, lists):
+# Lists of one cell go into tech.tcl as the bare name
+SINGLE_CELLS = ("clock_root_buffer", "clock_port_buffer", "port_buffer")
+
+
+def write_tech_tcl(out_dir, libs, lists, ports):
     lines = ["# Generated by flow/tech/make_tech.py from the installed ASAP7 platform", ""]
     lines.append("set tech_dir [file normalize [file dirname [info script]]]")
     lines.append("")
@@ -615,8 +685,10 @@ def write_tech_tcl(out_dir, libs, lists):
     lines.append(f"set tech(min_signal_layer) {SIGNAL_LAYERS[1]}")
     lines.append(f"set tech(max_signal_layer) {SIGNAL_LAYERS[-1]}")
     lines.append(f"set tech(macro_pin_layer) {MACRO_PIN_LAYER}")
-    lines.append(f"set tech(pin_layer_horizontal) {PIN_LAYER_HORIZONTAL}")
-    lines.append(f"set tech(pin_layer_vertical) {PIN_LAYER_VERTICAL}")
+    lines.append(f"set tech(pin_layers_horizontal) {tcl_list(ports['HORIZONTAL'])}")
+    lines.append(f"set tech(pin_layers_vertical) {tcl_list(ports['VERTICAL'])}")
+    lines.append(f"set tech(pin_layer_horizontal) {ports['HORIZONTAL'][0]}")
+    lines.append(f"set tech(pin_layer_vertical) {ports['VERTICAL'][0]}")
     lines.append("set tech(site) asap7sc7p5t")
     lines.append("")
     lines.append("# cell lists")
@@ -627,6 +699,8 @@ def write_tech_tcl(out_dir, libs, lists):
             lines.append(f"set tech(tie_low) {{{low}}}")
         elif key == "scan_cells":
             lines.append(f'set tech(scan_cells) "$tech_dir/cells/scan_cells.txt"')
+        elif key in SINGLE_CELLS:
+            lines.append(f"set tech({key}) {values[0]}")
         else:
             lines.append(f"set tech({key}) {tcl_list(values)}")
     write_if_changed(os.path.join(out_dir, "tech.tcl"), "\n".join(lines) + "\n")
@@ -646,6 +720,7 @@ def main():
     layers = tech_layers(tech_text)
     grid = make_tracks(kit, layers, out_dir)
     check_macro_pins(lef_macros, grid)
+    ports = pin_layers(layers)
 
     macro_views = check_macro_liberty(kit, out_dir)
     descriptions = {}
@@ -654,9 +729,9 @@ def main():
     for corner in CORNERS:
         path, descriptions[corner], sources[corner] = merge_corner(kit, corner, out_dir)
         libs[corner] = [path] + [macro_views[m]["path"] for m in MACROS]
-    lists = cell_lists(descriptions, lef_macros, out_dir)
+    lists, reason_counts = cell_lists(descriptions, lef_macros, out_dir)
     write_blackboxes(descriptions, lef_macros, out_dir)
-    write_tech_tcl(out_dir, libs, lists)
+    write_tech_tcl(out_dir, libs, lists, ports)
 
     summary = {
         "kit": kit,
@@ -665,10 +740,13 @@ def main():
                     for c in CORNERS},
         "lef_macros": len(lef_macros),
         "lists": {key: len(values) for key, values in lists.items()},
+        "dont_use_reasons": reason_counts,
     }
     write_if_changed(os.path.join(out_dir, "summary.json"), json.dumps(summary, indent=2) + "\n")
     for key, count in summary["lists"].items():
         print(f"{key:16s} {count}")
+    for reason, count in summary["dont_use_reasons"].items():
+        print(f"dont_use {count:4d}  {reason}")
     print(f"cells per corner: {', '.join(f'{c} {len(descriptions[c])}' for c in CORNERS)}")
 
 
