@@ -82,21 +82,25 @@ proc extract_for_timing {rules spef} {
 #
 # The estimate before routing gives each layer its mean capacitance, while a
 # wire in a crowded stretch over the lanes picks up more from its neighbours:
-# up to 46% on nets over 20 um (the 99th percentile in the release 1.0 run).
-# The driver turns that excess into path delay at no more than its drive
-# resistance, the steeper Liberty slope at SS, which also covers the slower
-# edge that it hands on. Half of the 15 ps that the layer RC check allows a
-# path goes to one net, since two such nets were seen on one path, so a
-# driver on a near-critical path must keep R * C_wire <= 7.5 / 0.46 = 16 ps.
-# An x1 gate (10 to 14 kohm) then drives at most 1.1 to 1.6 fF of wire, about
-# 8 um, an x2 twice that and an x4 four times. Near-critical means within
-# 100 ps of failing setup, which takes in the 200 worst endpoints that the
-# check judges (78 ps in the release 1.0 run) and what later stages move.
-set weak_driver_limit_ps 16.3
+# 22 to 36% on the nets behind the worst endpoints of the release 1.0 run.
+# Their drivers turned that excess into path delay at 0.6 to 0.72 of their
+# drive resistance (the steeper Liberty slope at SS), the slower edge handed
+# to the next cell included. Half of the 15 ps that the layer RC check allows
+# a path goes to one net, since two such nets were seen on one path, so a
+# driver on a near-critical path must keep
+# R * C_wire <= 7.5 / (0.36 * 0.72) = 29 ps. An x1 gate (10 to 14 kohm) then
+# drives at most 2 to 3 fF of wire, about 15 um, an x2 twice that and an x4
+# four times. Near-critical means within 100 ps of failing setup, which takes
+# in the 200 worst endpoints that the check judges (78 ps in the release 1.0
+# run) and what later stages move.
+set weak_driver_limit_ps 29.0
 set weak_driver_slack_ps 100.0
+set weak_driver_buffer BUFx2_ASAP7_75t_L
 
-# Sizes of one cell kind and threshold, from the library of the cell
-proc cell_sizes {cell} {
+# Sizes of one cell kind and threshold, from the library of the cell, weakest
+# first by the drive resistance of the given output. Areas do not rank them:
+# XOR2x2 is smaller than XOR2x1.
+proc cell_sizes {cell pin_name} {
   if {![regexp {^(.+?)x(\d+(p\d+)?f?)_ASAP7_75t_([A-Z]+)$} [get_name $cell] -> kind drive - flavour]} {
     return {}
   }
@@ -111,9 +115,9 @@ proc cell_sizes {cell} {
     if {[lsort [lmap pin [get_lib_pins -quiet $library/$name/*] {get_name $pin}]] ne $pins} {
       continue
     }
-    lappend sizes [list [get_property $candidate area] $name]
+    lappend sizes [list [output_resistance $candidate $pin_name] $name]
   }
-  return [lsort -real -index 0 $sizes]
+  return [lsort -real -decreasing -index 0 $sizes]
 }
 
 proc output_resistance {cell pin_name} {
@@ -121,9 +125,10 @@ proc output_resistance {cell pin_name} {
   return [get_property [get_lib_pins $library/[get_name $cell]/$pin_name] drive_resistance]
 }
 
-# Each driver that breaks the rule gets the smallest size that keeps to it,
-# or the largest there is. Returns the counts of resized drivers and of those
-# still over the limit; with resize 0 it only counts.
+# Each driver that breaks the rule gets the weakest size that keeps to it.
+# Where even the strongest is over the limit, a buffer beside the driver takes
+# the wire. Returns the count of changed drivers, and with resize 0 it only
+# counts those over the limit.
 proc strengthen_weak_drivers {{resize 1}} {
   set scene [sta::find_scene ss]
   set resized 0
@@ -141,19 +146,17 @@ proc strengthen_weak_drivers {{resize 1}} {
     set wire_ff [expr {[$net wire_capacitance $scene max] * 1e15}]
     set cell [get_property [get_property $pin instance] liberty_cell]
     set pin_name [get_name $port]
-    set sizes [cell_sizes $cell]
-    if {[llength $sizes] == 0 || [llength [get_property $pin clocks]] > 0} {
+    set sizes [cell_sizes $cell $pin_name]
+    if {[llength $sizes] == 0 || [llength [get_property $pin clocks]] > 0
+        || [[sta::sta_to_db_inst [get_property $pin instance]] isDoNotTouch]} {
       continue
     }
     if {[output_resistance $cell $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
       continue
     }
-    set chosen ""
     foreach size $sizes {
-      set name [lindex $size 1]
-      set chosen $name
-      set library [get_name [get_property $cell library]]
-      if {[output_resistance [get_lib_cells $library/$name] $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
+      lassign $size resistance chosen
+      if {$resistance * $wire_ff <= $::weak_driver_limit_ps} {
         break
       }
     }
@@ -162,9 +165,28 @@ proc strengthen_weak_drivers {{resize 1}} {
       incr resized
       set cell [get_property [get_property $pin instance] liberty_cell]
     }
-    if {[output_resistance $cell $pin_name] * $wire_ff > $::weak_driver_limit_ps} {
-      incr over
+    if {[output_resistance $cell $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
+      continue
     }
+    if {!$resize} {
+      incr over
+      continue
+    }
+
+    # No size of the cell is strong enough, so a buffer beside it takes the wire.
+    foreach size [cell_sizes [get_lib_cells [get_name [get_property $cell library]]/$::weak_driver_buffer] Y] {
+      lassign $size resistance buffer
+      if {$resistance * $wire_ff <= $::weak_driver_limit_ps} {
+        break
+      }
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -net [get_full_name $net] -buffer_cell $buffer \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name weak_driver -net_name weak_driver
+    incr resized
   }
   return [list $resized $over]
 }
