@@ -70,26 +70,49 @@ proc write_slacks {file} {
 }
 
 # Path points of the worst paths, for the nets behind a difference: each pin
-# with its arrival, and for a driver its net and wire capacitance
-proc write_points {file endpoints} {
+# with its arrival, and for a driver its net and wire capacitance. With a list
+# of pins for an endpoint, its path is timed through those drivers. Returns
+# the drivers of each endpoint's path.
+proc write_points {file endpoints {through {}}} {
   set scene [sta::cmd_scene]
   set handle [open $file w]
   puts $handle "endpoint\tpin\tarrival_ps\trequired_ps\tnet\twire_ff"
+  set drivers [dict create]
   foreach endpoint $endpoints {
     set object [get_pins -quiet $endpoint]
     if {$object eq ""} {
       set object [get_ports $endpoint]
     }
-    set path [lindex [find_timing_paths -path_delay max -to $object] 0]
-    foreach point [get_property $path points] {
+    set options {}
+    if {[dict exists $through $endpoint]} {
+      foreach pin [dict get $through $endpoint] {
+        lappend options -through [get_pins $pin]
+      }
+    }
+    set path [lindex [find_timing_paths -path_delay max {*}$options -to $object] 0]
+    if {$path eq ""} {
+      error "rc correlation: no path to $endpoint through the drivers of the other view"
+    }
+    set points [get_property $path points]
+
+    # A register's clock pin goes first, so that its output net is a share of its own.
+    set start [get_property [lindex $points 0] pin]
+    if {![get_property $start is_port]} {
+      foreach clock_pin [get_pins -quiet -of_objects [get_property $start instance] -filter "is_register_clock == 1"] {
+        puts $handle [join [list $endpoint [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise] \
+          "" "" ""] "\t"]
+      }
+    }
+    foreach point $points {
       set pin [get_property $point pin]
       set net ""
       set wire ""
-      if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
         set found [get_nets -quiet -of_objects $pin]
         if {$found ne ""} {
           set net [get_full_name $found]
           set wire [format %.4f [expr {[$found wire_capacitance $scene max] * 1e15}]]
+          dict lappend drivers $endpoint [get_full_name $pin]
         }
       }
       puts $handle [join [list $endpoint [get_full_name $pin] [get_property $point arrival] \
@@ -97,6 +120,7 @@ proc write_points {file endpoints} {
     }
   }
   close $handle
+  return $drivers
 }
 
 proc worst_endpoints {file count} {
@@ -121,12 +145,12 @@ estimate_parasitics -global_routing
 set endpoints [write_slacks $out/slack_estimate$suffix.tsv]
 puts "rc correlation: $endpoints endpoints timed on the global-route estimate"
 
-# Points are kept for twice as many endpoints as are judged, so that the
-# worst of the extracted view are among them.
-set recorded [worst_endpoints $out/slack_estimate$suffix.tsv 400]
+# The estimate's worst path of each endpoint that the check may judge
 if {$step eq "measure"} {
-  write_points $out/points_estimate.tsv $recorded
+  set estimate_recorded [worst_endpoints $out/slack_estimate.tsv 400]
+  set estimate_drivers [write_points $out/points_estimate.tsv $estimate_recorded]
 }
+
 
 # A refit times the estimate with the fitted wire values only.
 if {$step eq "refit"} {
@@ -139,7 +163,18 @@ write_spef $out/extracted.spef
 read_spef $out/extracted.spef
 set endpoints [write_slacks $out/slack_extracted.tsv]
 puts "rc correlation: $endpoints endpoints timed on extracted parasitics"
-write_points $out/points_extracted.tsv $recorded
+
+# The estimate's worst paths on extracted wires, and the worst extracted path
+# of each endpoint that the check may judge, on extracted wires and then on the
+# estimate once more, each through the same drivers
+write_points $out/points_estimate_extracted.tsv $estimate_recorded $estimate_drivers
+set recorded [lsort -unique [concat [worst_endpoints $out/slack_estimate.tsv 300] \
+  [worst_endpoints $out/slack_extracted.tsv 300]]]
+set drivers [write_points $out/points_extracted.tsv $recorded]
+estimate_parasitics -global_routing
+write_points $out/points_extracted_estimate.tsv $recorded $drivers
+extract_parasitics -ext_model_file $rules
+read_spef $out/extracted.spef
 
 # Per net: centre-line length on each layer, vias on each cut layer, and the
 # extracted resistance and capacitance, couplings included

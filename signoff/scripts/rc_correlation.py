@@ -99,7 +99,8 @@ def slack_comparison(estimate, extracted, paths):
 
 
 def read_points(path):
-    """Worst path of each recorded endpoint: (pin, arrival, required, net, wire fF) in path order."""
+    """Worst path of each recorded endpoint: (pin, arrival, required, net, wire fF) in path order, led by the
+    launching register's clock pin, which has no required time."""
     paths = {}
     with open(path, newline="") as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
@@ -108,8 +109,9 @@ def read_points(path):
     try:
         for row in rows:
             wire = float(row["wire_ff"]) if row["wire_ff"] else None
+            required = float(row["required_ps"]) if row["required_ps"] else None
             paths.setdefault(row["endpoint"], []).append(
-                (row["pin"], float(row["arrival_ps"]), float(row["required_ps"]), row["net"], wire))
+                (row["pin"], float(row["arrival_ps"]), required, row["net"], wire))
     except (KeyError, ValueError) as error:
         raise CheckError(f"{path}: cannot read a point ({error})")
     return paths
@@ -129,9 +131,13 @@ def attribute(estimate, extracted):
         common += 1
     if common == 0:
         return None
+    same_path = common == len(estimate) == len(extracted)
     estimate = estimate[-common:]
     extracted = extracted[-common:]
-    first = "launch" if common == len(estimate) == len(extracted) else f"before {estimate[0][0]} (paths differ)"
+    if same_path:
+        first = "launch clock" if estimate[0][2] is None else "launch"
+    else:
+        first = f"before {estimate[0][0]} (paths differ)"
     shares = [(first, "", None, None, extracted[0][1] - estimate[0][1])]
     for index in range(1, len(estimate)):
         pin, arrival, _, net, _ = estimate[index]
@@ -249,9 +255,12 @@ def main():
     differences = np.array([pair[3] for pair in pairs])
     largest = max(pairs, key=lambda pair: abs(pair[3]))
 
-    # Nets behind the endpoints beyond the limit, worst share first
-    points_estimate = read_points(run / "points_estimate.tsv")
-    points_extracted = read_points(run / "points_extracted.tsv")
+    # Nets behind the endpoints beyond the limit, worst share first. The difference is the estimate's worst
+    # slack less the extracted worst slack, so where it is negative the estimate's worst path reads at least as
+    # low against its own extracted timing, and where it is positive the extracted worst path reads at least as
+    # high on the estimate. That path is split into shares, timed in both views through the same drivers.
+    estimate_paths = (read_points(run / "points_estimate.tsv"), read_points(run / "points_estimate_extracted.tsv"))
+    extracted_paths = (read_points(run / "points_extracted_estimate.tsv"), read_points(run / "points_extracted.tsv"))
     lengths = {}
     with open(run / "nets.tsv", newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
@@ -261,20 +270,22 @@ def main():
     unattributed = []
     with open(run / "outlier_nets.tsv", "w", newline="") as handle:
         writer = csv.writer(handle, delimiter="\t")
-        writer.writerow(["endpoint", "difference_ps", "share", "driver_pin", "wire_estimate_ff", "wire_extracted_ff",
-                         "share_ps", "layers_um"])
+        writer.writerow(["endpoint", "difference_ps", "path", "share", "driver_pin", "wire_estimate_ff",
+                         "wire_extracted_ff", "share_ps", "layers_um"])
         for name, _, _, difference in beyond:
+            label, (in_estimate, in_extraction) = (("estimate's worst", estimate_paths) if difference < 0
+                                                   else ("extraction's worst", extracted_paths))
             shares = None
-            if name in points_estimate and name in points_extracted:
-                shares = attribute(points_estimate[name], points_extracted[name])
+            if name in in_estimate and name in in_extraction:
+                shares = attribute(in_estimate[name], in_extraction[name])
             if shares is None:
                 unattributed.append(name)
                 continue
-            # the difference is estimate minus extracted slack, so a net that is slower when extracted adds to it
+            # a net that is slower when extracted adds to the difference
             for share, pin, wire_estimate, wire_extracted, delta in sorted(shares, key=lambda item: -abs(item[4])):
                 if abs(delta) < 0.5:
                     continue
-                writer.writerow([name, f"{difference:.2f}", share, pin,
+                writer.writerow([name, f"{difference:.2f}", label, share, pin,
                                  "" if wire_estimate is None else f"{wire_estimate:.2f}",
                                  "" if wire_extracted is None else f"{wire_extracted:.2f}", f"{delta:+.2f}",
                                  lengths.get(share, "")])
