@@ -76,20 +76,24 @@ def least_squares(columns, target):
 
 
 def fit_layers(nets, layers):
-    """Resistance on length per layer and count per cut; capacitance on length per layer and all vias."""
+    """Resistance on length per layer and count per cut; capacitance on length per layer alone.
+
+    The estimates before routing give vias no capacitance, so the layer values carry it. With a term of its own
+    for the vias, M2 and M3 traded up to 6% between runs of one flow, since short pin-access wires and their vias
+    rise together; without it they stay within 4% of the pooled value."""
     index = [LAYERS.index(layer) for layer in layers]
     lengths = nets["lengths"][:, index]
     r_fit = least_squares(np.hstack([lengths, nets["vias"]]), nets["resistance"])
-    c_fit = least_squares(np.hstack([lengths, nets["vias"].sum(axis=1, keepdims=True)]), nets["capacitance"])
+    c_fit = least_squares(lengths, nets["capacitance"])
     layer_values = {layer: (r_fit[position], c_fit[position]) for position, layer in enumerate(layers)}
     via_values = {cut: r_fit[len(layers) + position] for position, cut in enumerate(CUTS)}
     return layer_values, via_values
 
 
 def fit_clock(nets):
-    """One capacitance per length over all clock wire, with a term for vias."""
+    """One capacitance per length over all clock wire, which carries that of the vias as well."""
     length = nets["lengths"].sum(axis=1, keepdims=True)
-    c_fit = least_squares(np.hstack([length, nets["vias"].sum(axis=1, keepdims=True)]), nets["capacitance"])
+    c_fit = least_squares(length, nets["capacitance"])
     return c_fit[0]
 
 
@@ -158,7 +162,7 @@ def main():
         *[f"# Run {source}" for source in sources],
         f"# Fit: least squares over every routed signal net of at least {MIN_NET_LENGTH_UM:g} um of all runs together,",
         "# resistance on wire length per layer and vias per cut layer, capacitance on wire length per layer",
-        "# and all vias",
+        "# alone, since the estimates give vias no capacitance",
         "#",
         "# Each run on its own, then all together, with the routed signal wire of all runs",
         f"# {'layer':6s}{'R ohm/um':>{7 * len(runs) + 9}s}{'C fF/um':>{7 * len(runs) + 9}s}{'wire um':>10s}",

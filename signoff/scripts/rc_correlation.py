@@ -178,8 +178,8 @@ def main():
     #
     # Clock nets carry wider rules and are left out. Resistance is the sum of
     # every wire and via piece, so it is linear in length and via count.
-    # Capacitance, couplings included, is fitted on length and one term for
-    # all vias.
+    # Capacitance, couplings included, is fitted on length alone, as the
+    # estimate gives vias no capacitance and its layer values must carry it.
     chosen = signal & (lengths.sum(axis=1) >= MIN_NET_LENGTH_UM)
     layer_length = lengths[chosen].sum(axis=0)
     layer_nets = (lengths[chosen] > 0).sum(axis=0)
@@ -192,7 +192,7 @@ def main():
 
     r_columns = np.hstack([lengths[chosen][:, fitted_layers], vias[chosen][:, fitted_cuts]])
     r_fit, r_error, r_spread = fit(r_columns, resistance[chosen])
-    c_columns = np.hstack([lengths[chosen][:, fitted_layers], vias[chosen].sum(axis=1, keepdims=True)])
+    c_columns = lengths[chosen][:, fitted_layers]
     c_fit, c_error, c_spread = fit(c_columns, capacitance[chosen])
 
     print(f"rc correlation: {chosen.sum()} signal nets of at least {MIN_NET_LENGTH_UM:g} um, "
