@@ -78,6 +78,151 @@ proc extract_for_timing {rules spef} {
   read_spef $spef
 }
 
+# Clock-gate groups
+#
+# A register belongs to the gate that its clock pin reaches through buffers
+# and inverters of the tree, or to its unit's ungated group. The unit is a
+# lane or the first level of the hierarchy. The spread of mean arrival between
+# the groups of one unit is skew that a path between two of its gates sees.
+proc clock_group {net cache_name} {
+  upvar $cache_name cache
+  set name [$net getName]
+  if {[dict exists $cache $name]} {
+    return [dict get $cache $name]
+  }
+  set group ungated
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set group [string map {\\ {}} [$inst getName]]
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set group [clock_group [$input getNet] cache]
+        }
+      }
+    }
+  }
+  dict set cache $name $group
+  return $group
+}
+
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(gen_lane\[[0-9]+\]\.u_lane)\.} $name -> unit]} {
+    return $unit
+  }
+  return [lindex [split $name .] 0]
+}
+
+# Register clock pins of one clock by {unit group}, SRAMs left out
+proc gate_groups {clock} {
+  set cache [dict create]
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst ref_name] in $::tech(macros)} {
+      continue
+    }
+    set group [clock_group [[sta::sta_to_db_pin $pin] getNet] cache]
+    if {$group eq "ungated"} {
+      set key [list [unit_of [get_full_name $inst]] ungated]
+    } else {
+      set key [list [unit_of $group] $group]
+    }
+    dict lappend groups $key $pin
+  }
+  return $groups
+}
+
+proc mean_latency {pins clock corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_latency $pin $clock $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The tree builder clocks the registers behind a gate about 10 ps later than
+# its unit's ungated registers, as it takes the gate's own delay for less than
+# the timer finds. Each gate whose group arrives later than its unit's ungated
+# registers (or, without them, its unit's earliest group) gets the size that
+# brings the group nearest to them, one step a round while a step brings it
+# nearer. Returns the count of gates resized.
+proc balance_gate_groups {clock corner} {
+  set tolerance 2.0
+  set groups [gate_groups $clock]
+  set means [dict create]
+  set units [dict create]
+  dict for {key pins} $groups {
+    dict set means $key [mean_latency $pins $clock $corner]
+    dict lappend units [lindex $key 0] $key
+  }
+  set targets [dict create]
+  dict for {unit keys} $units {
+    set target ""
+    foreach key $keys {
+      set mean [dict get $means $key]
+      if {[lindex $key 1] eq "ungated"} {
+        set target $mean
+        break
+      }
+      if {$target eq "" || $mean < $target} {
+        set target $mean
+      }
+    }
+    dict set targets $unit $target
+  }
+
+  set open [lmap key [dict keys $means] {
+    if {[lindex $key 1] eq "ungated"
+        || [dict get $means $key] - [dict get $targets [lindex $key 0]] <= $tolerance} {
+      continue
+    }
+    set key
+  }]
+  set resized [dict create]
+  while {[llength $open] > 0} {
+    set tried {}
+    foreach key $open {
+      set gate [get_cells [lindex $key 1]]
+      set master [get_property $gate ref_name]
+      if {![regexp {^ICGx(\d+)_ASAP7_75t_([A-Z]+)$} $master -> drive flavour] || $drive >= 5} {
+        continue
+      }
+      replace_cell $gate ICGx[expr {$drive + 1}]_ASAP7_75t_$flavour
+      lappend tried [list $key $master]
+    }
+    estimate_parasitics -placement
+    set open {}
+    set undone 0
+    foreach entry $tried {
+      lassign $entry key master
+      set target [dict get $targets [lindex $key 0]]
+      set before [expr {abs([dict get $means $key] - $target)}]
+      set mean [mean_latency [dict get $groups $key] $clock $corner]
+      if {abs($mean - $target) >= $before} {
+        replace_cell [get_cells [lindex $key 1]] $master
+        incr undone
+        continue
+      }
+      dict set means $key $mean
+      dict set resized [lindex $key 1] 1
+      if {$mean - $target > $tolerance} {
+        lappend open $key
+      }
+    }
+    if {$undone > 0} {
+      estimate_parasitics -placement
+    }
+  }
+  return [dict size $resized]
+}
+
 # Weak drivers of long nets
 #
 # The estimate before routing gives each layer its mean capacitance, while a
