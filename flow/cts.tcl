@@ -134,19 +134,6 @@ puts "cts: $tree_cells cells in the trees"
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
-
-# Clock-gate groups
-#
-# The gates of a unit are sized so that their registers arrive with the
-# unit's ungated ones (balance_gate_groups), and the constraints are read once
-# more for the new mean arrival.
-set gates_resized 0
-foreach clock {clk_core clk_host} {
-  incr gates_resized [balance_gate_groups $clock ss]
-}
-puts "cts: $gates_resized clock gates resized"
-estimate_parasitics -placement
-read_constraints
 write_figures $out/tree.txt tree
 
 # SRAM clocks
@@ -190,7 +177,6 @@ write_figures $out/cts.txt cts
 append_figure $out/cts.txt "port_buffers [llength $port_buffers]"
 append_figure $out/cts.txt "tree_cells $tree_cells"
 append_figure $out/cts.txt "sram_leaf_buffers_removed $sram_leaves"
-append_figure $out/cts.txt "clock_gates_resized $gates_resized"
 append_figure $out/cts.txt "repair_cells $repaired_cells"
 append_figure $out/cts.txt "weak_drivers_resized $weak_resized"
 append_figure $out/cts.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"
