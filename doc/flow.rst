@@ -57,13 +57,15 @@ Detailed placement
     Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
 
 Clock tree
-    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, with the set-up's hold buffers as the only buffers on offer, and repairs the scan-enable tree with its case analysis lifted. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values and without looking at the data paths, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
 
 Global route
-    Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack, repairs on the global routes (late long nets may get a rule that keeps the next tracks free) and the scan-enable tree, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
+    Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack, strengthens weak drivers of long nets, repairs on the global routes (late long nets may get a rule that keeps the next tracks free) and the scan-enable tree, strengthens weak drivers again, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
 
 Detailed route with repair
     Routes, repairs timing on extracted wires, runs the router's checker over the whole die, and fails on an unrouted net. The detailed router and the repair's routing run without the router's timing mode, which would give late nets free neighbouring tracks that no estimate before routing sees. Whatever late nets get must come from the global route, where the estimate sees it. The database is saved before extraction, which would drop the router's patches.
+
+    A driver on a path within 100 ps of failing setup must keep its Liberty drive resistance times its wire capacitance under 29 ps. Such a net's wire picks up up to 36% more capacitance in a crowded stretch than the layer values give, and this keeps the error that one net adds to a path under 7.5 ps, half the layer RC limit (the derivation is in ``flow/backend_setup.tcl``). The clock tree and global-route stages resize a driver that breaks the rule to the weakest size of its kind and threshold that keeps to it, or put a buffer beside it where no size does, and every stage from the tree on reports the drivers still over (``weak_drivers_over``).
 
     From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation.
 
@@ -79,7 +81,7 @@ GDS merge
 Views
     Abstract, timing model per corner and copies of the final files, each read back by ``make views``. Their content is in Cyanite-RRE integration notes, Hand-off views.
 
-``make place`` and ``make final`` also write a layout picture (``layout.png``) of their DEF with OpenROAD.
+``make place`` and ``make final`` also write a layout picture (``layout.png``) of their DEF with OpenROAD. ``make readme-picture`` draws the README's floorplan picture from the final DEF: macros outlined, registers coloured by unit, other cells grey and no wires (``flow/floorplan_picture.tcl`` lists the instances, ``flow/draw_floorplan.py`` draws them with ImageMagick).
 
 Rebuilds
 --------
@@ -136,9 +138,11 @@ Target                 Runs
 ``rc-fit-check``       The same fit into ``build/fit/``, which must equal the committed wire model
 ``rc-fit-table``       A routed run's net table from ``own-rc``, packed into ``flow/fit/`` as
                        ``FIT_RUN``'s table
-``ci``                 Lint, the model's tests, sign-off's function checks, ``rc-fit-check``, ``place``
-                       with both checks above, ``equiv`` and sign-off's early check of the placed DEF
+``ci``                 Lint, the model's tests, sign-off's function checks, the contribution limit run,
+                       ``rc-fit-check``, ``place`` with both checks above, ``equiv`` and sign-off's early
+                       check of the placed DEF
 ``signoff``            ``final``, the bump feed points, the whole sign-off command and ``own-checks``
+``readme-picture``     The floorplan picture of the final DEF into ``doc/layout.png``
 =====================  ==================================================================================
 
 Note that ``make signoff`` rewrites the committed ``signoff/power_sources.toml`` from the final DEF.
@@ -269,7 +273,7 @@ Clocks and scan outputs of equivalence      ``Makefile``
 Refitting the wire model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by synthesis, every layout stage and the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. The fit reads one table a run, with the length of every routed net on each layer, its vias on each cut layer and its extracted resistance and capacitance. The measure step of ``make own-rc`` (``flow/rc_correlation.tcl``) writes that table as ``build/own/rc/nets.tsv``. The tables of the fit are committed in ``flow/fit/``, compressed, and ``FIT_RUNS`` in ``flow/fit.mk`` names the runs. This block's model comes from layout-8 and layout-9.
+``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by synthesis, every layout stage and the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. The fit reads one table a run, with the length of every routed net on each layer, its vias on each cut layer and its extracted resistance and capacitance. The measure step of ``make own-rc`` (``flow/rc_correlation.tcl``) writes that table as ``build/own/rc/nets.tsv``. The tables of the fit are committed in ``flow/fit/``, compressed, and ``FIT_RUNS`` in ``flow/fit.mk`` names the runs. This block's model comes from layout-13, layout-14 and layout-15.
 
 A new block runs the fit as follows.
 
@@ -278,9 +282,9 @@ A new block runs the fit as follows.
 3. Set ``FIT_RUNS`` to those runs, run ``make rc-fit``, and commit the tables, ``flow/fit.mk`` and the new ``flow/layer_rc.tcl`` together. ``make rc-fit-check``, which CI runs, then holds the committed model to its tables.
 4. Run the flow again from synthesis, since synthesis and every layout stage read the model, and run ``make own-rc`` on a layout that is not in the fit.
 
-The fit pools every routed signal net of at least 1 um from all runs. It gives per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values. It fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers.
+The fit pools every routed signal net of at least 1 um from all runs. It gives per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values. Capacitance is fitted on wire length alone, since the estimates give vias no capacitance and the layer values must carry it. The fit fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers.
 
-Before the values are taken, the header of the new model should be read. It lists each run's own values beside the pooled ones, and a layer whose runs disagree by several percent can land on either side of the 5% limit on the next layout. M2 is the usual case, because its fit shares the via term with the short pin-access wires. It moved by 7.6% between layout-8 and layout-9, and the pooled value then passed on layout-10 and layout-11. The runs must also come from the flow as it will be used. Turning the router's timing mode off moved M6 by 7.5%, and after the don't-use change the flow's M2 value read +10.0% against extraction on layout-12, against -1.6% on the release layout. The values are taken only when a layout outside the fit passes the per-layer half of ``make own-rc``. On this block, values fitted on layout-8 and layout-9 passed it on layout-10, layout-11 and the release layout (run record Layer RC: the path half).
+Before the values are taken, the header of the new model should be read. It lists each run's own values beside the pooled ones, and a layer whose runs disagree by several percent can land on either side of the 5% limit on the next layout. M2 and M3 are the usual cases, because the short pin-access wires that they carry vary from one placement to the next. With a separate term for via capacitance, as the fit had until release 1.0, M2 moved from 0.153 to 0.172 fF/um between layouts 13 to 16 of one flow. On length alone every layer of those four layouts lies within 4.0% of the pooled value. The runs must also come from the flow as it will be used. Turning the router's timing mode off moved M6 by 7.5%, and after the don't-use change the old model's M2 value read +10.0% against extraction on layout-12. The values are taken only when a layout outside the fit passes the per-layer half of ``make own-rc``. On this block the values fitted on layouts 13 to 15 passed it on the release 1.1 layout (run record Layer RC: the path half).
 
 Flow results
 ------------

@@ -25,4 +25,34 @@ Layout-8 and layout-9 were measured with the values of layouts 2 and 3, before t
 
 **Cause of the remaining path misses.** Over all endpoints the estimate is right on average (mean +1.8 ps on layout-11), and the n-th worst slacks of the two views agree within 10 ps. The outliers are single long nets in crowded stretches. On layout-9 the worst, ``gen_lane[2].u_lane.l2_slice_top[26]``, is led by the launch flop's net ``_012204_``: 64 um, 49 um of it on M5 over the lanes, 12.97 fF extracted against 10.2 fF from the layer values (+27%). On layout-10 the worst, ``u_finalizer.g_pipe[0].u_final_pipe.add_total[64]``, has net ``_029604_``: 68 um on M3 to M5 beside the finalizer's adders, 14.83 fF against 10.9 fF (+36%). Its extracted clock latency was also about 10 ps below the estimate at both flops, which cancels but for 3 ps. No per-layer value sees the neighbours of one net, and with the timing mode off the router packs these stretches as densely as any other.
 
-The path half stays open after three attempts, and it is listed in ``signoff/pending`` with the release figure. The runs were made in build folders of their own. Layout-8 came from a working tree of 9a9da5e with the router and clock tree changes that landed in faef232 and 63f3230, but without the global-route repair of the scan-enable tree; the others from the commits that the runs table names.
+**Attempt 4: a slew margin at global routing.** Repair on the global routes with a 60% slew margin, to keep weak drivers off long nets, left 11 endpoints beyond 15 ps. The nets behind them were not recorded, and the change was not taken.
+
+**Attempt 5: no weak driver on a long near-critical net.** The check now records, for each endpoint beyond the limit, the path that bounds its difference, timed in both views through the same drivers, and splits the difference into shares: the launching clock, each driven net (its driver's delay and its wire, with the wire before and after extraction and its layers) and the capturing clock. The record is ``build/own/rc/outlier_nets.tsv``. On layout-11 the worst endpoint, ``gen_lane[2].u_lane.l3_bin2[60]``, took +9.3 ps from an AO32x1 net of 6.8 fF (8.3 fF extracted), +4.9 ps from an INVx1 net of 13.4 fF at 145 ps of slew, and +3.3 ps from the next gate's slower input. The driver turns the excess into delay at 0.6 to 0.72 of its Liberty drive resistance, so an x1 gate on a long wire turns 2 fF of coupling into 15 ps.
+
+The clock tree and global-route stages now resize every driver on a path within 100 ps of failing setup whose drive resistance times wire capacitance exceeds 29 ps, to the weakest size of its kind and threshold that keeps under it, and put a buffer beside the driver where no size is strong enough. The figure is derived in ``flow/backend_setup.tcl``: 7.5 ps, half the limit, for one net at 36% excess coupling and 0.72 of the drive resistance. Both stages resize before and after their repair, and every stage reports the drivers still over. We also tried to lower the crowding instead, with a quarter more global-routing capacity held back on M5 and M7 over the lanes (x 15 to 135 um, y 44 to 120 um), where the long nets carry 14 to 22% more capacitance per um than the die's average. Global routing overflowed at every setting tried: 1,783 at 0.45, 1,322 at 0.35 and 819 at 0.30 on both layers, and 17 at 0.40 on M5 alone, so that was not taken.
+
+Judged runs, each with the wire values of its own flow (trials ran in build folders of their own from working trees between 567a6ca and 683956a):
+
+==========  ===========================================================  ===============  ===========  =======
+Run         Flow                                                          Paths (ps)       Beyond 15    Routed
+==========  ===========================================================  ===============  ===========  =======
+layout-11   release 1.0                                                   -12.2 to +20.4   10 of 209    +8.9
+trial A     layout-11's placement, tree without skew on purpose, rule     -15.9 to +15.0   2 of 214     +24.7
+            at 16 ps before repair, sizes ranked by area
+trial B     and the rule again after global-route repair                  -14.9 to +23.4   3 of 225     +35.6
+layout-13   release 1.1 netlist, timing-driven tree, no rule              -15.4 to +15.4   3 of 225     +33.8
+trial C     layout-13's placement, trial B's flow, sizes ranked by drive  -25.0 to +19.4   10 of 221    +34.0
+trial D     trial C without clock wire rules                              -15.9 to +20.5   3 of 219     +33.4
+layout-14   rule at 29 ps with buffers                                    -16.9 to +9.5    3 of 224     +41.7
+layout-15   wire model refitted on layouts 13 and 14                      -15.8 to +47.2   6 of 213     +31.8
+layout-16   refitted on layouts 13 to 15                                  -9.7 to +18.4    1 of 211     +42.1
+release     capacitance fitted without a via term (release 1.1)           -18.8 to +16.1   6 of 219     +45.1
+==========  ===========================================================  ===============  ===========  =======
+
+Trial A's first sizes were ranked by area, which kept XOR2x1 where XOR2x2 is smaller and stronger. A buffer beside the driver under the 16 ps limit of trials C and D (1,418 changes after the tree, against 708 at 29 ps) cost 10 ps of setup after the tree and overflowed global routing by 1, so the limit was set from the measured sensitivity instead.
+
+With the rule in place the data nets behind the outliers shrank to shares of a few ps, except on single long nets. Two causes remain. The first is the clock. Clock wires carry about a fifth less capacitance per um than signal wires on M3 to M7 (0.124 to 0.137 against 0.157 to 0.172 fF/um on layout-14), with or without their spacing rule (trial D), and the global-route estimate gives every net the layer values. Its clock values serve only estimates from placement: on trial C's layout a clock value of 0.05 fF/um left a register's arrival on global routes at 341.8 ps, where layer values of 0.05 moved it to 255.3 ps. Extracted clock arrivals came 10.0 ps earlier than estimated on average (3.5 ps deviation, 3.2 to 25.4 ps over 15,249 registers of trial A), and at a launching register up to 26 ps early on the release layout, which the capture side cancels only in part. The second is layer assignment on long nets. The check's estimate routes the finished netlist globally once more, and a 68 um repair net in lane 1 of the release layout (M2 to M7 when routed) came out with 12.6 to 13.1 fF estimated and 15.9 fF extracted, and a different wire delay. It gave +12.0 ps to two endpoints and -6.9 ps to two others, whose next gate added -23.8 ps from the slower edge that the estimate handed it.
+
+The per-layer half failed on the new netlist with the old values (M2 +10.4% and M7 -5.8% on layout-14) and after each refit that kept a via term (layout-15: M2 -5.5%, M3 +6.2%; layout-16: M2 -8.2%). Between layouts 13 to 16 the M2 value of that fit moved from 0.153 to 0.172 fF/um, because short pin-access wires and their vias rise together and the two terms trade. The estimate gives vias no capacitance at all, so the layer values must carry it. With capacitance fitted on wire length alone, in ``flow/tech/layer_rc.py`` and in the check alike, every layer of layouts 13 to 16 lies within 4.0% of the pooled value, and the release layout, which was not in the fit, within 3.6%. The scatter stays, though. Layout-17 and layout-18, with the clock gates sized (run record Clock-gate branches), read M6 -5.7% and M2 -5.2% against the values of the runs before them, so a layer can still land on either side of the limit from one run of a flow to the next.
+
+The path half stays open after five attempts, and it is listed in ``signoff/pending`` with the release 1.1 figure. The runs were made in build folders of their own. Layout-8 came from a working tree of 9a9da5e with the router and clock tree changes that landed in faef232 and 63f3230, but without the global-route repair of the scan-enable tree; the others from the commits that the runs table names.

@@ -21,6 +21,11 @@ layout-11   45cb668   final (GDS)      +8.8    0      +5.2    0         0      9
 release     17d5869   final (GDS)      +8.8    0      +5.2    0         0      9,943   Release 1.0
 layout-12   5602ae8   final (GDS)      +24.1   0      +6.8    0         0      9,917   Don't-use and hold buffers
 layout-13   91c7ec8   final (GDS)      +32.8   0      +5.9    0         0      9,906   Don't-use and hold buffers
+layout-14   683956a   route            +41.7   0      +5.8    0         0      9,991   Layer RC: the path half
+layout-15   b33c23b   final (GDS)      +31.5   0      +5.0    0         0      10,043  Layer RC: the path half
+layout-16   f6c84c6   final (GDS)      +41.9   0      +4.7    0         0      10,100  Layer RC: the path half
+layout-17   848cc64   final (GDS)      +28.7   0      +5.2    0         0      9,922   Clock-gate branches
+layout-18   8b42990   final (GDS)      +16.1   0      +5.6    0         0      10,052  Clock-gate branches
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -42,4 +47,9 @@ Notes on the rows:
 * 5e56256 moved the clock cells, the port buffer and the pin layers into the technology set-up, and ``make final`` rebuilt the release layout with the same DEF again.
 * layout-12 is the release flow with the don't-use list that allows NAND2x1p5 and NOR2x1p5 (setup +59.0 ps placed, +29.6 ps after the clock tree, +27.0 ps at global route, +24.5 ps routed), with 4,483 hold buffers. Its layer RC check failed on M2 (+10.0%).
 * layout-13 adds the hold buffers from the set-up on layout-12's placement (setup +28.9 ps after the clock tree, +37.3 ps at global route, +33.8 ps routed), with 4,496 hold buffers. Its layer RC check failed on M2 (+7.8%). The sign-off command ran on neither.
+* layout-14 adds the clock tree built without looking at the data paths and the rule on weak drivers of long nets (at 29 ps, with buffers) on layout-13's synthesis and placement (setup +59.0 ps placed, +41.9 ps after the clock tree, +39.7 ps at global route, +41.7 ps routed). Its routed nets went into the wire model fit with layout-13's. Trials between layout-13 and layout-14 are in Layer RC: the path half.
+* layout-15 is layout-14's flow with the wire model refitted on layouts 13 and 14, from synthesis (setup +54.0 ps placed, +34.3 ps after the clock tree, +30.3 ps at global route, +31.8 ps routed). The sign-off command's slack check read +37.6 ps setup and +5.1 ps hold. Its routed nets went into the fit too.
+* layout-16 is the flow refitted on layouts 13 to 15, with a via term in the capacitance fit (setup +70.1 ps placed, +32.9 ps after the clock tree, +40.7 ps at global route, +42.1 ps routed). The sign-off command's slack check read +50.8 ps setup and +5.5 ps hold. Layout-15 and layout-16 give the stage margins of release 1.1.
+* layout-17 adds the clock gates sized to their unit's ungated registers, on the placement of the release 1.1 netlist (setup +65.4 ps placed, +39.2 ps after the clock tree, +20.2 ps at global route, +28.8 ps routed), with 4,083 hold buffers. The sign-off command's slack check read +41.7 ps setup and +5.4 ps hold. Its layer RC check failed on M6 (-5.7%), and its routed nets went into a refit.
+* layout-18 is layout-17's flow refitted on layouts 13 to 15 and 17, from synthesis (setup +89.4 ps placed, +26.6 ps after the clock tree, +22.0 ps at global route, +16.5 ps routed). Its layer RC check failed on M2 (-5.2%). Refitted on five runs with it, the flow overflowed global routing by 2 on its next netlist (62d3af8), and release 1.1 returned to the flow of 1c72302 (Clock-gate branches).
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
