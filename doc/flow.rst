@@ -289,60 +289,60 @@ Before the values are taken, the header of the new model should be read. It list
 Flow results
 ------------
 
-The figures below come from the release run, ``make signoff`` from a clean checkout, recorded as Release 1.0 under runs/. Its layout is layout-11 of the runs table, rebuilt.
+The figures below come from the release 1.1 run, ``make signoff`` from a clean checkout, recorded as Release 1.1 under runs/. The release 1.0 figures are in the run record Release 1.0.
 
 Layer RC
 ~~~~~~~~
 
-The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-8 and layout-9, two runs with the router's timing mode off, whose tables are in ``flow/fit/``. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with a term for vias, and compares the layer values with those in use.
+The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-13, layout-14 and layout-15, three runs of this flow's netlist, whose tables are in ``flow/fit/``. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with via resistance but no via capacitance, as the estimate has none, and compares the layer values with those in use.
 
 =====  ==============  ==============  =======  ==============  ==============  =======
 Layer  R before route  R extracted     Diff     C before route  C extracted     Diff
        (ohm/um)        (ohm/um)                 (fF/um)         (fF/um)
 =====  ==============  ==============  =======  ==============  ==============  =======
-M2     29.70           29.69           +0.0%    0.1690          0.1718          -1.6%
-M3     31.30           31.28           +0.1%    0.1640          0.1607          +2.1%
-M4     18.00           18.03           -0.2%    0.1690          0.1684          +0.3%
-M5     19.00           19.00           +0.0%    0.1570          0.1585          -1.0%
-M6     11.90           11.88           +0.2%    0.1760          0.1738          +1.3%
-M7     12.50           12.51           -0.1%    0.1490          0.1493          -0.2%
+M2     29.70           29.68           +0.1%    0.1790          0.1767          +1.3%
+M3     31.30           31.28           +0.1%    0.1680          0.1702          -1.3%
+M4     18.00           18.03           -0.2%    0.1700          0.1690          +0.6%
+M5     19.00           19.00           +0.0%    0.1590          0.1578          +0.7%
+M6     11.90           11.88           +0.2%    0.1740          0.1794          -3.0%
+M7     12.50           12.51           -0.1%    0.1560          0.1506          +3.6%
 =====  ==============  ==============  =======  ==============  ==============  =======
 
-Every layer is within the 5% limit. The via resistances agree within 1.7%. M1 carries no routed signal wire and is not judged.
+Every layer is within the 5% limit. The via resistances agree within 1.8%. M1 carries no routed signal wire and is not judged.
 
-For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, then on its extraction. Over the worst 200 setup endpoints of each view (209 in all) the estimate less the extracted slack runs from -12.2 to +20.4 ps, with a mean of +1.8 ps, and 10 endpoints lie beyond the 15 ps limit, so this half is not met. The n-th worst slacks of the two views agree within -0.8 to +10.0 ps. The ten endpoints furthest apart all belong to one lane stage. The two of them that were traced (bits 57 and 41) share a launch path through an inverter of the smallest size driving 13.4 fF at about 145 ps of slew, and then an AO32 gate whose net carries 22% more capacitance in extraction than its layers' average. The weak driver turns a few femtofarads into about 20 ps.
+For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, then on its extraction. Over the worst 200 setup endpoints of each view (219 in all) the estimate less the extracted slack runs from -18.8 to +16.1 ps, with a mean of -3.3 ps, and 6 endpoints lie beyond the 15 ps limit, so this half is not met. The n-th worst slacks of the two views agree within -5.6 to +2.5 ps. The check splits each outlier's difference into shares along the path that bounds it (``build/own/rc/outlier_nets.tsv``). The endpoints in lane 1 share a 68 um repair net that runs on M2 to M7, whose wire delay the estimate puts elsewhere (+12.0 ps on the upper three, -6.9 ps and -23.8 ps from the slower edge on the lower two), and the launching clock of ``gen_lane[0].u_lane.l1_element_top[2]`` arrives 26.3 ps earlier when extracted, which the capture side cancels only by 14.5 ps.
 
-=============================================  ==============  ==============  ==========
-Endpoint                                       Estimate (ps)   Extracted (ps)  Difference
-=============================================  ==============  ==============  ==========
-``gen_lane[2].u_lane.l3_bin2[57]$_DFF_P_/D``   91.9            71.5            +20.4
-``gen_lane[2].u_lane.l3_bin2[59]$_DFF_P_/D``   43.0            23.0            +20.0
-``gen_lane[2].u_lane.l3_bin2[60]$_DFF_P_/D``   28.9            8.9             +19.9
-``gen_lane[2].u_lane.l3_bin2[58]$_DFF_P_/D``   72.1            52.3            +19.8
-``gen_lane[2].u_lane.l3_bin2[51]$_DFF_P_/D``   31.6            12.0            +19.6
-``gen_lane[2].u_lane.l3_bin2[50]$_DFF_P_/D``   49.4            30.2            +19.2
-``gen_lane[2].u_lane.l3_bin2[49]$_DFF_P_/D``   69.9            50.9            +19.0
-``gen_lane[2].u_lane.l3_bin2[39]$_DFF_P_/D``   96.6            77.7            +18.9
-``gen_lane[2].u_lane.l3_bin2[40]$_DFF_P_/D``   54.6            35.9            +18.6
-``gen_lane[2].u_lane.l3_bin2[41]$_DFF_P_/D``   55.5            36.8            +18.6
-=============================================  ==============  ==============  ==========
+==================================================  ==============  ==============  ==========
+Endpoint                                            Estimate (ps)   Extracted (ps)  Difference
+==================================================  ==============  ==============  ==========
+``gen_lane[1].u_lane.l3_bin1[59]$_DFF_P_/D``        86.4            105.3           -18.8
+``gen_lane[1].u_lane.l3_bin1[60]$_DFF_P_/D``        78.2            96.7            -18.4
+``gen_lane[1].u_lane.l3_bin2[20]$_DFF_P_/D``        89.4            73.3            +16.1
+``gen_lane[1].u_lane.l3_bin2[39]$_DFF_P_/D``        122.8           107.0           +15.8
+``gen_lane[1].u_lane.l3_bin2[21]$_DFF_P_/D``        77.1            61.4            +15.7
+``gen_lane[0].u_lane.l1_element_top[2]$_DFF_P_/D``  79.9            95.0            -15.1
+``gen_lane[0].u_lane.l1_element_top[4]$_DFF_P_/D``  104.0           118.9           -15.0
+``u_egress.gen_order[0].u_entry_gate.u_icg/ENA``    99.9            114.8           -14.9
+``gen_lane[2].u_lane.l3_bin1[40]$_DFF_P_/D``        80.5            95.1            -14.6
+``gen_lane[0].u_lane.l1_element_top[1]$_DFF_P_/D``  96.1            110.6           -14.5
+==================================================  ==============  ==============  ==========
 
 The attempts at the path half and their figures are in the run record Layer RC: the path half. It stays in ``signoff/pending``.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in layout-10 and layout-11, rounded up to 5 ps. The falls were 65.0 ps from placement, 12.8 ps from the clock tree and 0.4 ps from routing. ``make own-margins`` compares the release run's stages with the sign-off command's setup slack (func at SS, +31.1 ps).
+Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in layout-15 and layout-16, two runs of this flow, rounded up to 5 ps. The falls were 37.2 ps from placement, 4.0 ps from the clock tree and 0.3 ps from routing. ``make own-margins`` compares the release run's stages with the sign-off command's setup slack (func at SS, +56.4 ps).
 
 ===========  ===========  ================  ======================  =======
 Stage        Margin (ps)  Stage slack (ps)  Fall to sign-off (ps)   Verdict
 ===========  ===========  ================  ======================  =======
-Placement    80           +73.8             42.7                    pass
-Clock tree   30           +21.6             -9.5                    pass
-Routing      20           +8.9              -22.2                   pass
+Placement    55           +65.4             9.0                     pass
+Clock tree   20           +55.7             -0.7                    pass
+Routing      20           +45.1             -11.3                   pass
 ===========  ===========  ================  ======================  =======
 
-A negative fall is a gain. Sign-off reads better than the flow's own final stage (+8.8 ps), because the flow times both corners in one session with its own extraction.
+A negative fall is a gain. Sign-off reads better than the flow's own final stage (+44.9 ps), because the flow times both corners in one session with its own extraction.
 
 SRAM power
 ~~~~~~~~~~

@@ -33,21 +33,22 @@ The clock tree and global-route stages now resize every driver on a path within 
 
 Judged runs, each with the wire values of its own flow (trials ran in build folders of their own from working trees between 567a6ca and 683956a):
 
-==========  ===========================================================  ===============  ===========  =======
-Run         Flow                                                          Paths (ps)       Beyond 15    Routed
-==========  ===========================================================  ===============  ===========  =======
-layout-11   release 1.0                                                   -12.2 to +20.4   10 of 209    +8.9
-trial A     layout-11's placement, tree without skew on purpose, rule     -15.9 to +15.0   2 of 214     +24.7
-            at 16 ps before repair, sizes ranked by area
-trial B     and the rule again after global-route repair                  -14.9 to +23.4   3 of 225     +35.6
-layout-13   release 1.1 netlist, timing-driven tree, no rule              -15.4 to +15.4   3 of 225     +33.8
-trial C     layout-13's placement, trial B's flow, sizes ranked by drive  -25.0 to +19.4   10 of 221    +34.0
-trial D     trial C without clock wire rules                              -15.9 to +20.5   3 of 219     +33.4
-layout-14   rule at 29 ps with buffers                                    -16.9 to +9.5    3 of 224     +41.7
-layout-15   wire model refitted on layouts 13 and 14                      -15.8 to +47.2   6 of 213     +31.8
-layout-16   refitted on layouts 13 to 15                                  -9.7 to +18.4    1 of 211     +42.1
-release     capacitance fitted without a via term (release 1.1)           -18.8 to +16.1   6 of 219     +45.1
-==========  ===========================================================  ===============  ===========  =======
+==========  ====================================================  ===============  ===========  =======
+Run         Flow                                                  Paths (ps)       Beyond 15    Routed
+==========  ====================================================  ===============  ===========  =======
+layout-11   release 1.0                                           -12.2 to +20.4   10 of 209    +8.9
+trial A     layout-11's placement, tree without skew on purpose,  -15.9 to +15.0   2 of 214     +24.7
+            rule at 16 ps before repair, sizes ranked by area
+trial B     and the rule again after global-route repair          -14.9 to +23.4   3 of 225     +35.6
+layout-13   release 1.1 netlist, timing-driven tree, no rule      -15.4 to +15.4   3 of 225     +33.8
+trial C     layout-13's placement, trial B's flow, sizes ranked   -25.0 to +19.4   10 of 221    +34.0
+            by drive
+trial D     trial C without clock wire rules                      -15.9 to +20.5   3 of 219     +33.4
+layout-14   rule at 29 ps with buffers                            -16.9 to +9.5    3 of 224     +41.7
+layout-15   wire model refitted on layouts 13 and 14              -15.8 to +47.2   6 of 213     +31.8
+layout-16   refitted on layouts 13 to 15                          -9.7 to +18.4    1 of 211     +42.1
+release     capacitance fitted without a via term (release 1.1)   -18.8 to +16.1   6 of 219     +45.1
+==========  ====================================================  ===============  ===========  =======
 
 Trial A's first sizes were ranked by area, which kept XOR2x1 where XOR2x2 is smaller and stronger. A buffer beside the driver under the 16 ps limit of trials C and D (1,418 changes after the tree, against 708 at 29 ps) cost 10 ps of setup after the tree and overflowed global routing by 1, so the limit was set from the measured sensitivity instead.
 
