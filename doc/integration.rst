@@ -217,7 +217,7 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from the release layout, layout-11 of the runs table (final DEF sha256 b5d351955193), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.0.
+These figures were taken from the release layout, layout-11 of the runs table (final DEF sha256 b5d351955193), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.0. Release 1.1 (final DEF sha256 1017fab2f44e) passed the same views check, with every model within 0.82 ps of its in-context port timing. Its sign-off, drop and power figures are in the run record Release 1.1, and the rest of this table was not taken again.
 
 =============================================  ===============================================================
 Figure                                         Release layout

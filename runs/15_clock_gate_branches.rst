@@ -46,8 +46,8 @@ Tracker              13.7            19.0            15.1
 Host pipe            8.3             10.5            8.5
 Insertion (ps)       258.3           316.4           308.2
 Skew (ps)            25.2            29.8            22.6
-Setup at SS          +31.1           S_SETUP         +41.7
-Hold at FF           +5.6            S_HOLD          +5.4
+Setup at SS          +31.1           +56.4           +41.7
+Hold at FF           +5.6            +6.3            +5.4
 Scan hold buffers    55              73              63
 Functional           2,634           2,583           1,754
   between registers  1,412           1,176           218

@@ -26,6 +26,7 @@ layout-15   b33c23b   final (GDS)      +31.5   0      +5.0    0         0      1
 layout-16   f6c84c6   final (GDS)      +41.9   0      +4.7    0         0      10,100  Layer RC: the path half
 layout-17   848cc64   final (GDS)      +28.7   0      +5.2    0         0      9,922   Clock-gate branches
 layout-18   8b42990   final (GDS)      +16.1   0      +5.6    0         0      10,052  Clock-gate branches
+v1.1        4b5d0cd   final (GDS)      +44.9   0      +5.7    0         0      10,025  Release 1.1
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -52,4 +53,5 @@ Notes on the rows:
 * layout-16 is the flow refitted on layouts 13 to 15, with a via term in the capacitance fit (setup +70.1 ps placed, +32.9 ps after the clock tree, +40.7 ps at global route, +42.1 ps routed). The sign-off command's slack check read +50.8 ps setup and +5.5 ps hold. Layout-15 and layout-16 give the stage margins of release 1.1.
 * layout-17 adds the clock gates sized to their unit's ungated registers, on the placement of the release 1.1 netlist (setup +65.4 ps placed, +39.2 ps after the clock tree, +20.2 ps at global route, +28.8 ps routed), with 4,083 hold buffers. The sign-off command's slack check read +41.7 ps setup and +5.4 ps hold. Its layer RC check failed on M6 (-5.7%), and its routed nets went into a refit.
 * layout-18 is layout-17's flow refitted on layouts 13 to 15 and 17, from synthesis (setup +89.4 ps placed, +26.6 ps after the clock tree, +22.0 ps at global route, +16.5 ps routed). Its layer RC check failed on M2 (-5.2%). Refitted on five runs with it, the flow overflowed global routing by 2 on its next netlist (62d3af8), and release 1.1 returned to the flow of 1c72302 (Clock-gate branches).
+* v1.1 is the release 1.1 flow, that of 1c72302 (the files of d85a386 and 4b5d0cd are the same), built by ``make signoff`` from a clean checkout of 4b5d0cd (setup +65.4 ps placed, +55.7 ps after the clock tree, +47.6 ps at global route, +45.1 ps routed), with 5,544 hold buffers. The sign-off command gave SIGNOFF PASS with +56.4 ps setup at SS and +6.3 ps hold at FF.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

@@ -6,35 +6,39 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off.** The sign-off command gives SIGNOFF PASS on the release layout, and every project check passes there but one: the path half of the layer RC result, which stays open in `signoff/pending` after three attempts, so `make signoff` ends in that failure. Since the release, the don't-use list allows NAND2x1p5 and NOR2x1p5 and the stages take their hold buffers from the technology set-up. On the two layouts of those changes (layout-12 and layout-13) the layer RC check also fails its per-layer half on M2 (+10.0% and +7.8% against the 5% limit), so the wire model must be fitted again on runs of this flow, and the sign-off command has not run on them (run record Don't-use and hold buffers). The figures below come from the release run alone: `make signoff` in a clean checkout of commit 17d5869, which rebuilt layout-11 of the runs table (final DEF sha256 b5d351955193) and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.0 under runs/).
+**Not signed off.** Release 1.1 gives SIGNOFF PASS from a clean checkout, and every project check passes on it but one: the path half of the layer RC result, which stays open in `signoff/pending` after five attempts, so `make signoff` ends in that failure. The figures below come from the release 1.1 run alone: `make signoff` in a clean checkout of commit 4b5d0cd, which built the layout with final DEF sha256 1017fab2f44e and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.1 under runs/).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | setup slack +31.1 ps (worst of both clocks) | met |
-| Host clock at SS | 1.1 GHz (909 ps), uncertainty 27 ps | within the +31.1 ps above (+91.7 ps by the flow) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +5.6 ps at FF | met |
-| Scan shift | 100 MHz, 16 core and 2 host chains | setup +742.1 ps, hold +5.6 ps; all 18 chains flushed | met |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | setup slack +56.4 ps (worst of both clocks) | met |
+| Host clock at SS | 1.1 GHz (909 ps), uncertainty 27 ps | within the +56.4 ps above (+63.8 ps by the flow) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +6.3 ps at FF | met |
+| Scan shift | 100 MHz, 16 core and 2 host chains | setup +729.4 ps, hold +6.3 ps; all 18 chains flushed | met |
 | Port budgets, drive and load | per edge, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass | met |
-| Cells | about 50,000 | 46,461 synthesized; 57,432 placed with scan, tree and repair | met |
+| Cells | about 50,000 | 46,536 synthesized; 58,252 placed with scan, tree and repair | met |
 | SRAM macros | 10 | 10 | met |
-| Outline | 1.2:1, north and south long, start at 52% | 212.544 x 177.120 um (37,645.8 um2, within the locked 37,646), start 52.38%, final 55.33% | met |
+| Outline | 1.2:1, north and south long, start at 52% | 212.544 x 177.120 um (37,645.8 um2, within the locked 37,646), final 55.56% | met |
 | Layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
-| Vt mix | LVT base, SLVT at most 28% | SLVT 2.72% of cells | met |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.45% at the bump grid (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run, workload) | met, estimate |
+| Vt mix | LVT base, SLVT at most 28% | SLVT 3.42% of cells | met |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.41% at the bump grid (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run, workload) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
 | Element latency | at most 8 cycles | RTL assertion holds in every run | met |
-| Layer RC, per layer | within 5% on each signal layer | within 2.1% on M2 to M7, on a layout not in the fit (M1 has no signal wire) | met |
-| Layer RC, worst 200 paths | within 15 ps | -12.2 to +20.4 ps, 10 of 209 endpoints beyond | **open** |
-| Stage margins | each stage's fall within its written margin | place 42.7, clock tree -9.5, route -22.2 ps against 80, 30, 20 ps | met |
+| Layer RC, per layer | within 5% on each signal layer | within 3.6% on M2 to M7, on a layout not in the fit (M1 has no signal wire) | met |
+| Layer RC, worst 200 paths | within 15 ps | -18.8 to +16.1 ps, 6 of 219 endpoints beyond | **open** |
+| Stage margins | each stage's fall within its written margin | place 9.0, clock tree -0.7, route -11.3 ps against 55, 20, 20 ps | met |
 | Coverage | 90% lines and branches | 99.0% lines, 97.7% branches | met |
 | Mutants | 26 of 30, 14 of 20 control | 100%, 100% | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, record compared) | met |
 
-Power on the workload is 74.8 mW, of which the SRAMs take 58.6 mW (28.6 mW by Liberty and the specification's 3 mW each). The own IR run simulates the same workload on the routed netlist and uses 74.8 mW as well. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates. The path-slack misses are single long nets in crowded stretches with weak drivers, whose coupling no per-layer estimate sees (run record Layer RC: the path half). Hold buffers are 5,372 of the 57,432 placed cells (453 um2), down from 9,181 of 62,213, since the scan chains keep each clock gate's flops together. Known weaknesses: hold at FF has 5.6 ps left, on host-bus input ports whose budget allows no minimum input delay; the bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or `out_data` while `out_valid` is low.
+Power on the workload is 75.0 mW, of which the SRAMs take 58.6 mW (28.6 mW by Liberty and the specification's 3 mW each). Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates. The remaining path-slack misses come from the clock, whose wires carry about a fifth less capacitance per um than the signal values that the estimate gives them, and from single long nets that the estimate routes on other layers than the router (run record Layer RC: the path half). Hold buffers are 5,544 of the 58,252 placed cells (467.8 um2). Known weaknesses: hold at FF has 6.3 ps left, on host-bus input ports whose budget allows no minimum input delay; the clock-gate groups of a lane arrive 10 to 18 ps apart at SS, more than in release 1.0, and the gate sizing that brought them to 6 to 10 ps (and cut hold buffers between registers from 1,176 to 218) is not in the release (run record Clock-gate branches); the bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or `out_data` while `out_valid` is low.
+
+## Release 1.1
+
+Tag `v1.1` marks one respin of the layout with the RTL unchanged: the limit tests (a chunk of 65,535 contributions near the bin bound, the full chunk table and order queue, in `make sim-all` and in CI), the clock tree built without skew on purpose, weak drivers of long near-critical nets resized or buffered, the wire model fitted without a via term on three runs of this flow, the stage margins derived again, the clock cells, hold buffers and pin layers taken from the technology set-up, the don't-use rules with their reasons, the wire model fit rebuilt from committed tables (`make rc-fit`), the outlier record of the layer RC check, and the README's floorplan picture. The tag sits on the commit that adds the release run's record, which changes documents only. The worst paths of the release run are excerpted in `runs/release_1_1_paths.txt`.
 
 ## Release 1.0
 
-Tag `v1.0` marks the release: the RTL with egress pipes that write only their own parity, scan chains kept within clock-gate groups, the router without its timing mode and the wire model refitted on the new flow's runs, the hand-off views with their pin and arc checks, and the flow guide with its result tables. The tag sits on the commit that adds the release run's record to commit 17d5869, and it changes documents only, so `make signoff` at the tag rebuilds the same layout. The block is not signed off while the path half of the layer RC result stays open. The worst paths of the release run are excerpted in `runs/release_1_0_paths.txt`.
+Tag `v1.0` marks the first release: the RTL with egress pipes that write only their own parity, scan chains kept within clock-gate groups, the router without its timing mode and the wire model refitted on that flow's runs, the hand-off views with their pin and arc checks, and the flow guide with its result tables. `make signoff` at the tag rebuilds its layout (final DEF sha256 b5d351955193), with setup +31.1 ps and hold +5.6 ps at sign-off and the layer RC path half open (-12.2 to +20.4 ps, 10 of 209 endpoints beyond 15 ps).
 
 ## Documents
 
@@ -67,13 +71,14 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench and mutant checks, the wire model against the runs it was fitted on, the flow through placement with its constraint, macro, supply and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed DEF |
+| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench and mutant checks, the contribution limit run, the wire model against the runs it was fitted on, the flow through placement with its constraint, macro, supply and floorplan checks, equivalence of the placed netlist, and the early sign-off of the placed DEF |
 | `make synth` | Synthesized netlist and its summary |
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
 | `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (scan-in, functional, port), with count and area; fails on a hold buffer whose master is not on the set-up's hold list |
 | `make rc-fit` | The wire model `flow/layer_rc.tcl` fitted on the routed runs whose tables are in `flow/fit/` (`make rc-fit-check` compares instead of writing) |
 | `make signoff` | The whole flow from a clean build, the sign-off command and the project's own checks |
+| `make readme-picture` | The README's floorplan picture from the final DEF (`PICTURE_TITLE` names the run) |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode |
 | `make views-check` | Read-back of every view, with the pins of the abstract, GDS and final DEF compared and each timing model against the block's in-context port timing |
 | `make sim-all` | Every testbench run in both simulators, the random-start runs, the six-lane run and the four-state check |
