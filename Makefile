@@ -181,8 +181,8 @@ ci-equiv: equiv
 ci-early: $(PLACE_DIR)/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early
 
-# sign-off: the whole flow, the bump feed points of the final grid, the sign-off command
-# and the project's own checks
+# sign-off: the whole flow, the bump feed points of the final grid, the sign-off command,
+# the workload power by group and the project's own checks
 SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 
 .PHONY: signoff signoff-run
@@ -190,6 +190,7 @@ SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 signoff: final
 	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/power_sources.toml
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory power-groups
 	$(MAKE) --no-print-directory own-checks
 
 signoff-run:

@@ -133,6 +133,22 @@ own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/fu
 	$(PYTHON) signoff/scripts/power_compare.py --own $(IR_OWN)/power.csv --signoff-report $(SIGNOFF_REPORT) \
 	  --signoff-def $(BUILD)/$(OWN_STAGE)/$(TOP).def
 
+# Workload power by group at the typical corner, beside the clock report of the same layout
+POWER_OWN = $(OWN_DIR)/power
+
+.PHONY: power-groups
+
+power-groups: $(POWER_OWN)/groups.txt
+
+$(POWER_OWN)/groups.txt: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc flow/power_groups.tcl
+	mkdir -p $(POWER_OWN)
+	POWER_TECH=$(TECH)/tech.tcl POWER_DB=$(OWN_DB) POWER_SDC=constraints/func.sdc POWER_SPEF=$(OWN_SPEF_TT) \
+	  POWER_ACTIVITY=$(OWN_ACTIVITY) POWER_ACTIVITY_SCOPE=$(subst .,/,$(OWN_WORKLOAD_INSTANCE)) POWER_REPORT=$@.new \
+	  $(OWN_PNR) flow/power_groups.tcl > $(POWER_OWN)/groups.log 2>&1 \
+	  || { rm -f $@.new; grep -v '^\[INFO' $(POWER_OWN)/groups.log | tail -5; exit 1; }
+	mv $@.new $@
+	cat $@
+
 # layer RC and path slack of the routed block, estimate against extraction
 RC_OWN = $(OWN_DIR)/rc
 RC_DB = $(BUILD)/route/$(TOP).odb
