@@ -32,3 +32,42 @@ rc-fit-table:
 	  cat $(RC_OWN)/nets.tsv; } | xz -9 > $(FIT_DIR)/$(FIT_RUN)_nets.tsv.xz.tmp
 	mv $(FIT_DIR)/$(FIT_RUN)_nets.tsv.xz.tmp $(FIT_DIR)/$(FIT_RUN)_nets.tsv.xz
 	echo "rc fit: $(FIT_DIR)/$(FIT_RUN)_nets.tsv.xz, $$(($$(wc -l < $(RC_OWN)/nets.tsv) - 1)) nets"
+
+# Signal wire beside clock wire on a routed database, per net and layer, with each layer's
+# capacitance fitted near and far from it:
+# make wire-neighbours NEIGHBOUR_DB=build/route/cyanite_rre.odb NEIGHBOUR_NAME=layout-19
+NEIGHBOUR_NAME ?= layout
+NEIGHBOUR_DB ?= $(RC_DB)
+NEIGHBOUR_TECH ?= $(TECH)/tech.tcl
+NEIGHBOUR_OUT ?= $(BUILD)/neighbours/$(NEIGHBOUR_NAME)
+NEIGHBOUR_SCRIPT = flow/tech/wire_neighbours.py
+
+# The layer RC check's table of the same database, when given, must agree net by net.
+NEIGHBOUR_NETS ?=
+
+.PHONY: wire-neighbours wire-neighbours-compare
+
+wire-neighbours: flow/wire_neighbours.tcl $(NEIGHBOUR_SCRIPT)
+	mkdir -p $(NEIGHBOUR_OUT)
+	NEIGHBOUR_DB=$(NEIGHBOUR_DB) NEIGHBOUR_TECH=$(NEIGHBOUR_TECH) NEIGHBOUR_RULES=$(OWN_RULES) \
+	  NEIGHBOUR_OUT=$(NEIGHBOUR_OUT) $(PNR) flow/wire_neighbours.tcl > $(NEIGHBOUR_OUT)/pieces.log 2>&1 \
+	  || { grep -v '^\[INFO' $(NEIGHBOUR_OUT)/pieces.log | tail -5; exit 1; }
+	grep '^wire neighbours:' $(NEIGHBOUR_OUT)/pieces.log
+	$(PYTHON) $(NEIGHBOUR_SCRIPT) measure --folder $(NEIGHBOUR_OUT) --name $(NEIGHBOUR_NAME) \
+	  $(if $(NEIGHBOUR_NETS),--check-nets $(NEIGHBOUR_NETS)) | tee $(NEIGHBOUR_OUT)/measure.txt
+
+# Tables over runs measured before, against the wire model, with one run's near-clock share
+# and crowding held:
+# make wire-neighbours-compare NEIGHBOUR_RUNS="release-1.1=DIR layout-17=DIR" NEIGHBOUR_REFERENCE=release-1.1
+NEIGHBOUR_RUNS ?=
+NEIGHBOUR_REFERENCE ?=
+NEIGHBOUR_JUDGES ?=
+NEIGHBOUR_MOVES ?=
+NEIGHBOUR_TABLES ?= $(BUILD)/neighbours/compare
+
+wire-neighbours-compare: $(NEIGHBOUR_SCRIPT) $(LAYOUT_RC)
+	test -n "$(NEIGHBOUR_RUNS)" && test -n "$(NEIGHBOUR_REFERENCE)" \
+	  || { echo "wire neighbours: name the runs and the reference, as in NEIGHBOUR_RUNS=\"NAME=DIR ...\" NEIGHBOUR_REFERENCE=NAME"; exit 1; }
+	$(PYTHON) $(NEIGHBOUR_SCRIPT) compare --model $(LAYOUT_RC) --reference $(NEIGHBOUR_REFERENCE) \
+	  $(addprefix --run ,$(NEIGHBOUR_RUNS)) $(addprefix --judge ,$(NEIGHBOUR_JUDGES)) \
+	  $(addprefix --move ,$(NEIGHBOUR_MOVES)) --out $(NEIGHBOUR_TABLES)
