@@ -138,6 +138,10 @@ Target                 Runs
 ``rc-fit-check``       The same fit into ``build/fit/``, which must equal the committed wire model
 ``rc-fit-table``       A routed run's net table from ``own-rc``, packed into ``flow/fit/`` as
                        ``FIT_RUN``'s table
+``wire-neighbours``    Signal wire near clock wire and beside other nets' wire, per net and layer of
+                       ``NEIGHBOUR_DB``, with capacitance fitted near and far from the clock;
+                       ``wire-neighbours-compare`` tables several runs against the wire model
+                       (run record Wire beside the clock)
 ``ci``                 Lint, the model's tests, sign-off's function checks, the contribution limit run,
                        ``rc-fit-check``, ``place`` with both checks above, ``equiv`` and sign-off's early
                        check of the placed DEF
