@@ -8,6 +8,24 @@ proc clock_tree_limits {slew skew} {
   return [list -max_slew $slew -max_skew $skew -no_timing]
 }
 
+# Skew of a standing tree evened out after its cells were sized, without
+# looking at the data paths, as the tree was built
+proc even_clock_tree {slew skew} {
+  repair_clock_tree -max_slew $slew -max_skew $skew -no_timing
+}
+
+# Extracted parasitics of some nets, from a detailed route of the whole block
+# that is then taken back with its wires. Couplings are written as capacitance
+# to ground: read back, a coupling to a net outside the file left that net
+# with a few stray nodes and a slew of 340 ps where its estimate gave 112.
+proc trial_route_parasitics {nets rules spef drc_file} {
+  begin_trial
+  detailed_route -output_drc $drc_file -verbose 0 -no_timing
+  extract_parasitics -ext_model_file $rules -coupling_threshold 1e6
+  write_spef -nets [get_nets $nets] $spef
+  end_trial -undo
+}
+
 # Detailed routing without the router's timing mode. With it, the router gives
 # late nets free neighbouring tracks that no estimate before routing sees, and
 # the worst paths came out up to 31 ps faster than estimated. Late nets get
