@@ -78,6 +78,198 @@ proc extract_for_timing {rules spef} {
   read_spef $spef
 }
 
+# Clock-gate groups
+#
+# A register belongs to the gate that its clock pin reaches through buffers
+# and inverters of the tree, or to its unit's ungated group. The unit is a
+# lane or the first level of the hierarchy. The spread of mean arrival between
+# the groups of one unit is skew that a path between two of its gates sees.
+proc clock_group {net cache_name} {
+  upvar $cache_name cache
+  set name [$net getName]
+  if {[dict exists $cache $name]} {
+    return [dict get $cache $name]
+  }
+  set group ungated
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set group [string map {\\ {}} [$inst getName]]
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set group [clock_group [$input getNet] cache]
+        }
+      }
+    }
+  }
+  dict set cache $name $group
+  return $group
+}
+
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(gen_lane\[[0-9]+\]\.u_lane)\.} $name -> unit]} {
+    return $unit
+  }
+  return [lindex [split $name .] 0]
+}
+
+# Register clock pins of one clock by {unit group}, SRAMs left out
+proc gate_groups {clock} {
+  set cache [dict create]
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst ref_name] in $::tech(macros)} {
+      continue
+    }
+    set group [clock_group [[sta::sta_to_db_pin $pin] getNet] cache]
+    if {$group eq "ungated"} {
+      set key [list [unit_of [get_full_name $inst]] ungated]
+    } else {
+      set key [list [unit_of $group] $group]
+    }
+    dict lappend groups $key $pin
+  }
+  return $groups
+}
+
+proc mean_latency {pins clock corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_latency $pin $clock $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Clock tree cells
+#
+# Buffers and clock gates of one clock's tree, each with its depth below the
+# clock port, deepest first, so that a cell is sized after the cells that it
+# drives.
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock tree: [$inst getName] has no output"
+}
+
+proc clock_tree_cells {port} {
+  set block [ord::get_db_block]
+  set nets [list [list [[$block findBTerm $port] getNet] 0]]
+  set cells {}
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells [list $inst [expr {$depth + 1}]]
+      lappend nets [list [[signal_output $inst] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return [lsort -integer -decreasing -index 1 $cells]
+}
+
+proc sta_cell {inst} {
+  set cell [get_cells -quiet [$inst getName]]
+  if {[llength $cell] != 1} {
+    error "clock tree: no single cell named [$inst getName] in the timer"
+  }
+  return $cell
+}
+
+proc net_slew {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Smallest of the sizes (weakest first) at which a clock cell keeps the slew
+# on its net within the limit, or the strongest. Returns the size chosen.
+proc size_to_slew {inst sizes limit} {
+  set cell [sta_cell $inst]
+  foreach size $sizes {
+    replace_cell $cell $size
+    if {[net_slew $cell] <= $limit} {
+      break
+    }
+  }
+  return $size
+}
+
+# Mean arrival of a group, from at most this many of its registers
+set group_sample 16
+
+proc group_mean {pins clock corner} {
+  set step [expr {max(1, [llength $pins] / $::group_sample)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  return [mean_latency $sample $clock $corner]
+}
+
+# Each clock gate takes the size, among those that keep its slew within the
+# limit, that brings its registers nearest to its unit's ungated registers,
+# or, in a unit without them, to the unit's earliest group. Returns the count
+# of gates resized.
+proc balance_gate_groups {clock corner sizes limit} {
+  set groups [gate_groups $clock]
+  set means [dict create]
+  dict for {key pins} $groups {
+    dict set means $key [group_mean $pins $clock $corner]
+  }
+  set targets [dict create]
+  dict for {key mean} $means {
+    lassign $key unit group
+    if {[dict exists $means [list $unit ungated]]} {
+      dict set targets $unit [dict get $means [list $unit ungated]]
+    } elseif {![dict exists $targets $unit] || $mean < [dict get $targets $unit]} {
+      dict set targets $unit $mean
+    }
+  }
+  set resized 0
+  dict for {key pins} $groups {
+    lassign $key unit group
+    if {$group eq "ungated"} {
+      continue
+    }
+    set gate [get_cells $group]
+    set master [get_property $gate ref_name]
+    set best $master
+    set best_offset ""
+    foreach size $sizes {
+      replace_cell $gate $size
+      if {[net_slew $gate] > $limit && $size ne [lindex $sizes end]} {
+        continue
+      }
+      set offset [expr {abs([group_mean $pins $clock $corner] - [dict get $targets $unit])}]
+      if {$best_offset eq "" || $offset < $best_offset - 0.5} {
+        set best $size
+        set best_offset $offset
+      }
+    }
+    replace_cell $gate $best
+    if {$best ne $master} {
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Weak drivers of long nets
 #
 # The estimate before routing gives each layer its mean capacitance, while a

@@ -53,50 +53,6 @@ if {$unclocked != 0} {
   error "clock report: $unclocked register clock pins are reached by no clock"
 }
 
-# Clock-gate groups
-#
-# A register belongs to the gate that its clock pin reaches through buffers
-# and inverters of the tree, or to its unit's ungated group. The unit is a
-# lane or the first level of the hierarchy. The spread of mean arrival between
-# the groups of one unit is skew that a path between two of its gates sees.
-set block [ord::get_db_block]
-set group_of_net [dict create]
-
-proc clock_group {net} {
-  global group_of_net
-  set name [$net getName]
-  if {[dict exists $group_of_net $name]} {
-    return [dict get $group_of_net $name]
-  }
-  set group ungated
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set group [string map {\\ {}} [$inst getName]]
-    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set group [clock_group [$input getNet]]
-        }
-      }
-    }
-  }
-  dict set group_of_net $name $group
-  return $group
-}
-
-proc unit_of {name} {
-  set name [string map {\\ {}} $name]
-  if {[regexp {^(gen_lane\[[0-9]+\]\.u_lane)\.} $name -> unit]} {
-    return $unit
-  }
-  return [lindex [split $name .] 0]
-}
-
 set out [open [env_value CLOCK_REPORT] w]
 foreach clock {clk_core clk_host} {
   set registers {}
@@ -105,7 +61,6 @@ foreach clock {clk_core clk_host} {
   set macros {}
   set gates {}
   set missing 0
-  set group_latencies [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [$pin instance]
     set latency [pin_latency $pin $clock $corner]
@@ -118,14 +73,6 @@ foreach clock {clk_core clk_host} {
       continue
     }
     lappend registers $latency
-    set instance_name [get_full_name $inst]
-    set group [clock_group [[[$block findInst $instance_name] findITerm CLK] getNet]]
-    if {$group eq "ungated"} {
-      set key [list [unit_of $instance_name] ungated]
-    } else {
-      set key [list [unit_of $group] $group]
-    }
-    dict lappend group_latencies $key $latency
     lappend slews [get_property $pin slew_max_rise]
     if {[dict exists $port_registers [get_full_name $inst]]} {
       lappend at_ports $latency
@@ -163,8 +110,9 @@ foreach clock {clk_core clk_host} {
     puts $out [format "clock_gate_latency_ps %s %s %.1f %.1f" $corner $clock $gate_low $gate_high]
   }
   set unit_groups [dict create]
-  dict for {key latencies} $group_latencies {
+  dict for {key pins} [gate_groups $clock] {
     lassign $key unit group
+    set latencies [lmap pin $pins {pin_latency $pin $clock $corner}]
     lassign [summary $latencies] group_low group_high group_mean
     dict lappend unit_groups $unit [list $group_mean $group [llength $latencies]]
   }

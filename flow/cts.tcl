@@ -124,14 +124,56 @@ foreach sram $srams {
 }
 puts "cts: $sram_leaves SRAM leaf buffers taken out"
 
-set tree_cells [expr {[llength [$block getInsts]] - $cells_before - [llength $port_buffers]}]
-puts "cts: $tree_cells cells in the trees"
-
 # Timing with the tree
 #
 # The constraints are read again once the tree has wires, so that the port
 # budgets count from the register nearest the mean arrival.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+
+# Sizes of the tree
+#
+# Each buffer and gate of the core clock's tree takes the smallest size that
+# keeps the slew on its net within the tree's aim. The pass runs from the
+# leaves up, twice, since a smaller cell hands a slower edge to the cells
+# below it. The host clock's tree keeps the builder's sizes: the input delays
+# of the host bus count from its registers' arrival, and its clock gate takes
+# its enable from those inputs, so every ps of insertion there comes off that
+# path's setup slack.
+set resized [dict create]
+foreach pass {1 2} {
+  foreach entry [clock_tree_cells clk_core] {
+    set inst [lindex $entry 0]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set sizes $tech(clock_gate_sizes)
+    } else {
+      set sizes $tech(clock_buffer_sizes)
+    }
+    if {[size_to_slew $inst $sizes $tree_slew] ne $master} {
+      dict set resized [$inst getName] 1
+    }
+  }
+}
+puts "cts: [dict size $resized] tree cells resized"
+even_clock_tree $tree_slew $tree_skew
+
+estimate_parasitics -placement
+read_constraints
+set tree_cells [expr {[llength [$block getInsts]] - $cells_before - [llength $port_buffers]}]
+puts "cts: $tree_cells cells in the trees"
+
+# Clock-gate groups
+#
+# The gates of a unit are sized so that their registers arrive with the
+# unit's ungated ones (balance_gate_groups), and the constraints are read once
+# more for the new mean arrival.
+set gates_resized 0
+foreach clock {clk_core clk_host} {
+  incr gates_resized [balance_gate_groups $clock ss $tech(clock_gate_sizes) $tree_slew]
+}
+puts "cts: $gates_resized clock gates resized"
 estimate_parasitics -placement
 read_constraints
 write_figures $out/tree.txt tree
@@ -177,6 +219,7 @@ write_figures $out/cts.txt cts
 append_figure $out/cts.txt "port_buffers [llength $port_buffers]"
 append_figure $out/cts.txt "tree_cells $tree_cells"
 append_figure $out/cts.txt "sram_leaf_buffers_removed $sram_leaves"
+append_figure $out/cts.txt "clock_gates_resized $gates_resized"
 append_figure $out/cts.txt "repair_cells $repaired_cells"
 append_figure $out/cts.txt "weak_drivers_resized $weak_resized"
 append_figure $out/cts.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"

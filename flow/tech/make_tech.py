@@ -589,6 +589,8 @@ def cell_lists(descriptions, lef_macros, out_dir):
         "clock_root_buffer": pick(["BUFx24"]),
         "clock_port_buffer": pick(["BUFx12"]),
         "port_buffer": pick(["BUFx4"]),
+        "clock_buffer_sizes": pick(["BUFx4", "BUFx6f", "BUFx8", "BUFx10", "BUFx12f", "BUFx16f", "BUFx24"]),
+        "clock_gate_sizes": pick(["ICGx1", "ICGx2", "ICGx3", "ICGx4", "ICGx5"]),
         "clock_inverters": pick(["CKINVDCx5p33", "CKINVDCx8", "CKINVDCx10", "CKINVDCx12",
                                  "CKINVDCx16", "CKINVDCx20"]),
         "hold_buffers": pick(["BUFx2", "BUFx4"], "R"),
@@ -600,7 +602,8 @@ def cell_lists(descriptions, lef_macros, out_dir):
         "decap_cells": pick(["DECAPx10", "DECAPx6", "DECAPx4", "DECAPx2", "DECAPx1"]),
         "scan_cells": [f"{plain} {scan}" for plain, scan in pairs],
     }
-    buffer_lists = ("clock_buffers", "clock_root_buffer", "clock_port_buffer", "port_buffer", "hold_buffers")
+    buffer_lists = ("clock_buffers", "clock_buffer_sizes", "clock_root_buffer", "clock_port_buffer", "port_buffer",
+                    "hold_buffers")
     for key in buffer_lists + ("clock_inverters",):
         for name in lists[key]:
             if name in reasons:
