@@ -270,6 +270,50 @@ proc balance_gate_groups {clock corner sizes limit} {
   return $resized
 }
 
+# Clock wires before detailed routing
+#
+# Clock nets keep a wider spacing on the upper levels of the tree and have
+# fewer neighbours, so the per-layer signal values time them about a fifth
+# too heavy (Layer RC: the path half). From global routing on they are timed
+# on their own extracted wires, from a trial detailed route, and the estimate
+# covers the signal nets alone.
+proc clock_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc spef_net_count {spef} {
+  set handle [open $spef]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "*D_NET *" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+proc write_clock_parasitics {rules spef drc_file} {
+  set names [clock_net_names]
+  trial_route_parasitics $names $rules $spef $drc_file
+  set written [spef_net_count $spef]
+  if {$written != [llength $names]} {
+    error "clock wires: $written of [llength $names] clock nets in $spef"
+  }
+  return $written
+}
+
+proc estimate_global_routes {clock_spef} {
+  estimate_parasitics -global_routing
+  read_spef $clock_spef
+}
+
 # Weak drivers of long nets
 #
 # The estimate before routing gives each layer its mean capacitance, while a

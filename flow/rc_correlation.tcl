@@ -14,13 +14,14 @@ set rc_file [env_value RC_RC]
 set rules [env_value RC_RULES]
 set out [env_value RC_OUT]
 set adjustment [env_value RC_LAYER_ADJUSTMENT]
+set clock_spef [env_value RC_CLOCK_SPEF]
 set step [env_value RC_STEP]
 if {$step ni {measure refit}} {
   error "rc correlation: RC_STEP must be measure or refit, not '$step'"
 }
 set suffix [expr {$step eq "refit" ? "_fitted" : ""}]
 set fitted [expr {$step eq "refit" ? [env_value RC_FITTED] : ""}]
-foreach file [concat [list $tech_file $database $sdc $rc_file $rules] $fitted] {
+foreach file [concat [list $tech_file $database $sdc $rc_file $rules $clock_spef] $fitted] {
   if {![file readable $file]} {
     error "rc correlation: cannot read $file"
   }
@@ -138,10 +139,52 @@ proc worst_endpoints {file count} {
 #
 # The routed block is routed globally once more, with the flow's layer
 # adjustment, and timed on those routes as the flow times it before
-# detailed routing.
+# detailed routing: signal nets on the estimate, and clock nets on the
+# parasitics that global routing extracted from its trial route. Every clock
+# net of the block must be in that file.
+proc estimate {} {
+  estimate_parasitics -global_routing
+  read_spef $::clock_spef
+}
+
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+set handle [open $clock_spef]
+set clock_names {}
+set name_map [dict create]
+set section ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\*(NAME_MAP|PORTS)$} $line -> section]} {
+    continue
+  }
+  if {$section eq "NAME_MAP" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+    dict set name_map "*$index" $name
+  } elseif {[regexp {^\*D_NET (\S+) } $line -> name]} {
+    if {[dict exists $name_map $name]} {
+      set name [dict get $name_map $name]
+    }
+    lappend clock_names $name
+  }
+}
+close $handle
+set missing 0
+foreach name $clock_names {
+  if {[get_nets -quiet $name] eq ""} {
+    incr missing
+  }
+}
+if {[llength $clock_names] != $clock_nets || $missing > 0} {
+  error "rc correlation: $clock_spef holds [llength $clock_names] nets ($missing not in the block) for $clock_nets clock nets"
+}
+puts "rc correlation: $clock_nets clock nets timed on the parasitics of global routing"
+
 set_global_routing_layer_adjustment $signal_layers $adjustment
 global_route
-estimate_parasitics -global_routing
+estimate
 set endpoints [write_slacks $out/slack_estimate$suffix.tsv]
 puts "rc correlation: $endpoints endpoints timed on the global-route estimate"
 
@@ -171,7 +214,7 @@ write_points $out/points_estimate_extracted.tsv $estimate_recorded $estimate_dri
 set recorded [lsort -unique [concat [worst_endpoints $out/slack_estimate.tsv 300] \
   [worst_endpoints $out/slack_extracted.tsv 300]]]
 set drivers [write_points $out/points_extracted.tsv $recorded]
-estimate_parasitics -global_routing
+estimate
 write_points $out/points_extracted_estimate.tsv $recorded $drivers
 extract_parasitics -ext_model_file $rules
 read_spef $out/extracted.spef

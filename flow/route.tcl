@@ -18,15 +18,21 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M2-M7 0.25
 
   global_route -congestion_report_file $out/congestion.rpt -verbose
-  estimate_parasitics -global_routing
+  set clock_spef $out/clock.spef
+  set clock_nets [write_clock_parasitics $rules $clock_spef $out/clock_trial_drc.rpt]
+  estimate_global_routes $clock_spef
   write_figures $out/global_route_before_repair.txt global_route_before_repair
 
   # Repair on the global routes
+  #
+  # The scan-enable tree is repaired first. After setup repair, one of its
+  # nets (an INVx2 driving 29 fF) read 116 ps of slew where the estimate of
+  # the same routes gives 340 ps, so a repair at that point left it alone.
+  repair_scan_enable
   lassign [strengthen_weak_drivers] weak_resized weak_over
   late_net_rules
   repair_design
   hold_buffers_only {repair_timing -setup_margin 5 -hold_margin 5}
-  repair_scan_enable
   lassign [strengthen_weak_drivers] weak_resized_again weak_over
   incr weak_resized $weak_resized_again
 
@@ -35,8 +41,9 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
   check_placement -verbose
 
-  estimate_parasitics -global_routing
+  estimate_global_routes $clock_spef
   write_figures $out/global_route.txt global_route
+  append_figure $out/global_route.txt "clock_nets_extracted $clock_nets"
   append_figure $out/global_route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
   append_figure $out/global_route.txt "weak_drivers_resized $weak_resized"
   append_figure $out/global_route.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"

@@ -149,16 +149,18 @@ $(POWER_OWN)/groups.txt: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.t
 	mv $@.new $@
 	cat $@
 
-# layer RC and path slack of the routed block, estimate against extraction
+# Layer RC and path slack of the routed block, estimate against extraction. The estimate
+# times the clock nets on the parasitics that global routing extracted for them.
 RC_OWN = $(OWN_DIR)/rc
 RC_DB = $(BUILD)/route/$(TOP).odb
+RC_CLOCK_SPEF = $(BUILD)/route/global/clock.spef
 RC_ENV = RC_TECH=$(TECH)/tech.tcl RC_DB=$(RC_DB) RC_SDC=constraints/func.sdc RC_RC=$(OWN_RC) \
-  RC_RULES=$(OWN_RULES) RC_OUT=$(RC_OWN) RC_LAYER_ADJUSTMENT=$(OWN_LAYER_ADJUSTMENT)
+  RC_RULES=$(OWN_RULES) RC_OUT=$(RC_OWN) RC_LAYER_ADJUSTMENT=$(OWN_LAYER_ADJUSTMENT) RC_CLOCK_SPEF=$(RC_CLOCK_SPEF)
 RC_JUDGE = $(PYTHON) signoff/scripts/rc_correlation.py --run $(RC_OWN) --fitted-out $(RC_OWN)/fitted_layer_rc.tcl \
   --rc-limit-pct $(OWN_RC_MAX_PCT) --slack-limit-ps $(OWN_SLACK_MAX_PS) --paths $(OWN_SLACK_PATHS)
 
 # The fitted values are timed once more for information; the verdict is that of the flow's values.
-own-rc: $(RC_DB) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/rc_correlation.tcl signoff/scripts/rc_correlation.py
+own-rc: $(RC_DB) $(RC_CLOCK_SPEF) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/rc_correlation.tcl signoff/scripts/rc_correlation.py
 	rm -rf $(RC_OWN)
 	mkdir -p $(RC_OWN)
 	$(RC_ENV) RC_STEP=measure $(OWN_PNR) flow/rc_correlation.tcl > $(RC_OWN)/measure.log 2>&1 \
