@@ -42,12 +42,18 @@ proc read_constraints {} {
 # setup repair pads hold too as it finishes. Each repair from the clock tree
 # on therefore runs with the buffers outside the set-up's hold list barred,
 # and they are freed after it, so its setup side sees that narrow choice as
-# well. Setup and hold stay in one call, because the clock tree stage lost
-# 18 ps of core setup when they were repaired one after the other. The setup
-# repair of detailed placement, which pads 22 ends before the tree exists,
-# runs unbarred. With the bar there, the placement moved and global routing
-# overflowed in the one run made.
-proc hold_buffers_only {script} {
+# well. The setup repair of detailed placement, which pads 22 ends before
+# the tree exists, runs unbarred. With the bar there, the placement moved
+# and global routing overflowed in the one run made.
+#
+# The hold list also names delay cells that the don't-use list bars for
+# every other use (tech(hold_only), each with its reason in the set-up).
+# They are freed only for a call that repairs hold alone (hold 1). Freed for
+# a call that repaired setup and hold together, they changed what setup
+# repair did, and core setup after the tree fell from +55.7 to +39.3 ps on
+# the release 1.1 placement. Setup first with them barred and then hold kept
+# +55.7 ps. The hold report fails on any of them outside a hold cell.
+proc hold_buffers_only {script {hold 1}} {
   set barred {}
   foreach cell $::tech(buffers) {
     if {$cell ni $::tech(hold_buffers) && $cell ni $::tech(dont_use)} {
@@ -55,8 +61,15 @@ proc hold_buffers_only {script} {
     }
   }
   set_dont_use $barred
+  set freed [expr {$hold ? $::tech(hold_only) : {}}]
+  if {[llength $freed] > 0} {
+    unset_dont_use $freed
+  }
   uplevel 1 $script
   unset_dont_use $barred
+  if {[llength $freed] > 0} {
+    set_dont_use $freed
+  }
 }
 
 # Latency of a register clock pin at one corner: the rising edge, midway

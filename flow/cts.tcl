@@ -163,8 +163,10 @@ foreach {pin latency} $macros {
 # Repair at both corners
 #
 # The hold margin is room for what routing and extraction change in the
-# tree.
-hold_buffers_only {repair_timing -setup_margin 10 -hold_margin 8}
+# tree. Setup goes first with the delay cells barred, then hold with them
+# freed.
+hold_buffers_only {repair_timing -setup -setup_margin 10} 0
+hold_buffers_only {repair_timing -hold -setup_margin 10 -hold_margin 8}
 repair_scan_enable
 lassign [strengthen_weak_drivers] weak_resized weak_over
 detailed_placement

@@ -66,7 +66,7 @@ if {$setup_misses + $hold_misses + $limit_misses == 0} {
     repair_design
   }
   if {$setup_misses > 0} {
-    hold_buffers_only {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap}
+    hold_buffers_only {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} 0
   }
   if {$hold_misses > 0} {
     hold_buffers_only {repair_timing -hold -hold_margin $hold_margin}

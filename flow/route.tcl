@@ -25,7 +25,8 @@ if {$step eq "global"} {
   lassign [strengthen_weak_drivers] weak_resized weak_over
   late_net_rules
   repair_design
-  hold_buffers_only {repair_timing -setup_margin 5 -hold_margin 5}
+  hold_buffers_only {repair_timing -setup -setup_margin 5} 0
+  hold_buffers_only {repair_timing -hold -setup_margin 5 -hold_margin 5}
   repair_scan_enable
   lassign [strengthen_weak_drivers] weak_resized_again weak_over
   incr weak_resized $weak_resized_again
@@ -49,7 +50,9 @@ if {$step eq "global"} {
   # Repair on extracted wires, in ps
   set setup_margin 5
   set hold_margin 3
-  hold_buffers_only {repair_after_route $setup_margin $hold_margin $rules}
+  # The rounds mix setup and hold, so the delay cells stay barred and hold
+  # is padded with BUFx2 and BUFx4 here.
+  hold_buffers_only {repair_after_route $setup_margin $hold_margin $rules} 0
 
   # Checks
   #

@@ -489,6 +489,16 @@ def scan_twin_holds(plain, scan):
 
 
 TWIN_REASON = "no scan twin with the same output"
+WEAK_REASON = "fractional drive (xp), weaker than x1, so wire that the estimate misses costs it the most delay"
+
+# Delay cells that hold repair alone may use. The weak-drive rule keeps them
+# out of synthesis, logic and setup repair. Each needs its reason here, and
+# only that rule may bar it.
+HOLD_ONLY = {
+    f"{size}_ASAP7_75t_R": "delay cell made for hold repair, freed only while the stages repair hold, "
+                           "which adds delay on purpose and keeps setup slack above its margin"
+    for size in ("HB1xp67", "HB3xp67")
+}
 
 
 def is_buffer(info):
@@ -512,12 +522,11 @@ def cell_lists(descriptions, lef_macros, out_dir):
     # A cell that two rules bar carries the first reason. Weak drive means a
     # fractional drive strength (xp33, xp5, xp67 and the like), so NAND2x1p5
     # and NOR2x1p5 stay in use. The delay cells HB1xp67 to HB4xp67 are of
-    # fractional drive as well and stay barred, so hold repair pads paths with
-    # the hold buffers below.
+    # fractional drive as well and stay barred, but the hold list below names
+    # the RVT ones with a reason of their own (HOLD_ONLY).
     rules = [
         (lambda name, base, info: name not in lef_names, "no layout view"),
-        (lambda name, base, info: re.search(r"xp\d", base),
-         "fractional drive (xp), weaker than x1, so wire that the estimate misses costs it the most delay"),
+        (lambda name, base, info: re.search(r"xp\d", base), WEAK_REASON),
         (lambda name, base, info: base.startswith("SDF"), "scan flop, placed only by the scan swap"),
         (lambda name, base, info: info["clock_gate"], "clock gate, placed only by explicit instance"),
         (lambda name, base, info: info["latch"], "latch, full scan has no functional latch"),
@@ -577,12 +586,18 @@ def cell_lists(descriptions, lef_macros, out_dir):
     # tree, and BUFx6f gained nothing.
     #
     # Hold repair pads with BUFx2 and BUFx4 in RVT, the two that it picks itself
-    # from all buffers. After the tree and setup repair on the release placement,
-    # BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and
-    # 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2).
+    # from all buffers, and with the delay cells HB1xp67 and HB3xp67 in RVT. On
+    # the release 1.1 placement, setup repair after the tree and then hold repair
+    # met the 8 ps margin with 3,911 buffers (325 um2) given BUFx2 and BUFx4,
+    # 2,451 (177 um2) with HB1 and HB3 as well, 2,173 (159 um2) with HB1 to HB4
+    # and 3,791 (235 um2) with HB1 alone, core setup +55.7 ps in each. Offered
+    # in LVT or SLVT the delay cells were never taken. With HB1 to HB4, global
+    # routing overflowed by 2 at one M3 cell (setup +31.0 ps on its routes),
+    # and with HB1 and HB3 it passed at +41.4 ps.
     # From the clock tree on, the stages bar every other buffer while they
     # repair timing. "buffers" holds every cell whose function is a buffer, for
-    # that bar.
+    # that bar. "hold_only" names the hold cells that the don't-use list bars
+    # elsewhere.
     lists = {
         "dont_use": sorted(reasons),
         "clock_buffers": pick(["BUFx8", "BUFx12", "BUFx12f", "BUFx16f"]),
@@ -591,7 +606,8 @@ def cell_lists(descriptions, lef_macros, out_dir):
         "port_buffer": pick(["BUFx4"]),
         "clock_inverters": pick(["CKINVDCx5p33", "CKINVDCx8", "CKINVDCx10", "CKINVDCx12",
                                  "CKINVDCx16", "CKINVDCx20"]),
-        "hold_buffers": pick(["BUFx2", "BUFx4"], "R"),
+        "hold_buffers": pick(["BUFx2", "BUFx4"], "R") + pick(["HB1xp67", "HB3xp67"], "R"),
+        "hold_only": sorted(HOLD_ONLY),
         "buffers": sorted(name for name in names if is_buffer(typical[name])),
         "tie_cells": [f"{name} {pin}" for name, pin in
                       zip(pick(["TIEHIx1", "TIELOx1"]), ["H", "L"])],
@@ -603,8 +619,16 @@ def cell_lists(descriptions, lef_macros, out_dir):
     buffer_lists = ("clock_buffers", "clock_root_buffer", "clock_port_buffer", "port_buffer", "hold_buffers")
     for key in buffer_lists + ("clock_inverters",):
         for name in lists[key]:
-            if name in reasons:
-                fail(f"{key}: {name} is also on the don't-use list ({reasons[name]})")
+            if name not in reasons:
+                continue
+            if key == "hold_buffers" and name in HOLD_ONLY and reasons[name] == WEAK_REASON:
+                continue
+            fail(f"{key}: {name} is also on the don't-use list ({reasons[name]})")
+    for name in HOLD_ONLY:
+        if name not in lists["hold_buffers"]:
+            fail(f"hold_only: {name} has a reason but is not on the hold list")
+        if reasons.get(name) != WEAK_REASON:
+            fail(f"hold_only: {name} is not barred by the weak-drive rule alone ({reasons.get(name)})")
     for key in buffer_lists:
         for name in lists[key]:
             if not is_buffer(typical[name]):
@@ -621,6 +645,8 @@ def cell_lists(descriptions, lef_macros, out_dir):
         write_if_changed(os.path.join(out_dir, "cells", f"{key}.txt"), "\n".join(values) + "\n")
     write_if_changed(os.path.join(out_dir, "cells", "dont_use_reasons.tsv"),
                      "".join(f"{name}\t{reasons[name]}\n" for name in sorted(reasons)))
+    write_if_changed(os.path.join(out_dir, "cells", "hold_only_reasons.tsv"),
+                     "".join(f"{name}\t{HOLD_ONLY[name]}\n" for name in sorted(HOLD_ONLY)))
     counts = {reason: 0 for _, reason in rules}
     counts[TWIN_REASON] = 0
     for reason in reasons.values():
