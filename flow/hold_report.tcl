@@ -11,7 +11,8 @@ if {$block eq "NULL"} {
 # Hold repair names every buffer that it inserts hold<N>, and the stages give
 # it the set-up's hold-buffer list alone. A later repair can still resize a
 # hold buffer or change its Vt, so a hold buffer of any other master stops the
-# report.
+# report. The delay cells of the hold list (tech(hold_only)) are barred for
+# every other repair, so one of them in a cell not named hold<N> stops it too.
 set name_rule {^hold[0-9]+$}
 
 proc is_repeater {inst} {
@@ -110,10 +111,13 @@ proc input_port {net} {
 #
 # A buffer fed from an input port or reaching an output port is a port
 # buffer, whatever it drives, since the port's budget sets its delay. Of the
-# rest, a buffer that reaches an SI pin is a scan buffer and one that reaches
-# only data pins a functional one. A buffer whose loads mix SI and data pins
-# counts as scan and is also counted apart as mixed.
-set classes {scan functional port}
+# rest, a buffer that reaches an SI pin is a scan buffer. One that reaches
+# only data pins is an SRAM buffer if an SRAM input is among them, else a
+# register buffer if a register is, else a logic buffer (clock-gate enables
+# and the like, since the walk stops at the first logic cell). A buffer whose
+# loads mix SI and data pins counts as scan and is also counted apart as
+# mixed.
+set classes {port sram register scan logic}
 foreach class $classes {
   set count($class) 0
   set area($class) 0.0
@@ -124,6 +128,8 @@ set unclassified {}
 set off_list [dict create]
 set listed_elsewhere 0
 set hold_list $tech(hold_buffers)
+set hold_only_elsewhere [dict create]
+set cell_classes {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -131,6 +137,9 @@ foreach inst [$block getInsts] {
   if {![regexp $name_rule $name]} {
     if {[$master getName] in $hold_list} {
       incr listed_elsewhere
+    }
+    if {[$master getName] in $tech(hold_only)} {
+      dict lappend hold_only_elsewhere [$master getName] $name
     }
     continue
   }
@@ -174,16 +183,16 @@ foreach inst [$block getInsts] {
       dict incr detail "scan mixed"
     }
   } else {
-    set class functional
     foreach kind {sram register logic} {
       if {[dict exists $kinds $kind]} {
-        dict incr detail "functional $kind"
+        set class $kind
         break
       }
     }
   }
   incr count($class)
   set area($class) [expr {$area($class) + [master_area $master]}]
+  lappend cell_classes "$name $class [$master getName]"
   dict incr masters [$master getName]
 }
 
@@ -204,6 +213,9 @@ foreach inst [$block getInsts] {
 
 if {[dict size $off_list] > 0} {
   error "hold report: hold buffers whose master is not on the hold-buffer list ($hold_list): $off_list"
+}
+if {[dict size $hold_only_elsewhere] > 0} {
+  error "hold report: cells that only hold repair may use stand outside hold cells: $hold_only_elsewhere"
 }
 if {[llength $unclassified] > 0} {
   error "hold report: [llength $unclassified] hold buffers cannot be classified, such as [lrange $unclassified 0 4]"
@@ -231,4 +243,11 @@ puts $out "hold_list_cells_not_named_hold $listed_elsewhere"
 puts $out "cells $cells"
 close $out
 
-puts "hold report: $total hold buffers, scan $count(scan), functional $count(functional), port $count(port)"
+# One line a hold buffer, when HOLD_CELLS names a file
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  set out [open $::env(HOLD_CELLS) w]
+  puts $out [join $cell_classes "\n"]
+  close $out
+}
+
+puts "hold report: $total hold buffers, port $count(port), sram $count(sram), register $count(register), scan $count(scan), logic $count(logic)"
