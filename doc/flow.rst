@@ -167,7 +167,7 @@ Clock root buffer   1        BUFx24 (LVT)                                       
 Clock-port buffer   1        BUFx12 (LVT)                                                Clock tree
 Port buffer         1        BUFx4 (LVT)                                                 Clock tree
 Clock inverters     6        CKINVDCx5p33 to CKINVDCx20 (LVT)                            no stage
-Hold buffers        2        BUFx2 and BUFx4 (RVT)                                       Every timing repair from the clock
+Hold buffers        4        BUFx2, BUFx4, HB1xp67 and HB3xp67 (RVT)                     Every timing repair from the clock
                                                                                          tree on, the hold report
 Buffers             48       Every cell whose Liberty function is a buffer               Every timing repair from the clock
                                                                                          tree on
@@ -196,7 +196,7 @@ Cells without a layout view                     0      no layout view
 
 The fractional-drive rule takes drives under x1 alone, so NAND2x1p5 and NOR2x1p5 (drive 1.5), which the platform's own pattern also bars, are allowed. Synthesis then used 2 NAND2x1p5 and 7 NOR2x1p5, with 46,429 cells and 17,384.3 um2 against 46,471 and 17,377.4 (layout-12 of the runs table). The delay cells HB1xp67 to HB4xp67 fall under the rule and stay barred, so hold repair pads paths with the hold buffers. On layout-12 the layer RC check read M2 capacitance 10.0% above extraction, against -1.6% on the release layout, so the per-layer half fails on M2 until the wire model is fitted on runs of this flow (see Refitting the wire model).
 
-Hold repair picks its buffers itself from every buffer that is not barred. On this block it took BUFx2 and BUFx4 in RVT, and never the BUFx2 in LVT that the list named before. After the tree and setup repair on the release placement, BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2). Every timing repair from the clock tree on runs inside ``hold_buffers_only`` (``flow/backend_setup.tcl``), which bars every buffer outside the hold list and frees them afterwards. Setup repair pads hold as well when it finishes, and a hold pass apart from it cost 18 ps of core setup at the clock tree, so the bar covers the whole repair and setup repair sees the narrow choice too. The setup repair of detailed placement runs unbarred and padded 22 ends on layout-12 before the tree existed. With the bar there, the one run made moved the placement and global routing overflowed. ``make hold-report`` stops on a hold buffer whose master is not on the list, because a later resize or Vt swap could bring one in. The figures of this change are those of layout-13 in the runs table.
+Hold repair picks its buffers itself from every buffer that is not barred. On this block it took BUFx2 and BUFx4 in RVT, and never the BUFx2 in LVT that the list named before. After the tree and setup repair on the release placement, BUFx2 alone met the hold margin with 4,544 buffers (331 um2) in RVT and 5,728 (418 um2) in LVT, and BUFx2 with BUFx4 in RVT with 3,604 (301 um2). Every timing repair from the clock tree on runs inside ``hold_buffers_only`` (``flow/backend_setup.tcl``), which bars every buffer outside the hold list and frees them afterwards. Setup repair pads hold as well when it finishes, and a hold pass apart from it cost 18 ps of core setup at the clock tree, so the bar covers the whole repair and setup repair sees the narrow choice too. The setup repair of detailed placement runs unbarred and padded 22 ends on layout-12 before the tree existed. With the bar there, the one run made moved the placement and global routing overflowed. ``make hold-report`` stops on a hold buffer whose master is not on the list, because a later resize or Vt swap could bring one in. The figures of this change are those of layout-13 in the runs table. The delay cells HB1xp67 and HB3xp67 in RVT are on the hold list with a reason of their own while the weak-drive rule still bars them, and the set-up allows that for those two alone. The stages free them only for a repair call that repairs hold alone, so the clock tree and global-route stages repair setup first with them barred and hold after it. The hold report sorts buffers into port, SRAM, register, scan and logic classes and also stops on a delay cell outside a hold cell (run record Hold list with delay cells).
 
 Synthesis also bars every flavour that ``SYNTH_VT`` does not name. The layout stages lift the bar on the scan flops, because those exist from the scan swap on and the repairs must be able to size them.
 

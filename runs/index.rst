@@ -27,6 +27,7 @@ layout-16   f6c84c6   final (GDS)      +41.9   0      +4.7    0         0      1
 layout-17   848cc64   final (GDS)      +28.7   0      +5.2    0         0      9,922   Clock-gate branches
 layout-18   8b42990   final (GDS)      +16.1   0      +5.6    0         0      10,052  Clock-gate branches
 v1.1        4b5d0cd   final (GDS)      +44.9   0      +5.7    0         0      10,025  Release 1.1
+layout-19   f31e719   final (GDS)      +40.3   0      +7.2    0         0      9,875   Hold list with delay cells
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
