@@ -74,4 +74,6 @@ The delay cells cut hold buffers by 893 and their area by a third, and hold at F
 
 ``make hold-report`` fails on layout-19. The global-route hold call resized one existing setup buffer (``load_slew4049``, BUFx2) to HB1xp67, and the report stops on a delay cell outside a hold cell. Hold repair resizes cells as well as inserting them, so the check cannot tell that resize from a setup repair's use. It stays as written until the hold call is kept from resizing other cells or the check is given a rule for it. The off-list check also failed as it should on a copy of the final database with one hold buffer set to HB1xp67 in LVT.
 
+The sign-off slack check (``signoff run --only slack``) passed on layout-19, all 36 items, with setup +50.4 ps and hold +7.2 ps, against +56.4 and +6.3 ps for release 1.1.
+
 Not run: the sign-off command apart from its slack check, the own checks, equivalence, the scan shift and the views. The register and scan classes were not traced back to the stage estimates that placed them, so their cause rests on the final timing and the release's gate-group spread.
