@@ -11,7 +11,10 @@ if {$block eq "NULL"} {
 # Hold repair names every buffer that it inserts hold<N>, and the stages give
 # it the set-up's hold-buffer list alone. A later repair can still resize a
 # hold buffer or change its Vt, so a hold buffer of any other master stops the
-# report.
+# report. The delay cells of the hold list (tech(hold_only)) are barred for
+# every repair but a call that repairs hold alone, and such a call also
+# resizes buffers of setup repair to them (load_slew4049, a BUFx2, became an
+# HB1xp67 once). Those are counted apart as resized by hold repair.
 set name_rule {^hold[0-9]+$}
 
 proc is_repeater {inst} {
@@ -110,10 +113,13 @@ proc input_port {net} {
 #
 # A buffer fed from an input port or reaching an output port is a port
 # buffer, whatever it drives, since the port's budget sets its delay. Of the
-# rest, a buffer that reaches an SI pin is a scan buffer and one that reaches
-# only data pins a functional one. A buffer whose loads mix SI and data pins
-# counts as scan and is also counted apart as mixed.
-set classes {scan functional port}
+# rest, a buffer that reaches an SI pin is a scan buffer. One that reaches
+# only data pins is an SRAM buffer if an SRAM input is among them, else a
+# register buffer if a register is, else a logic buffer (clock-gate enables
+# and the like, since the walk stops at the first logic cell). A buffer whose
+# loads mix SI and data pins counts as scan and is also counted apart as
+# mixed.
+set classes {port sram register scan logic}
 foreach class $classes {
   set count($class) 0
   set area($class) 0.0
@@ -124,6 +130,8 @@ set unclassified {}
 set off_list [dict create]
 set listed_elsewhere 0
 set hold_list $tech(hold_buffers)
+set hold_only_elsewhere [dict create]
+set cell_classes {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -131,6 +139,9 @@ foreach inst [$block getInsts] {
   if {![regexp $name_rule $name]} {
     if {[$master getName] in $hold_list} {
       incr listed_elsewhere
+    }
+    if {[$master getName] in $tech(hold_only)} {
+      dict lappend hold_only_elsewhere [$master getName] $name
     }
     continue
   }
@@ -174,16 +185,16 @@ foreach inst [$block getInsts] {
       dict incr detail "scan mixed"
     }
   } else {
-    set class functional
     foreach kind {sram register logic} {
       if {[dict exists $kinds $kind]} {
-        dict incr detail "functional $kind"
+        set class $kind
         break
       }
     }
   }
   incr count($class)
   set area($class) [expr {$area($class) + [master_area $master]}]
+  lappend cell_classes "$name $class [$master getName]"
   dict incr masters [$master getName]
 }
 
@@ -219,6 +230,12 @@ foreach class $classes {
   puts $out [format "hold_cells %s %d" $class $count($class)]
   puts $out [format "hold_area_um2 %s %.1f" $class $area($class)]
 }
+set resized 0
+dict for {master names} $hold_only_elsewhere {
+  incr resized [llength $names]
+  puts $out "hold_resized_cells $master [llength $names] [lrange $names 0 9]"
+}
+puts $out "hold_resized_cells total $resized"
 puts $out [format "hold_cells total %d" $total]
 puts $out [format "hold_area_um2 total %.1f" $total_area]
 foreach key [lsort [dict keys $detail]] {
@@ -231,4 +248,11 @@ puts $out "hold_list_cells_not_named_hold $listed_elsewhere"
 puts $out "cells $cells"
 close $out
 
-puts "hold report: $total hold buffers, scan $count(scan), functional $count(functional), port $count(port)"
+# One line a hold buffer, when HOLD_CELLS names a file
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  set out [open $::env(HOLD_CELLS) w]
+  puts $out [join $cell_classes "\n"]
+  close $out
+}
+
+puts "hold report: $total hold buffers, port $count(port), sram $count(sram), register $count(register), scan $count(scan), logic $count(logic)"
