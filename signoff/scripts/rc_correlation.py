@@ -19,6 +19,10 @@ MIN_NETS = 100
 # nets shorter than this are mostly pin and via capacitance
 MIN_NET_LENGTH_UM = 1.0
 
+# endpoints whose path differences are split into shares, the furthest apart first,
+# and every endpoint beyond the limit
+RECORDED_ENDPOINTS = 10
+
 
 class CheckError(Exception):
     pass
@@ -267,12 +271,13 @@ def main():
             lengths[row["net"]] = " ".join(f"{layer}:{float(row[f'length_{layer}_um']):.0f}" for layer in LAYERS
                                            if float(row[f"length_{layer}_um"]) >= 1.0)
     beyond = [pair for pair in pairs if abs(pair[3]) > args.slack_limit_ps]
+    recorded = sorted(pairs, key=lambda pair: -abs(pair[3]))[:max(RECORDED_ENDPOINTS, len(beyond))]
     unattributed = []
     with open(run / "outlier_nets.tsv", "w", newline="") as handle:
         writer = csv.writer(handle, delimiter="\t")
         writer.writerow(["endpoint", "difference_ps", "path", "share", "driver_pin", "wire_estimate_ff",
                          "wire_extracted_ff", "share_ps", "layers_um"])
-        for name, _, _, difference in beyond:
+        for name, _, _, difference in recorded:
             label, (in_estimate, in_extraction) = (("estimate's worst", estimate_paths) if difference < 0
                                                    else ("extraction's worst", extracted_paths))
             shares = None
@@ -289,7 +294,8 @@ def main():
                                  "" if wire_estimate is None else f"{wire_estimate:.2f}",
                                  "" if wire_extracted is None else f"{wire_extracted:.2f}", f"{delta:+.2f}",
                                  lengths.get(share, "")])
-    print(f"rc correlation: shares of the {len(beyond)} endpoints beyond the limit in {run / 'outlier_nets.tsv'}"
+    print(f"rc correlation: shares of the {len(recorded)} endpoints furthest apart ({len(beyond)} beyond the limit) "
+          f"in {run / 'outlier_nets.tsv'}"
           + (f"; {len(unattributed)} without a recorded path or a common end, such as {unattributed[0]}"
              if unattributed else ""))
     slack_good = abs(largest[3]) <= args.slack_limit_ps
