@@ -585,6 +585,14 @@ def cell_lists(descriptions, lef_macros, out_dir):
     # among the cells of its net. BUFx2 there cost 12 ps of core setup after the
     # tree, and BUFx6f gained nothing.
     #
+    # Once built, the core tree is sized to its loads: each buffer takes the
+    # smallest of BUFx4 to BUFx24 and each clock gate the smallest of ICGx1 to
+    # ICGx5 that keeps its net within the tree's slew aim. The gated sub-trees'
+    # BUFx24 roots behind an ICGx1 drove 8 to 9 fF each, and on the release 1.1
+    # placement the sizing took the clock network's workload power at TT from
+    # 2.83 to 2.52 mW. BUFx2, BUFx3 and the ICG*DC gates were not offered.
+    # The tree uses no inverters, so the set-up names none.
+    #
     # Hold repair pads with BUFx2 and BUFx4 in RVT, the two that it picks itself
     # from all buffers, and with the delay cells HB1xp67 and HB3xp67 in RVT. On
     # the release 1.1 placement, setup repair after the tree and then hold repair
@@ -606,8 +614,6 @@ def cell_lists(descriptions, lef_macros, out_dir):
         "port_buffer": pick(["BUFx4"]),
         "clock_buffer_sizes": pick(["BUFx4", "BUFx6f", "BUFx8", "BUFx10", "BUFx12f", "BUFx16f", "BUFx24"]),
         "clock_gate_sizes": pick(["ICGx1", "ICGx2", "ICGx3", "ICGx4", "ICGx5"]),
-        "clock_inverters": pick(["CKINVDCx5p33", "CKINVDCx8", "CKINVDCx10", "CKINVDCx12",
-                                 "CKINVDCx16", "CKINVDCx20"]),
         "hold_buffers": pick(["BUFx2", "BUFx4"], "R") + pick(["HB1xp67", "HB3xp67"], "R"),
         "hold_only": sorted(HOLD_ONLY),
         "buffers": sorted(name for name in names if is_buffer(typical[name])),
@@ -620,7 +626,7 @@ def cell_lists(descriptions, lef_macros, out_dir):
     }
     buffer_lists = ("clock_buffers", "clock_buffer_sizes", "clock_root_buffer", "clock_port_buffer", "port_buffer",
                     "hold_buffers")
-    for key in buffer_lists + ("clock_inverters",):
+    for key in buffer_lists:
         for name in lists[key]:
             if name not in reasons:
                 continue
