@@ -16,8 +16,7 @@ proc even_clock_tree {slew skew} {
 
 # Extracted parasitics of some nets, from a detailed route of the whole block
 # that is then taken back with its wires. Couplings are written as capacitance
-# to ground: read back, a coupling to a net outside the file left that net
-# with a few stray nodes and a slew of 340 ps where its estimate gave 112.
+# to ground, since a coupling would name a node of a net outside the file.
 proc trial_route_parasitics {nets rules spef drc_file} {
   begin_trial
   detailed_route -output_drc $drc_file -verbose 0 -no_timing
