@@ -55,7 +55,11 @@ if {$step eq "global"} {
   route_in_detail $out/route_drc.rpt
 
   # Repair on extracted wires, in ps
-  set setup_margin 5
+  #
+  # Setup aims at 30 ps. No release may read less than release 1.0's +31.1 ps
+  # at sign-off, and sign-off read 7 to 9 ps above the finished layout on
+  # layouts 21 and 22, whose worst paths cross between gate groups of a lane.
+  set setup_margin 30
   set hold_margin 3
   # The rounds mix setup and hold, so the delay cells stay barred and hold
   # is padded with BUFx2 and BUFx4 here.
