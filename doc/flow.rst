@@ -57,13 +57,13 @@ Detailed placement
     Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
 
 Clock tree
-    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values and without looking at the data paths, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values and without looking at the data paths, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) sizes every buffer and gate of the core tree to the smallest size that keeps its net within the 55 ps slew aim (leaves first, twice), evens the tree out again, sizes each clock gate so that its registers arrive with its unit's ungated registers, and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, setup first and hold after it, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
 
 Global route
-    Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack, strengthens weak drivers of long nets, repairs on the global routes (late long nets may get a rule that keeps the next tracks free) and the scan-enable tree, strengthens weak drivers again, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
+    Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack. A trial detailed route of the whole block, taken back afterwards, gives the clock nets their extracted parasitics (``route/global/clock.spef``), and from then on the stage times the clock nets on those and estimates the signal nets alone. It repairs the scan-enable tree first, strengthens weak drivers of long nets, repairs on the global routes (late long nets may get a rule that keeps the next tracks free), strengthens weak drivers again, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
 
 Detailed route with repair
-    Routes, repairs timing on extracted wires, runs the router's checker over the whole die, and fails on an unrouted net. The detailed router and the repair's routing run without the router's timing mode, which would give late nets free neighbouring tracks that no estimate before routing sees. Whatever late nets get must come from the global route, where the estimate sees it. The database is saved before extraction, which would drop the router's patches.
+    Routes, repairs timing on extracted wires with a setup aim of 30 ps (no release may read less than release 1.0's +31.1 ps at sign-off) and a hold aim of 3 ps, runs the router's checker over the whole die, and fails on an unrouted net. The detailed router and the repair's routing run without the router's timing mode, which would give late nets free neighbouring tracks that no estimate before routing sees. Whatever late nets get must come from the global route, where the estimate sees it. The database is saved before extraction, which would drop the router's patches.
 
     A driver on a path within 100 ps of failing setup must keep its Liberty drive resistance times its wire capacitance under 29 ps. Such a net's wire picks up up to 36% more capacitance in a crowded stretch than the layer values give, and this keeps the error that one net adds to a path under 7.5 ps, half the layer RC limit (the derivation is in ``flow/backend_setup.tcl``). The clock tree and global-route stages resize a driver that breaks the rule to the weakest size of its kind and threshold that keeps to it, or put a buffer beside it where no size does, and every stage from the tree on reports the drivers still over (``weak_drivers_over``).
 
@@ -134,6 +134,8 @@ Target                 Runs
 ``hold-report``        Hold buffers of one stage's database by class; fails on a hold buffer whose master
                        is not on the set-up's hold list
 ``own-checks``         The project's own sign-off checks on ``build/$(OWN_STAGE)``, final by default
+``power-groups``       Workload power at TT by group (sequential, combinational, clock network, macros)
+                       and the clock network by cell, on ``build/$(OWN_STAGE)``
 ``rc-fit``             The wire model ``flow/layer_rc.tcl`` from the runs that ``flow/fit.mk`` names
 ``rc-fit-check``       The same fit into ``build/fit/``, which must equal the committed wire model
 ``rc-fit-table``       A routed run's net table from ``own-rc``, packed into ``flow/fit/`` as
@@ -145,7 +147,8 @@ Target                 Runs
 ``ci``                 Lint, the model's tests, sign-off's function checks, the contribution limit run,
                        ``rc-fit-check``, ``place`` with both checks above, ``equiv`` and sign-off's early
                        check of the placed DEF
-``signoff``            ``final``, the bump feed points, the whole sign-off command and ``own-checks``
+``signoff``            ``final``, the bump feed points, the whole sign-off command, ``power-groups`` and
+                       ``own-checks``
 ``readme-picture``     The floorplan picture of the final DEF into ``doc/layout.png``
 =====================  ==================================================================================
 
@@ -160,7 +163,7 @@ For each corner (SS, TT, FF) the generator merges the fifteen NLDM libraries of 
 
 The tracks of M1 to M7 come from the platform's track file, because its offsets, not the LEF's, put the M4 tracks through the SRAM pins. Each layer's pitch is held to the LEF (except M2, which runs several offsets within one row pitch), and every SRAM signal pin must lie on M4, centred on an M4 track. M8 and M9 get no tracks. ``tech.tcl`` sets the signal layers to M2 to M7 and the SRAM pin layer to M4. The pin layers are the signal layers from M4 up, sorted by their direction in the LEF, so M4 and M6 are horizontal and M5 and M7 vertical. M2 and M3 carry the cells' own pin access, which is why no port goes below M4. ``pins.tcl`` reads both lists, and the lowest layer of each direction (M4 and M5) serves single pins such as the scan ports. The stage scripts set clock nets to M4 to M7 themselves.
 
-The lists below come from ``make tech`` at commit 91c7ec8. Each line of ``cells/dont_use_reasons.tsv`` gives a barred cell with its reason, and a cell barred for two reasons carries the first. ``cells/dont_use_rules.tsv`` and ``summary.json`` give every rule's reason with its count of cells.
+The lists below come from ``make tech`` at commit eaad793. Each line of ``cells/dont_use_reasons.tsv`` gives a barred cell with its reason, and a cell barred for two reasons carries the first. ``cells/dont_use_rules.tsv`` and ``summary.json`` give every rule's reason with its count of cells.
 
 ==================  =======  ==========================================================  ====================================
 List                Entries  Holds                                                       Read by
@@ -170,7 +173,10 @@ Clock buffers       4        BUFx8, BUFx12, BUFx12f, BUFx16f (LVT)              
 Clock root buffer   1        BUFx24 (LVT)                                                Clock tree
 Clock-port buffer   1        BUFx12 (LVT)                                                Clock tree
 Port buffer         1        BUFx4 (LVT)                                                 Clock tree
-Clock inverters     6        CKINVDCx5p33 to CKINVDCx20 (LVT)                            no stage
+Clock buffer sizes  7        BUFx4, BUFx6f, BUFx8, BUFx10, BUFx12f, BUFx16f, BUFx24      Clock tree, sizing of the built
+                             (LVT)                                                       core tree
+Clock gate sizes    5        ICGx1 to ICGx5 (LVT)                                        Clock tree, cell models of the own
+                                                                                         simulations
 Hold buffers        4        BUFx2, BUFx4, HB1xp67 and HB3xp67 (RVT)                     Every timing repair from the clock
                                                                                          tree on, the hold report
 Buffers             48       Every cell whose Liberty function is a buffer               Every timing repair from the clock
@@ -183,7 +189,7 @@ Scan twins          18       DFFHQNx1 to x3 and DFFLQNx1 to x3 with SDFH and SDF
                              the same drive, in each flavour                             summary, floorplan check
 ==================  =======  ==========================================================  ====================================
 
-The generator checks that no clock, port or hold buffer is barred, that each of them is a buffer by its Liberty function, and that each tie pin's function is constant. A scan pair is listed only when, at every corner, both cells clock on the same edge and have the same outputs, the twin adds only SE and SI, and it loads D with SE low and SI with SE high. ``make_tech.py`` gives the reason for each clock cell and for the port buffer. For example, the clock list holds the tree's four sizes alone because, offered BUFx4 and BUFx6f as well, the tree builder made 877 tree cells instead of 813 on the release placement, and core setup after the tree fell from +49.6 to +34.9 ps.
+The generator checks that no clock, port or hold buffer is barred, that each of them is a buffer by its Liberty function, and that each tie pin's function is constant. A scan pair is listed only when, at every corner, both cells clock on the same edge and have the same outputs, the twin adds only SE and SI, and it loads D with SE low and SI with SE high. ``make_tech.py`` gives the reason for each clock cell and for the port buffer. For example, the clock list holds the tree's four sizes alone because, offered BUFx4 and BUFx6f as well, the tree builder made 877 tree cells instead of 813 on the release placement, and core setup after the tree fell from +49.6 to +34.9 ps. The smaller sizes serve instead once the tree is built: the clock tree stage gives every buffer and gate of the core tree the smallest size of the two size lists that keeps its net within the 55 ps slew aim, and then sizes each gate so that its registers arrive with its unit's ungated ones. The host tree keeps the builder's sizes, because the host bus's input delays count from its registers and every ps below its clock gate comes off the path into that gate (run record Clock network).
 
 ==============================================  =====  ============================================================
 Cells                                           Count  Reason, as the generator writes it
@@ -277,7 +283,7 @@ Clocks and scan outputs of equivalence      ``Makefile``
 Refitting the wire model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by synthesis, every layout stage and the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. The fit reads one table a run, with the length of every routed net on each layer, its vias on each cut layer and its extracted resistance and capacitance. The measure step of ``make own-rc`` (``flow/rc_correlation.tcl``) writes that table as ``build/own/rc/nets.tsv``. The tables of the fit are committed in ``flow/fit/``, compressed, and ``FIT_RUNS`` in ``flow/fit.mk`` names the runs. This block's model comes from layout-13, layout-14 and layout-15.
+``flow/layer_rc.tcl`` is generated by ``flow/tech/layer_rc.py`` and read by synthesis, every layout stage and the layer RC check. Its values hold for this block's wiring and must be fitted again on the new block's routed runs. The fit reads one table a run, with the length of every routed net on each layer, its vias on each cut layer and its extracted resistance and capacitance. The measure step of ``make own-rc`` (``flow/rc_correlation.tcl``) writes that table as ``build/own/rc/nets.tsv``. The tables of the fit are committed in ``flow/fit/``, compressed, and ``FIT_RUNS`` in ``flow/fit.mk`` names the runs. This block's model comes from layout-21 and layout-22, the two runs of the release 1.2 flow before the refit. The tables of layouts 13 to 15, which gave the release 1.1 model, stay in the folder.
 
 A new block runs the fit as follows.
 
@@ -288,7 +294,7 @@ A new block runs the fit as follows.
 
 The fit pools every routed signal net of at least 1 um from all runs. It gives per-layer resistance and capacitance on M2 to M7, via resistance on V1 to V6, and the signal and clock wire values. Capacitance is fitted on wire length alone, since the estimates give vias no capacitance and the layer values must carry it. The fit fails when a run has less than 1,000 um of signal wire on a layer or any wire outside the signal layers.
 
-Before the values are taken, the header of the new model should be read. It lists each run's own values beside the pooled ones, and a layer whose runs disagree by several percent can land on either side of the 5% limit on the next layout. M2 and M3 are the usual cases, because the short pin-access wires that they carry vary from one placement to the next. With a separate term for via capacitance, as the fit had until release 1.0, M2 moved from 0.153 to 0.172 fF/um between layouts 13 to 16 of one flow. On length alone every layer of those four layouts lies within 4.0% of the pooled value. The runs must also come from the flow as it will be used. Turning the router's timing mode off moved M6 by 7.5%, and after the don't-use change the old model's M2 value read +10.0% against extraction on layout-12. The values are taken only when a layout outside the fit passes the per-layer half of ``make own-rc``. On this block the values fitted on layouts 13 to 15 passed it on the release 1.1 layout (run record Layer RC: the path half).
+Before the values are taken, the header of the new model should be read. It lists each run's own values beside the pooled ones, and a layer whose runs disagree by several percent can land on either side of the 5% limit on the next layout. M2 and M3 are the usual cases, because the short pin-access wires that they carry vary from one placement to the next. With a separate term for via capacitance, as the fit had until release 1.0, M2 moved from 0.153 to 0.172 fF/um between layouts 13 to 16 of one flow. On length alone every layer of those four layouts lies within 4.0% of the pooled value. The runs must also come from the flow as it will be used. Turning the router's timing mode off moved M6 by 7.5%, and after the don't-use change the old model's M2 value read +10.0% against extraction on layout-12. The values are taken only when a layout outside the fit passes the per-layer half of ``make own-rc``. On this block the values fitted on layouts 13 to 15 passed it on the release 1.1 layout, and failed on M6 (-5.1%) on layout-22 once the clock tree was sized, because the sized tree's wiring crowds M6. The values fitted on layouts 21 and 22 passed it on layouts 23 and 24 and on the release 1.2 layout (run records Layer RC: the path half and Wire beside the clock).
 
 Flow results
 ------------

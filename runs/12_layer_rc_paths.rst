@@ -56,4 +56,18 @@ With the rule in place the data nets behind the outliers shrank to shares of a f
 
 The per-layer half failed on the new netlist with the old values (M2 +10.4% and M7 -5.8% on layout-14) and after each refit that kept a via term (layout-15: M2 -5.5%, M3 +6.2%; layout-16: M2 -8.2%). Between layouts 13 to 16 the M2 value of that fit moved from 0.153 to 0.172 fF/um, because short pin-access wires and their vias rise together and the two terms trade. The estimate gives vias no capacitance at all, so the layer values must carry it. With capacitance fitted on wire length alone, in ``flow/tech/layer_rc.py`` and in the check alike, every layer of layouts 13 to 16 lies within 4.0% of the pooled value, and the release layout, which was not in the fit, within 3.6%. The scatter stays, though. Layout-17 and layout-18, with the clock gates sized (run record Clock-gate branches), read M6 -5.7% and M2 -5.2% against the values of the runs before them, so a layer can still land on either side of the limit from one run of a flow to the next.
 
-The path half stays open after five attempts, and it is listed in ``signoff/pending`` with the release 1.1 figure. The runs were made in build folders of their own. Layout-8 came from a working tree of 9a9da5e with the router and clock tree changes that landed in faef232 and 63f3230, but without the global-route repair of the scan-enable tree; the others from the commits that the runs table names.
+**Attempt 6: the clock's own parasitics before routing.** The outlier record of release 1.1 put most of the remaining error in the clock. Splitting the ten endpoints furthest apart into shares (the check now does this on every run, not only beyond the limit), the launching and capturing clocks carry -11.8 ps of the -15.1 ps at ``gen_lane[0].u_lane.l1_element_top[2]``, -10.8 of -14.9 ps at ``u_egress.gen_order[0].u_entry_gate.u_icg/ENA`` and -11.7 of -14.6 ps at ``l1_element_top[1]``, and only +1.5 to +3.8 ps at the four lane 1 endpoints, whose differences come from the long repair net. The placement estimate already had clock values of its own, but from global routing on every net was timed with the signal values of its layers. Global routing now routes the whole block in detail as a trial, extracts the clock nets with the flow's rules, writes them to ``build/route/global/clock.spef`` with couplings as capacitance to ground, and takes the trial back with its wires (about 7 s). From then on every estimate of the stage is followed by reading that file, so the clock nets are timed on extracted wires and the estimate covers the signal nets alone. The check times its estimate the same way and fails if a clock net of the block is missing from the file.
+
+The per-layer fit is of signal nets, so a clock change moves it only through the signal wiring. The run record Wire beside the clock measured that on layouts 14 to 18 and release 1.1: 1.3 to 5.1% of a layer's signal wire runs within two tracks of clock wire, and that share explains 2% of layout-17's M6 move and none of layout-18's M2 move. Crowding of the next track explains both, and the M2 move is mostly the single fit trading M2 against M3. Layout-13 has only its net table and was not measured.
+
+==========  ====================================================  ===============  ===========  ======================
+Run         Flow                                                  Paths (ps)       Beyond 15    Worst layer
+==========  ====================================================  ===============  ===========  ======================
+release     release 1.1                                           -18.8 to +16.1   6 of 219     M6 -3.0%
+layout-21   sized core tree, clock parasitics at global routing   -10.8 to +10.7   0 of 208     M6 -4.9%
+layout-22   and the hold list with delay cells                    -9.2 to +10.1    0 of 206     M6 -5.1% (fail)
+==========  ====================================================  ===============  ===========  ======================
+
+The path half is met on both layouts. Among the ten endpoints furthest apart on layout-22 the two clocks together carry -1.7 to 0.0 ps. Its worst difference (+10.1 ps at ``in_ready``) and the others come from single long nets. The per-layer half failed on layout-22 by 0.1 point on M6, as on layout-17: the sized tree brings M6 the crowding that the clock-gate sizing brought it there (0.1833 fF/um extracted against 0.1740 in the model fitted on layouts 13 to 15). The wire model was therefore refitted on the two runs of this flow, layouts 21 and 22, and the release was built with it, so that its layout is not in the fit (run record Release 1.2).
+
+The path half stayed open after five attempts of release 1.1, listed in ``signoff/pending`` with the release 1.1 figure. The runs were made in build folders of their own. Layout-8 came from a working tree of 9a9da5e with the router and clock tree changes that landed in faef232 and 63f3230, but without the global-route repair of the scan-enable tree; the others from the commits that the runs table names.

@@ -28,6 +28,11 @@ layout-17   848cc64   final (GDS)      +28.7   0      +5.2    0         0      9
 layout-18   8b42990   final (GDS)      +16.1   0      +5.6    0         0      10,052  Clock-gate branches
 v1.1        4b5d0cd   final (GDS)      +44.9   0      +5.7    0         0      10,025  Release 1.1
 layout-19   f31e719   final (GDS)      +40.3   0      +7.2    0         0      9,875   Hold list with delay cells
+layout-20   8eb7d17+  final (GDS)      +28.5   0      \-      0         0      \-      Clock network
+layout-21   2a86d19   final (GDS)      +36.1   0      +5.1    0         0      9,981   Clock network
+layout-22   bb17309   final (GDS)      +41.8   0      +6.2    0         0      9,796   Clock network
+layout-23   9bdf975   final (GDS)      +17.0   0      \-      0         0      \-      Release 1.2
+layout-24   eaad793   final (GDS)      +30.5   0      +8.0    0         0      9,820   Release 1.2
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -55,4 +60,10 @@ Notes on the rows:
 * layout-17 adds the clock gates sized to their unit's ungated registers, on the placement of the release 1.1 netlist (setup +65.4 ps placed, +39.2 ps after the clock tree, +20.2 ps at global route, +28.8 ps routed), with 4,083 hold buffers. The sign-off command's slack check read +41.7 ps setup and +5.4 ps hold. Its layer RC check failed on M6 (-5.7%), and its routed nets went into a refit.
 * layout-18 is layout-17's flow refitted on layouts 13 to 15 and 17, from synthesis (setup +89.4 ps placed, +26.6 ps after the clock tree, +22.0 ps at global route, +16.5 ps routed). Its layer RC check failed on M2 (-5.2%). Refitted on five runs with it, the flow overflowed global routing by 2 on its next netlist (62d3af8), and release 1.1 returned to the flow of 1c72302 (Clock-gate branches).
 * v1.1 is the release 1.1 flow, that of 1c72302 (the files of d85a386 and 4b5d0cd are the same), built by ``make signoff`` from a clean checkout of 4b5d0cd (setup +65.4 ps placed, +55.7 ps after the clock tree, +47.6 ps at global route, +45.1 ps routed), with 5,544 hold buffers. The sign-off command gave SIGNOFF PASS with +56.4 ps setup at SS and +6.3 ps hold at FF.
+* layout-19 is the release 1.1 flow with the delay cells HB1xp67 and HB3xp67 on the hold list, on the release 1.1 placement, with 4,651 hold buffers. The sign-off command's slack check read +50.4 ps setup and +7.2 ps hold.
+* layout-20 sizes the whole built tree to the 55 ps slew aim and its gates to their groups, on the release 1.1 placement, from a working tree between 8eb7d17 and 20c6fb1 (setup +65.4 ps placed, +35.8 ps after the clock tree, +24.3 ps at global route, +28.8 ps routed), with 5,591 hold buffers and 2.48 mW in the clock network. The sign-off command's slack check read +30.9 ps setup and +2.9 ps hold, the worst on the host bus into the host clock gate, and its clock check passed. Its flow hold and area figures were not kept.
+* layout-21 keeps the host tree at the builder's sizes and adds the clock parasitics at global routing (setup +44.6 ps after the clock tree, +40.0 ps at global route, +36.4 ps routed), with 5,631 hold buffers. The sign-off command's slack check read +45.4 ps setup and +6.9 ps hold, and the layer RC check passed (paths -10.8 to +10.7 ps, M6 -4.9%). Its routed nets went into the fit of release 1.2.
+* layout-22 adds the hold list with delay cells to layout-21 (setup +45.0 ps after the clock tree, +39.0 ps at global route, +42.0 ps routed), with 4,059 hold buffers. The sign-off command's slack check read +48.7 ps setup and +7.1 ps hold. Its layer RC check failed on M6 (-5.1%) with paths -9.2 to +10.1 ps. Its routed nets went into the fit of release 1.2.
+* layout-23 is layout-22's flow with the wire model refitted on layouts 21 and 22, from synthesis (setup +74.6 ps placed, +21.8 ps after the clock tree, +13.0 ps at global route, +17.4 ps routed), with 4,000 hold buffers. The sign-off command's slack check read +24.4 ps setup and +8.7 ps hold, below release 1.0's +31.1 ps. Its layer RC check passed (paths -8.6 to +9.3 ps, every layer within 3.6%). Its flow hold and area figures were not kept.
+* layout-24 is layout-23 with the repair on extracted wires aiming at 30 ps of setup (+30.6 ps routed, no cell added), with 4,000 hold buffers. The sign-off command's slack check read +36.8 ps setup and +9.0 ps hold, and its layer RC check passed. Layouts 23 and 24 give the stage margins of release 1.2.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
