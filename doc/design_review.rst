@@ -97,9 +97,9 @@ The release run is ``make signoff`` from a clean checkout, recorded under runs/ 
      - Pass. Die 37,645.8 um2.
    * - **C2.** On layout-3 the worst 200 setup paths read up to 31.4 ps faster after extraction than on the global-route estimate (69 of 233 endpoints beyond 15 ps). The detailed router's timing mode gave late nets free neighbouring tracks that no stage before routing sees.
      - Medium
-     - Detailed routing and its repair run without the timing mode, late nets get their layers and repair at global routing, and the wire values are refitted on runs of the new flow. Estimates from the kit's rules and a tighter slew target at global routing were tried and not taken (Layer RC: the path half).
+     - Detailed routing and its repair run without the timing mode, late nets get their layers and repair at global routing, and the wire values are refitted on runs of the new flow. From global routing on, the clock nets are timed on their own extracted wires from a trial route. Estimates from the kit's rules and a tighter slew target at global routing were tried and not taken (Layer RC: the path half).
      - The project's layer RC check on the release layout, whose nets were not in the fit.
-     - Open. Per layer within 2.1%. Paths -12.2 to +20.4 ps, 10 of 209 endpoints beyond 15 ps, listed in ``signoff/pending``.
+     - Pass in release 1.2. Per layer within 3.6%. Paths -8.7 to +9.3 ps, 0 of 207 endpoints beyond 15 ps (release 1.0: -12.2 to +20.4 ps, 10 of 209 beyond).
    * - **C3.** Layout-3 had 9,181 hold buffers among 62,213 placed cells, 4,621 of them on scan inputs, because the chains were stitched by location across clock-gate branches. In layout-5, 8,034 of 15,217 chain links crossed from one gate's flops to another's.
      - Medium
      - The flops behind one clock gate stay together in a chain, still 16 core and 2 host chains of equal length. The floorplan and scan check fails when a chain returns to a gate it has left.

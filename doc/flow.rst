@@ -299,62 +299,62 @@ Before the values are taken, the header of the new model should be read. It list
 Flow results
 ------------
 
-The figures below come from the release 1.1 run, ``make signoff`` from a clean checkout, recorded as Release 1.1 under runs/. The release 1.0 figures are in the run record Release 1.0.
+The figures below come from the release 1.2 run, ``make signoff`` from a clean checkout, recorded as Release 1.2 under runs/. The figures of earlier releases are in their run records.
 
 Layer RC
 ~~~~~~~~
 
-The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-13, layout-14 and layout-15, three runs of this flow's netlist, whose tables are in ``flow/fit/``. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with via resistance but no via capacitance, as the estimate has none, and compares the layer values with those in use.
+The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-21 and layout-22, two runs of this flow, whose tables are in ``flow/fit/``. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with via resistance but no via capacitance, as the estimate has none, and compares the layer values with those in use.
 
 =====  ==============  ==============  =======  ==============  ==============  =======
 Layer  R before route  R extracted     Diff     C before route  C extracted     Diff
        (ohm/um)        (ohm/um)                 (fF/um)         (fF/um)
 =====  ==============  ==============  =======  ==============  ==============  =======
-M2     29.70           29.68           +0.1%    0.1790          0.1767          +1.3%
-M3     31.30           31.28           +0.1%    0.1680          0.1702          -1.3%
-M4     18.00           18.03           -0.2%    0.1700          0.1690          +0.6%
-M5     19.00           19.00           +0.0%    0.1590          0.1578          +0.7%
-M6     11.90           11.88           +0.2%    0.1740          0.1794          -3.0%
-M7     12.50           12.51           -0.1%    0.1560          0.1506          +3.6%
+M2     29.70           29.68           +0.1%    0.1740          0.1731          +0.5%
+M3     31.30           31.28           +0.1%    0.1690          0.1660          +1.8%
+M4     18.00           18.03           -0.2%    0.1710          0.1689          +1.2%
+M5     19.00           19.00           +0.0%    0.1580          0.1598          -1.1%
+M6     11.90           11.88           +0.2%    0.1830          0.1766          +3.6%
+M7     12.50           12.51           -0.1%    0.1540          0.1520          +1.3%
 =====  ==============  ==============  =======  ==============  ==============  =======
 
 Every layer is within the 5% limit. The via resistances agree within 1.8%. M1 carries no routed signal wire and is not judged.
 
-For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, then on its extraction. Over the worst 200 setup endpoints of each view (219 in all) the estimate less the extracted slack runs from -18.8 to +16.1 ps, with a mean of -3.3 ps, and 6 endpoints lie beyond the 15 ps limit, so this half is not met. The n-th worst slacks of the two views agree within -5.6 to +2.5 ps. The check splits each outlier's difference into shares along the path that bounds it (``build/own/rc/outlier_nets.tsv``). The endpoints in lane 1 share a 68 um repair net that runs on M2 to M7, whose wire delay the estimate puts elsewhere (+12.0 ps on the upper three, -6.9 ps and -23.8 ps from the slower edge on the lower two), and the launching clock of ``gen_lane[0].u_lane.l1_element_top[2]`` arrives 26.3 ps earlier when extracted, which the capture side cancels only by 14.5 ps.
+For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, with the clock nets on the parasitics that the flow's global routing extracted for them (``build/route/global/clock.spef``), then on its extraction. Over the worst 200 setup endpoints of each view (207 in all) the estimate less the extracted slack runs from -8.7 to +9.3 ps, with a mean of -0.1 ps, so no endpoint lies beyond the 15 ps limit. The n-th worst slacks of the two views agree within -2.0 to +2.1 ps. The check splits the ten differences furthest apart into shares along the path that bounds each (``build/own/rc/outlier_nets.tsv``). The launching and capturing clocks together carry -0.8 to +1.4 ps of them, and the rest comes from single nets.
 
-==================================================  ==============  ==============  ==========
-Endpoint                                            Estimate (ps)   Extracted (ps)  Difference
-==================================================  ==============  ==============  ==========
-``gen_lane[1].u_lane.l3_bin1[59]$_DFF_P_/D``        86.4            105.3           -18.8
-``gen_lane[1].u_lane.l3_bin1[60]$_DFF_P_/D``        78.2            96.7            -18.4
-``gen_lane[1].u_lane.l3_bin2[20]$_DFF_P_/D``        89.4            73.3            +16.1
-``gen_lane[1].u_lane.l3_bin2[39]$_DFF_P_/D``        122.8           107.0           +15.8
-``gen_lane[1].u_lane.l3_bin2[21]$_DFF_P_/D``        77.1            61.4            +15.7
-``gen_lane[0].u_lane.l1_element_top[2]$_DFF_P_/D``  79.9            95.0            -15.1
-``gen_lane[0].u_lane.l1_element_top[4]$_DFF_P_/D``  104.0           118.9           -15.0
-``u_egress.gen_order[0].u_entry_gate.u_icg/ENA``    99.9            114.8           -14.9
-``gen_lane[2].u_lane.l3_bin1[40]$_DFF_P_/D``        80.5            95.1            -14.6
-``gen_lane[0].u_lane.l1_element_top[1]$_DFF_P_/D``  96.1            110.6           -14.5
-==================================================  ==============  ==============  ==========
+==============================================================  ==============  ==============  ==========
+Endpoint                                                        Estimate (ps)   Extracted (ps)  Difference
+==============================================================  ==============  ==============  ==========
+``u_tracker.alloc_q[6]$_DFFE_PP_/D``                            85.6            76.3            +9.3
+``gen_lane[0].u_lane.l3_bin2[49]$_DFF_P_/D``                    46.9            55.6            -8.7
+``u_finalizer.g_pipe[1].u_final_pipe.magnitude_count[0]$_DFF``  61.1            53.2            +7.9
+``u_tracker.alloc_q[7]$_DFFE_PP_/D``                            74.1            66.6            +7.5
+``gen_lane[0].u_lane.l3_bin2[21]$_DFF_P_/D``                    77.3            84.6            -7.4
+``gen_lane[0].u_lane.l2_slice_top[35]$_DFF_P_/D``               90.2            82.9            +7.3
+``gen_lane[1].u_lane.l3_bin2[40]$_DFF_P_/D``                    59.8            66.9            -7.1
+``gen_lane[3].u_lane.l3_bin0[58]$_DFF_P_/D``                    89.6            82.7            +7.0
+``gen_lane[3].u_lane.l3_bin0[60]$_DFF_P_/D``                    54.7            47.9            +6.8
+``gen_lane[3].u_lane.l3_bin0[59]$_DFF_P_/D``                    61.6            54.9            +6.7
+==============================================================  ==============  ==============  ==========
 
-The attempts at the path half and their figures are in the run record Layer RC: the path half. It stays in ``signoff/pending``.
+The attempts at the path half and their figures are in the run record Layer RC: the path half.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in layout-15 and layout-16, two runs of this flow, rounded up to 5 ps. The falls were 37.2 ps from placement, 4.0 ps from the clock tree and 0.3 ps from routing. ``make own-margins`` compares the release run's stages with the sign-off command's setup slack (func at SS, +56.4 ps).
+Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in layout-23 and layout-24, two runs of this flow, rounded up to 5 ps. The falls were 61.6 ps from placement (to global routing, where the tree and its repair have taken their share), 8.8 ps from the clock tree and 0.4 ps from routing. ``make own-margins`` compares the release run's stages with the sign-off command's setup slack (func at SS, +36.8 ps).
 
 ===========  ===========  ================  ======================  =======
 Stage        Margin (ps)  Stage slack (ps)  Fall to sign-off (ps)   Verdict
 ===========  ===========  ================  ======================  =======
-Placement    55           +65.4             9.0                     pass
-Clock tree   20           +55.7             -0.7                    pass
-Routing      20           +45.1             -11.3                   pass
+Placement    80           +74.6             37.8                    pass
+Clock tree   25           +21.8             -15.0                   pass
+Routing      20           +30.6             -6.2                    pass
 ===========  ===========  ================  ======================  =======
 
-A negative fall is a gain. Sign-off reads better than the flow's own final stage (+44.9 ps), because the flow times both corners in one session with its own extraction.
+A negative fall is a gain. Sign-off reads better than the flow's own final stage (+30.5 ps), because the flow times both corners in one session with its own extraction.
 
 SRAM power
 ~~~~~~~~~~
 
-The ten SRAMs (four ``fakeram_256x128``, six ``fakeram_256x64``) have Liberty views for the typical corner only, so every power, drop and SRAM timing figure is an estimate. On the workload their Liberty power is 2.82 to 2.91 mW each, almost all of it clock pin power, 28.55 mW for the ten in the sign-off command's power report. The specification adds 3 mW to each (30 mW for the ten), which gives 58.55 mW of SRAM power and 74.78 mW for the block. The own IR run simulates the same workload on the routed netlist and uses 28.43 mW of SRAM Liberty power, the same 30 mW of allowance and 16.37 mW of standard cells, 74.80 mW in all. At the worst bump offset it reads 2.06% on VDD and 1.87% on VSS, against the 3% limit.
+The ten SRAMs (four ``fakeram_256x128``, six ``fakeram_256x64``) have Liberty views for the typical corner only, so every power, drop and SRAM timing figure is an estimate. On the workload their Liberty power, almost all of it clock pin power, is 28.60 mW for the ten in the sign-off command's power report. The specification adds 3 mW to each (30 mW for the ten), which gives 58.60 mW of SRAM power and 74.16 mW for the block. The own IR run simulates the same workload on the routed netlist and uses 28.46 mW of SRAM Liberty power, the same 30 mW of allowance and 15.69 mW of standard cells, 74.15 mW in all. At the worst bump offset it reads 2.04% on VDD and 1.89% on VSS, against the 3% limit.

@@ -33,6 +33,7 @@ layout-21   2a86d19   final (GDS)      +36.1   0      +5.1    0         0      9
 layout-22   bb17309   final (GDS)      +41.8   0      +6.2    0         0      9,796   Clock network
 layout-23   9bdf975   final (GDS)      +17.0   0      \-      0         0      \-      Release 1.2
 layout-24   eaad793   final (GDS)      +30.5   0      +8.0    0         0      9,820   Release 1.2
+v1.2        bbbdeb5   final (GDS)      +30.5   0      +8.0    0         0      9,820   Release 1.2
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -66,4 +67,5 @@ Notes on the rows:
 * layout-22 adds the hold list with delay cells to layout-21 (setup +45.0 ps after the clock tree, +39.0 ps at global route, +42.0 ps routed), with 4,059 hold buffers. The sign-off command's slack check read +48.7 ps setup and +7.1 ps hold. Its layer RC check failed on M6 (-5.1%) with paths -9.2 to +10.1 ps. Its routed nets went into the fit of release 1.2.
 * layout-23 is layout-22's flow with the wire model refitted on layouts 21 and 22, from synthesis (setup +74.6 ps placed, +21.8 ps after the clock tree, +13.0 ps at global route, +17.4 ps routed), with 4,000 hold buffers. The sign-off command's slack check read +24.4 ps setup and +8.7 ps hold, below release 1.0's +31.1 ps. Its layer RC check passed (paths -8.6 to +9.3 ps, every layer within 3.6%). Its flow hold and area figures were not kept.
 * layout-24 is layout-23 with the repair on extracted wires aiming at 30 ps of setup (+30.6 ps routed, no cell added), with 4,000 hold buffers. The sign-off command's slack check read +36.8 ps setup and +9.0 ps hold, and its layer RC check passed. Layouts 23 and 24 give the stage margins of release 1.2.
+* v1.2 is layout-24's flow built by ``make signoff`` from a clean checkout of bbbdeb5; its DEF is identical (sha256 776adceaa1e4). The sign-off command gave SIGNOFF PASS with +36.8 ps setup at SS and +9.0 ps hold at FF, and every own check passed.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

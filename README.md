@@ -6,35 +6,52 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Not signed off.** Release 1.1 gives SIGNOFF PASS from a clean checkout, and every project check passes on it but one: the path half of the layer RC result, which stays open in `signoff/pending` after five attempts, so `make signoff` ends in that failure. The figures below come from the release 1.1 run alone: `make signoff` in a clean checkout of commit 4b5d0cd, which built the layout with final DEF sha256 1017fab2f44e and gave SIGNOFF PASS with 29 checks passed and the recorded figures compared (run record Release 1.1 under runs/).
+**Signed off.** Release 1.2 gives SIGNOFF PASS from a clean checkout, and every project check passes on it, the layer RC result included. The figures below come from the release 1.2 run alone: `make signoff` in a clean checkout of commit bbbdeb5, which built the layout with final DEF sha256 776adceaa1e4 and gave SIGNOFF PASS with 29 checks passed, the lock and the recorded figures compared, and 7 of 7 own checks passed (run record Release 1.2 under runs/).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | setup slack +56.4 ps (worst of both clocks) | met |
-| Host clock at SS | 1.1 GHz (909 ps), uncertainty 27 ps | within the +56.4 ps above (+63.8 ps by the flow) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +6.3 ps at FF | met |
-| Scan shift | 100 MHz, 16 core and 2 host chains | setup +729.4 ps, hold +6.3 ps; all 18 chains flushed | met |
+| Core clock at SS (0.63 V, 100 C) | 1.0 GHz, setup uncertainty 30 ps | setup slack +36.8 ps (worst of both clocks) | met |
+| Host clock at SS | 1.1 GHz (909 ps), uncertainty 27 ps | within the +36.8 ps above (+88.9 ps by the flow) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +9.0 ps at FF | met |
+| Scan shift | 100 MHz, 16 core and 2 host chains | setup +729.9 ps, hold +9.0 ps; all 18 chains flushed | met |
 | Port budgets, drive and load | per edge, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass | met |
-| Cells | about 50,000 | 46,536 synthesized; 58,252 placed with scan, tree and repair | met |
+| Cells | about 50,000 | 46,378 synthesized; 57,047 placed with scan, tree and repair | met |
 | SRAM macros | 10 | 10 | met |
-| Outline | 1.2:1, north and south long, start at 52% | 212.544 x 177.120 um (37,645.8 um2, within the locked 37,646), final 55.56% | met |
+| Outline | 1.2:1, north and south long, start at 52% | 212.544 x 177.120 um (37,645.8 um2, within the locked 37,646), final 54.99% | met |
 | Layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
-| Vt mix | LVT base, SLVT at most 28% | SLVT 3.42% of cells | met |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.41% at the bump grid (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run, workload) | met, estimate |
+| Vt mix | LVT base, SLVT at most 28% | SLVT 2.42% of cells | met |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.41% at the bump grid (sign-off); 2.04% VDD, 1.89% VSS at the worst offset (own run, workload) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
 | Element latency | at most 8 cycles | RTL assertion holds in every run | met |
 | Layer RC, per layer | within 5% on each signal layer | within 3.6% on M2 to M7, on a layout not in the fit (M1 has no signal wire) | met |
-| Layer RC, worst 200 paths | within 15 ps | -18.8 to +16.1 ps, 6 of 219 endpoints beyond | **open** |
-| Stage margins | each stage's fall within its written margin | place 9.0, clock tree -0.7, route -11.3 ps against 55, 20, 20 ps | met |
+| Layer RC, worst 200 paths | within 15 ps | -8.7 to +9.3 ps, 0 of 207 endpoints beyond | met |
+| Stage margins | each stage's fall within its written margin | place 37.8, clock tree -15.0, route -6.2 ps against 80, 25, 20 ps | met |
 | Coverage | 90% lines and branches | 99.0% lines, 97.7% branches | met |
 | Mutants | 26 of 30, 14 of 20 control | 100%, 100% | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, record compared) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
-Power on the workload is 75.0 mW, of which the SRAMs take 58.6 mW (28.6 mW by Liberty and the specification's 3 mW each). Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates. The remaining path-slack misses come from the clock, whose wires carry about a fifth less capacitance per um than the signal values that the estimate gives them, and from single long nets that the estimate routes on other layers than the router (run record Layer RC: the path half). Hold buffers are 5,544 of the 58,252 placed cells (467.8 um2). Known weaknesses: hold at FF has 6.3 ps left, on host-bus input ports whose budget allows no minimum input delay; the clock-gate groups of a lane arrive 10 to 18 ps apart at SS, more than in release 1.0, and the gate sizing that brought them to 6 to 10 ps (and cut hold buffers between registers from 1,176 to 218) is not in the release (run record Clock-gate branches); the bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or `out_data` while `out_valid` is low.
+Power on the workload is 74.2 mW, of which the SRAMs take 58.6 mW (28.6 mW by Liberty and the specification's 3 mW each). Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates.
+
+Release 1.2 also had aims of its own for the clock network, measured on the same run (`make power-groups` for power at TT on the workload, `make hold-report` for hold buffers):
+
+| Aim | Release 1.1 | Release 1.2 | Status |
+|---|---|---|---|
+| Clock network power at least 20% below release 1.1 | 2.825 mW | 2.546 mW (9.9% below), insertion 282.9 ps and skew 33.8 ps at SS | missed |
+| Every lane's gate-group spread within 10 ps at SS | 10.2 to 18.2 ps | 6.2, 7.9, 5.8 and 10.2 ps | missed in lane 3 by 0.2 ps |
+| Hold buffers between registers under 300 | 1,176 | 929 (most on paths from ports through logic) | missed |
+| Hold buffers under 4,000 in all | 5,544 | 4,000 (285.0 um2) | missed by one |
+| Setup at SS no lower than release 1.0's +31.1 ps | +56.4 ps | +36.8 ps | met |
+| Path half of the layer RC result | -18.8 to +16.1 ps, 6 beyond | -8.7 to +9.3 ps, none beyond | met |
+
+Known weaknesses: within a gated sub-tree single leaves still differ by up to 53 ps at SS, and the worst setup path (lane 0, l1 to l2 gate group) is set by that skew (run record Clock network); the sized tree crowds M6, so the wire model had to be refitted on this flow's runs and a layer can still move by a few percent from one run to the next (run records Wire beside the clock and Layer RC: the path half); the bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or `out_data` while `out_valid` is low.
+
+## Release 1.2
+
+Tag `v1.2` marks one respin of the layout with the RTL and the testbench of release 1.0: the built core clock tree sized to its loads and its clock gates to their groups, the clock nets timed on their own extracted wires from global routing on (attempt 6 at the path half, which meets it), the kit's HB1xp67 and HB3xp67 delay cells as hold buffers for hold repair alone, the wire model refitted on two runs of this flow, the repair on extracted wires aiming at 30 ps of setup, the stage margins derived again, workload power by group (`make power-groups`), and the hand-off views and integration figures of the release layout. The worst paths of the release run are excerpted in `runs/release_1_2_paths.txt`.
 
 ## Release 1.1
 
-Tag `v1.1` marks one respin of the layout with the RTL unchanged: the limit tests (a chunk of 65,535 contributions near the bin bound, the full chunk table and order queue, in `make sim-all` and in CI), the clock tree built without skew on purpose, weak drivers of long near-critical nets resized or buffered, the wire model fitted without a via term on three runs of this flow, the stage margins derived again, the clock cells, hold buffers and pin layers taken from the technology set-up, the don't-use rules with their reasons, the wire model fit rebuilt from committed tables (`make rc-fit`), the outlier record of the layer RC check, and the README's floorplan picture. The tag sits on the commit that adds the release run's record, which changes documents only. The worst paths of the release run are excerpted in `runs/release_1_1_paths.txt`.
+Tag `v1.1` marks one respin of the layout with the RTL unchanged. `make signoff` at the tag gave SIGNOFF PASS with setup +56.4 ps and hold +6.3 ps, with the layer RC path half open (-18.8 to +16.1 ps). It brought the limit tests (a chunk of 65,535 contributions near the bin bound, the full chunk table and order queue, in `make sim-all` and in CI), the clock tree built without skew on purpose, weak drivers of long near-critical nets resized or buffered, the wire model fitted without a via term on three runs of this flow, the stage margins derived again, the clock cells, hold buffers and pin layers taken from the technology set-up, the don't-use rules with their reasons, the wire model fit rebuilt from committed tables (`make rc-fit`), the outlier record of the layer RC check, and the README's floorplan picture. The tag sits on the commit that adds the release run's record, which changes documents only. The worst paths of the release run are excerpted in `runs/release_1_1_paths.txt`.
 
 ## Release 1.0
 
@@ -75,7 +92,8 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make synth` | Synthesized netlist and its summary |
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
-| `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (scan-in, functional, port), with count and area; fails on a hold buffer whose master is not on the set-up's hold list |
+| `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (port, SRAM, register, scan, logic), with count and area; fails on a hold buffer whose master is not on the set-up's hold list |
+| `make power-groups` | Workload power at TT of the final layout by group (registers, logic, clock network, macros), with the clock network by cell |
 | `make rc-fit` | The wire model `flow/layer_rc.tcl` fitted on the routed runs whose tables are in `flow/fit/` (`make rc-fit-check` compares instead of writing) |
 | `make signoff` | The whole flow from a clean build, the sign-off command and the project's own checks |
 | `make readme-picture` | The README's floorplan picture from the final DEF (`PICTURE_TITLE` names the run) |
