@@ -175,7 +175,7 @@ SDC                   ``cyanite_rre_func.sdc``,       Each mode's constraints re
 
 The timing models are written without port drivers, because the clock port's driving cell would otherwise be counted into every arc. Writing each corner in its own session matters, since a model written with several corners loaded takes the slow corner's clock-to-output delays.
 
-Note that the models' setup and hold constraints include the block's own derates (5% OCV and the SRAMs' 10%), while their clock-to-output arcs do not. The chip must therefore put a cell-delay derate of 5% each way (or a larger one of its own) on the block's cell, as the check below does, and no check derate, which would count the block's derate twice on the constraints. Without the derate the outputs come out too early for setup and too late for hold, by about 5% of their clock-to-output time (up to 32 ps at SS, see the table at the end).
+Note that the models' setup and hold constraints include the block's own derates (5% OCV and the SRAMs' 10%), while their clock-to-output arcs do not. The chip must therefore put a cell-delay derate of 5% each way (or a larger one of its own) on the block's cell, as the check below does, and no check derate, which would count the block's derate twice on the constraints. Without the derate the outputs come out too early for setup and too late for hold, by about 5% of their clock-to-output time (up to 28.4 ps at SS, see the table at the end).
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -217,45 +217,45 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from the release layout, layout-11 of the runs table (final DEF sha256 b5d351955193), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.0. Release 1.1 (final DEF sha256 1017fab2f44e) passed the same views check, with every model within 0.82 ps of its in-context port timing. Its sign-off, drop and power figures are in the run record Release 1.1, and the rest of this table was not taken again.
+These figures were taken from the release 1.2 layout, ``v1.2`` of the runs table (final DEF sha256 776adceaa1e4), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.2. The figures of releases 1.0 and 1.1 are in their own run records. No report of the flow or of the sign-off command gives the arrival of ``scan_en`` at the scan enables, so that row comes from a timing query on the release database at SS, with the parasitics of the final stage and the case analysis on ``scan_en`` lifted.
 
 =============================================  ===============================================================
 Figure                                         Release layout
 =============================================  ===============================================================
-Cells placed, standard-cell area               57,432, 9,943 um2
-Setup slack at SS, sign-off                    +31.1 ps (func), +742.1 ps (shift)
-Hold slack, sign-off                           +5.6 ps at FF, +7.4 ps at TT, +7.6 ps at SS
-Setup slack at SS, flow's final stage          clk_core +8.8 ps, clk_host +91.7 ps
-Hold slack at FF, flow's final stage           clk_core +9.3 ps, clk_host +5.2 ps
-Clock insertion at SS, min to max (mean)       clk_core 247 to 272 ps (258), clk_host 204 to 215 ps (207)
-Model minimum period at SS                     clk_core 991.2 ps, clk_host 422.0 ps
-Latest clock-to-output in the models           560.1 ps at SS, 396.1 ps at TT, 310.0 ps at FF
-Signal pins by edge and layer                  West 338 on M4 and 216 on M6, east 300 and 215, north 273 on
+Cells placed, standard-cell area               57,047, 9,820 um2
+Setup slack at SS, sign-off                    +36.8 ps (func), +729.9 ps (shift)
+Hold slack, sign-off                           +9.0 ps at FF, +11.5 ps at TT, +12.7 ps at SS
+Setup slack at SS, flow's final stage          clk_core +30.5 ps, clk_host +88.9 ps
+Hold slack at FF, flow's final stage           clk_core +11.2 ps, clk_host +8.0 ps
+Clock insertion at SS, min to max (mean)       clk_core 264 to 298 ps (283), clk_host 223 to 232 ps (225)
+Model minimum period at SS                     clk_core 969.5 ps, clk_host 455.2 ps
+Latest clock-to-output in the models           556.2 ps at SS, 416.3 ps at TT, 337.7 ps at FF
+Signal pins by edge and layer                  West 334 on M4 and 220 on M6, east 307 and 208, north 273 on
                                                M5 and 273 on M7, south 272 and 272
 Pins check                                     2,159 signal and 2 supply pins, all equal in abstract, DEF
                                                and GDS (2,195 GDS pin shapes)
-Arcs at SS, west edge, model less context      Inputs setup +0.005 ps and hold +0.457 ps, outputs late
-                                               +0.497 ps and early -0.576 ps
-Arcs at SS, east edge                          Inputs setup +0.003 ps and hold -0.003 ps, outputs late
-                                               +0.525 ps and early -0.252 ps
-Arcs at SS, north edge                         Inputs setup -0.005 ps and hold +0.005 ps
-Arcs at SS, south edge                         Outputs late +0.509 ps and early -0.628 ps
-Arcs check at TT and FF, worst                 0.39 ps at TT, 0.35 ps at FF (both outputs)
-Arcs check without derates in the top          Outputs late -28.7 ps and early +27.4 ps at SS
-                                               (``scan_out_core[8]``), -15.9 and +15.0 ps at FF. Inputs
-                                               within 0.46 ps.
-Reset pins, required time at SS                ``rst_core_n`` 767.3 ps in context and 1181.3 ps by the
-                                               model, ``rst_host_n`` 760.6 and 1036.4 ps (not compared)
+Arcs at SS, west edge, model less context      Inputs setup -0.005 ps and hold +0.226 ps, outputs late
+                                               +0.629 ps and early -0.638 ps
+Arcs at SS, east edge                          Inputs setup -0.532 ps and hold +0.003 ps, outputs late
+                                               +0.581 ps and early -0.259 ps
+Arcs at SS, north edge                         Inputs setup +0.005 ps and hold +0.005 ps
+Arcs at SS, south edge                         Outputs late +0.590 ps and early -0.682 ps
+Arcs check at TT and FF, worst                 0.41 ps at TT, 0.38 ps at FF (both outputs)
+Arcs check without derates in the top          Outputs late -28.4 ps (``out_valid``) and early +27.2 ps
+                                               (``scan_out_core[5]``) at SS, -17.2 and +15.1 ps at FF.
+                                               Inputs within 0.53 ps.
+Reset pins, required time at SS                ``rst_core_n`` 755.1 ps in context and 1176.2 ps by the
+                                               model, ``rst_host_n`` 759.1 and 1047.7 ps (not compared)
 Scan chain lengths                             Core 919 (chains 5, 10 and 15) and 918 (the others), host 272
                                                and 272, 15,235 scan flops in all
-``scan_en`` to the scan enables at SS          63 ps to 1.20 ns after the pin (15,432 flop enables)
-SRAM power at TT, workload                     2.82 to 2.91 mW each by Liberty, 28.55 mW for the ten, 58.55 mW
+``scan_en`` to the scan enables at SS          143 ps to 1.24 ns after the pin (15,412 SE pins)
+SRAM power at TT, workload                     2.82 to 2.92 mW each by Liberty, 28.60 mW for the ten, 58.60 mW
                                                with the 3 mW allowances (sign-off)
-Block power at TT, workload                    74.78 mW (sign-off), 74.80 mW (own IR run)
-Bump feed points from the final DEF            VDD 102, VSS 105
-Static drop at the nominal bump grid           1.45% (sign-off). Own run VDD 10.5 mV (1.50%, 50% of the
-                                               limit), VSS 8.3 mV (1.19%)
-Static drop at the worst grid offset           VDD 14.4 mV (2.06%, 69% of the limit) at (45, 10) um, VSS
-                                               13.1 mV (1.87%) at (25, 40) um (own run)
+Block power at TT, workload                    74.16 mW (sign-off), 74.15 mW (own IR run)
+Bump feed points from the final DEF            VDD 102, VSS 120
+Static drop at the nominal bump grid           1.41% (sign-off). Own run VDD 10.5 mV (1.50%, 50% of the
+                                               limit), VSS 6.5 mV (0.92%)
+Static drop at the worst grid offset           VDD 14.3 mV (2.04%, 68% of the limit) at (45, 10) um, VSS
+                                               13.2 mV (1.89%) at (25, 40) um (own run)
 =============================================  ===============================================================
 
