@@ -140,6 +140,7 @@ include flow/backend.mk
 include flow/views.mk
 include signoff/own.mk
 include flow/fit.mk
+include eco/eco1.mk
 
 # continuous integration: the function checks of sign-off, the contribution limit run, the wire
 # model against its runs, the flow through placement with its own checks, equivalence of the
