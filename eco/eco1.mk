@@ -41,3 +41,148 @@ eco1-bench: $(ECO1_SRC)/.done
 
 eco1-xcheck: $(ECO1_SRC)/.done
 	$(ECO1_SIM) xcheck
+
+# Synthesis of the patched RTL, with the release's script and constraints. Its
+# netlist is the ECO level's synthesized netlist.
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST = $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_SYNTH_STAMP := $(call stamp,eco1_synth,eco/eco1_rtl.patch $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_RC),$(call SYNTH_RUN,,))
+
+.PHONY: eco1-synth eco1-equiv
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_SYNTH_DIR)/.done: $(ECO1_SYNTH_STAMP) $(ECO1_SRC)/.done $(TECH_FILES)
+	rm -rf $(ECO1_SYNTH_DIR)/run
+	mkdir -p $(ECO1_SYNTH_DIR)/run
+	printf '%s\n' $(ECO1_RTL) > $(ECO1_SYNTH_DIR)/rtl.f
+	$(call SYNTH_RUN,$(ECO1_SYNTH_DIR)/rtl.f,$(ECO1_SYNTH_DIR)/run) > $(ECO1_SYNTH_DIR)/run/synth.log 2>&1 \
+	  || { tail -20 $(ECO1_SYNTH_DIR)/run/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) --run $(ECO1_SYNTH_DIR)/run --tech $(TECH) --macros $$(( 2 * $(LANES) + 2 )) \
+	  --rtl $(ECO1_RTL) > $(ECO1_SYNTH_DIR)/run/summary.txt
+	cat $(ECO1_SYNTH_DIR)/run/summary.txt
+	rm -rf $(ECO1_SYNTH_DIR)/stages
+	cp -r $(ECO1_SYNTH_DIR)/run/stages $(ECO1_SYNTH_DIR)/stages
+	cmp -s $(ECO1_SYNTH_DIR)/run/$(TOP).v $(ECO1_SYNTH_NETLIST) || cp $(ECO1_SYNTH_DIR)/run/$(TOP).v $(ECO1_SYNTH_NETLIST)
+	touch $@
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/.done ;
+
+# equivalence of that netlist with the patched RTL
+eco1-equiv: $(ECO1_DIR)/equiv/synth.pass
+
+$(ECO1_DIR)/equiv/synth.pass: RTL_FILES = $(ECO1_RTL)
+$(ECO1_DIR)/equiv/synth.pass: $(ECO1_SYNTH_NETLIST) $(TECH_LIBS_SS) tools/equiv.py
+	mkdir -p $(ECO1_DIR)/equiv/reference
+	$(call SYNTH_REFERENCE,$(ECO1_DIR)/equiv/reference/full.v,)
+	$(EQUIV_JOB) --work $(ECO1_DIR)/equiv/synth --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
+	  --golden $(ECO1_DIR)/equiv/reference/full.v --findings $(ECO1_DIR)/equiv/reference/full.findings \
+	  --netlist $(ECO1_SYNTH_NETLIST) --stages $(ECO1_SYNTH_DIR)/stages
+	touch $@
+
+# Layout ECO on the release database
+#
+# derive: the points whose logic changed, and the patch that copies the new
+#   logic in (flow/functional_eco/derive_patch.py)
+# edit: the patch applied, dead logic swept, new cells placed with every start
+#   cell locked, their nets repaired and routed incrementally
+# eco: the release's timing ECO on the routed result, which passes it on
+#   unchanged when nothing misses
+# final: fill, final views, parasitics and GDS, as in the release
+ECO1_START = $(FINAL_DIR)/$(TOP)
+ECO1_DERIVE_DIR = $(ECO1_DIR)/derive
+ECO1_EDIT_DIR = $(ECO1_DIR)/edit
+ECO1_ECO_DIR = $(ECO1_DIR)/eco
+ECO1_FINAL_DIR = $(ECO1_DIR)/final
+ECO1_FINAL_VIEWS = $(addprefix $(ECO1_FINAL_DIR)/$(TOP),.def .v .sdc $(foreach corner,$(CLOCK_CORNERS),_$(corner).spef))
+ECO1_DERIVE = $(PYTHON) flow/functional_eco/derive_patch.py
+
+.PHONY: eco1-derive eco1-edit eco1-eco eco1-final eco1-layout
+
+eco1-derive: $(ECO1_DERIVE_DIR)/patch.tcl
+eco1-edit: $(ECO1_EDIT_DIR)/$(TOP).odb
+eco1-eco: $(ECO1_ECO_DIR)/$(TOP).odb
+eco1-final: $(ECO1_FINAL_VIEWS) $(ECO1_FINAL_DIR)/$(TOP).gds $(ECO1_FINAL_DIR)/layout.png \
+  $(foreach corner,$(CLOCK_CORNERS),$(ECO1_FINAL_DIR)/clock_$(corner).txt)
+eco1-layout: eco1-final
+
+# The scan outputs are rewired by the layout, and the scan enable is held low
+# in both netlists, since the new netlist has no chains.
+$(ECO1_DERIVE_DIR)/patch.tcl: $(ECO1_SYNTH_NETLIST) $(ECO1_START).v $(ECO1_START).def \
+  $(call sources,eco1_derive,flow/functional_eco/derive_patch.py) $(TECH)/lib/tt.lib
+	mkdir -p $(ECO1_DERIVE_DIR)
+	$(ECO1_DERIVE) $(foreach lib,tt fakeram_256x128 fakeram_256x64,--liberty $(TECH)/lib/$(lib).lib) \
+	  --start $(ECO1_START).v --def $(ECO1_START).def --new $(ECO1_SYNTH_NETLIST) \
+	  --hold scan_en=0 --ignore-port 'scan_out*' --prefix eco1 \
+	  --tcl $@.new --report $(ECO1_DERIVE_DIR)/patch.txt
+	mv $@.new $@
+
+$(ECO1_EDIT_DIR)/$(TOP).odb: $(ECO1_START).odb $(ECO1_DERIVE_DIR)/patch.tcl \
+  $(call sources,eco1_edit,flow/functional_eco/edit.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+	rm -rf $(ECO1_EDIT_DIR)
+	$(call run_stage,flow/functional_eco/edit.tcl,$<,$(ECO1_EDIT_DIR),edit,ECO_PATCH=$(ECO1_DERIVE_DIR)/patch.tcl)
+	cat $(ECO1_EDIT_DIR)/edit.txt
+
+$(ECO1_ECO_DIR)/$(TOP).odb: $(ECO1_EDIT_DIR)/$(TOP).odb $(call sources,eco1_eco,flow/eco.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+	$(call run_stage,flow/eco.tcl,$<,$(ECO1_ECO_DIR),eco)
+	cat $(ECO1_ECO_DIR)/eco.txt
+
+$(ECO1_FINAL_DIR)/$(TOP).odb: $(ECO1_ECO_DIR)/$(TOP).odb $(call sources,eco1_finish,flow/finish.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+	$(call run_stage,flow/finish.tcl,$<,$(ECO1_FINAL_DIR),finish)
+	cat $(ECO1_FINAL_DIR)/final.txt
+
+$(ECO1_FINAL_VIEWS): $(ECO1_FINAL_DIR)/$(TOP).odb ;
+
+$(ECO1_FINAL_DIR)/clock_%.txt: $(ECO1_FINAL_DIR)/$(TOP).odb $(ECO1_FINAL_DIR)/$(TOP)_%.spef \
+  $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_SPEF=$(ECO1_FINAL_DIR)/$(TOP)_$*.spef CLOCK_REPORT=$@ \
+	  $(STA) flow/clock_report.tcl > $(ECO1_FINAL_DIR)/clock_$*.log 2>&1 || { tail -20 $(ECO1_FINAL_DIR)/clock_$*.log; exit 1; }
+	cat $@
+
+$(ECO1_FINAL_DIR)/$(TOP).gds: $(ECO1_FINAL_DIR)/$(TOP).def $(call sources,merge_gds,flow/merge_gds.py) $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef
+	$(KLAYOUT) -zz -rd design_def=$< -rd out=$@ -rd top=$(TOP) -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef)" -rd gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fakeram_.*' -r flow/merge_gds.py > $(ECO1_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO1_FINAL_DIR)/gds.log; exit 1; }
+	tail -1 $(ECO1_FINAL_DIR)/gds.log
+
+$(ECO1_FINAL_DIR)/layout.png: $(ECO1_FINAL_DIR)/$(TOP).def $(call sources,picture,flow/picture.tcl)
+	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(ECO1_FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO1_FINAL_DIR)/picture.log; exit 1; }
+include eco/eco1_tests.mk
+
+# Sign-off of the ECO level, its own checks and its hand-off views
+#
+# The layer RC and stage margin checks of the block are left out: both judge
+# the estimates of the stages before the final one, which the ECO does not
+# run again, so on the ECO database they would only read the release's stages.
+ECO1_CONFIG = signoff/$(TOP)_eco1.toml
+ECO1_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)_eco1
+ECO1_OWN_CHECKS = own-scan own-vt own-outline own-ir eco1-xcheck
+ECO1_OWN = $(MAKE) --no-print-directory OWN_STAGE=eco1/final OWN_DIR=$(ECO1_DIR)/own \
+  SIGNOFF_REPORT=$(ECO1_SIGNOFF_DIR)/report.json \
+  ACTIVITY_FILES="$(OWN_MODELS) $(ECO1_FINAL_DIR)/$(TOP).v $(ECO1_BENCH)"
+
+# The release layout that the ECO starts from must be the signed-off one.
+RELEASE_DEF_SHA256 = 776adceaa1e496865079b5d23f6e82a4d7b7b4bb2577bcaaeebcfdf39c6ed0ce
+
+.PHONY: eco1-start-check eco1-signoff-run eco1-own-checks eco1-power-groups eco1-views
+
+eco1-start-check: $(FINAL_DIR)/$(TOP).def
+	sum=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$sum" != "$(RELEASE_DEF_SHA256)" ]; then \
+	  echo "eco1: the start layout is not release 1.2's: $< has sha256 $$sum"; exit 1; fi; \
+	echo "eco1: start layout $< is release 1.2's (sha256 $$sum)"
+
+eco1-signoff-run: eco1-sources
+	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 --out $(ECO1_SIGNOFF_DIR)
+
+eco1-own-checks:
+	$(ECO1_OWN) own-checks OWN_CHECKS="$(ECO1_OWN_CHECKS)"
+
+eco1-power-groups:
+	$(ECO1_OWN) power-groups
+
+eco1-views:
+	$(MAKE) --no-print-directory views views-check FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_DIR)/views
