@@ -132,3 +132,78 @@ The release run is ``make signoff`` from a clean checkout, recorded under runs/ 
      - Pass. 74.80 mW used, against sign-off's 74.78 mW. 2.06% VDD and 1.87% VSS at the worst offset.
 
 Two risks were suspected without a failing case, and the specification closes them anyway. Egress takes a chunk's tag and length from a descriptor queued at the last header, not from the chunk entry that a new CONFIG can rewrite. The host bus's 32 sideband flops are ungated, so no sideband change is lost while write valid is low.
+
+ECO 1
+-----
+
+The rule of ECO 1 (Cyanite-RRE interface, Outputs between beats) and Cyanite-RRE ECO 1 plan were read for about ten minutes by a reviewer who had only the requirements, the interface and the plan, and who reported faults with a failing case. Rows E1 to E10 come from that reading, and rows E11 and E12 from working the rule through the reset rules while writing it. Sign-off of the ECO level is the run recorded under runs/ as ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **E1.** The output paths now run from the port registers, ``port_valid`` and the reset synchronizer through the distribution of ``out_valid`` to 513 gates and the port buffers, inside the 570 ps that the east-edge budget leaves. The plan gave no figure. The first derived patch also took an ``out_valid``-equal net at the end of a tracker path for its gates, and the output ports missed setup by 52.5 ps (421 ends) at the flow's timing.
+     - High
+     - The patch reuses the shallowest start net that carries a value, and never a net that feeds an unchanged output's port buffer, so the ``out_valid`` pin's own path takes no new load. Repair may only buffer the patch's nets.
+     - Setup at SS of the ECO level's sign-off, and the flow's timing of the output ends on both databases (run record ECO 1).
+     - Pass at the flow's timing: +30.5 ps at SS after finishing, as in the release. Sign-off in run record ECO 1.
+   * - **E2.** A gate on ``port_valid`` instead of ``out_valid`` shows the stale beat at edge 3 of a reset that falls while a beat is offered, because ``port_valid`` resets only at that edge. Random traffic seldom lines this up.
+     - Medium
+     - A mutant of the gate on ``port_valid`` is among the ECO's mutants, and the mutant runs use ``+test=reset_core``, which resets the core while beats are offered.
+     - ``make eco1-mutants`` (five mutants), in CI.
+     - Pass. Killed at cycle 1723. ``+test=gaps`` alone does not kill it.
+   * - **E3.** The rule claimed to hold in scan shift, where no test can check it, because the scan shift check holds the functional inputs quiet and compares only the scan outputs.
+     - Low
+     - The rule is stated for functional operation. In shift the stream carries no beat and a sink ignores it.
+     - None needed for the rule as now written.
+     - Closed by the wording.
+   * - **E4.** Synthesis may fold the gate into a three-input AND of ``port_data``, ``port_valid`` and ``reset_n``, which loads the reset tree and ``port_valid`` 513 times, and a comparison by random simulation can pick a wrong net.
+     - Medium
+     - The patch takes synthesis's structure as it comes but not its buffers, and the repair buffers the patch's nets by where their loads are. Equivalence is proved afterwards, of the final netlist against the resynthesized one and of that against the patched RTL.
+     - Sign-off's equiv and rtl checks on the ECO level, and ``make eco1-equiv`` in CI.
+     - Pass. 520 cells added (513 gates and 7 for the ``out_valid`` complement) and 16 repair buffers on the patch's nets.
+   * - **E5.** Fill is taken out and laid again while the frozen placement is kept, and the ECO had no targets of its own.
+     - Medium
+     - The frozen table excepts exactly the 432 swept inverters, and the ECO has goals on cells added, removed, resized and moved and nets rerouted, each set from the patch.
+     - Sign-off's frozen and goals checks.
+     - Pass. Fill laid again in the untouched rows is the same as the release's, so only the swept inverters are reported.
+   * - **E6.** The start layout was named by a 12-digit prefix of its hash, which cannot prove that make rebuilt the same layout.
+     - Low
+     - ``make signoff`` compares the full sha256 of the rebuilt release DEF before the ECO starts.
+     - ``make eco1-start-check`` (seen failing with a wrong hash).
+     - Pass in the release run.
+   * - **E7.** The east edge is short and crowded with port cells, and over 513 cells must be legalized there with every start cell locked.
+     - Low
+     - The new cells start at the mean of the pins that they connect to, and fill is taken out first, which leaves the 45% of free sites.
+     - The edit step's legalization and its DRC check.
+     - Pass. Every new cell was placed, with 0 router DRC markers.
+   * - **E8.** A fall of ``rst_core_n`` inside the setup and hold window of an edge moves every edge of the table one later, which a zero-delay simulation cannot produce.
+     - Low
+     - None in the design. The rule follows ``out_valid`` at the same edge whichever edge that is, and the gate's paths are timed by sign-off.
+     - Not simulated. Setup and hold of the output paths in sign-off.
+     - Not covered by a test.
+   * - **E9.** The interface said that the port registers hold "the beat of the second edge" at edge 3, which is wrong when a beat is taken at edge 2 and the next one loaded.
+     - Low
+     - Reworded to what the registers held or loaded at edge 2.
+     - None.
+     - Closed by the wording.
+   * - **E10.** No rule ran the patched bench on the release RTL, so nothing showed that the new check can fail.
+     - Low
+     - ``make eco1-bench-unpatched`` runs it and passes only if the bench fails on the rule's own message.
+     - In CI.
+     - Pass. It fails at core cycle 3 of the first reset.
+   * - **E11.** The rule as first put ("while the core domain is in reset") clashes with the two edges after ``rst_core_n`` falls, at which a beat can still be offered and taken.
+     - Low
+     - The rule is tied to ``out_valid`` only.
+     - Every bench run checks the rule at every edge from the first reset on, reset windows included.
+     - Pass in both simulators.
+   * - **E12.** At power-up the synchronizer has no reset of its own, so ``out_valid``, ``out_data`` and ``out_last`` are unknown until two edges with ``rst_core_n`` low have passed.
+     - Low
+     - The rule holds from the third edge on, which the interface states.
+     - The patched four-state check, from its third core edge.
+     - Pass.

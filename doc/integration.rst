@@ -72,7 +72,9 @@ West          ``scan_in_host``, ``scan_out_host``    clk_host    500 ps     500 
 West          ``scan_en``                            both        500 ps                 470 ps, 382 ps
 ============  =====================================  ==========  =========  ==========  =============
 
-These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
+These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. These minimum delays of 0 are taken against the block's mean clock arrival, so the block closes hold at its ports by itself with hold buffers (the port class holds 2,032 of the 4,000 hold buffers of release 1.2, run record Release 1.2), and a neighbour whose port registers are clocked at that mean arrival may launch and capture at the same edge with no hold margin of its own at these ports. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
+
+Release 1.3 will be the release 1.2 layout with ECO 1, which ANDs ``out_data`` and ``out_last`` with ``out_valid`` inside the block, so that both read 0 at every edge of ``clk_core`` at which ``out_valid`` is low (Cyanite-RRE interface, Egress packets). Release 1.2 does not have this gate, and its ``out_data`` and ``out_last`` may hold an old beat while ``out_valid`` is low. The east-edge budgets are the same in both releases.
 
 ``scan_en`` is held constant by case analysis in both modes (0 in func, 1 in shift), so its budget is nominal and its switching is not timed by the block's sign-off. See `Scan`_ for when it may change.
 
@@ -217,7 +219,7 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from the release 1.2 layout, ``v1.2`` of the runs table (final DEF sha256 776adceaa1e4), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.2. The figures of releases 1.0 and 1.1 are in their own run records. No report of the flow or of the sign-off command gives the arrival of ``scan_en`` at the scan enables, so that row comes from a timing query on the release database at SS, with the parasitics of the final stage and the case analysis on ``scan_en`` lifted.
+These figures were taken from the release 1.2 layout, ``v1.2`` of the runs table (final DEF sha256 776adceaa1e4), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.2. The figures of releases 1.0 and 1.1 are in their own run records. Release 1.3 (ECO 1) has no figures here yet, so nothing in this table describes its east-edge output paths. No report of the flow or of the sign-off command gives the arrival of ``scan_en`` at the scan enables, so that row comes from a timing query on the release database at SS, with the parasitics of the final stage and the case analysis on ``scan_en`` lifted.
 
 =============================================  ===============================================================
 Figure                                         Release layout

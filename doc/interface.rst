@@ -124,6 +124,32 @@ Code    Cause
 0x06    The chunk's last DATA packet was short or long; the header is that packet's
 ======  ==================================================================
 
+Outputs between beats
+~~~~~~~~~~~~~~~~~~~~~
+
+From ECO 1 on (release v1.3), ``out_data`` and ``out_last`` are 0 at every rising edge of ``clk_core`` at which ``out_valid`` is low. This is the value that a sink samples at that edge, and it holds between packets, in gaps inside a packet, after the last beat, through a core reset and after power-up, within the limits given below. A sink, a bus monitor or a four-state simulation of the chip therefore sees 0 and never a stale beat. Release v1.2 does not have this rule. There the two outputs carry no meaning while ``out_valid`` is low. They keep an old beat (``out_last`` stays high after a packet has ended, for example), and ``out_data`` can be unknown in simulation after power-up.
+
+The block ANDs both outputs with ``out_valid`` after its port registers, so the rule follows ``out_valid`` edge for edge, whatever those registers hold. Between edges the outputs settle within their output budget, as before (Cyanite-RRE integration notes, Port budgets).
+
+While ``out_valid`` is high the outputs show the beat unchanged. A beat that is offered and not taken stays on ``out_data`` and ``out_last`` until the edge at which it is taken, as in Streams, and the rule does not touch it. The one case in which the block withdraws a beat that was not taken is a core reset (Resets), and then ``out_data`` and ``out_last`` go to 0 in the same cycle as ``out_valid``.
+
+The rule is tied to ``out_valid``, not to the reset pin. When ``rst_core_n`` falls, a beat can still be offered and taken at the first two edges, and the outputs then carry that beat. From the third edge on ``out_valid`` is low and both outputs are 0. At that third edge the port registers still hold what they held or loaded at the second edge, since they are loaded only at an edge, and it is the gate after them that keeps that beat off the outputs. ``port_last`` has a synchronous reset and the 512 data registers have none, so only the gate can do this at the third edge. When the fall lies within the setup and hold window of the first edge, every edge below moves one later.
+
+==================================================  =====================  ==========================================
+Edge of ``clk_core``                                ``out_valid``          ``out_data`` and ``out_last``
+==================================================  =====================  ==========================================
+1 and 2 after ``rst_core_n`` falls                  As before the reset    The beat where ``out_valid`` is high, and
+                                                                           it can be taken. 0 elsewhere
+From 3 after the fall until ``rst_core_n`` rises    Low                    0
+1 and 2 after ``rst_core_n`` rises                  Low                    0
+From then to the first beat after reset             Low                    0
+First beat after reset                              High                   The header
+==================================================  =====================  ==========================================
+
+At power-up the block's state is unknown until the first core reset has passed the synchronizer, and so are ``out_valid``, ``out_data`` and ``out_last``. With ``rst_core_n`` low when ``clk_core`` starts, the rule holds from the third rising edge on, which is the edge from which ``out_valid`` is low, so a four-state simulation can see X on the three outputs at the first two edges only. When ``rst_core_n`` falls only after the clock has started, the rule holds from the third edge after the fall, as in the table. A host reset does not reach the core domain, and the rule holds through it.
+
+The rule belongs to functional operation, with ``scan_en`` low. While ``scan_en`` is high the port registers are part of the core chains, so ``out_valid``, ``out_data`` and ``out_last`` follow the bits that shift through them, and nothing on the egress stream is a beat. The gate still ANDs the outputs with ``out_valid`` in shift mode, but no test judges the outputs there, and a sink must ignore the stream while ``scan_en`` is high. After shift the registers hold the last pattern, and ``out_valid`` means nothing until a core reset has acted. From that reset on the rule holds as above.
+
 Order of egress packets
 -----------------------
 

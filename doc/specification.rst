@@ -169,6 +169,8 @@ A staging beat is freed when its data beat leaves egress. Ingress holds each dat
 
 The output stage holds two beats. ``out_ready`` drives its load enable directly, without a register, so a beat is taken in the cycle in which ``out_ready`` is seen high (Cyanite-RRE interface, Streams). The path from ``out_ready`` into the output stage's clock gate must meet the east edge budget in front of a gate whose clock arrives earlier than the registers', which makes it one of the tighter port paths.
 
+Release 1.2 drives ``out_data`` and ``out_last`` straight from the port registers, so while ``out_valid`` is low they keep an old beat. From ECO 1 on (release 1.3) both are ANDed with ``out_valid`` after the port registers, which makes them 0 at every edge without a beat, as Cyanite-RRE interface, Egress packets, requires. The port registers, their clock gate and the scan chains are the same in both releases. Cyanite-RRE ECO 1 plan gives the reasons for the gate's place.
+
 A chunk's last packet can be short or long, and the RESULT header may leave before that packet ends, so its header reports only the earlier packets. After the RESULT's last beat egress waits, if it must, until ingress has seen the end of the last packet. It then sends the STATUS with code 0x06 if the packet was short or long, or goes on to the next packet. Any later packet comes from a header that follows that end, so the wait costs nothing. A short last packet has always ended before its RESULT can finish, and only a long one can make egress wait.
 
 Host pass-through
@@ -223,7 +225,7 @@ Clocks, resets and test
 
 The block has two clock domains, ``clk_core`` for the engine and ``clk_host`` for the host pass-through. They are asynchronous and exchange no data, so no signal crosses between them and there is no transfer between clocks for a reset to cut. Neither clock is divided. Periods, uncertainties and port budgets are listed in Cyanite-RRE integration notes, Clocks and Port budgets.
 
-Each reset pin (``rst_core_n``, ``rst_host_n``) goes through a plain two-flop ``rre_reset_sync`` in its domain, so both assertion and release take effect on clock edges. The synchronizer's output is the domain's only reset. It resets the logic synchronously, so every other flop maps to a scan flop, and it also gates the handshake outputs. ``in_ready``, ``out_valid`` and ``hbus_out_side[0]`` are each ANDed after their flop with that output. Since the port gating and the logic's reset come from the same flop, a port closes in the cycle in which the logic behind it enters reset, and the handshake outputs change only in step with their clock. An asynchronous assertion would instead let these outputs fall at any time, inside a running neighbour's setup window. The reset pins' paths into the first synchronizer stage are bounded by set_max_delay, at most 0.9 ns, with the hold check removed, since the pin is asynchronous and the synchronizer resolves it.
+Each reset pin (``rst_core_n``, ``rst_host_n``) goes through a plain two-flop ``rre_reset_sync`` in its domain, so both assertion and release take effect on clock edges. The synchronizer's output is the domain's only reset. It resets the logic synchronously, so every other flop maps to a scan flop, and it also gates the handshake outputs. ``in_ready``, ``out_valid`` and ``hbus_out_side[0]`` are each ANDed after their flop with that output. Since the port gating and the logic's reset come from the same flop, a port closes in the cycle in which the logic behind it enters reset, and the handshake outputs change only in step with their clock. From release 1.3 on, ``out_data`` and ``out_last`` are also ANDed with ``out_valid`` (see Egress), so they read 0 from the same edge on. An asynchronous assertion would instead let these outputs fall at any time, inside a running neighbour's setup window. The reset pins' paths into the first synchronizer stage are bounded by set_max_delay, at most 0.9 ns, with the hold check removed, since the pin is asynchronous and the synchronizer resolves it.
 
 The sequence after ``rst_core_n`` falls between two edges is as follows.
 
@@ -357,4 +359,4 @@ The project's own scripts cover the rest:
 * the IR drop at the bump grid's worst offset,
 * the two flow results and the stage margins.
 
-The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.
+Release 1.3, which is ECO 1 on the release 1.2 layout, will be signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes. The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.

@@ -17,12 +17,13 @@ ECO1_XCHECK = $(ECO1_SRC)/tb/xcheck_tb.sv
 
 eco1-sources: $(ECO1_SRC)/.done
 
-# Each patch must apply exactly, with no fuzz and no offset search beyond its own lines.
+# Each patch must change a file and apply exactly, with no fuzz.
 $(ECO1_SRC)/.done: $(ECO1_STAMP)
 	rm -rf $(ECO1_SRC).new
 	mkdir -p $(ECO1_SRC).new
 	cp -r rtl tb $(ECO1_SRC).new/
 	for patch in $(ECO1_PATCHES); do \
+	  grep -q '^+++ ' $$patch || { echo "eco1: $$patch changes no file"; exit 1; }; \
 	  patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $(ECO1_SRC).new < $$patch \
 	    || { echo "eco1: $$patch does not apply to this checkout"; exit 1; }; \
 	done
