@@ -137,6 +137,10 @@ clean-front:
 # floorplan, placement, clock tree, routing and finishing
 include flow/layout.mk
 include flow/backend.mk
+# The hand-off views are those of release 1.3, the ECO's final layout. Those of
+# release 1.2 come with VIEWS_FROM=$(BUILD)/final VIEWS_DIR=$(BUILD)/views.
+VIEWS_FROM ?= $(BUILD)/eco1/final
+VIEWS_DIR ?= $(BUILD)/eco1/views
 include flow/views.mk
 include signoff/own.mk
 include flow/fit.mk
@@ -213,6 +217,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco1-signoff-run
 	$(MAKE) --no-print-directory eco1-power-groups
 	$(MAKE) --no-print-directory eco1-own-checks
+	$(MAKE) --no-print-directory eco1-slack
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)

@@ -90,7 +90,7 @@ $(ECO1_DIR)/equiv/synth.pass: $(ECO1_SYNTH_NETLIST) $(TECH_LIBS_SS) tools/equiv.
 # eco: the release's timing ECO on the routed result, which passes it on
 #   unchanged when nothing misses
 # final: fill, final views, parasitics and GDS, as in the release
-ECO1_START = $(FINAL_DIR)/$(TOP)
+ECO1_START = $(BUILD)/final/$(TOP)
 ECO1_DERIVE_DIR = $(ECO1_DIR)/derive
 ECO1_EDIT_DIR = $(ECO1_DIR)/edit
 ECO1_ECO_DIR = $(ECO1_DIR)/eco
@@ -185,5 +185,47 @@ eco1-own-checks:
 eco1-power-groups:
 	$(ECO1_OWN) power-groups
 
-eco1-views:
-	$(MAKE) --no-print-directory views views-check FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_DIR)/views
+eco1-views: views views-check
+
+# Endpoint slack of the ECO against the release, from the flow's own timing of
+# both finished databases: the worst change on endpoints that the patch does
+# not touch, and the changed endpoints' slack against their budgets
+ECO1_SLACK_DIR = $(ECO1_DIR)/slack
+ECO1_SLACK = $(BACKEND_ENV) $(STA) flow/functional_eco/endpoint_slack.tcl
+
+.PHONY: eco1-slack
+
+eco1-slack: $(ECO1_SLACK_DIR)/compare.txt
+
+$(ECO1_SLACK_DIR)/release.tsv: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_ss.spef flow/functional_eco/endpoint_slack.tcl
+	mkdir -p $(@D)
+	LAYOUT_IN=$< SLACK_SPEF=$(FINAL_DIR)/$(TOP)_ss.spef SLACK_OUT=$@.new $(ECO1_SLACK) > $(@D)/release.log 2>&1 \
+	  || { tail -20 $(@D)/release.log; exit 1; }
+	mv $@.new $@
+
+$(ECO1_SLACK_DIR)/eco1.tsv: $(ECO1_FINAL_DIR)/$(TOP).odb $(ECO1_FINAL_DIR)/$(TOP)_ss.spef flow/functional_eco/endpoint_slack.tcl
+	mkdir -p $(@D)
+	LAYOUT_IN=$< SLACK_SPEF=$(ECO1_FINAL_DIR)/$(TOP)_ss.spef SLACK_OUT=$@.new $(ECO1_SLACK) > $(@D)/eco1.log 2>&1 \
+	  || { tail -20 $(@D)/eco1.log; exit 1; }
+	mv $@.new $@
+
+$(ECO1_SLACK_DIR)/compare.txt: $(ECO1_SLACK_DIR)/release.tsv $(ECO1_SLACK_DIR)/eco1.tsv $(ECO1_DERIVE_DIR)/patch.tcl \
+  flow/functional_eco/compare_slack.py
+	$(PYTHON) flow/functional_eco/compare_slack.py --before $(ECO1_SLACK_DIR)/release.tsv \
+	  --after $(ECO1_SLACK_DIR)/eco1.tsv --patch-report $(ECO1_DERIVE_DIR)/patch.txt --out $@
+
+# Picture of the patch on the layout, for the run record
+ECO1_PICTURE_DIR = $(ECO1_DIR)/picture
+ECO1_PICTURE_TITLE ?=
+
+.PHONY: eco1-picture
+
+eco1-picture: $(FINAL_DIR)/$(TOP).def $(ECO1_FINAL_DIR)/$(TOP).def flow/floorplan_picture.tcl flow/functional_eco/patch_picture.py
+	mkdir -p $(ECO1_PICTURE_DIR)
+	for layout in release:$(FINAL_DIR) eco1:$(ECO1_FINAL_DIR); do \
+	  LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$${layout#*:}/$(TOP).def PICTURE_TABLE=$(ECO1_PICTURE_DIR)/$${layout%%:*}.tsv \
+	    $(OPENROAD) -exit -no_init -no_splash flow/floorplan_picture.tcl > $(ECO1_PICTURE_DIR)/$${layout%%:*}.log 2>&1 \
+	    || { tail -20 $(ECO1_PICTURE_DIR)/$${layout%%:*}.log; exit 1; }; \
+	done
+	$(PYTHON) flow/functional_eco/patch_picture.py --start $(ECO1_PICTURE_DIR)/release.tsv \
+	  --final $(ECO1_PICTURE_DIR)/eco1.tsv --scale 4 --title "$(ECO1_PICTURE_TITLE)" --out doc/eco1_patch.png

@@ -1,13 +1,15 @@
 # Hand-off views of the final block
 
-VIEWS_DIR = $(BUILD)/views
+# The release's final layout, or an ECO's, as the including makefile sets it
+VIEWS_FROM ?= $(FINAL_DIR)
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl) $(TECH_FILES)
-VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_IN=$(FINAL_DIR)/$(TOP).odb
+VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_IN=$(VIEWS_FROM)/$(TOP).odb
 
 # Warnings of an SDC line that matches nothing
 SDC_UNMATCHED = STA-03[0-9][0-9]|STA-0471|not found
@@ -18,15 +20,15 @@ views: $(VIEW_FILES)
 	$(check_views)
 
 # copies of the final stage
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_FROM)/$(TOP).gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_FROM)/$(TOP).v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP)_%.spef
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_FROM)/$(TOP)_%.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -36,9 +38,9 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP)_%.spef
 # library name, so that the file serves the Liberty of any corner.
 DRIVER_LIBRARY = '/^set_driving_cell/s/ -library [^ ]+//'
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_ss.spef $(SDC_FILES) $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_FROM)/$(TOP).odb $(VIEWS_FROM)/$(TOP)_ss.spef $(SDC_FILES) $(VIEWS_COMMON)
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE_SDC=$< VIEWS_SPEF=$(FINAL_DIR)/$(TOP)_ss.spef \
+	$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_FROM)/$(TOP)_ss.spef \
 	  VIEWS_OUT=$(VIEWS_WORK)/$*.sdc $(STA) flow/views.tcl > $(VIEWS_WORK)/constraints_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/constraints_$*.log; exit 1; }
 	if grep -E '$(SDC_UNMATCHED)' $(VIEWS_WORK)/constraints_$*.log; then \
@@ -52,13 +54,13 @@ $(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # abstract
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).odb $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_FROM)/$(TOP).odb $(VIEWS_COMMON)
 	mkdir -p $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_STEP=abstract VIEWS_OUT=$@ \
 	  $(PNR) flow/views.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 
 # timing model of one corner
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_COMMON)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_FROM)/$(TOP).odb $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_COMMON)
 	$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
 	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEWS_OUT=$@ \
 	  $(STA) flow/views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
@@ -84,13 +86,13 @@ for file in $(VIEW_FILES); do \
   test -s $$file || { echo "views-check: $$file is missing or empty"; exit 1; }; \
 done
 mkdir -p $(VIEWS_CHECK_DIR)
-sed -E $(DRIVER_LIBRARY) $(FINAL_DIR)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_func.sdc \
+sed -E $(DRIVER_LIBRARY) $(VIEWS_FROM)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_func.sdc \
   || { echo "views-check: the func constraints differ from those of the final stage"; exit 1; }
 echo "views check: func constraints equal those of the final stage"
 $(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd top=$(TOP) \
   -r flow/check_gds.py > $(VIEWS_CHECK_DIR)/gds.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
 cat $(VIEWS_CHECK_DIR)/gds.log
-$(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd def_file=$(FINAL_DIR)/$(TOP).def \
+$(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd def_file=$(VIEWS_FROM)/$(TOP).def \
   -rd lyt=$(KIT)/KLayout/asap7.lyt -rd top=$(TOP) -r flow/check_pins.py > $(VIEWS_CHECK_DIR)/pins.log 2>&1 \
   || { grep '^views check:' $(VIEWS_CHECK_DIR)/pins.log | tail -20 || tail -20 $(VIEWS_CHECK_DIR)/pins.log; exit 1; }
 grep '^views check:' $(VIEWS_CHECK_DIR)/pins.log

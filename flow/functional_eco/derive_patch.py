@@ -394,6 +394,8 @@ def main():
             changed.append(key)
     if only_new:
         raise SystemExit(f"derive: points of the new netlist missing from the start: {only_new[:10]}")
+    if not changed:
+        raise SystemExit("derive: no point changed, so the new netlist asks for no patch")
 
     # Where each point is attached in the start design: through the buffers that
     # the layout added, as long as each feeds only the next
