@@ -222,14 +222,15 @@ signoff: final
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)
 
-# The README's picture: the floorplan of the final layout, with the macros outlined, the
-# registers coloured by unit and the wires left out. PICTURE_TITLE names the run.
+# The README's picture: the floorplan of the layout that is handed off (that of the views),
+# with the macros outlined, the registers coloured by unit and the wires left out.
+# PICTURE_TITLE names the run.
 .PHONY: readme-picture
 PICTURE_TITLE ?=
 
-readme-picture: $(FINAL_DIR)/$(TOP).def flow/floorplan_picture.tcl flow/draw_floorplan.py
-	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_TABLE=$(FINAL_DIR)/instances.tsv \
-	  $(OPENROAD) -exit -no_init -no_splash flow/floorplan_picture.tcl > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/floorplan_picture.log; exit 1; }
-	$(PYTHON) flow/draw_floorplan.py --table $(FINAL_DIR)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
+readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_floorplan.py
+	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_TABLE=$(VIEWS_FROM)/instances.tsv \
+	  $(OPENROAD) -exit -no_init -no_splash flow/floorplan_picture.tcl > $(VIEWS_FROM)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(VIEWS_FROM)/floorplan_picture.log; exit 1; }
+	$(PYTHON) flow/draw_floorplan.py --table $(VIEWS_FROM)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
 	  --out doc/layout.png
