@@ -163,7 +163,7 @@ ECO1_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)_eco1
 ECO1_OWN_CHECKS = own-scan own-vt own-outline own-ir eco1-xcheck
 ECO1_OWN = $(MAKE) --no-print-directory OWN_STAGE=eco1/final OWN_DIR=$(ECO1_DIR)/own \
   SIGNOFF_REPORT=$(ECO1_SIGNOFF_DIR)/report.json \
-  ACTIVITY_FILES="$(OWN_MODELS) $(ECO1_FINAL_DIR)/$(TOP).v $(ECO1_BENCH)"
+  ACTIVITY_FILES="$(ECO1_DIR)/own/cells/cells.v $(filter-out $(OWN_CELLS),$(OWN_MODELS)) $(ECO1_FINAL_DIR)/$(TOP).v $(ECO1_BENCH)"
 
 # The release layout that the ECO starts from must be the signed-off one.
 RELEASE_DEF_SHA256 = 776adceaa1e496865079b5d23f6e82a4d7b7b4bb2577bcaaeebcfdf39c6ed0ce
