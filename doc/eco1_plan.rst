@@ -1,7 +1,7 @@
 Cyanite-RRE ECO 1 plan
 ======================
 
-ECO 1 makes ``out_data`` and ``out_last`` read 0 at every rising edge of ``clk_core`` at which ``out_valid`` is low, so that a sink, a bus monitor and the chip's four-state simulation see a known value and never a stale beat. The rule, with its reset, power-up, scan and valid/ready cases, is stated in Cyanite-RRE interface, Egress packets. Nothing else changes: ports, pins, packets, order, throughput, latency, resets, the host bus and scan stay as they are. Release v1.2 does not have the rule. Release v1.3 will be ECO 1 on the release 1.2 database.
+ECO 1 makes ``out_data`` and ``out_last`` read 0 at every rising edge of ``clk_core`` at which ``out_valid`` is low, so that a sink, a bus monitor and the chip's four-state simulation see a known value and never a stale beat. The rule, with its reset, power-up, scan and valid/ready cases, is stated in Cyanite-RRE interface, Egress packets. Nothing else changes: ports, pins, packets, order, throughput, latency, resets, the host bus and scan stay as they are. Release v1.2 does not have the rule. Release v1.3 is ECO 1 on the release 1.2 database.
 
 The RTL, testbench, constraints and flow of release 1.2 are left as they are. The ECO's RTL and test changes are patches that make applies to a copy, and the layout change is a scripted ECO on the release 1.2 routed database.
 
@@ -17,7 +17,7 @@ Patch size
     The patch is 513 gates, one in front of each port buffer, and the buffering of the ``out_valid`` net. The 513 port registers, their clock-gate enables, their D logic and the scan chains do not change. Clearing at the registers would need a zero path into every D input, for reset and for a beat taken with none to follow, and a clock-gate enable that also opens in that second case, so it would touch the registers' inputs and their clock gate.
 
 East-edge output budget
-    The constraints give ``out_data``, ``out_last`` and ``out_valid`` an output delay of 400 ps of the 1000 ps period, which leaves 570 ps inside the block after the 30 ps setup uncertainty (Cyanite-RRE integration notes, Port budgets). The budgets stay as they are. The gate and the distribution of ``out_valid`` add delay to these paths, and ``out_valid``'s own path to its pin also grows, since its net now feeds the gates too. All three must still fit. Setup slack of the east-edge outputs before and after the ECO: (figures: see run record ECO 1).
+    The constraints give ``out_data``, ``out_last`` and ``out_valid`` an output delay of 400 ps of the 1000 ps period, which leaves 570 ps inside the block after the 30 ps setup uncertainty (Cyanite-RRE integration notes, Port budgets). The budgets stay as they are. The gate and the distribution of ``out_valid`` add delay to these paths, and ``out_valid``'s own path to its pin also grows, since its net now feeds the gates too. All three must still fit. The ECO's sign-off reads +137.4 ps of output setup at SS on ``out_data[417]`` (release 1.2's worst output read +147.3 ps, on the host bus), and ``out_valid`` keeps +146.7 ps at the flow's own timing after losing 83.1 ps to the new loads on its registers (run record ECO 1).
 
 Hold at FF
     The outputs' minimum output delay is 0. The gate only adds delay on the output paths, so hold there can only gain.
@@ -57,10 +57,13 @@ File                       Contents
 =========================  ==================================================================================
 ``eco/eco1_rtl.patch``     The gate in ``rre_egress``
 ``eco/eco1_test.patch``    The bench and four-state check changes below
-``eco/eco1.mk``            Make rules, included by the Makefile
+``eco/eco1.mk``            Make rules of the ECO, included by the Makefile
+``eco/eco1_tests.mk``      The patched bench on the release RTL, and the mutant runs
+``eco/eco1_mutants/``      Five mutants of the gate, each a patch on the patched RTL
+``eco/eco1_design.json``   The design file of the patched copy, for the ECO's sign-off
 =========================  ==================================================================================
 
-``make eco1-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco1/src`` and applies each patch with no fuzz. A patch that does not apply exactly stops make with its name, and the copy is made again whenever a release source or a patch changes. ``make eco1-bench`` runs all thirteen bench runs on the patched copy in both simulators, and ``make eco1-xcheck`` runs the four-state check on it. Note that an empty patch applies without complaint, so these rules alone do not show that the test changes are in. The run of the patched bench on the release RTL does.
+``make eco1-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco1/src`` and applies each patch with no fuzz. A patch that does not apply exactly stops make with its name, and the copy is made again whenever a release source or a patch changes. ``make eco1-bench`` runs all thirteen bench runs on the patched copy in both simulators, and ``make eco1-xcheck`` runs the four-state check on it. A patch that changes no file stops make too, and the run of the patched bench on the release RTL shows that the test changes are in.
 
 Tests
 -----
@@ -80,7 +83,7 @@ Mutant without the gate on one      The patched bench fails
 data bit
 ==================================  ==============================================================================
 
-The ECO level's sign-off will run the patched bench on the RTL and the netlists, with its own mutants and gate-level runs. No test checks the rule in shift mode, since the scan shift check holds the functional inputs quiet and compares only the scan outputs.
+The ECO level's sign-off runs the patched bench on the RTL and the netlists, with its own mutants and gate-level runs. No test checks the rule in shift mode, since the scan shift check holds the functional inputs quiet and compares only the scan outputs.
 
 Layout ECO
 ----------
@@ -133,7 +136,7 @@ Key             Value                                                      Reaso
 
 ``logic`` and ``netlist`` are not kept, because the ECO adds gates that change the function, and ``base_layers`` is not kept, because new cells and the fill around them change the base layers. The swept cells are removed start cells, so they stand under ``except`` with that reason.
 
-Open
-----
+Result
+------
 
-The layout steps and the ECO level's configuration are not yet committed. No run of ECO 1 is recorded, so this page holds no figure of it.
+The run record ECO 1 gives the patch (520 cells added, 16 repair buffers, 432 inverters swept), the first derive that missed the output budget and its fix, the sign-off of the ECO level and the endpoint slack against release 1.2.

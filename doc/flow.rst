@@ -83,6 +83,29 @@ Views
 
 ``make place`` and ``make final`` also write a layout picture (``layout.png``) of their DEF with OpenROAD. ``make readme-picture`` draws the README's floorplan picture from the final DEF: macros outlined, registers coloured by unit, other cells grey and no wires (``flow/floorplan_picture.tcl`` lists the instances, ``flow/draw_floorplan.py`` draws them with ImageMagick).
 
+Functional ECO
+--------------
+
+A functional change to a signed-off block is taken as an ECO on its final database, and ECO 1 is the first (Cyanite-RRE ECO 1 plan). The block's RTL, testbench, constraints and stages stay as they are, so make still rebuilds the signed-off database, and an ECO's own make file (``eco/eco1.mk``) applies its RTL and test patches to a copy under ``build/eco1/src`` and runs its stages under ``build/eco1/``. A patch that no longer applies, or that changes no file, stops make.
+
+=====================  ========================================  ================================  ================================
+Stage                  Script                                    Reads                             Writes under ``build/eco1/``
+=====================  ========================================  ================================  ================================
+Synthesis              ``tools/synth.tcl``                       the patched RTL                   ``synth/``
+Derive                 ``flow/functional_eco/derive_patch.py``   start netlist and DEF, new        ``derive/patch.tcl``,
+                                                                 netlist, Liberty                  ``derive/patch.txt``
+Edit                   ``flow/functional_eco/edit.tcl``          start database, patch             ``edit/`` with ``apply/``,
+                                                                                                   ``place/``, ``repair/``
+Timing ECO             ``flow/eco.tcl``                          ``edit/``                         ``eco/``
+Finish, GDS, clocks    the block's                               ``eco/``                          ``final/``
+=====================  ========================================  ================================  ================================
+
+The derive step needs nothing of the change but the two netlists. It simulates both on the same random values of registers, macro outputs and inputs, finds the points (outputs, register, clock-gate and macro inputs) whose values differ, and copies the new netlist's logic behind them down to start nets of equal value, the shallowest first. It stops when no point changed, when a new register has no match by name, or when a point is missing from the start. Random values can pair two nets that differ only on rare inputs, so the ECO's sign-off proves the final netlist equal to the new synthesis (equiv), and CI proves that equal to the patched RTL.
+
+The edit step applies the patch in one session of the router, so that incremental global routing sees every change. It checks each point against the net the patch expects, sweeps only logic that the change leaves without a load, takes fill out, places new cells at the mean of their pins with every start cell locked, repairs limits on the patch's nets with everything else held by dont_touch, and routes again the nets whose pins changed. It saves a database after the patch, the placement, the repair and the routing. The block's timing ECO and finishing steps then run unchanged, and the fill comes back as before in rows without a new cell.
+
+The ECO has its own sign-off configuration (``signoff/cyanite_rre_eco1.toml``) with the block's locked limits and a ``[frozen]`` table against the block's final DEF. ``make eco1-slack`` compares every endpoint's slack on both databases, and ``make eco1-picture`` draws the patch on the layout.
+
 Rebuilds
 --------
 

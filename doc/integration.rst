@@ -74,7 +74,7 @@ West          ``scan_en``                            both        500 ps         
 
 These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. These minimum delays of 0 are taken against the block's mean clock arrival, so the block closes hold at its ports by itself with hold buffers (the port class holds 2,032 of the 4,000 hold buffers of release 1.2, run record Release 1.2), and a neighbour whose port registers are clocked at that mean arrival may launch and capture at the same edge with no hold margin of its own at these ports. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
 
-Release 1.3 will be the release 1.2 layout with ECO 1, which ANDs ``out_data`` and ``out_last`` with ``out_valid`` inside the block, so that both read 0 at every edge of ``clk_core`` at which ``out_valid`` is low (Cyanite-RRE interface, Egress packets). Release 1.2 does not have this gate, and its ``out_data`` and ``out_last`` may hold an old beat while ``out_valid`` is low. The east-edge budgets are the same in both releases.
+Release 1.3 is the release 1.2 layout with ECO 1, which ANDs ``out_data`` and ``out_last`` with ``out_valid`` inside the block, so that both read 0 at every edge of ``clk_core`` at which ``out_valid`` is low (Cyanite-RRE interface, Egress packets). Release 1.2 does not have this gate, and its ``out_data`` and ``out_last`` may hold an old beat while ``out_valid`` is low. The east-edge budgets are the same in both releases.
 
 ``scan_en`` is held constant by case analysis in both modes (0 in func, 1 in shift), so its budget is nominal and its switching is not timed by the block's sign-off. See `Scan`_ for when it may change.
 
@@ -219,7 +219,7 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from the release 1.2 layout, ``v1.2`` of the runs table (final DEF sha256 776adceaa1e4), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.2. The figures of releases 1.0 and 1.1 are in their own run records. Release 1.3 (ECO 1) has no figures here yet, so nothing in this table describes its east-edge output paths. No report of the flow or of the sign-off command gives the arrival of ``scan_en`` at the scan enables, so that row comes from a timing query on the release database at SS, with the parasitics of the final stage and the case analysis on ``scan_en`` lifted.
+These figures were taken from the release 1.2 layout, ``v1.2`` of the runs table (final DEF sha256 776adceaa1e4), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.2. The figures of releases 1.0 and 1.1 are in their own run records. Release 1.3 (ECO 1) is described in the next section. No report of the flow or of the sign-off command gives the arrival of ``scan_en`` at the scan enables, so that row comes from a timing query on the release database at SS, with the parasitics of the final stage and the case analysis on ``scan_en`` lifted.
 
 =============================================  ===============================================================
 Figure                                         Release layout
@@ -261,3 +261,20 @@ Static drop at the worst grid offset           VDD 14.3 mV (2.04%, 68% of the li
                                                13.2 mV (1.89%) at (25, 40) um (own run)
 =============================================  ===============================================================
 
+
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with ECO 1, and ``make views`` builds its views. For chip integration only the timing of the east-edge outputs changes. The pins, the abstract and the constraints are those of release 1.2: the LEF is byte for byte the same file, the pins check finds the same 2,159 signal and 2 supply pins on the same edges and layers, and the functional SDC equals the final stage's as before. The GDS, netlist, parasitics and Liberty change with the 520 gates and 16 buffers that ECO 1 adds and the 432 inverters that it removes (run record ECO 1).
+
+The three outputs of the egress stream now leave through a gate that ``out_valid``'s registers drive, so they arrive later. The arrivals below come from the in-context port timing of each release's views check, measured from the clock edge at ``clk_core``, and each model matched its own in-context timing within the 2 ps tolerance.
+
+==========================  =====================  =====================  =====================  =====================
+Output                      Latest at SS, 1.2      Latest at SS, 1.3      Earliest at FF, 1.2    Earliest at FF, 1.3
+==========================  =====================  =====================  =====================  =====================
+``out_data`` (512 bits)     503.6 ps               737.5 ps               212.6 ps               213.9 ps
+``out_last``                465.2 ps               594.7 ps               222.8 ps               262.9 ps
+``out_valid``               605.2 ps               688.5 ps               228.8 ps               268.3 ps
+==========================  =====================  =====================  =====================  =====================
+
+Sign-off reads +137.4 ps of output setup at SS on ``out_data[417]``, the block's worst output, and every output of the stream still meets its 400 ps output delay. The latest clock-to-output of the models rises from 556.2 to 673.2 ps at SS, 416.3 to 481.2 ps at TT and 337.7 to 376.3 ps at FF. A neighbour that samples the stream must allow for the later arrival within the same budget, and its hold margin only grows. Minimum periods, input timing and every other edge are unchanged, and the arcs check of release 1.3 is worst at 0.68 ps (SS, south outputs), as in release 1.2. Sign-off, power and drop of release 1.3 are in the run record ECO 1: setup +36.8 ps at SS, hold +9.0 ps at FF, 74.29 mW, and 2.06% on VDD at the worst bump offset.

@@ -359,4 +359,4 @@ The project's own scripts cover the rest:
 * the IR drop at the bump grid's worst offset,
 * the two flow results and the stage margins.
 
-Release 1.3, which is ECO 1 on the release 1.2 layout, will be signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes. The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.
+Release 1.3, which is ECO 1 on the release 1.2 layout, is signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes (run record ECO 1). The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.

@@ -170,4 +170,24 @@ Order queue full                             Bench that sends a burst of 4 heade
 Not checked
 -----------
 
-The bench judges no internal state, so a fault in bits of a bin that fall below a result's rounding shows only through rounding. The limit run has one timing pattern (``out_ready`` high, no gaps, four lanes), and other lane counts do not run it. The bench does not judge throughput itself (sign-off's goal does), nor result latency, arbiter fairness or ``out_data`` while ``out_valid`` is low.
+The bench judges no internal state, so a fault in bits of a bin that fall below a result's rounding shows only through rounding. The limit run has one timing pattern (``out_ready`` high, no gaps, four lanes), and other lane counts do not run it. The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness. The release bench does not judge ``out_data`` while ``out_valid`` is low, which only ECO 1 specifies, and ECO 1's patched bench does (next section).
+
+ECO 1
+-----
+
+ECO 1's test patch (``eco/eco1_test.patch``) adds one check to the bench and one to the four-state check, and make applies it to a copy of ``tb/`` under ``build/eco1/src``. The bench itself stays as released.
+
+============================================  =========================================================================
+Test                                          Passes when
+============================================  =========================================================================
+Bench, every run in both simulators           At every ``clk_core`` edge from the first reset on, reset windows
+(``make eco1-bench``)                         included, ``out_data`` and ``out_last`` are exactly 0 wherever
+                                              ``out_valid`` is not 1. The message is ``out_last and out_data not 0
+                                              while out_valid is low``
+Four-state check (``make eco1-xcheck``)       ``out_data`` is known from the third core edge on, as ``out_last`` was
+Patched bench on the release RTL              The ``reset_core`` run fails on the rule's message, at core cycle 3 of the
+(``make eco1-bench-unpatched``)               first reset
+Mutants of the gate (``make eco1-mutants``)   Each of the five fails ``reset_core`` on the rule's message
+============================================  =========================================================================
+
+The five mutants drop the gate on ``out_last``, on data bit 0, 7 or 511, or gate on ``port_valid`` instead of ``out_valid``. The last survives ``+test=gaps`` and is killed only where a reset falls while a beat is offered, which ``reset_core`` does (at cycle 1723). Bit 511 is the hard pick among the data bits, because it is 0 in every header, STATUS beat and padding position. A probe of the release RTL, a copy of the bench that records instead of failing, saw every one of the 512 data bits and ``out_last`` at 1 on some edge without a beat in each of the twelve sign-off runs, so no bit is held at 0 by the traffic. Both rules were seen failing on bad inputs: a mutant that changes nothing fails ``eco1-mutants``, and the patched RTL, a stuck data bit and a broken file list each fail ``eco1-bench-unpatched``. The ECO level's sign-off runs the patched bench on the RTL and on its gate-level netlists, with its own coverage and mutants (30 of 30 and 20 of 20 caught). No test judges the outputs in scan shift, where the rule does not apply.

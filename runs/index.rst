@@ -34,6 +34,8 @@ layout-22   bb17309   final (GDS)      +41.8   0      +6.2    0         0      9
 layout-23   9bdf975   final (GDS)      +17.0   0      \-      0         0      \-      Release 1.2
 layout-24   eaad793   final (GDS)      +30.5   0      +8.0    0         0      9,820   Release 1.2
 v1.2        bbbdeb5   final (GDS)      +30.5   0      +8.0    0         0      9,820   Release 1.2
+eco1-1      a472c04+  final (GDS)      -53.0   \-     +8.0    0         0      \-      ECO 1
+eco1-2      4bb45ac   final (GDS)      +30.5   0      +8.0    0         0      9,863   ECO 1
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -68,4 +70,6 @@ Notes on the rows:
 * layout-23 is layout-22's flow with the wire model refitted on layouts 21 and 22, from synthesis (setup +74.6 ps placed, +21.8 ps after the clock tree, +13.0 ps at global route, +17.4 ps routed), with 4,000 hold buffers. The sign-off command's slack check read +24.4 ps setup and +8.7 ps hold, below release 1.0's +31.1 ps. Its layer RC check passed (paths -8.6 to +9.3 ps, every layer within 3.6%). Its flow hold and area figures were not kept.
 * layout-24 is layout-23 with the repair on extracted wires aiming at 30 ps of setup (+30.6 ps routed, no cell added), with 4,000 hold buffers. The sign-off command's slack check read +36.8 ps setup and +9.0 ps hold, and its layer RC check passed. Layouts 23 and 24 give the stage margins of release 1.2.
 * v1.2 is layout-24's flow built by ``make signoff`` from a clean checkout of bbbdeb5; its DEF is identical (sha256 776adceaa1e4). The sign-off command gave SIGNOFF PASS with +36.8 ps setup at SS and +9.0 ps hold at FF, and every own check passed.
+* eco1-1 is ECO 1 on the release 1.2 final database from a working tree after a472c04, whose patch took the nearest start net of equal value. Its output ports missed setup at the flow's timing (-52.5 ps before the timing ECO step, 421 ends, and -53.0 ps after it). Its TNS and area were not kept. The sign-off command did not run on it.
+* eco1-2 takes the shallowest start net of a value first (520 cells added, 432 swept, 16 repair buffers, 1,053 nets routed again). The sign-off command gave SIGNOFF PASS on it with +36.8 ps setup at SS and +9.0 ps hold at FF, and its record renewed the ECO level's rows of ``runs/signoff.csv``. Running its stages again gave the same final DEF (sha256 ad5cc2f6a267).
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
