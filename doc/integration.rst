@@ -267,7 +267,7 @@ Release 1.3
 
 Release 1.3 is the release 1.2 layout with ECO 1, and ``make views`` builds its views. For chip integration only the timing of the east-edge outputs changes. The pins, the abstract and the constraints are those of release 1.2: the LEF is byte for byte the same file, the pins check finds the same 2,159 signal and 2 supply pins on the same edges and layers, and the functional SDC equals the final stage's as before. The GDS, netlist, parasitics and Liberty change with the 520 gates and 16 buffers that ECO 1 adds and the 432 inverters that it removes (run record ECO 1).
 
-The three outputs of the egress stream now leave through a gate that ``out_valid``'s registers drive, so they arrive later. The arrivals below come from the in-context port timing of each release's views check, measured from the clock edge at ``clk_core``, and each model matched its own in-context timing within the 2 ps tolerance.
+The three outputs of the egress stream now leave through a gate that ``out_valid``'s registers drive, so they arrive later. The figures of this section come from ``make views views-check`` after the release 1.3 run (``make signoff`` from a clean checkout of 066c7ff, run record ECO 1), and those of release 1.2 from its own release run. The arrivals below come from the in-context port timing of each release's views check, measured from the clock edge at ``clk_core``, and each model matched its own in-context timing within the 2 ps tolerance.
 
 ==========================  =====================  =====================  =====================  =====================
 Output                      Latest at SS, 1.2      Latest at SS, 1.3      Earliest at FF, 1.2    Earliest at FF, 1.3

@@ -122,6 +122,22 @@ Hold buffers (um2)               4,000 (285.0)    4,000 (285.0)
 
 The hold buffers are the same 4,000 in the same classes, because the gates only add delay on the output paths. The power of the ECO rises by 0.13 mW, most of it the switching of the new gates and of the registers that feed them.
 
+Release run
+-----------
+
+Release 1.3 was ``make signoff`` in a clean checkout of 066c7ff with an empty build folder and HOME, so the sign-off command compared the lock and the recorded figures at both levels. It took 60 minutes. It rebuilt the release 1.2 layout (final DEF sha256 776adceaa1e4, checked in full before the ECO started) with SIGNOFF PASS for ``cyanite_rre`` and 7 of 7 own checks, then ran ECO 1 on it to the same final DEF as eco1-2 (sha256 ad5cc2f6a267):
+
+.. code-block:: text
+
+   eco1: start layout build/final/cyanite_rre.def is release 1.2's (sha256 776adceaa1e4...)
+   PASS  frozen       10 of 10 items passed, 164 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cyanite_rre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   own checks: 5 passed, failed: none
+
+Its endpoint slack comparison gave the lines above again. ``make views views-check`` in the same checkout built and read back release 1.3's views (every model within 0.682 ps of its in-context timing, the LEF byte for byte release 1.2's), and ``make place`` at ``v1.2`` in another clean clone gave release 1.2's placed DEF again (sha256 767f578c5b15). The worst path of each mode, corner and check of the ECO level's sign-off is in ``runs/release_1_3_paths.txt``.
+
 Not run or not covered
 ----------------------
 

@@ -36,6 +36,7 @@ layout-24   eaad793   final (GDS)      +30.5   0      +8.0    0         0      9
 v1.2        bbbdeb5   final (GDS)      +30.5   0      +8.0    0         0      9,820   Release 1.2
 eco1-1      a472c04+  final (GDS)      -53.0   \-     +8.0    0         0      \-      ECO 1
 eco1-2      4bb45ac   final (GDS)      +30.5   0      +8.0    0         0      9,863   ECO 1
+v1.3        066c7ff   final (GDS)      +30.5   0      +8.0    0         0      9,863   ECO 1
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -72,4 +73,5 @@ Notes on the rows:
 * v1.2 is layout-24's flow built by ``make signoff`` from a clean checkout of bbbdeb5; its DEF is identical (sha256 776adceaa1e4). The sign-off command gave SIGNOFF PASS with +36.8 ps setup at SS and +9.0 ps hold at FF, and every own check passed.
 * eco1-1 is ECO 1 on the release 1.2 final database from a working tree after a472c04, whose patch took the nearest start net of equal value. Its output ports missed setup at the flow's timing (-52.5 ps before the timing ECO step, 421 ends, and -53.0 ps after it). Its TNS and area were not kept. The sign-off command did not run on it.
 * eco1-2 takes the shallowest start net of a value first (520 cells added, 432 swept, 16 repair buffers, 1,053 nets routed again). The sign-off command gave SIGNOFF PASS on it with +36.8 ps setup at SS and +9.0 ps hold at FF, and its record renewed the ECO level's rows of ``runs/signoff.csv``. Running its stages again gave the same final DEF (sha256 ad5cc2f6a267).
+* v1.3 is ``make signoff`` from a clean checkout of 066c7ff: release 1.2's layout again (sha256 776adceaa1e4), then ECO 1 on it with eco1-2's final DEF (sha256 ad5cc2f6a267). The sign-off command gave SIGNOFF PASS at both levels with +36.8 ps setup at SS and +9.0 ps hold at FF, and every own check passed.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
