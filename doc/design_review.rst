@@ -151,7 +151,7 @@ The rule of ECO 1 (Cyanite-RRE interface, Outputs between beats) and Cyanite-RRE
      - High
      - The patch reuses the shallowest start net that carries a value, and never a net that feeds an unchanged output's port buffer, so the ``out_valid`` pin's own path takes no new load. Repair may only buffer the patch's nets.
      - Setup at SS of the ECO level's sign-off, and the flow's timing of the output ends on both databases (run record ECO 1).
-     - Pass at the flow's timing: +30.5 ps at SS after finishing, as in the release. Sign-off in run record ECO 1.
+     - Pass. Sign-off reads +137.4 ps of output setup at SS on ``out_data[417]`` and +36.8 ps on the block's worst path, as in release 1.2. ``out_valid`` keeps +146.7 ps at the flow's timing.
    * - **E2.** A gate on ``port_valid`` instead of ``out_valid`` shows the stale beat at edge 3 of a reset that falls while a beat is offered, because ``port_valid`` resets only at that edge. Random traffic seldom lines this up.
      - Medium
      - A mutant of the gate on ``port_valid`` is among the ECO's mutants, and the mutant runs use ``+test=reset_core``, which resets the core while beats are offered.
