@@ -137,14 +137,14 @@ clean-front:
 # floorplan, placement, clock tree, routing and finishing
 include flow/layout.mk
 include flow/backend.mk
-# The hand-off views are those of release 1.3, the ECO's final layout. Those of
-# release 1.2 come with VIEWS_FROM=$(BUILD)/final VIEWS_DIR=$(BUILD)/views.
-VIEWS_FROM ?= $(BUILD)/eco1/final
-VIEWS_DIR ?= $(BUILD)/eco1/views
+# The hand-off views are those of the final layout.
+VIEWS_FROM ?= $(BUILD)/final
+VIEWS_DIR ?= $(BUILD)/views
 include flow/views.mk
 include signoff/own.mk
 include flow/fit.mk
-include eco/eco1.mk
+include flow/functional_eco/stage.mk
+include tests/gate_mutants.mk
 
 # continuous integration: the function checks of sign-off, the contribution limit run, the wire
 # model against its runs, the flow through placement with its own checks, equivalence of the
@@ -152,8 +152,7 @@ include eco/eco1.mk
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-lint ci-model ci-function ci-limit ci-fit ci-flow ci-equiv ci-early \
-  ci-eco1-function ci-eco1-tests ci-eco1-equiv ci-eco1-early
+CI_STEPS = ci-lint ci-model ci-function ci-gate-mutants ci-limit ci-fit ci-flow ci-equiv ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -178,6 +177,8 @@ ci-limit: bench-limit
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_function
 
+ci-gate-mutants: gate-mutants
+
 ci-fit: rc-fit-check
 
 ci-flow: place check-place check-floorplan
@@ -187,22 +188,8 @@ ci-equiv: equiv
 ci-early: $(PLACE_DIR)/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early
 
-# ECO 1: the patches apply, the function checks of its own sign-off on the patched copy,
-# the patched bench against the release RTL and the mutants of the gate, equivalence of
-# its synthesized netlist with the patched RTL, and the early sign-off of that netlist
-ci-eco1-function: eco1-sources
-	$(SIGNOFF) run $(ECO1_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_eco1_function
-
-ci-eco1-tests: eco1-bench-unpatched eco1-mutants
-
-ci-eco1-equiv: eco1-equiv
-
-ci-eco1-early: $(ECO1_SYNTH_NETLIST)
-	$(SIGNOFF) run $(ECO1_CONFIG) --early $(ECO1_SYNTH_NETLIST) --out $(BUILD)/signoff/ci_eco1_early
-
 # sign-off: the whole flow, the bump feed points of the final grid, the sign-off command,
-# the workload power by group and the project's own checks, then the same for ECO 1 on
-# that layout
+# the workload power by group and the project's own checks
 SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 
 .PHONY: signoff signoff-run
@@ -212,12 +199,6 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory power-groups
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco1-start-check
-	$(MAKE) --no-print-directory eco1-final
-	$(MAKE) --no-print-directory eco1-signoff-run
-	$(MAKE) --no-print-directory eco1-power-groups
-	$(MAKE) --no-print-directory eco1-own-checks
-	$(MAKE) --no-print-directory eco1-slack
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)

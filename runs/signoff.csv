@@ -13,17 +13,3 @@ cyanite_rre,setup_slack_ns,0.036806
 cyanite_rre,synth_cells,46378
 cyanite_rre,timed_endpoints,65348
 cyanite_rre,wire_length_um,589391
-cyanite_rre_eco1,bench_beat_cycles,3.993
-cyanite_rre_eco1,cell_area_um2,9863.36
-cyanite_rre_eco1,core_area_um2,35981.1
-cyanite_rre_eco1,die_area_um2,37645.8
-cyanite_rre_eco1,excepted_endpoints,8
-cyanite_rre_eco1,exceptions,4
-cyanite_rre_eco1,hold_slack_ns,0.008991
-cyanite_rre_eco1,max_delays_ns,0.8
-cyanite_rre_eco1,period_ns,1
-cyanite_rre_eco1,power_mw,74.2884
-cyanite_rre_eco1,setup_slack_ns,0.036806
-cyanite_rre_eco1,synth_cells,46497
-cyanite_rre_eco1,timed_endpoints,65348
-cyanite_rre_eco1,wire_length_um,594753

@@ -211,6 +211,12 @@ module rre_tb;
     end
 
     if (core_armed) begin
+      // no stale beat while out_valid is low, in reset too
+      if (out_valid !== 1'b1 && (out_last !== 1'b0 || out_data !== '0)) begin
+        fail($sformatf("out_last and out_data not 0 while out_valid is low: out_valid=%b out_last=%b out_data=%h (edge %0d after reset fall, %0d after rise)",
+                       out_valid, out_last, out_data, core_low_edges, core_high_edges));
+      end
+
       if (core_window) begin
         if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
           fail($sformatf("in_ready=%b out_valid=%b during core reset (edge %0d after fall, %0d after rise)",

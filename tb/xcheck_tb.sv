@@ -1,4 +1,4 @@
-// Four-state start from unknown: no control output may be X once reset has acted
+// Four-state start from unknown: no control output or egress beat may be X once reset has acted
 module xcheck_tb;
   import rre_ref_pkg::*;
 
@@ -59,11 +59,11 @@ module xcheck_tb;
   // checked from the third edge of each reset on
   always @(posedge clk_core) begin
     core_edges = core_edges + 1;
-    if (core_edges >= 3 && $isunknown({in_ready, out_valid, out_last, scan_out_core})) begin
+    if (core_edges >= 3 && $isunknown({in_ready, out_valid, out_last, out_data, scan_out_core})) begin
       failures = failures + 1;
       if (failures <= 10) begin
-        $display("X at core edge %0d: in_ready=%b out_valid=%b out_last=%b scan_out_core=%b", core_edges, in_ready,
-                 out_valid, out_last, scan_out_core);
+        $display("X at core edge %0d: in_ready=%b out_valid=%b out_last=%b scan_out_core=%b out_data=%h", core_edges,
+                 in_ready, out_valid, out_last, scan_out_core, out_data);
       end
     end
     if (out_valid === 1'b1 && out_ready && out_last === 1'b1) begin
@@ -132,7 +132,7 @@ module xcheck_tb;
     if (failures == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $error("XCHECK FAIL: %0d unknown control outputs", failures);
+      $error("XCHECK FAIL: %0d unknown outputs", failures);
     end
     $finish;
   end
