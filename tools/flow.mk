@@ -7,7 +7,7 @@ THREADS = 8
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_VT = LVT
-SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) top $(TOP) files $(1) lanes $(LANES) tech $(TECH) sdc $(SYNTH_SDC) \
+SYNTH_RUN = CORE_PERIOD_PS=$(FLOW_CORE_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) top $(TOP) files $(1) lanes $(LANES) tech $(TECH) sdc $(SYNTH_SDC) \
   rc $(SYNTH_RC) out $(2) threads $(THREADS) vt "$(SYNTH_VT)"
 SYNTH_SUMMARY = $(PYTHON) tools/synth_summary.py
 
