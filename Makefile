@@ -17,6 +17,15 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME is not set; it names the installed flow with the ASAP7 platform)
 endif
 
+# Speed grade of the flow: every stage builds against the 1.1 GHz grade's core period, in ps.
+# Sign-off signs the one layout at both grades: signoff/cyanite_rre.toml at 1000 ps, the
+# specification's, and signoff/cyanite_rre_1g1.toml at 909 ps. The period counts in every
+# stage's stamp, and it can't be set from outside, so no stage is rebuilt at another grade.
+FLOW_CORE_PERIOD_PS = 909
+ifneq ($(origin FLOW_CORE_PERIOD_PS),file)
+$(error FLOW_CORE_PERIOD_PS is set from outside; the flow builds at the 1.1 GHz grade's 909 ps only)
+endif
+
 # RTL, package first
 RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -31,7 +40,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamps && { sha256sum $(2) 2>&1; echo '$(3)'; 
 
 # $(call sources,name,files): a stamp that changes with the files' content and the
 # layout tool's command line only
-sources = $(call stamp,sources_$(1),$(2),$(PNR))
+sources = $(call stamp,sources_$(1),$(2),$(PNR) CORE_PERIOD_PS=$(FLOW_CORE_PERIOD_PS))
 
 # technology set-up
 TECH = $(BUILD)/tech

@@ -1,7 +1,20 @@
 # Cyanite-RRE functional mode, in ps and fF
 
-# clk_core, west edge
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# clk_core, west edge. Its period is the speed grade's, in ps: 1000 for the specification's
+# 1.0 GHz, 909 for the 1.1 GHz grade. The flow builds against 909; each sign-off level and
+# each own check sets its grade. Nothing else in either mode depends on the grade: the port
+# budgets below are absolute delays, the same at both.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period_ps $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period_ps $::env(CORE_PERIOD_PS)
+} else {
+  error "func.sdc: CORE_PERIOD_PS is not set: 1000 (1.0 GHz) or 909 (1.1 GHz)"
+}
+if {$core_period_ps ne "1000" && $core_period_ps ne "909"} {
+  error "func.sdc: CORE_PERIOD_PS is '$core_period_ps', not a speed grade: 1000 (1.0 GHz) or 909 (1.1 GHz)"
+}
+create_clock -name clk_core -period $core_period_ps [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

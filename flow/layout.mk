@@ -7,7 +7,7 @@ LAYOUT_RC = flow/layer_rc.tcl
 LAYOUT_MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC) \
-  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) CORE_PERIOD_PS=$(FLOW_CORE_PERIOD_PS)
 # Scripts and settings count by content through a stamp, so a new checkout of
 # the same files does not run the layout again. Generated files count by date.
 LAYOUT_SOURCES = flow/layout_setup.tcl $(LAYOUT_RC) $(SDC_FILES) tools/flow.mk
