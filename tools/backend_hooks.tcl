@@ -74,3 +74,13 @@ proc check_routing {file} {
   close $report
   return [list $markers $at_macros]
 }
+
+# Gates with two inputs on one net are timed with those inputs one by one, as a
+# timer without joint switching times them. With joint switching (the tool's
+# default) the timing-model writer took such a pair's joint speed for every
+# early arc of the gate, also from an input that the pair does not drive, and
+# put out_ready's hold in the release 2.0 model 11.3 ps above the block's own
+# timing at SS. The models and the check's in-context timing both use this.
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
