@@ -5,11 +5,21 @@ VIEWS_FROM ?= $(FINAL_DIR)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
-VIEW_MODES = func shift
+# Constraints by mode and speed grade: func at the specification's 1.0 GHz, func_1g1 at the
+# 1.1 GHz grade (the period that the flow builds at), shift at 100 MHz
+VIEW_MODES = func func_1g1 shift
+VIEW_SDC_func = constraints/func.sdc
+VIEW_PERIOD_PS_func = $(LEVEL_PERIOD_PS_cyanite_rre)
+VIEW_SDC_func_1g1 = constraints/func.sdc
+VIEW_PERIOD_PS_func_1g1 = $(LEVEL_PERIOD_PS_cyanite_rre_1g1)
+VIEW_SDC_shift = constraints/shift.sdc
+VIEW_PERIOD_PS_shift = $(FLOW_CORE_PERIOD_PS)
+# the mode whose constraints the final stage wrote, and from which the timing models come
+VIEW_FLOW_MODE = func_1g1
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
-VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl) $(TECH_FILES)
-VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_IN=$(VIEWS_FROM)/$(TOP).odb
+VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl $(BACKEND_HOOKS)) $(TECH_FILES)
+VIEWS_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) LAYOUT_IN=$(VIEWS_FROM)/$(TOP).odb
 
 # Warnings of an SDC line that matches nothing
 SDC_UNMATCHED = STA-03[0-9][0-9]|STA-0471|not found
@@ -38,18 +48,21 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_FROM)/$(TOP)_%.spef
 # library name, so that the file serves the Liberty of any corner.
 DRIVER_LIBRARY = '/^set_driving_cell/s/ -library [^ ]+//'
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_FROM)/$(TOP).odb $(VIEWS_FROM)/$(TOP)_ss.spef $(SDC_FILES) $(VIEWS_COMMON)
+define view_sdc
+$(VIEWS_DIR)/$(TOP)_$(1).sdc: $(VIEW_SDC_$(1)) $(VIEWS_FROM)/$(TOP).odb $(VIEWS_FROM)/$(TOP)_ss.spef $(SDC_FILES) $(VIEWS_COMMON)
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE_SDC=$< VIEWS_SPEF=$(VIEWS_FROM)/$(TOP)_ss.spef \
-	  VIEWS_OUT=$(VIEWS_WORK)/$*.sdc $(STA) flow/views.tcl > $(VIEWS_WORK)/constraints_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_WORK)/constraints_$*.log; exit 1; }
-	if grep -E '$(SDC_UNMATCHED)' $(VIEWS_WORK)/constraints_$*.log; then \
-	  echo "views: the $* constraints name an object that the design lacks"; exit 1; fi
-	sed -E $(DRIVER_LIBRARY) $(VIEWS_WORK)/$*.sdc > $@
+	$(VIEWS_ENV) CORE_PERIOD_PS=$(VIEW_PERIOD_PS_$(1)) VIEWS_STEP=constraints VIEWS_MODE_SDC=$(VIEW_SDC_$(1)) \
+	  VIEWS_SPEF=$(VIEWS_FROM)/$(TOP)_ss.spef VIEWS_OUT=$(VIEWS_WORK)/$(1).sdc $(STA) flow/views.tcl \
+	  > $(VIEWS_WORK)/constraints_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/constraints_$(1).log; exit 1; }
+	if grep -E '$(SDC_UNMATCHED)' $(VIEWS_WORK)/constraints_$(1).log; then \
+	  echo "views: the $(1) constraints name an object that the design lacks"; exit 1; fi
+	sed -E $(DRIVER_LIBRARY) $(VIEWS_WORK)/$(1).sdc > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc,$(mode))))
 
 # The timing models are written without port drivers, since the clock port's
 # driving cell would otherwise be counted into every arc.
-$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(TOP)_$(VIEW_FLOW_MODE).sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -71,7 +84,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_FROM)/$(TOP).odb $(VIEWS_DIR)/$(TOP)_%.spef $
 # scan_en is held by case analysis in the functional mode and has no arc in
 # the models. The reset pins are bound in context by a path delay that no
 # model arc can carry, so their arcs are printed and not compared.
-VIEWS_CHECK_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) CHECK_UNTIMED=scan_en \
+VIEWS_CHECK_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) VIEWS_DIR=$(VIEWS_DIR) CHECK_UNTIMED=scan_en \
   CHECK_ASYNCHRONOUS="rst_core_n rst_host_n"
 VIEWS_CHECK_DIR = $(VIEWS_WORK)/check
 
@@ -86,9 +99,9 @@ for file in $(VIEW_FILES); do \
   test -s $$file || { echo "views-check: $$file is missing or empty"; exit 1; }; \
 done
 mkdir -p $(VIEWS_CHECK_DIR)
-sed -E $(DRIVER_LIBRARY) $(VIEWS_FROM)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_func.sdc \
-  || { echo "views-check: the func constraints differ from those of the final stage"; exit 1; }
-echo "views check: func constraints equal those of the final stage"
+sed -E $(DRIVER_LIBRARY) $(VIEWS_FROM)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_$(VIEW_FLOW_MODE).sdc \
+  || { echo "views-check: the $(VIEW_FLOW_MODE) constraints differ from those of the final stage"; exit 1; }
+echo "views check: $(VIEW_FLOW_MODE) constraints equal those of the final stage"
 $(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd top=$(TOP) \
   -r flow/check_gds.py > $(VIEWS_CHECK_DIR)/gds.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
 cat $(VIEWS_CHECK_DIR)/gds.log

@@ -1,6 +1,7 @@
 # Hand-off views written from the final database
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [env_value BACKEND_HOOKS]
 
 set step [env_value VIEWS_STEP]
 set out [env_value VIEWS_OUT]
@@ -25,6 +26,7 @@ if {$step eq "abstract"} {
   read_db [env_value LAYOUT_IN]
   read_sdc [env_value VIEWS_SDC]
   read_spef [env_value VIEWS_SPEF]
+  time_inputs_apart
   write_timing_model -library_name ${design}_$corner -cell_name $design $out
 
 # Constraints of one mode

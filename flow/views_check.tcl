@@ -1,6 +1,7 @@
 # Read-back checks of the hand-off views
 
 source [file join [file dirname [info script]] layout_setup.tcl]
+source [env_value BACKEND_HOOKS]
 
 set views [env_value VIEWS_DIR]
 set step [env_value CHECK_STEP]
@@ -385,6 +386,8 @@ if {$step eq "layout"} {
   link_design $design
   read_sdc [env_value CHECK_MODEL_SDC]
   read_spef $views/${design}_$corner.spef
+  # timed as the models are written
+  time_inputs_apart
 
   set clocks [clock_ports]
   set table [open [env_value CHECK_TIMES] w]
