@@ -26,6 +26,14 @@ ifneq ($(origin FLOW_CORE_PERIOD_PS),file)
 $(error FLOW_CORE_PERIOD_PS is set from outside; the flow builds at the 1.1 GHz grade's 909 ps only)
 endif
 
+# Sign-off levels of the one layout and their core periods: the specification's 1.0 GHz
+# and the 1.1 GHz grade
+LEVELS = cyanite_rre cyanite_rre_1g1
+LEVEL_PERIOD_PS_cyanite_rre = 1000
+LEVEL_PERIOD_NS_cyanite_rre = 1
+LEVEL_PERIOD_PS_cyanite_rre_1g1 = 909
+LEVEL_PERIOD_NS_cyanite_rre_1g1 = 0.909
+
 # RTL, package first
 RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -155,13 +163,15 @@ include flow/fit.mk
 include flow/functional_eco/stage.mk
 include tests/gate_mutants.mk
 
-# continuous integration: the function checks of sign-off, the contribution limit run, the wire
-# model against its runs, the flow through placement with its own checks, equivalence of the
-# placed netlist, and the early sign-off of the placed DEF
+# continuous integration: the function checks of sign-off (with the bench at both grades), the
+# egress gate's mutants, the contribution limit run, the wire model against its runs, the flow
+# through placement at 909 ps with its own checks, equivalence of the placed netlist, and the
+# early sign-off of the placed DEF at both levels
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-lint ci-model ci-function ci-gate-mutants ci-limit ci-fit ci-flow ci-equiv ci-early
+CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-gate-mutants ci-limit ci-fit ci-flow ci-equiv \
+  ci-early ci-early-1g1
 
 .PHONY: ci $(CI_STEPS)
 
@@ -186,6 +196,10 @@ ci-limit: bench-limit
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_function
 
+# the 1.1 GHz level's lock, design file and bench, whose runs take its core period
+ci-function-1g1: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_1g1) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_function_1g1
+
 ci-gate-mutants: gate-mutants
 
 ci-fit: rc-fit-check
@@ -197,20 +211,48 @@ ci-equiv: equiv
 ci-early: $(PLACE_DIR)/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early
 
-# sign-off: the whole flow, the bump feed points of the final grid, the sign-off command,
-# the workload power by group and the project's own checks
-SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
+ci-early-1g1: $(PLACE_DIR)/$(TOP).def $(GRADE_DESIGN)
+	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_1g1) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early_1g1
 
-.PHONY: signoff signoff-run
+# The 1.1 GHz level's design file: design.json with the core clock at 909 ps
+GRADE_DESIGN = $(BUILD)/grades/design_1g1.json
 
-signoff: final
+$(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
+	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
+	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --out $@
+
+# sign-off: the whole flow, the bump feed points of the final grid, then for each level in turn
+# the sign-off command, the workload power by group and the project's own checks. A level's
+# sign-off runs alone, and the second level runs even when the first one fails.
+LEVEL_CONFIG_cyanite_rre = signoff/cyanite_rre.toml
+LEVEL_CONFIG_cyanite_rre_1g1 = signoff/cyanite_rre_1g1.toml
+SIGNOFF_LEVEL ?= $(TOP)
+SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)
+
+.PHONY: signoff signoff-run signoff-level
+
+signoff: final $(GRADE_DESIGN)
 	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/power_sources.toml
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory power-groups
-	$(MAKE) --no-print-directory own-checks
+	failed=""; \
+	for level in $(LEVELS); do \
+	  echo "== $$level"; \
+	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	echo "signoff: levels failed:$${failed:- none}"; \
+	test -z "$$failed"
 
-signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_DIR)
+# one level: its sign-off run, its power by group and its own checks, all at that level's grade
+signoff-level:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory power-groups OWN_LEVEL=$(SIGNOFF_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_LEVEL=$(SIGNOFF_LEVEL) || status=1; \
+	echo "$(SIGNOFF_LEVEL): sign-off, power and own checks $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
+	exit $$status
+
+signoff-run: $(GRADE_DESIGN)
+	@test -n "$(LEVEL_CONFIG_$(SIGNOFF_LEVEL))" || { echo "signoff-run: $(SIGNOFF_LEVEL) is not a level: $(LEVELS)"; exit 1; }
+	$(SIGNOFF) run $(LEVEL_CONFIG_$(SIGNOFF_LEVEL)) -j 8 --out $(SIGNOFF_DIR)
 
 # The README's picture: the floorplan of the layout that is handed off (that of the views),
 # with the macros outlined, the registers coloured by unit and the wires left out.

@@ -1,4 +1,7 @@
-# Sign-off of the one level, cyanite_rre
+# Sign-off of the layout at the specification's 1.0 GHz (cyanite_rre). The same layout is
+# signed off at the 1.1 GHz grade by signoff/cyanite_rre_1g1.toml, which differs from this
+# file only in the core period that the functional mode's vars give the SDC, in its design
+# file (the same but for the core clock) and in a goal on that period.
 include = ["signoff/cyanite_rre.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
@@ -11,6 +14,7 @@ gds = "build/final/cyanite_rre.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

@@ -2,9 +2,20 @@
 
 include tools/signoff_tools.mk
 
+# Sign-off level whose grade the checks take: the specification's 1.0 GHz (cyanite_rre) or the
+# 1.1 GHz grade (cyanite_rre_1g1). Both judge the one layout. The level sets the core period
+# of the SDC, the bench's period for the workload's activity, the sign-off report that the
+# drop and margin checks compare with, and the folder of the results.
+OWN_LEVEL ?= $(TOP)
+OWN_CORE_PERIOD_PS = $(LEVEL_PERIOD_PS_$(OWN_LEVEL))
+OWN_CORE_PERIOD_NS = $(LEVEL_PERIOD_NS_$(OWN_LEVEL))
+ifeq ($(strip $(OWN_CORE_PERIOD_PS)),)
+$(error OWN_LEVEL=$(OWN_LEVEL) is not a sign-off level: $(LEVELS))
+endif
+
 # Layout under check: final by default, or place, cts or route while the later stages are missing
 OWN_STAGE ?= final
-OWN_DIR = $(BUILD)/own
+OWN_DIR = $(BUILD)/own/$(OWN_LEVEL)
 OWN_DB = $(BUILD)/$(OWN_STAGE)/$(TOP).odb
 OWN_NETLIST = $(BUILD)/$(OWN_STAGE)/$(TOP).v
 OWN_SPEF_TT = $(BUILD)/$(OWN_STAGE)/$(TOP)_tt.spef
@@ -27,7 +38,7 @@ OWN_SLACK_PATHS = 200
 OWN_UTILIZATION_MAX_PCT = 62
 
 # Power for the drop comes from the testbench's workload run on the netlist under check.
-OWN_WORKLOAD = +test=workload +period_ns=1
+OWN_WORKLOAD = +test=workload +period_ns=$(OWN_CORE_PERIOD_NS)
 OWN_WORKLOAD_INSTANCE = rre_tb.dut
 OWN_IR_OFFSET_STEP_UM = 5
 
@@ -50,7 +61,7 @@ own-checks:
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
 	  else failed="$$failed $$check"; echo "== $$check failed"; fi; \
 	done; \
-	echo "own checks: $$passed passed, failed:$${failed:- none}"; \
+	echo "own checks at $(OWN_LEVEL): $$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
 # simulation models of the kit's cells and macros
@@ -123,7 +134,7 @@ own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/fu
   signoff/scripts/power_compare.py
 	rm -rf $(IR_OWN)
 	mkdir -p $(IR_OWN)
-	IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_SPEF=$(OWN_SPEF_TT) IR_OUT=$(IR_OWN) \
+	CORE_PERIOD_PS=$(OWN_CORE_PERIOD_PS) IR_TECH=$(TECH)/tech.tcl IR_DB=$(OWN_DB) IR_SDC=constraints/func.sdc IR_SPEF=$(OWN_SPEF_TT) IR_OUT=$(IR_OWN) \
 	  IR_MAX_PCT=$(OWN_IR_MAX_PCT) IR_SRAM_MW=$(OWN_SRAM_MW) IR_ACTIVITY=$(OWN_ACTIVITY) \
 	  IR_ACTIVITY_SCOPE=$(subst .,/,$(OWN_WORKLOAD_INSTANCE)) IR_ACTIVITY_MIN_PCT=$(OWN_IR_ACTIVITY_MIN_PCT) \
 	  IR_OFFSET_STEP=$(OWN_IR_OFFSET_STEP_UM) $(OWN_PNR) flow/ir_drop.tcl > $(IR_OWN)/ir_drop.log 2>&1 \
@@ -142,7 +153,7 @@ power-groups: $(POWER_OWN)/groups.txt
 
 $(POWER_OWN)/groups.txt: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc flow/power_groups.tcl
 	mkdir -p $(POWER_OWN)
-	POWER_TECH=$(TECH)/tech.tcl POWER_DB=$(OWN_DB) POWER_SDC=constraints/func.sdc POWER_SPEF=$(OWN_SPEF_TT) \
+	CORE_PERIOD_PS=$(OWN_CORE_PERIOD_PS) POWER_TECH=$(TECH)/tech.tcl POWER_DB=$(OWN_DB) POWER_SDC=constraints/func.sdc POWER_SPEF=$(OWN_SPEF_TT) \
 	  POWER_ACTIVITY=$(OWN_ACTIVITY) POWER_ACTIVITY_SCOPE=$(subst .,/,$(OWN_WORKLOAD_INSTANCE)) POWER_REPORT=$@.new \
 	  $(OWN_PNR) flow/power_groups.tcl > $(POWER_OWN)/groups.log 2>&1 \
 	  || { rm -f $@.new; grep -v '^\[INFO' $(POWER_OWN)/groups.log | tail -5; exit 1; }
@@ -154,7 +165,7 @@ $(POWER_OWN)/groups.txt: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.t
 RC_OWN = $(OWN_DIR)/rc
 RC_DB = $(BUILD)/route/$(TOP).odb
 RC_CLOCK_SPEF = $(BUILD)/route/global/clock.spef
-RC_ENV = RC_TECH=$(TECH)/tech.tcl RC_DB=$(RC_DB) RC_SDC=constraints/func.sdc RC_RC=$(OWN_RC) \
+RC_ENV = CORE_PERIOD_PS=$(OWN_CORE_PERIOD_PS) RC_TECH=$(TECH)/tech.tcl RC_DB=$(RC_DB) RC_SDC=constraints/func.sdc RC_RC=$(OWN_RC) \
   RC_RULES=$(OWN_RULES) RC_OUT=$(RC_OWN) RC_LAYER_ADJUSTMENT=$(OWN_LAYER_ADJUSTMENT) RC_CLOCK_SPEF=$(RC_CLOCK_SPEF)
 RC_JUDGE = $(PYTHON) signoff/scripts/rc_correlation.py --run $(RC_OWN) --fitted-out $(RC_OWN)/fitted_layer_rc.tcl \
   --rc-limit-pct $(OWN_RC_MAX_PCT) --slack-limit-ps $(OWN_SLACK_MAX_PS) --paths $(OWN_SLACK_PATHS)
@@ -175,15 +186,18 @@ own-rc: $(RC_DB) $(RC_CLOCK_SPEF) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FI
 	cat $(RC_OWN)/judge.txt; \
 	[ $$status -eq 0 ] && grep -q '^RC CORRELATION PASS' $(RC_OWN)/judge.txt
 
-# stage margins against the fall to sign-off, from the figures that each stage writes beside its database
-SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
+# stage margins against the fall to sign-off, from the figures that each stage writes beside its database.
+# The stages time the core clock at the flow's 909 ps. Every path that clk_core captures
+# has absolute port delays and the same uncertainty at both grades, so at a level of
+# another grade its slack is the stage's figure plus the difference of the periods.
+SIGNOFF_REPORT = $(BUILD)/signoff/$(OWN_LEVEL)/report.json
 STAGE_DATABASES = $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(TOP).odb)
 
 own-margins: $(STAGE_DATABASES) signoff/stage_margins.csv signoff/scripts/stage_margins.py
 	$(PYTHON) signoff/scripts/stage_margins.py --margins signoff/stage_margins.csv \
 	  --stage place=$(BUILD)/place/placement.txt --stage cts=$(BUILD)/cts/cts.txt --stage route=$(BUILD)/route/route.txt \
 	  --signoff-report $(SIGNOFF_REPORT) --signoff-def $(BUILD)/final/$(TOP).def --final $(BUILD)/final/final.txt \
-	  --out $(OWN_DIR)/stage_margins.txt
+	  --clock-shift clk_core=$$(( $(OWN_CORE_PERIOD_PS) - $(FLOW_CORE_PERIOD_PS) )) --out $(OWN_DIR)/stage_margins.txt
 
 # four-state reset check of the testbench
 own-xcheck:

@@ -40,24 +40,48 @@ def read_margins(path):
     return margins, comments
 
 
-def worst_setup(path, stage):
-    """Worst setup slack in ps over every group and corner of a stage's figure file."""
+def worst_setup(path, stage, shifts=None):
+    """Worst setup slack in ps over every group and corner of a stage's figure file, with
+    each clock group named in shifts moved by its shift in ps."""
+    shifts = shifts or {}
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split() != ["stage", stage]:
         raise CheckError(f"{path}: the first line must be 'stage {stage}'")
     slacks = []
+    seen_shifts = set()
     for number, line in enumerate(lines[1:], start=2):
         words = line.split()
         if words and words[0] == "setup_wns_ps":
             try:
-                slacks.append(float(words[-1]))
+                slack = float(words[-1])
             except ValueError:
                 raise CheckError(f"{path}: cannot read line {number}: {line}")
             if len(words) not in (3, 4):
                 raise CheckError(f"{path}: cannot read line {number}: {line}")
+            if len(words) == 4 and words[2] in shifts:
+                slack += shifts[words[2]]
+                seen_shifts.add(words[2])
+            slacks.append(slack)
     if not slacks:
         raise CheckError(f"{path}: no setup_wns_ps figure")
+    missing = sorted(set(shifts) - seen_shifts)
+    if missing:
+        raise CheckError(f"{path}: no setup_wns_ps figure of the shifted clock {', '.join(missing)}")
     return min(slacks)
+
+
+def read_shifts(entries):
+    """CLOCK=PS entries: the shift of each clock group's slack to the level's grade."""
+    shifts = {}
+    for entry in entries:
+        clock, _, value = entry.partition("=")
+        try:
+            shifts[clock] = float(value)
+        except ValueError:
+            raise CheckError(f"cannot read the clock shift {entry!r}: CLOCK=PS")
+        if not clock:
+            raise CheckError(f"cannot read the clock shift {entry!r}: CLOCK=PS")
+    return shifts
 
 
 def signoff_slack(report_path, design_path):
@@ -92,14 +116,18 @@ def main():
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--signoff-def", required=True, help="layout that the sign-off report must have judged")
     parser.add_argument("--final", required=True, help="figure file of the finishing stage, timed on extraction")
+    parser.add_argument("--clock-shift", action="append", default=[],
+                        help="CLOCK=PS: the stages' slack of that clock group at the level's grade is the "
+                             "figure plus PS (the level's period less the flow's)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    shifts = read_shifts(args.clock_shift)
 
     margins, comments = read_margins(args.margins)
     files = dict(entry.split("=", 1) for entry in args.stage)
     if sorted(files) != sorted(STAGES):
         raise CheckError(f"figure files for {', '.join(sorted(files))}, expected {', '.join(STAGES)}")
-    stage_slack = {stage: worst_setup(files[stage], stage) for stage in STAGES}
+    stage_slack = {stage: worst_setup(files[stage], stage, shifts) for stage in STAGES}
 
     # Figures of one run are written in stage order, so a figure file older
     # than the one before it was left from an earlier run.
@@ -112,10 +140,12 @@ def main():
     final, source = signoff_slack(args.signoff_report, args.signoff_def)
     if final is None:
         reason = source
-        final = worst_setup(args.final, "final")
+        final = worst_setup(args.final, "final", shifts)
         source = f"the finishing stage's own extracted timing in {args.final}, since {reason}"
 
+    shift_text = ", ".join(f"{clock} {value:+.1f} ps" for clock, value in sorted(shifts.items())) or "none"
     lines = [f"margins: {args.margins} ({comments[0]})",
+             f"margins: stage figures shifted to the level's grade: {shift_text}",
              f"margins: sign-off slack {final:.1f} ps, from {source}",
              "margins: stage  slack ps  fall ps  margin ps  verdict"]
     failed = 0
