@@ -135,3 +135,22 @@ backend-figures:
 
 clean-backend:
 	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(BUILD)/stamps/eco
+
+# Setup endpoints of the placed or clock tree database by unit and cause: every endpoint
+# with less than PATHS_SLACK_MAX_PS of slack at SS, by default a tenth of the flow's period
+.PHONY: path-classes
+PATHS_STAGE ?= cts
+PATHS_SLACK_MAX_PS ?= $(shell echo $$(( $(FLOW_CORE_PERIOD_PS) / 10 )))
+PATHS_DIR = $(BUILD)/paths
+
+path-classes: flow/path_report.tcl flow/path_classes.py
+	test -f $(BUILD)/$(PATHS_STAGE)/$(TOP).odb || { echo "path classes: no database $(BUILD)/$(PATHS_STAGE)/$(TOP).odb"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	$(BACKEND_ENV) LAYOUT_IN=$(BUILD)/$(PATHS_STAGE)/$(TOP).odb PATHS_STAGE=$(PATHS_STAGE) \
+	  PATHS_SLACK_MAX_PS=$(PATHS_SLACK_MAX_PS) PATHS_OUT=$(PATHS_DIR)/$(PATHS_STAGE).rpt \
+	  $(STA) flow/path_report.tcl > $(PATHS_DIR)/$(PATHS_STAGE).log 2>&1 \
+	  || { grep -v '^\[' $(PATHS_DIR)/$(PATHS_STAGE).log | tail -5; exit 1; }
+	grep '^path report:' $(PATHS_DIR)/$(PATHS_STAGE).log
+	$(PYTHON) flow/path_classes.py --report $(PATHS_DIR)/$(PATHS_STAGE).rpt --stage $(PATHS_STAGE) \
+	  --limit-ps $(PATHS_SLACK_MAX_PS) --out $(PATHS_DIR)/$(PATHS_STAGE).txt \
+	  --endpoints $$(sed -n 's/^path report: \([0-9]*\) endpoints.*/\1/p' $(PATHS_DIR)/$(PATHS_STAGE).log)
