@@ -86,25 +86,26 @@ Views
 Functional ECO
 --------------
 
-A functional change to a signed-off block is taken as an ECO on its final database, and ECO 1 is the first (Cyanite-RRE ECO 1 plan). The block's RTL, testbench, constraints and stages stay as they are, so make still rebuilds the signed-off database, and an ECO's own make file (``eco/eco1.mk``) applies its RTL and test patches to a copy under ``build/eco1/src`` and runs its stages under ``build/eco1/``. A patch that no longer applies, or that changes no file, stops make.
+A functional change to a signed-off block can be taken as an ECO on its final database, so that only the changed logic is placed and routed again. The stage was proven on this block as ECO 1, which release 1.3 signed off as a level of its own (Cyanite-RRE ECO 1 plan, run record ECO 1). Its make rules and the ECO level stand at the commit of that release, 684a9be (tag ``v1.3``). From release 2.0 on, ECO 1 is part of the RTL, and the head keeps the stage's scripts and rules in ``flow/functional_eco/`` for the blocks after this one. The head's CI and ``make signoff`` do not run the stage, since the head has no ECO to take.
 
-=====================  ========================================  ================================  ================================
-Stage                  Script                                    Reads                             Writes under ``build/eco1/``
-=====================  ========================================  ================================  ================================
-Synthesis              ``tools/synth.tcl``                       the patched RTL                   ``synth/``
+=====================  ========================================  ================================  ==================================
+Stage                  Script                                    Reads                             Writes under ``build/FECO_NAME/``
+=====================  ========================================  ================================  ==================================
+Synthesis              ``tools/synth.tcl``                       the changed RTL                   the block's own rule, at its choice
 Derive                 ``flow/functional_eco/derive_patch.py``   start netlist and DEF, new        ``derive/patch.tcl``,
                                                                  netlist, Liberty                  ``derive/patch.txt``
 Edit                   ``flow/functional_eco/edit.tcl``          start database, patch             ``edit/`` with ``apply/``,
                                                                                                    ``place/``, ``repair/``
+Frozen list            ``flow/functional_eco/frozen_except.py``  ``edit/swept.txt``                ``edit/frozen_except.toml``
 Timing ECO             ``flow/eco.tcl``                          ``edit/``                         ``eco/``
-Finish, GDS, clocks    the block's                               ``eco/``                          ``final/``
-=====================  ========================================  ================================  ================================
+Finish, GDS            the block's                               ``eco/``                          ``final/``
+=====================  ========================================  ================================  ==================================
 
-The derive step needs nothing of the change but the two netlists. It simulates both on the same random values of registers, macro outputs and inputs, finds the points (outputs, register, clock-gate and macro inputs) whose values differ, and copies the new netlist's logic behind them down to start nets of equal value, the shallowest first. It stops when no point changed, when a new register has no match by name, or when a point is missing from the start. Random values can pair two nets that differ only on rare inputs, so the ECO's sign-off proves the final netlist equal to the new synthesis (equiv), and CI proves that equal to the patched RTL.
+A block includes ``flow/functional_eco/stage.mk`` and sets ``FECO_NEW`` to the netlist synthesized from the changed RTL with the block's own script and constraints, ``FECO_START`` to the signed-off layout, and ``FECO_NAME`` to the ECO's name. ``make feco-final`` then runs the stages and ``make feco-except`` writes the list of swept cells that the ECO level's ``[frozen]`` table must name under ``except``. That list is generated, not written by hand. Fed with ECO 1's 432 swept cells, the generator writes release 1.3's list exactly. The RTL and test changes themselves were patches applied to a copy of ``rtl/`` and ``tb/`` in release 1.3, and a later block can do the same.
 
-The edit step applies the patch in one session of the router, so that incremental global routing sees every change. It checks each point against the net the patch expects, sweeps only logic that the change leaves without a load, takes fill out, places new cells at the mean of their pins with every start cell locked, repairs limits on the patch's nets with everything else held by dont_touch, and routes again the nets whose pins changed. It saves a database after the patch, the placement, the repair and the routing. The block's timing ECO and finishing steps then run unchanged, and the fill comes back as before in rows without a new cell.
+The derive step needs nothing of the change but the two netlists. It simulates both on the same random values of registers, macro outputs and inputs, finds the points (outputs, register, clock-gate and macro inputs) whose values differ, and copies the new netlist's logic behind them down to start nets of equal value, the shallowest first. It stops when no point changed, when a new register has no match by name, or when a point is missing from the start. Random values can pair two nets that differ only on rare inputs, so the ECO's sign-off must prove the final netlist equal to the new synthesis (equiv), and the new synthesis must be proven equal to the changed RTL.
 
-The ECO has its own sign-off configuration (``signoff/cyanite_rre_eco1.toml``) with the block's locked limits and a ``[frozen]`` table against the block's final DEF. ``make eco1-slack`` compares every endpoint's slack on both databases, and ``make eco1-picture`` draws the patch on the layout.
+The edit step applies the patch in one session of the router, so that incremental global routing sees every change. It checks each point against the net the patch expects, sweeps only logic that the change leaves without a load, takes fill out, places new cells at the mean of their pins with every start cell locked, repairs limits on the patch's nets with everything else held by dont_touch, and routes again the nets whose pins changed. It saves a database after the patch, the placement, the repair and the routing. The block's timing ECO and finishing steps then run unchanged, and the fill comes back as before in rows without a new cell. In ECO 1 the whole chain took about 90 s, and the ECO level's ``[frozen]`` table held ports, pins, pin order, outline, placement, clock tree and the top three layers against the start layout.
 
 Rebuilds
 --------

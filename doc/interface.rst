@@ -9,7 +9,7 @@ Ports
 =================  =====  =========  ==========  ==================================================
 Port               Dir    Width      Clock       Description
 =================  =====  =========  ==========  ==================================================
-``clk_core``       in     1                      Core clock, 1.0 GHz
+``clk_core``       in     1                      Core clock, 1.0 GHz or 1.1 GHz
 ``rst_core_n``     in     1          async       Core reset, active low
 ``in_valid``       in     1          clk_core    Ingress beat valid
 ``in_ready``       out    1          clk_core    Ingress beat accepted when high with ``in_valid``

@@ -1,7 +1,7 @@
 Cyanite-RRE specification
 =========================
 
-Cyanite-RRE is the reproducible sum engine of the NIC. It adds the FP64 vectors that the peers of a collective send, and it returns for each element a sum that is bit-identical in any arrival order. It is one flat block, ``cyanite_rre``, closed on ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with hold also closed at FF. At the planned four lanes it has about 50,000 standard cells and 10 SRAM macros.
+Cyanite-RRE is the reproducible sum engine of the NIC. It adds the FP64 vectors that the peers of a collective send, and it returns for each element a sum that is bit-identical in any arrival order. It is one flat block, ``cyanite_rre``, on ASAP7. From release 2.0 one layout is signed off at two speed grades of the core clock at the slow corner (SS, 0.63 V, 100 C): the specification's 1.0 GHz and 1.1 GHz, the rate of the host bus clock. Hold is closed at FF at both. At the planned four lanes it has about 50,000 standard cells and 10 SRAM macros.
 
 Work arrives as packets on a 512-bit ingress stream. A CONFIG packet loads one entry of a 16-entry chunk table, and each DATA packet carries one peer's contribution to all elements of a chunk. When the last contribution to a chunk arrives, the block rounds each element's sum to FP64 and sends the results in a RESULT packet on a 512-bit egress stream. A 544-bit host bus also passes through the block with one flop stage, in a separate clock domain. What is seen at the ports (ports, packet formats, error codes, ordering, resets and results) is given in Cyanite-RRE interface, and this page does not repeat it. Here we describe how the block works inside, how it is sized, and how it is laid out.
 
@@ -169,7 +169,7 @@ A staging beat is freed when its data beat leaves egress. Ingress holds each dat
 
 The output stage holds two beats. ``out_ready`` drives its load enable directly, without a register, so a beat is taken in the cycle in which ``out_ready`` is seen high (Cyanite-RRE interface, Streams). The path from ``out_ready`` into the output stage's clock gate must meet the east edge budget in front of a gate whose clock arrives earlier than the registers', which makes it one of the tighter port paths.
 
-Release 1.2 drives ``out_data`` and ``out_last`` straight from the port registers, so while ``out_valid`` is low they keep an old beat. From ECO 1 on (release 1.3) both are ANDed with ``out_valid`` after the port registers, which makes them 0 at every edge without a beat, as Cyanite-RRE interface, Egress packets, requires. The port registers, their clock gate and the scan chains are the same in both releases. Cyanite-RRE ECO 1 plan gives the reasons for the gate's place.
+``out_data`` and ``out_last`` are ANDed with ``out_valid`` after the port registers, which makes them 0 at every edge without a beat, as Cyanite-RRE interface, Egress packets, requires. Release 1.2 drove both straight from the port registers, so while ``out_valid`` was low they kept an old beat. Release 1.3 added the gate as ECO 1 on the release 1.2 layout, and from release 2.0 it is part of the RTL, with the port registers, their clock gate and the scan chains unchanged. Cyanite-RRE ECO 1 plan gives the reasons for the gate's place.
 
 A chunk's last packet can be short or long, and the RESULT header may leave before that packet ends, so its header reports only the earlier packets. After the RESULT's last beat egress waits, if it must, until ingress has seen the end of the last packet. It then sends the STATUS with code 0x06 if the packet was short or long, or goes on to the next packet. Any later packet comes from a header that follows that end, so the wait costs nothing. A short last packet has always ended before its RESULT can finish, and only a long one can make egress wait.
 
@@ -225,7 +225,9 @@ Clocks, resets and test
 
 The block has two clock domains, ``clk_core`` for the engine and ``clk_host`` for the host pass-through. They are asynchronous and exchange no data, so no signal crosses between them and there is no transfer between clocks for a reset to cut. Neither clock is divided. Periods, uncertainties and port budgets are listed in Cyanite-RRE integration notes, Clocks and Port budgets.
 
-Each reset pin (``rst_core_n``, ``rst_host_n``) goes through a plain two-flop ``rre_reset_sync`` in its domain, so both assertion and release take effect on clock edges. The synchronizer's output is the domain's only reset. It resets the logic synchronously, so every other flop maps to a scan flop, and it also gates the handshake outputs. ``in_ready``, ``out_valid`` and ``hbus_out_side[0]`` are each ANDed after their flop with that output. Since the port gating and the logic's reset come from the same flop, a port closes in the cycle in which the logic behind it enters reset, and the handshake outputs change only in step with their clock. From release 1.3 on, ``out_data`` and ``out_last`` are also ANDed with ``out_valid`` (see Egress), so they read 0 from the same edge on. An asynchronous assertion would instead let these outputs fall at any time, inside a running neighbour's setup window. The reset pins' paths into the first synchronizer stage are bounded by set_max_delay, at most 0.9 ns, with the hold check removed, since the pin is asynchronous and the synchronizer resolves it.
+``clk_core`` has two speed grades, 1000 ps (1.0 GHz, the specification's) and 909 ps (1.1 GHz). Only the period differs between them. The uncertainties (30 ps setup, 8 ps hold) and every port budget are the same absolute figures at both, so at 1.1 GHz each core path loses exactly 91 ps against 1.0 GHz, and no latency, stage or handshake changes. The functional constraints take the grade as ``CORE_PERIOD_PS`` and stop on any other value. The flow builds every stage at 909 ps, so a layout that meets 1.1 GHz meets 1.0 GHz with 91 ps more on every core path. ``clk_host`` runs at 909 ps at both grades.
+
+Each reset pin (``rst_core_n``, ``rst_host_n``) goes through a plain two-flop ``rre_reset_sync`` in its domain, so both assertion and release take effect on clock edges. The synchronizer's output is the domain's only reset. It resets the logic synchronously, so every other flop maps to a scan flop, and it also gates the handshake outputs. ``in_ready``, ``out_valid`` and ``hbus_out_side[0]`` are each ANDed after their flop with that output. Since the port gating and the logic's reset come from the same flop, a port closes in the cycle in which the logic behind it enters reset, and the handshake outputs change only in step with their clock. ``out_data`` and ``out_last`` are also ANDed with ``out_valid`` (see Egress), so they read 0 from the same edge on. An asynchronous assertion would instead let these outputs fall at any time, inside a running neighbour's setup window. The reset pins' paths into the first synchronizer stage are bounded by set_max_delay, at most 0.9 ns, with the hold check removed, since the pin is asynchronous and the synchronizer resolves it.
 
 The sequence after ``rst_core_n`` falls between two edges is as follows.
 
@@ -330,7 +332,7 @@ Signals are routed on M2 to M7, since M1 holds the cell pins and rails, so M1 ca
 Sign-off
 --------
 
-There is one level, ``cyanite_rre``, and it is signed off by the sign-off command with the configuration ``signoff/cyanite_rre.toml``, which includes the locked limits ``signoff/cyanite_rre.limits.toml``. The locked limits are:
+The one layout is signed off twice by the sign-off command, once at each grade of the core clock. ``cyanite_rre`` (``signoff/cyanite_rre.toml``) signs it at the specification's 1.0 GHz and ``cyanite_rre_1g1`` (``signoff/cyanite_rre_1g1.toml``) at 1.1 GHz. Both include the locked limits ``signoff/cyanite_rre.limits.toml`` and read the same files, modes, macros and SDC files. They differ in the functional mode's ``CORE_PERIOD_PS`` and in two settings that follow from it. The 1.1 GHz level's design file is ``design.json`` with the core clock at 0.909 ns, which make writes under ``build/grades/``, so that its bench and workload power run at 1.1 GHz and its constraint check holds the SDC to 909 ps. A goal on the figure ``period_clk_core_ns`` (at most 0.909) keeps that level from passing at the locked 1.0 ns. The locked limits are:
 
 =========================================  ============================================
 Limit                                      Value
@@ -359,4 +361,4 @@ The project's own scripts cover the rest:
 * the IR drop at the bump grid's worst offset,
 * the two flow results and the stage margins.
 
-Release 1.3, which is ECO 1 on the release 1.2 layout, is signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes (run record ECO 1). The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.
+The project's own checks run at both levels, each with its grade's period for the constraints and the workload. The stages time the core clock at 909 ps, so the stage margins at the 1.0 GHz level add the 91 ps to each stage's core figure before they compare it with that level's sign-off. Release 1.3, ECO 1 on the release 1.2 layout, was signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes (run record ECO 1). The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.
