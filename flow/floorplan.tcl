@@ -224,6 +224,21 @@ proc snap {value step} {
 set spine_x(1) [expr {$core_left + [snap $west_width $site_width]}]
 set spine_x(2) [expr {$core_left + [snap [expr {$spine_x(1) - $core_left + $spine_width + $middle_width}] $site_width]}]
 
+# Spines of release 1.2
+#
+# The host bus pins and the M9 straps follow the spines, and chip integration
+# keeps those of release 1.2, so the spines stay where release 1.2's netlist
+# put them. A later netlist's areas move the computed spines a little. A move
+# of more than 2 um would mean that the regions no longer fit, and stops here.
+foreach {spine frozen} {1 34.020 2 89.964} {
+  set computed_x($spine) $spine_x($spine)
+  if {abs($computed_x($spine) - $frozen) > 2.0} {
+    error [format "floorplan: spine %d computed at %.3f um, over 2 um from release 1.2's %.3f um" \
+      $spine $computed_x($spine) $frozen]
+  }
+  set spine_x($spine) $frozen
+}
+
 # Macro placement
 #
 # In each spine the west column faces west (R0) and the east column is its
@@ -279,6 +294,8 @@ puts $figures [format "region_logic_um2 %.1f %.1f %.1f" $west_logic $middle_logi
 puts $figures "region_unassigned_cells [llength $unassigned]"
 puts $figures [format "region_density %.3f" $region_density]
 puts $figures [format "spine_x_um %.3f %.3f" $spine_x(1) $spine_x(2)]
+puts $figures [format "spine_x_computed_um %.3f %.3f" $computed_x(1) $computed_x(2)]
+puts $figures "pins_moved_to_table $pins_moved"
 puts $figures [format "spine_gap_um %.3f" $spine_gap]
 foreach line $host_pin_report {
   puts $figures $line

@@ -25,7 +25,7 @@ scan-swap: $(SCAN_DIR)/$(TOP).odb
 global-place: $(GLOBAL_DIR)/$(TOP).odb
 place: $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/layout.png
 
-$(FLOORPLAN_DIR)/$(TOP).odb: $(SYNTH_NETLIST) $(call sources,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
+$(FLOORPLAN_DIR)/$(TOP).odb: $(SYNTH_NETLIST) $(call sources,floorplan,flow/floorplan.tcl flow/pins.tcl flow/pins_release_1_2.tsv flow/pdn.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(FLOORPLAN_DIR)
 	$(LAYOUT_ENV) LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_OUT=$(FLOORPLAN_DIR) \
 	  $(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }

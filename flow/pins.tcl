@@ -166,3 +166,57 @@ set_io_pin_constraint -pin_names [ports_matching {in_* clk_core rst_core_n scan_
 set_io_pin_constraint -pin_names [ports_matching {out_*}] -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names [ports_matching {clk_host rst_host_n}] -region top:$host_low-$host_high
 place_pins -hor_layers $tech(pin_layers_horizontal) -ver_layers $tech(pin_layers_vertical)
+
+# Pins of release 1.2
+#
+# Chip integration keeps the pins of release 1.2, so each signal pin takes its
+# layer, shape and status from the table written from that release's DEF
+# (flow/pin_table.py), in place of what the rules above gave it. The table and
+# the netlist must name the same pins.
+set pin_table [file join [file dirname [info script]] pins_release_1_2.tsv]
+set table_pins [dict create]
+set in [open $pin_table]
+while {[gets $in line] >= 0} {
+  if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 7} {
+    error "pins: unread line in $pin_table: $line"
+  }
+  dict set table_pins [lindex $fields 0] [lrange $fields 1 end]
+}
+close $in
+set pins_moved 0
+set tech_db [$block getTech]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $table_pins $name]} {
+    error "pins: $name is not in $pin_table"
+  }
+  lassign [dict get $table_pins $name] layer_name x_min y_min x_max y_max status
+  set layer [$tech_db findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "pins: $name is on $layer_name, which the technology lacks"
+  }
+  set before {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend before [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {$before ne [list $layer_name $x_min $y_min $x_max $y_max]} {
+    incr pins_moved
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+  $bpin setPlacementStatus $status
+  dict unset table_pins $name
+}
+if {[dict size $table_pins] > 0} {
+  error "pins: $pin_table names pins that the netlist lacks: [dict keys $table_pins]"
+}
