@@ -14,6 +14,10 @@ VIEW_SDC_func_1g1 = constraints/func.sdc
 VIEW_PERIOD_PS_func_1g1 = $(LEVEL_PERIOD_PS_cyanite_rre_1g1)
 VIEW_SDC_shift = constraints/shift.sdc
 VIEW_PERIOD_PS_shift = $(FLOW_CORE_PERIOD_PS)
+# the core clock's period that each mode's constraints must give
+VIEW_CORE_CLOCK_PS_func = $(LEVEL_PERIOD_PS_cyanite_rre)
+VIEW_CORE_CLOCK_PS_func_1g1 = $(LEVEL_PERIOD_PS_cyanite_rre_1g1)
+VIEW_CORE_CLOCK_PS_shift = 10000
 # the mode whose constraints the final stage wrote, and from which the timing models come
 VIEW_FLOW_MODE = func_1g1
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
@@ -102,6 +106,12 @@ mkdir -p $(VIEWS_CHECK_DIR)
 sed -E $(DRIVER_LIBRARY) $(VIEWS_FROM)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_$(VIEW_FLOW_MODE).sdc \
   || { echo "views-check: the $(VIEW_FLOW_MODE) constraints differ from those of the final stage"; exit 1; }
 echo "views check: $(VIEW_FLOW_MODE) constraints equal those of the final stage"
+for entry in $(foreach mode,$(VIEW_MODES),$(mode):$(VIEW_CORE_CLOCK_PS_$(mode))); do \
+  mode=$${entry%%:*}; period=$${entry#*:}; \
+  count=$$(grep -Ec "^create_clock -name clk_core -period $$period(\.0+)? " $(VIEWS_DIR)/$(TOP)_$$mode.sdc || true); \
+  [ -n "$$period" ] && [ "$$count" = 1 ] || { echo "views-check: the $$mode constraints do not give clk_core $$period ps"; exit 1; }; \
+  echo "views check: $$mode constraints give clk_core $$period ps"; \
+done
 $(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd lef=$(VIEWS_DIR)/$(TOP).lef -rd top=$(TOP) \
   -r flow/check_gds.py > $(VIEWS_CHECK_DIR)/gds.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/gds.log; exit 1; }
 cat $(VIEWS_CHECK_DIR)/gds.log
