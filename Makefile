@@ -33,6 +33,7 @@ LEVEL_PERIOD_PS_cyanite_rre = 1000
 LEVEL_PERIOD_NS_cyanite_rre = 1
 LEVEL_PERIOD_PS_cyanite_rre_1g1 = 909
 LEVEL_PERIOD_NS_cyanite_rre_1g1 = 0.909
+GRADE_DESIGN = $(BUILD)/grades/design_1g1.json
 
 # RTL, package first
 RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -215,8 +216,6 @@ ci-early-1g1: $(PLACE_DIR)/$(TOP).def $(GRADE_DESIGN)
 	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_1g1) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early_1g1
 
 # The 1.1 GHz level's design file: design.json with the core clock at 909 ps
-GRADE_DESIGN = $(BUILD)/grades/design_1g1.json
-
 $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
 	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
 	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --out $@
