@@ -207,3 +207,58 @@ The rule of ECO 1 (Cyanite-RRE interface, Outputs between beats) and Cyanite-RRE
      - The rule holds from the third edge on, which the interface states.
      - The patched four-state check, from its third core edge.
      - Pass.
+
+Release 2.0
+-----------
+
+Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and takes ECO 1's gate into the RTL. The RTL's pipeline is unchanged, because the placed design met 909 ps (run record The 1.1 GHz grade). A reviewer who had only the requirements and the changed plan (the specification's clock and sign-off sections, the interface, the constraints, both sign-off configurations, the make rules of the levels and the view modes) read them for about ten minutes and reported faults with a failing case. Rows G1 to G6 come from that reading. Rows G7 and G8 come from the runs themselves: the pins, seen by comparing the placed DEF with release 1.2's, and the timing models, seen when the view check failed. The mutants of ECO 1's gate (E2) now run against ``rtl/`` as ``make gate-mutants``, with a sixth mutant that takes the gate out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **G1.** The integration notes gave ``clk_core`` at 1.0 GHz only, the time left inside at 1.0 GHz only, no 1.1 GHz constraints among the views and a check row for the func SDC that no longer held. A chip closing at 1.1 GHz would time the block's ports at 1000 ps with ``cyanite_rre_func.sdc``.
+     - High
+     - The notes give both grades, the time left inside at each, ``cyanite_rre_func_1g1.sdc`` among the views, and the figures of the release 2.0 layout. The view check holds each mode's SDC to its grade's core period.
+     - ``make views-check``, which also fails when a mode's SDC gives another period (seen with 999 ps expected).
+     - Pass. func gives 1000 ps, func_1g1 909 ps and shift 10 ns.
+   * - **G2.** The locked limits hold ``clk_core`` to 1.0 ns, so the 1.1 GHz level's 909 ps rests on the project's own files (the mode's ``CORE_PERIOD_PS``, the design file that make writes, and a goal). Edits to those files could let that level pass at 1.0 GHz while the lock still passes.
+     - Medium
+     - The goal on ``period_clk_core_ns`` (at most 0.909) and the design file's ``target_ns`` each hold the level to 909 ps, and the constraints accept only 1000 or 909. A locked limits file of the grade's own would close the gap, and only the owner of the lock can add one.
+     - The 1.1 GHz level's goals and sdc checks, whose report names ``period_clk_core_ns`` 0.909.
+     - Open. The 1.1 GHz bound is not locked.
+   * - **G3.** Both levels would fail the record check: the 1.1 GHz level had no rows, and the 1.0 GHz level's rows held release 1.2's setup slack, far from what the new layout reads at 1.0 GHz.
+     - Medium
+     - Both levels' rows of ``runs/signoff.csv`` were renewed with ``--record`` on the release 2.0 layout before the release run.
+     - The record check at both levels in the release run.
+     - Pass (run record Release 2.0).
+   * - **G4.** ``make signoff-level SIGNOFF_LEVEL=cyanite_rre_1g1`` signed off at 909 ps but ran the own checks at the 1.0 GHz level, with its period, workload and report.
+     - Low
+     - The level's own checks and power take ``OWN_LEVEL`` from ``SIGNOFF_LEVEL``, and their summary names the level.
+     - ``make signoff``, whose own checks print their level.
+     - Pass.
+   * - **G5.** The specification said that the core period was the only difference between the two configurations, and then named two more.
+     - Low
+     - The sign-off section names the three differences.
+     - None needed.
+     - Closed by the wording.
+   * - **G6.** The opening paragraph gave a reason for 1.1 GHz that no requirement states.
+     - Low
+     - It now gives 1.1 GHz as the rate of the host bus clock.
+     - None needed.
+     - Closed by the wording.
+   * - **G7.** The floorplan places the spines by the netlist's logic areas and the pin placer works from the netlist, so the new netlist moved 1,129 pins by up to 58.1 um and the M9 straps by up to 0.38 um, with nothing in the reports calling for a move. The chip's routes to the block would no longer meet its pins.
+     - High
+     - The spines stay at release 1.2's x, and every signal pin is placed from a table generated from release 1.2's placed DEF. The floorplan stops when the table and the netlist name different pins, or when the computed spines lie over 2 um from the held ones.
+     - ``make views`` and the pins check of ``make views-check``.
+     - Pass. The LEF is byte for byte release 1.2's (sha256 ff1e3147cd2c).
+   * - **G8.** The timing model gave ``out_ready`` a hold requirement 11.3 ps above the block's own timing at SS, because the model writer took the joint switching of two inputs that one net drives on an AO33 as the speed of that gate's third input too.
+     - Medium
+     - Models and the check's in-context timing take such inputs one by one.
+     - ``make views-check`` at SS, TT and FF.
+     - Pass. Every arc within 0.73 ps.

@@ -3,6 +3,8 @@ Cyanite-RRE ECO 1 plan
 
 ECO 1 makes ``out_data`` and ``out_last`` read 0 at every rising edge of ``clk_core`` at which ``out_valid`` is low, so that a sink, a bus monitor and the chip's four-state simulation see a known value and never a stale beat. The rule, with its reset, power-up, scan and valid/ready cases, is stated in Cyanite-RRE interface, Egress packets. Nothing else changes: ports, pins, packets, order, throughput, latency, resets, the host bus and scan stay as they are. Release v1.2 does not have the rule. Release v1.3 is ECO 1 on the release 1.2 database.
 
+This plan is that of release 1.3. From release 2.0 the gate is part of ``rtl/rre_egress.sv`` and the bench's checks are part of ``tb/``, the ECO level is no longer signed off, and the patches, make rules and configuration that this plan names stand at the commit of release 1.3, 684a9be (tag ``v1.3``). The layout stages stay in the flow (Cyanite-RRE flow guide, Functional ECO).
+
 The RTL, testbench, constraints and flow of release 1.2 are left as they are. The ECO's RTL and test changes are patches that make applies to a copy, and the layout change is a scripted ECO on the release 1.2 routed database.
 
 Where the gate sits

@@ -30,8 +30,11 @@ Clocks
 Clock           Edge   Functional period    Shift   Hold uncertainty  Setup uncertainty
 ==============  =====  ===================  ======  ================  =================
 ``clk_core``    West   1000 ps (1.0 GHz)    10 ns   8 ps              30 ps
+                       or 909 ps (1.1 GHz)
 ``clk_host``    North  909 ps (1.1 GHz)     10 ns   8 ps              27 ps
 ==============  =====  ===================  ======  ================  =================
+
+From release 2.0 the block has two speed grades of ``clk_core`` on one layout: 1.0 GHz, the specification's, and 1.1 GHz. Both are signed off. Only the core period differs between them. The uncertainties, the port budgets and every other constraint are the same absolute figures at both grades, so a chip that runs the core clock at 1.1 GHz uses the same pins, abstract, timing models and budgets, and takes the 1.1 GHz constraints (``cyanite_rre_func_1g1.sdc``, see Hand-off views).
 
 The two clocks are asynchronous, and no signal crosses between them inside the block, so they can come from unrelated sources. The block's constraints declare no clock groups, and its timing models have no arc from one domain to the other, so the chip sees no path between them through the block. Each clock drives its own tree inside the block, and the insertion delay from the clock pin to the registers is given in the table at the end. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 
@@ -54,27 +57,29 @@ Inside the block the wire from each reset pin to the first synchronizer stage is
 Port budgets
 ------------
 
-Budgets are the external delays that the chip may use, counted from the mean clock arrival at the block's registers. The block keeps the rest of the period, less the setup uncertainty.
+Budgets are the external delays that the chip may use, counted from the mean clock arrival at the block's registers. The block keeps the rest of the period, less the setup uncertainty. The budgets are the same at both grades of ``clk_core``, so at 1.1 GHz the block keeps 91 ps less on each core port than the table gives for 1.0 GHz.
 
-============  =====================================  ==========  =========  ==========  =============
-Edge          Ports                                  Clock       Input      Output      Left inside
-============  =====================================  ==========  =========  ==========  =============
-West          ``in_valid``, ``in_last``,             clk_core    450 ps                 520 ps
+============  =====================================  ==========  =========  ==========  ===============
+Edge          Ports                                  Clock       Input      Output      Left inside,
+                                                                                        1.0 / 1.1 GHz
+============  =====================================  ==========  =========  ==========  ===============
+West          ``in_valid``, ``in_last``,             clk_core    450 ps                 520 / 429 ps
               ``in_data``
-West          ``in_ready``                           clk_core                450 ps     520 ps
-East          ``out_ready``                          clk_core    400 ps                 570 ps
-East          ``out_valid``, ``out_last``,           clk_core                400 ps     570 ps
+West          ``in_ready``                           clk_core                450 ps     520 / 429 ps
+East          ``out_ready``                          clk_core    400 ps                 570 / 479 ps
+East          ``out_valid``, ``out_last``,           clk_core                400 ps     570 / 479 ps
               ``out_data``
 North         ``hbus_in_data``, ``hbus_in_side``     clk_host    480 ps                 402 ps
 South         ``hbus_out_data``, ``hbus_out_side``   clk_host                480 ps     402 ps
-West          ``scan_in_core``, ``scan_out_core``    clk_core    500 ps     500 ps      470 ps
+West          ``scan_in_core``, ``scan_out_core``    clk_core    500 ps     500 ps      470 / 379 ps
 West          ``scan_in_host``, ``scan_out_host``    clk_host    500 ps     500 ps      382 ps
-West          ``scan_en``                            both        500 ps                 470 ps, 382 ps
-============  =====================================  ==========  =========  ==========  =============
+West          ``scan_en``                            both        500 ps                 470 / 379 ps,
+                                                                                        382 ps
+============  =====================================  ==========  =========  ==========  ===============
 
 These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. These minimum delays of 0 are taken against the block's mean clock arrival, so the block closes hold at its ports by itself with hold buffers (the port class holds 2,032 of the 4,000 hold buffers of release 1.2, run record Release 1.2), and a neighbour whose port registers are clocked at that mean arrival may launch and capture at the same edge with no hold margin of its own at these ports. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
 
-Release 1.3 is the release 1.2 layout with ECO 1, which ANDs ``out_data`` and ``out_last`` with ``out_valid`` inside the block, so that both read 0 at every edge of ``clk_core`` at which ``out_valid`` is low (Cyanite-RRE interface, Egress packets). Release 1.2 does not have this gate, and its ``out_data`` and ``out_last`` may hold an old beat while ``out_valid`` is low. The east-edge budgets are the same in both releases.
+Inside the block ``out_data`` and ``out_last`` are ANDed with ``out_valid``, so that both read 0 at every edge of ``clk_core`` at which ``out_valid`` is low (Cyanite-RRE interface, Egress packets). Release 1.3 added this gate as ECO 1 on the release 1.2 layout, and from release 2.0 it is part of the RTL. Release 1.2 does not have it, and its ``out_data`` and ``out_last`` may hold an old beat while ``out_valid`` is low. The east-edge budgets are the same in every release.
 
 ``scan_en`` is held constant by case analysis in both modes (0 in func, 1 in shift), so its budget is nominal and its switching is not timed by the block's sign-off. See `Scan`_ for when it may change.
 
@@ -169,13 +174,15 @@ SPEF                  ``cyanite_rre_ss.spef``,        The final stage's extracti
                       ``cyanite_rre_tt.spef``,        one model, so the three files are the same
                       ``cyanite_rre_ff.spef``         extraction under each corner's name.
 SDC                   ``cyanite_rre_func.sdc``,       Each mode's constraints read on the final database
-                      ``cyanite_rre_shift.sdc``       with the SS and FF cells and the SS parasitics, as
-                                                      the final stage does for func, and written out. The
-                                                      port budgets then refer to a register near the
-                                                      mean clock arrival, and the clocks are propagated.
+                      ``cyanite_rre_func_1g1.sdc``,   with the SS and FF cells and the SS parasitics, as
+                      ``cyanite_rre_shift.sdc``       the final stage does, and written out: func with
+                                                      ``clk_core`` at 1000 ps, func_1g1 at 909 ps, shift
+                                                      at 10 ns. The port budgets then refer to a register
+                                                      near the mean clock arrival, and the clocks are
+                                                      propagated.
 ====================  ==============================  =================================================
 
-The timing models are written without port drivers, because the clock port's driving cell would otherwise be counted into every arc. Writing each corner in its own session matters, since a model written with several corners loaded takes the slow corner's clock-to-output delays.
+The timing models are written from the 1.1 GHz constraints, without port drivers, because the clock port's driving cell would otherwise be counted into every arc. They serve both grades, since their arcs do not depend on the period. Writing each corner in its own session matters, since a model written with several corners loaded takes the slow corner's clock-to-output delays. The models, and the check's in-context timing below, take the two inputs of a gate that one net drives one by one and not as switching together. With joint switching the model writer gave the pair's faster early delay to another input of the same gate as well, and put ``out_ready``'s hold in the release 2.0 model 11.3 ps above the block's own timing at SS. A timer that times inputs one by one reads the same figures as the check.
 
 Note that the models' setup and hold constraints include the block's own derates (5% OCV and the SRAMs' 10%), while their clock-to-output arcs do not. The chip must therefore put a cell-delay derate of 5% each way (or a larger one of its own) on the block's cell, as the check below does, and no check derate, which would count the block's derate twice on the constraints. Without the derate the outputs come out too early for setup and too late for hold, by about 5% of their clock-to-output time (up to 28.4 ps at SS, see the table at the end).
 
@@ -187,7 +194,8 @@ Read-back checks
 ==========================  ============================================================================
 Check                       Passes when
 ==========================  ============================================================================
-Constraints                 The func SDC equals the one the final stage wrote.
+Constraints                 The func_1g1 SDC equals the one the final stage wrote, and the func and
+                            func_1g1 SDCs give ``clk_core`` 1000 and 909 ps.
 GDS                         The GDS has the one top cell ``cyanite_rre``, the abstract's outline, and a
                             label for every pin of the abstract.
 Pins                        The abstract, the GDS and the final DEF hold exactly the same ports. Each

@@ -170,24 +170,28 @@ Order queue full                             Bench that sends a burst of 4 heade
 Not checked
 -----------
 
-The bench judges no internal state, so a fault in bits of a bin that fall below a result's rounding shows only through rounding. The limit run has one timing pattern (``out_ready`` high, no gaps, four lanes), and other lane counts do not run it. The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness. The release bench does not judge ``out_data`` while ``out_valid`` is low, which only ECO 1 specifies, and ECO 1's patched bench does (next section).
+The bench judges no internal state, so a fault in bits of a bin that fall below a result's rounding shows only through rounding. The limit run has one timing pattern (``out_ready`` high, no gaps, four lanes), and other lane counts do not run it. The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness. The reset rule of the egress outputs is not simulated for a reset edge inside a setup window.
 
-ECO 1
------
+Outputs between beats
+---------------------
 
-ECO 1's test patch (``eco/eco1_test.patch``) adds one check to the bench and one to the four-state check, and make applies it to a copy of ``tb/`` under ``build/eco1/src``. The bench itself stays as released.
+From release 2.0 the bench and the four-state check are those of release 1.3, which ECO 1 brought as a patch to a copy of ``tb/``. ``out_data`` and ``out_last`` must read 0 at every edge without a beat (Cyanite-RRE interface, Outputs between beats).
 
 ============================================  =========================================================================
 Test                                          Passes when
 ============================================  =========================================================================
 Bench, every run in both simulators           At every ``clk_core`` edge from the first reset on, reset windows
-(``make eco1-bench``)                         included, ``out_data`` and ``out_last`` are exactly 0 wherever
+                                              included, ``out_data`` and ``out_last`` are exactly 0 wherever
                                               ``out_valid`` is not 1. The message is ``out_last and out_data not 0
                                               while out_valid is low``
-Four-state check (``make eco1-xcheck``)       ``out_data`` is known from the third core edge on, as ``out_last`` was
-Patched bench on the release RTL              The ``reset_core`` run fails on the rule's message, at core cycle 3 of the
-(``make eco1-bench-unpatched``)               first reset
-Mutants of the gate (``make eco1-mutants``)   Each of the five fails ``reset_core`` on the rule's message
+Four-state check (``make xcheck``)            ``out_data`` is known from the third core edge on, as ``out_last`` is
+Mutants of the gate (``make gate-mutants``,   Each of the six fails ``reset_core`` on the rule's message
+in CI)
 ============================================  =========================================================================
 
-The five mutants drop the gate on ``out_last``, on data bit 0, 7 or 511, or gate on ``port_valid`` instead of ``out_valid``. The last survives ``+test=gaps`` and is killed only where a reset falls while a beat is offered, which ``reset_core`` does (at cycle 1723). Bit 511 is the hard pick among the data bits, because it is 0 in every header, STATUS beat and padding position. A probe of the release RTL, a copy of the bench that records instead of failing, saw every one of the 512 data bits and ``out_last`` at 1 on some edge without a beat in each of the twelve sign-off runs, so no bit is held at 0 by the traffic. Both rules were seen failing on bad inputs: a mutant that changes nothing fails ``eco1-mutants``, and the patched RTL, a stuck data bit and a broken file list each fail ``eco1-bench-unpatched``. The ECO level's sign-off runs the patched bench on the RTL and on its gate-level netlists, with its own coverage and mutants (30 of 30 and 20 of 20 caught). No test judges the outputs in scan shift, where the rule does not apply.
+Sign-off draws its own mutants over the whole RTL, and its draw need not land on the gate, so six mutants of the gate run beside it. Five are release 1.3's: the gate dropped on ``out_last``, on data bit 0, 7 or 511, or taken from ``port_valid`` instead of ``out_valid``. The sixth takes the gate out, which is release 1.2's RTL at these lines and fails at core cycle 3 of the first reset, as the patched bench did on the release 1.2 RTL. The mutant on ``port_valid`` survives ``+test=gaps`` and is killed only where a reset falls while a beat is offered, which ``reset_core`` does (at cycle 1723). Bit 511 is the hard pick among the data bits, because it is 0 in every header, STATUS beat and padding position. A probe of the release 1.2 RTL, a copy of the bench that records instead of failing, saw every one of the 512 data bits and ``out_last`` at 1 on some edge without a beat in each of the twelve sign-off runs, so no bit is held at 0 by the traffic. ``make gate-mutants`` was seen to fail on a mutant that changes only a comment. No test judges the outputs in scan shift, where the rule does not apply.
+
+Both speed grades
+-----------------
+
+Sign-off runs the bench at each level's core period: 1.0 ns at ``cyanite_rre`` and 0.909 ns at ``cyanite_rre_1g1``, with the host clock at 0.909 ns in both. The bench counts in cycles, so its verdicts and ``beat_cycles`` are the same at both, and the power and drop figures of each level come from its own workload run. CI runs the 1.1 GHz level's lock, design and bench checks beside the 1.0 GHz level's function checks.
