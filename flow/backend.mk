@@ -19,7 +19,12 @@ FINAL_VIEWS = $(addprefix $(FINAL_DIR)/$(TOP),.def .v .sdc $(foreach corner,$(CL
 ECO_SPEF_SS ?=
 ECO_SPEF_FF ?=
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+# The repair after routing leaves hold at about its 3 ps margin, and the first
+# 1.1 GHz layout read +3.9 ps at FF in sign-off, on host bus inputs whose
+# registers sit 21 ps apart on one leaf level. The ECO lifts every end under
+# 8 ps, one hold uncertainty, so that the block keeps room at its ports for the
+# chip's own extraction.
+ECO_HOLD_MARGIN ?= 8
 
 .PHONY: cts global-route route eco final backend-figures clean-backend
 
