@@ -70,7 +70,19 @@ The pins
 
 The floorplan places the two macro spines by the logic area on each side, and the host bus pins and the M9 straps follow the spines. With the new netlist the spines moved 0.38 and 0.27 um, and the pin placer put 1,129 pins elsewhere than release 1.2: ``in_data`` up to 58.1 um away, ``out_data`` up to 41.9 um, the host bus up to 0.79 um, and the straps up to 0.38 um. Nothing in the reports called for a move, so grade-4 keeps release 1.2's spines and places every signal pin from a table written from release 1.2's placed DEF (``flow/pin_table.py``). Its placed DEF holds release 1.2's pins, shape for shape, and ``make views`` writes an abstract that is byte for byte release 1.2's LEF (sha256 ff1e3147cd2c). The bump feed points of sign-off are those of release 1.2 again.
 
-grade-4 reads +46.3 ps placed, +18.9 ps after the tree, +32.2 ps routed and +31.8 ps finished at SS, with +4.3 ps of hold at FF on the host bus at the flow's timing. It is the release 2.0 flow, and its results are in the run record Release 2.0.
+grade-4 reads +46.3 ps placed, +18.9 ps after the tree, +32.2 ps routed and +31.8 ps finished at SS, with +4.3 ps of hold at FF on the host bus at the flow's timing. The sign-off command passed on it at 1.1 GHz with +40.0 ps of setup, but with only +3.9 ps of hold at FF:
+
+.. code-block:: text
+
+   Startpoint: hbus_in_data[108] (input port clocked by clk_host)
+   Endpoint: u_host_pipe.data_q[108]$_DFF_P_
+      0.1260 ^ u_host_pipe.data_q[489]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      0.1260 v input external delay
+      0.1651 v u_host_pipe.data_q[108]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+      0.1470 ^ u_host_pipe.data_q[108]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+      0.0039   slack (MET)
+
+The input delay counts from a host register near the mean arrival, and the capturing register sits 21 ps later on another leaf of the host tree, so a port path with only its port buffer is left with what the repair after routing aims at, 3 ps. That is too thin for a chip whose own extraction of the port nets will differ. grade-5 adds the routed database's ECO with a hold margin of 8 ps, one hold uncertainty: it added 590 buffers and routed 1,194 nets again, and the flow's hold at FF rose from +4.3 to +10.3 ps with setup unchanged. grade-5 is the release 2.0 flow, and its results are in the run record Release 2.0.
 
 Sign-off on grade-1
 -------------------

@@ -37,6 +37,11 @@ v1.2        bbbdeb5   final (GDS)      +30.5   0      +8.0    0         0      9
 eco1-1      a472c04+  final (GDS)      -53.0   \-     +8.0    0         0      \-      ECO 1
 eco1-2      4bb45ac   final (GDS)      +30.5   0      +8.0    0         0      9,863   ECO 1
 v1.3        066c7ff   final (GDS)      +30.5   0      +8.0    0         0      9,863   ECO 1
+grade-1     452c5ae   final (GDS)      +31.2   0      +6.5    0         0      9,800   The 1.1 GHz grade
+grade-2     452c5ae+  final (GDS)      +30.8   0      +9.6    0         0      9,843   The 1.1 GHz grade
+grade-3     452c5ae+  clock tree       \-      \-     \-      \-        \-     \-      The 1.1 GHz grade
+grade-4     de81999   final (GDS)      +31.8   0      +4.3    0         0      9,838   The 1.1 GHz grade
+grade-5     3bb6f7e   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -74,4 +79,9 @@ Notes on the rows:
 * eco1-1 is ECO 1 on the release 1.2 final database from a working tree after a472c04, whose patch took the nearest start net of equal value. Its output ports missed setup at the flow's timing (-52.5 ps before the timing ECO step, 421 ends, and -53.0 ps after it). Its TNS and area were not kept. The sign-off command did not run on it.
 * eco1-2 takes the shallowest start net of a value first (520 cells added, 432 swept, 16 repair buffers, 1,053 nets routed again). The sign-off command gave SIGNOFF PASS on it with +36.8 ps setup at SS and +9.0 ps hold at FF, and its record renewed the ECO level's rows of ``runs/signoff.csv``. Running its stages again gave the same final DEF (sha256 ad5cc2f6a267).
 * v1.3 is ``make signoff`` from a clean checkout of 066c7ff: release 1.2's layout again (sha256 776adceaa1e4), then ECO 1 on it with eco1-2's final DEF (sha256 ad5cc2f6a267). The sign-off command gave SIGNOFF PASS at both levels with +36.8 ps setup at SS and +9.0 ps hold at FF, and every own check passed.
+* grade-1 is the RTL with ECO 1's gate through the release 1.2 flow at the 1.1 GHz grade, every stage at 909 ps (setup +45.8 ps placed, +16.0 ps after the clock tree, +31.3 ps routed). The sign-off command at 1.1 GHz read +36.5 ps setup and +7.6 ps hold and failed only its record check, which had no row for that level. Its pins were not release 1.2's.
+* grade-2 is grade-1 with the gated leaves of the core tree sized to their group's mean arrival (+23.1 ps after the clock tree, +30.9 ps routed), with 552 cells more than grade-1. It was not taken and not signed off.
+* grade-3 aimed the gated leaves at their unit's ungated registers and was stopped inside the clock tree stage.
+* grade-4 holds release 1.2's spines and places every signal pin from release 1.2's table (setup +46.3 ps placed, +18.9 ps after the clock tree, +32.2 ps routed), with 3,583 hold buffers. The sign-off command at 1.1 GHz read +40.0 ps setup and +3.9 ps hold, on host bus inputs, and passed with ``--record``, whose rows grade-5's replaced. grade-1, grade-2 and grade-4 give the stage margins of release 2.0.
+* grade-5 is grade-4 with the ECO on the routed database lifting every end under 8 ps of hold (590 cells, 1,194 nets routed again), with 4,173 hold buffers.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
