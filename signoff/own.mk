@@ -50,7 +50,7 @@ OWN_IR_ACTIVITY_MIN_PCT = 99
 # The flow's global routing keeps this share of M2 to M7 back.
 OWN_LAYER_ADJUSTMENT = 0.25
 
-OWN_CHECKS = own-scan own-vt own-outline own-ir own-rc own-margins own-xcheck
+OWN_CHECKS = own-scan own-vt own-outline own-ir own-rc own-margins own-xcheck own-floorplan
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -202,3 +202,6 @@ own-margins: $(STAGE_DATABASES) signoff/stage_margins.csv signoff/scripts/stage_
 # four-state reset check of the testbench
 own-xcheck:
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck
+
+# floorplan and scan of the layout: macros, pins, regions, chains and their clock-gate groups
+own-floorplan: check-floorplan
