@@ -45,7 +45,7 @@ Synthesis
     Maps the RTL at the slow corner with LVT cells only (``SYNTH_VT`` in ``tools/flow.mk``), keeps the registers by name and the instantiated clock gates, and leaves register paths 5% of extra derate as room for layout. The summary fails when a flop has no scan twin or the netlist does not hold the expected SRAMs. The netlist is copied to ``synth/`` only when its content changes.
 
 Floorplan
-    Sizes the core from the netlist's cell and macro area at the starting utilization, counting every flop that will be swapped at its scan twin's size, then places the macros, rows and taps, builds the power grid and places the pins. The derivation is in Cyanite-RRE specification, Floorplan.
+    Sizes the core from the netlist's cell and macro area at the starting utilization, counting every flop that will be swapped at its scan twin's size, then places the macros, rows and taps, builds the power grid and places the pins. The derivation is in Cyanite-RRE specification, Floorplan. From release 2.0 the spines stay at release 1.2's x (34.020 and 89.964 um), and every signal pin takes its layer and shape from ``flow/pins_release_1_2.tsv``, which ``flow/pin_table.py`` generated from release 1.2's placed DEF, so that chip integration keeps its pins and the abstract stays the same. The stage stops when the table and the netlist name different pins, or when the spines that the areas give lie over 2 um from the held ones. ``floorplan.txt`` reports the computed spines and how many pins the table moved. A block that starts afresh drops the table and the held spines.
 
 Scan swap
     Rebuilds every flop, except those of the reset synchronizers, as its scan twin on the same nets, with SE on ``scan_en``. A register without a twin stops the stage.
@@ -70,7 +70,7 @@ Detailed route with repair
     From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation.
 
 ECO
-    Times the routed block on sign-off's parasitics when ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` are given, else on its own extraction, and mends only the ends below ``ECO_SETUP_MARGIN`` or ``ECO_HOLD_MARGIN`` (both 0 ps by default) and the slew, load and fanout misses. Cells that did not change stay locked, and only the touched nets are routed again. With nothing to mend the database passes unchanged.
+    Times the routed block on sign-off's parasitics when ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` are given, else on its own extraction, and mends only the ends below ``ECO_SETUP_MARGIN`` (0 ps) or ``ECO_HOLD_MARGIN`` (8 ps from release 2.0, one hold uncertainty, since the repair after routing leaves hold at its 3 ps aim) and the slew, load and fanout misses. Cells that did not change stay locked, and only the touched nets are routed again. With nothing to mend the database passes unchanged.
 
 Finish
     Fills every row with decaps and fillers, offering each flavour so that a gap can take its neighbours' threshold voltage. It checks the routing again, writes the DEF, the netlist without fill and the SDC, and extracts once. The kit's extraction rules hold one model, so the three SPEF files differ only in name.
@@ -82,6 +82,11 @@ Views
     Abstract, timing model per corner and copies of the final files, each read back by ``make views``. Their content is in Cyanite-RRE integration notes, Hand-off views.
 
 ``make place`` and ``make final`` also write a layout picture (``layout.png``) of their DEF with OpenROAD. ``make readme-picture`` draws the README's floorplan picture from the final DEF: macros outlined, registers coloured by unit, other cells grey and no wires (``flow/floorplan_picture.tcl`` lists the instances, ``flow/draw_floorplan.py`` draws them with ImageMagick).
+
+Speed grades
+------------
+
+The flow builds every stage at one core period, ``FLOW_CORE_PERIOD_PS`` in the Makefile (909 ps from release 2.0), which reaches synthesis and every layout tool as ``CORE_PERIOD_PS`` and counts in every stage's stamp. It cannot be set from make's command line, so no stage is rebuilt at another grade by mistake. The sign-off levels (``LEVELS``) each set their own period for the sign-off command, through the functional mode's ``vars``, and for the project's own checks (``OWN_LEVEL``), and the views write the functional constraints of each grade. ``make path-classes`` classes the endpoints of the placed or clock tree database by unit and cause, which is where a new grade's closure starts (run record The 1.1 GHz grade).
 
 Functional ECO
 --------------
@@ -323,60 +328,57 @@ Before the values are taken, the header of the new model should be read. It list
 Flow results
 ------------
 
-The figures below come from the release 1.2 run, ``make signoff`` from a clean checkout, recorded as Release 1.2 under runs/. The figures of earlier releases are in their run records.
+The figures below come from the release 2.0 run, ``make signoff`` from a clean checkout, recorded as Release 2.0 under runs/. The own checks run once at each sign-off level, with that level's core period in the constraints. The figures of earlier releases are in their run records.
 
 Layer RC
 ~~~~~~~~
 
-The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-21 and layout-22, two runs of this flow, whose tables are in ``flow/fit/``. The release layout was not in the fit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with via resistance but no via capacitance, as the estimate has none, and compares the layer values with those in use.
+The wire values that synthesis and every layout stage use before routing (``flow/layer_rc.tcl``) were fitted by ``flow/tech/layer_rc.py`` on the routed nets of layout-21 and layout-22, two runs of the release 1.2 flow, whose tables are in ``flow/fit/``. The release 2.0 layout was not in the fit, and it did not need a refit. The check (``make own-rc``) fits the extracted resistance and capacitance of every routed signal net of at least 1 um on its wire length per layer, with via resistance but no via capacitance, as the estimate has none, and compares the layer values with those in use. The layer half does not depend on the period.
 
 =====  ==============  ==============  =======  ==============  ==============  =======
 Layer  R before route  R extracted     Diff     C before route  C extracted     Diff
        (ohm/um)        (ohm/um)                 (fF/um)         (fF/um)
 =====  ==============  ==============  =======  ==============  ==============  =======
-M2     29.70           29.68           +0.1%    0.1740          0.1731          +0.5%
-M3     31.30           31.28           +0.1%    0.1690          0.1660          +1.8%
-M4     18.00           18.03           -0.2%    0.1710          0.1689          +1.2%
-M5     19.00           19.00           +0.0%    0.1580          0.1598          -1.1%
-M6     11.90           11.88           +0.2%    0.1830          0.1766          +3.6%
-M7     12.50           12.51           -0.1%    0.1540          0.1520          +1.3%
+M2     29.70           29.69           +0.0%    0.1740          0.1773          -1.8%
+M3     31.30           31.28           +0.1%    0.1690          0.1664          +1.6%
+M4     18.00           18.03           -0.2%    0.1710          0.1700          +0.6%
+M5     19.00           19.00           +0.0%    0.1580          0.1594          -0.9%
+M6     11.90           11.88           +0.2%    0.1830          0.1794          +2.0%
+M7     12.50           12.51           -0.1%    0.1540          0.1541          -0.1%
 =====  ==============  ==============  =======  ==============  ==============  =======
 
 Every layer is within the 5% limit. The via resistances agree within 1.8%. M1 carries no routed signal wire and is not judged.
 
-For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, with the clock nets on the parasitics that the flow's global routing extracted for them (``build/route/global/clock.spef``), then on its extraction. Over the worst 200 setup endpoints of each view (207 in all) the estimate less the extracted slack runs from -8.7 to +9.3 ps, with a mean of -0.1 ps, so no endpoint lies beyond the 15 ps limit. The n-th worst slacks of the two views agree within -2.0 to +2.1 ps. The check splits the ten differences furthest apart into shares along the path that bounds each (``build/own/rc/outlier_nets.tsv``). The launching and capturing clocks together carry -0.8 to +1.4 ps of them, and the rest comes from single nets.
+For the path half, the routed block is routed globally once more and timed at SS on the global-route estimate with the values in use, with the clock nets on the parasitics that the flow's global routing extracted for them (``build/route/global/clock.spef``), then on its extraction. The worst 200 setup endpoints of each view depend on the level's period.
 
-==============================================================  ==============  ==============  ==========
-Endpoint                                                        Estimate (ps)   Extracted (ps)  Difference
-==============================================================  ==============  ==============  ==========
-``u_tracker.alloc_q[6]$_DFFE_PP_/D``                            85.6            76.3            +9.3
-``gen_lane[0].u_lane.l3_bin2[49]$_DFF_P_/D``                    46.9            55.6            -8.7
-``u_finalizer.g_pipe[1].u_final_pipe.magnitude_count[0]$_DFF``  61.1            53.2            +7.9
-``u_tracker.alloc_q[7]$_DFFE_PP_/D``                            74.1            66.6            +7.5
-``gen_lane[0].u_lane.l3_bin2[21]$_DFF_P_/D``                    77.3            84.6            -7.4
-``gen_lane[0].u_lane.l2_slice_top[35]$_DFF_P_/D``               90.2            82.9            +7.3
-``gen_lane[1].u_lane.l3_bin2[40]$_DFF_P_/D``                    59.8            66.9            -7.1
-``gen_lane[3].u_lane.l3_bin0[58]$_DFF_P_/D``                    89.6            82.7            +7.0
-``gen_lane[3].u_lane.l3_bin0[60]$_DFF_P_/D``                    54.7            47.9            +6.8
-``gen_lane[3].u_lane.l3_bin0[59]$_DFF_P_/D``                    61.6            54.9            +6.7
-==============================================================  ==============  ==============  ==========
+===============================  ===============================  ===========================
+Figure                           1.1 GHz (``cyanite_rre_1g1``)    1.0 GHz (``cyanite_rre``)
+===============================  ===============================  ===========================
+Endpoints judged                 209                              257
+Estimate less extracted slack    -11.4 to +6.2 ps                 -16.7 to +32.3 ps
+Endpoints beyond 15 ps           0                                9, all ``hbus_out_data``
+Worst slack, estimated           +28.6 ps                         +83.1 ps
+Worst slack, extracted           +32.2 ps                         +91.5 ps
+Verdict                          pass                             fail
+===============================  ===============================  ===========================
 
-The attempts at the path half and their figures are in the run record Layer RC: the path half.
+At 1.1 GHz the worst endpoints are the lanes' bin adds and the tracker's and egress's clock-gate enables, and the largest difference is -11.4 ps at ``gen_lane[0].u_lane.l3_bin2[55]``. At 1.0 GHz every core path gains 91 ps, so the worst 200 endpoints are the host bus, whose clock is 909 ps at both grades, and the path half fails there. The host pipe's flops drive their ``hbus_out`` nets from a QN of SDFHx1 over about 40 um of the bus bundles above the macros, where a wire has neighbours on both sides. Extraction gives such a net up to 57% more capacitance than the layer values (9.53 against 6.05 fF on ``hbus_out_data[228]``), and the weak driver turns that into up to 32.3 ps of path slack. These paths keep +83 ps or more at sign-off. The weak-driver rule of global routing does not catch them, since it judges the drivers on the same estimate. Two trials did not mend the figure and were not taken (run record The 1.1 GHz grade).
 
 Stage margins
 ~~~~~~~~~~~~~
 
-Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in layout-23 and layout-24, two runs of this flow, rounded up to 5 ps. The falls were 61.6 ps from placement (to global routing, where the tree and its repair have taken their share), 8.8 ps from the clock tree and 0.4 ps from routing. ``make own-margins`` compares the release run's stages with the sign-off command's setup slack (func at SS, +36.8 ps).
+Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that the layer RC result asks for) plus the largest fall in worst setup slack from the stage to any later stage in grade-1, grade-2 and grade-4, runs of this flow at 909 ps, rounded up to 5 ps. The falls were 29.8 ps from placement (to the clock tree), none from the clock tree and 0.4 ps from routing. ``make own-margins`` compares the release run's stages with the level's sign-off setup slack (func at SS). The stages time the core clock at 909 ps, so at the 1.0 GHz level each stage's core figure gains the 91 ps first, and the host clock, unchanged, sets the worst slack there.
 
-===========  ===========  ================  ======================  =======
-Stage        Margin (ps)  Stage slack (ps)  Fall to sign-off (ps)   Verdict
-===========  ===========  ================  ======================  =======
-Placement    80           +74.6             37.8                    pass
-Clock tree   25           +21.8             -15.0                   pass
-Routing      20           +30.6             -6.2                    pass
-===========  ===========  ================  ======================  =======
+===========  ===========  =========================  =========================
+Stage        Margin (ps)  1.1 GHz: slack, fall (ps)  1.0 GHz: slack, fall (ps)
+===========  ===========  =========================  =========================
+Placement    45           +46.3, 6.2                 +130.1, 42.5
+Clock tree   15           +18.9, -21.2               +81.4, -6.1
+Routing      20           +32.2, -7.9                +88.1, 0.5
+Sign-off     \-           +40.1                      +87.5
+===========  ===========  =========================  =========================
 
-A negative fall is a gain. Sign-off reads better than the flow's own final stage (+30.5 ps), because the flow times both corners in one session with its own extraction.
+A negative fall is a gain. Every stage is within its margin at both levels.
 
 SRAM power
 ~~~~~~~~~~

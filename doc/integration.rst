@@ -77,7 +77,7 @@ West          ``scan_en``                            both        500 ps         
                                                                                         382 ps
 ============  =====================================  ==========  =========  ==========  ===============
 
-These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. These minimum delays of 0 are taken against the block's mean clock arrival, so the block closes hold at its ports by itself with hold buffers (the port class holds 2,032 of the 4,000 hold buffers of release 1.2, run record Release 1.2), and a neighbour whose port registers are clocked at that mean arrival may launch and capture at the same edge with no hold margin of its own at these ports. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
+These are the functional budgets. In shift mode every port has 4 ns of the 10 ns period. The minimum delays are 0 in both modes, so hold is checked with data that changes at the clock edge. These minimum delays of 0 are taken against the block's mean clock arrival, so the block closes hold at its ports by itself with hold buffers (the port class holds 2,068 of the 4,173 hold buffers of release 2.0, run record Release 2.0), and a neighbour whose port registers are clocked at that mean arrival may launch and capture at the same edge with no hold margin of its own at these ports. Every input is modelled as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 5 fF. The reset pins have no budget, since they are asynchronous.
 
 Inside the block ``out_data`` and ``out_last`` are ANDed with ``out_valid``, so that both read 0 at every edge of ``clk_core`` at which ``out_valid`` is low (Cyanite-RRE interface, Egress packets). Release 1.3 added this gate as ECO 1 on the release 1.2 layout, and from release 2.0 it is part of the RTL. Release 1.2 does not have it, and its ``out_data`` and ``out_last`` may hold an old beat while ``out_valid`` is low. The east-edge budgets are the same in every release.
 
@@ -227,62 +227,61 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from the release 1.2 layout, ``v1.2`` of the runs table (final DEF sha256 776adceaa1e4), with ``make views views-check``, the sign-off command and the project's own checks, as recorded in the run record Release 1.2. The figures of releases 1.0 and 1.1 are in their own run records. Release 1.3 (ECO 1) is described in the next section. No report of the flow or of the sign-off command gives the arrival of ``scan_en`` at the scan enables, so that row comes from a timing query on the release database at SS, with the parasitics of the final stage and the case analysis on ``scan_en`` lifted.
+These figures were taken from the release 2.0 layout, grade-5 of the runs table (final DEF sha256 14e59c9895f5), with ``make views views-check``, the sign-off command at both levels and the project's own checks, as recorded in the run record Release 2.0. The figures of earlier releases are in their own run records. The arrival of ``scan_en`` at the scan enables was not measured again for release 2.0, since no report of the flow or of the sign-off command gives it (release 1.2 read 143 ps to 1.24 ns after the pin).
 
 =============================================  ===============================================================
 Figure                                         Release layout
 =============================================  ===============================================================
-Cells placed, standard-cell area               57,047, 9,820 um2
-Setup slack at SS, sign-off                    +36.8 ps (func), +729.9 ps (shift)
-Hold slack, sign-off                           +9.0 ps at FF, +11.5 ps at TT, +12.7 ps at SS
-Setup slack at SS, flow's final stage          clk_core +30.5 ps, clk_host +88.9 ps
-Hold slack at FF, flow's final stage           clk_core +11.2 ps, clk_host +8.0 ps
-Clock insertion at SS, min to max (mean)       clk_core 264 to 298 ps (283), clk_host 223 to 232 ps (225)
-Model minimum period at SS                     clk_core 969.5 ps, clk_host 455.2 ps
-Latest clock-to-output in the models           556.2 ps at SS, 416.3 ps at TT, 337.7 ps at FF
+Cells placed, standard-cell area               57,764, 9,872.8 um2
+Setup slack at SS, sign-off                    +40.1 ps at 1.1 GHz, +87.5 ps at 1.0 GHz (func, the host bus
+                                               worst there), +752.7 ps (shift)
+Hold slack, sign-off                           +10.2 ps at FF, +16.9 ps at TT, +26.1 ps at SS
+Setup slack at SS, flow's final stage          clk_core +31.8 ps at 909 ps, clk_host +88.5 ps
+Hold slack at FF, flow's final stage           clk_core +10.3 ps, clk_host +11.4 ps
+Clock insertion at SS, min to max (mean)       clk_core 290 to 323 ps (308), clk_host 214 to 220 ps (216)
+Model minimum period at SS                     clk_core 877.0 ps, clk_host 412.2 ps
+Latest clock-to-output in the models           608.4 ps at SS, 442.9 ps at TT, 352.0 ps at FF
 Signal pins by edge and layer                  West 334 on M4 and 220 on M6, east 307 and 208, north 273 on
-                                               M5 and 273 on M7, south 272 and 272
+                                               M5 and 273 on M7, south 272 and 272 (release 1.2's)
 Pins check                                     2,159 signal and 2 supply pins, all equal in abstract, DEF
                                                and GDS (2,195 GDS pin shapes)
-Arcs at SS, west edge, model less context      Inputs setup -0.005 ps and hold +0.226 ps, outputs late
-                                               +0.629 ps and early -0.638 ps
-Arcs at SS, east edge                          Inputs setup -0.532 ps and hold +0.003 ps, outputs late
-                                               +0.581 ps and early -0.259 ps
-Arcs at SS, north edge                         Inputs setup +0.005 ps and hold +0.005 ps
-Arcs at SS, south edge                         Outputs late +0.590 ps and early -0.682 ps
-Arcs check at TT and FF, worst                 0.41 ps at TT, 0.38 ps at FF (both outputs)
-Arcs check without derates in the top          Outputs late -28.4 ps (``out_valid``) and early +27.2 ps
-                                               (``scan_out_core[5]``) at SS, -17.2 and +15.1 ps at FF.
-                                               Inputs within 0.53 ps.
-Reset pins, required time at SS                ``rst_core_n`` 755.1 ps in context and 1176.2 ps by the
-                                               model, ``rst_host_n`` 759.1 and 1047.7 ps (not compared)
+Arcs at SS, west edge, model less context      Inputs setup and hold within 0.005 ps, outputs late -0.626 ps
+                                               and early -0.726 ps
+Arcs at SS, east edge                          Inputs setup +0.003 ps and hold -0.004 ps, outputs late
+                                               +0.630 ps and early -0.111 ps
+Arcs at SS, north edge                         Inputs setup and hold within 0.005 ps
+Arcs at SS, south edge                         Outputs late +0.557 ps and early -0.430 ps
+Arcs check at TT and FF, worst                 0.52 ps at TT, 0.48 ps at FF (both outputs)
+Arcs check without derates in the top          Outputs late -30.3 ps (``out_data[361]``) and early +25.9 ps
+                                               (``out_data[105]``) at SS, -17.6 and +15.1 ps at FF.
+                                               Inputs within 0.01 ps.
+Reset pins, required time at SS                ``rst_core_n`` 765.8 ps in context and 1122.3 ps by the
+                                               model, ``rst_host_n`` 767.0 and 1041.3 ps (not compared)
 Scan chain lengths                             Core 919 (chains 5, 10 and 15) and 918 (the others), host 272
                                                and 272, 15,235 scan flops in all
-``scan_en`` to the scan enables at SS          143 ps to 1.24 ns after the pin (15,412 SE pins)
-SRAM power at TT, workload                     2.82 to 2.92 mW each by Liberty, 28.60 mW for the ten, 58.60 mW
-                                               with the 3 mW allowances (sign-off)
-Block power at TT, workload                    74.16 mW (sign-off), 74.15 mW (own IR run)
+SRAM power, workload                           58.61 mW at 1.0 GHz and 61.31 mW at 1.1 GHz for the ten with
+                                               the 3 mW allowances (sign-off)
+Block power, workload                          74.50 mW at 1.0 GHz, 78.53 mW at 1.1 GHz (sign-off)
 Bump feed points from the final DEF            VDD 102, VSS 120
-Static drop at the nominal bump grid           1.41% (sign-off). Own run VDD 10.5 mV (1.50%, 50% of the
-                                               limit), VSS 6.5 mV (0.92%)
-Static drop at the worst grid offset           VDD 14.3 mV (2.04%, 68% of the limit) at (45, 10) um, VSS
-                                               13.2 mV (1.89%) at (25, 40) um (own run)
+Static drop at the nominal bump grid           1.41% at 1.0 GHz and 1.48% at 1.1 GHz (sign-off). Own run at
+                                               1.1 GHz VDD 11.0 mV (1.57%), VSS 6.8 mV (0.97%)
+Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the limit) at (45, 10) um, VSS
+                                               13.7 mV (1.96%) at (25, 40) um at 1.1 GHz. At 1.0 GHz 2.06%
+                                               and 1.87% (own runs)
 =============================================  ===============================================================
 
+Release 2.0 for chip integration
+--------------------------------
+
+Release 2.0 is the block implemented again from the RTL at the 1.1 GHz grade, with ECO 1's gate in the RTL. Against release 1.3, chip integration sees these changes.
+
+* Clock. ``clk_core`` may run at 1.1 GHz as well as at 1.0 GHz. Both grades are signed off on this one layout, with the same budgets and uncertainties, and the views hold the constraints of each (``cyanite_rre_func.sdc`` at 1.0 GHz, ``cyanite_rre_func_1g1.sdc`` at 1.1 GHz). ``clk_host`` is unchanged.
+* Pins and abstract. The pins are release 1.2's and 1.3's, pin for pin, and the LEF is the same file (sha256 ff1e3147cd2c), so the chip's routes to the block stand. The supply straps are those of release 1.2 as well, and so are the bump feed points.
+* Arcs. The timing models are new, since the layout is. The models' latest clock-to-output at SS falls from 673.2 ps (release 1.3) to 608.4 ps, and the minimum period of ``clk_core`` at SS is 877.0 ps, under the 909 ps of the faster grade. The models now time two inputs of a gate that one net drives one by one, as the chip's timer does, so the models and the block's own timing agree within 0.73 ps at every corner.
+* Egress outputs. The ECO 1 rule, ``out_data`` and ``out_last`` 0 at every edge without a beat, is now part of the RTL, so it holds in the chip's RTL simulation as well as in the netlist. Their arrival changes with the new layout: the latest ``out_data`` at SS is 647.2 ps after the clock edge (737.5 ps in release 1.3), and the earliest at FF 238.2 ps (213.9 ps).
+* Hold. The block holds at least +10.2 ps of hold at FF at sign-off, on every port too, after an ECO that lifted every end under 8 ps.
 
 Release 1.3
 -----------
 
-Release 1.3 is the release 1.2 layout with ECO 1, and ``make views`` builds its views. For chip integration only the timing of the east-edge outputs changes. The pins, the abstract and the constraints are those of release 1.2: the LEF is byte for byte the same file, the pins check finds the same 2,159 signal and 2 supply pins on the same edges and layers, and the functional SDC equals the final stage's as before. The GDS, netlist, parasitics and Liberty change with the 520 gates and 16 buffers that ECO 1 adds and the 432 inverters that it removes (run record ECO 1).
-
-The three outputs of the egress stream now leave through a gate that ``out_valid``'s registers drive, so they arrive later. The figures of this section come from ``make views views-check`` after the release 1.3 run (``make signoff`` from a clean checkout of 066c7ff, run record ECO 1), and those of release 1.2 from its own release run. The arrivals below come from the in-context port timing of each release's views check, measured from the clock edge at ``clk_core``, and each model matched its own in-context timing within the 2 ps tolerance.
-
-==========================  =====================  =====================  =====================  =====================
-Output                      Latest at SS, 1.2      Latest at SS, 1.3      Earliest at FF, 1.2    Earliest at FF, 1.3
-==========================  =====================  =====================  =====================  =====================
-``out_data`` (512 bits)     503.6 ps               737.5 ps               212.6 ps               213.9 ps
-``out_last``                465.2 ps               594.7 ps               222.8 ps               262.9 ps
-``out_valid``               605.2 ps               688.5 ps               228.8 ps               268.3 ps
-==========================  =====================  =====================  =====================  =====================
-
-Sign-off reads +137.4 ps of output setup at SS on ``out_data[417]``, the block's worst output, and every output of the stream still meets its 400 ps output delay. The latest clock-to-output of the models rises from 556.2 to 673.2 ps at SS, 416.3 to 481.2 ps at TT and 337.7 to 376.3 ps at FF. A neighbour that samples the stream must allow for the later arrival within the same budget, and its hold margin only grows. Minimum periods, input timing and every other edge are unchanged, and the arcs check of release 1.3 is worst at 0.68 ps (SS, south outputs), as in release 1.2. Sign-off, power and drop of release 1.3 are in the run record ECO 1: setup +36.8 ps at SS, hold +9.0 ps at FF, 74.29 mW, and 2.06% on VDD at the worst bump offset.
+Release 1.3 was the release 1.2 layout with ECO 1, with the LEF and pins of release 1.2. It delivered ``out_data`` up to 737.5 ps after the clock edge at SS (503.6 ps in release 1.2), ``out_last`` up to 594.7 ps and ``out_valid`` up to 688.5 ps, and the models' latest clock-to-output at SS was 673.2 ps. Its sign-off, power and drop are in the run record ECO 1: setup +36.8 ps at SS, hold +9.0 ps at FF, 74.29 mW, and 2.06% on VDD at the worst bump offset.

@@ -48,20 +48,19 @@ The gated leaves
 
 grade-2 adds a pass to the clock tree stage that sizes each leaf buffer under a core gate, among the sizes that keep the 55 ps slew aim, so that its registers arrive nearest to the mean of its gate's group. It ran before the gate sizing, twice, from grade-1's placement.
 
-===============================================  ===========  ===========
-Figure                                           grade-1      grade-2
-===============================================  ===========  ===========
-Leaves resized                                   \-           117
-Setup at SS after the tree (ps)                  +16.0        +23.1
-Endpoints within 90 ps after the tree            513          362
-Lane endpoints with 20 ps of skew or more        290          229
-Median skew of the lane endpoints within 90 ps   31.7         32.3
-Lane gate-group spreads at SS, final (ps)        20.5, 13.6,  18.2, 13.4,
-                                                 16.7, 7.0    16.2, 10.7
-Setup at SS, routed and finished (ps)            +31.3, +31.2 +30.9, +30.8
-Repair cells after the tree and after routing    2,488, 94    2,660, 179
-Placed cells, final                              56,652       57,204
-===============================================  ===========  ===========
+================================================  =======================  ========================
+Figure                                            grade-1                  grade-2
+================================================  =======================  ========================
+Leaves resized                                    \-                       117
+Setup at SS after the tree (ps)                   +16.0                    +23.1
+Endpoints within 90 ps after the tree             513                      362
+Lane endpoints with 20 ps of skew or more         290                      229
+Median skew of the lane endpoints within 90 ps    31.7                     32.3
+Lane gate-group spreads at SS, final (ps)         20.5, 13.6, 16.7, 7.0    18.2, 13.4, 16.2, 10.7
+Setup at SS, routed and finished (ps)             +31.3, +31.2             +30.9, +30.8
+Repair cells after the tree and after routing     2,488, 94                2,660, 179
+Placed cells, final                               56,652                   57,204
+================================================  =======================  ========================
 
 The leaves came closer to their groups, and the worst path after the tree gained 7.1 ps, but the typical skew of a lane path did not move: it lies between the gate groups, not between the leaves of one group. The repair on extracted wires brings both layouts to its 30 ps aim, and grade-2 needed 552 cells more for it, most of them hold buffers behind the resized leaves. We did not take it. grade-3 aimed each leaf at its unit's ungated registers, which would also close the gap between groups, and was stopped inside the clock tree stage when the pins below changed the floorplan. It was not run again.
 
@@ -83,6 +82,23 @@ grade-4 reads +46.3 ps placed, +18.9 ps after the tree, +32.2 ps routed and +31.
       0.0039   slack (MET)
 
 The input delay counts from a host register near the mean arrival, and the capturing register sits 21 ps later on another leaf of the host tree, so a port path with only its port buffer is left with what the repair after routing aims at, 3 ps. That is too thin for a chip whose own extraction of the port nets will differ. grade-5 adds the routed database's ECO with a hold margin of 8 ps, one hold uncertainty: it added 590 buffers and routed 1,194 nets again, and the flow's hold at FF rose from +4.3 to +10.3 ps with setup unchanged. grade-5 is the release 2.0 flow, and its results are in the run record Release 2.0.
+
+The path half at 1.0 GHz
+------------------------
+
+On grade-5 the layer RC check passes at 1.1 GHz but its path half fails at 1.0 GHz. There every core path has 91 ps more, so the 200 worst endpoints are the host bus outputs, whose clock is 909 ps at both grades, and 9 of 257 endpoints differ by more than 15 ps, up to +32.3 ps on ``hbus_out_data[228]``:
+
+.. code-block:: text
+
+   endpoint            diff_ps  net       driver                              estimate_ff  extracted_ff  share_ps
+   hbus_out_data[228]  32.29    _000261_  u_host_pipe.data_q[228]$_DFF_P_/QN  6.05         9.53          +25.22
+
+The host pipe's SDFHx1 flops drive about 40 um of the bus bundles over the macros from their QN, and a wire there has neighbours on both sides. Two trials followed, each from grade-5's placement:
+
+* grade-6 timed the 1,633 nets from the host pipe's flops to the ``hbus_out`` ports on the parasitics of global routing's trial route, as the clock nets are. Nothing else changed, and the final DEF came out the same as grade-5's. The path half at 1.0 GHz got worse, 19 endpoints beyond 15 ps (-20.9 to +23.1 ps), because the trial route lays those wires differently from the final route (12.94 against 8.71 fF on one net).
+* grade-7 applied the weak-driver rule of global routing to the extracted wires in the routed ECO. It resized or buffered 154 drivers and routed 1,743 nets again, with setup +32.1 ps and hold unchanged at the flow's timing. The check judges the routed database ahead of the ECO, so its figures did not move.
+
+Neither was taken, and the path half at 1.0 GHz stays open. The drivers would have to be judged on the bundles' real capacitance before routing, which the flow's estimate does not give.
 
 Sign-off on grade-1
 -------------------

@@ -42,6 +42,8 @@ grade-2     452c5ae+  final (GDS)      +30.8   0      +9.6    0         0      9
 grade-3     452c5ae+  clock tree       \-      \-     \-      \-        \-     \-      The 1.1 GHz grade
 grade-4     de81999   final (GDS)      +31.8   0      +4.3    0         0      9,838   The 1.1 GHz grade
 grade-5     3bb6f7e   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
+grade-6     3d6fe81+  final (GDS)      +31.8   0      +10.3   0         0      9,873   The 1.1 GHz grade
+grade-7     3d6fe81+  final (GDS)      +32.1   0      +10.3   0         0      9,881   The 1.1 GHz grade
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -84,4 +86,6 @@ Notes on the rows:
 * grade-3 aimed the gated leaves at their unit's ungated registers and was stopped inside the clock tree stage.
 * grade-4 holds release 1.2's spines and places every signal pin from release 1.2's table (setup +46.3 ps placed, +18.9 ps after the clock tree, +32.2 ps routed), with 3,583 hold buffers. The sign-off command at 1.1 GHz read +40.0 ps setup and +3.9 ps hold, on host bus inputs, and passed with ``--record``, whose rows grade-5's replaced. grade-1, grade-2 and grade-4 give the stage margins of release 2.0.
 * grade-5 is grade-4 with the ECO on the routed database lifting every end under 8 ps of hold (590 cells, 1,194 nets routed again), with 4,173 hold buffers.
+* grade-6 is grade-5 with the host bus output nets timed on the trial route's parasitics from global routing on. Its final DEF is grade-5's (sha256 14e59c9895f5), and its layer RC path half at 1.0 GHz read -20.9 to +23.1 ps, 19 endpoints beyond 15 ps. It was not taken.
+* grade-7 is grade-5 with the weak-driver rule applied to the extracted wires in the routed ECO (154 drivers resized or buffered). The check's figures did not move, and it was not taken or signed off.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
