@@ -211,7 +211,7 @@ The rule of ECO 1 (Cyanite-RRE interface, Outputs between beats) and Cyanite-RRE
 Release 2.0
 -----------
 
-Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and takes ECO 1's gate into the RTL. The RTL's pipeline is unchanged, because the placed design met 909 ps (run record The 1.1 GHz grade). A reviewer who had only the requirements and the changed plan (the specification's clock and sign-off sections, the interface, the constraints, both sign-off configurations, the make rules of the levels and the view modes) read them for about ten minutes and reported faults with a failing case. Rows G1 to G6 come from that reading. Rows G7 and G8 come from the runs themselves: the pins, seen by comparing the placed DEF with release 1.2's, and the timing models, seen when the view check failed. The mutants of ECO 1's gate (E2) now run against ``rtl/`` as ``make gate-mutants``, with a sixth mutant that takes the gate out.
+Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and takes ECO 1's gate into the RTL. The RTL's pipeline is unchanged, because the placed design met 909 ps (run record The 1.1 GHz grade). A reviewer who had only the requirements and the changed plan (the specification's clock and sign-off sections, the interface, the constraints, both sign-off configurations, the make rules of the levels and the view modes) read them for about ten minutes and reported faults with a failing case. Rows G1 to G6 come from that reading. Rows G7 to G9 come from the runs themselves: the pins, seen by comparing the placed DEF with release 1.2's, the timing models, seen when the view check failed, and the layer RC path half at 1.0 GHz. The mutants of ECO 1's gate (E2) now run against ``rtl/`` as ``make gate-mutants``, with a sixth mutant that takes the gate out.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,8 @@ Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and 
      - Models and the check's in-context timing take such inputs one by one.
      - ``make views-check`` at SS, TT and FF.
      - Pass. Every arc within 0.73 ps.
+   * - **G9.** At 1.0 GHz every core path has 91 ps more, so the 200 worst endpoints that the layer RC path half judges are the host bus outputs, whose clock is 909 ps at both grades. Their SDFHx1 flops drive about 40 um of bus bundle from QN, and the estimate before routing gives those nets up to a third less capacitance than extraction. 9 of 257 endpoints differ by more than 15 ps, up to +32.3 ps.
+     - Medium
+     - None taken. Timing those nets on global routing's trial route left the layout unchanged and the figure worse, and the weak-driver rule on extracted wires in the routed ECO cannot move a check that judges the routed database before it.
+     - ``make own-rc OWN_LEVEL=cyanite_rre`` in the release run.
+     - Open. The paths keep +83 ps or more at sign-off, and the check passes at 1.1 GHz.
