@@ -264,6 +264,6 @@ Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and 
      - Pass. Every arc within 0.73 ps.
    * - **G9.** At 1.0 GHz every core path has 91 ps more, so the 200 worst endpoints that the layer RC path half judges are the host bus outputs, whose clock is 909 ps at both grades. Their SDFHx1 flops drive about 40 um of bus bundle from QN, and the estimate before routing gives those nets up to a third less capacitance than extraction. 9 of 257 endpoints differ by more than 15 ps, up to +32.3 ps.
      - Medium
-     - None taken. Timing those nets on global routing's trial route left the layout unchanged and the figure worse, and the weak-driver rule on extracted wires in the routed ECO cannot move a check that judges the routed database before it.
+     - None taken. Timing those nets on global routing's trial route left the layout unchanged and the figure worse, the weak-driver rule on extracted wires in the routed ECO cannot move a check that judges the routed database before it, and a wider near-critical window for the host pipe's drivers did not reach them, since their estimated slack lies above it.
      - ``make own-rc OWN_LEVEL=cyanite_rre`` in the release run.
      - Open. The paths keep +83 ps or more at sign-off, and the check passes at 1.1 GHz.

@@ -362,7 +362,7 @@ Worst slack, extracted           +32.2 ps                         +91.5 ps
 Verdict                          pass                             fail
 ===============================  ===============================  ===========================
 
-At 1.1 GHz the worst endpoints are the lanes' bin adds and the tracker's and egress's clock-gate enables, and the largest difference is -11.4 ps at ``gen_lane[0].u_lane.l3_bin2[55]``. At 1.0 GHz every core path gains 91 ps, so the worst 200 endpoints are the host bus, whose clock is 909 ps at both grades, and the path half fails there. The host pipe's flops drive their ``hbus_out`` nets from a QN of SDFHx1 over about 40 um of the bus bundles above the macros, where a wire has neighbours on both sides. Extraction gives such a net up to 57% more capacitance than the layer values (9.53 against 6.05 fF on ``hbus_out_data[228]``), and the weak driver turns that into up to 32.3 ps of path slack. These paths keep +83 ps or more at sign-off. The weak-driver rule of global routing does not catch them, since it judges the drivers on the same estimate. Two trials did not mend the figure and were not taken (run record The 1.1 GHz grade).
+At 1.1 GHz the worst endpoints are the lanes' bin adds and the tracker's and egress's clock-gate enables, and the largest difference is -11.4 ps at ``gen_lane[0].u_lane.l3_bin2[55]``. At 1.0 GHz every core path gains 91 ps, so the worst 200 endpoints are the host bus, whose clock is 909 ps at both grades, and the path half fails there. The host pipe's flops drive their ``hbus_out`` nets from a QN of SDFHx1 over about 40 um of the bus bundles above the macros, where a wire has neighbours on both sides. Extraction gives such a net up to 57% more capacitance than the layer values (9.53 against 6.05 fF on ``hbus_out_data[228]``), and the weak driver turns that into up to 32.3 ps of path slack. These paths keep +83 ps or more at sign-off. The weak-driver rule of global routing does not catch them, since it judges the drivers on the same estimate. Three trials did not mend the figure and were not taken (run record The 1.1 GHz grade).
 
 Stage margins
 ~~~~~~~~~~~~~

@@ -93,12 +93,14 @@ On grade-5 the layer RC check passes at 1.1 GHz but its path half fails at 1.0 G
    endpoint            diff_ps  net       driver                              estimate_ff  extracted_ff  share_ps
    hbus_out_data[228]  32.29    _000261_  u_host_pipe.data_q[228]$_DFF_P_/QN  6.05         9.53          +25.22
 
-The host pipe's SDFHx1 flops drive about 40 um of the bus bundles over the macros from their QN, and a wire there has neighbours on both sides. Two trials followed, each from grade-5's placement:
+The host pipe's SDFHx1 flops drive about 40 um of the bus bundles over the macros from their QN, and a wire there has neighbours on both sides. Three trials followed, each from grade-5's placement:
 
 * grade-6 timed the 1,633 nets from the host pipe's flops to the ``hbus_out`` ports on the parasitics of global routing's trial route, as the clock nets are. Nothing else changed, and the final DEF came out the same as grade-5's. The path half at 1.0 GHz got worse, 19 endpoints beyond 15 ps (-20.9 to +23.1 ps), because the trial route lays those wires differently from the final route (12.94 against 8.71 fF on one net).
 * grade-7 applied the weak-driver rule of global routing to the extracted wires in the routed ECO. It resized or buffered 154 drivers and routed 1,743 nets again, with setup +32.1 ps and hold unchanged at the flow's timing. The check judges the routed database ahead of the ECO, so its figures did not move.
 
-Neither was taken, and the path half at 1.0 GHz stays open. The drivers would have to be judged on the bundles' real capacitance before routing, which the flow's estimate does not give.
+* grade-8 judged the host pipe's drivers by the weak-driver rule within 135 ps of failing setup, instead of 100 ps, so as to take in the estimate's error on those paths. The SDFHx1's drive resistance of 14.2 kohm times the 6 fF of estimated wire is far over the rule's 29 ps, but at global routing only 2 more drivers were resized than in grade-5: the host outputs' estimated slack lies above even that window. It was stopped after global routing.
+
+None was taken, and the path half at 1.0 GHz stays open. The drivers would have to be judged on the bundles' real capacitance before routing, which the flow's estimate does not give.
 
 Sign-off on grade-1
 -------------------

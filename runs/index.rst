@@ -44,6 +44,7 @@ grade-4     de81999   final (GDS)      +31.8   0      +4.3    0         0      9
 grade-5     3bb6f7e   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
 grade-6     3d6fe81+  final (GDS)      +31.8   0      +10.3   0         0      9,873   The 1.1 GHz grade
 grade-7     3d6fe81+  final (GDS)      +32.1   0      +10.3   0         0      9,881   The 1.1 GHz grade
+grade-8     962b682+  global route     \-      \-     \-      0         \-     \-      The 1.1 GHz grade
 2.0 run     3d6fe81   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
@@ -89,5 +90,6 @@ Notes on the rows:
 * grade-5 is grade-4 with the ECO on the routed database lifting every end under 8 ps of hold (590 cells, 1,194 nets routed again), with 4,173 hold buffers.
 * grade-6 is grade-5 with the host bus output nets timed on the trial route's parasitics from global routing on. Its final DEF is grade-5's (sha256 14e59c9895f5), and its layer RC path half at 1.0 GHz read -20.9 to +23.1 ps, 19 endpoints beyond 15 ps. It was not taken.
 * grade-7 is grade-5 with the weak-driver rule applied to the extracted wires in the routed ECO (154 drivers resized or buffered). The check's figures did not move, and it was not taken or signed off.
+* grade-8 judged the host pipe's drivers within 135 ps of failing setup and was stopped after global routing, where it had resized only 2 more drivers than grade-5.
 * 2.0 run is ``make signoff`` from a clean checkout of 3d6fe81, grade-5's flow, in 60 minutes. Its final DEF is grade-5's (sha256 14e59c9895f5). The sign-off command gave SIGNOFF PASS at both levels, +87.5 ps setup at 1.0 GHz and +40.1 ps at 1.1 GHz, +10.2 ps hold at FF, with the record compared. The own checks passed 8 of 8 at 1.1 GHz and 7 of 8 at 1.0 GHz, where the layer RC path half failed, so the run ended with an error and release 2.0 is a candidate, not tagged.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

@@ -70,7 +70,7 @@ Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure, s
 
 ### Known weaknesses
 
-- The layer RC path half fails at 1.0 GHz on the host bus outputs: their SDFHx1 drivers see the bundles' extra coupling, which the layer values before routing do not give, and the weak-driver rule, judged on that estimate, does not catch them. Two trials did not mend it (run record The 1.1 GHz grade).
+- The layer RC path half fails at 1.0 GHz on the host bus outputs: their SDFHx1 drivers see the bundles' extra coupling, which the layer values before routing do not give, and the weak-driver rule, judged on that estimate, does not catch them. Three trials did not mend it (run record The 1.1 GHz grade). Judging those drivers on their real capacitance before routing would need a new layout and both sign-off rounds again.
 - The 1.1 GHz bound lives in the project's files (the mode's period, the generated design file and a goal). The locked limits hold only the specification's 1.0 GHz (design review G2).
 - After the clock tree the lanes' paths between gate groups still see 20 to 40 ps of skew. Sizing the gated leaves to their groups gained the worst path 7.1 ps but nothing after routing, and was not taken.
 - The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness, and the egress rule is not simulated for a reset edge inside a setup window.
