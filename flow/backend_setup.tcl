@@ -346,6 +346,24 @@ set weak_driver_limit_ps 29.0
 set weak_driver_slack_ps 100.0
 set weak_driver_buffer BUFx2_ASAP7_75t_L
 
+# Host bus port paths
+#
+# The nets between a host bus port and its first register or macro, at most
+# port_path_depth cells from the port, are judged whatever their slack. The
+# host clock keeps 909 ps at both speed grades while every core path gains
+# 91 ps at 1.0 GHz, so there the host bus's port paths are the 200 worst
+# endpoints that the layer RC check judges, although the flow, at 909 ps,
+# sees them outside the near-critical window. The core's ports gain the 91 ps
+# with the rest of the core, and the window serves them. Their wires run in the
+# host bus bundles over the macros, with neighbours on both sides, where
+# extraction gave up to 57% more capacitance than the layer values
+# (hbus_out_data[228] of the release 2.0 candidate, 6.05 against 9.53 fF),
+# so the same reasoning as above gives R * C_wire <= 7.5 / (0.57 * 0.72)
+# = 18 ps for them (run record Host bus drivers).
+set port_path_ports hbus_*
+set port_path_depth 3
+set port_path_limit_ps 18.0
+
 # Sizes of one cell kind and threshold, from the library of the cell, weakest
 # first by the drive resistance of the given output. Areas do not rank them:
 # XOR2x2 is smaller than XOR2x1.
@@ -378,18 +396,75 @@ proc output_resistance {cell pin_name} {
 # Where even the strongest is over the limit, a buffer beside the driver takes
 # the wire. Returns the count of changed drivers, and with resize 0 it only
 # counts those over the limit.
+# Database ids of the host bus port paths' nets. From an input the walk goes forward
+# through the cells that a net feeds, from an output back through the cell
+# that drives it, and it stops at registers and macros, whose nets on the far
+# side are not port paths. Clock and supply nets are left out.
+proc port_path_nets {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {![string match $::port_path_ports [$bterm getName]] || $net eq "NULL"
+        || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list $net]
+    for {set depth 0} {$depth <= $::port_path_depth} {incr depth} {
+      set next {}
+      foreach net $front {
+        dict set found [$net getId] 1
+        if {$depth == $::port_path_depth} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$master isSequential]
+              || ($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set far [$other getNet]
+            if {$far eq "NULL" || [$far isSpecial] || [$far getSigType] eq "CLOCK"} {
+              continue
+            }
+            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+              lappend next $far
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "weak drivers: no port path found from $::port_path_ports"
+  }
+  return $found
+}
+
 proc strengthen_weak_drivers {{resize 1}} {
   set scene [sta::find_scene ss]
   set resized 0
   set over 0
+  set port_paths [port_path_nets]
   foreach pin [get_pins -hierarchical -filter "direction == output"] {
     set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack > $::weak_driver_slack_ps} {
+    if {$slack eq ""} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
     set port [get_property $pin liberty_port]
     if {$net eq "" || $port eq ""} {
+      continue
+    }
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$db_net ne "NULL" && [dict exists $port_paths [$db_net getId]]} {
+      set limit $::port_path_limit_ps
+    } elseif {$slack <= $::weak_driver_slack_ps} {
+      set limit $::weak_driver_limit_ps
+    } else {
       continue
     }
     set wire_ff [expr {[$net wire_capacitance $scene max] * 1e15}]
@@ -400,12 +475,12 @@ proc strengthen_weak_drivers {{resize 1}} {
         || [[sta::sta_to_db_inst [get_property $pin instance]] isDoNotTouch]} {
       continue
     }
-    if {[output_resistance $cell $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
+    if {[output_resistance $cell $pin_name] * $wire_ff <= $limit} {
       continue
     }
     foreach size $sizes {
       lassign $size resistance chosen
-      if {$resistance * $wire_ff <= $::weak_driver_limit_ps} {
+      if {$resistance * $wire_ff <= $limit} {
         break
       }
     }
@@ -414,7 +489,7 @@ proc strengthen_weak_drivers {{resize 1}} {
       incr resized
       set cell [get_property [get_property $pin instance] liberty_cell]
     }
-    if {[output_resistance $cell $pin_name] * $wire_ff <= $::weak_driver_limit_ps} {
+    if {[output_resistance $cell $pin_name] * $wire_ff <= $limit} {
       continue
     }
     if {!$resize} {
@@ -425,7 +500,7 @@ proc strengthen_weak_drivers {{resize 1}} {
     # No size of the cell is strong enough, so a buffer beside it takes the wire.
     foreach size [cell_sizes [get_lib_cells [get_name [get_property $cell library]]/$::weak_driver_buffer] Y] {
       lassign $size resistance buffer
-      if {$resistance * $wire_ff <= $::weak_driver_limit_ps} {
+      if {$resistance * $wire_ff <= $limit} {
         break
       }
     }
@@ -562,6 +637,33 @@ proc repair_scan_enable {} {
   read_constraints
 }
 
+# Pins of the tree that break a slew, load or fanout limit under the
+# constraints read
+proc scan_enable_failing {names} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set failing {}
+  foreach line [split $text "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words end] eq "(VIOLATED)" && [lindex $words 0] in $names} {
+      lappend failing [lindex $words 0]
+    }
+  }
+  return $failing
+}
+
+# Pins of the tree that break a limit in any mode, with the case lifted
+proc scan_enable_tree_failing {} {
+  set names [scan_enable_pins]
+  set failing {}
+  foreach sdc [env_value LAYOUT_MODE_SDCS] {
+    read_sdc $sdc
+    unset_case_analysis [get_ports scan_en]
+    lappend failing {*}[scan_enable_failing $names]
+  }
+  read_constraints
+  return [lsort -unique $failing]
+}
+
 proc check_scan_enable {figures} {
   set names [scan_enable_pins]
   if {[llength $names] < 2} {
@@ -578,17 +680,42 @@ proc check_scan_enable {figures} {
       }
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-    set failing {}
-    foreach line [split $text "\n"] {
-      set words [regexp -all -inline {\S+} $line]
-      if {[lindex $words end] eq "(VIOLATED)" && [lindex $words 0] in $names} {
-        lappend failing [lindex $words 0]
+
+    # Arrival at the scan enables after the pin: the spread that the interface
+    # notes' rule for changing scan_en between clock edges has to cover
+    set port [sta::find_pin scan_en]
+    set port_late [get_property $port arrival_max_rise]
+    set port_early [get_property $port arrival_min_rise]
+    set earliest ""
+    set latest ""
+    set enables 0
+    foreach name $names {
+      if {![string match */SE $name]} {
+        continue
       }
+      set pin [sta::find_pin $name]
+      foreach edge {rise fall} {
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if {![string is double -strict $late] || ![string is double -strict $early]
+            || abs($late) > 1e6 || abs($early) > 1e6} {
+          error "scan enable: $name has no arrival from scan_en"
+        }
+        set late [expr {$late - $port_late}]
+        set early [expr {$early - $port_early}]
+        set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+        set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+      }
+      incr enables
     }
+    if {$enables == 0} {
+      error "scan enable: no scan enable pin behind scan_en"
+    }
+    set failing [scan_enable_failing $names]
     set mode [file rootname [file tail $sdc]]
     append_figure $figures [format "scan_enable_slew_ps %s %.1f" $mode $worst]
     append_figure $figures "scan_enable_violations $mode [llength $failing]"
+    append_figure $figures [format "scan_enable_arrival_ps %s %d %.1f %.1f" $mode $enables $earliest $latest]
     if {[llength $failing] > 0} {
       error "scan enable: [llength $failing] pins of the tree break a limit in $mode mode, first [lindex $failing 0]"
     }

@@ -43,11 +43,27 @@ if {$step eq "global"} {
   check_placement -verbose
 
   estimate_global_routes $clock_spef
+
+  # The repairs and the incremental route after the scan-enable repair can
+  # take a net of its tree over a limit again: three pins on layout host-1
+  # (run record Host bus drivers). A second round
+  # on the final global routes mends them ahead of the check.
+  set scan_enable_failing [llength [scan_enable_tree_failing]]
+  if {$scan_enable_failing > 0} {
+    puts "route: $scan_enable_failing pins of the scan-enable tree break a limit, repaired again"
+    global_route -start_incremental
+    repair_scan_enable
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_after_scan_enable.rpt
+    check_placement -verbose
+    estimate_global_routes $clock_spef
+  }
   write_figures $out/global_route.txt global_route
   append_figure $out/global_route.txt "clock_nets_extracted $clock_nets"
   append_figure $out/global_route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
   append_figure $out/global_route.txt "weak_drivers_resized $weak_resized"
   append_figure $out/global_route.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"
+  append_figure $out/global_route.txt "scan_enable_repaired_again $scan_enable_failing"
   save_stage $out
   check_scan_enable $out/global_route.txt
 } elseif {$step eq "detail"} {
