@@ -72,10 +72,14 @@ if {$step eq "global"} {
 
   # Repair on extracted wires, in ps
   #
-  # Setup aims at 30 ps. No release may read less than release 1.0's +31.1 ps
-  # at sign-off, and sign-off read 7 to 9 ps above the finished layout on
-  # layouts 21 and 22, whose worst paths cross between gate groups of a lane.
-  set setup_margin 30
+  # Setup aims at 36 ps at the flow's 909 ps. No release may read less than
+  # release 1.0's +31.1 ps at sign-off, nor release 2.0 less than its
+  # candidate's +40.1 ps at 1.1 GHz. Sign-off read 7 to 9 ps above the
+  # finished layout on layouts 21 and 22, whose worst paths cross between gate
+  # groups of a lane, but only 5.5 ps above it on host-2 (+32.7 ps routed with
+  # an aim of 30 ps, +38.2 ps signed off). Aimed at 36 ps, host-3 routed at
+  # +36.5 ps and read +41.4 ps (run record Host bus drivers).
+  set setup_margin 36
   set hold_margin 3
   # The rounds mix setup and hold, so the delay cells stay barred and hold
   # is padded with BUFx2 and BUFx4 here.
