@@ -262,8 +262,13 @@ Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and 
      - Models and the check's in-context timing take such inputs one by one.
      - ``make views-check`` at SS, TT and FF.
      - Pass. Every arc within 0.73 ps.
-   * - **G9.** At 1.0 GHz every core path has 91 ps more, so the 200 worst endpoints that the layer RC path half judges are the host bus outputs, whose clock is 909 ps at both grades. Their SDFHx1 flops drive about 40 um of bus bundle from QN, and the estimate before routing gives those nets up to a third less capacitance than extraction. 9 of 257 endpoints differ by more than 15 ps, up to +32.3 ps.
+   * - **G9.** At 1.0 GHz every core path has 91 ps more, so the 200 worst endpoints that the layer RC path half judges are the host bus's paths, whose clock is 909 ps at both grades. On the release 2.0 candidate their SDFHx1 and SDFHx2 flops drove about 40 um of bus bundle from QN (14.2 and 7.2 kohm), where extraction gives a wire up to 57% more capacitance than the layer values, and the weak-driver rule, which looks only within 100 ps of failing setup at the flow's 909 ps, did not judge them. 9 of 257 endpoints differed by more than 15 ps, up to +32.3 ps.
      - Medium
-     - None taken. Timing those nets on global routing's trial route left the layout unchanged and the figure worse, the weak-driver rule on extracted wires in the routed ECO cannot move a check that judges the routed database before it, and a wider near-critical window for the host pipe's drivers did not reach them, since their estimated slack lies above it.
-     - ``make own-rc OWN_LEVEL=cyanite_rre`` in the release run.
-     - Open. The paths keep +83 ps or more at sign-off, and the check passes at 1.1 GHz.
+     - The drivers of the host bus's port paths (every net within three cells of an ``hbus_*`` port, up to the first register or macro) are held to R * C_wire <= 18 ps whatever their slack, sized or given a buffer beside them, at the clock tree and global routing, after the last repair that sizes every cell (run record Host bus drivers). Sizing the output registers at placement alone (host-1) was undone by that repair.
+     - ``make own-rc`` at both levels in the release run.
+     - Pass (run record Release 2.0).
+   * - **G10.** The global routing stage repairs the scan-enable tree first, and the repairs and incremental routes that follow it can take a net of the tree over its slew limit again. On host-1 three pins did, and the stage stopped at its check.
+     - Low
+     - Where the tree breaks a limit on the final global routes, the stage repairs it once more and routes the change before its check (``scan_enable_repaired_again``). Every stage that checks the tree also reports the arrival of ``scan_en`` at the scan enables.
+     - The scan-enable check of the clock tree, global-route, route and ECO stages, against the func and shift constraints with the case lifted.
+     - Pass (host-1 routed after the fix; the release run repaired no pin again).

@@ -69,7 +69,7 @@ Detailed route with repair
 
     The host bus's port paths are judged whatever their slack: every net within three cells of an ``hbus_*`` port, forward from an input or back from an output, up to the first register or macro. The host clock keeps 909 ps at both grades, so at 1.0 GHz, where every core path gains 91 ps, these paths are the worst and the layer RC check judges them, while the flow at 909 ps sees them outside the 100 ps window. Their wires run in the bus bundles over the macros, where extraction gave up to 57% more capacitance than the layer values, so their limit is R * C_wire under 18 ps. On the release layout a BUFx5 or BUFx8 beside each host pipe flop drives its output wire (run record Host bus drivers). A rule before the tree would not hold: the setup repairs before detailed routing size every cell for slack and area, and took host flops sized at placement back to x1 and x2.
 
-    From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation. The repairs and incremental routes of global routing that follow the tree's own repair can take a net of the tree over a limit again, so global routing repairs the tree once more on its final routes where the check would fail (``scan_enable_repaired_again``). The global-route and route stages also report the arrival of ``scan_en`` at the scan enables after the pin, earliest at FF and latest at SS (``scan_enable_arrival_ps``), and stop where a scan enable has no arrival from it.
+    From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation. The repairs and incremental routes of global routing that follow the tree's own repair can take a net of the tree over a limit again, so global routing repairs the tree once more on its final routes where the check would fail (``scan_enable_repaired_again``). Each of these checks also reports the arrival of ``scan_en`` at the scan enables after the pin, earliest at FF and latest at SS (``scan_enable_arrival_ps``), and stops the stage where a scan enable has no arrival from it.
 
 ECO
     Times the routed block on sign-off's parasitics when ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` are given, else on its own extraction, and mends only the ends below ``ECO_SETUP_MARGIN`` (0 ps) or ``ECO_HOLD_MARGIN`` (8 ps from release 2.0, one hold uncertainty, since the repair after routing leaves hold at its 3 ps aim) and the slew, load and fanout misses. Cells that did not change stay locked, and only the touched nets are routed again. With nothing to mend the database passes unchanged.

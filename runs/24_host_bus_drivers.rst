@@ -98,9 +98,37 @@ Cells, final                57,764                 57,620
 Cell area, final (um2)      9,872.8                9,927.1
 ==========================  =====================  =====================
 
-The rule costs 54 um2 of cell area (0.6%). Sign-off figures of host-2 are in run record Release 2.0.
+The rule costs 54 um2 of cell area (0.6%).
+
+host-2 against the candidate at sign-off
+----------------------------------------
+
+The sign-off command ran on host-2 at both levels with ``--record`` and gave SIGNOFF PASS at each. Its setup fell below the candidate's at both:
+
+==================================  ==================  ==================  =================================================
+Sign-off figure                     Candidate           host-2              Worst path on host-2
+==================================  ==================  ==================  =================================================
+Setup at SS, 1.0 GHz                +87.5 ps            +87.0 ps            ``hbus_in_side[0]`` to the host pipe's clock gate
+Setup at SS, 1.1 GHz                +40.1 ps            +38.2 ps            ``gen_lane[2].u_lane.l2_forward`` to ``l3_bin1[41]``
+Hold at FF                          +10.2 ps            +5.8 ps             ``hbus_in_data[155]`` to ``u_host_pipe.data_q[155]``
+Power on the workload, 1.0 GHz      74.50 mW            74.84 mW
+==================================  ==================  ==================  =================================================
+
+At 1.1 GHz the five worst core paths read 38.2 to 42.1 ps against the candidate's 40.1 to 44.4 ps, while the flow's own figure of the finished layout rose from +31.8 to +32.2 ps: sign-off read 5.5 to 6 ps above the flow on host-2 and 8 ps above it on the candidate. The port paths that the rule adds end at the first register behind a host bus port, so they hold none of these lane paths' cells. The rule changed 1,029 more drivers at the clock tree stage than on the candidate, and the repairs after it worked on that layout. The repair on extracted wires aims at a fixed setup in the flow's own timing, so it stopped lower in sign-off's.
+
+host-3: the repair on extracted wires aimed at 36 ps
+----------------------------------------------------
+
+host-3 is host-2 with the setup aim of the repair on extracted wires raised from 30 to 36 ps (``flow/route.tcl``). It routed at +36.5 ps (host-2: +32.7 ps) with the same count of cells and 0.2 um2 less area, the final stage read +36.3 ps, and its final DEF has sha256 53f4db88bf28. Its layer RC check passed at both levels with the figures of host-2: -13.3 to +5.2 ps at 1.0 GHz (0 of 217 beyond 15 ps) and -13.3 to +5.1 ps at 1.1 GHz (0 of 206). The sign-off command's slack check at 1.1 GHz read +41.4 ps, above the candidate's +40.1 ps, and release 2.0 takes host-3's flow. Its sign-off figures are in run record Release 2.0.
+
+What was traded
+---------------
+
+- Setup at 1.0 GHz is 0.5 ps below the candidate's. The worst path there, ``hbus_in_side[0]`` into the host pipe's clock gate, keeps the same cells; its port buffer drives 1.3 fF more on the new layout (11.89 against 10.56 fF), which takes 1.8 ps, and the clock gate's setup time is 1.3 ps less. The repair on extracted wires does not reach it, since it lies 51 ps above the repair's aim in the flow's timing at 909 ps.
+- Hold at FF is 4.4 ps below the candidate's. The worst end, ``hbus_in_data[155]`` into its host pipe flop, has no cell between the port buffer and the flop. The routed ECO lifts every end under 8 ps of hold in the flow's timing, where this end reads +9.5 ps; sign-off has the data 1.9 ps earlier (the port's driving cell and the port buffer take 41.0 ps against the flow's 44.3 ps, while the register from whose clock the budget counts, ``data_q[127]`` against the flow's ``data_q[205]``, is clocked 1.5 ps later) and the capture clock 1.8 ps later, and reads +5.8 ps. The release keeps the 8 ps margin of the flow's ECO as it is.
+- Power on the workload rises by 0.34 mW at 1.0 GHz and cell area by 54 um2, for the 444 more buffers beside drivers.
 
 Scan enable
 -----------
 
-The global routing and route stages' figures now give the arrival of ``scan_en`` at its 15,412 scan enables after the pin, with each mode's constraints and the case lifted, earliest at FF and latest at SS (``scan_enable_arrival_ps``). On host-2 that is 32.4 to 1,102.9 ps on the global routes and 30.9 to 1,072.3 ps on the routed layout. The stage stops with an error where a scan enable has no arrival from ``scan_en``; run by hand on the candidate's routed database with the case analysis left on the port, it did so.
+The figures of every stage that checks the scan-enable tree (clock tree, global routing, route and ECO) now give the arrival of ``scan_en`` at its 15,412 scan enables after the pin, with each mode's constraints and the case lifted, earliest at FF and latest at SS (``scan_enable_arrival_ps``). On host-2 that is 32.4 to 1,102.9 ps on the global routes and 30.9 to 1,072.3 ps on the routed layout. The stage stops with an error where a scan enable has no arrival from ``scan_en``; run by hand on the candidate's routed database with the case analysis left on the port, it did so.

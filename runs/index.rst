@@ -48,6 +48,7 @@ grade-8     962b682+  global route     \-      \-     \-      0         \-     \
 2.0 run     3d6fe81   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
 host-1      0fc73e5+  route            +30.7   0      +7.8    0         \-     \-      Host bus drivers
 host-2      2bbb246   final (GDS)      +32.2   0      +8.6    0         0      9,927   Host bus drivers
+host-3      3eb71b2   final (GDS)      +36.3   0      +8.6    0         0      9,927   Host bus drivers
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -95,5 +96,6 @@ Notes on the rows:
 * grade-8 judged the host pipe's drivers within 135 ps of failing setup and was stopped after global routing, where it had resized only 2 more drivers than grade-5.
 * 2.0 run is ``make signoff`` from a clean checkout of 3d6fe81, grade-5's flow, in 60 minutes. Its final DEF is grade-5's (sha256 14e59c9895f5). The sign-off command gave SIGNOFF PASS at both levels, +87.5 ps setup at 1.0 GHz and +40.1 ps at 1.1 GHz, +10.2 ps hold at FF, with the record compared. The own checks passed 8 of 8 at 1.1 GHz and 7 of 8 at 1.0 GHz, where the layer RC path half failed, so the run ended with an error and release 2.0 is a candidate, not tagged.
 * host-1 sized every register that reaches an output port through buffers and inverters at global placement (530 of 560, by R * C_wire <= 35 ps), which detailed placement's setup repair took back before routing; routed, with +92.2 ps setup on clk_host. Its layer RC path half read -27.0 to +22.0 ps at 1.0 GHz (13 of 243 endpoints beyond 15 ps) and -15.4 to +6.5 ps at 1.1 GHz (2 beyond). It was not taken.
-* host-2 judges the drivers of the host bus's port paths by R * C_wire <= 18 ps whatever their slack, at the clock tree and global routing (setup +32.7 ps routed), with 707 buffers beside drivers. Its layer RC path half read -13.3 to +5.2 ps at 1.0 GHz and -13.3 to +5.1 ps at 1.1 GHz, none beyond 15 ps.
+* host-2 judges the drivers of the host bus's port paths by R * C_wire <= 18 ps whatever their slack, at the clock tree and global routing (setup +32.7 ps routed), with 707 buffers beside drivers. Its layer RC path half read -13.3 to +5.2 ps at 1.0 GHz and -13.3 to +5.1 ps at 1.1 GHz, none beyond 15 ps. The sign-off command gave SIGNOFF PASS at both levels, with +87.0 ps setup at 1.0 GHz and +38.2 ps at 1.1 GHz, both below the candidate's, and +5.8 ps hold. It was not taken.
+* host-3 is host-2 with the repair on extracted wires aiming at 36 ps of setup (+36.5 ps routed, final DEF sha256 53f4db88bf28). Its layer RC check read as host-2's, and the sign-off command's slack check at 1.1 GHz read +41.4 ps. Release 2.0 takes its flow.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
