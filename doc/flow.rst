@@ -341,12 +341,12 @@ The wire values that synthesis and every layout stage use before routing (``flow
 Layer  R before route  R extracted     Diff     C before route  C extracted     Diff
        (ohm/um)        (ohm/um)                 (fF/um)         (fF/um)
 =====  ==============  ==============  =======  ==============  ==============  =======
-M2     29.70           29.69           +0.0%    0.1740          0.1773          -1.8%
-M3     31.30           31.28           +0.1%    0.1690          0.1664          +1.6%
-M4     18.00           18.03           -0.2%    0.1710          0.1700          +0.6%
-M5     19.00           19.00           +0.0%    0.1580          0.1594          -0.9%
-M6     11.90           11.88           +0.2%    0.1830          0.1794          +2.0%
-M7     12.50           12.51           -0.1%    0.1540          0.1541          -0.1%
+M2     29.70           29.68           +0.1%    0.1740          0.1815          -4.2%
+M3     31.30           31.28           +0.1%    0.1690          0.1657          +2.0%
+M4     18.00           18.03           -0.2%    0.1710          0.1698          +0.7%
+M5     19.00           19.00           +0.0%    0.1580          0.1582          -0.1%
+M6     11.90           11.88           +0.2%    0.1830          0.1811          +1.1%
+M7     12.50           12.51           -0.1%    0.1540          0.1551          -0.7%
 =====  ==============  ==============  =======  ==============  ==============  =======
 
 Every layer is within the 5% limit. The via resistances agree within 1.8%. M1 carries no routed signal wire and is not judged.
@@ -356,15 +356,15 @@ For the path half, the routed block is routed globally once more and timed at SS
 ===============================  ===============================  ===========================
 Figure                           1.1 GHz (``cyanite_rre_1g1``)    1.0 GHz (``cyanite_rre``)
 ===============================  ===============================  ===========================
-Endpoints judged                 209                              257
-Estimate less extracted slack    -11.4 to +6.2 ps                 -16.7 to +32.3 ps
-Endpoints beyond 15 ps           0                                9, all ``hbus_out_data``
-Worst slack, estimated           +28.6 ps                         +83.1 ps
-Worst slack, extracted           +32.2 ps                         +91.5 ps
-Verdict                          pass                             fail
+Endpoints judged                 206                              217
+Estimate less extracted slack    -13.3 to +5.1 ps                 -13.3 to +5.2 ps
+Endpoints beyond 15 ps           0                                0
+Worst slack, estimated           +34.5 ps                         +81.2 ps
+Worst slack, extracted           +36.5 ps                         +87.7 ps
+Verdict                          pass                             pass
 ===============================  ===============================  ===========================
 
-At 1.1 GHz the worst endpoints are the lanes' bin adds and the tracker's and egress's clock-gate enables, and the largest difference is -11.4 ps at ``gen_lane[0].u_lane.l3_bin2[55]``. At 1.0 GHz every core path gains 91 ps, so the worst 200 endpoints are the host bus, whose clock is 909 ps at both grades, and the path half fails there. The host pipe's flops drive their ``hbus_out`` nets from a QN of SDFHx1 over about 40 um of the bus bundles above the macros, where a wire has neighbours on both sides. Extraction gives such a net up to 57% more capacitance than the layer values (9.53 against 6.05 fF on ``hbus_out_data[228]``), and the weak driver turns that into up to 32.3 ps of path slack. These paths keep +83 ps or more at sign-off. The weak-driver rule of global routing does not catch them, since it judges the drivers on the same estimate. Three trials did not mend the figure and were not taken (run record The 1.1 GHz grade).
+At both grades the largest difference is -13.3 ps at ``gen_lane[0].u_lane.l3_bin2[55]``, where the estimate is pessimistic from the slew at the end of a 58 um repair net; it is 1.7 ps inside the limit. At 1.0 GHz every core path gains 91 ps, so the worst endpoints include the host bus's paths, whose clock is 909 ps at both grades. On the release 2.0 candidate the host pipe's flops drove their ``hbus_out`` nets from a QN of SDFHx1 or SDFHx2 over about 40 um of the bus bundles above the macros, where extraction gave up to 57% more capacitance than the layer values, and the path half failed there at up to +32.3 ps. The host bus's port paths are now held to R * C_wire <= 18 ps whatever their slack (Global route, above), and their endpoints differ by 8.4 ps at most (run record Host bus drivers). M2 reads -4.2%, the nearest layer to the 5% limit.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -374,15 +374,15 @@ Each margin in ``signoff/stage_margins.csv`` is 15 ps (the path agreement that t
 ===========  ===========  =========================  =========================
 Stage        Margin (ps)  1.1 GHz: slack, fall (ps)  1.0 GHz: slack, fall (ps)
 ===========  ===========  =========================  =========================
-Placement    45           +46.3, 6.2                 +130.1, 42.5
-Clock tree   15           +18.9, -21.2               +81.4, -6.1
-Routing      20           +32.2, -7.9                +88.1, 0.5
-Sign-off     \-           +40.1                      +87.5
+Placement    45           +46.3, 4.9                 +130.1, 43.1
+Clock tree   15           +18.9, -22.5               +81.6, -5.4
+Routing      20           +36.5, -4.9                +87.3, 0.3
+Sign-off     \-           +41.4                      +87.0
 ===========  ===========  =========================  =========================
 
-A negative fall is a gain. Every stage is within its margin at both levels.
+A negative fall is a gain. Every stage is within its margin at both levels, so the margins were not derived again for release 2.0.
 
 SRAM power
 ~~~~~~~~~~
 
-The ten SRAMs (four ``fakeram_256x128``, six ``fakeram_256x64``) have Liberty views for the typical corner only, so every power, drop and SRAM timing figure is an estimate. On the workload their Liberty power, almost all of it clock pin power, is 28.60 mW for the ten in the sign-off command's power report. The specification adds 3 mW to each (30 mW for the ten), which gives 58.60 mW of SRAM power and 74.16 mW for the block. The own IR run simulates the same workload on the routed netlist and uses 28.46 mW of SRAM Liberty power, the same 30 mW of allowance and 15.69 mW of standard cells, 74.15 mW in all. At the worst bump offset it reads 2.04% on VDD and 1.89% on VSS, against the 3% limit.
+The ten SRAMs (four ``fakeram_256x128``, six ``fakeram_256x64``) have Liberty views for the typical corner only, so every power, drop and SRAM timing figure is an estimate. On the workload their Liberty power, almost all of it clock pin power, is 28.60 mW for the ten in the sign-off command's power report at 1.0 GHz. The specification adds 3 mW to each (30 mW for the ten), which gives 58.60 mW of SRAM power and 74.84 mW for the block. The own IR run simulates the same workload on the routed netlist and uses 28.46 mW of SRAM Liberty power, the same 30 mW of allowance and 16.38 mW of standard cells, 74.84 mW in all. At the worst bump offset it reads 2.06% on VDD and 1.87% on VSS at 1.0 GHz, and 2.16% and 1.96% at 1.1 GHz, against the 3% limit.

@@ -227,43 +227,45 @@ The pins and arcs checks were seen to fail on bad inputs: a pin moved in the abs
 Figures of the release layout
 -----------------------------
 
-These figures were taken from the release 2.0 layout, grade-5 of the runs table (final DEF sha256 14e59c9895f5), with ``make views views-check``, the sign-off command at both levels and the project's own checks, as recorded in the run record Release 2.0. The figures of earlier releases are in their own run records. The arrival of ``scan_en`` at the scan enables was not measured again for release 2.0, since no report of the flow or of the sign-off command gives it (release 1.2 read 143 ps to 1.24 ns after the pin).
+These figures were taken from the release 2.0 layout, host-3 of the runs table (final DEF sha256 53f4db88bf28), with ``make views views-check``, the sign-off command at both levels and the project's own checks, as recorded in the run record Release 2.0. The figures of earlier releases are in their own run records.
 
 =============================================  ===============================================================
 Figure                                         Release layout
 =============================================  ===============================================================
-Cells placed, standard-cell area               57,764, 9,872.8 um2
-Setup slack at SS, sign-off                    +40.1 ps at 1.1 GHz, +87.5 ps at 1.0 GHz (func, the host bus
-                                               worst there), +752.7 ps (shift)
-Hold slack, sign-off                           +10.2 ps at FF, +16.9 ps at TT, +26.1 ps at SS
-Setup slack at SS, flow's final stage          clk_core +31.8 ps at 909 ps, clk_host +88.5 ps
-Hold slack at FF, flow's final stage           clk_core +10.3 ps, clk_host +11.4 ps
-Clock insertion at SS, min to max (mean)       clk_core 290 to 323 ps (308), clk_host 214 to 220 ps (216)
-Model minimum period at SS                     clk_core 877.0 ps, clk_host 412.2 ps
-Latest clock-to-output in the models           608.4 ps at SS, 442.9 ps at TT, 352.0 ps at FF
+Cells placed, standard-cell area               57,620, 9,926.9 um2
+Setup slack at SS, sign-off                    +41.4 ps at 1.1 GHz, +87.0 ps at 1.0 GHz (func, the host bus
+                                               worst there), +752.2 ps (shift)
+Hold slack, sign-off                           +5.8 ps at FF, +10.4 ps at TT, +11.0 ps at SS
+Setup slack at SS, flow's final stage          clk_core +36.3 ps at 909 ps, clk_host +87.6 ps
+Hold slack at FF, flow's final stage           clk_core +9.3 ps, clk_host +8.6 ps
+Clock insertion at SS, min to max (mean)       clk_core 289 to 323 ps (306), clk_host 214 to 220 ps (215)
+Model minimum period at SS                     clk_core 872.5 ps, clk_host 408.0 ps
+Latest clock-to-output in the models           603.6 ps at SS, 438.5 ps at TT, 347.7 ps at FF
 Signal pins by edge and layer                  West 334 on M4 and 220 on M6, east 307 and 208, north 273 on
                                                M5 and 273 on M7, south 272 and 272 (release 1.2's)
 Pins check                                     2,159 signal and 2 supply pins, all equal in abstract, DEF
                                                and GDS (2,195 GDS pin shapes)
-Arcs at SS, west edge, model less context      Inputs setup and hold within 0.005 ps, outputs late -0.626 ps
-                                               and early -0.726 ps
-Arcs at SS, east edge                          Inputs setup +0.003 ps and hold -0.004 ps, outputs late
-                                               +0.630 ps and early -0.111 ps
+Arcs at SS, west edge, model less context      Inputs setup and hold within 0.005 ps, outputs late +0.582 ps
+                                               and early -0.651 ps
+Arcs at SS, east edge                          Inputs setup +0.005 ps and hold +0.005 ps, outputs late
+                                               +0.622 ps and early -0.109 ps
 Arcs at SS, north edge                         Inputs setup and hold within 0.005 ps
-Arcs at SS, south edge                         Outputs late +0.557 ps and early -0.430 ps
-Arcs check at TT and FF, worst                 0.52 ps at TT, 0.48 ps at FF (both outputs)
-Arcs check without derates in the top          Outputs late -30.3 ps (``out_data[361]``) and early +25.9 ps
-                                               (``out_data[105]``) at SS, -17.6 and +15.1 ps at FF.
+Arcs at SS, south edge                         Outputs late +0.576 ps and early -0.441 ps
+Arcs check at TT and FF, worst                 0.51 ps at TT, 0.48 ps at FF (both outputs)
+Arcs check without derates in the top          Outputs late -30.1 ps (``out_data[361]``) and early +25.9 ps
+                                               (``out_data[82]``) at SS, -17.4 and +15.2 ps at FF.
                                                Inputs within 0.01 ps.
-Reset pins, required time at SS                ``rst_core_n`` 765.8 ps in context and 1122.3 ps by the
-                                               model, ``rst_host_n`` 767.0 and 1041.3 ps (not compared)
+Reset pins, required time at SS                ``rst_core_n`` 765.9 ps in context and 1121.2 ps by the
+                                               model, ``rst_host_n`` 766.5 and 1039.9 ps (not compared)
 Scan chain lengths                             Core 919 (chains 5, 10 and 15) and 918 (the others), host 272
                                                and 272, 15,235 scan flops in all
-SRAM power, workload                           58.61 mW at 1.0 GHz and 61.31 mW at 1.1 GHz for the ten with
+``scan_en`` at the scan enables                30.9 ps (FF) to 1,072.3 ps (SS) after the pin, 15,412 enables,
+                                               worst slew 306.7 ps (flow's route and ECO stages)
+SRAM power, workload                           58.60 mW at 1.0 GHz and 61.31 mW at 1.1 GHz for the ten with
                                                the 3 mW allowances (sign-off)
-Block power, workload                          74.50 mW at 1.0 GHz, 78.53 mW at 1.1 GHz (sign-off)
+Block power, workload                          74.84 mW at 1.0 GHz, 78.87 mW at 1.1 GHz (sign-off)
 Bump feed points from the final DEF            VDD 102, VSS 120
-Static drop at the nominal bump grid           1.41% at 1.0 GHz and 1.48% at 1.1 GHz (sign-off). Own run at
+Static drop at the nominal bump grid           1.42% at 1.0 GHz and 1.48% at 1.1 GHz (sign-off). Own run at
                                                1.1 GHz VDD 11.0 mV (1.57%), VSS 6.8 mV (0.97%)
 Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the limit) at (45, 10) um, VSS
                                                13.7 mV (1.96%) at (25, 40) um at 1.1 GHz. At 1.0 GHz 2.06%
@@ -277,9 +279,10 @@ Release 2.0 is the block implemented again from the RTL at the 1.1 GHz grade, wi
 
 * Clock. ``clk_core`` may run at 1.1 GHz as well as at 1.0 GHz. Both grades are signed off on this one layout, with the same budgets and uncertainties, and the views hold the constraints of each (``cyanite_rre_func.sdc`` at 1.0 GHz, ``cyanite_rre_func_1g1.sdc`` at 1.1 GHz). ``clk_host`` is unchanged.
 * Pins and abstract. The pins are release 1.2's and 1.3's, pin for pin, and the LEF is the same file (sha256 ff1e3147cd2c), so the chip's routes to the block stand. The supply straps are those of release 1.2 as well, and so are the bump feed points.
-* Arcs. The timing models are new, since the layout is. The models' latest clock-to-output at SS falls from 673.2 ps (release 1.3) to 608.4 ps, and the minimum period of ``clk_core`` at SS is 877.0 ps, under the 909 ps of the faster grade. The models now time two inputs of a gate that one net drives one by one, as the chip's timer does, so the models and the block's own timing agree within 0.73 ps at every corner.
-* Egress outputs. The ECO 1 rule, ``out_data`` and ``out_last`` 0 at every edge without a beat, is now part of the RTL, so it holds in the chip's RTL simulation as well as in the netlist. Their arrival changes with the new layout: the latest ``out_data`` at SS is 647.2 ps after the clock edge (737.5 ps in release 1.3), and the earliest at FF 238.2 ps (213.9 ps).
-* Hold. The block holds at least +10.2 ps of hold at FF at sign-off, on every port too, after an ECO that lifted every end under 8 ps.
+* Arcs. The timing models are new, since the layout is. The models' latest clock-to-output at SS falls from 673.2 ps (release 1.3) to 603.6 ps, and the minimum period of ``clk_core`` at SS is 872.5 ps, under the 909 ps of the faster grade. The models now time two inputs of a gate that one net drives one by one, as the chip's timer does, so the models and the block's own timing agree within 0.65 ps at every corner.
+* Egress outputs. The ECO 1 rule, ``out_data`` and ``out_last`` 0 at every edge without a beat, is now part of the RTL, so it holds in the chip's RTL simulation as well as in the netlist. Their arrival changes with the new layout: the latest ``out_data`` at SS is 642.1 ps after the clock edge (737.5 ps in release 1.3), and the earliest at FF 237.8 ps (213.9 ps).
+* Host bus outputs. A buffer beside each host pipe flop now drives its output wire, so the latest ``hbus_out`` arrival at SS is 455.8 ps after the host clock edge (487.1 ps on the release 2.0 candidate) and the earliest at FF 192.3 ps (196.4 ps).
+* Hold. The block holds at least +5.8 ps of hold at FF at sign-off, on every port too. The worst end is the host bus input ``hbus_in_data[155]``, which the flow's own timing reads at +9.5 ps, above the 8 ps that its routed ECO lifts every end to.
 
 Release 1.3
 -----------

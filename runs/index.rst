@@ -45,10 +45,11 @@ grade-5     3bb6f7e   final (GDS)      +31.8   0      +10.3   0         0      9
 grade-6     3d6fe81+  final (GDS)      +31.8   0      +10.3   0         0      9,873   The 1.1 GHz grade
 grade-7     3d6fe81+  final (GDS)      +32.1   0      +10.3   0         0      9,881   The 1.1 GHz grade
 grade-8     962b682+  global route     \-      \-     \-      0         \-     \-      The 1.1 GHz grade
-2.0 run     3d6fe81   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
+candidate   3d6fe81   final (GDS)      +31.8   0      +10.3   0         0      9,873   Release 2.0
 host-1      0fc73e5+  route            +30.7   0      +7.8    0         \-     \-      Host bus drivers
 host-2      2bbb246   final (GDS)      +32.2   0      +8.6    0         0      9,927   Host bus drivers
 host-3      3eb71b2   final (GDS)      +36.3   0      +8.6    0         0      9,927   Host bus drivers
+v2.0        e4dde0e   final (GDS)      +36.3   0      +8.6    0         0      9,927   Release 2.0
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -94,8 +95,9 @@ Notes on the rows:
 * grade-6 is grade-5 with the host bus output nets timed on the trial route's parasitics from global routing on. Its final DEF is grade-5's (sha256 14e59c9895f5), and its layer RC path half at 1.0 GHz read -20.9 to +23.1 ps, 19 endpoints beyond 15 ps. It was not taken.
 * grade-7 is grade-5 with the weak-driver rule applied to the extracted wires in the routed ECO (154 drivers resized or buffered). The check's figures did not move, and it was not taken or signed off.
 * grade-8 judged the host pipe's drivers within 135 ps of failing setup and was stopped after global routing, where it had resized only 2 more drivers than grade-5.
-* 2.0 run is ``make signoff`` from a clean checkout of 3d6fe81, grade-5's flow, in 60 minutes. Its final DEF is grade-5's (sha256 14e59c9895f5). The sign-off command gave SIGNOFF PASS at both levels, +87.5 ps setup at 1.0 GHz and +40.1 ps at 1.1 GHz, +10.2 ps hold at FF, with the record compared. The own checks passed 8 of 8 at 1.1 GHz and 7 of 8 at 1.0 GHz, where the layer RC path half failed, so the run ended with an error and release 2.0 is a candidate, not tagged.
+* candidate, the release 2.0 candidate, is ``make signoff`` from a clean checkout of 3d6fe81, grade-5's flow, in 60 minutes. Its final DEF is grade-5's (sha256 14e59c9895f5). The sign-off command gave SIGNOFF PASS at both levels, +87.5 ps setup at 1.0 GHz and +40.1 ps at 1.1 GHz, +10.2 ps hold at FF, with the record compared. The own checks passed 8 of 8 at 1.1 GHz and 7 of 8 at 1.0 GHz, where the layer RC path half failed, so the run ended with an error and release 2.0 is a candidate, not tagged.
 * host-1 sized every register that reaches an output port through buffers and inverters at global placement (530 of 560, by R * C_wire <= 35 ps), which detailed placement's setup repair took back before routing; routed, with +92.2 ps setup on clk_host. Its layer RC path half read -27.0 to +22.0 ps at 1.0 GHz (13 of 243 endpoints beyond 15 ps) and -15.4 to +6.5 ps at 1.1 GHz (2 beyond). It was not taken.
 * host-2 judges the drivers of the host bus's port paths by R * C_wire <= 18 ps whatever their slack, at the clock tree and global routing (setup +32.7 ps routed), with 707 buffers beside drivers. Its layer RC path half read -13.3 to +5.2 ps at 1.0 GHz and -13.3 to +5.1 ps at 1.1 GHz, none beyond 15 ps. The sign-off command gave SIGNOFF PASS at both levels, with +87.0 ps setup at 1.0 GHz and +38.2 ps at 1.1 GHz, both below the candidate's, and +5.8 ps hold. It was not taken.
 * host-3 is host-2 with the repair on extracted wires aiming at 36 ps of setup (+36.5 ps routed, final DEF sha256 53f4db88bf28). Its layer RC check read as host-2's, and the sign-off command's slack check at 1.1 GHz read +41.4 ps. Release 2.0 takes its flow.
+* v2.0 is ``make signoff`` from a clean checkout of e4dde0e, host-3's flow, in 67 minutes. Its final DEF is host-3's (sha256 53f4db88bf28). The sign-off command gave SIGNOFF PASS at both levels, +87.0 ps setup at 1.0 GHz and +41.4 ps at 1.1 GHz, +5.8 ps hold at FF, and every own check passed at both levels; ``make views views-check`` passed on its database.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

@@ -6,15 +6,16 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Signed off at both grades by the sign-off command; one own check open at 1.0 GHz.** The figures below come from one run alone: `make signoff` in a clean checkout of commit 3d6fe81 with an empty build folder and HOME (run record Release 2.0). It built the layout from synthesis (final DEF sha256 14e59c9895f5) and gave SIGNOFF PASS at both levels, `cyanite_rre` at the specification's 1.0 GHz and `cyanite_rre_1g1` at 1.1 GHz, each with 29 checks passed and the lock and the record compared. The project's own checks pass 8 of 8 at 1.1 GHz and 7 of 8 at 1.0 GHz: there the path half of the layer RC check fails on the host bus outputs, whose estimate before routing is up to 32.3 ps optimistic (9 of 257 endpoints beyond the 15 ps limit), so `make signoff` exits with an error. Release 2.0 is therefore a candidate and not tagged. Release 1.3 (tag `v1.3` on 684a9be, 1.0 GHz only) remains the last release with every check passed, and the head's layout reaches SIGNOFF PASS at both grades with that one own check open. The picture above is the release 2.0 layout.
+**Release 2.0: signed off at both grades, every own check passed.** The figures below come from one run alone: `make signoff` in a clean checkout of commit e4dde0e with an empty build folder and HOME, in 67 minutes (run record Release 2.0). It built the layout from synthesis (final DEF sha256 53f4db88bf28) and gave SIGNOFF PASS at both levels, `cyanite_rre` at the specification's 1.0 GHz and `cyanite_rre_1g1` at 1.1 GHz, each with 29 checks passed and the lock and the record compared, and the project's own checks pass 8 of 8 at each. `make views views-check` passed on that database. The pending list is empty. The release 2.0 candidate of 3d6fe81, whose layer RC path half failed at 1.0 GHz on the host bus outputs, was not tagged; the drivers of the host bus's port paths are now held to the wire that they drive (run record Host bus drivers). The picture above is the release 2.0 layout.
 
 ## Releases
 
-Tags do not travel with every copy of the repository, so each release is listed with the commit that its tag marks and the commit from which its release run (`make signoff` in a clean checkout with an empty build folder and HOME) was made. A tag sits on the commit that adds the release run's record, which changes only documents and pictures since the run's commit. Release 2.0 is a candidate: its run signed off both grades, but it carries no tag until every own check passes at both.
+Tags do not travel with every copy of the repository, so each release is listed with the commit that its tag marks and the commit from which its release run (`make signoff` in a clean checkout with an empty build folder and HOME) was made. A tag sits on the commit that adds the release run's record, which changes only documents and pictures since the run's commit.
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
-| 2.0, candidate | none | \- | 3d6fe81 | One layout, SIGNOFF PASS at 1.0 GHz and 1.1 GHz, ECO 1 in the RTL, release 1.2's pins and LEF kept; not tagged, since one own check is open at 1.0 GHz |
+| 2.0 | `v2.0` | @@TAG@@ | e4dde0e | One layout signed off at 1.0 GHz and 1.1 GHz, ECO 1 in the RTL, release 1.2's pins and LEF kept, host bus drivers held to their wire |
+| 2.0, candidate | none | \- | 3d6fe81 | Not tagged: the layer RC path half failed at 1.0 GHz |
 | 1.3 | `v1.3` | 684a9be | 066c7ff | ECO 1 on the release 1.2 layout, signed off as the level `cyanite_rre_eco1` |
 | 1.2 | `v1.2` | 8d7fadb | bbbdeb5 | Respin: the core tree sized, clock wires timed on their own extraction, wire model refitted |
 | 1.1 | `v1.1` | d1cac55 | 4b5d0cd | Respin with the RTL unchanged: limit tests, wire model without a via term |
@@ -24,22 +25,22 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Target | Limit or goal | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 909 ps, setup uncertainty 30 ps | setup slack +40.1 ps (worst of both clocks) | met |
-| Host clock at SS | 909 ps, uncertainty 27 ps | within the +40.1 ps above (+88.5 ps by the flow) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +10.2 ps at FF | met |
-| Scan shift | 100 MHz, 16 core and 2 host chains | setup +752.7 ps, hold +10.2 ps; all 18 chains flushed | met |
+| Core clock at SS (0.63 V, 100 C) | 909 ps, setup uncertainty 30 ps | setup slack +41.4 ps (worst of both clocks) | met |
+| Host clock at SS | 909 ps, uncertainty 27 ps | within the +41.4 ps above (+87.6 ps by the flow) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +5.8 ps at FF (`hbus_in_data[155]`) | met |
+| Scan shift | 100 MHz, 16 core and 2 host chains | setup +752.2 ps, hold +5.8 ps; all 18 chains flushed | met |
 | Port budgets, drive and load | the specification's absolute delays, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass | met |
-| Cells | about 50,000, at most 100,000 | 47,074 synthesized; 57,764 placed with scan, tree and repair | met |
+| Cells | about 50,000, at most 100,000 | 47,074 synthesized; 57,620 placed with scan, tree and repair | met |
 | SRAM macros | 10 | 10 | met |
-| Outline | frozen 212.544 x 177.120 um, at most 37,646 um2 | 37,645.8 um2, utilization 55.14% | met |
+| Outline | frozen 212.544 x 177.120 um, at most 37,646 um2 | 37,645.8 um2, utilization 55.29% | met |
 | Layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
-| Vt mix | SLVT at most 28% | SLVT 3.90% of cells | met |
+| Vt mix | SLVT at most 28% | SLVT 3.92% of cells | met |
 | Static IR drop, workload at 1.1 GHz | at most 3% per rail, 3 mW per SRAM | 1.48% at the bump grid (sign-off); 2.16% VDD, 1.96% VSS at the worst offset (own run) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
 | Element latency | at most 8 cycles | RTL assertion holds in every run | met |
-| Layer RC, per layer | within 5% on each signal layer | within 2.0% on M2 to M7 | met |
-| Layer RC, worst 200 paths | within 15 ps | -11.4 to +6.2 ps, 0 of 209 endpoints beyond | met |
-| Stage margins | each stage's fall within its margin | place 6.2, clock tree -21.2, route -7.9 ps against 45, 15, 20 ps | met |
+| Layer RC, per layer | within 5% on each signal layer | within 4.2% on M2 to M7 (M2 -4.2%) | met |
+| Layer RC, worst 200 paths | within 15 ps | -13.3 to +5.1 ps, 0 of 206 endpoints beyond | met |
+| Stage margins | each stage's fall within its margin | place 4.9, clock tree -22.5, route -4.9 ps against 45, 15, 20 ps | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.0% lines, 97.7% branches; 100%, 100%; 6 of 6 gate mutants | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
@@ -47,42 +48,46 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 1000 ps, setup uncertainty 30 ps | setup slack +87.5 ps, the host bus worst (core about +131 ps) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +10.2 ps at FF | met |
-| Static IR drop, workload at 1.0 GHz | at most 3% per rail | 1.41% (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run) | met, estimate |
-| Layer RC, worst 200 paths | within 15 ps | -16.7 to +32.3 ps, 9 of 257 endpoints beyond, all `hbus_out_data` | **open** |
-| Stage margins | each stage's fall within its margin | place 42.5, clock tree -6.1, route 0.5 ps against 45, 15, 20 ps | met |
+| Core clock at SS | 1000 ps, setup uncertainty 30 ps | setup slack +87.0 ps, the host bus worst (core about +132 ps) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +5.8 ps at FF | met |
+| Static IR drop, workload at 1.0 GHz | at most 3% per rail | 1.42% (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run) | met, estimate |
+| Layer RC, worst 200 paths | within 15 ps | -13.3 to +5.2 ps, 0 of 217 endpoints beyond (candidate: up to +32.3 ps, 9 beyond) | met |
+| Stage margins | each stage's fall within its margin | place 43.1, clock tree -5.4, route 0.3 ps against 45, 15, 20 ps | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
-Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure, since the layout, netlist and tests are the same and only the core period differs. Power on the workload is 74.50 mW at 1.0 GHz and 78.53 mW at 1.1 GHz, of which the SRAMs take 58.61 and 61.31 mW with the specification's 3 mW each. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates.
+Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure, since the layout, netlist and tests are the same and only the core period differs. Power on the workload is 74.84 mW at 1.0 GHz and 78.87 mW at 1.1 GHz, of which the SRAMs take 58.60 and 61.31 mW with the specification's 3 mW each. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates.
 
 ### Against release 1.2
 
 | Figure | Release 1.2 | Release 2.0 |
 |---|---|---|
-| Clock network power at TT, 1.0 GHz workload | 2.546 mW | 2.582 mW (2.812 mW at 1.1 GHz) |
-| Core insertion and skew at SS | 282.9 ps, 33.8 ps | 307.5 ps, 33.3 ps |
-| Lane gate-group spreads at SS | 5.8 to 10.2 ps | 4.4 to 9.6 ps |
-| Hold buffers: port, SRAM, register, scan and logic | 2,032, 967, 929, 72 | 2,068, 756, 1,172, 177 |
-| Hold buffers in all | 4,000 (285.0 um2) | 4,173 (278.3 um2) |
-| Cells placed, cell area | 57,047, 9,819.6 um2 | 57,764, 9,872.8 um2 |
-| Block power on the workload, sign-off | 74.16 mW | 74.50 mW at 1.0 GHz, 78.53 mW at 1.1 GHz |
+| Clock network power at TT, 1.0 GHz workload | 2.546 mW | 2.581 mW (2.811 mW at 1.1 GHz) |
+| Core insertion and skew at SS | 282.9 ps, 33.8 ps | 306.4 ps, 33.5 ps |
+| Lane gate-group spreads at SS | 5.8 to 10.2 ps | 5.7 to 9.0 ps |
+| Hold buffers: port, SRAM, register, scan and logic | 2,032, 967, 929, 72 | 1,967, 736, 783, 100 |
+| Hold buffers in all | 4,000 (285.0 um2) | 3,586 (243.7 um2) |
+| Cells placed, cell area | 57,047, 9,819.6 um2 | 57,620, 9,926.9 um2 |
+| Block power on the workload, sign-off | 74.16 mW | 74.84 mW at 1.0 GHz, 78.87 mW at 1.1 GHz |
+| Hold at FF, sign-off | +9.0 ps | +5.8 ps |
 
 ### Known weaknesses
 
-- The layer RC path half fails at 1.0 GHz on the host bus outputs: their SDFHx1 drivers see the bundles' extra coupling, which the layer values before routing do not give, and the weak-driver rule, judged on that estimate, does not catch them. Three trials did not mend it (run record The 1.1 GHz grade). Judging those drivers on their real capacitance before routing would need a new layout and both sign-off rounds again.
+- The layer RC path half passes at both grades, but its worst endpoint, the lane path `gen_lane[0].u_lane.l3_bin2[55]`, reads -13.3 ps against the 15 ps limit: the estimate before routing is pessimistic there from the slew at the end of a 58 um repair net. Another layout can cross the limit (host-1 read -15.4 ps at that end).
+- Sign-off hold is +5.8 ps at FF, at the host bus input `hbus_in_data[155]`, where the flow's own timing reads +9.5 ps: sign-off counts the port's budget from another register and has the capture clock 1.8 ps later. The routed ECO's 8 ps hold margin holds in the flow's timing only (run record Host bus drivers).
+- Setup at 1.0 GHz is 0.5 ps below the candidate's (+87.0 against +87.5 ps), on the host pipe's clock-gate enable, which the repairs do not reach at the flow's 909 ps.
 - The 1.1 GHz bound lives in the project's files (the mode's period, the generated design file and a goal). The locked limits hold only the specification's 1.0 GHz (design review G2).
 - After the clock tree the lanes' paths between gate groups still see 20 to 40 ps of skew. Sizing the gated leaves to their groups gained the worst path 7.1 ps but nothing after routing, and was not taken.
 - The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness, and the egress rule is not simulated for a reset edge inside a setup window.
-- The arrival of `scan_en` at the scan enables was not measured for release 2.0.
 
-## Release 2.0 (candidate)
+## Release 2.0
 
 Release 2.0 implements the block again from the RTL with the core clock at 909 ps in every stage, and signs the one layout twice: `cyanite_rre` (`signoff/cyanite_rre.toml`) at the specification's 1.0 GHz and `cyanite_rre_1g1` (`signoff/cyanite_rre_1g1.toml`) at 1.1 GHz. Both include the locked limits, read the same files and SDC, and differ in the core period that the functional mode gives the constraints (`CORE_PERIOD_PS`), in the 1.1 GHz level's design file, which make writes from `design.json` with the core clock at 0.909 ns, and in a goal that holds that level's core period to 0.909 ns. The project's own checks run at both levels, each at its grade's period and workload.
 
 ECO 1's gate is now part of `rtl/rre_egress.sv`, and `tb/` is release 1.3's bench. Sign-off's own mutants are drawn over the whole RTL, so six mutants of the gate run beside them (`make gate-mutants`, in CI). The ECO 1 level, its patches and make rules are retired at the head and stand at 684a9be. The functional ECO stage stays in `flow/functional_eco/` for later blocks, with generic make rules and the generator of a level's frozen `except` list (Cyanite-RRE flow guide, Functional ECO).
 
 The placed design met 909 ps with +46.3 ps at SS, so no path went back to the RTL, and the pipeline, latency and stage tables are those of release 1.3. Every endpoint within a tenth of the period was classed by unit and cause at placement and after the clock tree (`make path-classes`, run record The 1.1 GHz grade). A trial that sized the gated sub-trees' leaves to their groups gained 7.1 ps after the tree but nothing routed, and cost 552 cells, so it was not taken. The floorplan holds release 1.2's spines and places every signal pin from a table written from release 1.2's DEF, since the new netlist would have moved 1,129 pins by up to 58 um: the LEF is byte for byte release 1.2's (sha256 ff1e3147cd2c). The routed database gets a scripted ECO that lifts every end under 8 ps of hold. The hand-off views carry the functional constraints of both grades, and their timing models take two inputs of a gate on one net one by one, which brought the model of `out_ready` back within 2 ps of the block's own timing (Cyanite-RRE integration notes, Hand-off views). The worst paths of the release run are excerpted in `runs/release_2_0_paths.txt`.
+
+The first release run (3d6fe81, the candidate) failed the layer RC check's path half at 1.0 GHz: at that grade the host bus's paths are the worst 200 endpoints, since the host clock keeps 909 ps, and the host pipe's x1 and x2 scan flops drove about 40 um of bus bundle, whose coupling the per-layer estimate does not see. The drivers of the host bus's port paths, the nets within three cells of an `hbus_*` port, are now held to R * C_wire <= 18 ps whatever their slack, at the clock tree and global routing, so a buffer beside each host pipe flop drives its bundle wire; that took the worst difference from +32.3 to -13.3 ps. Sizing the flops at placement did not hold, since the setup repair before routing sizes every cell again (run record Host bus drivers). The repair on extracted wires now aims at 36 ps, which lifted the 1.1 GHz sign-off setup to +41.4 ps, and every stage that checks the scan-enable tree reports the arrival of `scan_en` at the scan enables: 30.9 ps (FF) to 1,072.3 ps (SS) after the pin.
 
 ## Release 1.3
 
