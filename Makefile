@@ -205,7 +205,7 @@ ci-gate-mutants: gate-mutants
 
 ci-fit: rc-fit-check
 
-ci-flow: place check-place check-floorplan
+ci-flow: place check-place check-floorplan spare-distances
 
 ci-equiv: equiv
 

@@ -309,6 +309,51 @@ The supplies are VDD and VSS. The standard-cell rows are joined by M5 and M6 str
 
 The block is fed from the chip's bumps above it, a 16 um pad per rail every 50 um. Each bump is modelled as feed points on every M9 strap under its pad, not as a single point, because one point per bump concentrates the current and overstates the drop. The bump grid's position is fixed in Cyanite-RRE integration notes, Power. The drop is checked twice, by sign-off at that position and by a project run at the grid's worst offset, found by moving the grid over one period in both directions. The project run takes its power from the testbench's workload run, simulated on the final netlist with the cells' Liberty functions, and from the typical extracted parasitics. It stops when fewer than 99% of the driven nets take their activity from that run. The SRAM figures are typical-only, so the IR figures are estimates.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers hold spare cells, so that a fix found after tape-out can be made in metal and vias alone. The spares are placed with the logic, tied off, and kept through every later stage. A change uses them through the flow's metal-only ECO stage (Cyanite-RRE flow guide, Metal-only ECO).
+
+The mix follows the changes this block is likely to need. ECO 1 gated 513 output bits with ``out_valid``, one AND2 or AND3 a bit, and made the complement of ``out_valid`` with an inverter and a few NAND2 and OR2 cells. The usual small fixes are an inverted or gated condition (INV, NAND2, NOR2, AND2, OR2), a changed compare (XOR2, XNOR2 and a NAND3 or NOR3 to combine bits), a new select (a 2:1 mux, which the kit does not have, so AO22 with an inverter on the select), the AOI and OAI forms that synthesis uses for both, one more state bit (a scan flop), and a buffer where a new load is far. A change as wide as ECO 1 cannot be taken on spares: 513 gates in the egress band would take the spares of every cluster in the block. Such a change needs new base layers, as ECO 1 did.
+
+Each core cluster holds 25 cells, 3.05 um2, and each host cluster 11 cells:
+
+==========  ==============  ====  ====  ===========  =========================================
+Type        Cell            Core  Host  Area (um2)   Serves
+==========  ==============  ====  ====  ===========  =========================================
+Flop        SDFHx1          2     2     0.3645       One more state bit, kept in a scan chain
+Mux         AO22x1          2     1     0.1312       A new select, with an INV on the select
+XOR2        XOR2x1          1     1     0.1750       A changed compare
+XNOR2       XNOR2x1         1     0     0.1750       A changed compare
+NAND3       NAND3x1         1     0     0.1604       Bits of a compare combined, or a NAND2
+NOR3        NOR3x1          1     0     0.1604       Bits of a compare combined, or a NOR2
+AOI22       AOI22x1         1     0     0.1458       A select or an and-or term
+OAI22       OAI22x1         1     0     0.1458       An or-and term
+AOI21       AOI21x1         1     0     0.1166       A gated condition
+OAI21       OAI21x1         1     0     0.1166       A gated condition
+NAND2       NAND2x1         2     1     0.0875       A gated or inverted condition
+NOR2        NOR2x1          2     1     0.0875       A gated or inverted condition
+AND2        AND2x2          1     0     0.0875       A gate with the true sense
+OR2         OR2x2           1     0     0.0875       A gate with the true sense
+Buffer      BUFx2           2     1     0.0729       A new load far from its driver
+Inverter    INVx2, INVx1    3     2     0.0583,      A complement, or the inverted select
+                                        0.0437
+Tie         TIELOx1,        2     2     0.0437       The spares' inputs, and a constant for an
+            TIEHIx1                                  unused input of a used spare
+==========  ==============  ====  ====  ===========  =========================================
+
+All spares are LVT, the design's base Vt, because a metal change cannot swap the threshold of a cell.
+
+The amount is about 2% of the placed standard-cell area. At 1% clusters would stand about 40 um apart, and a reconnection over that length adds about 7 fF of wire (0.17 fF/um in the wire model) for an x1 spare to drive, on paths near the worst that have a few tens of picoseconds to spare. At 4% the spares would take a quarter of the utilization left for the tree and repair. The design holds 67 core clusters and 4 host clusters, 1,719 cells and 212.9 um2 (run record Spare cells).
+
+The clusters are placed once the logic is placed. After the first placement (wire length only) the cells' area is clustered by k-means into 64 groups, so the clusters are dense where the logic is: the lanes, the finalizer, egress, ingress and the tracker. A cluster is then added at any core register that lies more than 25.5 um from one, until none does, which keeps every register within 30 um of a cluster after legalization. Each centre moves to the nearest placed cell, since a k-means centre can fall inside a macro that its cells surround. The host pipe's flops sit in the two fences in the spine gaps, so each fence gets a host cluster just south and just north of it. Each spare takes the free legal site nearest its cluster's centre, and all are FIRM from then on, so the timed placement and every legalization place the logic around them. The project's own script measures, on the placed layout, the distance from every register and logic cell to the nearest spare of each type, as maximum and 95th percentile, and fails when a register lies more than 30 um from the nearest cluster of its clock (``make spare-distances``, in CI). The reset synchronizer flops stand at their reset pins and are reported apart.
+
+Each cluster has a TIELOx1, whose net takes every spare gate input and every spare flop's D, and a TIEHIx1 whose output stays open until a change needs a 1. Spare gate outputs are left open. The spare gates, the tie cells and the tie nets are dont_touch from the start, so no sizing, buffering, hold or ECO step can change them. Every stage writes the spares it holds and fails when one that the stage before it held was removed, resized or moved (``spares.txt`` in each stage's folder).
+
+The spare flops are scan flops on the clock tree from the start, each on its domain's ungated clock, with SE on ``scan_en``, D on the tie net and SI and QN in a scan chain, stitched by location like any other flop. Using one therefore needs no new tree and costs no scan coverage, because it stays in its chain and only its D and its QN loads change. A flop behind a clock gate whose enable is tied off would save its clock power, but then the gate's output is constant, so the timer leaves the flop unclocked until the change, and the change would also have to rewire the gate's enable. The flops are left free of dont_touch, because a dont_touch flop stops the tree builder. Both domains are served. The host pipe is one flop stage, so its clusters hold two flops and a few gates. The spares' clock power is given in run record Spare cells.
+
+Spare instances are named ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the tie cells ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, with the tie net ``spare_cNN_lo``. NN numbers the clusters from north-west to south-east, the host clusters last.
+
 Flow
 ----
 

@@ -37,6 +37,7 @@ if {![design_is_routed]} {
 #
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
+check_spares $out
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog -remove_cells $fill_masters $out/$design.v

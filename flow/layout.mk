@@ -18,7 +18,7 @@ SCAN_DIR = $(BUILD)/scan
 GLOBAL_DIR = $(BUILD)/place/global
 PLACE_DIR = $(BUILD)/place
 
-.PHONY: floorplan scan-swap global-place place check-floorplan check-place
+.PHONY: floorplan scan-swap global-place place check-floorplan check-place spare-distances
 
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 scan-swap: $(SCAN_DIR)/$(TOP).odb
@@ -36,11 +36,11 @@ $(SCAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).odb $(call sources,scan_swap,flo
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(SCAN_DIR) \
 	  $(PNR) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
 
-$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS) $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
+$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_plan.py $(LAYOUT_HOOKS) $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(GLOBAL_DIR)
-	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(GLOBAL_DIR) LAYOUT_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(GLOBAL_DIR) LAYOUT_CHAINS=$(PLACE_DIR)/scan_chains.txt LAYOUT_PYTHON=$(PYTHON) \
 	  $(PNR) flow/place.tcl > $(GLOBAL_DIR)/place.log 2>&1 || { tail -20 $(GLOBAL_DIR)/place.log; exit 1; }
-	grep -E '^(place|scan stitch):' $(GLOBAL_DIR)/place.log
+	grep -E '^(place|scan stitch|spare plan|spare cells|spare check):' $(GLOBAL_DIR)/place.log
 
 $(PLACE_DIR)/$(TOP).odb: $(GLOBAL_DIR)/$(TOP).odb $(call sources,detail_place,flow/detail_place.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(PLACE_DIR) \
@@ -80,3 +80,15 @@ check-place: $(PLACE_DIR)/$(TOP).odb flow/check_place.tcl $(LAYOUT_COMMON)
 	    echo "check place: $$sdc names an object that the design lacks"; exit 1; fi; \
 	  grep '^check place:' $$log; \
 	done
+
+# Spare cells: the distance from every register and logic cell of the placed
+# design to the nearest spare of each type, and from each register to the
+# nearest cluster of its clock, which must be within the plan's 30 um
+SPARE_REACH_UM = 30
+
+spare-distances: $(PLACE_DIR)/spare_distances.txt
+
+$(PLACE_DIR)/spare_distances.txt: $(PLACE_DIR)/$(TOP).def flow/spare_distances.py $(TECH)/lef/cells.lef
+	$(PYTHON) flow/spare_distances.py --def $< --lef $(TECH)/lef/cells.lef --clocks $(GLOBAL_DIR)/spare_cells.tsv \
+	  --limit-um $(SPARE_REACH_UM) --out $@.new
+	mv $@.new $@

@@ -51,8 +51,89 @@ proc apply_dont_use {} {
 
 proc save_stage {directory} {
   file mkdir $directory
+  check_spares $directory
   write_db $directory/$::design.odb
   write_def $directory/$::design.def
+}
+
+# Spare cells against the previous stage's list
+#
+# Every stage writes the spares it holds, and fails when one that the stage
+# before it held was removed, resized or moved. A spare counts as used once
+# one of its inputs has left its cluster's tie net.
+proc check_spares {directory} {
+  set current [dict create]
+  set used 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict set current [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}
+          && ($net eq "NULL" || ![string match spare_*_lo [$net getName]])} {
+        incr used
+        break
+      }
+    }
+  }
+
+  set table [open $directory/spares.tsv w]
+  puts $table "# spare cells of this stage: name master x y orient (database units)"
+  dict for {name fields} $current {
+    puts $table "$name $fields"
+  }
+  close $table
+
+  set before [dict create]
+  set previous ""
+  if {[info exists ::env(LAYOUT_IN)] && $::env(LAYOUT_IN) ne ""} {
+    set previous [file join [file dirname $::env(LAYOUT_IN)] spares.tsv]
+  }
+  if {[info exists ::spares_inserted] && $::spares_inserted} {
+    set previous ""
+  } elseif {$previous ne "" && [file exists $previous]} {
+    set handle [open $previous]
+    foreach line [split [read $handle] "\n"] {
+      if {$line ne "" && ![string match #* $line]} {
+        dict set before [lindex $line 0] [lrange $line 1 end]
+      }
+    }
+    close $handle
+  } elseif {[dict size $current] > 0} {
+    error "spare check: this stage holds [dict size $current] spares, but the stage before it wrote no list ($previous)"
+  }
+
+  set removed {}
+  set resized {}
+  set moved {}
+  dict for {name fields} $before {
+    if {![dict exists $current $name]} {
+      lappend removed $name
+    } elseif {[lindex $fields 0] ne [lindex [dict get $current $name] 0]} {
+      lappend resized $name
+    } elseif {$fields ne [dict get $current $name]} {
+      lappend moved $name
+    }
+  }
+  set added [expr {[dict size $before] > 0 ? [dict size $current] - [dict size $before] + [llength $removed] : 0}]
+
+  set figures [open $directory/spares.txt w]
+  puts $figures "spares [dict size $current]"
+  puts $figures "spares_used $used"
+  puts $figures "spares_removed [llength $removed]"
+  puts $figures "spares_resized [llength $resized]"
+  puts $figures "spares_moved [llength $moved]"
+  puts $figures "spares_added $added"
+  close $figures
+  puts "spare check: [dict size $current] spares, $used used, [llength $removed] removed,\
+    [llength $resized] resized, [llength $moved] moved, $added added"
+  if {[llength $removed] + [llength $resized] + [llength $moved] + $added > 0} {
+    error "spare check: spares changed against the stage before: removed [lrange $removed 0 4],\
+      resized [lrange $resized 0 4], moved [lrange $moved 0 4], $added added"
+  }
 }
 
 proc microns {value} {

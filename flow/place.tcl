@@ -107,6 +107,7 @@ for {set spine 0} {$spine < [llength $spine_bands]} {incr spine} {
 # faces bare, for 7 ps more setup slack on clk_core.
 set place_density 0.45
 global_placement -density $place_density
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Timed placement
