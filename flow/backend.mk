@@ -76,11 +76,24 @@ $(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb $(call sources,route,flo
 	cat $(ROUTE_DIR)/route.txt
 
 # ECO on the routed database; it passes the database on unchanged when nothing
-# fails. Its stamp follows the parasitics and margins given to it.
+# fails. Its stamp follows the parasitics and margins given to it. Without
+# sign-off's own files, it times the routed DEF as extracted the way sign-off
+# extracts (flow/extract.tcl), so that its hold margin holds in sign-off's timing.
 ECO_STAMP := $(call stamp,eco,flow/eco.tcl $(ECO_SPEF_SS) $(ECO_SPEF_FF),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+ECO_EXTRACTED = $(if $(ECO_SPEF_SS)$(ECO_SPEF_FF),,$(ECO_DIR)/extract/routed.spef)
 
-$(ECO_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).odb $(ECO_STAMP) $(call sources,eco_scripts,$(BACKEND_SOURCES)) $(BACKEND_COMMON) $(ECO_SPEF_SS) $(ECO_SPEF_FF)
-	$(call run_stage,flow/eco.tcl,$<,$(ECO_DIR),eco,ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
+$(ECO_DIR)/extract/routed.spef: $(ROUTE_DIR)/$(TOP).odb $(call sources,extract,flow/extract.tcl) $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef
+	mkdir -p $(dir $@)
+	EXTRACT_TECH_LEF=$(TECH)/lef/tech.lef EXTRACT_CELLS_LEF=$(TECH)/lef/cells.lef EXTRACT_DEF=$(ROUTE_DIR)/$(TOP).def \
+	  EXTRACT_PLATFORM_RC=$(KIT)/setRC.tcl EXTRACT_RULES=$(KIT)/rcx_patterns.rules EXTRACT_SPEF=$@.new \
+	  $(OPENROAD) -exit -no_init -no_splash flow/extract.tcl > $(dir $@)extract.log 2>&1 \
+	  || { tail -20 $(dir $@)extract.log; exit 1; }
+	grep '^extract:' $(dir $@)extract.log
+	mv $@.new $@
+
+$(ECO_DIR)/$(TOP).odb: $(ROUTE_DIR)/$(TOP).odb $(ECO_STAMP) $(call sources,eco_scripts,$(BACKEND_SOURCES)) $(BACKEND_COMMON) $(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ECO_EXTRACTED)
+	$(call run_stage,flow/eco.tcl,$<,$(ECO_DIR),eco,ECO_SPEF_SS=$(or $(ECO_SPEF_SS),$(ECO_EXTRACTED)) \
+	  ECO_SPEF_FF=$(or $(ECO_SPEF_FF),$(ECO_EXTRACTED)) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	cat $(ECO_DIR)/eco.txt
 
