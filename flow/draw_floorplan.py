@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan picture: macros outlined, registers coloured by unit, other cells grey, wires left out."""
+"""Floorplan picture: macros outlined, registers coloured by unit, spare clusters boxed, other cells grey, wires left out."""
 
 import argparse
 import re
@@ -25,6 +25,8 @@ OTHER_CELL = (105, 105, 105)
 BACKGROUND = (18, 18, 22)
 MACRO_FILL = (40, 44, 56)
 OUTLINE = (255, 255, 255)
+SPARE = (255, 255, 255)
+SPARE_NAME = re.compile(r"spare_(c\d+)_")
 
 
 def macro_label(name):
@@ -61,14 +63,21 @@ def main():
         top, bottom = height - max(int(y0 * args.scale) + 1, int(y1 * args.scale)), height - int(y0 * args.scale)
         return left, right, max(top, 0), bottom
 
-    counts = {"cell": 0, "register": 0, "macro": 0}
+    counts = {"cell": 0, "register": 0, "macro": 0, "spare": 0}
     macros = []
+    clusters = {}
     for row in rows:
         kind, name = row[0], row[1]
         if kind == "cell":
             left, right, top, bottom = box(row)
             colour = OTHER_CELL
-            if "$_DFF" in name or "$_SDFF" in name:
+            spare = SPARE_NAME.match(name)
+            if spare:
+                colour = SPARE
+                counts["spare"] += 1
+                edges = clusters.setdefault(spare[1], [left, right, top, bottom])
+                edges[:] = [min(edges[0], left), max(edges[1], right), min(edges[2], top), max(edges[3], bottom)]
+            elif "$_DFF" in name or "$_SDFF" in name:
                 for pattern, unit_colour in patterns:
                     if pattern.match(name):
                         colour = unit_colour
@@ -84,6 +93,12 @@ def main():
         image[top:bottom, [left, right - 1]] = OUTLINE
         image[[top, bottom - 1], left:right] = OUTLINE
         counts["macro"] += 1
+    margin = int(round(args.scale))
+    for left, right, top, bottom in clusters.values():
+        left, right = max(left - margin, 0), min(right + margin, width)
+        top, bottom = max(top - margin, 0), min(bottom + margin, height)
+        image[top:bottom, [left, right - 1]] = SPARE
+        image[[top, bottom - 1], left:right] = SPARE
     image[[0, height - 1], :] = OUTLINE
     image[:, [0, width - 1]] = OUTLINE
     if counts["cell"] == 0 or counts["macro"] == 0:
@@ -96,16 +111,17 @@ def main():
         label = macro_label(row[1])
         draw += ["-draw", f"translate {(left + right) // 2 + 5},{(top + bottom) // 2} rotate -90 "
                           f"text -{len(label) * 4},0 '{label}'"]
-    legend_height = 28 * ((len(UNITS) + 2) // 3) + 36
+    entries = UNITS + [("other cells", "", OTHER_CELL)] + ([("spare clusters", "", SPARE)] if clusters else [])
+    legend_height = 28 * ((len(entries) + 2) // 3) + 36
     legend = ["-gravity", "NorthWest", "-background", "rgb(%d,%d,%d)" % BACKGROUND,
               "-extent", f"{width}x{height + legend_height}", "+gravity"]
     marks = []
-    for index, (label, _, colour) in enumerate(UNITS + [("other cells", "", OTHER_CELL)]):
+    for index, (label, _, colour) in enumerate(entries):
         x = 12 + (index % 3) * (width // 3)
         y = height + 14 + (index // 3) * 28
         marks += ["-fill", "rgb(%d,%d,%d)" % colour, "-draw", f"rectangle {x},{y} {x + 16},{y + 16}",
                   "-fill", "white", "-draw", f"text {x + 24},{y + 13} '{label} registers'"
-                  if label != "other cells" else f"text {x + 24},{y + 13} '{label}'"]
+                  if label not in ("other cells", "spare clusters") else f"text {x + 24},{y + 13} '{label}'"]
     if args.title:
         marks += ["-fill", "white", "-draw", f"text 12,{height + legend_height - 10} '{args.title}'"]
     with tempfile.TemporaryDirectory() as folder:
@@ -119,6 +135,7 @@ def main():
         if result.returncode != 0:
             sys.exit(f"floorplan picture: convert failed: {result.stderr.strip()}")
     print(f"floorplan picture: {counts['cell']} cells, {counts['register']} registers by unit, "
+          f"{counts['spare']} spare cells in {len(clusters)} clusters, "
           f"{counts['macro']} macros, {width}x{height} pixels, written to {args.out}")
     return 0
 

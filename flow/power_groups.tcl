@@ -102,5 +102,33 @@ if {$read != [llength $drivers]} {
 dict for {master cells} $count {
   puts $handle [format "clock_cells tt %s %d %.4f" $master $cells [dict get $power $master]]
 }
+
+# Spare cells, all and the flops alone, whose clock pins toggle every cycle
+set spares [get_cells -quiet spare_*]
+if {[llength $spares] > 0} {
+  with_output_to_variable text {report_power -instances $spares -digits 9}
+  set spare_power [dict create all 0.0 flops 0.0]
+  set spare_count [dict create all 0 flops 0]
+  foreach line [split $text "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] != 5 || ![string is double -strict [lindex $words 3]]} {
+      continue
+    }
+    set kinds all
+    if {[string match SDF* [get_property [get_cells [lindex $words 4]] ref_name]]} {
+      lappend kinds flops
+    }
+    foreach kind $kinds {
+      dict set spare_power $kind [expr {[dict get $spare_power $kind] + 1000.0 * [lindex $words 3]}]
+      dict incr spare_count $kind
+    }
+  }
+  if {[dict get $spare_count all] != [llength $spares]} {
+    error "power groups: read [dict get $spare_count all] of [llength $spares] spare cells from the instance report"
+  }
+  foreach kind {all flops} {
+    puts $handle [format "spare_power_mw tt %s %d %.4f" $kind [dict get $spare_count $kind] [dict get $spare_power $kind]]
+  }
+}
 close $handle
 puts "power groups: [llength $found] groups and [llength $drivers] clock drivers"
