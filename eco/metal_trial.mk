@@ -120,3 +120,78 @@ $(METAL_TRIAL_DIR)/cells.txt: $(SYNTH_NETLIST) $(METAL_TRIAL_SYNTH_NETLIST)
 	         END { printf "%-28s %8d %8d %+6d\n", "all", release, trial, trial - release }' > $@.new
 	mv $@.new $@
 	cat $@
+
+# The patched bench against the release RTL, and mutants of the patched RTL
+
+METAL_TRIAL_RULE ?= zero tag
+METAL_TRIAL_TEST_RUN ?= test=errors
+METAL_TRIAL_MUTANTS ?= $(sort $(wildcard eco/metal_trial_mutants/*.patch))
+METAL_TRIAL_TEST_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BENCH="$(METAL_TRIAL_BENCH)" \
+  BENCH_RUNS=$(METAL_TRIAL_TEST_RUN)
+
+.PHONY: metal-trial-test-patch metal-trial-bench-unpatched metal-trial-mutants metal-trial-assertion
+
+metal-trial-test-patch:
+	@[ -n "$(METAL_TRIAL_TEST_PATCHES)" ] \
+	  || { echo "metal-trial: $(METAL_TRIAL_TEST_PATCH) is missing, so the bench does not know the rule"; exit 1; }
+
+# The bench must fail on the release RTL, and on the zero tag rule. The folder is built
+# afresh every time, because the binary's rule would not see a change of RTL list.
+metal-trial-bench-unpatched: metal-trial-test-patch metal-trial-sources
+	@folder=$(METAL_TRIAL_DIR)/unpatched; run=$(METAL_TRIAL_TEST_RUN); log=$$folder/verilator/$${run//[=,]/_}.log; \
+	rm -rf $$folder; mkdir -p $$folder; \
+	$(METAL_TRIAL_TEST_SIM) SIM_BUILD=$$folder SIM_RTL="$(RTL_FILES)" bench-verilator > $$folder/make.log 2>&1 \
+	  && status=0 || status=$$?; \
+	grep -E '^(pass|FAIL) |^all runs' $$folder/make.log || true; \
+	line=$$(grep -m1 '^BENCH FAIL' $$log 2>/dev/null || true); \
+	if [ $$status -eq 0 ]; then \
+	  echo "metal-trial-bench-unpatched: the patched bench passed on the release RTL"; exit 1; \
+	elif [[ "$$line" != *'$(METAL_TRIAL_RULE)'* ]]; then \
+	  echo "metal-trial-bench-unpatched: the bench did not fail on the zero tag rule: $${line:-no BENCH FAIL line, see $$folder/make.log}"; \
+	  exit 1; \
+	fi; \
+	echo "metal-trial-bench-unpatched: failed as it must: $$line"
+
+# Each mutant is a patch on the patched RTL, built in a folder of its own, and must be killed
+# by the bench on the zero tag rule. The RTL's assertions are off in these runs, because
+# zero_tag_of_header would stop several mutants before the bench has judged them. A build
+# error or a failure of another kind is no kill.
+metal-trial-mutants: metal-trial-test-patch metal-trial-sources
+	@run=$(METAL_TRIAL_TEST_RUN); killed=0; count=0; missed=""; \
+	for mutant in $(METAL_TRIAL_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); folder=$(METAL_TRIAL_DIR)/mutants/$$name; count=$$((count + 1)); \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(METAL_TRIAL_SRC)/rtl $$folder/; \
+	  patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $$folder < $$mutant \
+	    || { echo "metal-trial-mutants: $$mutant does not apply to the patched RTL"; exit 1; }; \
+	  $(METAL_TRIAL_TEST_SIM) SIM_BUILD=$$folder/sim SIM_RTL="$(patsubst $(METAL_TRIAL_SRC)/%,$$folder/%,$(METAL_TRIAL_RTL))" \
+	    VERILATOR_BENCH="$(VERILATOR_BENCH) --no-assert" bench-verilator > $$folder/make.log 2>&1 && status=0 || status=$$?; \
+	  line=$$(grep -m1 '^BENCH FAIL' $$folder/sim/verilator/$${run//[=,]/_}.log 2>/dev/null || true); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "not killed $$name: the bench passed"; missed="$$missed $$name"; \
+	  elif [[ "$$line" == *'$(METAL_TRIAL_RULE)'* ]]; then \
+	    killed=$$((killed + 1)); echo "killed     $$name: $$line"; \
+	  else \
+	    echo "not killed $$name: $${line:-no BENCH FAIL line, see $$folder/make.log}"; missed="$$missed $$name"; \
+	  fi; \
+	done; \
+	echo "metal-trial-mutants: $$killed of $$count killed by +$${run//,/ +}$${missed:+, missed:$$missed}"; \
+	[ $$count -gt 0 ] && [ $$killed -eq $$count ]
+
+# The RTL's own check of the flop that loads at every edge: the mutant whose flop lags a
+# header behind must stop the patched bench on zero_tag_of_header, with assertions on.
+METAL_TRIAL_LATE_MUTANT = eco/metal_trial_mutants/flop_one_header_late.patch
+
+metal-trial-assertion: metal-trial-test-patch metal-trial-sources
+	@folder=$(METAL_TRIAL_DIR)/assertion; run=$(METAL_TRIAL_TEST_RUN); log=$$folder/sim/verilator/$${run//[=,]/_}.log; \
+	rm -rf $$folder; mkdir -p $$folder; cp -r $(METAL_TRIAL_SRC)/rtl $$folder/; \
+	patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $$folder < $(METAL_TRIAL_LATE_MUTANT) \
+	  || { echo "metal-trial-assertion: $(METAL_TRIAL_LATE_MUTANT) does not apply to the patched RTL"; exit 1; }; \
+	$(METAL_TRIAL_TEST_SIM) SIM_BUILD=$$folder/sim SIM_RTL="$(patsubst $(METAL_TRIAL_SRC)/%,$$folder/%,$(METAL_TRIAL_RTL))" \
+	  bench-verilator > $$folder/make.log 2>&1 && status=0 || status=$$?; \
+	line=$$(grep -m1 'Assertion failed' $$log 2>/dev/null || true); \
+	if [ $$status -eq 0 ]; then \
+	  echo "metal-trial-assertion: the bench passed on the late flop"; exit 1; \
+	elif [[ "$$line" != *zero_tag_of_header* ]]; then \
+	  echo "metal-trial-assertion: zero_tag_of_header did not fire: $${line:-no assertion line, see $$log}"; exit 1; \
+	fi; \
+	echo "metal-trial-assertion: fired as it must: $$line"

@@ -1,0 +1,21 @@
+--- a/rtl/rre_tracker.sv
++++ b/rtl/rre_tracker.sv
+@@ -192,14 +192,14 @@
+ 
+   always_comb begin
+     if (is_config) begin
+-      if (h1_zero_tag) begin
+-        status_code = ST_ZERO_TAG;
+-      end else if (field_error) begin
++      if (field_error) begin
+         status_code = ST_FIELD_RANGE;
+       end else if (active_error) begin
+         status_code = ST_ENTRY_ACTIVE;
+-      end else begin
++      end else if (overlap_error) begin
+         status_code = ST_RANGE_OVERLAP;
++      end else begin
++        status_code = ST_ZERO_TAG;
+       end
+     end else if (is_data) begin
+       status_code = ST_CHUNK_IDLE;
