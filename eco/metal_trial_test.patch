@@ -188,7 +188,7 @@
          return;
        end
  
-@@ -564,11 +635,20 @@
+@@ -564,11 +635,22 @@
        bit expected_last;
        message = "";
        expected = '0;
@@ -200,6 +200,8 @@
 +          message = {message, ", a STATUS 0x07 for a header that the zero tag rule does not reject"};
 +        end else if (after_zero_tag_status(word)) begin
 +          message = {message, ", a STATUS for a CONFIG taken after one with a zero tag"};
++        end else if (data_status(word)) begin
++          message = {message, ", a STATUS for a DATA header whose zero tag bits the rule must ignore"};
 +        end
          return;
        end
@@ -209,7 +211,7 @@
        if (!packet.beat(out_beat, expected)) begin
          message = $sformatf("egress beat %0d of a RESULT before its results were computed", out_beat);
          return;
-@@ -577,6 +657,15 @@
+@@ -577,6 +659,17 @@
        if (word !== expected || last !== expected_last) begin
          message = $sformatf("egress beat %0d of %0d: expected last=%0d %h, seen last=%0d %h",
                              out_beat, packet.beats(), expected_last, expected, last, word);
@@ -221,16 +223,24 @@
 +          message = {"DATA for an entry that a CONFIG with a zero tag left idle: ", message};
 +        end else if (out_beat == 0 && after_zero_tag_status(word)) begin
 +          message = {"STATUS for a CONFIG taken after one with a zero tag: ", message};
++        end else if (out_beat == 0 && data_status(word)) begin
++          message = {"STATUS for a DATA header whose zero tag bits the rule must ignore: ", message};
 +        end
        end
        if (packet.result && out_beat > 0) begin
          staged = staged - 1;
-@@ -596,6 +685,31 @@
+@@ -596,6 +689,37 @@
        return queue.size() == 0 && state == HEADER;
      endfunction
  
 +    function bit zero_tag_status(logic [511:0] word);
 +      return word[7:0] == OP_STATUS && word[15:8] == CODE_ZERO_TAG;
++    endfunction
++
++    // A STATUS for a DATA header with zero tag bits that was not expected. Every DATA header of the
++    // bench has them, so this names the rule for any DATA packet wrongly rejected.
++    function bit data_status(logic [511:0] word);
++      return word[7:0] == OP_STATUS && word[71:64] == OP_DATA && word[175:144] == '0;
 +    endfunction
 +
 +    function bit after_zero_tag_status(logic [511:0] word);
@@ -364,7 +374,30 @@
    rre_traffic traffic;
  
    // stimulus controls
-@@ -273,6 +274,17 @@
+@@ -141,6 +142,10 @@
+   int capture_tag = 0;
+   int capture_length = 0;
+ 
++  // ingress cycles of headers that a test waits for
++  logic [511:0] watch_word[$];
++  longint watch_cycle[$];
++
+   // directed vectors from the reference model
+   logic [515:0] case_words[CASE_WORDS];
+   beat_t file_expected[$];
+@@ -254,6 +259,11 @@
+         // ingress before egress, so results are known when they leave
+         if (in_valid && in_ready) begin
+           data_beat = sb.ingress(in_data, in_last);
++          foreach (watch_word[k]) begin
++            if (watch_cycle[k] < 0 && in_data === watch_word[k]) begin
++              watch_cycle[k] = core_cycle;
++            end
++          end
+           if (data_beat) begin
+             if (first_data_cycle < 0) begin
+               first_data_cycle = core_cycle;
+@@ -273,6 +283,17 @@
            end
            if (file_expected.size() > 0) begin
              beat = file_expected.pop_front();
@@ -382,7 +415,7 @@
              if (beat.data !== out_data || beat.last !== out_last || beat.data !== expected) begin
                fail($sformatf("egress beat %0d differs from the vector file: file last=%b %h, seen %h, scoreboard %h",
                               file_checked, beat.last, beat.data, out_data, expected));
-@@ -335,8 +347,8 @@
+@@ -335,8 +356,8 @@
      end else if (presenting || traffic.queue.size() > 0 || !sb.idle() || sb.queue.size() > 0) begin
        idle_cycles = idle_cycles + 1;
        if (idle_cycles > WATCHDOG_CYCLES) begin
@@ -393,7 +426,7 @@
        end
      end
      if (core_cycle > MAX_CYCLES) begin
-@@ -633,7 +645,7 @@
+@@ -633,7 +654,7 @@
        gap_mode = round == 3 ? GAP_RANDOM : GAP_NONE;
        ready_mode = round >= 2 ? READY_RANDOM : READY_HIGH;
        for (int c = 0; c < ORDER_CHUNKS; c++) begin
@@ -402,7 +435,7 @@
        end
  
        // packet order: peer by peer, chunk by chunk with peers reversed, then shuffled
-@@ -672,21 +684,21 @@
+@@ -672,21 +693,21 @@
      end
      wait_quiet();
  
@@ -430,7 +463,7 @@
            end
          end
          compared = compared + lengths[c];
-@@ -763,7 +775,9 @@
+@@ -763,7 +784,9 @@
  
      // random mix with many errors
      traffic.reset();
@@ -440,7 +473,7 @@
  
      // All 16 entries active over every slot. The next CONFIG finds its entry active, which comes
      // before its overlap, and one with a length of 0 is out of range before either.
-@@ -772,6 +786,8 @@
+@@ -772,6 +795,8 @@
      end
      traffic.send_config(7, 64 * 7, 8, 1, 32'h5110);
      traffic.send_config(12, 64 * 12, 0, 1, 32'h5111);
@@ -449,7 +482,7 @@
      for (int c = 15; c >= 0; c--) begin
        traffic.fill_values(64, 10, 5);
        traffic.send_data(c, 2);
-@@ -783,6 +799,9 @@
+@@ -783,6 +808,9 @@
        fail($sformatf("the chunk table held at most %0d active entries, and no CONFIG met a full table",
                       sb.active_high));
      end
@@ -459,7 +492,7 @@
      ready_mode = READY_LOW;
      for (int k = 0; k < ORDER_BURST; k++) begin
        traffic.push_beat(512'(8'h40 + k), 1'b1);
-@@ -794,6 +813,197 @@
+@@ -794,6 +822,211 @@
      $display("BOUNDS order queue full: %0d of %0d single-beat headers held at ingress after 400 cycles of out_ready low",
               traffic.queue.size() + presenting, ORDER_BURST);
      ready_mode = READY_RANDOM;
@@ -583,17 +616,24 @@
 +      end
 +    end
 +
-+    // a zero tag, then at once a valid CONFIG for the same entry or the same slots, and the other way round
++    // A zero tag, then at once a valid CONFIG for the same entry or the same slots, and the other way
++    // round. The seven must go in at consecutive edges, or the case was not made.
 +    gap_mode = GAP_NONE;
 +    ready_mode = READY_HIGH;
 +    wait_quiet();
-+    traffic.send_config(10, 384, 24, 2, 32'h0);
-+    traffic.send_config(10, 384, 24, 2, 32'h0000_0300);
-+    traffic.send_config(11, 448, 8, 1, 32'h0);
-+    traffic.send_config(12, 448, 8, 1, 32'h0003_0000);
-+    traffic.send_config(13, 512, 8, 1, 32'h0300_0000);
-+    traffic.send_config(13, 512, 8, 1, 32'h0);
-+    traffic.send_config(14, 512, 8, 1, 32'h0);
++    watch_word.delete();
++    watch_cycle.delete();
++    watch_word.push_back(config_word(10, 384, 24, 2, 32'h0));
++    watch_word.push_back(config_word(10, 384, 24, 2, 32'h0000_0300));
++    watch_word.push_back(config_word(11, 448, 8, 1, 32'h0));
++    watch_word.push_back(config_word(12, 448, 8, 1, 32'h0003_0000));
++    watch_word.push_back(config_word(13, 512, 8, 1, 32'h0300_0000));
++    watch_word.push_back(config_word(13, 512, 8, 1, 32'h0));
++    watch_word.push_back(config_word(14, 512, 8, 1, 32'h0));
++    foreach (watch_word[k]) begin
++      traffic.push_beat(watch_word[k], 1'b1);
++      watch_cycle.push_back(-1);
++    end
 +    for (int peer = 0; peer < 2; peer++) begin
 +      traffic.fill_values(24, 10, 5);
 +      traffic.send_data(10, peer);
@@ -606,6 +646,13 @@
 +    accepted_tags.push_back(32'h0003_0000);
 +    accepted_tags.push_back(32'h0300_0000);
 +    wait_sent();
++    foreach (watch_cycle[k]) begin
++      if (watch_cycle[k] != watch_cycle[0] + k) begin
++        fail($sformatf("zero tag case not made: CONFIG %0d of the back-to-back seven went in at cycle %0d, the first at %0d",
++                       k, watch_cycle[k], watch_cycle[0]));
++      end
++    end
++    watch_word.delete();
 +
 +    // With egress stalled: a RESULT, its STATUS 0x06, and then a zero tag CONFIG for the entry that
 +    // the RESULT freed. Its STATUS must leave after both.
@@ -657,7 +704,7 @@
    endtask
  
    task automatic test_stalls();
-@@ -1029,6 +1239,7 @@
+@@ -1029,6 +1262,7 @@
      traffic.wide_percent = rng.range(0, 60);
      traffic.special_percent = rng.range(0, 10);
      traffic.reset();
@@ -665,7 +712,7 @@
      traffic.generate_packets(150, 5, 5, 512, 6, 8);
      wait_sent();
      ready_percent = rng.range(20, 100);
-@@ -1115,7 +1326,9 @@
+@@ -1115,7 +1349,9 @@
      port_rng = new(seed, 2);
      host_rng = new(seed, 3);
      idle_rng = new(seed, 4);
@@ -675,7 +722,7 @@
      $display("test=%s seed=%0d core %0.3f ns host %0.3f ns LANES=%0d", test_name, seed, core_period, host_period,
               LANES);
  
-@@ -1151,6 +1364,7 @@
+@@ -1151,6 +1387,7 @@
        "orders": test_orders();
        "extremes": test_extremes();
        "errors": test_errors();
