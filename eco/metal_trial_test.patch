@@ -482,17 +482,26 @@
      for (int c = 15; c >= 0; c--) begin
        traffic.fill_values(64, 10, 5);
        traffic.send_data(c, 2);
-@@ -783,6 +808,9 @@
+@@ -783,9 +808,17 @@
        fail($sformatf("the chunk table held at most %0d active entries, and no CONFIG met a full table",
                       sb.active_high));
      end
 +    if (!sb.rejected.exists("zero_tag_over_entry_active_with_16_active")) begin
 +      fail("no CONFIG with a zero tag met a full table");
 +    end
++    // every third header is a CONFIG with a zero tag, so some of those wait at ingress too
      ready_mode = READY_LOW;
      for (int k = 0; k < ORDER_BURST; k++) begin
-       traffic.push_beat(512'(8'h40 + k), 1'b1);
-@@ -794,6 +822,211 @@
+-      traffic.push_beat(512'(8'h40 + k), 1'b1);
++      if (k % 3 == 2) begin
++        traffic.push_beat(config_word(k % 16, 8 * k, 8, 1, 32'h0), 1'b1);
++      end else begin
++        traffic.push_beat(512'(8'h40 + k), 1'b1);
++      end
+     end
+     wait_core(400);
+     if (traffic.queue.size() + presenting == 0) begin
+@@ -794,6 +827,211 @@
      $display("BOUNDS order queue full: %0d of %0d single-beat headers held at ingress after 400 cycles of out_ready low",
               traffic.queue.size() + presenting, ORDER_BURST);
      ready_mode = READY_RANDOM;
@@ -704,7 +713,7 @@
    endtask
  
    task automatic test_stalls();
-@@ -1029,6 +1262,7 @@
+@@ -1029,6 +1267,7 @@
      traffic.wide_percent = rng.range(0, 60);
      traffic.special_percent = rng.range(0, 10);
      traffic.reset();
@@ -712,7 +721,7 @@
      traffic.generate_packets(150, 5, 5, 512, 6, 8);
      wait_sent();
      ready_percent = rng.range(20, 100);
-@@ -1115,7 +1349,9 @@
+@@ -1115,7 +1354,9 @@
      port_rng = new(seed, 2);
      host_rng = new(seed, 3);
      idle_rng = new(seed, 4);
@@ -722,7 +731,7 @@
      $display("test=%s seed=%0d core %0.3f ns host %0.3f ns LANES=%0d", test_name, seed, core_period, host_period,
               LANES);
  
-@@ -1151,6 +1387,7 @@
+@@ -1151,6 +1392,7 @@
        "orders": test_orders();
        "extremes": test_extremes();
        "errors": test_errors();
