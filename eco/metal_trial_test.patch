@@ -406,7 +406,7 @@
 +            // gets the code of the checks after it. The scoreboard has judged the code already.
 +            if (sb.checked_zero_tag) begin
 +              if (sb.checked_earlier_code == 8'h00) begin
-+                fail("the vector file accepts a CONFIG with a zero tag, so it must be written again for the zero tag rule");
++                fail("the vector file accepts a CONFIG with tag 0 and must be written again");
 +              end
 +              if (beat.data[15:8] === sb.checked_earlier_code) begin
 +                beat.data[15:8] = CODE_ZERO_TAG;
@@ -487,7 +487,7 @@
                       sb.active_high));
      end
 +    if (!sb.rejected.exists("zero_tag_over_entry_active_with_16_active")) begin
-+      fail("no CONFIG with a zero tag met a full table");
++      fail("no CONFIG with tag 0 met a full table");
 +    end
 +    // every third header is a CONFIG with a zero tag, so some of those wait at ingress too
      ready_mode = READY_LOW;
@@ -529,7 +529,7 @@
 +    gap_before = gap_mode;
 +    wait_quiet();
 +    if (sb.active_count() != 0) begin
-+      fail($sformatf("the zero tag cases need an idle chunk table, %0d entries are active", sb.active_count()));
++      fail($sformatf("the tag cases need an idle chunk table, %0d entries are active", sb.active_count()));
 +    end
 +    captured.delete();
 +    ignored = '0;
@@ -657,7 +657,7 @@
 +    wait_sent();
 +    foreach (watch_cycle[k]) begin
 +      if (watch_cycle[k] != watch_cycle[0] + k) begin
-+        fail($sformatf("zero tag case not made: CONFIG %0d of the back-to-back seven went in at cycle %0d, the first at %0d",
++        fail($sformatf("back-to-back case not made: CONFIG %0d of the seven went in at cycle %0d, the first at %0d",
 +                       k, watch_cycle[k], watch_cycle[0]));
 +      end
 +    end
@@ -687,7 +687,7 @@
 +    // the scoreboard's view, from the packets that left
 +    foreach (reasons[k]) begin
 +      if (!sb.rejected.exists(reasons[k])) begin
-+        fail($sformatf("zero tag case %s not reached", reasons[k]));
++        fail($sformatf("case %s not reached", reasons[k]));
 +      end
 +    end
 +    foreach (accepted_tags[k]) begin
