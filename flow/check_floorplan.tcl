@@ -935,16 +935,23 @@ proc check_scan {block chain_file} {
   judge chain_synchronizers [expr {[llength $synchronizers] == 0}] "reset synchronizer flops in chains: [llength $synchronizers]"
 
   # A chain that leaves a clock gate's flops and comes back to them crosses
-  # between branches of the tree twice where once would do.
+  # between branches of the tree twice where once would do. Spare flops are
+  # stitched into the run of their nearest flop's gate on purpose, so that a
+  # used spare's QN drives a short scan wire, and are left out of the runs.
   set split_groups {}
   set untraced {}
   set runs 0
+  set spares_in_runs 0
   foreach chain $chains {
     lassign $chain index clock scan_in scan_out length flops
     set current ""
     set left [dict create]
     foreach name $flops {
       if {![dict exists $by_name $name]} {
+        continue
+      }
+      if {[string match spare_* $name]} {
+        incr spares_in_runs
         continue
       }
       set gate [clock_gate_of [[dict get $by_name $name] findITerm CLK]]
@@ -965,7 +972,7 @@ proc check_scan {block chain_file} {
     }
   }
   judge chain_gate_groups [expr {[llength $untraced] == 0 && [llength $split_groups] == 0}] \
-    "$runs clock gate runs in all chains; a gate's flops entered again after the chain left them: [llength $split_groups] [lrange $split_groups 0 2]; clocks not traced: [llength $untraced]"
+    "$runs clock gate runs in all chains; a gate's flops entered again after the chain left them: [llength $split_groups] [lrange $split_groups 0 2]; clocks not traced: [llength $untraced]; spare flops inside runs: $spares_in_runs"
 
   set enable [$block findNet scan_en]
   set not_enabled {}

@@ -112,6 +112,36 @@ foreach inst [$block getInsts] {
   lappend domain_flops($clock) [concat [list $inst] [flop_center $inst] [list $gate]]
 }
 
+# Spare flops hang on the ungated clock all over the core. Each joins the
+# group of the nearest flop of its clock, so that its chain passes by and
+# its QN drives a short scan wire, which stays a load once the flop is used.
+set regular {}
+foreach entry $domain_flops(clk_core) {
+  if {![string match spare_* [[lindex $entry 0] getName]]} {
+    lappend regular $entry
+  }
+}
+set moved_spares 0
+set flops {}
+foreach entry $domain_flops(clk_core) {
+  if {[string match spare_* [[lindex $entry 0] getName]]} {
+    set nearest ""
+    set nearest_distance ""
+    foreach other $regular {
+      set step [expr {abs([lindex $other 1] - [lindex $entry 1]) + abs([lindex $other 2] - [lindex $entry 2])}]
+      if {$nearest_distance eq "" || $step < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $step
+      }
+    }
+    lset entry 3 [lindex $nearest 3]
+    incr moved_spares
+  }
+  lappend flops $entry
+}
+set domain_flops(clk_core) $flops
+puts "scan stitch: $moved_spares spare flops join the group of their nearest flop"
+
 # Split into near-equal groups along one axis
 proc split_even {flops count axis} {
   set sorted [lsort -real -index $axis $flops]

@@ -124,5 +124,8 @@ foreach cluster [array names tie_net] {
   $tie_net($cluster) setDoNotTouch 1
 }
 
+# The floorplan's supply connections reach only the cells of that time.
+global_connect
+
 set ::spares_inserted 1
 puts "spare cells: [llength $spares] placed in [array size tie_net] clusters"

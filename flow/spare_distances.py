@@ -164,7 +164,14 @@ def main():
     if worst > args.limit_um:
         print(f"spare distances: a register lies {worst:.1f} um from its nearest cluster, over {args.limit_um} um")
         return 1
-    print(f"spare distances: every register within {args.limit_um} um of a cluster of its clock")
+    far_types = [kind for kind in kinds
+                 if nearest(core_registers, np.array(spares[kind])).max() > args.limit_um]
+    if far_types:
+        print(f"spare distances: a core register lies over {args.limit_um} um from the nearest spare of type "
+              f"{', '.join(far_types)}")
+        return 1
+    print(f"spare distances: every register within {args.limit_um} um of a cluster of its clock, and every core "
+          f"register within {args.limit_um} um of a spare of each type")
     return 0
 
 
