@@ -272,3 +272,74 @@ Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and 
      - Where the tree breaks a limit on the final global routes, the stage repairs it once more and routes the change before its check (``scan_enable_repaired_again``). Every stage that checks the tree also reports the arrival of ``scan_en`` at the scan enables.
      - The scan-enable check of the clock tree, global-route, route and ECO stages, against the func and shift constraints with the case lifted.
      - Pass (host-1 routed after the fix; the release run repaired no pin again).
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to the flow (Cyanite-RRE specification, Spare cells; Cyanite-RRE flow guide, Metal-only ECO). An engineer who had the specification, the flow guide and the stage's design, and who could read and time the first layout with spares (rel21, commit f9da533), reviewed them and reported findings with their evidence. Rows H1 to H10 come from that reading, and row H11 from the release 2.0 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **H1.** The patch derivation stopped on a register that the start netlist lacks, so no change that adds a state bit could use a spare flop.
+     - High
+     - The derivation copies a new register on request and the metal-only stage maps it onto a spare flop, which keeps its own clock leaf and scan connections.
+     - The trial change, whose rule adds one register.
+     - See run record Metal-only ECO trial.
+   * - **H2.** The derivation compares the netlists on random values, so a compare of a wide field (a 32-bit tag equal to 0, one pattern in 2^32) is never true, and its logic is matched with a start net that is constant on every pattern.
+     - High
+     - The metal-only stage derives on weighted patterns, each eighth drawn with its own chance of a 1, and proves its result equal to the new netlist before it writes the layout.
+     - The trial change, and the equivalence check of sign-off at the trial's level.
+     - See run record Metal-only ECO trial.
+   * - **H3.** A one-register development change mapped onto spares missed setup at 909 ps (-12.3 ps), through an AO22 and a NOR2 spare 60 um apart, with no cell to repair it.
+     - High
+     - The stage times its result and reports it at both grades. A change that misses stays listed with its cause, since the spares are not resized.
+     - The trial's sign-off at 1.0 and 1.1 GHz.
+     - See run record Metal-only ECO trial.
+   * - **H4.** Every core spare flop sat in scan chain 7, which grew to 4,650 um, and 12 spare QN nets carried over 30 um of scan wire that a used spare would drive as a functional load.
+     - Medium
+     - Each spare flop joins the scan group of its nearest flop, and the floorplan check leaves spares out of the gate runs.
+     - ``make check-floorplan`` and the own scan shift check.
+     - Pass. Chain 7 is 3,635 um and every chain holds its nearby spares.
+   * - **H5.** The trial's frozen check compares with whatever make rebuilds as the release layout, not with the signed-off DEF, and it sees a held wire cut out of its net only as the figure ``nets_rerouted``.
+     - Medium
+     - The trial's make rule checks the start DEF's sha256 against the release's. The stage compares every untouched net's wiring and every special net with the start DEF and stops on any difference.
+     - The trial's make rule on a changed start DEF, and the stage's own check on a cut wire.
+     - See run record Metal-only ECO trial.
+   * - **H6.** The spare flops hang on the core clock's ungated root all over the core, and the tree grew: core insertion at SS from 306.4 to 360.0 ps and skew from 33.5 to 46.8 ps, with more hold buffers on register paths.
+     - Medium
+     - Taken as the cost of flops that need no new tree. Hanging each spare on the input net of its nearest clock gate after the tree was not run.
+     - Sign-off at both levels.
+     - See run record Spare cells.
+   * - **H7.** Each cluster's TIELOx1 drives about 51 inputs over up to 14 um. No fanout limit is set, so the electrical check passes, and the layout tool warns on every tie net at every repair.
+     - Low
+     - None. The tie nets carry no switching and their loads are gate inputs.
+     - Sign-off's electrical check.
+     - Pass.
+   * - **H8.** The functional ECO stage clears dont_touch on the cells and nets that it holds instead of restoring it, so spares would lose it after a functional ECO.
+     - Low
+     - None in release 2.1, which runs no functional ECO. The spare check of every stage stops on a spare that was resized or moved.
+     - None.
+     - Open.
+   * - **H9.** The reach figure was judged to cluster centres alone, and the maxima of each type were printed but not judged.
+     - Low
+     - The distance check also holds every core register within 30 um of a spare of each type.
+     - ``make spare-distances``, in CI.
+     - Pass (23.7 um at worst to a cluster).
+   * - **H10.** A spare gate's output is open, so its faults cannot be detected, and the project has no ATPG to measure coverage.
+     - Low
+     - None. Only the spare flops are in the chains.
+     - None.
+     - Open.
+   * - **H11.** The routed ECO's 8 ps hold margin held in the flow's timing only: at ``hbus_in_data[155]`` the flow read +9.5 ps and sign-off +5.8 ps on release 2.0, because the layout tool's extraction lumps coupling to ground and leaves the cuts without resistance.
+     - Medium
+     - The routed ECO times the routed DEF as extracted the way sign-off extracts (OpenROAD's extractor, the platform's cut resistances).
+     - That timing on the release 2.0 layout, and sign-off's hold at FF against the flow's on release 2.1.
+     - Pass. +5.79 ps on release 2.0, as sign-off reads.
+
