@@ -6,6 +6,12 @@ macro outputs and inputs. A point (an output port, a register or clock-gate
 input, a macro input) whose values differ has changed. The new netlist's
 logic behind each changed point is copied, down to nets whose values some
 start net already carries, and the point is attached to the copy.
+
+With --new-registers a register of the new netlist that the start lacks is
+copied as well, with its clock pin on the start net of equal value, and with
+--tie-constants a constant is written as such rather than taken from a start
+net that happens to carry it. --reuse-port-feeds lets the copy load a net that
+feeds an output port's buffer where no other start net carries the value.
 """
 
 import argparse
@@ -362,6 +368,12 @@ def main():
                         help="output ports (glob) that layout rewires, such as scan outputs")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="copy registers that the start lacks instead of stopping")
+    parser.add_argument("--reuse-port-feeds", action="store_true",
+                        help="take a net that feeds an output port's buffer where no other net has the value")
+    parser.add_argument("--tie-constants", action="store_true",
+                        help="write constant inputs as 0 or 1, not as start nets of that value")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -392,6 +404,15 @@ def main():
         compared += 1
         if new.value(net) != start.value(start_points[key]):
             changed.append(key)
+    new_registers = set()
+    if args.new_registers:
+        for key in only_new:
+            name = key[4:].rsplit("/", 1)[0] if key.startswith("pin:") else None
+            master = new.netlist.cells[name][0] if name in new.netlist.cells else None
+            if master is None or not library[master]["state"] or not re.match(r"DFF|SDF", master):
+                raise SystemExit(f"derive: new point {key} is not on a register")
+            new_registers.add(name)
+        only_new = []
     if only_new:
         raise SystemExit(f"derive: points of the new netlist missing from the start: {only_new[:10]}")
     if not changed:
@@ -437,8 +458,12 @@ def main():
             master, pins = start.netlist.cells[name]
             if is_buffer(library, master):
                 port_feeds.update(input_net for input_pin, input_net in pins.items() if input_pin != pin)
+    port_feed_values = defaultdict(list)
     for net in list(start.driver) + [net for port, net in start.port_nets.items()]:
-        if net in output_port_nets or (net in port_feeds and net not in old_nets):
+        if net in output_port_nets:
+            continue
+        if net in port_feeds and net not in old_nets:
+            port_feed_values[start.value(net)].append(net)
             continue
         by_value[start.value(net)].append(net)
 
@@ -466,7 +491,12 @@ def main():
         if net in net_names:
             return net_names[net]
         value = new.value(net)
+        if args.tie_constants and value in (0, new.mask):
+            net_names[net] = ("const", "1" if value else "0")
+            return net_names[net]
         reuse = choose(by_value.get(value, []), near)
+        if reuse is None and args.reuse_port_feeds:
+            reuse = choose(port_feed_values.get(value, []), near)
         if reuse is not None:
             net_names[net] = ("start", reuse)
             return net_names[net]
@@ -481,7 +511,7 @@ def main():
                       if info["direction"] == "input"]
             net_names[net] = copy(pins[inputs[0]], near)
             return net_names[net]
-        if new.is_state(master):
+        if new.is_state(master) and name not in new_registers:
             raise SystemExit(f"derive: register or macro {name} of the new netlist is not in the start")
         cell_name = f"{args.prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}"
         net_name = f"{args.prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}"
@@ -504,7 +534,7 @@ def main():
         patches.append((key, sink, old_net, source))
 
     write_tcl(args.tcl, cells, connections, patches, start)
-    write_report(args.report, args, compared, changed, cells, connections, patches, start)
+    write_report(args.report, args, compared, changed, cells, connections, patches, start, new_registers)
 
 
 def read_locations(path):
@@ -552,7 +582,7 @@ def write_tcl(path, cells, connections, patches, start):
         out.write("# cells: name master\n")
         for name, master in sorted(cells.items()):
             out.write(f"patch_cell {tcl_word(name)} {master}\n")
-        out.write("# connections of the new cells: cell pin start|new net\n")
+        out.write("# connections of the new cells: cell pin start|new net, or const 0|1\n")
         for cell, pin, (kind, net) in connections:
             out.write(f"patch_connect {tcl_word(cell)} {pin} {kind} {tcl_word(net)}\n")
         out.write("# points: sink (instance pin, or port name), its old net, and the net that now drives it\n")
@@ -561,7 +591,7 @@ def write_tcl(path, cells, connections, patches, start):
                       f"{kind} {tcl_word(net)}\n")
 
 
-def write_report(path, args, compared, changed, cells, connections, patches, start):
+def write_report(path, args, compared, changed, cells, connections, patches, start, new_registers=()):
     masters = defaultdict(int)
     for master in cells.values():
         masters[master] += 1
@@ -575,6 +605,10 @@ def write_report(path, args, compared, changed, cells, connections, patches, sta
         out.write(f"points compared    {compared}\n")
         out.write(f"points changed     {len(changed)}\n")
         out.write(f"points attached    {len(patches)}\n")
+        if args.new_registers:
+            out.write(f"new registers      {len(new_registers)}\n")
+            for name in sorted(new_registers):
+                out.write(f"  {name}\n")
         out.write(f"cells added        {len(cells)}\n")
         for master, count in sorted(masters.items()):
             out.write(f"  {master:28s} {count}\n")
