@@ -11,6 +11,11 @@ SYNTH_RUN = CORE_PERIOD_PS=$(FLOW_CORE_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) top $
   rc $(SYNTH_RC) out $(2) threads $(THREADS) vt "$(SYNTH_VT)"
 SYNTH_SUMMARY = $(PYTHON) tools/synth_summary.py
 
+# a metal-only ECO's patch logic mapped onto the spare types:
+# $(call SPARE_REMAP,patch Verilog,top,cell types,output netlist)
+SPARE_REMAP = $(SYNTH) tools/spare_remap.tcl lib $(TECH)/lib/ss.lib in $(1) top $(2) types "$(3)" \
+  tie_low "$(TECH_TIE_LOW)" tie_high "$(TECH_TIE_HIGH)" out $(4)
+
 # equivalence reference from the RTL: $(call SYNTH_REFERENCE,output,outputs to leave out)
 SYNTH_REFERENCE = $(SYNTH) ref --threads $(THREADS) --top $(TOP) -D RRE_LANES=$(LANES) \
   $(foreach lib,$(TECH_LIBS_SS),--lib $(lib)) $(addprefix --remove-port ,$(2)) \
