@@ -84,3 +84,25 @@ proc check_routing {file} {
 proc time_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# Detailed routing that hands back a pin with no way in instead of stopping on
+# it. The router stops with DRT-0073 when held wiring shuts a pin in; the
+# caller gets {instance pin} and may free the wires over it. An empty list
+# means that the route ended.
+proc route_or_shut_in_pin {drc_file} {
+  utl::teeStringBegin
+  set failed [catch {route_in_detail $drc_file} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  if {[regexp {No access point for (\S+)/(\S+) } $log -> inst pin]} {
+    return [list $inst $pin]
+  }
+  error $message
+}
+
+# Opens, dead ends, rings and joints in the wiring by metal alone
+proc wiring_faults {} {
+  return [check_wiring]
+}
