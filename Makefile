@@ -162,6 +162,7 @@ include flow/views.mk
 include signoff/own.mk
 include flow/fit.mk
 include flow/functional_eco/stage.mk
+include flow/metal_eco/stage.mk
 include tests/gate_mutants.mk
 
 # continuous integration: the function checks of sign-off (with the bench at both grades), the

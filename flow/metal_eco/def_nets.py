@@ -207,6 +207,17 @@ def read_via_layers(lef_paths, def_file):
     return layers
 
 
+def groups(text):
+    """Groups by name with their members sorted, since a database read from DEF lists them in another order."""
+    found = {}
+    for entry in text.split(";")[1:]:
+        words = entry.split()
+        if len(words) >= 2 and words[0] == "-":
+            members = words[2:words.index("+")] if "+" in words else words[2:]
+            found[words[1]] = (sorted(members), words[len(members) + 2:])
+    return found
+
+
 def read_names(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip()]
@@ -247,6 +258,8 @@ def check(args):
     if len(start_other) != len(result_other):
         faults.append(f"the result has {len(result_other)} chunks outside NETS, the start {len(start_other)}")
     for (kind, text), (other_kind, other_text) in zip(start_other, result_other):
+        if kind == "GROUPS" and other_kind == "GROUPS":
+            text, other_text = groups(text), groups(other_text)
         if kind != other_kind or text != other_text:
             label = kind if kind != "line" else text.strip()[:60]
             faults.append(f"{label} differs from the start")
@@ -347,6 +360,25 @@ def write_check(args, start, result, touched, faults, changed_cells, wire_rows, 
                 out.write(f"{fault}\n")
 
 
+# shift: a bad result for the check's own test
+
+def shift(args):
+    design = Def(args.def_file)
+    touched = set(read_names(args.touched))
+    nets = dict(design.nets)
+    for name in design.net_order:
+        if name in touched:
+            continue
+        match = re.search(r"(NEW|ROUTED) (M\d) \( (\d+) (\d+) \) \( (\S+) (\S+) \)", nets[name])
+        if match:
+            moved = f"{match.group(1)} {match.group(2)} ( {int(match.group(3)) + args.step} {match.group(4)} )"
+            nets[name] = nets[name].replace(match.group(0), f"{moved} ( {match.group(5)} {match.group(6)} )", 1)
+            design.write(args.out, nets, design.net_order)
+            print(f"shift: one wire of {name} on {match.group(2)} moved by {args.step} units in x")
+            return
+    raise SystemExit("shift: no untouched net with wire")
+
+
 def layer_key(name):
     match = re.match(r"([A-Za-z]+)(\d+)$", name)
     return (match.group(1), int(match.group(2))) if match else (name, 0)
@@ -366,11 +398,13 @@ def main():
     command.add_argument("--touched", required=True)
     command.add_argument("--lef", action="append", default=[])
     command.add_argument("--report", required=True)
+    command = commands.add_parser("shift", help="one wire of an untouched net moved, to see the check fail")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--touched", required=True)
+    command.add_argument("--step", type=int, default=36)
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
-    if args.command == "splice":
-        splice(args)
-    else:
-        check(args)
+    {"splice": splice, "check": check, "shift": shift}[args.command](args)
 
 
 if __name__ == "__main__":

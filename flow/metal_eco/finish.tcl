@@ -45,7 +45,7 @@ close $marks
 # Checks
 lassign [check_routing $out/drc.rpt] markers macro_markers
 set routed [design_is_routed]
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 
 # Final views
 #

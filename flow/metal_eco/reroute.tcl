@@ -126,15 +126,11 @@ set release_limit [env_value MECO_RELEASE_LIMIT]
 set released {}
 while 1 {
   global_route -critical_nets_percentage 0
-  utl::teeStringBegin
-  set failed [catch {route_in_detail [env_value MECO_ROUTE_DRC]} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
+  set shut_in [route_or_shut_in_pin [env_value MECO_ROUTE_DRC]]
+  if {[llength $shut_in] == 0} {
     break
   }
-  if {![regexp {No access point for (\S+)/(\S+) } $log -> inst_name pin_name]} {
-    error $message
-  }
+  lassign $shut_in inst_name pin_name
   set more [release_blockers $inst_name $pin_name]
   if {[llength $more] == 0} {
     error "reroute: $inst_name/$pin_name has no way in and no held wire covers it"

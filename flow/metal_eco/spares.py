@@ -1,0 +1,761 @@
+#!/usr/bin/env python3
+"""Metal-only ECO: the patch's logic as one module, and its cells on the free spares of the start layout."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "functional_eco"))
+from derive_patch import Netlist, is_buffer, read_liberty  # noqa: E402
+
+
+# Patch of the derive step
+
+def read_patch(path):
+    cells = {}
+    connections = []
+    attaches = []
+    with open(path) as handle:
+        for line in handle:
+            words = re.findall(r"\{[^}]*\}|\S+", line)
+            if not words or words[0].startswith("#"):
+                continue
+            words = [word[1:-1] if word.startswith("{") else word for word in words]
+            if words[0] == "patch_cell":
+                cells[words[1]] = words[2]
+            elif words[0] == "patch_connect":
+                connections.append((words[1], words[2], words[3], words[4]))
+            elif words[0] == "patch_attach":
+                attaches.append((words[1], words[2], words[3], words[4], words[5]))
+            else:
+                raise SystemExit(f"spares: unknown patch line: {line.rstrip()}")
+    return cells, connections, attaches
+
+
+def verilog_function(text, pins):
+    out = []
+    for token in re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!*+^()&|]|\d", text):
+        if token == "!":
+            out.append("~")
+        elif token in ("*", "&"):
+            out.append("&")
+        elif token in ("+", "|"):
+            out.append("|")
+        elif token in ("^", "(", ")"):
+            out.append(token)
+        elif token in ("0", "1"):
+            out.append(f"1'b{token}")
+        else:
+            out.append(pins[token])
+    return " ".join(out)
+
+
+# cone: the patch's gates as one module for the remap
+
+def cone(args):
+    library = read_liberty(args.liberty)
+    cells, connections, attaches = read_patch(args.patch)
+    pins = defaultdict(dict)
+    for cell, pin, kind, net in connections:
+        pins[cell][pin] = (kind, net)
+
+    registers = {name for name, master in cells.items() if library[master]["state"]}
+    for name in registers:
+        if not re.match(r"DFFH", cells[name]):
+            raise SystemExit(f"spares: new register {name} is a {cells[name]}; the spare flops clock on the rising edge")
+
+    # Nets: start nets, register outputs and constants come in; the nets that
+    # attached points and register inputs read go out.
+    inputs = {}
+    outputs = {}
+    wires = {}
+
+    def word(kind, net):
+        if kind == "const":
+            return f"1'b{net}"
+        if kind == "start" or net in register_outputs:
+            key = (kind, net)
+            if key not in inputs:
+                inputs[key] = f"in_{len(inputs)}"
+            return inputs[key]
+        if net not in wires:
+            wires[net] = f"w_{len(wires)}"
+        return wires[net]
+
+    register_outputs = set()
+    for name in registers:
+        for pin, (kind, net) in pins[name].items():
+            if library[cells[name]]["pins"][pin]["direction"] == "output":
+                register_outputs.add(net)
+
+    lines = []
+    for name in sorted(cells):
+        if name in registers:
+            continue
+        master = cells[name]
+        cell = library[master]
+        names = {}
+        output = None
+        for pin, info in cell["pins"].items():
+            if info["direction"] == "output":
+                output = pin
+                continue
+            if pin not in pins[name]:
+                raise SystemExit(f"spares: {name} ({master}) has no connection on {pin}")
+            names[pin] = word(*pins[name][pin])
+        kind, net = pins[name][output]
+        lines.append(f"  assign {word(kind, net)} = {verilog_function(cell['pins'][output]['function'], names)};")
+
+    # Sources of attached points and register inputs
+    reads = []
+    for sink, pin, old, kind, net in attaches:
+        reads.append((kind, net))
+    for name in sorted(registers):
+        for pin, (kind, net) in sorted(pins[name].items()):
+            if library[cells[name]]["pins"][pin]["direction"] == "input" and not library[cells[name]]["pins"][pin].get("clock"):
+                reads.append((kind, net))
+    for kind, net in reads:
+        if kind == "new" and net in wires and net not in outputs:
+            outputs[net] = f"out_{len(outputs)}"
+            lines.append(f"  assign {outputs[net]} = {wires[net]};")
+
+    with open(args.verilog, "w") as out:
+        out.write(f"// Patch logic of the metal-only ECO, written by {os.path.relpath(__file__)}\n")
+        ports = [f"input {name}" for name in inputs.values()] + [f"output {name}" for name in outputs.values()]
+        out.write(f"module {args.top} (\n  " + ",\n  ".join(ports) + "\n);\n")
+        for name in wires.values():
+            out.write(f"  wire {name};\n")
+        out.write("\n".join(lines) + "\n")
+        out.write("endmodule\n")
+
+    structure = {
+        "registers": {name: {"master": cells[name], "pins": {pin: list(value) for pin, value in pins[name].items()}}
+                      for name in sorted(registers)},
+        "inputs": {name: list(key) for key, name in inputs.items()},
+        "outputs": {name: net for net, name in outputs.items()},
+        "attaches": [list(item) for item in attaches],
+        "patch_cells": {name: master for name, master in sorted(cells.items())},
+    }
+    with open(args.structure, "w") as out:
+        json.dump(structure, out, indent=1, sort_keys=True)
+    print(f"spares: patch of {len(cells)} cells ({len(registers)} registers) as {args.top}: "
+          f"{len(inputs)} inputs, {len(outputs)} outputs")
+
+
+# The start layout
+
+def read_def_places(path):
+    """Instance places and port places of a DEF."""
+    places = {}
+    ports = {}
+    section = None
+    pending = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+                continue
+            if line.startswith("PINS"):
+                section = "pins"
+                continue
+            if line.startswith("END COMPONENTS") or line.startswith("END PINS"):
+                section = None
+                continue
+            if section is None:
+                if line.startswith("NETS"):
+                    break
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+            if match:
+                pending = (match.group(1).replace("\\", ""), match.group(2))
+            match = re.search(r"\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", line)
+            if match and pending is not None:
+                point = (int(match.group(2)), int(match.group(3)))
+                if section == "components":
+                    places[pending[0]] = (pending[1], point, match.group(4), match.group(1))
+                else:
+                    ports[pending[0]] = point
+                pending = None
+    return places, ports
+
+
+def read_sizes(path):
+    sizes = {}
+    macro = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+class Layout:
+    def __init__(self, args, library):
+        self.library = library
+        self.netlist = Netlist(args.start)
+        self.places, self.ports = read_def_places(args.def_file)
+        sizes = {}
+        for path in args.lef:
+            sizes.update(read_sizes(path))
+        self.centres = {}
+        for name, (master, (x, y), orient, status) in self.places.items():
+            width, height = sizes.get(master, (0.0, 0.0))
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            self.centres[name] = (x / 1000.0 + width / 2, y / 1000.0 + height / 2)
+        self.port_places = {name: (x / 1000.0, y / 1000.0) for name, (x, y) in self.ports.items()}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.netlist.cells.items():
+            cell = library.get(master)
+            if cell is None:
+                continue
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                net = self.netlist.resolve(net)
+                pins[pin] = net
+                info = cell["pins"].get(pin) or cell["pins"].get(pin.split("[")[0])
+                if info is None:
+                    continue
+                if info["direction"] == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def net_driver_place(self, net):
+        if net in self.driver:
+            return self.centres.get(self.driver[net][0])
+        if net in self.port_places:
+            return self.port_places[net]
+        return None
+
+    def clock_root(self, net):
+        """Port behind a clock net through buffers and inverters, and the clock gates met on the way."""
+        gates = []
+        inversions = 0
+        for _ in range(64):
+            if net in self.netlist.ports and self.netlist.ports[net] == "input":
+                return net, tuple(gates), inversions % 2
+            if net not in self.driver:
+                return None, tuple(gates), inversions % 2
+            name, pin = self.driver[net]
+            master, pins = self.netlist.cells[name]
+            cell = self.library[master]
+            function = cell["pins"][pin]["function"] or ""
+            data = [input_pin for input_pin, info in cell["pins"].items() if info["direction"] == "input"]
+            if cell["state"]:
+                gates.append(name)
+                clock = [input_pin for input_pin in data if input_pin in ("CLK", "GCLK", "CK")]
+                if not clock:
+                    return None, tuple(gates), inversions % 2
+                net = pins[clock[0]]
+            elif is_buffer(self.library, master) or re.fullmatch(r"\(?\s*!\s*[A-Za-z0-9_]+\s*\)?", function):
+                inversions += function.count("!")
+                net = pins[data[0]]
+            else:
+                return None, tuple(gates), inversions % 2
+        return None, tuple(gates), inversions % 2
+
+
+# Spares of the start layout
+
+def read_spares(layout, prefix, tie_low, tie_high):
+    """Clusters with their tie nets and free spares: cluster -> {tielo, tiehi, spares}."""
+    clusters = defaultdict(lambda: {"tielo": None, "tiehi": None, "tiehi_cell": None, "spares": []})
+    for name, (master, pins) in layout.netlist.cells.items():
+        if not name.startswith(prefix):
+            continue
+        if master == tie_low[0]:
+            cluster = name.rsplit("_", 1)[0]
+            clusters[cluster]["tielo"] = pins.get(tie_low[1])
+            clusters[cluster]["tielo_cell"] = name
+        elif master == tie_high[0]:
+            cluster = name.rsplit("_", 1)[0]
+            clusters[cluster]["tiehi"] = pins.get(tie_high[1])
+            clusters[cluster]["tiehi_cell"] = name
+        else:
+            cluster = name.rsplit("_", 2)[0]
+            clusters[cluster]["spares"].append(name)
+    for cluster, content in clusters.items():
+        if content["tielo"] is None:
+            raise SystemExit(f"spares: cluster {cluster} has no tie-low cell on a net")
+    free = {}
+    for cluster, content in clusters.items():
+        for name in content["spares"]:
+            master, pins = layout.netlist.cells[name]
+            cell = layout.library[master]
+            outputs = [pin for pin, info in cell["pins"].items() if info["direction"] == "output"]
+            if cell["state"]:
+                if pins.get("D") == content["tielo"]:
+                    free[name] = cluster
+            elif all(pins.get(pin) is None for pin in outputs):
+                free[name] = cluster
+    return clusters, free
+
+
+# Substitutes: a spare type that gives another's function with some inputs tied
+
+def truth_table(library, master, assignment):
+    cell = library[master]
+    output = [pin for pin, info in cell["pins"].items() if info["direction"] == "output"][0]
+    function = cell["pins"][output]["function"]
+    return evaluate(function, assignment)
+
+
+def evaluate(function, values):
+    expression = function.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    expression = re.sub(r"\^", " != ", expression)
+    return bool(eval(expression, {}, dict(values)))
+
+
+def input_pins(library, master):
+    return sorted(pin for pin, info in library[master]["pins"].items() if info["direction"] == "input")
+
+
+def substitutes(library, types):
+    """For each type, the other types that serve with tied inputs: [(type, pin map, ties)]."""
+    from itertools import permutations, product
+    found = defaultdict(list)
+    for wanted in types:
+        if library[wanted]["state"]:
+            continue
+        wanted_pins = input_pins(library, wanted)
+        rows = list(product([False, True], repeat=len(wanted_pins)))
+        goal = [truth_table(library, wanted, dict(zip(wanted_pins, row))) for row in rows]
+        for other in types:
+            other_pins = input_pins(library, other)
+            if other == wanted or len(other_pins) < len(wanted_pins) or library[other]["state"]:
+                continue
+            done = False
+            for chosen in permutations(other_pins, len(wanted_pins)):
+                rest = [pin for pin in other_pins if pin not in chosen]
+                for constants in product([False, True], repeat=len(rest)):
+                    ties = dict(zip(rest, constants))
+                    result = []
+                    for row in rows:
+                        values = dict(ties)
+                        values.update(zip(chosen, row))
+                        result.append(truth_table(library, other, values))
+                    if result == goal:
+                        found[wanted].append((other, dict(zip(wanted_pins, chosen)),
+                                              {pin: int(value) for pin, value in ties.items()}))
+                        done = True
+                        break
+                if done:
+                    break
+    return found
+
+
+# assign: remapped cells onto free spares
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def assign(args):
+    library = read_liberty(args.liberty)
+    structure = json.load(open(args.structure))
+    remap = Netlist(args.remap)
+    layout = Layout(args, library)
+    tie_low = args.tie_low.split()
+    tie_high = args.tie_high.split()
+    clusters, free = read_spares(layout, args.prefix, tie_low, tie_high)
+    types = sorted({layout.netlist.cells[name][0] for name in free})
+    reach = args.reach_um
+
+    # The remapped module: its cells, and the nets of its ports
+    port_net = {}
+    for name, key in structure["inputs"].items():
+        port_net[name] = tuple(key)
+    outputs = structure["outputs"]
+    # Tie cells of the remap stand for the cluster's own tie nets.
+    remap_cells = {}
+    constants = {}
+    for name, (master, pins) in remap.cells.items():
+        pins = {pin: remap.resolve(net) for pin, net in pins.items() if net is not None}
+        if master in (tie_low[0], tie_high[0]):
+            value = "1'b0" if master == tie_low[0] else "1'b1"
+            constants.update({net: value for pin, net in pins.items()})
+            continue
+        remap_cells[name] = (master, pins)
+    for name, (master, pins) in remap_cells.items():
+        for pin, net in pins.items():
+            pins[pin] = constants.get(net, net)
+    output_source = {}
+    for name in outputs:
+        output_source[name] = constants.get(remap.resolve(name), remap.resolve(name))
+
+    # Patch cells to place: the remapped gates and the new registers
+    needs = {}
+    for name, (master, pins) in remap_cells.items():
+        needs[f"gate:{name}"] = master
+    for name, register in structure["registers"].items():
+        needs[f"register:{name}"] = "register"
+
+    # Where each remapped net comes from and goes to, for the places
+    fixed_points = defaultdict(list)
+    links = defaultdict(set)
+    net_users = defaultdict(list)
+    for name, (master, pins) in remap_cells.items():
+        for pin, net in pins.items():
+            net_users[net].append((f"gate:{name}", pin))
+    register_output = {}
+    for name, register in structure["registers"].items():
+        for pin, (kind, net) in register["pins"].items():
+            if library[register["master"]]["pins"][pin]["direction"] == "output":
+                register_output[net] = f"register:{name}"
+    attach_sinks = defaultdict(list)
+    for sink, pin, old, kind, net in structure["attaches"]:
+        place = layout.port_places.get(pin) if sink == "port" else layout.centres.get(sink)
+        attach_sinks[(kind, net)].append(place)
+
+    def net_points(net):
+        """Fixed places that a remapped net joins, and the patch cells on it."""
+        points = []
+        users = [user for user, _ in net_users.get(net, [])]
+        if net in port_net:
+            kind, start = port_net[net]
+            if kind == "start":
+                place = layout.net_driver_place(start)
+                if place:
+                    points.append(place)
+            elif start in register_output:
+                users.append(register_output[start])
+        for name, source in output_source.items():
+            if source == net:
+                points.extend(place for place in attach_sinks.get(("new", outputs[name]), []) if place)
+                for register, content in structure["registers"].items():
+                    for pin, (kind, value) in content["pins"].items():
+                        if kind == "new" and value == outputs[name]:
+                            users.append(f"register:{register}")
+        return points, users
+
+    for name, (master, pins) in remap_cells.items():
+        for pin, net in pins.items():
+            points, users = net_points(net)
+            fixed_points[f"gate:{name}"].extend(points)
+            links[f"gate:{name}"].update(user for user in users if user != f"gate:{name}")
+    for name, register in structure["registers"].items():
+        key = f"register:{name}"
+        for pin, (kind, net) in register["pins"].items():
+            if pin == "CLK":
+                continue
+            if kind == "start":
+                place = layout.net_driver_place(net)
+                if place:
+                    fixed_points[key].append(place)
+            if net in register_output and register_output[net] == key:
+                fixed_points[key].extend(place for place in attach_sinks.get(("new", net), []) if place)
+        for other, users in list(links.items()):
+            if key in users:
+                links[key].add(other)
+
+    # Places: fixed pins pull, linked patch cells pull each other
+    def anchors(assigned):
+        place = {}
+        for key in needs:
+            points = fixed_points.get(key, [])
+            if points:
+                place[key] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        every = [point for points in fixed_points.values() for point in points]
+        centre = (sum(x for x, _ in every) / len(every), sum(y for _, y in every) / len(every)) if every else (0.0, 0.0)
+        for key in needs:
+            place.setdefault(key, centre)
+        for key, spare in assigned.items():
+            place[key] = layout.centres[spare]
+        for _ in range(50):
+            for key in needs:
+                if key in assigned:
+                    continue
+                points = list(fixed_points.get(key, [])) + [place[other] for other in links.get(key, ())]
+                if points:
+                    place[key] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        return place
+
+    # Spare flops must be clocked as the new register is, with no gate between.
+    register_clock = {}
+    for name, register in structure["registers"].items():
+        kind, net = register["pins"]["CLK"]
+        root, gates, inverted = layout.clock_root(net)
+        if root is None or gates or inverted:
+            raise SystemExit(f"spares: new register {name} is clocked from {net} through "
+                             f"{', '.join(gates) or 'logic'}, and spare flops sit on the ungated clock")
+        register_clock[name] = root
+
+    def fits(key, spare):
+        master = layout.netlist.cells[spare][0]
+        if key.startswith("register:"):
+            if not library[master]["state"]:
+                return None
+            clock = layout.netlist.cells[spare][1].get("CLK")
+            root, gates, inverted = layout.clock_root(clock)
+            if root != register_clock[key[9:]] or gates or inverted:
+                return None
+            return (master, None, {})
+        wanted = needs[key]
+        if master == wanted:
+            return (master, None, {})
+        for other, pin_map, ties in substitute_table.get(wanted, []):
+            if other == master:
+                return (master, pin_map, ties)
+        return None
+
+    substitute_table = substitutes(library, sorted(set(types) | {master for master in needs.values()
+                                                              if master != "register"}))
+
+    # Count first: each type's need against the free spares within reach of its cells
+    place = anchors({})
+    by_type = defaultdict(list)
+    for key, master in needs.items():
+        by_type[master].append(key)
+    for master, keys in sorted(by_type.items()):
+        near = {spare for spare in free for key in keys
+                if distance(layout.centres[spare], place[key]) <= reach and fits(key, spare)}
+        if len(near) < len(keys):
+            label = "SDFHx1 flops" if master == "register" else master
+            raise SystemExit(f"spares: the patch needs {len(keys)} {label} within {reach:g} um of the pins "
+                             f"they join, and the clusters within that reach hold {len(near)} free")
+
+    # Then one by one, the cell with the fewest choices first
+    assigned = {}
+    taken = set()
+    while len(assigned) < len(needs):
+        place = anchors(assigned)
+        best = None
+        for key in sorted(needs):
+            if key in assigned:
+                continue
+            choices = sorted((distance(layout.centres[spare], place[key]), spare) for spare in free
+                             if spare not in taken and fits(key, spare)
+                             and distance(layout.centres[spare], place[key]) <= reach)
+            if not choices:
+                master = needs[key]
+                label = "SDFHx1 flops" if master == "register" else master
+                raise SystemExit(f"spares: the patch needs {len(by_type[master])} {label} within {reach:g} um "
+                                 f"of the pins they join, and the clusters within that reach hold too few free "
+                                 f"once the other cells are placed ({key[key.index(':') + 1:]} has none left)")
+            exact = [item for item in choices if layout.netlist.cells[item[1]][0] == needs[key]
+                     or key.startswith("register:")]
+            ranked = (len(choices), exact[0] if exact else choices[0])
+            if best is None or ranked < best[0]:
+                best = (ranked, key)
+        (count, (span, spare)), key = best
+        assigned[key] = spare
+        taken.add(spare)
+
+    # Distance of each spare to the mean of the pins that it joins, the others placed
+    spans = {}
+    for key, spare in assigned.items():
+        points = list(fixed_points.get(key, [])) + [layout.centres[assigned[other]] for other in links.get(key, ())]
+        if points:
+            mean = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            spans[key] = distance(layout.centres[spare], mean)
+        else:
+            spans[key] = 0.0
+
+    write_edit(args, structure, layout, library, clusters, free, assigned, remap_cells, port_net,
+               outputs, output_source, fits, spans)
+
+
+def write_edit(args, structure, layout, library, clusters, free, assigned, remap_cells, port_net,
+               outputs, output_source, fits, spans):
+    prefix = args.name
+    operations = []
+    new_nets = []
+    tie_high = args.tie_high.split()
+    high_nets = {}
+
+    def cluster_of(spare):
+        return free[spare]
+
+    def constant_net(value, spare):
+        cluster = clusters[cluster_of(spare)]
+        if value == "0":
+            return cluster["tielo"]
+        if cluster["tiehi"] is not None:
+            return cluster["tiehi"]
+        if cluster["tiehi_cell"] is None:
+            raise SystemExit(f"spares: cluster {cluster_of(spare)} has no tie-high cell for a 1 on {spare}")
+        if cluster_of(spare) not in high_nets:
+            net = f"{prefix}_{cluster_of(spare)}_one"
+            high_nets[cluster_of(spare)] = net
+            new_nets.append(net)
+            operations.append(("connect", cluster["tiehi_cell"], tie_high[1], "-", net))
+        return high_nets[cluster_of(spare)]
+
+    # Nets of the remapped module, named in the layout
+    register_spare = {name: assigned[f"register:{name}"] for name in structure["registers"]}
+    register_net = {}
+    for name, register in structure["registers"].items():
+        spare = register_spare[name]
+        for pin, (kind, net) in register["pins"].items():
+            if library[register["master"]]["pins"][pin]["direction"] == "output":
+                existing = layout.netlist.cells[spare][1].get(pin)
+                if existing is None:
+                    existing = f"{prefix}_{spare}_{pin}"
+                    new_nets.append(existing)
+                    operations.append(("connect", spare, pin, "-", existing))
+                register_net[net] = existing
+
+    layout_net = {}
+    counter = 0
+
+    def net_for(net, spare):
+        nonlocal counter
+        if net in ("1'b0", "1'b1"):
+            return constant_net(net[-1], spare)
+        if net in port_net:
+            kind, value = port_net[net]
+            if kind == "start":
+                return value
+            return register_net[value]
+        if net not in layout_net:
+            layout_net[net] = f"{prefix}_n{counter}"
+            counter += 1
+            new_nets.append(layout_net[net])
+        return layout_net[net]
+
+    # Gates on spares: the spare's inputs leave the tie-low net
+    rows = []
+    for key, spare in sorted(assigned.items()):
+        cluster = clusters[cluster_of(spare)]
+        spare_master, spare_pins = layout.netlist.cells[spare]
+        if key.startswith("register:"):
+            name = key[9:]
+            register = structure["registers"][name]
+            kind, net = register["pins"]["D"]
+            if kind == "const":
+                source = constant_net(net, spare)
+            elif kind == "start":
+                source = net
+            elif net in register_net:
+                source = register_net[net]
+            else:
+                output = [port for port, value in outputs.items() if value == net][0]
+                source = net_for(output_source[output], spare)
+            operations.append(("connect", spare, "D", cluster["tielo"], source))
+            rows.append((spare, spare_master, register["master"], name, spans[key]))
+            continue
+        name = key[5:]
+        master, pins = remap_cells[name]
+        _, pin_map, ties = fits(key, spare)
+        for pin, net in sorted(pins.items()):
+            info = library[master]["pins"][pin]
+            target = pin if pin_map is None else pin_map.get(pin, pin)
+            if info["direction"] == "output":
+                operations.append(("connect", spare, target, "-", net_for(net, spare)))
+            else:
+                operations.append(("connect", spare, target, cluster["tielo"], net_for(net, spare)))
+        for pin, value in sorted(ties.items()):
+            if value:
+                operations.append(("connect", spare, pin, cluster["tielo"], constant_net("1", spare)))
+        rows.append((spare, spare_master, master, name, spans[key]))
+
+    # Attached points move to their new sources.
+    for sink, pin, old, kind, net in structure["attaches"]:
+        if kind == "start":
+            source = net
+        elif kind == "const":
+            raise SystemExit(f"spares: {sink}/{pin} becomes a constant, which the stage does not tie")
+        elif net in register_net:
+            source = register_net[net]
+        else:
+            output = [port for port, value in outputs.items() if value == net][0]
+            source_net = output_source[output]
+            if source_net in ("1'b0", "1'b1"):
+                raise SystemExit(f"spares: {sink}/{pin} becomes a constant, which the stage does not tie")
+            if source_net not in port_net and source_net not in layout_net:
+                raise SystemExit(f"spares: output {output} of the remap has no driver")
+            source = net_for(source_net, None)
+        operations.append(("port" if sink == "port" else "connect", sink, pin, old, source))
+
+    with open(args.edit, "w") as out:
+        out.write(f"# Connections of the metal-only ECO, written by {os.path.relpath(__file__)}\n")
+        for net in new_nets:
+            out.write(f"meco_net {{{net}}}\n")
+        for kind, inst, pin, old, new in operations:
+            out.write(f"meco_{kind} {{{inst}}} {{{pin}}} {{{old}}} {{{new}}}\n")
+
+    used = defaultdict(int)
+    for spare, spare_master, *_ in rows:
+        used[spare_master] += 1
+    with open(args.report, "w") as out:
+        out.write(f"reach_um {args.reach_um:g}\n")
+        out.write(f"clusters {len(clusters)}\n")
+        out.write(f"spares_free_before {len(free)}\n")
+        out.write(f"spares_used {len(rows)}\n")
+        for master, count in sorted(used.items()):
+            out.write(f"spares_used_type {master} {count}\n")
+        out.write(f"nets_new {len(new_nets)}\n")
+        out.write(f"connections_changed {len(operations)}\n")
+        out.write("\nSpares used: spare, its type, the patch cell it takes, that cell's type, distance to the "
+                  "mean of the pins it joins (um)\n")
+        for spare, spare_master, master, name, span in sorted(rows):
+            out.write(f"{spare:32s} {spare_master:24s} {name:40s} {master:24s} {span:7.1f}\n")
+    print(f"spares: {len(rows)} spares used in {len({free[spare] for spare, *_ in rows})} clusters, "
+          f"{len(operations)} connections, {len(new_nets)} new nets")
+
+
+# types: the gate types among the free spares, for the remap
+
+def types(args):
+    library = read_liberty(args.liberty)
+    netlist = Netlist(args.start)
+    found = set()
+    for name, (master, pins) in netlist.cells.items():
+        if not name.startswith(args.prefix) or master not in library or library[master]["state"]:
+            continue
+        cell = library[master]
+        outputs = [pin for pin, info in cell["pins"].items() if info["direction"] == "output"]
+        inputs = [pin for pin, info in cell["pins"].items() if info["direction"] == "input"]
+        if inputs and all(pins.get(pin) is None for pin in outputs):
+            found.add(master)
+    if not found:
+        raise SystemExit(f"spares: no free spare gate named {args.prefix}* in {args.start}")
+    with open(args.out, "w") as out:
+        out.write(" ".join(sorted(found)) + "\n")
+    print(f"spares: {len(found)} types of free spare gates")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("cone", help="the patch's gates as one Verilog module")
+    command.add_argument("--liberty", action="append", required=True)
+    command.add_argument("--patch", required=True)
+    command.add_argument("--top", default="meco_patch")
+    command.add_argument("--verilog", required=True)
+    command.add_argument("--structure", required=True)
+    command = commands.add_parser("assign", help="the remapped gates and new registers on free spares")
+    command.add_argument("--liberty", action="append", required=True)
+    command.add_argument("--structure", required=True)
+    command.add_argument("--remap", required=True)
+    command.add_argument("--start", required=True, help="netlist of the start layout")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--lef", action="append", required=True)
+    command.add_argument("--prefix", default="spare_")
+    command.add_argument("--tie-low", required=True, help="'CELL PIN'")
+    command.add_argument("--tie-high", required=True, help="'CELL PIN'")
+    command.add_argument("--reach-um", type=float, required=True)
+    command.add_argument("--name", required=True, help="the ECO's name, which names its new nets")
+    command.add_argument("--edit", required=True)
+    command.add_argument("--report", required=True)
+    command = commands.add_parser("types", help="the gate types of the free spares")
+    command.add_argument("--liberty", action="append", required=True)
+    command.add_argument("--start", required=True)
+    command.add_argument("--prefix", default="spare_")
+    command.add_argument("--out", required=True)
+    args = parser.parse_args()
+    {"cone": cone, "assign": assign, "types": types}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,175 @@
+# Metal-only ECO: a changed RTL taken onto the spare cells of a routed, signed-off database
+#
+# A block that takes one sets MECO_NEW to the netlist synthesized from the changed RTL with
+# the release's script, and runs make meco-final. The other settings:
+#   MECO_NAME      the ECO's name, which names its build folder and its new nets (meco)
+#   MECO_START     the signed-off layout, without suffix ($(BUILD)/final/$(TOP))
+#   MECO_HOLD      inputs held in both netlists (scan_en=0), MECO_IGNORE outputs left out
+#   MECO_REACH_UM  how far a spare may lie from the mean of the pins that it joins
+#   MECO_RELEASE_LIMIT  held nets that may give way to a shut-in pin (0)
+# The head of this project does not set MECO_NEW, so neither make signoff nor CI runs
+# these rules.
+
+ifneq ($(strip $(MECO_NEW)),)
+
+MECO_NAME ?= meco
+MECO_START ?= $(BUILD)/final/$(TOP)
+MECO_HOLD ?= scan_en=0
+MECO_IGNORE ?= scan_out*
+MECO_SPARE_PREFIX ?= spare_
+MECO_RELEASE_LIMIT ?= 0
+
+# Clusters stand 20 to 30 um apart, so 60 um takes in the clusters around a
+# patch and the next ring of them.
+MECO_REACH_UM ?= 60
+
+MECO_DIR = $(BUILD)/$(MECO_NAME)
+MECO_DERIVE_DIR = $(MECO_DIR)/derive
+MECO_MAP_DIR = $(MECO_DIR)/map
+MECO_EDIT_DIR = $(MECO_DIR)/edit
+MECO_ROUTE_DIR = $(MECO_DIR)/route
+MECO_FINAL_DIR = $(MECO_DIR)/final
+MECO_FINAL_VIEWS = $(addprefix $(MECO_FINAL_DIR)/$(TOP),.def .v .sdc $(foreach corner,$(CLOCK_CORNERS),_$(corner).spef))
+MECO_LIBS = $(foreach lib,tt fakeram_256x128 fakeram_256x64,--liberty $(TECH)/lib/$(lib).lib)
+MECO_SPARES = $(PYTHON) flow/metal_eco/spares.py
+MECO_NETS = $(PYTHON) flow/metal_eco/def_nets.py
+TECH_TIE_LOW = TIELOx1_ASAP7_75t_L L
+TECH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+
+# Wall time of a step, appended to the ECO's list of step times:
+# $(call meco_timed,step,commands)
+meco_timed = started=$$(date +%s.%N); $(2); mkdir -p $(MECO_DIR); \
+  awk -v step=$(1) -v started=$$started -v ended=$$(date +%s.%N) \
+  'BEGIN { printf "step_seconds %s %.1f\n", step, ended - started }' >> $(MECO_DIR)/times.txt
+
+.PHONY: meco-derive meco-map meco-edit meco-route meco-final meco-check-reach meco-check-start
+
+meco-derive: $(MECO_DERIVE_DIR)/patch.tcl
+meco-map: $(MECO_MAP_DIR)/edit.tcl
+meco-edit: $(MECO_EDIT_DIR)/patched.def
+meco-route: $(MECO_ROUTE_DIR)/spliced.def
+meco-final: $(MECO_FINAL_VIEWS) $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_DIR)/meco.txt
+
+# Patch: the changed points and the new logic behind them, new registers
+# included, with constants left to the clusters' tie cells
+$(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
+  $(call sources,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py) $(TECH)/.done
+	rm -f $(MECO_DIR)/times.txt
+	mkdir -p $(MECO_DERIVE_DIR)
+	$(call meco_timed,derive,$(PYTHON) flow/functional_eco/derive_patch.py $(MECO_LIBS) \
+	  --start $(MECO_START).v --def $(MECO_START).def --new $(MECO_NEW) \
+	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
+	  --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
+	mv $@.new $@
+
+# The patch's gates mapped again onto the types that the free spares offer
+$(MECO_MAP_DIR)/types.txt: $(MECO_START).v flow/metal_eco/spares.py
+	mkdir -p $(MECO_MAP_DIR)
+	$(MECO_SPARES) types --liberty $(TECH)/lib/tt.lib --start $(MECO_START).v --prefix $(MECO_SPARE_PREFIX) --out $@
+
+$(MECO_MAP_DIR)/patch_remap.v: $(MECO_DERIVE_DIR)/patch.tcl $(MECO_MAP_DIR)/types.txt flow/metal_eco/spares.py \
+  tools/spare_remap.tcl $(TECH)/.done
+	$(call meco_timed,remap,$(MECO_SPARES) cone --liberty $(TECH)/lib/tt.lib --patch $< --top $(MECO_NAME)_patch \
+	  --verilog $(MECO_MAP_DIR)/patch_logic.v --structure $(MECO_MAP_DIR)/patch.json; \
+	  $(call SPARE_REMAP,$(MECO_MAP_DIR)/patch_logic.v,$(MECO_NAME)_patch,$$(cat $(MECO_MAP_DIR)/types.txt),$@.new) \
+	  > $(MECO_MAP_DIR)/remap.log 2>&1 || { tail -20 $(MECO_MAP_DIR)/remap.log; exit 1; })
+	mv $@.new $@
+
+# Each gate and new register on a free spare within reach, nearest to the
+# pins that it joins; the rule stops when the clusters within reach hold too
+# few of a type.
+MECO_ASSIGN = $(MECO_SPARES) assign $(MECO_LIBS) --structure $(MECO_MAP_DIR)/patch.json \
+  --remap $(MECO_MAP_DIR)/patch_remap.v --start $(MECO_START).v --def $(MECO_START).def \
+  --lef $(TECH)/lef/cells.lef --prefix $(MECO_SPARE_PREFIX) --tie-low "$(TECH_TIE_LOW)" \
+  --tie-high "$(TECH_TIE_HIGH)" --name $(MECO_NAME)
+
+$(MECO_MAP_DIR)/edit.tcl: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
+	$(call meco_timed,assign,$(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --edit $@.new --report $(MECO_MAP_DIR)/spares.txt)
+	mv $@.new $@
+
+# The same patch with a reach that no cluster meets must stop.
+meco-check-reach: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
+	if $(MECO_ASSIGN) --reach-um 1 --edit $(MECO_MAP_DIR)/reach_test.tcl --report $(MECO_MAP_DIR)/reach_test.txt \
+	  > $(MECO_MAP_DIR)/reach_test.log 2>&1; then \
+	  echo "meco-check-reach: a reach of 1 um was met, so the reach test proves nothing"; exit 1; fi
+	grep -q 'spares: the patch needs .* within 1 um' $(MECO_MAP_DIR)/reach_test.log \
+	  || { cat $(MECO_MAP_DIR)/reach_test.log; echo "meco-check-reach: the stop does not name type, count and reach"; exit 1; }
+	cat $(MECO_MAP_DIR)/reach_test.log
+
+# Connections changed in the start database, and the touched nets' wires taken off
+$(MECO_EDIT_DIR)/patched.def: $(MECO_START).odb $(MECO_MAP_DIR)/edit.tcl \
+  $(call sources,$(MECO_NAME)_edit,flow/metal_eco/edit.tcl $(LAYOUT_SOURCES)) $(TECH)/.done
+	rm -rf $(MECO_EDIT_DIR)
+	mkdir -p $(MECO_EDIT_DIR)
+	$(call meco_timed,edit,$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(MECO_EDIT_DIR) MECO_EDIT=$(MECO_MAP_DIR)/edit.tcl \
+	  $(PNR) flow/metal_eco/edit.tcl > $(MECO_EDIT_DIR)/edit.log 2>&1 || { tail -20 $(MECO_EDIT_DIR)/edit.log; exit 1; })
+	grep '^edit:' $(MECO_EDIT_DIR)/edit.log
+
+# The touched nets routed with every other net held, and their wiring spliced in
+$(MECO_ROUTE_DIR)/spliced.def: $(MECO_EDIT_DIR)/patched.def \
+  $(call sources,$(MECO_NAME)_route,flow/metal_eco/reroute.tcl flow/metal_eco/def_nets.py $(BACKEND_SOURCES)) \
+  $(TECH)/.done
+	rm -rf $(MECO_ROUTE_DIR)
+	mkdir -p $(MECO_ROUTE_DIR)
+	$(call meco_timed,route,$(BACKEND_ENV) MECO_PATCHED_DEF=$< MECO_TOUCHED=$(MECO_EDIT_DIR)/touched.txt \
+	  MECO_ROUTE_DRC=$(MECO_ROUTE_DIR)/route_drc.rpt MECO_ROUTED_DEF=$(MECO_ROUTE_DIR)/routed.def \
+	  MECO_RELEASED=$(MECO_ROUTE_DIR)/released.txt MECO_RELEASE_LIMIT=$(MECO_RELEASE_LIMIT) \
+	  $(PNR) flow/metal_eco/reroute.tcl > $(MECO_ROUTE_DIR)/reroute.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_ROUTE_DIR)/reroute.log | tail -20; exit 1; })
+	grep '^reroute:' $(MECO_ROUTE_DIR)/reroute.log
+	cat $(MECO_EDIT_DIR)/touched.txt $(MECO_ROUTE_DIR)/released.txt > $(MECO_ROUTE_DIR)/rerouted.txt
+	$(call meco_timed,splice,$(MECO_NETS) splice --patched $< --routed $(MECO_ROUTE_DIR)/routed.def \
+	  --touched $(MECO_ROUTE_DIR)/rerouted.txt --out $@)
+
+# Checks, timing without repair, and the final views; fill stays as it was.
+$(MECO_FINAL_DIR)/$(TOP).odb: $(MECO_ROUTE_DIR)/spliced.def \
+  $(call sources,$(MECO_NAME)_finish,flow/metal_eco/finish.tcl $(BACKEND_SOURCES)) $(TECH)/.done
+	rm -rf $(MECO_FINAL_DIR)
+	mkdir -p $(MECO_FINAL_DIR)
+	$(call meco_timed,finish,$(BACKEND_ENV) MECO_SPLICED_DEF=$< MECO_DONT_TOUCH=$(MECO_EDIT_DIR)/dont_touch.txt \
+	  LAYOUT_OUT=$(MECO_FINAL_DIR) $(PNR) flow/metal_eco/finish.tcl > $(MECO_FINAL_DIR)/finish.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_FINAL_DIR)/finish.log | tail -20; exit 1; })
+	grep -E '^(setup|hold)_wns_ps|^drc_markers |^wiring_faults|^design_routed' $(MECO_FINAL_DIR)/final.txt
+
+$(MECO_FINAL_VIEWS): $(MECO_FINAL_DIR)/$(TOP).odb ;
+
+# Every net outside the ECO and every other section must be exactly as in the start.
+$(MECO_FINAL_DIR)/check.txt: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_START).def flow/metal_eco/def_nets.py
+	$(call meco_timed,check,$(MECO_NETS) check --start $(MECO_START).def --result $< \
+	  --touched $(MECO_ROUTE_DIR)/rerouted.txt --lef $(TECH)/lef/tech.lef --report $@.new)
+	mv $@.new $@
+
+# A bad result must fail that check: one wire of an untouched net moved by one track.
+meco-check-start: $(MECO_FINAL_DIR)/check.txt
+	$(MECO_NETS) shift --def $(MECO_FINAL_DIR)/$(TOP).def --touched $(MECO_ROUTE_DIR)/rerouted.txt \
+	  --out $(MECO_FINAL_DIR)/bad_test.def
+	if $(MECO_NETS) check --start $(MECO_START).def --result $(MECO_FINAL_DIR)/bad_test.def \
+	  --touched $(MECO_ROUTE_DIR)/rerouted.txt --lef $(TECH)/lef/tech.lef --report $(MECO_FINAL_DIR)/bad_test.txt; then \
+	  echo "meco-check-start: the check passed a moved wire"; exit 1; fi
+	echo "meco-check-start: the check failed on the moved wire, as it must"
+
+$(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def $(call sources,merge_gds,flow/merge_gds.py) $(TECH)/.done
+	$(call meco_timed,gds,$(KLAYOUT) -zz -rd design_def=$< -rd out=$@ -rd top=$(TOP) -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef)" -rd gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fakeram_.*' -r flow/merge_gds.py > $(MECO_FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(MECO_FINAL_DIR)/gds.log; exit 1; })
+	tail -1 $(MECO_FINAL_DIR)/gds.log
+
+# The stage's report: figures first, then the tables of the steps
+$(MECO_DIR)/meco.txt: $(MECO_FINAL_DIR)/check.txt $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_MAP_DIR)/edit.tcl
+	{ echo "eco $(MECO_NAME)"; echo "start $(MECO_START)"; echo "new_netlist $(MECO_NEW)"; \
+	  grep -E '^(points (compared|changed|attached)|cells added|new registers) ' $(MECO_DERIVE_DIR)/patch.txt \
+	    | sed -E 's/^(points|cells|new) ([a-z]+) +/patch_\1_\2 /'; \
+	  echo "remap_cells $$(grep -c '_ASAP7_75t_' $(MECO_MAP_DIR)/patch_remap.v)"; \
+	  sed -n '/^$$/q;p' $(MECO_MAP_DIR)/spares.txt; \
+	  sed -n '/^$$/q;p' $(MECO_FINAL_DIR)/check.txt; \
+	  grep -E '^(setup|hold)_wns_ps (ss|ff) |^(drc_markers|wiring_faults|design_routed|electrical_violations) ' \
+	    $(MECO_FINAL_DIR)/final.txt; \
+	  echo "nets_released $$(wc -l < $(MECO_ROUTE_DIR)/released.txt)"; \
+	  cat $(MECO_DIR)/times.txt; \
+	  echo; sed -n '/^$$/,$$p' $(MECO_MAP_DIR)/spares.txt | sed 1d; \
+	  echo; sed -n '/^$$/,$$p' $(MECO_FINAL_DIR)/check.txt | sed 1d; \
+	  echo; echo "Nets let go for shut-in pins"; cat $(MECO_ROUTE_DIR)/released.txt; } > $@
+	sed -n '/^$$/q;p' $@
+
+endif
