@@ -114,6 +114,113 @@ The derive step needs nothing of the change but the two netlists. It simulates b
 
 The edit step applies the patch in one session of the router, so that incremental global routing sees every change. It checks each point against the net the patch expects, sweeps only logic that the change leaves without a load, takes fill out, places new cells at the mean of their pins with every start cell locked, repairs limits on the patch's nets with everything else held by dont_touch, and routes again the nets whose pins changed. It saves a database after the patch, the placement, the repair and the routing. The block's timing ECO and finishing steps then run unchanged, and the fill comes back as before in rows without a new cell. In ECO 1 the whole chain took about 90 s, and the ECO level's ``[frozen]`` table held ports, pins, pin order, outline, placement, clock tree and the top three layers against the start layout.
 
+Metal-only ECO
+--------------
+
+A small functional change can also be taken on the spare cells of a signed-off layout, so that only metal and vias change and the base layers stay as they were. Release 2.1 places spare clusters for this over the standard-cell area, about 20 to 30 um apart. Each cluster holds gates and scan flops named ``spare_cNN_<type>_<k>``, and one tie-low and one tie-high cell (``spare_cNN_tielo``, ``spare_cNN_tiehi``). Every input of a spare gate and the D pin of every spare flop sit on the tie-low net, gate outputs are open, and the spare flops are clocked from a leaf of their domain's ungated tree and stitched into the scan chains. The stage lives in ``flow/metal_eco/`` and reuses the functional ECO's patch derivation. Like that stage, it does not run in CI or in ``make signoff``.
+
+The stage never adds, removes, moves or resizes a cell. Logic that the change leaves without a load stays where it is, and fill, tap and decap cells are exactly those of the start. A spare gate is free while its output is open and a spare flop while its D is on the tie-low net, so a second ECO on the same layout finds only the spares that are left.
+
+=============  =====================================================  ====================================
+Step           Script                                                 Writes under ``build/MECO_NAME/``
+=============  =====================================================  ====================================
+Derive         ``flow/functional_eco/derive_patch.py``                ``derive/patch.tcl``, ``patch.txt``
+Remap          ``flow/metal_eco/spares.py cone``,                     ``map/patch_logic.v``,
+               ``tools/spare_remap.tcl``                              ``map/patch_remap.v``
+Assign         ``flow/metal_eco/spares.py assign``                    ``map/edit.tcl``, ``map/spares.txt``
+Edit           ``flow/metal_eco/edit.tcl``                            ``edit/patched.def``, ``touched.txt``
+Route          ``flow/metal_eco/reroute.tcl``, ``def_nets.py``        ``route/spliced.def``
+Finish         ``flow/metal_eco/finish.tcl``                          ``final/`` with DEF, netlist, SDC,
+                                                                      SPEF per corner, ``final.txt``
+Check          ``flow/metal_eco/def_nets.py check``                   ``final/check.txt``
+Simulation     ``flow/metal_eco/spares.py simulate``                  ``final/simulate.txt``
+Equivalence    ``spares.py proof-inputs``, ``tools/equiv.py``         ``equiv/final.pass``
+GDS            ``flow/merge_gds.py``                                  ``final/cyanite_rre.gds``
+Report         ``flow/metal_eco/stage.mk``                            ``meco.txt``
+=============  =====================================================  ====================================
+
+The steps do the following.
+
+Derive
+    Runs the functional ECO's derivation with three options that the functional stage leaves off. ``--new-registers`` copies a register that the start lacks instead of stopping, ``--tie-constants`` writes a constant input as 0 or 1 so that it comes from a cluster's tie cell, and ``--reuse-port-feeds`` lets the copy load a net that feeds an output port's buffer when no other start net carries the value. The last one was needed for the ingress header bits, whose register outputs also feed ports. The derivation pairs nets by their values on random patterns, and a net that differs only on rare inputs can be paired wrongly. On the development change below, 4,096 patterns (the functional stage's default) paired five changed points with such nets and 65,536 paired one, so the stage derives on 262,144 (``MECO_PATTERNS``).
+
+Remap
+    Writes the patch's gates as one Verilog module of assignments from their Liberty functions, with the start nets and new register outputs as its inputs, and synthesizes it for area with every cell barred except the gate types of the free spares and the tie cells. The types are read from the start netlist, so a block with other spare types needs no change here.
+
+Assign
+    Puts each remapped gate and each new register on a free spare. A cell's place is the mean of the pins that it joins (the drivers of its start inputs, the points that it drives and the cells of the patch next to it), and it takes the nearest free spare of its type. Where a cluster within reach has no spare of the exact type, a type that gives the same function with some inputs tied serves (a NAND3 with one input tied high for a NAND2, an AO22 with one pair tied low for an AND2), and the tied inputs go to the cluster's tie-low or tie-high net. The cell with the fewest choices goes first. A new register needs a spare flop on the same clock port with no clock gate between, and keeps the flop's chain connections while its QN also drives the patch. The step stops when the clusters within ``MECO_REACH_UM`` of a type's cells hold too few free spares of it, with a message that names the type, the count and the reach, for example ``the patch needs 11 AND2x2_ASAP7_75t_L within 15 um of the pins they join, and the clusters within that reach hold 8 free``.
+
+Edit
+    Changes the connections in the start database. Each change names the net that the pin must be on before it, so a patch written for another database stops there. The spares, their tie nets and the port buffers are dont_touch, and keep the mark. The step then checks that every cell has its start master, place, orientation and status, takes the wires off every net whose pins changed, and writes the patched DEF and the database's dont_touch marks.
+
+Route
+    The router moves wires that it has loaded as routed to make way for new ones, even where they are marked FIXED, so the touched nets are routed in a scratch session read from the patched DEF. There every other net is made special, with its wires copied shape by shape into special wiring, which the router treats as fixed metal. Only the touched nets' wiring is then spliced into the patched DEF. A pin that had no net in the start (a spare's output or a tie-high cell) got no access from the router, and held wire can shut it in. The router then names the pin, and with ``MECO_RELEASE_LIMIT`` above 0 the held nets whose wires on M1, V1 or M2 cover it are freed and routed again as touched nets. With the default of 0 the step stops and names the pin and those nets.
+
+Finish
+    Reads the spliced DEF, sets the start's dont_touch marks again, and fails on a router marker, an open or dead-ended wire, or an unrouted net. It writes the database, DEF, netlist without fill and SDC, extracts once for the three SPEF files, and times the result at SS and FF on that extraction as the routed ECO stage does. No cell may be added, so nothing is repaired and the slack is only reported.
+
+Check
+    Compares the final DEF with the start DEF. Every section other than NETS must be the same (groups by their members), and so must every net that was not rerouted, down to the last wire and via. The check lists the cells whose connections changed, the wire added to each rerouted net by layer, and the layers whose shapes changed.
+
+Simulation and equivalence
+    The final netlist is simulated against the new netlist on 524,288 fresh random patterns, in four rounds to bound memory, with each used spare flop named as the register that it stands for, and every output and register input must agree. eqcheck then proves the two netlists equal with ``scan_en`` held at 0 and the scan outputs left out. The new netlist must itself be proved equal to the changed RTL by the block's own rules.
+
+A block sets ``MECO_NEW`` to the netlist synthesized from the changed RTL with the release's script, and runs ``make meco-final``. The other settings have defaults.
+
+=========================  ======================  =================================================
+Variable                   Default                 Meaning
+=========================  ======================  =================================================
+``MECO_NEW``               none                    Netlist of the changed RTL; the rules exist only
+                                                   when it is set
+``MECO_START``             ``build/final/TOP``     Signed-off layout, with ``.odb``, ``.def``, ``.v``
+                                                   and ``.sdc``
+``MECO_NAME``              ``meco``                Build folder and prefix of new nets
+``MECO_HOLD``              ``scan_en=0``           Inputs held in both netlists
+``MECO_IGNORE``            ``scan_out*``           Outputs left out of the comparison
+``MECO_REACH_UM``          60                      Farthest a spare may lie from a cell's place; two
+                                                   rings of clusters at their 20 to 30 um spacing
+``MECO_SPARE_PREFIX``      ``spare_``              Names of the spare cells
+``MECO_RELEASE_LIMIT``     0                       Held nets that may be freed for shut-in pins
+``MECO_PATTERNS``          262,144                 Random patterns of the derivation
+``MECO_CHECK_PATTERNS``,   131,072 and 4           Patterns of each round of the simulation, and
+``MECO_CHECK_ROUNDS``                              the rounds
+=========================  ======================  =================================================
+
+``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
+
+So far the stage has run on a development change only (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes). One new register loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and the order's late flag is cleared when it is set. The figures below come from ``make meco-final meco-check-reach meco-check-start`` with ``MECO_NAME=meco21`` and that netlist on the release 2.1 layout whose final DEF has sha256 230ea9f583fe, in 4 minutes 33 seconds on four threads.
+
+==========================================  ============================================
+Figure                                      Value
+==========================================  ============================================
+Changed points, patch cells                 8, 27 (one of them the new register)
+Gates after the remap                       33
+Spares used                                 34 in 14 clusters (11 AND2x2, 7 NOR2x1,
+                                            5 AO22x1, 4 INVx1, 3 OAI22x1, 2 NAND2x1,
+                                            1 AOI21x1, 1 SDFHx1), of 1,577 free
+Connections changed, new nets               121, 33
+Nets rerouted, wire added                   93, 1,448 um (most on M4 and M5)
+Untouched nets or sections that differ      0
+Router markers, wiring faults               0, 0
+Core setup slack at SS, start and result    +36.1 ps (the start's finish figures),
+                                            -5.7 ps
+Hold slack at FF (core, host)               +8.5 ps and +7.2 ps, as in the start
+Slew, load and fanout violations            3, against none in the start
+Longest steps                               simulation 90 s, GDS merge 54 s,
+                                            derivation 54 s
+==========================================  ============================================
+
+The patch's long wires from x1 spares cost 42 ps of core setup at SS, which the stage reports and does not repair. The RTL change is one compare and one gate, but the new synthesis folded the enables of the eight ``late_q`` registers into their D logic, and the derivation copied that logic whole.
+
+The stage has these limits.
+
+- Timing is only reported. A patch whose wires are too slow must be made smaller or taken as a functional ECO.
+- The patch is copied down to start nets of equal value, and the new netlist's own restructuring comes with it, so it can be several times the size of the RTL change.
+- A new register behind a clock gate, on a falling edge or on another clock port than a free spare flop's is refused, and so is a point that becomes a constant.
+- Held clock nets lose their non-default rule in the scratch session, so a new wire can run at the default spacing beside a clock wire. Whether the router's check of the result flags that was not tried.
+- No antenna check runs on the result beyond what the router does while it routes the touched nets.
+- The final database is written from the spliced DEF, so it holds only what a DEF carries, and the dont_touch marks that the stage sets again.
+
 Rebuilds
 --------
 

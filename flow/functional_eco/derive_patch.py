@@ -533,7 +533,8 @@ def main():
             continue
         patches.append((key, sink, old_net, source))
 
-    write_tcl(args.tcl, cells, connections, patches, start)
+    write_tcl(args.tcl, cells, connections, patches, start,
+              {f"{args.prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}": name for name in new_registers})
     write_report(args.report, args, compared, changed, cells, connections, patches, start, new_registers)
 
 
@@ -576,12 +577,14 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def write_tcl(path, cells, connections, patches, start):
+def write_tcl(path, cells, connections, patches, start, registers=None):
     with open(path, "w") as out:
         out.write("# Functional patch, written by flow/functional_eco/derive_patch.py\n")
         out.write("# cells: name master\n")
         for name, master in sorted(cells.items()):
             out.write(f"patch_cell {tcl_word(name)} {master}\n")
+        for name, original in sorted((registers or {}).items()):
+            out.write(f"# new register {tcl_word(name)} {tcl_word(original)}\n")
         out.write("# connections of the new cells: cell pin start|new net, or const 0|1\n")
         for cell, pin, (kind, net) in connections:
             out.write(f"patch_connect {tcl_word(cell)} {pin} {kind} {tcl_word(net)}\n")

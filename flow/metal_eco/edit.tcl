@@ -62,14 +62,25 @@ proc meco_connect {inst_name pin old new} {
   if {$now_name ne $old} {
     error "edit: $inst_name/$pin is on $now_name, not on $old"
   }
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
+
+  # Spares, their tie nets and port buffers are dont_touch, and stay so once
+  # the pin has moved.
+  set target [net_named $new]
+  set held [list $inst [$inst isDoNotTouch] $target [$target isDoNotTouch]]
+  if {$now ne "NULL"} {
+    lappend held $now [$now isDoNotTouch]
+  }
+  foreach {object mark} $held {
+    $object setDoNotTouch 0
+  }
   if {$now ne "NULL"} {
     $iterm disconnect
     dict set ::touched $old 1
   }
-  $iterm connect [net_named $new]
-  $inst setDoNotTouch $held
+  $iterm connect $target
+  foreach {object mark} $held {
+    $object setDoNotTouch $mark
+  }
   dict set ::touched $new 1
   incr ::changed
 }
@@ -79,7 +90,15 @@ proc meco_port {port pin old new} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $old} {
     error "edit: port $pin is not on $old"
   }
-  $bterm connect [net_named $new]
+  set target [net_named $new]
+  set held [list $target [$target isDoNotTouch] [$bterm getNet] [[$bterm getNet] isDoNotTouch]]
+  foreach {object mark} $held {
+    $object setDoNotTouch 0
+  }
+  $bterm connect $target
+  foreach {object mark} $held {
+    $object setDoNotTouch $mark
+  }
   dict set ::touched $old 1
   dict set ::touched $new 1
   incr ::changed

@@ -2,6 +2,7 @@
 """Metal-only ECO: the patch's logic as one module, and its cells on the free spares of the start layout."""
 
 import argparse
+import fnmatch
 import json
 import math
 import os
@@ -10,7 +11,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "functional_eco"))
-from derive_patch import Netlist, is_buffer, read_liberty  # noqa: E402
+from derive_patch import Model, Netlist, is_buffer, read_liberty  # noqa: E402
 
 
 # Patch of the derive step
@@ -19,9 +20,13 @@ def read_patch(path):
     cells = {}
     connections = []
     attaches = []
+    originals = {}
     with open(path) as handle:
         for line in handle:
             words = re.findall(r"\{[^}]*\}|\S+", line)
+            if words[:3] == ["#", "new", "register"]:
+                originals[words[3][1:-1]] = words[4][1:-1]
+                continue
             if not words or words[0].startswith("#"):
                 continue
             words = [word[1:-1] if word.startswith("{") else word for word in words]
@@ -33,7 +38,7 @@ def read_patch(path):
                 attaches.append((words[1], words[2], words[3], words[4], words[5]))
             else:
                 raise SystemExit(f"spares: unknown patch line: {line.rstrip()}")
-    return cells, connections, attaches
+    return cells, connections, attaches, originals
 
 
 def verilog_function(text, pins):
@@ -58,7 +63,7 @@ def verilog_function(text, pins):
 
 def cone(args):
     library = read_liberty(args.liberty)
-    cells, connections, attaches = read_patch(args.patch)
+    cells, connections, attaches, originals = read_patch(args.patch)
     pins = defaultdict(dict)
     for cell, pin, kind, net in connections:
         pins[cell][pin] = (kind, net)
@@ -133,7 +138,8 @@ def cone(args):
         out.write("endmodule\n")
 
     structure = {
-        "registers": {name: {"master": cells[name], "pins": {pin: list(value) for pin, value in pins[name].items()}}
+        "registers": {name: {"master": cells[name], "pins": {pin: list(value) for pin, value in pins[name].items()},
+                             "new_name": originals.get(name, name)}
                       for name in sorted(registers)},
         "inputs": {name: list(key) for key, name in inputs.items()},
         "outputs": {name: net for net, name in outputs.items()},
@@ -684,6 +690,10 @@ def write_edit(args, structure, layout, library, clusters, free, assigned, remap
         for kind, inst, pin, old, new in operations:
             out.write(f"meco_{kind} {{{inst}}} {{{pin}}} {{{old}}} {{{new}}}\n")
 
+    with open(args.registers, "w") as out:
+        for name, spare in sorted(register_spare.items()):
+            out.write(f"{spare} {structure['registers'][name]['new_name']}\n")
+
     used = defaultdict(int)
     for spare, spare_master, *_ in rows:
         used[spare_master] += 1
@@ -702,6 +712,109 @@ def write_edit(args, structure, layout, library, clusters, free, assigned, remap
             out.write(f"{spare:32s} {spare_master:24s} {name:40s} {master:24s} {span:7.1f}\n")
     print(f"spares: {len(rows)} spares used in {len({free[spare] for spare, *_ in rows})} clusters, "
           f"{len(operations)} connections, {len(new_nets)} new nets")
+
+
+# simulate: the result against the new netlist on random values
+
+class RoundModel(Model):
+    """A model whose random values are drawn afresh for each round, apart from those of the derivation."""
+
+    def __init__(self, netlist, library, width, holds, salt):
+        self.salt = salt
+        super().__init__(netlist, library, width, holds)
+
+    def leaf_value(self, key):
+        return super().leaf_value(self.salt + key)
+
+
+def simulate(args):
+    library = read_liberty(args.liberty)
+    holds = {item.split("=")[0]: int(item.split("=")[1]) for item in args.hold}
+    result_netlist = Netlist(args.result)
+    with open(args.registers) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2:
+                continue
+            spare, name = words
+            if spare not in result_netlist.cells or name in result_netlist.cells:
+                raise SystemExit(f"simulate: cannot name {spare} as the new register {name}")
+            result_netlist.cells[name] = result_netlist.cells.pop(spare)
+    new_netlist = Netlist(args.new)
+
+    # Rounds keep the memory of one round's values; each round draws new ones.
+    differ = []
+    compared = 0
+    for round_index in range(args.rounds):
+        salt = f"check {round_index}:"
+        result = RoundModel(result_netlist, library, args.patterns, holds, salt)
+        new = RoundModel(new_netlist, library, args.patterns, holds, salt)
+        result_points = result.points()
+        compared = 0
+        for key, net in sorted(new.points().items()):
+            if key.startswith("pin:") and key.endswith(("/SI", "/SE")):
+                continue
+            if key.startswith("port:") and any(fnmatch.fnmatchcase(key[5:], glob) for glob in args.ignore_port):
+                continue
+            if key not in result_points:
+                differ.append(f"{key} (missing)")
+                continue
+            compared += 1
+            if new.value(net) != result.value(result_points[key]) and key not in differ:
+                differ.append(key)
+        print(f"simulate: round {round_index + 1} of {args.rounds}, {len(differ)} points differ so far")
+    with open(args.report, "w") as out:
+        out.write(f"simulated_patterns {args.patterns * args.rounds}\n")
+        out.write(f"simulated_points {compared}\n")
+        out.write(f"simulated_points_differ {len(differ)}\n")
+        for key in differ:
+            out.write(f"  {key}\n")
+    if differ:
+        raise SystemExit(f"simulate: {len(differ)} of {compared} points differ from the new netlist, "
+                         f"first {differ[0]}")
+    print(f"simulate: {compared} points equal the new netlist on {args.patterns * args.rounds} patterns")
+
+
+# proof-inputs: the netlists of the equivalence proof
+
+def proof_inputs(args):
+    text = open(args.result).read()
+    with open(args.registers) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2:
+                continue
+            spare, name = words
+            pattern = re.compile(rf"^(\s*\S+\s+)\\?{re.escape(spare)}(\s+\()", re.M)
+            text, count = pattern.subn(lambda match: f"{match.group(1)}\\{name} {match.group(2)}", text)
+            if count != 1:
+                raise SystemExit(f"proof-inputs: found {count} instances {spare} in {args.result}")
+    with open(args.candidate, "w") as out:
+        out.write(text)
+
+    # The new netlist's scan outputs become wires, as they are left out of the proof.
+    text = open(args.new).read()
+    header = re.search(rf"^module\s+{re.escape(args.top)}\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        raise SystemExit(f"proof-inputs: {args.new} has no module {args.top}")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    for name in args.remove_output:
+        if name not in ports:
+            raise SystemExit(f"proof-inputs: {name} is not a port of {args.top}")
+    kept = ",\n    ".join(port for port in ports if port not in args.remove_output)
+    body = text[header.end():]
+    for name in args.remove_output:
+        body, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?){re.escape(name)}\s*;", rf"\1wire\2{name};",
+                              body, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"proof-inputs: found {count} declarations of output {name}")
+    with open(args.golden, "w") as out:
+        out.write(text[:header.start()] + f"module {args.top} (\n    {kept});" + body)
+    with open(args.golden + ".boxes", "w") as out:
+        out.write("// no black boxes\n")
+    with open(args.findings, "w") as out:
+        out.write("")
+    print(f"proof-inputs: {args.candidate} with its spare flops named as the new registers, {args.golden}")
 
 
 # types: the gate types among the free spares, for the remap
@@ -747,14 +860,35 @@ def main():
     command.add_argument("--reach-um", type=float, required=True)
     command.add_argument("--name", required=True, help="the ECO's name, which names its new nets")
     command.add_argument("--edit", required=True)
+    command.add_argument("--registers", required=True, help="spare flop and new register, one pair a line")
     command.add_argument("--report", required=True)
+    command = commands.add_parser("simulate", help="the result against the new netlist on random values")
+    command.add_argument("--liberty", action="append", required=True)
+    command.add_argument("--result", required=True)
+    command.add_argument("--new", required=True)
+    command.add_argument("--registers", required=True)
+    command.add_argument("--hold", action="append", default=[])
+    command.add_argument("--ignore-port", action="append", default=[])
+    command.add_argument("--patterns", type=int, default=131072, help="patterns of each round")
+    command.add_argument("--rounds", type=int, default=4)
+    command.add_argument("--report", required=True)
+    command = commands.add_parser("proof-inputs", help="the netlists of the equivalence proof")
+    command.add_argument("--result", required=True)
+    command.add_argument("--registers", required=True)
+    command.add_argument("--new", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--remove-output", action="append", default=[])
+    command.add_argument("--candidate", required=True)
+    command.add_argument("--golden", required=True)
+    command.add_argument("--findings", required=True)
     command = commands.add_parser("types", help="the gate types of the free spares")
     command.add_argument("--liberty", action="append", required=True)
     command.add_argument("--start", required=True)
     command.add_argument("--prefix", default="spare_")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"cone": cone, "assign": assign, "types": types}[args.command](args)
+    {"cone": cone, "assign": assign, "simulate": simulate, "proof-inputs": proof_inputs,
+     "types": types}[args.command](args)
 
 
 if __name__ == "__main__":

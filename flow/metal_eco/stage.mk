@@ -19,6 +19,11 @@ MECO_IGNORE ?= scan_out*
 MECO_SPARE_PREFIX ?= spare_
 MECO_RELEASE_LIMIT ?= 0
 
+# Random patterns of the derivation. At the functional stage's 4,096 a
+# development change paired five points with start nets that differ on rare
+# inputs, and at 65,536 one, which the simulation of the result showed.
+MECO_PATTERNS ?= 262144
+
 # Clusters stand 20 to 30 um apart, so 60 um takes in the clusters around a
 # patch and the next ring of them.
 MECO_REACH_UM ?= 60
@@ -29,6 +34,7 @@ MECO_MAP_DIR = $(MECO_DIR)/map
 MECO_EDIT_DIR = $(MECO_DIR)/edit
 MECO_ROUTE_DIR = $(MECO_DIR)/route
 MECO_FINAL_DIR = $(MECO_DIR)/final
+MECO_EQUIV_DIR = $(MECO_DIR)/equiv
 MECO_FINAL_VIEWS = $(addprefix $(MECO_FINAL_DIR)/$(TOP),.def .v .sdc $(foreach corner,$(CLOCK_CORNERS),_$(corner).spef))
 MECO_LIBS = $(foreach lib,tt fakeram_256x128 fakeram_256x64,--liberty $(TECH)/lib/$(lib).lib)
 MECO_SPARES = $(PYTHON) flow/metal_eco/spares.py
@@ -48,18 +54,18 @@ meco-derive: $(MECO_DERIVE_DIR)/patch.tcl
 meco-map: $(MECO_MAP_DIR)/edit.tcl
 meco-edit: $(MECO_EDIT_DIR)/patched.def
 meco-route: $(MECO_ROUTE_DIR)/spliced.def
-meco-final: $(MECO_FINAL_VIEWS) $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_DIR)/meco.txt
+meco-final: $(MECO_FINAL_VIEWS) $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_EQUIV_DIR)/final.pass $(MECO_DIR)/meco.txt
 
 # Patch: the changed points and the new logic behind them, new registers
 # included, with constants left to the clusters' tie cells
 $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
-  $(call sources,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py) $(TECH)/.done
+  $(call stamp,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py,$(MECO_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE)) $(TECH)/.done
 	rm -f $(MECO_DIR)/times.txt
 	mkdir -p $(MECO_DERIVE_DIR)
 	$(call meco_timed,derive,$(PYTHON) flow/functional_eco/derive_patch.py $(MECO_LIBS) \
 	  --start $(MECO_START).v --def $(MECO_START).def --new $(MECO_NEW) \
 	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
-	  --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
+	  --patterns $(MECO_PATTERNS) --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
 	mv $@.new $@
 
 # The patch's gates mapped again onto the types that the free spares offer
@@ -84,12 +90,14 @@ MECO_ASSIGN = $(MECO_SPARES) assign $(MECO_LIBS) --structure $(MECO_MAP_DIR)/pat
   --tie-high "$(TECH_TIE_HIGH)" --name $(MECO_NAME)
 
 $(MECO_MAP_DIR)/edit.tcl: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
-	$(call meco_timed,assign,$(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --edit $@.new --report $(MECO_MAP_DIR)/spares.txt)
+	$(call meco_timed,assign,$(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --edit $@.new \
+	  --registers $(MECO_MAP_DIR)/registers.txt --report $(MECO_MAP_DIR)/spares.txt)
 	mv $@.new $@
 
 # The same patch with a reach that no cluster meets must stop.
 meco-check-reach: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
-	if $(MECO_ASSIGN) --reach-um 1 --edit $(MECO_MAP_DIR)/reach_test.tcl --report $(MECO_MAP_DIR)/reach_test.txt \
+	if $(MECO_ASSIGN) --reach-um 1 --edit $(MECO_MAP_DIR)/reach_test.tcl --registers $(MECO_MAP_DIR)/reach_test.registers \
+	  --report $(MECO_MAP_DIR)/reach_test.txt \
 	  > $(MECO_MAP_DIR)/reach_test.log 2>&1; then \
 	  echo "meco-check-reach: a reach of 1 um was met, so the reach test proves nothing"; exit 1; fi
 	grep -q 'spares: the patch needs .* within 1 um' $(MECO_MAP_DIR)/reach_test.log \
@@ -139,6 +147,38 @@ $(MECO_FINAL_DIR)/check.txt: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_START).def flow
 	  --touched $(MECO_ROUTE_DIR)/rerouted.txt --lef $(TECH)/lef/tech.lef --report $@.new)
 	mv $@.new $@
 
+# The result's netlist against the new one on random values, with each used
+# spare flop named as the register that it stands for. The derivation pairs
+# nets on fewer patterns, so this catches a pairing that differs on rare inputs.
+MECO_CHECK_PATTERNS ?= 131072
+MECO_CHECK_ROUNDS ?= 4
+
+$(MECO_FINAL_DIR)/simulate.txt: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_NEW) flow/metal_eco/spares.py
+	$(call meco_timed,simulate,$(MECO_SPARES) simulate $(MECO_LIBS) --result $< --new $(MECO_NEW) \
+	  --registers $(MECO_MAP_DIR)/registers.txt $(addprefix --hold ,$(MECO_HOLD)) \
+	  $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --patterns $(MECO_CHECK_PATTERNS) --rounds $(MECO_CHECK_ROUNDS) --report $@.new)
+	mv $@.new $@
+
+# Proof of the result's netlist against the new one, with each used spare flop
+# named as the register that it stands for. The new netlist must itself be
+# proved against the changed RTL, which the block's own rules do.
+.PHONY: meco-equiv
+
+meco-equiv: $(MECO_EQUIV_DIR)/final.pass
+
+$(MECO_EQUIV_DIR)/final.pass: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_NEW) $(MECO_MAP_DIR)/registers.txt \
+  flow/metal_eco/spares.py tools/equiv.py
+	rm -rf $(MECO_EQUIV_DIR)
+	mkdir -p $(MECO_EQUIV_DIR)/inputs
+	$(MECO_SPARES) proof-inputs --result $< --registers $(MECO_MAP_DIR)/registers.txt --new $(MECO_NEW) --top $(TOP) \
+	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) --candidate $(MECO_EQUIV_DIR)/inputs/result.v \
+	  --golden $(MECO_EQUIV_DIR)/inputs/new.v --findings $(MECO_EQUIV_DIR)/inputs/new.findings
+	$(call meco_timed,equiv,$(EQUIV_JOB) --work $(MECO_EQUIV_DIR)/final --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
+	  --golden $(MECO_EQUIV_DIR)/inputs/new.v --findings $(MECO_EQUIV_DIR)/inputs/new.findings \
+	  --netlist $(MECO_EQUIV_DIR)/inputs/result.v --constant scan_en=0 \
+	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) $(PHYSICAL_CELLS))
+	touch $@
+
 # A bad result must fail that check: one wire of an untouched net moved by one track.
 meco-check-start: $(MECO_FINAL_DIR)/check.txt
 	$(MECO_NETS) shift --def $(MECO_FINAL_DIR)/$(TOP).def --touched $(MECO_ROUTE_DIR)/rerouted.txt \
@@ -156,13 +196,16 @@ $(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def $(call sources,merge_
 	tail -1 $(MECO_FINAL_DIR)/gds.log
 
 # The stage's report: figures first, then the tables of the steps
-$(MECO_DIR)/meco.txt: $(MECO_FINAL_DIR)/check.txt $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_MAP_DIR)/edit.tcl
+$(MECO_DIR)/meco.txt: $(MECO_FINAL_DIR)/check.txt $(MECO_FINAL_DIR)/simulate.txt $(MECO_FINAL_DIR)/$(TOP).gds \
+  $(MECO_EQUIV_DIR)/final.pass $(MECO_MAP_DIR)/edit.tcl
 	{ echo "eco $(MECO_NAME)"; echo "start $(MECO_START)"; echo "new_netlist $(MECO_NEW)"; \
 	  grep -E '^(points (compared|changed|attached)|cells added|new registers) ' $(MECO_DERIVE_DIR)/patch.txt \
 	    | sed -E 's/^(points|cells|new) ([a-z]+) +/patch_\1_\2 /'; \
 	  echo "remap_cells $$(grep -c '_ASAP7_75t_' $(MECO_MAP_DIR)/patch_remap.v)"; \
 	  sed -n '/^$$/q;p' $(MECO_MAP_DIR)/spares.txt; \
 	  sed -n '/^$$/q;p' $(MECO_FINAL_DIR)/check.txt; \
+	  grep '^simulated' $(MECO_FINAL_DIR)/simulate.txt; \
+	  echo "equivalence_with_new_netlist proved"; \
 	  grep -E '^(setup|hold)_wns_ps (ss|ff) |^(drc_markers|wiring_faults|design_routed|electrical_violations) ' \
 	    $(MECO_FINAL_DIR)/final.txt; \
 	  echo "nets_released $$(wc -l < $(MECO_ROUTE_DIR)/released.txt)"; \
@@ -173,3 +216,22 @@ $(MECO_DIR)/meco.txt: $(MECO_FINAL_DIR)/check.txt $(MECO_FINAL_DIR)/$(TOP).gds $
 	sed -n '/^$$/q;p' $@
 
 endif
+
+# A development change of the tracker, on which the stage was first run:
+# make meco-development-netlist, then make meco-final with
+# MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v
+MECO_DEVELOPMENT = $(BUILD)/meco_development
+
+.PHONY: meco-development-netlist
+
+meco-development-netlist: $(MECO_DEVELOPMENT)/synth/$(TOP).v
+
+$(MECO_DEVELOPMENT)/synth/$(TOP).v: flow/metal_eco/development_change.patch $(RTL_FILES) $(SYNTH_SCRIPT) \
+  $(SDC_FILES) $(SYNTH_RC) $(TECH)/.done
+	rm -rf $(MECO_DEVELOPMENT)
+	mkdir -p $(MECO_DEVELOPMENT)/synth
+	cp -r rtl $(MECO_DEVELOPMENT)/
+	cd $(MECO_DEVELOPMENT) && patch -p1 -F0 < $(CURDIR)/flow/metal_eco/development_change.patch
+	printf '%s\n' $(addprefix $(MECO_DEVELOPMENT)/,$(RTL_FILES)) > $(MECO_DEVELOPMENT)/rtl.f
+	$(call SYNTH_RUN,$(MECO_DEVELOPMENT)/rtl.f,$(MECO_DEVELOPMENT)/synth) > $(MECO_DEVELOPMENT)/synth.log 2>&1 \
+	  || { tail -20 $(MECO_DEVELOPMENT)/synth.log; exit 1; }

@@ -112,7 +112,7 @@ Release 1.0 is the first release: the RTL with egress pipes that write only thei
 | [doc/specification.rst](doc/specification.rst) | The design: number format, units, pipelines, memories, clocks and speed grades, resets, floorplan, power grid, flow results, sign-off levels |
 | [doc/interface.rst](doc/interface.rst) | Ports, packets, error codes, ordering, resets and results, as the testbench checks them |
 | [doc/integration.rst](doc/integration.rst) | Pins, clocks at both grades, resets, port budgets, scan and the shift protocol, bump grid, SRAM power figures, hand-off views and their checks, and the figures of the release layout |
-| [doc/flow.rst](doc/flow.rst) | The flow for the next block: stages, what each target rebuilds, the technology set-up, the functional ECO stage, and what a block sets against what it inherits |
+| [doc/flow.rst](doc/flow.rst) | The flow for the next block: stages, what each target rebuilds, the technology set-up, the functional and metal-only ECO stages, and what a block sets against what it inherits |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
 | [doc/eco1_plan.rst](doc/eco1_plan.rst) | ECO 1 as release 1.3 took it: the rule, where the gate sits and why, the patches, tests, layout stages and sign-off configuration |
 | [doc/verification.rst](doc/verification.rst) | The testbench, its runs, each interface bound with the run that reaches it, the contribution limit run and the gate's mutants |
@@ -128,7 +128,7 @@ Release 1.0 is the first release: the RTL with egress pipes that write only thei
 | `model/` | Reference model in Python integers, and the generator of the directed vectors in `tests/cases/` |
 | `tests/` | The model's tests, the directed vectors and the mutants of the egress gate |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface, in ps and fF; the core period comes from `CORE_PERIOD_PS` |
-| `flow/` | Technology set-up, floorplan, power grid, pins (with release 1.2's pin table), scan, placement, clock tree, routing, ECO, finishing, views, path classes and the functional ECO stage |
+| `flow/` | Technology set-up, floorplan, power grid, pins (with release 1.2's pin table), scan, placement, clock tree, routing, ECO, finishing, views, path classes, and the functional and metal-only ECO stages |
 | `signoff/` | Sign-off configurations of both levels with the locked limits, the project's own checks and the pending list |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 
