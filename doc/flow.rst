@@ -165,7 +165,7 @@ Check
 Simulation and equivalence
     The final netlist is simulated against the new netlist on 524,288 fresh random patterns, in four rounds to bound memory, with each used spare flop named as the register that it stands for, and every output and register input must agree. eqcheck then proves the two netlists equal with ``scan_en`` held at 0 and the scan outputs left out. The new netlist must itself be proved equal to the changed RTL by the block's own rules.
 
-A block sets ``MECO_NEW`` to the netlist synthesized from the changed RTL with the release's script, and runs ``make meco-final``. The other settings have defaults.
+A block sets ``MECO_NEW`` to the netlist synthesized from the changed RTL with the release's script, and runs ``make meco-final``. The other settings have defaults. Note that at the default ``MECO_START`` make first rebuilds the layout if any stage before the final one is out of date. A copy of the signed-off files in a folder of their own is taken as it stands.
 
 =========================  ======================  =================================================
 Variable                   Default                 Meaning
@@ -188,7 +188,7 @@ Variable                   Default                 Meaning
 
 ``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
 
-So far the stage has run on a development change only (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes). One new register loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and the order's late flag is cleared when it is set. The figures below come from ``make meco-final meco-check-reach meco-check-start`` with ``MECO_NAME=meco21`` and that netlist on the release 2.1 layout whose final DEF has sha256 230ea9f583fe, in 4 minutes 33 seconds on four threads.
+So far the stage has run on a development change only (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes). One new register loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and the order's late flag is cleared when it is set. The figures below come from ``make meco-final meco-check-reach meco-check-start`` with ``MECO_NAME=meco21`` and that netlist on the release 2.1 layout whose final DEF has sha256 230ea9f583fe, in 3 minutes 57 seconds on four threads.
 
 ==========================================  ============================================
 Figure                                      Value
@@ -206,8 +206,8 @@ Core setup slack at SS, start and result    +36.1 ps (the start's finish figures
                                             -5.7 ps
 Hold slack at FF (core, host)               +8.5 ps and +7.2 ps, as in the start
 Slew, load and fanout violations            3, against none in the start
-Longest steps                               simulation 90 s, GDS merge 54 s,
-                                            derivation 54 s
+Longest steps                               simulation 74 s, derivation 55 s,
+                                            GDS merge 45 s
 ==========================================  ============================================
 
 The patch's long wires from x1 spares cost 42 ps of core setup at SS, which the stage reports and does not repair. The RTL change is one compare and one gate, but the new synthesis folded the enables of the eight ``late_q`` registers into their D logic, and the derivation copied that logic whole.

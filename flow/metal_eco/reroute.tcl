@@ -23,7 +23,7 @@ close $list
 # every net outside the ECO becomes special here, with its wire copied shape by
 # shape into special wiring, which the router treats as fixed metal. Only the
 # touched nets' wiring leaves this session.
-set itr [odb::dbWireShapeItr]
+set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held 0
 set held_shapes 0
@@ -42,8 +42,8 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr next $shape]} {
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
       if {[$shape isVia]} {
         lassign [$shape getViaXY] x y
         if {[$shape getTechVia] ne "NULL"} {

@@ -4,7 +4,6 @@
 import argparse
 import fnmatch
 import json
-import math
 import os
 import re
 import sys
@@ -121,7 +120,7 @@ def cone(args):
         reads.append((kind, net))
     for name in sorted(registers):
         for pin, (kind, net) in sorted(pins[name].items()):
-            if library[cells[name]]["pins"][pin]["direction"] == "input" and not library[cells[name]]["pins"][pin].get("clock"):
+            if library[cells[name]]["pins"][pin]["direction"] == "input" and pin != "CLK":
                 reads.append((kind, net))
     for kind, net in reads:
         if kind == "new" and net in wires and net not in outputs:

@@ -1,14 +1,7 @@
-# Metal-only ECO: a changed RTL taken onto the spare cells of a routed, signed-off database
+# Metal-only ECO: a changed RTL taken onto the spare cells of a routed, signed-off layout
 #
-# A block that takes one sets MECO_NEW to the netlist synthesized from the changed RTL with
-# the release's script, and runs make meco-final. The other settings:
-#   MECO_NAME      the ECO's name, which names its build folder and its new nets (meco)
-#   MECO_START     the signed-off layout, without suffix ($(BUILD)/final/$(TOP))
-#   MECO_HOLD      inputs held in both netlists (scan_en=0), MECO_IGNORE outputs left out
-#   MECO_REACH_UM  how far a spare may lie from the mean of the pins that it joins
-#   MECO_RELEASE_LIMIT  held nets that may give way to a shut-in pin (0)
-# The head of this project does not set MECO_NEW, so neither make signoff nor CI runs
-# these rules.
+# The rules exist only when MECO_NEW names the netlist of the changed RTL. The head
+# sets none, so neither make signoff nor CI runs them.
 
 ifneq ($(strip $(MECO_NEW)),)
 
