@@ -266,7 +266,14 @@ class Model:
         return cell["state"] or all(info["function"] is None for info in cell["pins"].values()
                                     if info["direction"] == "output")
 
-    def leaf_value(self, key):
+    # With weighted patterns, each eighth of the patterns draws its leaves with
+    # its own chance of a 1 (1/2, 1/8, 7/8, 1/64, 63/64, 1/4, 3/4, 1/2), so
+    # that a wide compare (a 32-bit field equal to 0, say) is true in some
+    # patterns and its logic shows as changed.
+    weighted = False
+    WEIGHTS = [(1, "and"), (3, "and"), (3, "or"), (6, "and"), (6, "or"), (2, "and"), (2, "or"), (1, "and")]
+
+    def random_word(self, key):
         digest = hashlib.blake2b(key.encode(), digest_size=64).digest()
         stream = b""
         counter = 0
@@ -274,6 +281,20 @@ class Model:
             stream += hashlib.blake2b(digest + counter.to_bytes(4, "little"), digest_size=64).digest()
             counter += 1
         return int.from_bytes(stream, "little") & self.mask
+
+    def leaf_value(self, key):
+        if not self.weighted:
+            return self.random_word(key)
+        words = [self.random_word(f"{key}#{index}") for index in range(6)]
+        segment = self.width // len(self.WEIGHTS)
+        value = 0
+        for index, (count, kind) in enumerate(self.WEIGHTS):
+            combined = words[0]
+            for word in words[1:count]:
+                combined = combined & word if kind == "and" else combined | word
+            high = self.mask if index == len(self.WEIGHTS) - 1 else (1 << (segment * (index + 1))) - 1
+            value |= combined & high & ~((1 << (segment * index)) - 1)
+        return value & self.mask
 
     def value(self, net):
         if net in self.values:
@@ -376,7 +397,10 @@ def main():
                         help="write constant inputs as 0 or 1, not as start nets of that value")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--weighted", action="store_true",
+                        help="draw each eighth of the patterns with its own chance of a 1")
     args = parser.parse_args()
+    Model.weighted = args.weighted
 
     holds = {}
     for item in args.hold:
