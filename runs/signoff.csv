@@ -1,29 +1,29 @@
 name,figure,value
 cyanite_rre,bench_beat_cycles,3.993
-cyanite_rre,cell_area_um2,9926.94
+cyanite_rre,cell_area_um2,10203.2
 cyanite_rre,core_area_um2,35981.1
 cyanite_rre,die_area_um2,37645.8
 cyanite_rre,excepted_endpoints,8
 cyanite_rre,exceptions,4
-cyanite_rre,hold_slack_ns,0.005773
+cyanite_rre,hold_slack_ns,0.01063
 cyanite_rre,max_delays_ns,0.8
 cyanite_rre,period_ns,1
-cyanite_rre,power_mw,74.8408
-cyanite_rre,setup_slack_ns,0.086953
+cyanite_rre,power_mw,75.2277
+cyanite_rre,setup_slack_ns,0.104605
 cyanite_rre,synth_cells,47074
-cyanite_rre,timed_endpoints,65348
-cyanite_rre,wire_length_um,603575
+cyanite_rre,timed_endpoints,65632
+cyanite_rre,wire_length_um,606216
 cyanite_rre_1g1,bench_beat_cycles,3.993
-cyanite_rre_1g1,cell_area_um2,9926.94
+cyanite_rre_1g1,cell_area_um2,10203.2
 cyanite_rre_1g1,core_area_um2,35981.1
 cyanite_rre_1g1,die_area_um2,37645.8
 cyanite_rre_1g1,excepted_endpoints,8
 cyanite_rre_1g1,exceptions,4
-cyanite_rre_1g1,hold_slack_ns,0.005773
+cyanite_rre_1g1,hold_slack_ns,0.01063
 cyanite_rre_1g1,max_delays_ns,0.8
 cyanite_rre_1g1,period_ns,0.909
-cyanite_rre_1g1,power_mw,78.8681
-cyanite_rre_1g1,setup_slack_ns,0.041364
+cyanite_rre_1g1,power_mw,79.2913
+cyanite_rre_1g1,setup_slack_ns,0.041941
 cyanite_rre_1g1,synth_cells,47074
-cyanite_rre_1g1,timed_endpoints,65348
-cyanite_rre_1g1,wire_length_um,603575
+cyanite_rre_1g1,timed_endpoints,65632
+cyanite_rre_1g1,wire_length_um,606216
