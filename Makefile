@@ -267,3 +267,40 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 	  || { tail -20 $(VIEWS_FROM)/floorplan_picture.log; exit 1; }
 	$(PYTHON) flow/draw_floorplan.py --table $(VIEWS_FROM)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
 	  --out doc/layout.png
+
+# Metal-only ECO trial: the trial's patch (eco/metal_trial.mk) taken onto the spares of the
+# release layout by the metal-only ECO stage, and signed off at both grades. The stage must
+# start from the signed-off release layout, so the rule stops when the final DEF that make
+# rebuilt is not the release's.
+METAL_TRIAL_START_SHA256 = 169da712cb75572b3a095e3d0294cdc1b79400b14d07efd82d95886b15d23ace
+METAL_TRIAL_LEVELS = cyanite_rre_metal_trial cyanite_rre_metal_trial_1g1
+LEVEL_CONFIG_cyanite_rre_metal_trial = signoff/cyanite_rre_metal_trial.toml
+LEVEL_CONFIG_cyanite_rre_metal_trial_1g1 = signoff/cyanite_rre_metal_trial_1g1.toml
+
+.PHONY: metal-trial-start metal-trial-layout metal-trial-signoff
+
+metal-trial-start: $(FINAL_DIR)/$(TOP).def
+	@found=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$found" != "$(METAL_TRIAL_START_SHA256)" ]; then \
+	  echo "metal-trial: $< has sha256 $$found, not the release layout's $(METAL_TRIAL_START_SHA256)"; exit 1; fi; \
+	echo "metal-trial: the start is the release layout (sha256 $(METAL_TRIAL_START_SHA256))"
+
+metal-trial-layout: metal-trial-start $(METAL_TRIAL_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory meco-final MECO_NEW=$(METAL_TRIAL_SYNTH_NETLIST) MECO_NAME=metal_trial
+
+$(METAL_TRIAL_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py
+	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(METAL_TRIAL_SRC) --out $@
+
+$(METAL_TRIAL_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py
+	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
+	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(METAL_TRIAL_SRC) --out $@
+
+# Each level's sign-off runs alone, and the second runs even when the first fails.
+metal-trial-signoff: metal-trial-layout metal-trial-sources $(METAL_TRIAL_DIR)/design_1g0.json $(METAL_TRIAL_DIR)/design_1g1.json
+	failed=""; \
+	for level in $(METAL_TRIAL_LEVELS); do \
+	  echo "== $$level"; \
+	  $(SIGNOFF) run $(LEVEL_CONFIG_$$level) -j 8 --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	echo "metal-trial-signoff: levels failed:$${failed:- none}"; \
+	test -z "$$failed"

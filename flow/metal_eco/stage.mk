@@ -58,7 +58,7 @@ $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
 	$(call meco_timed,derive,$(PYTHON) flow/functional_eco/derive_patch.py $(MECO_LIBS) \
 	  --start $(MECO_START).v --def $(MECO_START).def --new $(MECO_NEW) \
 	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
-	  --patterns $(MECO_PATTERNS) --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
+	  --patterns $(MECO_PATTERNS) --weighted --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
 	mv $@.new $@
 
 # The patch's gates mapped again onto the types that the free spares offer
