@@ -286,7 +286,8 @@ metal-trial-start: $(FINAL_DIR)/$(TOP).def
 	echo "metal-trial: the start is the release layout (sha256 $(METAL_TRIAL_START_SHA256))"
 
 metal-trial-layout: metal-trial-start $(METAL_TRIAL_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory meco-final MECO_NEW=$(METAL_TRIAL_SYNTH_NETLIST) MECO_NAME=metal_trial
+	$(MAKE) --no-print-directory meco-final MECO_NEW=$(METAL_TRIAL_SYNTH_NETLIST) MECO_NAME=metal_trial \
+	  MECO_SCENARIOS=eco/metal_trial_scenarios.txt
 
 $(METAL_TRIAL_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py
 	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(METAL_TRIAL_SRC) --out $@

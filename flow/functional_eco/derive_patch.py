@@ -282,7 +282,39 @@ class Model:
             counter += 1
         return int.from_bytes(stream, "little") & self.mask
 
+    # Scenarios: shares of the patterns in which named registers hold given
+    # values, for changes whose logic random values seldom reach (a CONFIG
+    # that passes every check, say). Each is (first, last, rules), where a
+    # rule is (pattern of the register's name, index range or None, value).
+    scenarios = []
+
+    def scenario_value(self, key, value):
+        if not self.scenarios or not key.startswith("state:"):
+            return value
+        name, pin = key[6:].rsplit("/", 1)
+        name = name.lstrip("\\").strip().split("$")[0]
+        match = re.match(r"(.*)\[(\d+)\]$", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        for first, last, rules in self.scenarios:
+            bit = None
+            for pattern, span, rule_value in rules:
+                if span is None:
+                    if pattern.fullmatch(name):
+                        bit = rule_value
+                elif index is not None and pattern.fullmatch(base) and span[1] <= index <= span[0]:
+                    bit = (rule_value >> (index - span[1])) & 1
+            if bit is None:
+                continue
+            if pin.startswith("QN"):
+                bit ^= 1
+            share = ((1 << (last - first)) - 1) << first
+            value = (value | share) if bit else (value & ~share)
+        return value & self.mask
+
     def leaf_value(self, key):
+        return self.scenario_value(key, self.weighted_value(key))
+
+    def weighted_value(self, key):
         if not self.weighted:
             return self.random_word(key)
         words = [self.random_word(f"{key}#{index}") for index in range(6)]
@@ -397,10 +429,13 @@ def main():
                         help="write constant inputs as 0 or 1, not as start nets of that value")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scenarios", help="file of pattern shares in which named registers hold given values")
     parser.add_argument("--weighted", action="store_true",
                         help="draw each eighth of the patterns with its own chance of a 1")
     args = parser.parse_args()
     Model.weighted = args.weighted
+    if args.scenarios:
+        Model.scenarios = read_scenarios(args.scenarios, args.patterns)
 
     holds = {}
     for item in args.hold:
@@ -560,6 +595,39 @@ def main():
     write_tcl(args.tcl, cells, connections, patches, start,
               {f"{args.prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}": name for name in new_registers})
     write_report(args.report, args, compared, changed, cells, connections, patches, start, new_registers)
+
+
+def read_scenarios(path, width):
+    """Lines of 'SHARE NAME=VALUE ...': SHARE a fraction of the patterns (1/64),
+    NAME a register as the RTL names it, with * for any text, or a bus range
+    (u_tracker.h1_header[11:8]=5). Later rules of a line win. The shares are
+    taken from the top of the patterns down."""
+    scenarios = []
+    last = width
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            top, _, bottom = words[0].partition("/")
+            try:
+                share = int(width * int(top) / int(bottom or 1))
+            except ValueError:
+                raise SystemExit(f"derive: {path}:{number}: '{words[0]}' is not a share such as 1/64")
+            rules = []
+            for word in words[1:]:
+                match = re.fullmatch(r"([^=\[]+(?:\[[^\]:]*\][^=\[]*)*?)(?:\[(\d+):(\d+)\])?=(0x[0-9a-fA-F]+|\d+)", word)
+                if not match:
+                    raise SystemExit(f"derive: {path}:{number}: cannot read '{word}'")
+                name, high, low, value = match.groups()
+                pattern = re.compile(".*".join(re.escape(part) for part in name.split("*")))
+                span = (int(high), int(low)) if high is not None else None
+                rules.append((pattern, span, int(value, 0)))
+            if share <= 0 or last - share < 0:
+                raise SystemExit(f"derive: {path}:{number}: the shares take more than every pattern")
+            scenarios.append((last - share, last, rules))
+            last -= share
+    return scenarios
 
 
 def read_locations(path):

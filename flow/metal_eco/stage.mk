@@ -21,6 +21,10 @@ MECO_PATTERNS ?= 262144
 # patch and the next ring of them.
 MECO_REACH_UM ?= 60
 
+# Register values under which the change shows, for logic that random values
+# seldom reach (derive_patch.py --scenarios); none by default.
+MECO_SCENARIOS ?=
+
 MECO_DIR = $(BUILD)/$(MECO_NAME)
 MECO_DERIVE_DIR = $(MECO_DIR)/derive
 MECO_MAP_DIR = $(MECO_DIR)/map
@@ -52,13 +56,13 @@ meco-final: $(MECO_FINAL_VIEWS) $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_EQUIV_DIR)/f
 # Patch: the changed points and the new logic behind them, new registers
 # included, with constants left to the clusters' tie cells
 $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
-  $(call stamp,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py,$(MECO_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE)) $(TECH)/.done
+  $(call stamp,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py $(MECO_SCENARIOS),$(MECO_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE) $(MECO_SCENARIOS)) $(TECH)/.done
 	rm -f $(MECO_DIR)/times.txt
 	mkdir -p $(MECO_DERIVE_DIR)
 	$(call meco_timed,derive,$(PYTHON) flow/functional_eco/derive_patch.py $(MECO_LIBS) \
 	  --start $(MECO_START).v --def $(MECO_START).def --new $(MECO_NEW) \
 	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
-	  --patterns $(MECO_PATTERNS) --weighted --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
+	  --patterns $(MECO_PATTERNS) --weighted $(if $(MECO_SCENARIOS),--scenarios $(MECO_SCENARIOS)) --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
 	mv $@.new $@
 
 # The patch's gates mapped again onto the types that the free spares offer
