@@ -291,17 +291,17 @@ Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to th
      - High
      - The derivation copies a new register on request and the metal-only stage maps it onto a spare flop, which keeps its own clock leaf and scan connections.
      - The trial change, whose rule adds one register.
-     - See run record Metal-only ECO trial.
+     - Fixed for the derivation: the trial's new register was mapped onto a spare flop. The trial itself was not signed off (run record Metal-only ECO trial).
    * - **H2.** The derivation compares the netlists on random values, so a compare of a wide field (a 32-bit tag equal to 0, one pattern in 2^32) is never true, and its logic is matched with a start net that is constant on every pattern.
      - High
      - The metal-only stage derives on weighted patterns, each eighth drawn with its own chance of a 1, and proves its result equal to the new netlist before it writes the layout.
-     - The trial change, and the equivalence check of sign-off at the trial's level.
-     - See run record Metal-only ECO trial.
+     - The trial change, and the stage's equivalence proof.
+     - Open. The proof caught the incomplete patch of random patterns (trial-1). Scenarios of register values (``--scenarios``) found 92 changed points, but the copied patch was too large to use (trial-2).
    * - **H3.** A one-register development change mapped onto spares missed setup at 909 ps (-12.3 ps), through an AO22 and a NOR2 spare 60 um apart, with no cell to repair it.
      - High
      - The stage times its result and reports it at both grades. A change that misses stays listed with its cause, since the spares are not resized.
      - The trial's sign-off at 1.0 and 1.1 GHz.
-     - See run record Metal-only ECO trial.
+     - Open. The trial read -398 and -1,016 ps in the flow's timing and was not signed off, since the derivation copies whole resynthesized cones.
    * - **H4.** Every core spare flop sat in scan chain 7, which grew to 4,650 um, and 12 spare QN nets carried over 30 um of scan wire that a used spare would drive as a functional load.
      - Medium
      - Each spare flop joins the scan group of its nearest flop, and the floorplan check leaves spares out of the gate runs.
@@ -310,8 +310,8 @@ Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to th
    * - **H5.** The trial's frozen check compares with whatever make rebuilds as the release layout, not with the signed-off DEF, and it sees a held wire cut out of its net only as the figure ``nets_rerouted``.
      - Medium
      - The trial's make rule checks the start DEF's sha256 against the release's. The stage compares every untouched net's wiring and every special net with the start DEF and stops on any difference.
-     - The trial's make rule on a changed start DEF, and the stage's own check on a cut wire.
-     - See run record Metal-only ECO trial.
+     - The stage's own check on a cut wire, and the trial's make rule on a changed start DEF.
+     - Both were seen to fail on a bad input (the trial's rule with another pinned hash).
    * - **H6.** The spare flops hang on the core clock's ungated root all over the core, and the tree grew: core insertion at SS from 306.4 to 360.0 ps and skew from 33.5 to 46.8 ps, with more hold buffers on register paths.
      - Medium
      - Taken as the cost of flops that need no new tree. Hanging each spare on the input net of its nearest clock gate after the tree was not run.

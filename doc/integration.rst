@@ -92,9 +92,10 @@ The block has full scan in both domains, with 16 core chains and 2 host chains. 
 Domain          Chains  Stitching
 ==============  ======  ==================================================================
 ``clk_core``    16      The flops are grouped by clock gate, and the groups are dealt from
-                        north to south into 16 chains of equal flop count (918 or 919).
+                        north to south into 16 chains of equal flop count (926 or 927 from release 2.1,
+                        spare flops included).
                         Inside a group the order is a short path through the flops.
-``clk_host``    2       The same, with two chains of 272 flops.
+``clk_host``    2       The same, with two chains of 276 flops (272 before release 2.1).
 ==============  ======  ==================================================================
 
 ======  ==================  =====================  ======================================
@@ -271,6 +272,18 @@ Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the li
                                                13.7 mV (1.96%) at (25, 40) um at 1.1 GHz. At 1.0 GHz 2.06%
                                                and 1.87% (own runs)
 =============================================  ===============================================================
+
+Release 2.1 for chip integration
+--------------------------------
+
+Release 2.1 is the release 2.0 RTL implemented again with spare cells in the base layers (Cyanite-RRE specification, Spare cells). The figures below come from its release run, ``make signoff`` in a clean checkout of commit d0084c7 (final DEF sha256 169da712cb75), and ``make views views-check`` on that database, as recorded in the run record Release 2.1. The table above holds release 2.0's view figures, which were not transcribed again for release 2.1, whose views check passed with every arc within its 2 ps tolerance.
+
+* Pins and abstract. The pins, the supply straps and the bump feed points are release 1.2's, and the LEF is the same file (sha256 ff1e3147cd2c).
+* Spare cells. 1,719 cells named ``spare_*`` stand in 67 core and 4 host clusters, with their inputs on tie cells and their gate outputs open. A later metal-only ECO changes only metal and vias, so the chip's base layers stay valid.
+* Scan. Each domain gains its spare flops in its chains: core chains of 926 or 927 flops (927 in chains 1, 3, 5, 7, 8, 10, 12, 14 and 15), host chains of 276, 15,377 scan flops in all. The inversion of a chain follows from its length as before, so test patterns must be generated again.
+* Clock. The spare flops hang on each domain's ungated tree, which raised the core insertion at SS from 306 to 362 ps (sign-off's mean latency) and the skew from 33.5 to 46.8 ps.
+* Timing. Setup at SS is +104.6 ps at 1.0 GHz (the host bus input ``hbus_in_side[0]`` into the host pipe's clock gate) and +41.9 ps at 1.1 GHz (``in_valid`` into ingress's skid gate). Hold at FF is +10.6 ps at worst, on every port too, and the flow's routed ECO now times hold on the extraction that sign-off makes, so its 8 ps margin holds in sign-off's timing.
+* Power and drop. Block power on the workload is 75.23 mW at 1.0 GHz and 79.29 mW at 1.1 GHz (sign-off), and the static drop 1.42% and 1.48% at the nominal grid, with 2.16% on VDD at the worst offset at 1.1 GHz (own run).
 
 Release 2.0 for chip integration
 --------------------------------

@@ -50,6 +50,11 @@ host-1      0fc73e5+  route            +30.7   0      +7.8    0         \-     \
 host-2      2bbb246   final (GDS)      +32.2   0      +8.6    0         0      9,927   Host bus drivers
 host-3      3eb71b2   final (GDS)      +36.3   0      +8.6    0         0      9,927   Host bus drivers
 v2.0        e4dde0e   final (GDS)      +36.3   0      +8.6    0         0      9,927   Release 2.0
+rel21       f9da533   final (GDS)      +36.1   0      +7.2    0         0      10,175  Spare cells
+rel21b      10cc40f   final (GDS)      +37.0   0      +8.9    0         0      10,203  Spare cells
+v2.1        d0084c7   final (GDS)      +37.0   0      +8.9    0         0      10,203  Release 2.1
+trial-1     d0084c7   metal ECO        -398.0  \-     \-      \-        \-     10,203  Metal-only ECO trial
+trial-2     edad913   metal ECO route  -1,016  \-     \-      \-        \-     10,203  Metal-only ECO trial
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -100,4 +105,8 @@ Notes on the rows:
 * host-2 judges the drivers of the host bus's port paths by R * C_wire <= 18 ps whatever their slack, at the clock tree and global routing (setup +32.7 ps routed), with 707 buffers beside drivers. Its layer RC path half read -13.3 to +5.2 ps at 1.0 GHz and -13.3 to +5.1 ps at 1.1 GHz, none beyond 15 ps. The sign-off command gave SIGNOFF PASS at both levels, with +87.0 ps setup at 1.0 GHz and +38.2 ps at 1.1 GHz, both below the candidate's, and +5.8 ps hold. It was not taken.
 * host-3 is host-2 with the repair on extracted wires aiming at 36 ps of setup (+36.5 ps routed, final DEF sha256 53f4db88bf28). Its layer RC check read as host-2's, and the sign-off command's slack check at 1.1 GHz read +41.4 ps. Release 2.0 takes its flow.
 * v2.0 is ``make signoff`` from a clean checkout of e4dde0e, host-3's flow, in 67 minutes. Its final DEF is host-3's (sha256 53f4db88bf28). The sign-off command gave SIGNOFF PASS at both levels, +87.0 ps setup at 1.0 GHz and +41.4 ps at 1.1 GHz, +5.8 ps hold at FF, and every own check passed at both levels; ``make views views-check`` passed on its database.
+* rel21 is the first layout with spare cells (1,719 in 71 clusters). Its sign-off at 1.1 GHz passed every check but ``record`` (+40.8 ps setup, +8.3 ps hold), since the cell area had grown 2.5%. The floorplan check found the spares' supply pins unconnected at placement, and every core spare flop was in scan chain 7. It was not taken.
+* rel21b connects the spares' supplies when they are placed and stitches each spare flop into the scan group of its nearest flop (final DEF sha256 169da712cb75). Its sign-off with ``--record`` passed at both levels, +104.6 ps setup at 1.0 GHz, +41.9 ps at 1.1 GHz and +10.6 ps hold. Release 2.1 takes its flow.
+* v2.1 is ``make signoff`` from a clean checkout of d0084c7, rel21b's flow, in 67 minutes. Its final DEF is rel21b's. The sign-off command gave SIGNOFF PASS at both levels with the record compared, every own check passed at both, and ``make views views-check`` passed on its database.
+* trial-1 and trial-2 take the trial change onto the spares of the release layout with the metal-only ECO stage (slack at SS at 909 ps in the flow's timing of the result, area the start's). trial-1 derived an incomplete patch on random patterns and failed its equivalence proof. trial-2 derived on scenarios, took 344 spares and stopped at its finishing step's scan-enable check. Neither was signed off.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.

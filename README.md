@@ -1,12 +1,12 @@
 # Cyanite-RRE
 
-Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL.
+Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold 1,719 spare cells in 71 clusters, boxed in the picture, for fixes in metal alone.
 
 ![Layout](doc/layout.png)
 
 ## Status
 
-**Release 2.0: signed off at both grades, every own check passed.** The figures below come from one run alone: `make signoff` in a clean checkout of commit e4dde0e with an empty build folder and HOME, in 67 minutes (run record Release 2.0). It built the layout from synthesis (final DEF sha256 53f4db88bf28) and gave SIGNOFF PASS at both levels, `cyanite_rre` at the specification's 1.0 GHz and `cyanite_rre_1g1` at 1.1 GHz, each with 29 checks passed and the lock and the record compared, and the project's own checks pass 8 of 8 at each. `make views views-check` passed on that database. The pending list is empty. The release 2.0 candidate of 3d6fe81, whose layer RC path half failed at 1.0 GHz on the host bus outputs, was not tagged; the drivers of the host bus's port paths are now held to the wire that they drive (run record Host bus drivers). The picture above is the release 2.0 layout.
+**Release 2.1: signed off at both grades, every own check passed; the metal-only ECO trial is not signed off.** The figures below come from one run alone: `make signoff` in a clean checkout of commit d0084c7 with an empty build folder and HOME, in 67 minutes (run record Release 2.1). It built the layout from synthesis (final DEF sha256 169da712cb75) and gave SIGNOFF PASS at both levels, `cyanite_rre` at the specification's 1.0 GHz and `cyanite_rre_1g1` at 1.1 GHz, each with 29 checks passed and the lock and the record compared, and the project's own checks pass 8 of 8 at each. `make views views-check` passed on that database, and the pending list is empty. The layout carries spare cells (run record Spare cells), and the routed ECO now times hold on the extraction that sign-off makes. The trial change taken through the new metal-only ECO stage (a CONFIG with a zero tag rejected with code 0x07) was not signed off: the stage's patch derivation copies the resynthesized tracker logic whole, 298 cells on 344 spares, and the result read -1,016 ps of setup in the flow's timing (run record Metal-only ECO trial). The picture above is the release 2.1 layout.
 
 ## Releases
 
@@ -14,6 +14,7 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
+| 2.1 | `v2.1` | the commit that adds the release run's record (see `git tag`) | d0084c7 | Release 2.0's RTL with 1,719 spare cells in the base layers, hold timed on sign-off's extraction, the metal-only ECO stage; trial change not signed off |
 | 2.0 | `v2.0` | 412b72f | e4dde0e | One layout signed off at 1.0 GHz and 1.1 GHz, ECO 1 in the RTL, release 1.2's pins and LEF kept, host bus drivers held to their wire |
 | 2.0, candidate | none | \- | 3d6fe81 | Not tagged: the layer RC path half failed at 1.0 GHz |
 | 1.3 | `v1.3` | 684a9be | 066c7ff | ECO 1 on the release 1.2 layout, signed off as the level `cyanite_rre_eco1` |
@@ -25,39 +26,74 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Target | Limit or goal | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 909 ps, setup uncertainty 30 ps | setup slack +41.4 ps (worst of both clocks) | met |
-| Host clock at SS | 909 ps, uncertainty 27 ps | within the +41.4 ps above (+87.6 ps by the flow) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +5.8 ps at FF (`hbus_in_data[155]`) | met |
-| Scan shift | 100 MHz, 16 core and 2 host chains | setup +752.2 ps, hold +5.8 ps; all 18 chains flushed | met |
+| Core clock at SS (0.63 V, 100 C) | 909 ps, setup uncertainty 30 ps | setup slack +41.9 ps (worst of both clocks, `in_valid` into ingress's skid gate) | met |
+| Host clock at SS | 909 ps, uncertainty 27 ps | within the +41.9 ps above (+89.6 ps by the flow) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +10.6 ps at FF (a tracker register; every port above it) | met |
+| Scan shift | 100 MHz, 16 core and 2 host chains | setup +750.6 ps, hold +10.6 ps; all 18 chains, spare flops included, flushed | met |
 | Port budgets, drive and load | the specification's absolute delays, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass | met |
-| Cells | about 50,000, at most 100,000 | 47,074 synthesized; 57,620 placed with scan, tree and repair | met |
+| Cells | about 50,000, at most 100,000 | 47,074 synthesized; 60,183 placed with scan, spares, tree and repair | met |
 | SRAM macros | 10 | 10 | met |
-| Outline | frozen 212.544 x 177.120 um, at most 37,646 um2 | 37,645.8 um2, utilization 55.29% | met |
+| Outline | frozen 212.544 x 177.120 um, at most 37,646 um2 | 37,645.8 um2, utilization 56.06% | met |
 | Layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
-| Vt mix | SLVT at most 28% | SLVT 3.92% of cells | met |
+| Vt mix | SLVT at most 28% | SLVT 3.26% of cells | met |
 | Static IR drop, workload at 1.1 GHz | at most 3% per rail, 3 mW per SRAM | 1.48% at the bump grid (sign-off); 2.16% VDD, 1.96% VSS at the worst offset (own run) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
 | Element latency | at most 8 cycles | RTL assertion holds in every run | met |
 | Layer RC, per layer | within 5% on each signal layer | within 4.2% on M2 to M7 (M2 -4.2%) | met |
-| Layer RC, worst 200 paths | within 15 ps | -13.3 to +5.1 ps, 0 of 206 endpoints beyond | met |
-| Stage margins | each stage's fall within its margin | place 4.9, clock tree -22.5, route -4.9 ps against 45, 15, 20 ps | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.0% lines, 97.7% branches; 100%, 100%; 6 of 6 gate mutants | met |
+| Layer RC, worst 200 paths | within 15 ps | -13.0 to +13.2 ps, 0 of 213 endpoints beyond | met |
+| Stage margins | each stage's fall within its margin | place 10.8, clock tree -17.8, route -4.3 ps against 45, 15, 20 ps | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | sign-off's coverage and mutants pass on the unchanged RTL and bench (release 2.0: 99.0% lines, 97.7% branches); 6 of 6 gate mutants | met |
+| Spare cells | about 2% of the cell area, every register within 30 um of a cluster of its clock | 1,719 cells, 212.9 um2 (2.1%); 23.7 um core, 21.1 um host at worst (`make spare-distances`) | met |
+| Metal-only ECO trial | SIGNOFF PASS at both grades with base layers kept | not signed off: the derived patch took 344 spares and read -1,016 ps in the flow's timing | not met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
 ### 1.0 GHz, the specification's, `cyanite_rre`
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 1000 ps, setup uncertainty 30 ps | setup slack +87.0 ps, the host bus worst (core about +132 ps) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +5.8 ps at FF | met |
+| Core clock at SS | 1000 ps, setup uncertainty 30 ps | setup slack +104.6 ps, the host bus worst (`hbus_in_side[0]` into the host pipe's clock gate) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +10.6 ps at FF | met |
 | Static IR drop, workload at 1.0 GHz | at most 3% per rail | 1.42% (sign-off); 2.06% VDD, 1.87% VSS at the worst offset (own run) | met, estimate |
-| Layer RC, worst 200 paths | within 15 ps | -13.3 to +5.2 ps, 0 of 217 endpoints beyond (candidate: up to +32.3 ps, 9 beyond) | met |
-| Stage margins | each stage's fall within its margin | place 43.1, clock tree -5.4, route 0.3 ps against 45, 15, 20 ps | met |
+| Layer RC, worst 200 paths | within 15 ps | -13.0 to +8.2 ps, 0 of 220 endpoints beyond | met |
+| Stage margins | each stage's fall within its margin | place 24.9, clock tree -19.7, route -14.5 ps against 45, 15, 20 ps | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
-Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure, since the layout, netlist and tests are the same and only the core period differs. Power on the workload is 74.84 mW at 1.0 GHz and 78.87 mW at 1.1 GHz, of which the SRAMs take 58.60 and 61.31 mW with the specification's 3 mW each. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates.
+Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure, since the layout, netlist and tests are the same and only the core period differs. Power on the workload is 75.23 mW at 1.0 GHz and 79.29 mW at 1.1 GHz (sign-off), of which the spare cells take 0.18 and 0.20 mW at TT and the larger clock tree another 0.25 mW at 1.0 GHz. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates.
 
-### Against release 1.2
+### Against release 2.0
+
+The figures of release 2.1 against release 2.0 are in run record Spare cells. In short: cell area 10,203.2 against 9,926.9 um2, core insertion and skew at SS 360.0 and 46.8 ps against 306.4 and 33.5 ps, hold buffers 4,421 against 3,586, clock network power at TT on the 1.0 GHz workload 2.832 against 2.581 mW.
+
+### Release 2.0 against release 1.2
+
+| Figure | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Clock network power at TT, 1.0 GHz workload | 2.546 mW | 2.581 mW (2.811 mW at 1.1 GHz) |
+| Core insertion and skew at SS | 282.9 ps, 33.8 ps | 306.4 ps, 33.5 ps |
+| Lane gate-group spreads at SS | 5.8 to 10.2 ps | 5.7 to 9.0 ps |
+| Hold buffers: port, SRAM, register, scan and logic | 2,032, 967, 929, 72 | 1,967, 736, 783, 100 |
+| Hold buffers in all | 4,000 (285.0 um2) | 3,586 (243.7 um2) |
+| Cells placed, cell area | 57,047, 9,819.6 um2 | 57,620, 9,926.9 um2 |
+| Block power on the workload, sign-off | 74.16 mW | 74.84 mW at 1.0 GHz, 78.87 mW at 1.1 GHz |
+| Hold at FF, sign-off | +9.0 ps | +5.8 ps |
+
+### Known weaknesses
+
+- The metal-only ECO trial is not signed off. The stage derives its patch from a flat resynthesis of the changed RTL and copies the new logic behind every changed point, so a ten-gate rule on the tracker's decision became 298 cells on 344 spares, -1,016 ps of setup in the flow's timing, and a scan-enable slew stop at the stage's finish (run record Metal-only ECO trial). Random patterns alone missed most changed points, and the stage's equivalence proof caught it. The change needs an ECO netlist edited at the decision net, which was not written, so the spare plan is not yet shown to serve a real change.
+- The spare flops hang on the core clock's ungated root, which raised core insertion by 54 ps and skew by 13 ps and doubled the register hold buffers (design review H6). Hanging them on the clock gates' input nets after the tree was not tried.
+- Spare gate outputs are open, so their faults are not testable, and the project has no ATPG (H10). The functional ECO stage clears the dont_touch of the cells it holds (H8).
+- The layer RC path half passes at both grades with its worst endpoint at +13.2 ps (`gen_lane[3].u_lane.l3_bin1[50]`, 1.1 GHz) and -13.0 ps (1.0 GHz), within 2 ps of the 15 ps limit. Another layout can cross it.
+- The 1.1 GHz bound lives in the project's files (the mode's period, the generated design file and a goal). The locked limits hold only the specification's 1.0 GHz (design review G2).
+- After the clock tree the lanes' gate groups spread by 9.9 to 22.0 ps at SS (5.7 to 9.0 ps in release 2.0), since the spare flops deepened the tree. Sizing the gated leaves to their groups gained nothing after routing in release 2.0 and was not taken.
+- The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness, and the egress rule is not simulated for a reset edge inside a setup window.
+
+## Release 2.1
+
+Release 2.1 implements release 2.0's RTL again with spare cells (Cyanite-RRE specification, Spare cells). After the first placement the cell area is clustered into 67 core clusters of 25 cells, placed where the logic is, and four host clusters stand beside the host fences. Their inputs are tied to each cluster's TIELO, their outputs open, and they are FIRM and dont_touch. The spare flops are on the clock tree and in the scan chains from the start, each in the chain of its nearest flop. Every stage checks that no spare was removed, resized or moved, and `make spare-distances` (in CI) holds every register within 30 um of a cluster of its clock. The routed ECO now times hold on OpenROAD's extraction of the routed DEF, the way sign-off extracts, which brought the flow's hold reading at release 2.0's worst port end from +9.5 to +5.79 ps, where sign-off reads +5.8 ps (run record Release 2.1).
+
+The flow gains the metal-only ECO stage (`flow/metal_eco/`, Cyanite-RRE flow guide, Metal-only ECO): it derives the patch, remaps it onto the free spares' types, puts each gate on the nearest free spare within reach, changes connections only, routes the touched nets with every other net held as special wiring, splices their wiring into the DEF, checks that nothing else changed, and proves the result equal to the new netlist. The trial change (`eco/metal_trial_*`, `make metal-trial-signoff`, levels `cyanite_rre_metal_trial` and `cyanite_rre_metal_trial_1g1` with base layers, ports, pins, pin order and outline frozen against the release DEF pinned by its sha256) did not reach a layout to sign, as the weaknesses above say. The worst paths of the release run are in `runs/release_2_1_paths.txt`.
+
+## Release 2.0 against release 1.2
 
 | Figure | Release 1.2 | Release 2.0 |
 |---|---|---|
@@ -138,7 +174,7 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench, coverage and mutant checks, the 1.1 GHz level's bench, the egress gate's mutants, the contribution limit run, the wire model against the runs it was fitted on, the flow through placement at 909 ps with its constraint, macro, supply and floorplan checks, equivalence of the synthesized and placed netlists, and the early sign-off of the placed DEF at both levels |
+| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench, coverage and mutant checks, the 1.1 GHz level's bench, the egress gate's mutants, the contribution limit run, the wire model against the runs it was fitted on, the flow through placement at 909 ps with its constraint, macro, supply and floorplan checks and the spare distances, equivalence of the synthesized and placed netlists, and the early sign-off of the placed DEF at both levels |
 | `make synth` | Synthesized netlist and its summary |
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
@@ -147,6 +183,8 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make power-groups OWN_LEVEL=cyanite_rre_1g1` | Workload power at TT of the final layout by group (registers, logic, clock network, macros) at a level's grade, with the clock network by cell |
 | `make own-checks OWN_LEVEL=cyanite_rre_1g1` | The project's own checks at one level (`cyanite_rre` by default), after that level's sign-off run |
 | `make rc-fit` | The wire model `flow/layer_rc.tcl` fitted on the routed runs whose tables are in `flow/fit/` (`make rc-fit-check` compares instead of writing) |
+| `make spare-distances` | The distance from every register and logic cell of the placed layout to the nearest spare of each type, held to 30 um |
+| `make metal-trial-signoff` | The trial change through the metal-only ECO stage on the release layout (the start DEF's sha256 checked first), then sign-off at 1.0 and 1.1 GHz; `make meco-final MECO_NEW=...` runs the stage for any changed netlist |
 | `make signoff` | The whole flow from a clean build, then at each level in turn the sign-off command, the workload power by group and the project's own checks |
 | `make gate-mutants` | The six mutants of the egress gate, each of which must fail the bench on the rule |
 | `make readme-picture` | The README's floorplan picture from the handed-off layout (`PICTURE_TITLE` names the run) |
