@@ -142,7 +142,7 @@ Report         ``flow/metal_eco/stage.mk``                            ``meco.txt
 The steps do the following.
 
 Derive
-    Runs the functional ECO's derivation with three options that the functional stage leaves off. ``--new-registers`` copies a register that the start lacks instead of stopping, ``--tie-constants`` writes a constant input as 0 or 1 so that it comes from a cluster's tie cell, and ``--reuse-port-feeds`` lets the copy load a net that feeds an output port's buffer when no other start net carries the value. The last one was needed for the ingress header bits, whose register outputs also feed ports. The derivation pairs nets by their values on random patterns, and a net that differs only on rare inputs can be paired wrongly. On the development change below, 4,096 patterns (the functional stage's default) paired five changed points with such nets and 65,536 paired one, so the stage derives on 262,144 (``MECO_PATTERNS``).
+    Runs the functional ECO's derivation with three options that the functional stage leaves off. ``--new-registers`` copies a register that the start lacks instead of stopping, ``--tie-constants`` writes a constant input as 0 or 1 so that it comes from a cluster's tie cell, and ``--reuse-port-feeds`` lets the copy load a net that feeds an output port's buffer when no other start net carries the value. The last one was needed for the ingress header bits, whose register outputs also feed ports. The derivation pairs nets by their values on random patterns, and a net that differs only on rare inputs can be paired wrongly. On the development change below, 4,096 patterns (the functional stage's default) paired five changed points with such nets and 65,536 paired one, so the stage derives on 262,144 (``MECO_PATTERNS``). Each eighth of the patterns is drawn with its own chance of a 1 (``--weighted``), so that a compare of a wide field with 0 is true on some of them. Logic that random values seldom reach, such as a CONFIG that passes every check, needs scenarios: shares of the patterns in which named registers hold given values (``MECO_SCENARIOS``, ``derive_patch.py --scenarios``). Even with them the derivation copies the new synthesis's logic behind every changed point, and the release 2.1 trial, a rule of about ten gates on the tracker's decision, came out as 298 cells on 344 spares, far too slow to use (run record Metal-only ECO trial). A change on restructured logic needs an ECO netlist that edits the start netlist at the right net, with the equivalence proof as its check.
 
 Remap
     Writes the patch's gates as one Verilog module of assignments from their Liberty functions, with the start nets and new register outputs as its inputs, and synthesizes it for area with every cell barred except the gate types of the free spares and the tie cells. The types are read from the start netlist, so a block with other spare types needs no change here.
