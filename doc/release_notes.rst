@@ -1,0 +1,100 @@
+Cyanite-RRE release notes
+=========================
+
+Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
+
+Release 2.1
+-----------
+
+Release 2.1 implements release 2.0's RTL again with spare cells (Cyanite-RRE specification, Spare cells). After the first placement the cell area is clustered into 67 core clusters of 25 cells, placed where the logic is, and four host clusters stand beside the host fences. Their inputs are tied to each cluster's TIELO and their outputs are left open, and they are FIRM and dont_touch. The spare flops are on the clock tree and in the scan chains from the start, each in the chain of its nearest flop. Every stage checks that no spare was removed, resized or moved, and ``make spare-distances`` (in CI) holds every register within 30 um of a cluster of its clock.
+
+The routed ECO now times hold on OpenROAD's extraction of the routed DEF, the way sign-off extracts. This brought the flow's hold reading at release 2.0's worst port end from +9.5 to +5.79 ps, where sign-off reads +5.8 ps (run record Release 2.1).
+
+The release run, ``make signoff`` in a clean checkout of d0084c7, gave SIGNOFF PASS at both levels with setup +104.6 ps at 1.0 GHz and +41.9 ps at 1.1 GHz and hold +10.6 ps at FF (run record Release 2.1). The worst paths of that run are in ``runs/release_2_1_paths.txt``.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The flow gains the metal-only ECO stage in ``flow/metal_eco/`` (Cyanite-RRE flow guide, Metal-only ECO). It derives the patch and remaps it onto the free spares' types. It then puts each gate on the nearest free spare within reach, changes connections only, and routes the touched nets with every other net held as special wiring. Their wiring is spliced into the DEF, the stage checks that nothing else changed, and it proves the result equal to the new netlist.
+
+The trial change (``eco/metal_trial_*``, ``make metal-trial-signoff``) has the levels ``cyanite_rre_metal_trial`` and ``cyanite_rre_metal_trial_1g1``, with base layers, ports, pins, pin order and outline frozen against the release DEF, which is pinned by its sha256. It did not reach a layout to sign. The stage derives its patch from a flat resynthesis of the changed RTL and copies the new logic behind every changed point, so a ten-gate rule on the tracker's decision became 298 cells on 344 spares. The result read -1,016 ps of setup in the flow's timing, and the stage's finish stopped on the slew of scan enable (run record Metal-only ECO trial). Random patterns alone missed most changed points, and the stage's equivalence proof caught that. The change needs an ECO netlist edited at the decision net, which was not written.
+
+Against release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.1 against release 2.0 are in run record Spare cells, and the main ones are these.
+
+=====================================================  ==============  ==============
+Figure                                                 Release 2.0     Release 2.1
+=====================================================  ==============  ==============
+Cell area                                              9,926.9 um2     10,203.2 um2
+Core insertion and skew at SS                          306.4, 33.5 ps  360.0, 46.8 ps
+Hold buffers                                           3,586           4,421
+Clock network power at TT on the 1.0 GHz workload      2.581 mW        2.832 mW
+=====================================================  ==============  ==============
+
+Release 2.0
+-----------
+
+Release 2.0 implements the block again from the RTL with the core clock at 909 ps in every stage, and signs the one layout twice: ``cyanite_rre`` (``signoff/cyanite_rre.toml``) at the specification's 1.0 GHz and ``cyanite_rre_1g1`` (``signoff/cyanite_rre_1g1.toml``) at 1.1 GHz. Both include the locked limits and read the same files and SDC. They differ in three places. The functional mode gives the constraints each level's core period (``CORE_PERIOD_PS``), the 1.1 GHz level has its own design file, which make writes from ``design.json`` with the core clock at 0.909 ns, and a goal holds that level's core period to 0.909 ns. The project's own checks run at both levels, each at its grade's period and workload.
+
+ECO 1's gate is now part of ``rtl/rre_egress.sv``, and ``tb/`` is release 1.3's bench. Sign-off's own mutants are drawn over the whole RTL, so six mutants of the gate run beside them (``make gate-mutants``, in CI). The ECO 1 level, its patches and make rules are retired at the head and stand at 684a9be. The functional ECO stage stays in ``flow/functional_eco/`` for later blocks, with generic make rules and the generator of a level's frozen ``except`` list (Cyanite-RRE flow guide, Functional ECO).
+
+The placed design met 909 ps with +46.3 ps at SS, so no path went back to the RTL, and the pipeline, latency and stage tables are those of release 1.3. Every endpoint within a tenth of the period was classed by unit and cause at placement and after the clock tree (``make path-classes``, run record The 1.1 GHz grade). A trial that sized the gated sub-trees' leaves to their groups gained 7.1 ps after the tree but nothing routed, and cost 552 cells, so it was not taken.
+
+The floorplan holds release 1.2's spines and places every signal pin from a table written from release 1.2's DEF, because the new netlist would have moved 1,129 pins by up to 58 um. The LEF is byte for byte release 1.2's (sha256 ff1e3147cd2c). The routed database gets a scripted ECO that lifts every end under 8 ps of hold. The hand-off views carry the functional constraints of both grades, and their timing models take two inputs of a gate on one net one by one, which brought the model of ``out_ready`` back within 2 ps of the block's own timing (Cyanite-RRE integration notes, Hand-off views). The worst paths of the release run are excerpted in ``runs/release_2_0_paths.txt``.
+
+Candidate run and host bus drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run (3d6fe81, the candidate) failed the layer RC check's path half at 1.0 GHz. At that grade the host bus's paths are the worst 200 endpoints, since the host clock keeps 909 ps, and the host pipe's x1 and x2 scan flops drove about 40 um of bus bundle, whose coupling the per-layer estimate does not see. The candidate was not tagged.
+
+The drivers of the host bus's port paths, the nets within three cells of an ``hbus_*`` port, are now held to R * C_wire <= 18 ps whatever their slack, at the clock tree and global routing. A buffer beside each host pipe flop now drives its bundle wire, and that took the worst difference from +32.3 to -13.3 ps. Sizing the flops at placement did not hold, since the setup repair before routing sizes every cell again (run record Host bus drivers). The repair on extracted wires now aims at 36 ps, which lifted the 1.1 GHz sign-off setup to +41.4 ps. Every stage that checks the scan-enable tree reports the arrival of ``scan_en`` at the scan enables, 30.9 ps (FF) to 1,072.3 ps (SS) after the pin.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+==================================================  ===================  ========================================
+Figure                                              Release 1.2          Release 2.0
+==================================================  ===================  ========================================
+Clock network power at TT, 1.0 GHz workload         2.546 mW             2.581 mW (2.811 mW at 1.1 GHz)
+Core insertion and skew at SS                       282.9 ps, 33.8 ps    306.4 ps, 33.5 ps
+Lane gate-group spreads at SS                       5.8 to 10.2 ps       5.7 to 9.0 ps
+Hold buffers: port, SRAM, register, scan and logic  2,032, 967, 929, 72  1,967, 736, 783, 100
+Hold buffers in all                                 4,000 (285.0 um2)    3,586 (243.7 um2)
+Cells placed, cell area                             57,047, 9,819.6 um2  57,620, 9,926.9 um2
+Block power on the workload, sign-off               74.16 mW             74.84 mW at 1.0 GHz, 78.87 mW at 1.1 GHz
+Hold at FF, sign-off                                +9.0 ps              +5.8 ps
+==================================================  ===================  ========================================
+
+Known weaknesses at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were the weaknesses of the release 2.0 layout. The layer RC margin, the 1.1 GHz bound, the gate-group skew and the bench's gaps were still open at release 2.1. The hold reading at the host bus input was closed by release 2.1, whose routed ECO times hold on sign-off's extraction, and release 2.1 reads +104.6 ps of setup at 1.0 GHz.
+
+- The layer RC path half passes at both grades, but its worst endpoint, the lane path ``gen_lane[0].u_lane.l3_bin2[55]``, reads -13.3 ps against the 15 ps limit, because the estimate before routing is pessimistic there from the slew at the end of a 58 um repair net. Another layout can cross the limit (host-1 read -15.4 ps at that end).
+- Sign-off hold is +5.8 ps at FF, at the host bus input ``hbus_in_data[155]``, where the flow's own timing reads +9.5 ps. Sign-off counts the port's budget from another register and has the capture clock 1.8 ps later. The routed ECO's 8 ps hold margin holds in the flow's timing only (run record Host bus drivers).
+- Setup at 1.0 GHz is 0.5 ps below the candidate's (+87.0 against +87.5 ps), on the host pipe's clock-gate enable, which the repairs do not reach at the flow's 909 ps.
+- The 1.1 GHz bound lives in the project's files (the mode's period, the generated design file and a goal). The locked limits hold only the specification's 1.0 GHz (Cyanite-RRE design review, Release 2.0, row G2).
+- After the clock tree the lanes' paths between gate groups still see 20 to 40 ps of skew. Sizing the gated leaves to their groups gained the worst path 7.1 ps but nothing after routing, and was not taken.
+- The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness, and the egress rule is not simulated for a reset edge inside a setup window.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with ECO 1, the first functional change taken as an ECO on a signed-off database. It was signed off as a level of its own (``cyanite_rre_eco1``) with setup +36.8 ps and hold +9.0 ps and a ``[frozen]`` table against release 1.2. The RTL and test changes were patches applied to a copy, and the layout ECO derived its patch by simulating the two netlists. Run record ECO 1 and the Cyanite-RRE ECO 1 plan describe it.
+
+Release 1.2
+-----------
+
+Release 1.2 is one respin of the layout with the RTL and testbench of release 1.0. The built core clock tree was sized to its loads and its clock gates to their groups, and the clock nets are timed on their own extracted wires from global routing on. The kit's HB1xp67 and HB3xp67 delay cells serve as hold buffers, the wire model was refitted on two runs of its flow, and the release brought the hand-off views of its layout. It signed off with setup +36.8 ps and hold +9.0 ps (run record Release 1.2).
+
+Release 1.1
+-----------
+
+Release 1.1 is one respin of the layout with the RTL unchanged. It brought the limit tests and a clock tree built without skew on purpose, and weak drivers of long near-critical nets were resized. The wire model was fitted without a via term on three runs of its flow, and its fit is rebuilt from committed tables. ``make signoff`` at the tag gave SIGNOFF PASS with setup +56.4 ps and hold +6.3 ps, with the layer RC path half open (run record Release 1.1).
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release. It has the RTL with egress pipes that write only their own parity, scan chains kept within clock-gate groups, the router without its timing mode, and the hand-off views with their pin and arc checks. It signed off with setup +31.1 ps and hold +5.6 ps, with the layer RC path half open (run record Release 1.0).
