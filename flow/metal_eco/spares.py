@@ -816,6 +816,146 @@ def proof_inputs(args):
     print(f"proof-inputs: {args.candidate} with its spare flops named as the new registers, {args.golden}")
 
 
+# unpatch: the result with every moved load put back on its old net, which is the patch
+# without its points, for the proof's failing test
+
+def unpatch(args):
+    text = open(args.result).read()
+    moved = []
+    with open(args.edit) as handle:
+        for line in handle:
+            words = [word[1:-1] for word in re.findall(r"\{[^}]*\}", line)]
+            if line.startswith("meco_connect") and len(words) == 4 and words[2] != "-" \
+                    and not words[0].startswith("spare_"):
+                moved.append(words)
+    if not moved:
+        raise SystemExit(f"unpatch: {args.edit} moves no load of the start netlist")
+    for inst, pin, old, new in moved:
+        statement = re.compile(rf"^\s*\S+\s+\\?{re.escape(inst)}\s*\((.*?)\);", re.M | re.S)
+        match = statement.search(text)
+        if not match:
+            raise SystemExit(f"unpatch: no instance {inst} in {args.result}")
+        plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", old)
+        old_text = old if plain else f"\\{old} "
+        body, count = re.subn(rf"\.{re.escape(pin)}\s*\(\s*\\?{re.escape(new)}\s*\)", f".{pin}({old_text})",
+                              match.group(1))
+        if count != 1:
+            raise SystemExit(f"unpatch: {inst} has {count} connections of {pin} to {new}")
+        text = text[:match.start(1)] + body + text[match.end(1):]
+    with open(args.out, "w") as out:
+        out.write(text)
+    print(f"unpatch: {len(moved)} loads put back on their old nets, first {moved[0][0]}/{moved[0][1]} on {moved[0][2]}")
+
+
+# slack-table: touched nets before and after, at each grade
+
+def slack_table(args):
+    if not (len(args.period) == len(args.before) == len(args.after)) or not args.period:
+        raise SystemExit("slack-table: give each --period its --before and --after")
+
+    def read(path):
+        rows = {}
+        with open(path) as handle:
+            header = handle.readline().split("\t")
+            if header[:4] != ["net", "driver", "setup_ss_ps", "hold_ff_ps"]:
+                raise SystemExit(f"slack-table: {path} has no header of touched nets")
+            for line in handle:
+                words = line.rstrip("\n").split("\t")
+                if len(words) != 4:
+                    raise SystemExit(f"slack-table: {path}: cannot read '{line.rstrip()}'")
+                rows[words[0]] = words[1:]
+        if not rows:
+            raise SystemExit(f"slack-table: {path} holds no net")
+        return rows
+
+    def number(text):
+        try:
+            return float(text)
+        except ValueError:
+            return None
+
+    tables = [(period, read(before), read(after)) for period, before, after in zip(args.period, args.before, args.after)]
+    nets = sorted(set().union(*[set(after) for _, _, after in tables]))
+    summary = []
+    lines = []
+    for period, before, after in tables:
+        # Worst slack through the touched nets before and after. A net's paths after the ECO
+        # can include new ones (through a new load), so the two need not be of the same path.
+        worst = {"setup_before": None, "setup_after": None, "hold_before": None, "hold_after": None}
+        for net in nets:
+            if net not in after or after[net][0] == "absent":
+                raise SystemExit(f"slack-table: touched net {net} is missing from the result at {period} ps")
+            for index, kind in ((1, "setup"), (2, "hold")):
+                for when, row in (("before", before.get(net)), ("after", after[net])):
+                    value = number(row[index]) if row else None
+                    if value is None:
+                        continue
+                    key = f"{kind}_{when}"
+                    worst[key] = value if worst[key] is None else min(worst[key], value)
+        for key, value in worst.items():
+            if value is None:
+                raise SystemExit(f"slack-table: no {key} figure at {period} ps")
+            summary.append(f"touched_{key}_ps {period} {value:.1f}")
+    summary.insert(0, f"touched_nets {len(nets)}")
+    header = "net".ljust(40) + "".join(f"  {period}: setup SS before/after  hold FF before/after" for period, _, _ in tables)
+    lines.append(header)
+    for net in nets:
+        row = net.ljust(40)
+        for period, before, after in tables:
+            old = before.get(net, ["absent", "-", "-"])
+            row += f"  {old[1]:>8s} {after[net][1]:>8s}       {old[2]:>8s} {after[net][2]:>8s}"
+        lines.append(row)
+    with open(args.out, "w") as out:
+        out.write("\n".join(summary) + "\n\nSlack through each touched net (ps), before and after the ECO; a net that "
+                  "the start lacks reads absent before\n" + "\n".join(lines) + "\n")
+    print("\n".join(summary))
+
+
+# inventory: spares used and free, by type and by cluster
+
+def inventory(args):
+    library = read_liberty(args.liberty)
+    netlist = Netlist(args.netlist)
+
+    class Layout:
+        pass
+
+    layout = Layout()
+    layout.netlist = netlist
+    layout.library = library
+    for name, (master, pins) in netlist.cells.items():
+        for pin, net in list(pins.items()):
+            pins[pin] = netlist.resolve(net) if net else net
+    clusters, free = read_spares(layout, args.prefix, args.tie_low.split(), args.tie_high.split())
+    by_type = defaultdict(lambda: [0, 0])
+    by_cluster = defaultdict(lambda: [0, 0])
+    used = []
+    for cluster, content in sorted(clusters.items()):
+        for name in content["spares"]:
+            master = netlist.cells[name][0]
+            index = 1 if name in free else 0
+            by_type[master][index] += 1
+            by_cluster[cluster][index] += 1
+            if index == 0:
+                used.append((name, master, cluster))
+    total = len(free) + len(used)
+    if total == 0:
+        raise SystemExit(f"inventory: no spare named {args.prefix}* in {args.netlist}")
+    with open(args.out, "w") as out:
+        out.write(f"spares {total}\nspares_used {len(used)}\nspares_free {len(free)}\n")
+        out.write(f"clusters {len(clusters)}\nclusters_touched {sum(1 for value in by_cluster.values() if value[0])}\n")
+        out.write("\nBy type: used, free\n")
+        for master, (count_used, count_free) in sorted(by_type.items()):
+            out.write(f"{master:28s} {count_used:5d} {count_free:5d}\n")
+        out.write("\nBy cluster: used, free\n")
+        for cluster, (count_used, count_free) in sorted(by_cluster.items()):
+            out.write(f"{cluster:16s} {count_used:5d} {count_free:5d}\n")
+        out.write("\nUsed spares\n")
+        for name, master, cluster in used:
+            out.write(f"{name:32s} {master:24s} {cluster}\n")
+    print(f"inventory: {len(used)} of {total} spares used, {len(free)} free")
+
+
 # types: the gate types among the free spares, for the remap
 
 def types(args):
@@ -880,6 +1020,22 @@ def main():
     command.add_argument("--candidate", required=True)
     command.add_argument("--golden", required=True)
     command.add_argument("--findings", required=True)
+    command = commands.add_parser("unpatch", help="the result with every moved load put back")
+    command.add_argument("--result", required=True)
+    command.add_argument("--edit", required=True)
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("slack-table", help="touched nets' slack before and after")
+    command.add_argument("--period", action="append", default=[])
+    command.add_argument("--before", action="append", default=[])
+    command.add_argument("--after", action="append", default=[])
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("inventory", help="spares used and free by type and cluster")
+    command.add_argument("--liberty", action="append", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--prefix", default="spare_")
+    command.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_L L")
+    command.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_L H")
+    command.add_argument("--out", required=True)
     command = commands.add_parser("types", help="the gate types of the free spares")
     command.add_argument("--liberty", action="append", required=True)
     command.add_argument("--start", required=True)
@@ -887,7 +1043,7 @@ def main():
     command.add_argument("--out", required=True)
     args = parser.parse_args()
     {"cone": cone, "assign": assign, "simulate": simulate, "proof-inputs": proof_inputs,
-     "types": types}[args.command](args)
+     "types": types, "unpatch": unpatch, "slack-table": slack_table, "inventory": inventory}[args.command](args)
 
 
 if __name__ == "__main__":

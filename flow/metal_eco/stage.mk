@@ -53,10 +53,41 @@ meco-edit: $(MECO_EDIT_DIR)/patched.def
 meco-route: $(MECO_ROUTE_DIR)/spliced.def
 meco-final: $(MECO_FINAL_VIEWS) $(MECO_FINAL_DIR)/$(TOP).gds $(MECO_EQUIV_DIR)/final.pass $(MECO_DIR)/meco.txt
 
-# Patch: the changed points and the new logic behind them, new registers
-# included, with constants left to the clusters' tie cells
+# Setup slack of every start net at SS and the flow's 1.1 GHz period, by
+# which the derivation ranks its rectification points
+MECO_NET_SLACK = $(MECO_DERIVE_DIR)/net_slack.txt
+
+$(MECO_NET_SLACK): $(MECO_START).odb $(MECO_START)_ss.spef \
+  $(call sources,$(MECO_NAME)_net_slack,flow/metal_eco/net_slack.tcl $(BACKEND_SOURCES)) $(TECH)/.done
+	mkdir -p $(MECO_DERIVE_DIR)
+	$(BACKEND_ENV) LAYOUT_IN=$(MECO_START).odb SLACK_SPEF=$(MECO_START)_ss.spef SLACK_OUT=$@.new \
+	  $(PNR) flow/metal_eco/net_slack.tcl > $(MECO_DERIVE_DIR)/net_slack.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_DERIVE_DIR)/net_slack.log | tail -20; exit 1; }
+	mv $@.new $@
+	grep '^net slack:' $(MECO_DERIVE_DIR)/net_slack.log
+
+# Patch. The rectification method (MECO_METHOD=rectify) gates start nets
+# with the new registers' outputs and copies only the logic in front of new
+# registers. The copy method (MECO_METHOD=copy) copies the new synthesis's
+# logic behind every changed point, which serves only where the change has
+# no start net to gate, such as a new datapath.
+MECO_METHOD ?= rectify
+MECO_RECTIFY_PATTERNS ?= 16384
+
+ifeq ($(MECO_METHOD),rectify)
+$(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def $(MECO_NET_SLACK) \
+  $(call stamp,$(MECO_NAME)_derive,flow/metal_eco/rectify.py flow/functional_eco/derive_patch.py $(MECO_SCENARIOS),$(MECO_METHOD) $(MECO_RECTIFY_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE) $(MECO_SCENARIOS)) $(TECH)/.done
+	rm -f $(MECO_DIR)/times.txt
+	mkdir -p $(MECO_DERIVE_DIR)
+	$(call meco_timed,derive,$(PYTHON) flow/metal_eco/rectify.py $(MECO_LIBS) \
+	  --start $(MECO_START).v --def $(MECO_START).def --new $(MECO_NEW) --slack $(MECO_NET_SLACK) \
+	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
+	  --patterns $(MECO_RECTIFY_PATTERNS) --weighted $(if $(MECO_SCENARIOS),--scenarios $(MECO_SCENARIOS)) \
+	  --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
+	mv $@.new $@
+else ifeq ($(MECO_METHOD),copy)
 $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
-  $(call stamp,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py $(MECO_SCENARIOS),$(MECO_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE) $(MECO_SCENARIOS)) $(TECH)/.done
+  $(call stamp,$(MECO_NAME)_derive,flow/functional_eco/derive_patch.py $(MECO_SCENARIOS),$(MECO_METHOD) $(MECO_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE) $(MECO_SCENARIOS)) $(TECH)/.done
 	rm -f $(MECO_DIR)/times.txt
 	mkdir -p $(MECO_DERIVE_DIR)
 	$(call meco_timed,derive,$(PYTHON) flow/functional_eco/derive_patch.py $(MECO_LIBS) \
@@ -64,6 +95,9 @@ $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
 	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
 	  --patterns $(MECO_PATTERNS) --weighted $(if $(MECO_SCENARIOS),--scenarios $(MECO_SCENARIOS)) --new-registers --tie-constants --reuse-port-feeds --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
 	mv $@.new $@
+else
+$(error MECO_METHOD is $(MECO_METHOD); it must be rectify or copy)
+endif
 
 # The patch's gates mapped again onto the types that the free spares offer
 $(MECO_MAP_DIR)/types.txt: $(MECO_START).v flow/metal_eco/spares.py
@@ -184,6 +218,64 @@ meco-check-start: $(MECO_FINAL_DIR)/check.txt
 	  --touched $(MECO_ROUTE_DIR)/rerouted.txt --lef $(TECH)/lef/tech.lef --report $(MECO_FINAL_DIR)/bad_test.txt; then \
 	  echo "meco-check-start: the check passed a moved wire"; exit 1; fi
 	echo "meco-check-start: the check failed on the moved wire, as it must"
+
+# A patch whose proof fails must stop the stage: the result's netlist with every moved load
+# put back on its old net, which is the patch without its rectification points.
+.PHONY: meco-check-proof
+
+meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
+	rm -rf $(MECO_EQUIV_DIR)/bad_test
+	mkdir -p $(MECO_EQUIV_DIR)/bad_test/inputs
+	$(MECO_SPARES) unpatch --result $(MECO_FINAL_DIR)/$(TOP).v --edit $(MECO_MAP_DIR)/edit.tcl \
+	  --out $(MECO_EQUIV_DIR)/bad_test/result_unpatched.v
+	$(MECO_SPARES) proof-inputs --result $(MECO_EQUIV_DIR)/bad_test/result_unpatched.v --registers $(MECO_MAP_DIR)/registers.txt \
+	  --new $(MECO_NEW) --top $(TOP) $(addprefix --remove-output ,$(SCAN_OUTPUTS)) \
+	  --candidate $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --golden $(MECO_EQUIV_DIR)/bad_test/inputs/new.v \
+	  --findings $(MECO_EQUIV_DIR)/bad_test/inputs/new.findings
+	if $(EQUIV_JOB) --work $(MECO_EQUIV_DIR)/bad_test/proof --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
+	  --golden $(MECO_EQUIV_DIR)/bad_test/inputs/new.v --findings $(MECO_EQUIV_DIR)/bad_test/inputs/new.findings \
+	  --netlist $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --constant scan_en=0 \
+	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) $(PHYSICAL_CELLS) > $(MECO_EQUIV_DIR)/bad_test/proof.log 2>&1; then \
+	  echo "meco-check-proof: the proof passed the patch without its points"; exit 1; fi
+	grep -q '"verdict": *"NOT-EQUIVALENT"' $(MECO_EQUIV_DIR)/bad_test/proof/report.json \
+	  || { tail -5 $(MECO_EQUIV_DIR)/bad_test/proof.log; echo "meco-check-proof: the proof failed without a NOT-EQUIVALENT verdict"; exit 1; }
+	echo "meco-check-proof: the proof failed on the patch without its points, as it must: $$(grep -m1 'Verdict' $(MECO_EQUIV_DIR)/bad_test/proof.log | sed 's/.*Verdict: //')"
+
+# Setup slack at SS and hold slack at FF through every rerouted net, in the start layout
+# and in the result, at both grades; a net that the start lacks is timed in the result only.
+MECO_SLACK_DIR = $(MECO_DIR)/slack
+MECO_SLACK_PERIODS = 1000 909
+
+.PHONY: meco-slack
+
+meco-slack: $(MECO_SLACK_DIR)/touched.txt
+
+$(MECO_SLACK_DIR)/touched_%.tsv: $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_ROUTE_DIR)/spliced.def flow/metal_eco/touched_slack.tcl
+	mkdir -p $(MECO_SLACK_DIR)
+	period=$$(echo $* | cut -d_ -f2); \
+	if [ "$$(echo $* | cut -d_ -f1)" = before ]; then db=$(MECO_START).odb; spef=$(MECO_START); else db=$(MECO_FINAL_DIR)/$(TOP).odb; spef=$(MECO_FINAL_DIR)/$(TOP); fi; \
+	$(BACKEND_ENV) CORE_PERIOD_PS=$$period LAYOUT_IN=$$db SLACK_SPEF_PREFIX=$$spef SLACK_NETS=$(MECO_ROUTE_DIR)/rerouted.txt \
+	  SLACK_OUT=$@.new $(PNR) flow/metal_eco/touched_slack.tcl > $(MECO_SLACK_DIR)/touched_$*.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_SLACK_DIR)/touched_$*.log | tail -20; exit 1; }
+	mv $@.new $@
+
+$(MECO_SLACK_DIR)/touched.txt: $(foreach period,$(MECO_SLACK_PERIODS),$(MECO_SLACK_DIR)/touched_before_$(period).tsv \
+  $(MECO_SLACK_DIR)/touched_after_$(period).tsv) flow/metal_eco/spares.py
+	$(MECO_SPARES) slack-table $(foreach period,$(MECO_SLACK_PERIODS),--period $(period) \
+	  --before $(MECO_SLACK_DIR)/touched_before_$(period).tsv --after $(MECO_SLACK_DIR)/touched_after_$(period).tsv) \
+	  --out $@.new
+	mv $@.new $@
+	sed -n '/^$$/q;p' $@
+
+# Spares used and free after the ECO, by type and by cluster
+.PHONY: meco-inventory
+
+meco-inventory: $(MECO_DIR)/inventory.txt
+
+$(MECO_DIR)/inventory.txt: $(MECO_FINAL_DIR)/$(TOP).v flow/metal_eco/spares.py $(TECH)/.done
+	$(MECO_SPARES) inventory --liberty $(TECH)/lib/tt.lib --netlist $< --prefix $(MECO_SPARE_PREFIX) --out $@.new
+	mv $@.new $@
+	sed -n '/^$$/q;p' $@
 
 $(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def $(call sources,merge_gds,flow/merge_gds.py) $(TECH)/.done
 	$(call meco_timed,gds,$(KLAYOUT) -zz -rd design_def=$< -rd out=$@ -rd top=$(TOP) -rd tech=$(KIT)/KLayout/asap7.lyt \
