@@ -163,7 +163,7 @@ include signoff/own.mk
 include flow/fit.mk
 include flow/functional_eco/stage.mk
 include flow/metal_eco/stage.mk
-include eco/metal_trial.mk
+include eco/eco2.mk
 include tests/gate_mutants.mk
 
 # continuous integration: the function checks of sign-off (with the bench at both grades), the
@@ -239,6 +239,7 @@ signoff: final $(GRADE_DESIGN)
 	  echo "== $$level"; \
 	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory eco2-signoff || failed="$$failed $(ECO2_LEVELS)"; \
 	echo "signoff: levels failed:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -253,7 +254,7 @@ signoff-level:
 
 signoff-run: $(GRADE_DESIGN)
 	@test -n "$(LEVEL_CONFIG_$(SIGNOFF_LEVEL))" || { echo "signoff-run: $(SIGNOFF_LEVEL) is not a level: $(LEVELS)"; exit 1; }
-	$(SIGNOFF) run $(LEVEL_CONFIG_$(SIGNOFF_LEVEL)) -j 8 --out $(SIGNOFF_DIR)
+	$(SIGNOFF) run $(LEVEL_CONFIG_$(SIGNOFF_LEVEL)) -j 8 $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_DIR)
 
 # The README's picture: the floorplan of the layout that is handed off (that of the views),
 # with the macros outlined, the registers coloured by unit and the wires left out.
@@ -268,40 +269,57 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 	$(PYTHON) flow/draw_floorplan.py --table $(VIEWS_FROM)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
 	  --out doc/layout.png
 
-# Metal-only ECO trial: the trial's patch (eco/metal_trial.mk) taken onto the spares of the
-# release layout by the metal-only ECO stage, and signed off at both grades. The stage must
+# ECO 2 (eco/eco2.mk): the zero-tag rule taken onto the spares of the release 2.1 layout by
+# the metal-only ECO stage, and signed off at both grades with its own checks. The stage must
 # start from the signed-off release layout, so the rule stops when the final DEF that make
 # rebuilt is not the release's.
-METAL_TRIAL_START_SHA256 = 169da712cb75572b3a095e3d0294cdc1b79400b14d07efd82d95886b15d23ace
-METAL_TRIAL_LEVELS = cyanite_rre_metal_trial cyanite_rre_metal_trial_1g1
-LEVEL_CONFIG_cyanite_rre_metal_trial = signoff/cyanite_rre_metal_trial.toml
-LEVEL_CONFIG_cyanite_rre_metal_trial_1g1 = signoff/cyanite_rre_metal_trial_1g1.toml
+ECO2_START_SHA256 = 169da712cb75572b3a095e3d0294cdc1b79400b14d07efd82d95886b15d23ace
+ECO2_LEVELS = cyanite_rre_eco2 cyanite_rre_eco2_1g1
+LEVEL_CONFIG_cyanite_rre_eco2 = signoff/cyanite_rre_eco2.toml
+LEVEL_CONFIG_cyanite_rre_eco2_1g1 = signoff/cyanite_rre_eco2_1g1.toml
+LEVEL_PERIOD_PS_cyanite_rre_eco2 = 1000
+LEVEL_PERIOD_NS_cyanite_rre_eco2 = 1
+LEVEL_PERIOD_PS_cyanite_rre_eco2_1g1 = 909
+LEVEL_PERIOD_NS_cyanite_rre_eco2_1g1 = 0.909
+ECO2_MECO = MECO_NEW=$(ECO2_SYNTH_NETLIST) MECO_NAME=eco2 MECO_SCENARIOS=eco/eco2_scenarios.txt
 
-.PHONY: metal-trial-start metal-trial-layout metal-trial-signoff
+# The own checks of an ECO 2 level judge the ECO's layout, with the patched bench for the
+# workload's activity and the four-state check on the patched RTL.
+ECO2_OWN = OWN_STAGE=eco2/final OWN_FIGURES_STAGE=meco OWN_BENCH="$(ECO2_BENCH)" OWN_XCHECK_RULE=eco2-xcheck
 
-metal-trial-start: $(FINAL_DIR)/$(TOP).def
+.PHONY: eco2-start eco2-layout eco2-signoff eco2-check-proof eco2-slack
+
+eco2-start: $(FINAL_DIR)/$(TOP).def
 	@found=$$(sha256sum $< | cut -d' ' -f1); \
-	if [ "$$found" != "$(METAL_TRIAL_START_SHA256)" ]; then \
-	  echo "metal-trial: $< has sha256 $$found, not the release layout's $(METAL_TRIAL_START_SHA256)"; exit 1; fi; \
-	echo "metal-trial: the start is the release layout (sha256 $(METAL_TRIAL_START_SHA256))"
+	if [ "$$found" != "$(ECO2_START_SHA256)" ]; then \
+	  echo "eco2: $< has sha256 $$found, not the release layout's $(ECO2_START_SHA256)"; exit 1; fi; \
+	echo "eco2: the start is the release layout (sha256 $(ECO2_START_SHA256))"
 
-metal-trial-layout: metal-trial-start $(METAL_TRIAL_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory meco-final MECO_NEW=$(METAL_TRIAL_SYNTH_NETLIST) MECO_NAME=metal_trial \
-	  MECO_SCENARIOS=eco/metal_trial_scenarios.txt
+eco2-layout: eco2-start $(ECO2_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory meco-final $(ECO2_MECO)
 
-$(METAL_TRIAL_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py
-	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(METAL_TRIAL_SRC) --out $@
+# A patch whose proof fails must stop the stage.
+eco2-check-proof: eco2-layout
+	$(MAKE) --no-print-directory meco-check-proof $(ECO2_MECO)
 
-$(METAL_TRIAL_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py
+# Slack of every touched net before and after, at SS and FF and at both grades
+eco2-slack: eco2-layout
+	$(MAKE) --no-print-directory meco-slack $(ECO2_MECO)
+
+$(ECO2_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py
+	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(ECO2_SRC) --out $@
+
+$(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py
 	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
-	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(METAL_TRIAL_SRC) --out $@
+	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) --out $@
 
-# Each level's sign-off runs alone, and the second runs even when the first fails.
-metal-trial-signoff: metal-trial-layout metal-trial-sources $(METAL_TRIAL_DIR)/design_1g0.json $(METAL_TRIAL_DIR)/design_1g1.json
+# Each level's sign-off, power by group and own checks run alone, and the second level runs
+# even when the first fails.
+eco2-signoff: eco2-layout eco2-sources $(ECO2_DIR)/design_1g0.json $(ECO2_DIR)/design_1g1.json
 	failed=""; \
-	for level in $(METAL_TRIAL_LEVELS); do \
+	for level in $(ECO2_LEVELS); do \
 	  echo "== $$level"; \
-	  $(SIGNOFF) run $(LEVEL_CONFIG_$$level) -j 8 --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level $(ECO2_OWN) || failed="$$failed $$level"; \
 	done; \
-	echo "metal-trial-signoff: levels failed:$${failed:- none}"; \
+	echo "eco2-signoff: levels failed:$${failed:- none}"; \
 	test -z "$$failed"

@@ -1,16 +1,16 @@
-# Sign-off of the metal-only ECO trial on the release layout at the specification's 1.0 GHz
-# (cyanite_rre_metal_trial). signoff/cyanite_rre_metal_trial_1g1.toml signs the same layout
-# at 1.1 GHz. Both read the patched RTL and bench (make metal-trial-sources), the trial's
-# synthesized netlist and the layout of the metal-only ECO stage, and hold the base layers,
-# pins and outline to the release layout as make rebuilds it.
+# Sign-off of ECO 2, the zero-tag rule taken metal-only onto the spares of the release 2.1
+# layout, at the specification's 1.0 GHz. signoff/cyanite_rre_eco2_1g1.toml signs the same layout at 1.1 GHz.
+# Both read the patched RTL and bench (make eco2-sources), the patched RTL's synthesized
+# netlist and the layout of the metal-only ECO stage, and hold the base layers, pins and
+# outline to the release layout as make rebuilds it.
 include = ["signoff/cyanite_rre.limits.toml", "signoff/power_sources.toml"]
-name = "cyanite_rre_metal_trial"
-design = "build/metal_trial/design_1g0.json"
+name = "cyanite_rre_eco2"
+design = "build/eco2/design_1g0.json"
 
 [files]
-synth = "build/metal_trial/synth/cyanite_rre.v"
-def = "build/metal_trial/final/cyanite_rre.def"
-gds = "build/metal_trial/final/cyanite_rre.gds"
+synth = "build/eco2/synth/cyanite_rre.v"
+def = "build/eco2/final/cyanite_rre.def"
+gds = "build/eco2/final/cyanite_rre.gds"
 
 # functional mode first, so it is the main mode
 [[mode]]

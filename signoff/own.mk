@@ -15,6 +15,7 @@ endif
 
 # Layout under check: final by default, or place, cts or route while the later stages are missing
 OWN_STAGE ?= final
+OWN_FIGURES_STAGE ?= $(notdir $(OWN_STAGE))
 OWN_DIR = $(BUILD)/own/$(OWN_LEVEL)
 OWN_DB = $(BUILD)/$(OWN_STAGE)/$(TOP).odb
 OWN_NETLIST = $(BUILD)/$(OWN_STAGE)/$(TOP).v
@@ -113,7 +114,8 @@ own-outline: $(OWN_DB) signoff/scripts/outline.tcl
 # switching activity of the workload run on the netlist under check
 ACTIVITY_OWN = $(OWN_DIR)/activity
 OWN_ACTIVITY = $(ACTIVITY_OWN)/workload.saif
-ACTIVITY_FILES = $(OWN_MODELS) $(OWN_NETLIST) tb/rre_ref_pkg.sv tb/rre_stim_pkg.sv tb/rre_tb.sv
+OWN_BENCH ?= tb/rre_ref_pkg.sv tb/rre_stim_pkg.sv tb/rre_tb.sv
+ACTIVITY_FILES = $(OWN_MODELS) $(OWN_NETLIST) $(OWN_BENCH)
 
 $(OWN_ACTIVITY): $(ACTIVITY_FILES)
 	rm -rf $(ACTIVITY_OWN)
@@ -196,12 +198,16 @@ STAGE_DATABASES = $(foreach stage,place cts route final,$(BUILD)/$(stage)/$(TOP)
 own-margins: $(STAGE_DATABASES) signoff/stage_margins.csv signoff/scripts/stage_margins.py
 	$(PYTHON) signoff/scripts/stage_margins.py --margins signoff/stage_margins.csv \
 	  --stage place=$(BUILD)/place/placement.txt --stage cts=$(BUILD)/cts/cts.txt --stage route=$(BUILD)/route/route.txt \
-	  --signoff-report $(SIGNOFF_REPORT) --signoff-def $(BUILD)/final/$(TOP).def --final $(BUILD)/final/final.txt \
+	  --signoff-report $(SIGNOFF_REPORT) --signoff-def $(BUILD)/$(OWN_STAGE)/$(TOP).def --final $(BUILD)/$(OWN_STAGE)/final.txt \
+	  --final-stage $(OWN_FIGURES_STAGE) \
 	  --clock-shift clk_core=$$(( $(OWN_CORE_PERIOD_PS) - $(FLOW_CORE_PERIOD_PS) )) --out $(OWN_DIR)/stage_margins.txt
 
-# four-state reset check of the testbench
+# four-state reset check of the testbench, on the RTL of the level (an ECO's patched copy
+# through OWN_XCHECK_RULE)
+OWN_XCHECK_RULE ?=
+
 own-xcheck:
-	$(MAKE) --no-print-directory -f tools/sim.mk xcheck
+	$(if $(OWN_XCHECK_RULE),$(MAKE) --no-print-directory $(OWN_XCHECK_RULE),$(MAKE) --no-print-directory -f tools/sim.mk xcheck)
 
 # floorplan and scan of the layout: macros, pins, regions, chains and their clock-gate groups
 own-floorplan: check-floorplan

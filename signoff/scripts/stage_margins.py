@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--signoff-def", required=True, help="layout that the sign-off report must have judged")
     parser.add_argument("--final", required=True, help="figure file of the finishing stage, timed on extraction")
+    parser.add_argument("--final-stage", default="final",
+                        help="stage name in that file (meco for a metal-only ECO's finishing step)")
     parser.add_argument("--clock-shift", action="append", default=[],
                         help="CLOCK=PS: the stages' slack of that clock group at the level's grade is the "
                              "figure plus PS (the level's period less the flow's)")
@@ -140,7 +142,7 @@ def main():
     final, source = signoff_slack(args.signoff_report, args.signoff_def)
     if final is None:
         reason = source
-        final = worst_setup(args.final, "final", shifts)
+        final = worst_setup(args.final, args.final_stage, shifts)
         source = f"the finishing stage's own extracted timing in {args.final}, since {reason}"
 
     shift_text = ", ".join(f"{clock} {value:+.1f} ps" for clock, value in sorted(shifts.items())) or "none"
