@@ -240,6 +240,7 @@ signoff: final $(GRADE_DESIGN)
 	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory eco2-signoff || failed="$$failed $(ECO2_LEVELS)"; \
+	$(MAKE) --no-print-directory eco2-views || failed="$$failed eco2-views"; \
 	echo "signoff: levels failed:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -312,6 +313,19 @@ $(ECO2_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py
 $(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py
 	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
 	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) --out $@
+
+# Hand-off views of the ECO 2 layout. A metal-only change leaves the abstract as it was, so
+# the LEF must be release 2.1's byte for byte; the timing models and parasitics are the ECO's.
+ECO2_LEF_SHA256 = ff1e3147cd2c97c2600682c7edf7fef5d4a1aa50b0a064e954efba9f5dd4afb6
+
+.PHONY: eco2-views
+
+eco2-views: eco2-layout
+	$(MAKE) --no-print-directory views views-check VIEWS_FROM=$(ECO2_DIR)/final VIEWS_DIR=$(ECO2_DIR)/views
+	@found=$$(sha256sum $(ECO2_DIR)/views/$(TOP).lef | cut -d' ' -f1); \
+	if [ "$$found" != "$(ECO2_LEF_SHA256)" ]; then \
+	  echo "eco2-views: the LEF has sha256 $$found, not release 2.1's $(ECO2_LEF_SHA256)"; exit 1; fi; \
+	echo "eco2-views: the LEF is release 2.1's (sha256 $(ECO2_LEF_SHA256))"
 
 # Each level's sign-off, power by group and own checks run alone, and the second level runs
 # even when the first fails.

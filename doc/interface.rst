@@ -67,11 +67,12 @@ The block holds 16 chunk entries, and each entry is idle or active. An accepted 
 
 A CONFIG is rejected, and a STATUS packet is sent, when any of the following holds. The first match in this order gives the code.
 
-1. Field range (code 0x03): the header does not have ``in_last`` set, base is not a multiple of 8, length is 0 or above 512, contributions is 0, or base + length is above the number of slots. The last sum is taken on the full 16-bit fields, without truncation, so a chunk that would run past the last slot is rejected rather than wrapped.
-2. Entry active (code 0x01): the entry named by chunk is active.
-3. Range overlap (code 0x02): the slots base to base + length - 1 overlap the slots of another active entry.
+1. Zero tag (code 0x07): the tag is 0. This check comes from ECO 2 and is part of release 2.2 on. Release 2.1 and earlier do not make it, and there a CONFIG with tag 0 is checked by the rules below and, if it passes them, loads tag 0 into its entry.
+2. Field range (code 0x03): the header does not have ``in_last`` set, base is not a multiple of 8, length is 0 or above 512, contributions is 0, or base + length is above the number of slots. The last sum is taken on the full 16-bit fields, without truncation, so a chunk that would run past the last slot is rejected rather than wrapped.
+3. Entry active (code 0x01): the entry named by chunk is active.
+4. Range overlap (code 0x02): the slots base to base + length - 1 overlap the slots of another active entry.
 
-A rejected CONFIG changes no entry. If its header did not end the packet, the beats up to ``in_last`` are discarded.
+A rejected CONFIG changes no entry. If its header did not end the packet, the beats up to ``in_last`` are discarded. A CONFIG with tag 0 is therefore answered with code 0x07 whatever else is wrong with it, and its entry keeps its state and contents, active or idle.
 
 DATA packets
 ------------
@@ -122,6 +123,7 @@ Code    Cause
 0x04    DATA for an idle entry; the packet was discarded
 0x05    Unknown opcode; the packet was discarded
 0x06    The chunk's last DATA packet was short or long; the header is that packet's
+0x07    CONFIG whose tag is 0 (release 2.2 on)
 ======  ==================================================================
 
 Outputs between beats
@@ -201,6 +203,8 @@ Case                                             Outcome
 Two operations on one slot, back to back         Both are added. The later one takes the earlier one's bins in
                                                  flight, and the sum does not depend on their order.
 CONFIG for an active entry                       Rejected with code 0x01. The entry is unchanged.
+CONFIG with tag 0 for an active entry, or        Rejected with code 0x07 from release 2.2 on, ahead of the
+with a field out of range                        other checks. The entry is unchanged.
 CONFIG for an entry whose last DATA packet       Accepted. The pending RESULT keeps the old chunk's id, tag,
 ended                                            length and flags.
 CONFIG for an entry whose last DATA packet is    Cannot happen, because packets on the ingress stream do not

@@ -97,6 +97,8 @@ short, long     2      An earlier packet of the chunk was short or long
 
 A CONFIG is checked in the order given in Cyanite-RRE interface, Chunk table. The range check computes base + length on the full 16-bit fields, 17 bits wide, and rejects with code 0x03 any chunk that ends past slot 256 x LANES - 1. This matters because the macro address is 8 bits. A chunk at base 1016 with length 16 would reach slot 1,024 at LANES = 4, which is lane 0 at address 256, and the address would wrap to 0, on top of whatever chunk holds slots 0 to 7. The overlap check compares the new range with the 16 entries in parallel.
 
+Release 2.2 adds ECO 2, in which a CONFIG with tag 0 is rejected with code 0x07 ahead of the other checks. The compare of the 32 tag bits with 0 is made in the cycle in which ingress offers the header, and its result is held in a flop of its own (``h1_zero_tag``) beside the header register, so the decision cycle sees one more input and no wider compare. The flop loads at every edge, with no reset and no enable, because that is what a spare flop on the core clock gives. It is read only while ``h1_valid`` is high, after an edge at which ``header_valid`` was high and the header register took the same header, and an RTL assertion holds it to the tag of the registered header. In the layout the rule is a metal-only change on the spare cells of release 2.1 (Cyanite-RRE ECO 2 plan).
+
 At a DATA header for an active entry the tracker marks the packet first or last and counts it. At the chunk's last header it allocates B = ceil(length / 8) staging beats from a circular pointer, and queues a descriptor for egress with the chunk id, tag, length, the short and long flags of the earlier packets, and the first staging beat. Egress builds the RESULT header from this copy, so a CONFIG that rewrites the entry as soon as it is idle cannot change the RESULT in flight. The entry goes idle when the last packet ends.
 
 When a packet ends, ingress tells the tracker whether it was short or long. For an earlier packet this sets the entry's flag. For the chunk's last packet it resolves the descriptor's follow-up, which is either nothing or a STATUS with code 0x06 that carries that packet's header and the chunk's tag.

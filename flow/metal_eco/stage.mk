@@ -25,6 +25,13 @@ MECO_REACH_UM ?= 60
 # seldom reach (derive_patch.py --scenarios); none by default.
 MECO_SCENARIOS ?=
 
+# The stage's own scripts count by content, as the layout's do.
+MECO_SPARES_STAMP := $(call stamp,$(MECO_NAME)_spares,flow/metal_eco/spares.py flow/functional_eco/derive_patch.py,)
+MECO_REMAP_STAMP := $(call stamp,$(MECO_NAME)_remap,tools/spare_remap.tcl tools/flow.mk,)
+MECO_NETS_STAMP := $(call stamp,$(MECO_NAME)_def_nets,flow/metal_eco/def_nets.py,)
+MECO_EQUIV_STAMP := $(call stamp,$(MECO_NAME)_equiv,tools/equiv.py,)
+MECO_SLACK_STAMP := $(call stamp,$(MECO_NAME)_touched_slack,flow/metal_eco/touched_slack.tcl,)
+
 MECO_DIR = $(BUILD)/$(MECO_NAME)
 MECO_DERIVE_DIR = $(MECO_DIR)/derive
 MECO_MAP_DIR = $(MECO_DIR)/map
@@ -100,12 +107,12 @@ $(error MECO_METHOD is $(MECO_METHOD); it must be rectify or copy)
 endif
 
 # The patch's gates mapped again onto the types that the free spares offer
-$(MECO_MAP_DIR)/types.txt: $(MECO_START).v flow/metal_eco/spares.py
+$(MECO_MAP_DIR)/types.txt: $(MECO_START).v $(MECO_SPARES_STAMP)
 	mkdir -p $(MECO_MAP_DIR)
 	$(MECO_SPARES) types --liberty $(TECH)/lib/tt.lib --start $(MECO_START).v --prefix $(MECO_SPARE_PREFIX) --out $@
 
-$(MECO_MAP_DIR)/patch_remap.v: $(MECO_DERIVE_DIR)/patch.tcl $(MECO_MAP_DIR)/types.txt flow/metal_eco/spares.py \
-  tools/spare_remap.tcl $(TECH)/.done
+$(MECO_MAP_DIR)/patch_remap.v: $(MECO_DERIVE_DIR)/patch.tcl $(MECO_MAP_DIR)/types.txt $(MECO_SPARES_STAMP) \
+  $(MECO_REMAP_STAMP) $(TECH)/.done
 	$(call meco_timed,remap,$(MECO_SPARES) cone --liberty $(TECH)/lib/tt.lib --patch $< --top $(MECO_NAME)_patch \
 	  --verilog $(MECO_MAP_DIR)/patch_logic.v --structure $(MECO_MAP_DIR)/patch.json; \
 	  $(call SPARE_REMAP,$(MECO_MAP_DIR)/patch_logic.v,$(MECO_NAME)_patch,$$(cat $(MECO_MAP_DIR)/types.txt),$@.new) \
@@ -173,7 +180,7 @@ $(MECO_FINAL_DIR)/$(TOP).odb: $(MECO_ROUTE_DIR)/spliced.def \
 $(MECO_FINAL_VIEWS): $(MECO_FINAL_DIR)/$(TOP).odb ;
 
 # Every net outside the ECO and every other section must be exactly as in the start.
-$(MECO_FINAL_DIR)/check.txt: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_START).def flow/metal_eco/def_nets.py
+$(MECO_FINAL_DIR)/check.txt: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_START).def $(MECO_NETS_STAMP)
 	$(call meco_timed,check,$(MECO_NETS) check --start $(MECO_START).def --result $< \
 	  --touched $(MECO_ROUTE_DIR)/rerouted.txt --lef $(TECH)/lef/tech.lef --report $@.new)
 	mv $@.new $@
@@ -184,7 +191,7 @@ $(MECO_FINAL_DIR)/check.txt: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_START).def flow
 MECO_CHECK_PATTERNS ?= 131072
 MECO_CHECK_ROUNDS ?= 4
 
-$(MECO_FINAL_DIR)/simulate.txt: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_NEW) flow/metal_eco/spares.py
+$(MECO_FINAL_DIR)/simulate.txt: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_NEW) $(MECO_SPARES_STAMP)
 	$(call meco_timed,simulate,$(MECO_SPARES) simulate $(MECO_LIBS) --result $< --new $(MECO_NEW) \
 	  --registers $(MECO_MAP_DIR)/registers.txt $(addprefix --hold ,$(MECO_HOLD)) \
 	  $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --patterns $(MECO_CHECK_PATTERNS) --rounds $(MECO_CHECK_ROUNDS) --report $@.new)
@@ -198,7 +205,7 @@ $(MECO_FINAL_DIR)/simulate.txt: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_NEW) flow/meta
 meco-equiv: $(MECO_EQUIV_DIR)/final.pass
 
 $(MECO_EQUIV_DIR)/final.pass: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_NEW) $(MECO_MAP_DIR)/registers.txt \
-  flow/metal_eco/spares.py tools/equiv.py
+  $(MECO_SPARES_STAMP) $(MECO_EQUIV_STAMP)
 	rm -rf $(MECO_EQUIV_DIR)
 	mkdir -p $(MECO_EQUIV_DIR)/inputs
 	$(MECO_SPARES) proof-inputs --result $< --registers $(MECO_MAP_DIR)/registers.txt --new $(MECO_NEW) --top $(TOP) \
@@ -250,7 +257,7 @@ MECO_SLACK_PERIODS = 1000 909
 
 meco-slack: $(MECO_SLACK_DIR)/touched.txt
 
-$(MECO_SLACK_DIR)/touched_%.tsv: $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_ROUTE_DIR)/spliced.def flow/metal_eco/touched_slack.tcl
+$(MECO_SLACK_DIR)/touched_%.tsv: $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_ROUTE_DIR)/spliced.def $(MECO_SLACK_STAMP)
 	mkdir -p $(MECO_SLACK_DIR)
 	period=$$(echo $* | cut -d_ -f2); \
 	if [ "$$(echo $* | cut -d_ -f1)" = before ]; then db=$(MECO_START).odb; spef=$(MECO_START); else db=$(MECO_FINAL_DIR)/$(TOP).odb; spef=$(MECO_FINAL_DIR)/$(TOP); fi; \
@@ -260,7 +267,7 @@ $(MECO_SLACK_DIR)/touched_%.tsv: $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_ROUTE_DIR)/
 	mv $@.new $@
 
 $(MECO_SLACK_DIR)/touched.txt: $(foreach period,$(MECO_SLACK_PERIODS),$(MECO_SLACK_DIR)/touched_before_$(period).tsv \
-  $(MECO_SLACK_DIR)/touched_after_$(period).tsv) flow/metal_eco/spares.py
+  $(MECO_SLACK_DIR)/touched_after_$(period).tsv) $(MECO_SPARES_STAMP)
 	$(MECO_SPARES) slack-table $(foreach period,$(MECO_SLACK_PERIODS),--period $(period) \
 	  --before $(MECO_SLACK_DIR)/touched_before_$(period).tsv --after $(MECO_SLACK_DIR)/touched_after_$(period).tsv) \
 	  --out $@.new
@@ -272,7 +279,7 @@ $(MECO_SLACK_DIR)/touched.txt: $(foreach period,$(MECO_SLACK_PERIODS),$(MECO_SLA
 
 meco-inventory: $(MECO_DIR)/inventory.txt
 
-$(MECO_DIR)/inventory.txt: $(MECO_FINAL_DIR)/$(TOP).v flow/metal_eco/spares.py $(TECH)/.done
+$(MECO_DIR)/inventory.txt: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_SPARES_STAMP) $(TECH)/.done
 	$(MECO_SPARES) inventory --liberty $(TECH)/lib/tt.lib --netlist $< --prefix $(MECO_SPARE_PREFIX) --out $@.new
 	mv $@.new $@
 	sed -n '/^$$/q;p' $@
