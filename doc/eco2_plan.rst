@@ -63,15 +63,15 @@ Timing of the touched paths
 
 The table gives the worst slack through the touched nets in the release 2.1 layout and after ECO 2, at the flow's own extraction and timing (``make eco2-slack``). Setup is at SS and hold at FF, at both grades. The sign-off figures of both levels are in run record ECO 2.
 
-=========================================  ==================  ==================  ==============
-Net                                        Setup SS 1.0 GHz    Setup SS 1.1 GHz    Hold FF
-                                           before / after      before / after      before / after
-=========================================  ==================  ==================  ==============
-``_004243_`` (point 0)                     +252.6 / +195.1     +161.6 / +104.1     +29.9 / +36.5
-``net2142`` (point 1)                      +505.3 / +472.2     +414.3 / +381.2     +121.1 / +137.7
-``spare_c44_flop_0`` QN (zero tag)         +883.7 / +186.5     +792.7 / +95.5      +12.9 / +40.8
-Tag bits behind the header register, worst +466.1 / +371.5     +375.1 / +280.5     +31.7 / +36.1
-=========================================  ==================  ==================  ==============
+==========================================  ==================  ==================  ================
+Net                                         Setup SS 1.0 GHz    Setup SS 1.1 GHz    Hold FF
+                                            before / after      before / after      before / after
+==========================================  ==================  ==================  ================
+``_004243_`` (point 0)                      +252.6 / +195.1     +161.6 / +104.1     +29.9 / +36.5
+``net2142`` (point 1)                       +505.3 / +472.2     +414.3 / +381.2     +121.1 / +137.7
+``spare_c44_flop_0`` QN (zero tag)          +883.7 / +186.5     +792.7 / +95.5      +12.9 / +40.8
+Tag bits behind the header register, worst  +466.1 / +371.5     +375.1 / +280.5     +31.7 / +36.1
+==========================================  ==================  ==================  ================
 
 The worst new path runs from the zero-tag flop through point 0 to the chunk entries' clock gates, at +95.5 ps at 1.1 GHz, against +36.0 ps for the block's worst path. No touched path needs a hold fix, so no spare buffer or delay cell is used for hold. The compare itself runs from the ingress header register to the spare flop in the cycle before, with over +280 ps.
 

@@ -117,14 +117,15 @@ The edit step applies the patch in one session of the router, so that incrementa
 Metal-only ECO
 --------------
 
-A small functional change can also be taken on the spare cells of a signed-off layout, so that only metal and vias change and the base layers stay as they were. Release 2.1 places spare clusters for this over the standard-cell area, about 20 to 30 um apart. Each cluster holds gates and scan flops named ``spare_cNN_<type>_<k>``, and one tie-low and one tie-high cell (``spare_cNN_tielo``, ``spare_cNN_tiehi``). Every input of a spare gate and the D pin of every spare flop sit on the tie-low net, gate outputs are open, and the spare flops are clocked from a leaf of their domain's ungated tree and stitched into the scan chains. The stage lives in ``flow/metal_eco/`` and reuses the functional ECO's patch derivation. Like that stage, it does not run in CI or in ``make signoff``.
+A small functional change can also be taken on the spare cells of a signed-off layout, so that only metal and vias change and the base layers stay as they were. Release 2.1 places spare clusters for this over the standard-cell area, about 20 to 30 um apart. Each cluster holds gates and scan flops named ``spare_cNN_<type>_<k>``, and one tie-low and one tie-high cell (``spare_cNN_tielo``, ``spare_cNN_tiehi``). Every input of a spare gate and the D pin of every spare flop sit on the tie-low net, gate outputs are open, and the spare flops are clocked from a leaf of their domain's ungated tree and stitched into the scan chains. The stage lives in ``flow/metal_eco/``. It does not run in CI. ``make signoff`` runs it for ECO 2, the change that release 2.2 takes onto the release 2.1 layout (Cyanite-RRE ECO 2 plan).
 
 The stage never adds, removes, moves or resizes a cell. Logic that the change leaves without a load stays where it is, and fill, tap and decap cells are exactly those of the start. A spare gate is free while its output is open and a spare flop while its D is on the tie-low net, so a second ECO on the same layout finds only the spares that are left.
 
 =============  =====================================================  ====================================
 Step           Script                                                 Writes under ``build/MECO_NAME/``
 =============  =====================================================  ====================================
-Derive         ``flow/functional_eco/derive_patch.py``                ``derive/patch.tcl``, ``patch.txt``
+Net slack      ``flow/metal_eco/net_slack.tcl``                       ``derive/net_slack.txt``
+Derive         ``flow/metal_eco/rectify.py``                          ``derive/patch.tcl``, ``patch.txt``
 Remap          ``flow/metal_eco/spares.py cone``,                     ``map/patch_logic.v``,
                ``tools/spare_remap.tcl``                              ``map/patch_remap.v``
 Assign         ``flow/metal_eco/spares.py assign``                    ``map/edit.tcl``, ``map/spares.txt``
@@ -137,12 +138,20 @@ Simulation     ``flow/metal_eco/spares.py simulate``                  ``final/si
 Equivalence    ``spares.py proof-inputs``, ``tools/equiv.py``         ``equiv/final.pass``
 GDS            ``flow/merge_gds.py``                                  ``final/cyanite_rre.gds``
 Report         ``flow/metal_eco/stage.mk``                            ``meco.txt``
+Touched slack  ``flow/metal_eco/touched_slack.tcl``,                  ``slack/touched.txt``
+               ``spares.py slack-table``
+Inventory      ``flow/metal_eco/spares.py inventory``                 ``inventory.txt``
+Picture        ``flow/metal_eco/eco_picture.py``                      ``picture.png``
 =============  =====================================================  ====================================
 
 The steps do the following.
 
 Derive
-    Runs the functional ECO's derivation with three options that the functional stage leaves off. ``--new-registers`` copies a register that the start lacks instead of stopping, ``--tie-constants`` writes a constant input as 0 or 1 so that it comes from a cluster's tie cell, and ``--reuse-port-feeds`` lets the copy load a net that feeds an output port's buffer when no other start net carries the value. The last one was needed for the ingress header bits, whose register outputs also feed ports. The derivation pairs nets by their values on random patterns, and a net that differs only on rare inputs can be paired wrongly. On the development change below, 4,096 patterns (the functional stage's default) paired five changed points with such nets and 65,536 paired one, so the stage derives on 262,144 (``MECO_PATTERNS``). Each eighth of the patterns is drawn with its own chance of a 1 (``--weighted``), so that a compare of a wide field with 0 is true on some of them. Logic that random values seldom reach, such as a CONFIG that passes every check, needs scenarios: shares of the patterns in which named registers hold given values (``MECO_SCENARIOS``, ``derive_patch.py --scenarios``). Even with them the derivation copies the new synthesis's logic behind every changed point, and the release 2.1 trial, a rule of about ten gates on the tracker's decision, came out as 298 cells on 344 spares, far too slow to use (run record Metal-only ECO trial). A change on restructured logic needs an ECO netlist that edits the start netlist at the right net, with the equivalence proof as its check.
+    Simulates the start netlist and the new one on the same values of every register, macro output and input, and takes the points whose values differ. A new register of the new netlist joins the start as a free value, since a spare flop will hold it. The derivation then looks for rectification points: a start net, or the part of its loads that leads to changed points, that is gated with a new register's output (AND, AND NOT, OR or OR NOT) so that every changed point it reaches takes its new value and no other point changes. Every net in front of the changed points is tried, and the one that mends most points goes in first. Among equals the one with most setup slack at SS and 1.1 GHz in the start layout wins (``net_slack.tcl``), then the one with fewest loads. Loads that the point mends as well without stay on the old net. The point is added to the start netlist, and the search starts again on the points that still differ. Only the logic in front of a new register is copied from the new netlist, down to start nets of equal value, and of those the net with the strongest driver is taken, or its complement through an inverter of the patch where that drives harder. A register's output counts as the weakest, because a long wire to a spare slows its own paths too. Constants come from the clusters' tie cells.
+
+    Points are judged on patterns, so a case that the patterns miss can be judged wrongly, and the proof at the end of the stage is the check. Logic that random values seldom reach needs scenarios: shares of the patterns in which named registers hold given values (``MECO_SCENARIOS``). Each eighth of the patterns is drawn with its own chance of a 1, so that a compare of a wide field with 0 is true on some of them. For ECO 2, with a CONFIG that passes every check for each chunk id and every entry idle, the derivation took the CONFIG decode as one point, and a zero-tag CONFIG on an active entry read code 0x05. The proof refused it, and a scenario with the entries' state left random gave the two points that ECO 2 uses.
+
+    The earlier method (``MECO_METHOD=copy``, ``flow/functional_eco/derive_patch.py``) copies the new synthesis's logic behind every changed point. It serves where the change has no start net to gate, such as a new datapath or a change of a register's next-state function, and it is how the functional ECO derives. On gated logic it copies whatever synthesis rebuilt around the change: the release 2.1 trial of the ECO 2 rule came out as 298 cells on 344 spares and -1,015.7 ps (run record Metal-only ECO trial). Where neither fits, an ECO netlist written by hand can stand in for ``derive/patch.tcl``, and the rest of the stage, the proof included, treats it the same way.
 
 Remap
     Writes the patch's gates as one Verilog module of assignments from their Liberty functions, with the start nets and new register outputs as its inputs, and synthesizes it for area with every cell barred except the gate types of the free spares and the tie cells. The types are read from the start netlist, so a block with other spare types needs no change here.
@@ -181,41 +190,40 @@ Variable                   Default                 Meaning
                                                    rings of clusters at their 20 to 30 um spacing
 ``MECO_SPARE_PREFIX``      ``spare_``              Names of the spare cells
 ``MECO_RELEASE_LIMIT``     0                       Held nets that may be freed for shut-in pins
-``MECO_PATTERNS``          262,144                 Random patterns of the derivation
+``MECO_METHOD``            ``rectify``             Derivation, ``rectify`` or ``copy``
+``MECO_RECTIFY_PATTERNS``  16,384                  Random patterns of the rectification
+``MECO_PATTERNS``          262,144                 Random patterns of the copy method
+``MECO_SCENARIOS``         none                    Register values that the patterns take in shares
 ``MECO_CHECK_PATTERNS``,   131,072 and 4           Patterns of each round of the simulation, and
 ``MECO_CHECK_ROUNDS``                              the rounds
 =========================  ======================  =================================================
 
-``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
+``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-proof`` puts every moved load back on its old net in a copy of the final netlist, which is the patch without its points, and passes only when eqcheck finds it not equivalent. ``make meco-slack`` times every rerouted net in the start and in the result, at SS for setup and FF for hold and at both grades, and ``make meco-inventory`` counts the spares used and free by type and cluster. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
 
-So far the stage has run on a development change only (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes). One new register loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and the order's late flag is cleared when it is set. The figures below come from ``make meco-final meco-check-reach meco-check-start`` with ``MECO_NAME=meco21`` and that netlist on the release 2.1 layout whose final DEF has sha256 230ea9f583fe, in 3 minutes 57 seconds on four threads.
+The stage has run on two changes on the release 2.1 layout (final DEF sha256 169da712cb75). ECO 2 is described in its plan and in run record ECO 2. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. The figures below come from ``make meco-final meco-slack meco-inventory`` with ``MECO_NAME=meco_dev`` and that netlist, in 5 minutes 41 seconds, against the copy method's run of release 2.1 on an earlier layout of the same flow (rel21, final DEF sha256 230ea9f583fe).
 
-==========================================  ============================================
-Figure                                      Value
-==========================================  ============================================
-Changed points, patch cells                 8, 27 (one of them the new register)
-Gates after the remap                       33
-Spares used                                 34 in 14 clusters (11 AND2x2, 7 NOR2x1,
-                                            5 AO22x1, 4 INVx1, 3 OAI22x1, 2 NAND2x1,
-                                            1 AOI21x1, 1 SDFHx1), of 1,577 free
-Connections changed, new nets               121, 33
-Nets rerouted, wire added                   93, 1,448 um (most on M4 and M5)
-Untouched nets or sections that differ      0
-Router markers, wiring faults               0, 0
-Core setup slack at SS, start and result    +36.1 ps (the start's finish figures),
-                                            -5.7 ps
-Hold slack at FF (core, host)               +8.5 ps and +7.2 ps, as in the start
-Slew, load and fanout violations            3, against none in the start
-Longest steps                               simulation 74 s, derivation 55 s,
-                                            GDS merge 45 s
-==========================================  ============================================
+==========================================  ==========================  ==========================
+Figure                                      Rectification (meco_dev)    Copy (meco21)
+==========================================  ==========================  ==========================
+Changed points                              8                           8
+Points or loads moved, patch cells          1 load of ``net1897``       8 points attached, 27
+                                            (``rebuffer1898/A``), 13
+Spares used                                 8 in 7 clusters             34 in 14 clusters
+Nets rerouted, wire added                   25, 453 um                  93, 1,448 um
+Core setup slack at SS, 909 ps              +37.0 ps, as the start      -5.7 ps
+Worst slack through a touched net, SS       +222.5 ps                   \-
+Slew, load and fanout violations            0                           3
+Equivalence with the new netlist            Proved                      Not recorded
+==========================================  ==========================  ==========================
 
-The patch's long wires from x1 spares cost 42 ps of core setup at SS, which the stage reports and does not repair. The RTL change is one compare and one gate, but the new synthesis folded the enables of the eight ``late_q`` registers into their D logic, and the derivation copied that logic whole.
+The point is the net in front of the late flag's buffer, where the copy method took the eight ``late_q`` registers' D logic that synthesis had rebuilt.
 
 The stage has these limits.
 
-- Timing is only reported. A patch whose wires are too slow must be made smaller or taken as a functional ECO.
-- The patch is copied down to start nets of equal value, and the new netlist's own restructuring comes with it, so it can be several times the size of the RTL change.
+- Timing is only reported. A patch whose wires are too slow must be made smaller or taken as a functional ECO. No spare buffer is placed for a long new load, and none for hold.
+- A rectification point is a start net gated with a new register's output. A change that needs a new function of several start nets at one point, or no new register, takes the copy method or a hand-written ECO netlist.
+- The points are chosen on patterns, so a case that the patterns miss can make a wrong choice, which only the proof finds. The fix is a scenario that reaches the case.
+- The remap maps for area, and AND2, OR2 and the 2-input gates that stand in for them cost the same, so a wide compare takes a tree of 2-input spares rather than the NAND3 and NOR3 of the clusters.
 - A new register behind a clock gate, on a falling edge or on another clock port than a free spare flop's is refused, and so is a point that becomes a constant.
 - Held clock nets lose their non-default rule in the scratch session, so a new wire can run at the default spacing beside a clock wire. Whether the router's check of the result flags that was not tried.
 - No antenna check runs on the result beyond what the router does while it routes the touched nets.
@@ -286,7 +294,8 @@ Target                 Runs
                        ``rc-fit-check``, ``place`` with both checks above, ``equiv`` and sign-off's early
                        check of the placed DEF
 ``signoff``            ``final``, the bump feed points, the whole sign-off command, ``power-groups`` and
-                       ``own-checks``
+                       ``own-checks`` at both levels, then ECO 2 on the final layout with the same at its
+                       two levels (``eco2-signoff``) and its views (``eco2-views``)
 ``readme-picture``     The floorplan picture of the final DEF into ``doc/layout.png``
 =====================  ==================================================================================
 

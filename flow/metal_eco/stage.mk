@@ -284,6 +284,22 @@ $(MECO_DIR)/inventory.txt: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_SPARES_STAMP) $(TEC
 	mv $@.new $@
 	sed -n '/^$$/q;p' $@
 
+# Close view of the ECO: used spares, moved loads and the rerouted nets' wires by layer.
+# MECO_PICTURE_TITLE names the run.
+.PHONY: meco-picture
+MECO_PICTURE_TITLE ?= $(MECO_NAME)
+
+meco-picture: $(MECO_DIR)/picture.png
+
+$(MECO_DIR)/picture.png: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_ROUTE_DIR)/rerouted.txt $(MECO_MAP_DIR)/edit.tcl \
+  flow/floorplan_picture.tcl flow/metal_eco/eco_picture.py
+	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_TABLE=$(MECO_DIR)/instances.tsv \
+	  $(OPENROAD) -exit -no_init -no_splash flow/floorplan_picture.tcl > $(MECO_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(MECO_DIR)/picture.log; exit 1; }
+	$(PYTHON) flow/metal_eco/eco_picture.py --table $(MECO_DIR)/instances.tsv --def $< \
+	  --rerouted $(MECO_ROUTE_DIR)/rerouted.txt --registers $(MECO_MAP_DIR)/registers.txt --edit $(MECO_MAP_DIR)/edit.tcl \
+	  --title "$(MECO_PICTURE_TITLE)" --out $@
+
 $(MECO_FINAL_DIR)/$(TOP).gds: $(MECO_FINAL_DIR)/$(TOP).def $(call sources,merge_gds,flow/merge_gds.py) $(TECH)/.done
 	$(call meco_timed,gds,$(KLAYOUT) -zz -rd design_def=$< -rd out=$@ -rd top=$(TOP) -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(TECH)/lef/tech.lef $(TECH)/lef/cells.lef)" -rd gds="$(GDS_CELLS)" \
