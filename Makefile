@@ -33,6 +33,11 @@ LEVEL_PERIOD_PS_cyanite_rre = 1000
 LEVEL_PERIOD_NS_cyanite_rre = 1
 LEVEL_PERIOD_PS_cyanite_rre_1g1 = 909
 LEVEL_PERIOD_NS_cyanite_rre_1g1 = 0.909
+# ECO 2's levels sign the ECO layout at the same two grades.
+LEVEL_PERIOD_PS_cyanite_rre_eco2 = 1000
+LEVEL_PERIOD_NS_cyanite_rre_eco2 = 1
+LEVEL_PERIOD_PS_cyanite_rre_eco2_1g1 = 909
+LEVEL_PERIOD_NS_cyanite_rre_eco2_1g1 = 0.909
 GRADE_DESIGN = $(BUILD)/grades/design_1g1.json
 
 # RTL, package first
@@ -278,10 +283,6 @@ ECO2_START_SHA256 = 169da712cb75572b3a095e3d0294cdc1b79400b14d07efd82d95886b15d2
 ECO2_LEVELS = cyanite_rre_eco2 cyanite_rre_eco2_1g1
 LEVEL_CONFIG_cyanite_rre_eco2 = signoff/cyanite_rre_eco2.toml
 LEVEL_CONFIG_cyanite_rre_eco2_1g1 = signoff/cyanite_rre_eco2_1g1.toml
-LEVEL_PERIOD_PS_cyanite_rre_eco2 = 1000
-LEVEL_PERIOD_NS_cyanite_rre_eco2 = 1
-LEVEL_PERIOD_PS_cyanite_rre_eco2_1g1 = 909
-LEVEL_PERIOD_NS_cyanite_rre_eco2_1g1 = 0.909
 ECO2_MECO = MECO_NEW=$(ECO2_SYNTH_NETLIST) MECO_NAME=eco2 MECO_SCENARIOS=eco/eco2_scenarios.txt
 
 # The own checks of an ECO 2 level judge the ECO's layout, with the patched bench for the
@@ -307,12 +308,14 @@ eco2-check-proof: eco2-layout
 eco2-slack: eco2-layout
 	$(MAKE) --no-print-directory meco-slack $(ECO2_MECO)
 
-$(ECO2_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py
-	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(ECO2_SRC) --out $@
+$(ECO2_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py eco/eco2.mk
+	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(ECO2_SRC) \
+	  $(addprefix --bench-run +,$(ECO2_OWN_RUNS)) --out $@
 
-$(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py
+$(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py eco/eco2.mk
 	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
-	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) --out $@
+	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) \
+	  $(addprefix --bench-run +,$(ECO2_OWN_RUNS)) --out $@
 
 # Hand-off views of the ECO 2 layout. A metal-only change leaves the abstract as it was, so
 # the LEF must be release 2.1's byte for byte; the timing models and parasitics are the ECO's.

@@ -29,19 +29,19 @@ Point  Start net, loads moved       What it carries                             
                                     complement of the CONFIG decode
 =====  ===========================  ==========================================  ====================  ===========
 
-With the zero tag set, point 0 makes the length read as 8,192 or more on the range check alone, so a zero-tag CONFIG fails the field-range check, which comes first, and its entry is not written. The code is then 0x03, and point 1 sets its bit 2 to give 0x07. For a DATA header or another opcode bit 2 is set already, and the range check is read only for a CONFIG, so neither point changes anything else. The length that an accepted CONFIG writes into its entry comes from the other loads of ``_004243_``, which keep the plain value. The equivalence proof of the stage, not this reading, is the check.
+With the zero tag set, point 0 makes the length read as 8,192 or more on the range check alone, so a zero-tag CONFIG fails the field-range check, which comes first, and its entry is not written. The code is then 0x03, and point 1 sets its bit 2 to give 0x07. For a DATA header or another opcode bit 2 is set already, and the range check is read only for a CONFIG, so neither point changes anything else. The other loads of ``_004243_`` keep the plain value: the second length term ``_051314_``, whose gate the derivation found it could leave out, the next scan flop's SI, and the order queue's copy of the header (``gen_order[0..7].entry[113]``), which a STATUS packet returns on ``out_data[125]``. The equivalence proof of the stage, not this reading, is the check.
 
 A first derivation without the last scenario line (entries' state left random) chose the CONFIG decode ``_018799_`` as a single point and made a zero-tag CONFIG on an active entry read 0x05. The proof refused it (``out_data[9]`` differs, frame 342), and the scenario line was added.
 
 The new register
 ----------------
 
-``h1_zero_tag`` is ``spare_c44_flop_0``, an SDFHx1 on the ungated core clock tree. Only its D pin moves, from the cluster's tie-low net to the compare. Its clock, SE (``scan_en``) and SI stay, so it keeps its place in its scan chain, and in shift mode it shifts as before. Its QN output, which drove only the next flop's SI, now also drives point 0's gate and, through an inverter, point 1's. The compare reads the 32 tag bits as the inverters behind the ingress header register drive them (INVx1 to INVx4), and not from the register outputs, so that the long wires to the spares load a stronger driver.
+``h1_zero_tag`` is ``spare_c44_flop_0``, an SDFHx1 on the ungated core clock tree. Only its D pin moves, from the cluster's tie-low net to the compare. Its clock, SE (``scan_en``) and SI stay, so it keeps its place in its scan chain, and in shift mode it shifts as before. Its QN output, which drove only the next flop's SI, now also drives point 0's gate and, through an inverter, point 1's. The compare reads the 32 tag bits where the cells behind the ingress header register drive them (inverters from INVx1 to INVx4, and the repair buffers BUFx3 ``rebuffer3806`` and BUFx4 ``load_slew4485``), and not at the register outputs, so that the long wires to the spares load a stronger driver. A first layout that read them at the register outputs broke the slew limit on ``u_ingress.head_data[81]`` (361 ps against 320 ps at ``spare_c63_and2_0``).
 
 Spares used
 -----------
 
-The patch is 44 cells before mapping (the 32 inverters of the tag bits fold into the gates). Mapped onto the free spare types it takes 33 spares in 24 clusters within 60 um of the pins that each joins:
+The patch is 44 cells before mapping. 31 of its 32 inverters turn tag bits that are read in the opposite sense and fold into the gates, and the one of point 1 takes ``spare_c41_inv_1``. Mapped onto the free spare types it takes 33 spares in 24 clusters. The reach of 60 um bounds the distance from a spare to the mean of the pins that it joins, not to each pin. The farthest is ``spare_c63_or2_0``, 57.4 um from that mean, and 85.5 um in a straight line from the driver of one of its inputs (``_058085_``, tag bit 81), whose net grew from 54.2 to 126.1 um.
 
 ===========  ====  ===========================================================================
 Type         Used  Clusters
@@ -70,10 +70,10 @@ Net                                         Setup SS 1.0 GHz    Setup SS 1.1 GHz
 ``_004243_`` (point 0)                      +252.6 / +195.1     +161.6 / +104.1     +29.9 / +36.5
 ``net2142`` (point 1)                       +505.3 / +472.2     +414.3 / +381.2     +121.1 / +137.7
 ``spare_c44_flop_0`` QN (zero tag)          +883.7 / +186.5     +792.7 / +95.5      +12.9 / +40.8
-Tag bits behind the header register, worst  +466.1 / +371.5     +375.1 / +280.5     +31.7 / +36.1
+Tag bits behind the header register, worst  +466.1 / +284.4     +375.1 / +193.4     +31.7 / +36.1
 ==========================================  ==================  ==================  ================
 
-The worst new path runs from the zero-tag flop through point 0 to the chunk entries' clock gates, at +95.5 ps at 1.1 GHz, against +36.0 ps for the block's worst path. No touched path needs a hold fix, so no spare buffer or delay cell is used for hold. The compare itself runs from the ingress header register to the spare flop in the cycle before, with over +280 ps.
+The worst new path runs from the zero-tag flop through point 0 to the chunk entries' clock gates, at +95.5 ps at 1.1 GHz, against +36.0 ps for the block's worst path. No touched path needs a hold fix, so no spare buffer or delay cell is used for hold. The compare itself runs from the ingress header register to the spare flop in the cycle before, with +193.4 ps at 1.1 GHz on the flop's D net (``eco2_n28``).
 
 Checks
 ------
@@ -81,5 +81,5 @@ Checks
 - The stage proves the ECO's final netlist, with ``spare_c44_flop_0`` named as ``h1_zero_tag``, equal to the synthesis of the patched RTL, and stops on a failed or undecided proof. ``make eco2-check-proof`` must see the proof fail on the patch without its points.
 - The patched synthesis is proved equal to the patched RTL (``make eco2-equiv``).
 - ``make eco2-layout`` also checks that every untouched net and every other DEF section equals the start, and simulates the result against the new netlist on 524,288 patterns. ``meco-check-start`` and ``meco-check-reach`` must fail on a moved wire and on a 1 um reach.
-- The patched bench passes in both simulators, fails on the release RTL on the rule (``make eco2-bench-unpatched``), and kills the 11 mutants of ``eco/eco2_mutants/`` on the rule (``make eco2-mutants``).
+- The patched bench passes in both simulators, with the change's own run ``+test=zero_tag`` beside the release's runs (also in the sign-off's bench), fails on the release RTL on the rule (``make eco2-bench-unpatched``), and kills the 11 mutants of ``eco/eco2_mutants/`` on the rule (``make eco2-mutants``).
 - ``cyanite_rre_eco2`` and ``cyanite_rre_eco2_1g1`` sign the ECO 2 layout at 1.0 and 1.1 GHz, with ``[frozen]`` base layers, ports, pins, pin order and outline against the release DEF, and the project's own checks run at both (``make eco2-signoff``). ``make eco2-views`` writes the hand-off views of the ECO layout and fails unless its LEF is release 2.1's byte for byte.

@@ -52,7 +52,10 @@ $(ECO2_RTL): $(ECO2_SRC)/rtl/.done ;
 $(ECO2_BENCH) $(ECO2_XCHECK): $(ECO2_SRC)/tb/.done ;
 
 # bench in both simulators, four-state check
+# The change's own test runs beside the release's runs, here and in sign-off.
+ECO2_OWN_RUNS = test=zero_tag
 ECO2_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(ECO2_DIR)/sim SIM_RTL="$(ECO2_RTL)" \
+  BENCH_RUNS="$(BENCH_RUNS) $(ECO2_OWN_RUNS)" \
   SIM_BENCH="$(ECO2_BENCH)" \
   XCHECK_FILES="$(ECO2_RTL) $(SIM_MACROS) $(SIM_CELLS) $(ECO2_SRC)/tb/rre_ref_pkg.sv $(ECO2_XCHECK)"
 
