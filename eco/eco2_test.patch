@@ -307,7 +307,7 @@
        for (int k = 0; k < count; k++) begin
          word = '0;
          for (int j = 0; j < 8; j++) begin
-@@ -178,6 +187,14 @@
+@@ -178,6 +187,33 @@
        end
      endfunction
  
@@ -319,10 +319,29 @@
 +      return zero_tag_drawn() ? 32'h0 : chunk_tag;
 +    endfunction
 +
++    // A CONFIG with a zero tag on a free entry and range where there is one, so that any other
++    // tag would be accepted. Its fields come from the zero tag stream and the table view is
++    // left alone, so the traffic after it is drawn as it would be without it.
++    function void send_zero_tag_config(int max_length, int max_contributions);
++      int chunk;
++      int first_slot;
++      int elements;
++      chunk = zero_rng.range(0, 15);
++      for (int tries = 0; tries < 16 && active[chunk]; tries++) begin
++        chunk = (chunk + 1) % 16;
++      end
++      elements = zero_rng.range(1, max_length);
++      first_slot = 8 * zero_rng.range(0, (slots - elements) / 8);
++      for (int tries = 0; tries < 40 && overlaps(first_slot, elements); tries++) begin
++        first_slot = 8 * zero_rng.range(0, (slots - elements) / 8);
++      end
++      send_config(chunk, first_slot, elements, zero_rng.range(1, max_contributions), 32'h0);
++    endfunction
++
      function int active_count();
        int count;
        count = 0;
-@@ -226,6 +243,9 @@
+@@ -226,6 +262,9 @@
            contributions[chunk] = rng.range(1, max_contributions);
            sent[chunk] = 0;
            tag = tag + 1;
@@ -332,7 +351,7 @@
            send_config(chunk, first_slot, elements, contributions[chunk], 32'(tag));
            return;
          end
-@@ -255,24 +275,24 @@
+@@ -255,24 +294,24 @@
        case (rng.range(0, 6))
          0: begin
            if (active[chunk]) begin
@@ -374,10 +393,13 @@
    rre_traffic traffic;
  
    // stimulus controls
-@@ -141,6 +142,10 @@
+@@ -141,6 +142,13 @@
    int capture_tag = 0;
    int capture_length = 0;
  
++  // STATUS packets 0x07 that left and matched the scoreboard
++  int zero_tag_statuses = 0;
++
 +  // ingress cycles of headers that a test waits for
 +  logic [511:0] watch_word[$];
 +  longint watch_cycle[$];
@@ -385,7 +407,7 @@
    // directed vectors from the reference model
    logic [515:0] case_words[CASE_WORDS];
    beat_t file_expected[$];
-@@ -254,6 +259,11 @@
+@@ -254,6 +262,11 @@
          // ingress before egress, so results are known when they leave
          if (in_valid && in_ready) begin
            data_beat = sb.ingress(in_data, in_last);
@@ -397,8 +419,13 @@
            if (data_beat) begin
              if (first_data_cycle < 0) begin
                first_data_cycle = core_cycle;
-@@ -273,6 +283,17 @@
+@@ -271,8 +284,22 @@
+           if (message != "") begin
+             fail(message);
            end
++          if (out_last && sb.checked_zero_tag) begin
++            zero_tag_statuses = zero_tag_statuses + 1;
++          end
            if (file_expected.size() > 0) begin
              beat = file_expected.pop_front();
 +
@@ -415,7 +442,7 @@
              if (beat.data !== out_data || beat.last !== out_last || beat.data !== expected) begin
                fail($sformatf("egress beat %0d differs from the vector file: file last=%b %h, seen %h, scoreboard %h",
                               file_checked, beat.last, beat.data, out_data, expected));
-@@ -335,8 +356,8 @@
+@@ -335,8 +362,8 @@
      end else if (presenting || traffic.queue.size() > 0 || !sb.idle() || sb.queue.size() > 0) begin
        idle_cycles = idle_cycles + 1;
        if (idle_cycles > WATCHDOG_CYCLES) begin
@@ -426,7 +453,67 @@
        end
      end
      if (core_cycle > MAX_CYCLES) begin
-@@ -633,7 +654,7 @@
+@@ -495,18 +522,58 @@
+     rst_host_n = 1'b1;
+   endtask
+ 
+-  // core reset in mid-traffic; new traffic waits at the port so it goes in the first cycle after
++  // Core reset in mid-traffic. New traffic waits at the port so it goes in the first cycle after,
++  // and its first header is a CONFIG with a zero tag, whose STATUS must leave before we go on.
+   task automatic core_reset_with_restart(real offset, int cycles);
++    int statuses_before;
++    bit reached;
+     fork
+       core_reset(offset, cycles);
+       begin
+         while (core_low_edges < 4) begin
+           @(posedge clk_core);
+         end
++        statuses_before = zero_tag_statuses;
+         traffic.reset();
++        traffic.send_zero_tag_config(128, 4);
+         traffic.generate_packets(20, 5, 5, 128, 3, 4);
+       end
+     join
++
++    reached = 1'b0;
++    for (int waited = 0; waited < 5000 && !reached; waited++) begin
++      @(posedge clk_core);
++      reached = zero_tag_statuses > statuses_before;
++    end
++    wait_for("STATUS 0x07 for the first header after core reset", reached);
++  endtask
++
++  // Egress held until a CONFIG with a zero tag waits for its STATUS and another is offered at
++  // ingress, so the core reset that follows finds both in flight
++  task automatic zero_tag_in_flight();
++    bit accepted;
++    bit offered;
++    int owed;
++    wait_quiet();
++    ready_mode = READY_LOW;
++    for (int k = 0; k < ORDER_BURST; k++) begin
++      traffic.send_zero_tag_config(128, 4);
++    end
++
++    accepted = 1'b0;
++    offered = 1'b0;
++    for (int waited = 0; waited < 5000 && !(accepted && offered); waited++) begin
++      after_edge();
++      offered = in_valid && in_ready !== 1'b1 && in_data[7:0] == OP_CONFIG && in_data[111:80] == '0;
++      owed = 0;
++      foreach (sb.queue[k]) begin
++        owed = owed + sb.queue[k].zero_tag;
++      end
++      accepted = owed > 0;
++    end
++    wait_for("a CONFIG with a zero tag owed its STATUS and another offered", accepted && offered);
++    $display("zero tag in flight: %0d STATUS packets 0x07 owed and %0d CONFIGs with a zero tag not taken at core reset",
++             owed, traffic.queue.size() + presenting);
+   endtask
+ 
+   // vector files
+@@ -633,7 +700,7 @@
        gap_mode = round == 3 ? GAP_RANDOM : GAP_NONE;
        ready_mode = round >= 2 ? READY_RANDOM : READY_HIGH;
        for (int c = 0; c < ORDER_CHUNKS; c++) begin
@@ -435,7 +522,7 @@
        end
  
        // packet order: peer by peer, chunk by chunk with peers reversed, then shuffled
-@@ -672,21 +693,21 @@
+@@ -672,21 +739,21 @@
      end
      wait_quiet();
  
@@ -463,7 +550,7 @@
            end
          end
          compared = compared + lengths[c];
-@@ -763,7 +784,9 @@
+@@ -763,7 +830,9 @@
  
      // random mix with many errors
      traffic.reset();
@@ -473,7 +560,7 @@
  
      // All 16 entries active over every slot. The next CONFIG finds its entry active, which comes
      // before its overlap, and one with a length of 0 is out of range before either.
-@@ -772,6 +795,8 @@
+@@ -772,6 +841,8 @@
      end
      traffic.send_config(7, 64 * 7, 8, 1, 32'h5110);
      traffic.send_config(12, 64 * 12, 0, 1, 32'h5111);
@@ -482,7 +569,7 @@
      for (int c = 15; c >= 0; c--) begin
        traffic.fill_values(64, 10, 5);
        traffic.send_data(c, 2);
-@@ -783,9 +808,17 @@
+@@ -783,9 +854,17 @@
        fail($sformatf("the chunk table held at most %0d active entries, and no CONFIG met a full table",
                       sb.active_high));
      end
@@ -501,7 +588,7 @@
      end
      wait_core(400);
      if (traffic.queue.size() + presenting == 0) begin
-@@ -794,6 +827,211 @@
+@@ -794,6 +873,211 @@
      $display("BOUNDS order queue full: %0d of %0d single-beat headers held at ingress after 400 cycles of out_ready low",
               traffic.queue.size() + presenting, ORDER_BURST);
      ready_mode = READY_RANDOM;
@@ -713,7 +800,36 @@
    endtask
  
    task automatic test_stalls();
-@@ -1029,6 +1267,7 @@
+@@ -981,6 +1265,12 @@
+       wait_core(rng.range(50, 600));
+       core_reset_with_restart(0.05 + 0.3 * k, 16 + k);
+     end
++
++    // CONFIGs with a zero tag taken and offered
++    zero_tag_in_flight();
++    #(core_period * 0.2);
++    ready_mode = READY_RANDOM;
++    core_reset_with_restart(-0.3, 16);
+   endtask
+ 
+   task automatic test_reset_host();
+@@ -1019,6 +1309,15 @@
+         join
+       end
+     end
++
++    // CONFIGs with a zero tag taken and offered
++    zero_tag_in_flight();
++    #(core_period * 0.2);
++    ready_mode = READY_RANDOM;
++    fork
++      host_reset(0.4, 16);
++      core_reset_with_restart(-0.3, 16);
++    join
+   endtask
+ 
+   task automatic test_random();
+@@ -1029,6 +1328,7 @@
      traffic.wide_percent = rng.range(0, 60);
      traffic.special_percent = rng.range(0, 10);
      traffic.reset();
@@ -721,7 +837,7 @@
      traffic.generate_packets(150, 5, 5, 512, 6, 8);
      wait_sent();
      ready_percent = rng.range(20, 100);
-@@ -1115,7 +1354,9 @@
+@@ -1115,7 +1415,9 @@
      port_rng = new(seed, 2);
      host_rng = new(seed, 3);
      idle_rng = new(seed, 4);
@@ -731,7 +847,7 @@
      $display("test=%s seed=%0d core %0.3f ns host %0.3f ns LANES=%0d", test_name, seed, core_period, host_period,
               LANES);
  
-@@ -1151,6 +1392,7 @@
+@@ -1151,6 +1453,7 @@
        "orders": test_orders();
        "extremes": test_extremes();
        "errors": test_errors();
