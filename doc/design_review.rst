@@ -296,12 +296,12 @@ Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to th
      - High
      - The metal-only stage derives on weighted patterns, each eighth drawn with its own chance of a 1, and proves its result equal to the new netlist before it writes the layout.
      - The trial change, and the stage's equivalence proof.
-     - Open. The proof caught the incomplete patch of random patterns (trial-1). Scenarios of register values (``--scenarios``) found 92 changed points, but the copied patch was too large to use (trial-2).
+     - Closed in release 2.2. The proof caught the incomplete patch of random patterns (trial-1), and the copied patch of scenarios was too large to use (trial-2). The derivation of release 2.2 gates start nets at rectification points, and its patterns leave the new register's output free, so the rule's flop is set on a share of them whatever the tag. The proof also refused its first result, which a missing scenario had let through, and is the stage's check (run record ECO 2).
    * - **H3.** A one-register development change mapped onto spares missed setup at 909 ps (-12.3 ps), through an AO22 and a NOR2 spare 60 um apart, with no cell to repair it.
      - High
      - The stage times its result and reports it at both grades. A change that misses stays listed with its cause, since the spares are not resized.
      - The trial's sign-off at 1.0 and 1.1 GHz.
-     - Open. The trial read -398 and -1,016 ps in the flow's timing and was not signed off, since the derivation copies whole resynthesized cones.
+     - Closed in release 2.2. The trial read -398 and -1,016 ps in the flow's timing and was not signed off. ECO 2, derived at rectification points with most slack, signed off at +104.7 ps (1.0 GHz) and +42.9 ps (1.1 GHz), and its worst new path has +95.5 ps at 1.1 GHz in the flow's timing (run record ECO 2).
    * - **H4.** Every core spare flop sat in scan chain 7, which grew to 4,650 um, and 12 spare QN nets carried over 30 um of scan wire that a used spare would drive as a functional load.
      - Medium
      - Each spare flop joins the scan group of its nearest flop, and the floorplan check leaves spares out of the gate runs.
@@ -343,3 +343,57 @@ Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to th
      - That timing on the release 2.0 layout, and sign-off's hold at FF against the flow's on release 2.1.
      - Pass. +5.79 ps on release 2.0, as sign-off reads.
 
+Release 2.2
+-----------
+
+Release 2.2 takes ECO 2 onto the spares of release 2.1 with a new derivation of the metal-only stage (Cyanite-RRE ECO 2 plan). An engineer who had the requirements, the specification, the plan, the flow guide's Metal-only ECO section and the trial's run record, and who could read the build results of the ECO layout, was asked for faults that a failing case shows. Rows J1 to J5 come from that reading and rows J6 to J8 from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **J1.** The plan gave the tag bits' worst setup after the ECO as +280.5 ps at 1.1 GHz, where ``net3806`` (tag bit 84, behind a repair buffer) reads +193.4 ps, and it gave the compare over +280 ps where the flop's D net reads +193.4 ps.
+     - Medium
+     - The row takes the minimum over all 32 compare inputs, and the sentence the D net's slack.
+     - ``make eco2-slack``, against the plan's table.
+     - Fixed. The new figures are the slack table's.
+   * - **J2.** The plan said every spare lies within 60 um of the pins that it joins, but the reach bounds the distance to the mean of those pins. ``spare_c63_or2_0`` lies 85.5 um in a straight line from the driver of tag bit 81, whose net grew from 54.2 to 126.1 um.
+     - Low
+     - The plan states the rule as the stage applies it, with the farthest case. A bound on each pin's distance was not added.
+     - The stage's spare table, and the slack and electrical checks of the result.
+     - Fixed in the text. The long net meets slew and timing (no violation, +193.4 ps at 1.1 GHz).
+   * - **J3.** The bench patch adds ``test_zero_tag``, but no run list named ``+test=zero_tag``, neither ``make eco2-bench`` nor the ECO levels' sign-off bench.
+     - Low
+     - Both run lists add the change's own run (``ECO2_OWN_RUNS``, ``grade_design.py --bench-run``).
+     - ``make eco2-bench`` in both simulators, and the sign-off bench of both ECO levels.
+     - Fixed. The run passes in both simulators.
+   * - **J4.** No run sent a zero-tag CONFIG around a core reset: the reset tests had no zero-tag traffic, and their tags count up from 1.
+     - Low
+     - In the reset tests the first header after every core reset is a zero-tag CONFIG whose 0x07 must leave, and the last step resets the core with zero-tag CONFIGs owed and offered.
+     - ``reset_core`` and ``reset_both`` in both simulators, on the patched and the release RTL.
+     - Fixed. Both pass on the patched RTL and fail on the release RTL on the rule. The in-flight step always reaches the same state (12 owed, 12 offered), and no mutant targets reset behaviour.
+   * - **J5.** Three statements of the plan did not match the build: 31 of the 32 inverters fold into the compare and one takes a spare for point 1, three tag bits are read at repair buffers rather than inverters, and the plain loads of point 0 carry the order queue's header copy, not an entry's length.
+     - Low
+     - The plan's text corrected. The proof covers the function.
+     - None beyond the proof.
+     - Fixed in the text.
+   * - **J6.** The first derivation made a zero-tag CONFIG on an active entry read 0x05, because no scenario put an active entry behind a CONFIG that passes the field checks.
+     - High
+     - A scenario with the entries' state left random. The proof stays the stage's check, and the flow guide lists the choice on patterns as a limit.
+     - eqcheck of the stage's result (eco2-1 refused, eco2-3 proved).
+     - Fixed (run record ECO 2).
+   * - **J7.** The compare read the tag bits at the register outputs (x1 scan flops), and one long new load broke the slew limit (361 ps against 320 ps).
+     - Medium
+     - Copied inputs come from the start net with the strongest driver, or its complement through an inverter of the patch.
+     - The finish step's electrical count of the result.
+     - Fixed (0 violations in eco2-3).
+   * - **J8.** The stage's proof check put back only the first moved load, which the patch did not need, so the check passed a proof that it meant to fail. The patch also moved that needless load.
+     - Medium
+     - The check puts every moved load back, which is the patch without its points, and the derivation drops loads that a point mends as well without.
+     - ``make eco2-check-proof``.
+     - Fixed. It fails with NOT-EQUIVALENT, as it must.

@@ -1,7 +1,7 @@
 Metal-only ECO trial
 ====================
 
-The trial change takes a rule that a user could ask for after tape-out through the metal-only ECO stage (Cyanite-RRE flow guide, Metal-only ECO) on the release 2.1 database: a CONFIG whose tag is 0 is rejected with a STATUS packet of code 0x07, ahead of every other check. It is a patch on a copy of the RTL (``eco/metal_trial_rtl.patch``) and of the bench (``eco/metal_trial_test.patch``), the way release 1.3 took ECO 1, and ``rtl/`` and ``tb/`` stay as they are. The trial is not signed off: the stage could not take the change onto the spares with a usable result, and the reasons are below.
+The trial change takes a rule that a user could ask for after tape-out through the metal-only ECO stage (Cyanite-RRE flow guide, Metal-only ECO) on the release 2.1 database: a CONFIG whose tag is 0 is rejected with a STATUS packet of code 0x07, ahead of every other check. It is a patch on a copy of the RTL (``eco/metal_trial_rtl.patch``) and of the bench (``eco/metal_trial_test.patch``), the way release 1.3 took ECO 1, and ``rtl/`` and ``tb/`` stay as they are. The trial is not signed off: the stage could not take the change onto the spares with a usable result, and the reasons are below. Release 2.2 took the same rule as ECO 2 with a new derivation (run record ECO 2), and renamed the trial's files and rules to ``eco/eco2_*``, ``make eco2-*`` and the levels ``cyanite_rre_eco2`` and ``cyanite_rre_eco2_1g1``. The names below are those of release 2.1.
 
 The change
 ----------

@@ -27,3 +27,31 @@ cyanite_rre_1g1,setup_slack_ns,0.041941
 cyanite_rre_1g1,synth_cells,47074
 cyanite_rre_1g1,timed_endpoints,65632
 cyanite_rre_1g1,wire_length_um,606216
+cyanite_rre_eco2,bench_beat_cycles,3.993
+cyanite_rre_eco2,cell_area_um2,10203.2
+cyanite_rre_eco2,core_area_um2,35981.1
+cyanite_rre_eco2,die_area_um2,37645.8
+cyanite_rre_eco2,excepted_endpoints,8
+cyanite_rre_eco2,exceptions,4
+cyanite_rre_eco2,hold_slack_ns,0.01063
+cyanite_rre_eco2,max_delays_ns,0.8
+cyanite_rre_eco2,period_ns,1
+cyanite_rre_eco2,power_mw,75.2459
+cyanite_rre_eco2,setup_slack_ns,0.104724
+cyanite_rre_eco2,synth_cells,47233
+cyanite_rre_eco2,timed_endpoints,65634
+cyanite_rre_eco2,wire_length_um,608236
+cyanite_rre_eco2_1g1,bench_beat_cycles,3.993
+cyanite_rre_eco2_1g1,cell_area_um2,10203.2
+cyanite_rre_eco2_1g1,core_area_um2,35981.1
+cyanite_rre_eco2_1g1,die_area_um2,37645.8
+cyanite_rre_eco2_1g1,excepted_endpoints,8
+cyanite_rre_eco2_1g1,exceptions,4
+cyanite_rre_eco2_1g1,hold_slack_ns,0.01063
+cyanite_rre_eco2_1g1,max_delays_ns,0.8
+cyanite_rre_eco2_1g1,period_ns,0.909
+cyanite_rre_eco2_1g1,power_mw,79.3113
+cyanite_rre_eco2_1g1,setup_slack_ns,0.042864
+cyanite_rre_eco2_1g1,synth_cells,47233
+cyanite_rre_eco2_1g1,timed_endpoints,65634
+cyanite_rre_eco2_1g1,wire_length_um,608236

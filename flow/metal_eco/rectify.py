@@ -494,7 +494,7 @@ def main():
     for master in cells.values():
         masters[master] += 1
     with open(args.report, "w") as out:
-        out.write(f"method             rectification points\n")
+        out.write("method             rectification points\n")
         out.write(f"start netlist      {args.start}\n")
         out.write(f"new netlist        {args.new}\n")
         out.write(f"patterns           {args.patterns}\n")
