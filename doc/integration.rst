@@ -273,6 +273,17 @@ Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the li
                                                and 1.87% (own runs)
 =============================================  ===============================================================
 
+Release 2.2 (ECO 2) for chip integration
+----------------------------------------
+
+Release 2.2 is ECO 2 on the release 2.1 layout, taken in metal and vias alone onto its spare cells (Cyanite-RRE ECO 2 plan). The base layers, the pins, the abstract and the outline are release 2.1's, so a chip that placed release 2.1 keeps its floorplan, its routes to the block and its base-layer masks.
+
+* Function. A CONFIG whose tag is 0 is answered with a STATUS packet of code 0x07, ahead of every other check, and its chunk entry is left as it was (Cyanite-RRE interface, Chunk table). Release 2.1 accepted such a CONFIG when its other fields passed. Software that uses tag 0 for a chunk must move to another tag.
+* Views. The LEF is release 2.1's file (sha256 ff1e3147cd2c). The GDS differs in metal and vias only. The netlist gains connections on 33 spare cells and 9 moved loads, and the SPEF and timing models are written again from the ECO layout (``make eco2-views``). The SDC files are unchanged.
+* Scan. The spare flop that holds the new register (``spare_c44_flop_0``) keeps its place in its chain, so chain lengths and inversions are release 2.1's, but the flop now captures the zero-tag compare in functional mode, and test patterns that expected a constant 0 there must be generated again.
+* Timing and power. Setup at SS is +104.7 ps at 1.0 GHz and +42.9 ps at 1.1 GHz, hold at FF +10.6 ps, and workload power 75.25 mW and 79.31 mW (ECO 2's sign-off run, run record ECO 2; the release run's figures are in run record Release 2.2).
+* Spares. 1,544 of the 1,577 spare gates and flops stay free for a later metal-only ECO. Run record Release 2.2 gives them by type, and the stage's inventory by cluster.
+
 Release 2.1 for chip integration
 --------------------------------
 

@@ -3,6 +3,15 @@ Cyanite-RRE release notes
 
 Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
 
+Release 2.2
+-----------
+
+Release 2.2 is ECO 2 on the release 2.1 layout: a CONFIG whose tag is 0 is answered with STATUS code 0x07 ahead of every other check, and its chunk entry is left as it was (Cyanite-RRE interface, Chunk table). The change is taken in metal and vias alone onto the spare cells that release 2.1 placed, so the base layers, pins, LEF and outline are release 2.1's. The RTL, bench, constraints and locked limits of release 2.1 stay as they are, the RTL and bench changes are patches in ``eco/`` that make applies to copies, and ``make signoff`` rebuilds the release 2.1 layout and then takes ECO 2 onto it (Cyanite-RRE ECO 2 plan).
+
+The metal-only ECO stage now derives its patch at rectification points of the start netlist, start nets gated with the new register's output and chosen by the points they mend and then by their slack, and copies only the logic in front of the new register. ECO 2 came out as two points, 33 spares in 24 clusters and 95 rerouted nets, where the release 2.1 trial of the same rule had copied 298 cells onto 344 spares. The development change of the flow guide took 8 spares and 25 nets, against 34 and 93 (Cyanite-RRE flow guide, Metal-only ECO). The stage proves its result equal to the patched RTL's synthesis and stops on a failed or undecided proof, and ``make eco2-check-proof`` shows the proof failing on the patch without its points. The trial's files, rules and levels are now ECO 2's (``eco/eco2_*``, ``make eco2-*``, ``cyanite_rre_eco2`` and ``cyanite_rre_eco2_1g1``).
+
+The patched bench runs the change's own test (``+test=zero_tag``) beside the release's runs, and its reset tests put a zero-tag CONFIG first after every core reset and in flight at one. It passes in both simulators on the patched RTL, fails on the release RTL on the rule, and kills the 11 mutants of the rule.
+
 Release 2.1
 -----------
 
