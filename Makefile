@@ -319,12 +319,18 @@ $(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py eco/eco
 
 # Hand-off views of the ECO 2 layout. A metal-only change leaves the abstract as it was, so
 # the LEF must be release 2.1's byte for byte; the timing models and parasitics are the ECO's.
+# The ECO's database is read from its DEF, which lists the supply pins first, so its abstract
+# takes the start abstract's pin order, and every pin block must equal the start's.
 ECO2_LEF_SHA256 = ff1e3147cd2c97c2600682c7edf7fef5d4a1aa50b0a064e954efba9f5dd4afb6
 
 .PHONY: eco2-views
 
 eco2-views: eco2-layout
 	$(MAKE) --no-print-directory views views-check VIEWS_FROM=$(ECO2_DIR)/final VIEWS_DIR=$(ECO2_DIR)/views
+	$(MAKE) --no-print-directory $(BUILD)/views/$(TOP).lef
+	$(PYTHON) flow/metal_eco/lef_order.py --lef $(ECO2_DIR)/views/$(TOP).lef --order $(BUILD)/views/$(TOP).lef \
+	  --out $(ECO2_DIR)/views/$(TOP).lef.new
+	mv $(ECO2_DIR)/views/$(TOP).lef.new $(ECO2_DIR)/views/$(TOP).lef
 	@found=$$(sha256sum $(ECO2_DIR)/views/$(TOP).lef | cut -d' ' -f1); \
 	if [ "$$found" != "$(ECO2_LEF_SHA256)" ]; then \
 	  echo "eco2-views: the LEF has sha256 $$found, not release 2.1's $(ECO2_LEF_SHA256)"; exit 1; fi; \
