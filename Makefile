@@ -309,13 +309,11 @@ eco2-slack: eco2-layout
 	$(MAKE) --no-print-directory meco-slack $(ECO2_MECO)
 
 $(ECO2_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py eco/eco2.mk
-	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(ECO2_SRC) \
-	  $(addprefix --bench-run +,$(ECO2_OWN_RUNS)) --out $@
+	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(ECO2_SRC) --out $@
 
 $(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py eco/eco2.mk
 	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
-	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) \
-	  $(addprefix --bench-run +,$(ECO2_OWN_RUNS)) --out $@
+	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) --out $@
 
 # Hand-off views of the ECO 2 layout. A metal-only change leaves the abstract as it was, so
 # the LEF must be release 2.1's byte for byte; the timing models and parasitics are the ECO's.

@@ -52,7 +52,9 @@ $(ECO2_RTL): $(ECO2_SRC)/rtl/.done ;
 $(ECO2_BENCH) $(ECO2_XCHECK): $(ECO2_SRC)/tb/.done ;
 
 # bench in both simulators, four-state check
-# The change's own test runs beside the release's runs, here and in sign-off.
+# The change's own test runs beside the release's runs here. Sign-off takes twelve bench runs
+# at most, which the release's runs fill, so there the zero-tag traffic of the errors, stalls
+# and reset runs serves.
 ECO2_OWN_RUNS = test=zero_tag
 ECO2_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(ECO2_DIR)/sim SIM_RTL="$(ECO2_RTL)" \
   BENCH_RUNS="$(BENCH_RUNS) $(ECO2_OWN_RUNS)" \

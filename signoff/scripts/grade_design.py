@@ -25,8 +25,6 @@ def main():
     parser.add_argument("--period-ns", type=float)
     parser.add_argument("--sources", help="folder holding a patched copy of rtl/ and tb/, which the design "
                         "and bench then read")
-    parser.add_argument("--bench-run", action="append", default=[],
-                        help="plusargs of one more bench run, such as '+test=zero_tag', for a change's own test")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -53,10 +51,6 @@ def main():
                     moved += 1
         if moved == 0:
             sys.exit(f"grade_design: {args.design} names no file under rtl/ or tb/")
-    for run in args.bench_run:
-        if not run.startswith("+") or run in design["bench"]["plusargs"]:
-            sys.exit(f"grade_design: bench run '{run}' is not a new run of plusargs")
-        design["bench"]["plusargs"].append(run)
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     text = json.dumps(design, indent=2) + "\n"
