@@ -369,9 +369,9 @@ Release 2.2 takes ECO 2 onto the spares of release 2.1 with a new derivation of 
      - Fixed in the text. The long net meets slew and timing (no violation, +193.4 ps at 1.1 GHz).
    * - **J3.** The bench patch adds ``test_zero_tag``, but no run list named ``+test=zero_tag``, neither ``make eco2-bench`` nor the ECO levels' sign-off bench.
      - Low
-     - Both run lists add the change's own run (``ECO2_OWN_RUNS``, ``grade_design.py --bench-run``).
-     - ``make eco2-bench`` in both simulators, and the sign-off bench of both ECO levels.
-     - Fixed. The run passes in both simulators.
+     - ``make eco2-bench`` adds the change's own run (``ECO2_OWN_RUNS``). Sign-off takes twelve bench runs at most, which the release's runs fill, so the ECO levels' sign-off bench keeps those, whose errors, stalls and reset runs carry zero-tag traffic on the patched bench. A thirteenth run failed sign-off's design check in the release run.
+     - ``make eco2-bench`` in both simulators.
+     - Fixed for ``make eco2-bench``, where the run passes in both simulators. Not in sign-off, for the reason given.
    * - **J4.** No run sent a zero-tag CONFIG around a core reset: the reset tests had no zero-tag traffic, and their tags count up from 1.
      - Low
      - In the reset tests the first header after every core reset is a zero-tag CONFIG whose 0x07 must leave, and the last step resets the core with zero-tag CONFIGs owed and offered.

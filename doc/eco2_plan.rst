@@ -81,5 +81,5 @@ Checks
 - The stage proves the ECO's final netlist, with ``spare_c44_flop_0`` named as ``h1_zero_tag``, equal to the synthesis of the patched RTL, and stops on a failed or undecided proof. ``make eco2-check-proof`` must see the proof fail on the patch without its points.
 - The patched synthesis is proved equal to the patched RTL (``make eco2-equiv``).
 - ``make eco2-layout`` also checks that every untouched net and every other DEF section equals the start, and simulates the result against the new netlist on 524,288 patterns. ``meco-check-start`` and ``meco-check-reach`` must fail on a moved wire and on a 1 um reach.
-- The patched bench passes in both simulators, with the change's own run ``+test=zero_tag`` beside the release's runs (also in the sign-off's bench), fails on the release RTL on the rule (``make eco2-bench-unpatched``), and kills the 11 mutants of ``eco/eco2_mutants/`` on the rule (``make eco2-mutants``).
+- The patched bench passes in both simulators, with the change's own run ``+test=zero_tag`` beside the release's runs (sign-off's bench takes twelve runs at most, so there the release's runs serve, whose errors, stalls and reset runs carry zero-tag traffic), fails on the release RTL on the rule (``make eco2-bench-unpatched``), and kills the 11 mutants of ``eco/eco2_mutants/`` on the rule (``make eco2-mutants``).
 - ``cyanite_rre_eco2`` and ``cyanite_rre_eco2_1g1`` sign the ECO 2 layout at 1.0 and 1.1 GHz, with ``[frozen]`` base layers, ports, pins, pin order and outline against the release DEF, and the project's own checks run at both (``make eco2-signoff``). ``make eco2-views`` writes the hand-off views of the ECO layout and fails unless its LEF is release 2.1's byte for byte.

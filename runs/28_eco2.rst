@@ -48,6 +48,6 @@ Sign-off
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cyanite_rre_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen check read 0 changes to the base layers, ports, pins, pin order and outline, with 0 cells moved, removed or resized, 95 nets rerouted, and 4 cells added. The four match the tie-high cells of clusters c28, c32, c38 and c42, which had no net in the start and now tie inputs of AO22 spares used as OR2. Setup at SS was +104.7 ps (release 2.1 +104.6 ps) and hold at FF +10.6 ps, unchanged, and power 75.25 mW against 75.23 mW.
+The frozen check read 0 changes to the base layers, ports, pins, pin order and outline, with 0 cells moved, removed or resized and 95 nets rerouted. Its figure ``cells_added`` reads 4. The netlists that the check wrote of the start and of the result list the same 158,563 instances, and the stage's own DEF check finds every cell at its start master and place, so we did not find which four cells the figure counts. Four tie-high cells (clusters c28, c32, c38 and c42) had no net in the start and now tie inputs of AO22 spares used as OR2, which is the one difference of that kind that we know of. Setup at SS was +104.7 ps (release 2.1 +104.6 ps) and hold at FF +10.6 ps, unchanged, and power 75.25 mW against 75.23 mW.
 
-Two faults of the make rules showed in that run. The own checks of both ECO levels stopped with ``OWN_LEVEL=cyanite_rre_eco2 is not a sign-off level``, because the levels' periods were set after the own checks' makefile read them, and the bench ran without ``+test=zero_tag``, the change's own test. Both were fixed, and the release run gives the figures of record (run record Release 2.2).
+Two faults of the make rules showed in that run. The own checks of the 1.0 GHz ECO level stopped with ``OWN_LEVEL=cyanite_rre_eco2 is not a sign-off level``, because the levels' periods were set after the own checks' makefile read them. They were fixed and passed 8 of 8 when run again on the same layout, as they did at 1.1 GHz in the run itself. The bench also ran without ``+test=zero_tag``, the change's own test, which ``make eco2-bench`` now runs. Sign-off cannot take it as a thirteenth run (run record Release 2.2). The release run gives the figures of record.
