@@ -58,6 +58,7 @@ trial-2     edad913   metal ECO route  -1,016  \-     \-      \-        \-     1
 eco2-1      draft     metal ECO        +37.0   0      +8.9    \-        0      10,203  ECO 2
 eco2-2      draft     metal ECO        +37.0   0      +9.0    \-        0      10,203  ECO 2
 eco2-3      0a5795e   metal ECO        +36.0   0      +9.0    \-        0      10,203  ECO 2
+v2.2        b2deed2   metal ECO        +36.0   0      +9.0    \-        0      10,203  Release 2.2
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -111,6 +112,7 @@ Notes on the rows:
 * rel21 is the first layout with spare cells (1,719 in 71 clusters). Its sign-off at 1.1 GHz passed every check but ``record`` (+40.8 ps setup, +8.3 ps hold), since the cell area had grown 2.5%. The floorplan check found the spares' supply pins unconnected at placement, and every core spare flop was in scan chain 7. It was not taken.
 * rel21b connects the spares' supplies when they are placed and stitches each spare flop into the scan group of its nearest flop (final DEF sha256 169da712cb75). Its sign-off with ``--record`` passed at both levels, +104.6 ps setup at 1.0 GHz, +41.9 ps at 1.1 GHz and +10.6 ps hold. Release 2.1 takes its flow.
 * v2.1 is ``make signoff`` from a clean checkout of d0084c7, rel21b's flow, in 67 minutes. Its final DEF is rel21b's. The sign-off command gave SIGNOFF PASS at both levels with the record compared, every own check passed at both, and ``make views views-check`` passed on its database.
+* v2.2 is the release run: ``make signoff`` from a clean checkout of b2deed2 rebuilt the v2.1 layout (the same DEF) and ECO 2 on it (the same DEF as eco2-3); the ECO levels were signed off in that build at 2caeef2, after two fixes of the rules (run record Release 2.2).
 * eco2-1 to eco2-3 take ECO 2 onto the spares of the release 2.1 layout with the stage's rectification points (slack and hold in the flow's timing of the result, area the start's). eco2-1 and eco2-2 ran on the draft of the derivation that 0a5795e committed. eco2-1 failed its equivalence proof, eco2-2 broke the slew limit on one tag bit's net, and eco2-3 is the ECO, signed off at both levels.
 * trial-1 and trial-2 take the trial change onto the spares of the release layout with the metal-only ECO stage (slack at SS at 909 ps in the flow's timing of the result, area the start's). trial-1 derived an incomplete patch on random patterns and failed its equivalence proof. trial-2 derived on scenarios, took 344 spares and stopped at its finishing step's scan-enable check. Neither was signed off.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
