@@ -242,6 +242,22 @@ class Layout:
             return self.port_places[net]
         return None
 
+    def nearest_leaf(self, branch, place):
+        """The net of a clock branch (root, gates) that drives the clock pin nearest to place."""
+        best = (None, None)
+        for net, loads in self.loads.items():
+            clocked = [name for name, pin in loads if pin in ("CLK", "GCLK", "CK") and name in self.centres]
+            if not clocked or net not in self.driver:
+                continue
+            root, gates, inverted = self.clock_root(net)
+            if (root, gates) != branch or inverted:
+                continue
+            for name in clocked:
+                step = distance(self.centres[name], place)
+                if best[1] is None or step < best[1]:
+                    best = (net, step)
+        return best
+
     def clock_root(self, net):
         """Port behind a clock net through buffers and inverters, and the clock gates met on the way."""
         gates = []
@@ -485,15 +501,17 @@ def assign(args):
                     place[key] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         return place
 
-    # Spare flops must be clocked as the new register is, with no gate between.
+    # A spare flop of the new register's clock domain serves. It sits on the branch of
+    # its nearest flop, so its clock pin moves to the branch that the register needs
+    # where the two differ (write_edit).
     register_clock = {}
     for name, register in structure["registers"].items():
         kind, net = register["pins"]["CLK"]
         root, gates, inverted = layout.clock_root(net)
-        if root is None or gates or inverted:
+        if root is None or inverted:
             raise SystemExit(f"spares: new register {name} is clocked from {net} through "
-                             f"{', '.join(gates) or 'logic'}, and spare flops sit on the ungated clock")
-        register_clock[name] = root
+                             f"{', '.join(gates) or 'logic'}, which no clock branch of the layout gives")
+        register_clock[name] = (root, gates)
 
     def fits(key, spare):
         master = layout.netlist.cells[spare][0]
@@ -502,7 +520,7 @@ def assign(args):
                 return None
             clock = layout.netlist.cells[spare][1].get("CLK")
             root, gates, inverted = layout.clock_root(clock)
-            if root != register_clock[key[9:]] or gates or inverted:
+            if root != register_clock[key[9:]][0] or inverted:
                 return None
             return (master, None, {})
         wanted = needs[key]
@@ -682,6 +700,24 @@ def write_edit(args, structure, layout, library, clusters, free, assigned, remap
             source = net_for(source_net, None)
         operations.append(("port" if sink == "port" else "connect", sink, pin, old, source))
 
+    # Clock pins of the used spare flops, moved to the nearest leaf net of the branch that
+    # their register needs
+    clock_moves = []
+    for name, register in sorted(structure["registers"].items()):
+        spare = register_spare[name]
+        wanted = register_clock[name]
+        now = layout.netlist.cells[spare][1].get("CLK")
+        root, gates, inverted = layout.clock_root(now)
+        if (root, gates) == wanted:
+            clock_moves.append((spare, now, now, 0.0))
+            continue
+        net, reach_um = layout.nearest_leaf(wanted, layout.centres[spare])
+        if net is None:
+            raise SystemExit(f"spares: no leaf net of the branch {wanted[0]} {' '.join(wanted[1]) or '(ungated)'} "
+                             f"for {spare}")
+        operations.append(("connect", spare, "CLK", now, net))
+        clock_moves.append((spare, now, net, reach_um))
+
     with open(args.edit, "w") as out:
         out.write(f"# Connections of the metal-only ECO, written by {os.path.relpath(__file__)}\n")
         for net in new_nets:
@@ -705,10 +741,15 @@ def write_edit(args, structure, layout, library, clusters, free, assigned, remap
             out.write(f"spares_used_type {master} {count}\n")
         out.write(f"nets_new {len(new_nets)}\n")
         out.write(f"connections_changed {len(operations)}\n")
+        out.write(f"spare_clocks_moved {sum(1 for _, old, new, _ in clock_moves if old != new)}\n")
         out.write("\nSpares used: spare, its type, the patch cell it takes, that cell's type, distance to the "
                   "mean of the pins it joins (um)\n")
         for spare, spare_master, master, name, span in sorted(rows):
             out.write(f"{spare:32s} {spare_master:24s} {name:40s} {master:24s} {span:7.1f}\n")
+        out.write("\nClock pins of the used spare flops: spare, start net, net after the ECO, distance from "
+                  "the spare to the nearest clock pin on that net (um)\n")
+        for spare, old, new, reach_um in clock_moves:
+            out.write(f"{spare:32s} {old:40s} {new:40s} {reach_um:7.1f}\n")
     print(f"spares: {len(rows)} spares used in {len({free[spare] for spare, *_ in rows})} clusters, "
           f"{len(operations)} connections, {len(new_nets)} new nets")
 
@@ -820,7 +861,6 @@ def proof_inputs(args):
 # without its points, for the proof's failing test
 
 def unpatch(args):
-    text = open(args.result).read()
     moved = []
     with open(args.edit) as handle:
         for line in handle:
@@ -830,21 +870,92 @@ def unpatch(args):
                 moved.append(words)
     if not moved:
         raise SystemExit(f"unpatch: {args.edit} moves no load of the start netlist")
+    put_back(args, moved, "loads")
+
+
+def unclock(args):
+    moved = []
+    with open(args.edit) as handle:
+        for line in handle:
+            words = [word[1:-1] for word in re.findall(r"\{[^}]*\}", line)]
+            if line.startswith("meco_connect") and len(words) == 4 and words[1] == "CLK" and words[2] != "-":
+                moved.append(words)
+    if not moved:
+        raise SystemExit(f"unclock: {args.edit} moves no spare flop's clock pin")
+    put_back(args, moved, "clock pins")
+
+
+def put_back(args, moved, what):
+    text = open(args.result).read()
     for inst, pin, old, new in moved:
         statement = re.compile(rf"^\s*\S+\s+\\?{re.escape(inst)}\s*\((.*?)\);", re.M | re.S)
         match = statement.search(text)
         if not match:
-            raise SystemExit(f"unpatch: no instance {inst} in {args.result}")
+            raise SystemExit(f"{args.command}: no instance {inst} in {args.result}")
         plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", old)
         old_text = old if plain else f"\\{old} "
         body, count = re.subn(rf"\.{re.escape(pin)}\s*\(\s*\\?{re.escape(new)}\s*\)", f".{pin}({old_text})",
                               match.group(1))
         if count != 1:
-            raise SystemExit(f"unpatch: {inst} has {count} connections of {pin} to {new}")
+            raise SystemExit(f"{args.command}: {inst} has {count} connections of {pin} to {new}")
         text = text[:match.start(1)] + body + text[match.end(1):]
     with open(args.out, "w") as out:
         out.write(text)
-    print(f"unpatch: {len(moved)} loads put back on their old nets, first {moved[0][0]}/{moved[0][1]} on {moved[0][2]}")
+    print(f"{args.command}: {len(moved)} {what} put back on their old nets, first {moved[0][0]}/{moved[0][1]} on {moved[0][2]}")
+
+
+# clock-check: each used spare flop on the clock branch of the register that it stands for
+
+class ClockTrace:
+    """Drivers of a netlist's nets, for tracing clock pins back to their root."""
+
+    clock_root = Layout.clock_root
+
+    def __init__(self, path, library):
+        self.library = library
+        self.netlist = Netlist(path)
+        self.driver = {}
+        for name, (master, pins) in self.netlist.cells.items():
+            cell = library.get(master)
+            if cell is None:
+                continue
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                net = self.netlist.resolve(net)
+                pins[pin] = net
+                info = cell["pins"].get(pin) or cell["pins"].get(pin.split("[")[0])
+                if info is not None and info["direction"] == "output":
+                    self.driver[net] = (name, pin)
+
+    def branch(self, inst):
+        if inst not in self.netlist.cells:
+            raise SystemExit(f"clock check: no instance {inst} in {self.netlist}")
+        net = self.netlist.cells[inst][1].get("CLK")
+        if net is None:
+            raise SystemExit(f"clock check: {inst} has no clock pin connection")
+        root, gates, inverted = self.clock_root(net)
+        return root, gates, inverted
+
+
+def clock_check(args):
+    library = read_liberty(args.liberty)
+    result = ClockTrace(args.result, library)
+    new = ClockTrace(args.new, library)
+    pairs = [line.split() for line in open(args.registers) if line.strip()]
+    if not pairs:
+        raise SystemExit(f"clock check: {args.registers} names no spare flop")
+    wrong = 0
+    for spare, register in pairs:
+        found = result.branch(spare)
+        wanted = new.branch(register)
+        same = found[0] == wanted[0] and found[1] == wanted[1] and not found[2] and not wanted[2]
+        wrong += not same
+        print(f"clock check: {spare} on {found[0]} {' '.join(found[1]) or '(ungated)'}, "
+              f"{register} on {wanted[0]} {' '.join(wanted[1]) or '(ungated)'}: {'same' if same else 'DIFFERENT'}")
+    if wrong:
+        raise SystemExit(f"clock check: {wrong} of {len(pairs)} used spare flops are on another branch than their register")
+    print(f"clock check: {len(pairs)} used spare flops on their registers' branches")
 
 
 # slack-table: touched nets before and after, at each grade
@@ -1024,6 +1135,15 @@ def main():
     command.add_argument("--result", required=True)
     command.add_argument("--edit", required=True)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("clock-check", help="used spare flops on their registers' clock branches")
+    command.add_argument("--liberty", action="append", required=True)
+    command.add_argument("--result", required=True)
+    command.add_argument("--new", required=True)
+    command.add_argument("--registers", required=True)
+    command = commands.add_parser("unclock", help="the result with each moved spare clock pin put back")
+    command.add_argument("--result", required=True)
+    command.add_argument("--edit", required=True)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("slack-table", help="touched nets' slack before and after")
     command.add_argument("--period", action="append", default=[])
     command.add_argument("--before", action="append", default=[])
@@ -1043,7 +1163,8 @@ def main():
     command.add_argument("--out", required=True)
     args = parser.parse_args()
     {"cone": cone, "assign": assign, "simulate": simulate, "proof-inputs": proof_inputs,
-     "types": types, "unpatch": unpatch, "slack-table": slack_table, "inventory": inventory}[args.command](args)
+     "types": types, "unpatch": unpatch, "slack-table": slack_table, "inventory": inventory,
+     "clock-check": clock_check, "unclock": unclock}[args.command](args)
 
 
 if __name__ == "__main__":

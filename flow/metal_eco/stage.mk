@@ -248,6 +248,24 @@ meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
 	  || { tail -5 $(MECO_EQUIV_DIR)/bad_test/proof.log; echo "meco-check-proof: the proof failed without a NOT-EQUIVALENT verdict"; exit 1; }
 	echo "meco-check-proof: the proof failed on the patch without its points, as it must: $$(grep -m1 'Verdict' $(MECO_EQUIV_DIR)/bad_test/proof.log | sed 's/.*Verdict: //')"
 
+# Each used spare flop must be clocked from the branch of the register that it stands
+# for. The check must fail on the result with each moved clock pin put back.
+.PHONY: meco-check-clock
+
+meco-check-clock: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_MAP_DIR)/registers.txt $(MECO_SPARES_STAMP) $(TECH)/.done
+	mkdir -p $(MECO_DIR)/clock
+	$(MECO_SPARES) clock-check --liberty $(TECH)/lib/tt.lib --result $< --new $(MECO_NEW) \
+	  --registers $(MECO_MAP_DIR)/registers.txt | tee $(MECO_DIR)/clock/check.txt
+	if grep -q '^meco_connect {[^}]*} {CLK} ' $(MECO_MAP_DIR)/edit.tcl; then \
+	  $(MECO_SPARES) unclock --result $< --edit $(MECO_MAP_DIR)/edit.tcl --out $(MECO_DIR)/clock/unmoved.v; \
+	  if $(MECO_SPARES) clock-check --liberty $(TECH)/lib/tt.lib --result $(MECO_DIR)/clock/unmoved.v --new $(MECO_NEW) \
+	    --registers $(MECO_MAP_DIR)/registers.txt > $(MECO_DIR)/clock/unmoved.txt 2>&1; then \
+	    echo "meco-check-clock: the check passed the spare flops on their start branches"; exit 1; fi; \
+	  echo "meco-check-clock: the check failed on the spare flops' start branches, as it must: $$(tail -1 $(MECO_DIR)/clock/unmoved.txt)"; \
+	else \
+	  echo "meco-check-clock: every used spare flop was on its register's branch from the start, so the failing case was not run"; \
+	fi
+
 # Setup slack at SS and hold slack at FF through every rerouted net, in the start layout
 # and in the result, at both grades; a net that the start lacks is timed in the result only.
 MECO_SLACK_DIR = $(MECO_DIR)/slack
