@@ -33,11 +33,6 @@ LEVEL_PERIOD_PS_cyanite_rre = 1000
 LEVEL_PERIOD_NS_cyanite_rre = 1
 LEVEL_PERIOD_PS_cyanite_rre_1g1 = 909
 LEVEL_PERIOD_NS_cyanite_rre_1g1 = 0.909
-# ECO 2's levels sign the ECO layout at the same two grades.
-LEVEL_PERIOD_PS_cyanite_rre_eco2 = 1000
-LEVEL_PERIOD_NS_cyanite_rre_eco2 = 1
-LEVEL_PERIOD_PS_cyanite_rre_eco2_1g1 = 909
-LEVEL_PERIOD_NS_cyanite_rre_eco2_1g1 = 0.909
 GRADE_DESIGN = $(BUILD)/grades/design_1g1.json
 
 # RTL, package first
@@ -168,18 +163,19 @@ include signoff/own.mk
 include flow/fit.mk
 include flow/functional_eco/stage.mk
 include flow/metal_eco/stage.mk
-include eco/eco2.mk
 include tests/gate_mutants.mk
+include tests/rule_mutants.mk
 
 # continuous integration: the function checks of sign-off (with the bench at both grades), the
-# egress gate's mutants, the contribution limit run, the wire model against its runs, the flow
+# egress gate's and the zero-tag rule's mutants, the contribution limit and zero-tag runs,
+# the wire model against its runs, the flow
 # through placement at 909 ps with its own checks, equivalence of the placed netlist, and the
 # early sign-off of the placed DEF at both levels
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-gate-mutants ci-limit ci-fit ci-flow ci-equiv \
-  ci-early ci-early-1g1
+CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-gate-mutants ci-rule-mutants ci-limit ci-zero-tag \
+  ci-fit ci-flow ci-equiv ci-early ci-early-1g1
 
 .PHONY: ci $(CI_STEPS)
 
@@ -198,8 +194,11 @@ ci-lint: lint
 ci-model:
 	$(PYTHON) -m pytest -q tests
 
-# the contribution limit, which the sign-off bench has no room for
+# the contribution limit and the zero-tag rule's own run, which the sign-off bench has no room for
 ci-limit: bench-limit
+
+ci-zero-tag:
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-verilator BENCH_RUNS=test=zero_tag
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out $(BUILD)/signoff/ci_function
@@ -209,6 +208,8 @@ ci-function-1g1: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_1g1) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_function_1g1
 
 ci-gate-mutants: gate-mutants
+
+ci-rule-mutants: rule-mutants rule-assertion
 
 ci-fit: rc-fit-check
 
@@ -228,8 +229,9 @@ $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
 	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --out $@
 
 # sign-off: the whole flow, the bump feed points of the final grid, then for each level in turn
-# the sign-off command, the workload power by group and the project's own checks. A level's
-# sign-off runs alone, and the second level runs even when the first one fails.
+# the sign-off command, the workload power by group and the project's own checks, then the
+# flow guide's development change through the metal-only stage and the hand-off views. A
+# level's sign-off runs alone, and every later step runs even when an earlier one fails.
 LEVEL_CONFIG_cyanite_rre = signoff/cyanite_rre.toml
 LEVEL_CONFIG_cyanite_rre_1g1 = signoff/cyanite_rre_1g1.toml
 SIGNOFF_LEVEL ?= $(TOP)
@@ -244,9 +246,11 @@ signoff: final $(GRADE_DESIGN)
 	  echo "== $$level"; \
 	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory eco2-signoff || failed="$$failed $(ECO2_LEVELS)"; \
-	$(MAKE) --no-print-directory eco2-views || failed="$$failed eco2-views"; \
-	echo "signoff: levels failed:$${failed:- none}"; \
+	echo "== meco-dev"; \
+	$(MAKE) --no-print-directory meco-dev || failed="$$failed meco-dev"; \
+	echo "== views"; \
+	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
+	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
 # one level: its sign-off run, its power by group and its own checks, all at that level's grade
@@ -275,72 +279,14 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 	$(PYTHON) flow/draw_floorplan.py --table $(VIEWS_FROM)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
 	  --out doc/layout.png
 
-# ECO 2 (eco/eco2.mk): the zero-tag rule taken onto the spares of the release 2.1 layout by
-# the metal-only ECO stage, and signed off at both grades with its own checks. The stage must
-# start from the signed-off release layout, so the rule stops when the final DEF that make
-# rebuilt is not the release's.
-ECO2_START_SHA256 = 169da712cb75572b3a095e3d0294cdc1b79400b14d07efd82d95886b15d23ace
-ECO2_LEVELS = cyanite_rre_eco2 cyanite_rre_eco2_1g1
-LEVEL_CONFIG_cyanite_rre_eco2 = signoff/cyanite_rre_eco2.toml
-LEVEL_CONFIG_cyanite_rre_eco2_1g1 = signoff/cyanite_rre_eco2_1g1.toml
-ECO2_MECO = MECO_NEW=$(ECO2_SYNTH_NETLIST) MECO_NAME=eco2 MECO_SCENARIOS=eco/eco2_scenarios.txt
+# The metal-only stage on this layout, with the flow guide's development change: the
+# stage's result and proof, the proof's own failing case, the touched nets' slack at both
+# grades, the spares left, the used spare flop's clock branch, and scan shift through every
+# chain of the result. The change has no sign-off level.
+MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
-# The own checks of an ECO 2 level judge the ECO's layout, with the patched bench for the
-# workload's activity and the four-state check on the patched RTL.
-ECO2_OWN = OWN_STAGE=eco2/final OWN_FIGURES_STAGE=meco OWN_BENCH="$(ECO2_BENCH)" OWN_XCHECK_RULE=eco2-xcheck
+.PHONY: meco-dev
 
-.PHONY: eco2-start eco2-layout eco2-signoff eco2-check-proof eco2-slack
-
-eco2-start: $(FINAL_DIR)/$(TOP).def
-	@found=$$(sha256sum $< | cut -d' ' -f1); \
-	if [ "$$found" != "$(ECO2_START_SHA256)" ]; then \
-	  echo "eco2: $< has sha256 $$found, not the release layout's $(ECO2_START_SHA256)"; exit 1; fi; \
-	echo "eco2: the start is the release layout (sha256 $(ECO2_START_SHA256))"
-
-eco2-layout: eco2-start $(ECO2_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory meco-final $(ECO2_MECO)
-
-# A patch whose proof fails must stop the stage.
-eco2-check-proof: eco2-layout
-	$(MAKE) --no-print-directory meco-check-proof $(ECO2_MECO)
-
-# Slack of every touched net before and after, at SS and FF and at both grades
-eco2-slack: eco2-layout
-	$(MAKE) --no-print-directory meco-slack $(ECO2_MECO)
-
-$(ECO2_DIR)/design_1g0.json: design.json signoff/scripts/grade_design.py eco/eco2.mk
-	$(PYTHON) signoff/scripts/grade_design.py --design design.json --sources $(ECO2_SRC) --out $@
-
-$(ECO2_DIR)/design_1g1.json: design.json signoff/scripts/grade_design.py eco/eco2.mk
-	$(PYTHON) signoff/scripts/grade_design.py --design design.json --clock clk_core \
-	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --sources $(ECO2_SRC) --out $@
-
-# Hand-off views of the ECO 2 layout. A metal-only change leaves the abstract as it was, so
-# the LEF must be release 2.1's byte for byte; the timing models and parasitics are the ECO's.
-# The ECO's database is read from its DEF, which lists the supply pins first, so its abstract
-# takes the start abstract's pin order, and every pin block must equal the start's.
-ECO2_LEF_SHA256 = ff1e3147cd2c97c2600682c7edf7fef5d4a1aa50b0a064e954efba9f5dd4afb6
-
-.PHONY: eco2-views
-
-eco2-views: eco2-layout
-	$(MAKE) --no-print-directory views views-check VIEWS_FROM=$(ECO2_DIR)/final VIEWS_DIR=$(ECO2_DIR)/views
-	$(MAKE) --no-print-directory $(BUILD)/views/$(TOP).lef
-	$(PYTHON) flow/metal_eco/lef_order.py --lef $(ECO2_DIR)/views/$(TOP).lef --order $(BUILD)/views/$(TOP).lef \
-	  --out $(ECO2_DIR)/views/$(TOP).lef.new
-	mv $(ECO2_DIR)/views/$(TOP).lef.new $(ECO2_DIR)/views/$(TOP).lef
-	@found=$$(sha256sum $(ECO2_DIR)/views/$(TOP).lef | cut -d' ' -f1); \
-	if [ "$$found" != "$(ECO2_LEF_SHA256)" ]; then \
-	  echo "eco2-views: the LEF has sha256 $$found, not release 2.1's $(ECO2_LEF_SHA256)"; exit 1; fi; \
-	echo "eco2-views: the LEF is release 2.1's (sha256 $(ECO2_LEF_SHA256))"
-
-# Each level's sign-off, power by group and own checks run alone, and the second level runs
-# even when the first fails.
-eco2-signoff: eco2-layout eco2-sources $(ECO2_DIR)/design_1g0.json $(ECO2_DIR)/design_1g1.json
-	failed=""; \
-	for level in $(ECO2_LEVELS); do \
-	  echo "== $$level"; \
-	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level $(ECO2_OWN) || failed="$$failed $$level"; \
-	done; \
-	echo "eco2-signoff: levels failed:$${failed:- none}"; \
-	test -z "$$failed"
+meco-dev: final meco-development-netlist
+	$(MAKE) --no-print-directory meco-final meco-check-proof meco-check-clock meco-slack meco-inventory $(MECO_DEV)
+	$(MAKE) --no-print-directory own-scan OWN_STAGE=meco_dev/final OWN_DIR=$(BUILD)/meco_dev/own

@@ -25,6 +25,10 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_
 VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl $(BACKEND_HOOKS)) $(TECH_FILES)
 VIEWS_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) LAYOUT_IN=$(VIEWS_FROM)/$(TOP).odb
 
+# The abstract that chip integration holds: pins, pin order, outline and blockages are
+# release 2.1's, so every release since must write its LEF byte for byte.
+VIEWS_LEF_SHA256 ?= ff1e3147cd2c97c2600682c7edf7fef5d4a1aa50b0a064e954efba9f5dd4afb6
+
 # Warnings of an SDC line that matches nothing
 SDC_UNMATCHED = STA-03[0-9][0-9]|STA-0471|not found
 
@@ -102,6 +106,10 @@ define check_views
 for file in $(VIEW_FILES); do \
   test -s $$file || { echo "views-check: $$file is missing or empty"; exit 1; }; \
 done
+found=$$(sha256sum $(VIEWS_DIR)/$(TOP).lef | cut -d' ' -f1); \
+[ "$$found" = "$(VIEWS_LEF_SHA256)" ] \
+  || { echo "views-check: the LEF has sha256 $$found, not the abstract's $(VIEWS_LEF_SHA256)"; exit 1; }
+echo "views check: the LEF is the abstract of record (sha256 $(VIEWS_LEF_SHA256))"
 mkdir -p $(VIEWS_CHECK_DIR)
 sed -E $(DRIVER_LIBRARY) $(VIEWS_FROM)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_$(VIEW_FLOW_MODE).sdc \
   || { echo "views-check: the $(VIEW_FLOW_MODE) constraints differ from those of the final stage"; exit 1; }

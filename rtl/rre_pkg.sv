@@ -46,6 +46,7 @@ package rre_pkg;
   localparam logic [7:0] ST_CHUNK_IDLE = 8'h04;
   localparam logic [7:0] ST_BAD_OPCODE = 8'h05;
   localparam logic [7:0] ST_LAST_LENGTH = 8'h06;
+  localparam logic [7:0] ST_ZERO_TAG = 8'h07;
 
   // one element on its way to a lane
   typedef struct packed {

@@ -12,6 +12,7 @@ package rre_ref_pkg;
   localparam logic [7:0] CODE_CHUNK_IDLE = 8'h04;
   localparam logic [7:0] CODE_BAD_OPCODE = 8'h05;
   localparam logic [7:0] CODE_LAST_LENGTH = 8'h06;
+  localparam logic [7:0] CODE_ZERO_TAG = 8'h07;
 
   localparam logic [63:0] QUIET_NAN = 64'h7FF8_0000_0000_0000;
   localparam logic [63:0] POS_INF = 64'h7FF0_0000_0000_0000;
@@ -228,10 +229,20 @@ package rre_ref_pkg;
     logic [63:0] value[];
     bit known[];
 
+    // a STATUS for a CONFIG with a zero tag, and the code that the other checks give it
+    bit zero_tag;
+    logic [7:0] earlier_code;
+
+    // a STATUS 0x04 for an entry that a CONFIG with a zero tag left idle
+    bit left_idle;
+
     function new(bit result, logic [511:0] header, int length);
       this.result = result;
       this.header = header;
       this.length = length;
+      zero_tag = 1'b0;
+      earlier_code = '0;
+      left_idle = 1'b0;
       if (result) begin
         value = new[length];
         known = new[length];
@@ -282,6 +293,13 @@ package rre_ref_pkg;
 
     slot_t slot[];
 
+    // Entries and CONFIGs whose outcome would differ had a CONFIG with a zero tag been taken,
+    // so that a failure there can be put down to the rule
+    bit zero_tag_entry[16];
+    bit zero_tag_seen;
+    logic [111:0] zero_tag_header;
+    logic [111:0] zero_tag_next[$];
+
     // ingress packet in progress
     typedef enum {HEADER, DISCARD, DATA} state_e;
     state_e state;
@@ -297,6 +315,8 @@ package rre_ref_pkg;
     int out_beat;
     int results_checked;
     int packets_checked;
+    bit checked_zero_tag;
+    logic [7:0] checked_earlier_code;
 
     // bounds reached over the whole run, resets included
     int length_low;
@@ -344,7 +364,11 @@ package rre_ref_pkg;
         tag[c] = '0;
         short_flag[c] = 1'b0;
         long_flag[c] = 1'b0;
+        zero_tag_entry[c] = 1'b0;
       end
+      zero_tag_seen = 1'b0;
+      zero_tag_header = '0;
+      zero_tag_next.delete();
       state = HEADER;
       result = null;
       queue.delete();
@@ -364,7 +388,8 @@ package rre_ref_pkg;
       state = last ? HEADER : DISCARD;
     endfunction
 
-    function void config_header(logic [511:0] word, bit last);
+    // code and cause of the first CONFIG check that fails, code 0 when none does
+    function logic [7:0] config_check(logic [511:0] word, bit last, output string reason);
       int c;
       int b;
       int n;
@@ -373,34 +398,75 @@ package rre_ref_pkg;
       b = int'(word[47:32]);
       n = int'(word[63:48]);
       k = int'(word[79:64]);
+      reason = "";
 
-      if (!last || b % 8 != 0 || n == 0 || n > 512 || k == 0 || b + n > slots) begin
-        if (!last) begin
-          note_reject("config_not_one_beat");
-        end else if (b % 8 != 0) begin
-          note_reject("base_not_multiple_of_8");
-        end else if (n == 0) begin
-          note_reject("length_0");
-        end else if (n > 512) begin
-          note_reject("length_over_512");
-        end else if (k == 0) begin
-          note_reject("contributions_0");
-        end else begin
-          note_reject(b + n > 16'hFFFF ? "end_past_16_bits" : "end_past_last_slot");
-        end
-        status(CODE_FIELD_RANGE, '0, word, last);
-        return;
+      if (!last) begin
+        reason = "config_not_one_beat";
+      end else if (b % 8 != 0) begin
+        reason = "base_not_multiple_of_8";
+      end else if (n == 0) begin
+        reason = "length_0";
+      end else if (n > 512) begin
+        reason = "length_over_512";
+      end else if (k == 0) begin
+        reason = "contributions_0";
+      end else if (b + n > slots) begin
+        reason = b + n > 16'hFFFF ? "end_past_16_bits" : "end_past_last_slot";
+      end
+      if (reason != "") begin
+        return CODE_FIELD_RANGE;
       end
       if (active[c]) begin
-        note_reject(active_count() == 16 ? "entry_active_with_16_active" : "entry_active");
-        status(CODE_ENTRY_ACTIVE, '0, word, last);
-        return;
+        reason = active_count() == 16 ? "entry_active_with_16_active" : "entry_active";
+        return CODE_ENTRY_ACTIVE;
       end
       for (int other = 0; other < 16; other++) begin
         if (active[other] && b < base[other] + length[other] && base[other] < b + n) begin
-          note_reject("range_overlap");
-          status(CODE_RANGE_OVERLAP, '0, word, last);
-          return;
+          reason = "range_overlap";
+          return CODE_RANGE_OVERLAP;
+        end
+      end
+      return 8'h00;
+    endfunction
+
+    function void config_header(logic [511:0] word, bit last);
+      int c;
+      int b;
+      int n;
+      int k;
+      logic [7:0] code;
+      string reason;
+      rre_expected packet;
+      c = int'(word[11:8]);
+      b = int'(word[47:32]);
+      n = int'(word[63:48]);
+      k = int'(word[79:64]);
+      code = config_check(word, last, reason);
+
+      // a zero tag comes before every other check
+      if (word[111:80] == '0) begin
+        note_reject(code == 8'h00 ? "zero_tag" : {"zero_tag_over_", reason});
+        status(CODE_ZERO_TAG, '0, word, last);
+        packet = queue[queue.size() - 1];
+        packet.zero_tag = 1'b1;
+        packet.earlier_code = code;
+        zero_tag_entry[c] = 1'b1;
+        zero_tag_seen = 1'b1;
+        zero_tag_header = word[111:0];
+        return;
+      end
+      zero_tag_entry[c] = 1'b0;
+      if (code != 8'h00) begin
+        note_reject(reason);
+        status(code, '0, word, last);
+        return;
+      end
+      if (zero_tag_seen && (c == int'(zero_tag_header[11:8])
+                            || (b < int'(zero_tag_header[47:32]) + int'(zero_tag_header[63:48])
+                                && int'(zero_tag_header[47:32]) < b + n))) begin
+        zero_tag_next.push_back(word[111:0]);
+        if (zero_tag_next.size() > 16) begin
+          void'(zero_tag_next.pop_front());
         end
       end
 
@@ -437,10 +503,15 @@ package rre_ref_pkg;
 
     function void data_header(logic [511:0] word, bit last);
       logic [511:0] result_header;
+      rre_expected packet;
       chunk = int'(word[11:8]);
       if (!active[chunk]) begin
         note_reject("data_for_idle_entry");
         status(CODE_CHUNK_IDLE, '0, word, last);
+        if (zero_tag_entry[chunk]) begin
+          packet = queue[queue.size() - 1];
+          packet.left_idle = 1'b1;
+        end
         return;
       end
 
@@ -564,11 +635,22 @@ package rre_ref_pkg;
       bit expected_last;
       message = "";
       expected = '0;
+      checked_zero_tag = 1'b0;
+      checked_earlier_code = '0;
       if (queue.size() == 0) begin
         message = "egress beat with no packet expected";
+        if (zero_tag_status(word)) begin
+          message = {message, ", a STATUS 0x07 for a header that the zero tag rule does not reject"};
+        end else if (after_zero_tag_status(word)) begin
+          message = {message, ", a STATUS for a CONFIG taken after one with a zero tag"};
+        end else if (data_status(word)) begin
+          message = {message, ", a STATUS for a DATA header whose zero tag bits the rule must ignore"};
+        end
         return;
       end
       packet = queue[0];
+      checked_zero_tag = packet.zero_tag;
+      checked_earlier_code = packet.earlier_code;
       if (!packet.beat(out_beat, expected)) begin
         message = $sformatf("egress beat %0d of a RESULT before its results were computed", out_beat);
         return;
@@ -577,6 +659,17 @@ package rre_ref_pkg;
       if (word !== expected || last !== expected_last) begin
         message = $sformatf("egress beat %0d of %0d: expected last=%0d %h, seen last=%0d %h",
                             out_beat, packet.beats(), expected_last, expected, last, word);
+        if (packet.zero_tag) begin
+          message = {"STATUS 0x07 for a CONFIG with a zero tag expected: ", message};
+        end else if (out_beat == 0 && zero_tag_status(word)) begin
+          message = {"STATUS 0x07 for a header that the zero tag rule does not reject: ", message};
+        end else if (packet.left_idle) begin
+          message = {"DATA for an entry that a CONFIG with a zero tag left idle: ", message};
+        end else if (out_beat == 0 && after_zero_tag_status(word)) begin
+          message = {"STATUS for a CONFIG taken after one with a zero tag: ", message};
+        end else if (out_beat == 0 && data_status(word)) begin
+          message = {"STATUS for a DATA header whose zero tag bits the rule must ignore: ", message};
+        end
       end
       if (packet.result && out_beat > 0) begin
         staged = staged - 1;
@@ -594,6 +687,37 @@ package rre_ref_pkg;
 
     function bit idle();
       return queue.size() == 0 && state == HEADER;
+    endfunction
+
+    function bit zero_tag_status(logic [511:0] word);
+      return word[7:0] == OP_STATUS && word[15:8] == CODE_ZERO_TAG;
+    endfunction
+
+    // A STATUS for a DATA header with zero tag bits that was not expected. Every DATA header of the
+    // bench has them, so this names the rule for any DATA packet wrongly rejected.
+    function bit data_status(logic [511:0] word);
+      return word[7:0] == OP_STATUS && word[71:64] == OP_DATA && word[175:144] == '0;
+    endfunction
+
+    function bit after_zero_tag_status(logic [511:0] word);
+      if (word[7:0] != OP_STATUS || !(word[15:8] inside {CODE_ENTRY_ACTIVE, CODE_RANGE_OVERLAP})) begin
+        return 1'b0;
+      end
+      foreach (zero_tag_next[k]) begin
+        if (zero_tag_next[k] == word[175:64]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // for a watchdog message: the packet that egress owes next, when the zero tag rule made it
+    function string owed_note();
+      if (queue.size() > 0 && queue[0].zero_tag && out_beat == 0) begin
+        return $sformatf(", the next a STATUS 0x07 for a CONFIG with a zero tag (header %h)",
+                         queue[0].header[175:64]);
+      end
+      return "";
     endfunction
 
     // data beats of last packets taken at ingress and not yet sent at egress

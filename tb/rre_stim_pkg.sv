@@ -127,12 +127,19 @@ package rre_stim_pkg;
     int sent[16];
     int tag;
 
+    // Zero tags are drawn from a stream of their own, so the rest of the traffic is drawn as
+    // it would be without them.
+    rre_random zero_rng;
+    int zero_tag_percent;
+
     function new(rre_random rng, int slots);
       this.rng = rng;
       this.slots = slots;
       wide_percent = 10;
       special_percent = 2;
       tag = 0;
+      zero_rng = null;
+      zero_tag_percent = 0;
       reset();
     endfunction
 
@@ -154,12 +161,14 @@ package rre_stim_pkg;
       push_beat(config_word(chunk, first_slot, elements, packets, chunk_tag), 1'b1);
     endfunction
 
-    // a DATA packet of the elements in values; beats overrides the data beat count
-    function void send_data(int chunk, int peer, int beats = -1);
+    // a DATA packet of the elements in values; beats overrides the data beat count, and
+    // header_ones sets header bits that the block ignores
+    function void send_data(int chunk, int peer, int beats = -1, logic [511:0] header_ones = '0);
       logic [511:0] word;
       int count;
       count = beats < 0 ? beats_for(values.size()) : beats;
-      push_beat(data_word(chunk, peer), count == 0);
+      word = data_word(chunk, peer) | header_ones;
+      push_beat(word, count == 0);
       for (int k = 0; k < count; k++) begin
         word = '0;
         for (int j = 0; j < 8; j++) begin
@@ -176,6 +185,33 @@ package rre_stim_pkg;
       for (int i = 0; i < count; i++) begin
         values.push_back(rng.mixed_value(wide, special));
       end
+    endfunction
+
+    function bit zero_tag_drawn();
+      return zero_rng != null && zero_tag_percent > 0 && zero_rng.chance(zero_tag_percent);
+    endfunction
+
+    function logic [31:0] tag_or_zero(logic [31:0] chunk_tag);
+      return zero_tag_drawn() ? 32'h0 : chunk_tag;
+    endfunction
+
+    // A CONFIG with a zero tag on a free entry and range where there is one, so that any other
+    // tag would be accepted. Its fields come from the zero tag stream and the table view is
+    // left alone, so the traffic after it is drawn as it would be without it.
+    function void send_zero_tag_config(int max_length, int max_contributions);
+      int chunk;
+      int first_slot;
+      int elements;
+      chunk = zero_rng.range(0, 15);
+      for (int tries = 0; tries < 16 && active[chunk]; tries++) begin
+        chunk = (chunk + 1) % 16;
+      end
+      elements = zero_rng.range(1, max_length);
+      first_slot = 8 * zero_rng.range(0, (slots - elements) / 8);
+      for (int tries = 0; tries < 40 && overlaps(first_slot, elements); tries++) begin
+        first_slot = 8 * zero_rng.range(0, (slots - elements) / 8);
+      end
+      send_config(chunk, first_slot, elements, zero_rng.range(1, max_contributions), 32'h0);
     endfunction
 
     function int active_count();
@@ -226,6 +262,9 @@ package rre_stim_pkg;
           contributions[chunk] = rng.range(1, max_contributions);
           sent[chunk] = 0;
           tag = tag + 1;
+          if (zero_tag_drawn()) begin
+            send_config(chunk, first_slot, elements, contributions[chunk], 32'h0);
+          end
           send_config(chunk, first_slot, elements, contributions[chunk], 32'(tag));
           return;
         end
@@ -255,24 +294,24 @@ package rre_stim_pkg;
       case (rng.range(0, 6))
         0: begin
           if (active[chunk]) begin
-            send_config(chunk, base[chunk], 8, 1, 32'hDEAD);
+            send_config(chunk, base[chunk], 8, 1, tag_or_zero(32'hDEAD));
           end else begin
-            send_config(chunk, 8 * rng.range(0, slots / 8), 0, 1, 32'hDEAD);
+            send_config(chunk, 8 * rng.range(0, slots / 8), 0, 1, tag_or_zero(32'hDEAD));
           end
         end
         1: begin
           for (int c = 0; c < 16; c++) begin
             if (active[c] && !active[chunk]) begin
-              send_config(chunk, base[c], 8, 1, 32'hBEEF);
+              send_config(chunk, base[c], 8, 1, tag_or_zero(32'hBEEF));
               return;
             end
           end
-          send_config(chunk, 8 * rng.range(0, 2 * slots), 513 + rng.range(0, 100), 1, 32'hBEEF);
+          send_config(chunk, 8 * rng.range(0, 2 * slots), 513 + rng.range(0, 100), 1, tag_or_zero(32'hBEEF));
         end
-        2: send_config(chunk, 8 * rng.range(0, slots / 8) + rng.range(1, 7), 8, 1, 32'hF00D);
-        3: send_config(chunk, 0, 8, 0, 32'hF00D);
+        2: send_config(chunk, 8 * rng.range(0, slots / 8) + rng.range(1, 7), 8, 1, tag_or_zero(32'hF00D));
+        3: send_config(chunk, 0, 8, 0, tag_or_zero(32'hF00D));
         4: begin
-          push_beat(config_word(chunk, 0, 8, 1, 32'hCAFE), 1'b0);
+          push_beat(config_word(chunk, 0, 8, 1, tag_or_zero(32'hCAFE)), 1'b0);
           push_beat(rng.word512(), 1'b1);
         end
         5: begin

@@ -17,7 +17,7 @@ SIM_DATA = $(wildcard tests/cases/*.hex)
 
 # one word a run: commas stand for the spaces between plusargs
 BENCH_RUNS ?= test=workload test=orders test=extremes test=errors test=stalls test=odd_lengths test=gaps \
-  test=reset_core test=reset_host test=reset_both test=random,seed=1 test=random,seed=2 test=limit
+  test=reset_core test=reset_host test=reset_both test=random,seed=1 test=random,seed=2 test=limit test=zero_tag
 LANES_RUNS ?= test=workload test=random,seed=3
 START_RUNS ?= test=reset_both test=workload
 
