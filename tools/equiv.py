@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1 held input")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=0|1 reset held at the start")
+    parser.add_argument("--reset-cycles", type=int, default=4, help="ticks for which the reset is held")
     parser.add_argument("--remove-output", action="append", default=[],
                         help="output taken off the netlist copy (and off the reference by gatesyn ref)")
     parser.add_argument("--ignore-cell", action="append", default=[], help="cells without logic, as fill")
@@ -112,6 +114,13 @@ def main():
             fail(f"constant {item} is not NAME=0 or NAME=1", 2)
         constants[name] = int(value)
 
+    resets = {}
+    for item in args.reset:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"reset {item} is not NAME=0 or NAME=1", 2)
+        resets[name] = int(value)
+
     def quoted(values):
         return "[" + ", ".join(f"'{v}'" for v in values) + "]"
 
@@ -132,6 +141,9 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{k}: {v}" for k, v in constants.items()) + "}")
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{k}: {v}" for k, v in resets.items()) + "}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.ignore_cell:
         lines.append(f"ignored_cells: {quoted(args.ignore_cell)}")
     if hints:
