@@ -23,10 +23,17 @@ close $list
 # every net outside the ECO becomes special here, with its wire copied shape by
 # shape into special wiring, which the router treats as fixed metal. Only the
 # touched nets' wiring leaves this session.
+#
+# Special wiring carries no non-default rule, so a held clock net would let new
+# wires come to the layer's own spacing. Each of its wire shapes gets an
+# obstruction grown by the rule's extra spacing for the session, which keeps
+# new wires at the rule's spacing from it.
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held 0
 set held_shapes 0
+set rule_keepouts {}
+set rule_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -40,6 +47,10 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
+  set rule [$net getNonDefaultRule]
+  if {$wire ne "NULL" && $rule ne "NULL"} {
+    incr rule_nets
+  }
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
     $iterator begin $wire
@@ -52,8 +63,19 @@ foreach net [$block getNets] {
           odb::dbSBox_create $swire [$shape getVia] $x $y NONE
         }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        if {$rule ne "NULL"} {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule ne "NULL"} {
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            if {$extra > 0} {
+              lappend rule_keepouts [odb::dbObstruction_create $block $layer \
+                [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+                [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
+            }
+          }
+        }
       }
       incr held_shapes
     }
@@ -68,6 +90,7 @@ dict for {name state} $touched {
   }
 }
 puts "reroute: $held nets held with $held_shapes shapes, [dict size $touched] nets to route"
+puts "reroute: $rule_nets held nets keep their non-default rule's spacing by [llength $rule_keepouts] obstructions"
 
 # Route
 #
@@ -140,6 +163,10 @@ while 1 {
   if {[llength $released] > $release_limit} {
     error "reroute: [llength $released] held nets let go, over MECO_RELEASE_LIMIT ($release_limit)"
   }
+}
+
+foreach obstruction $rule_keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 set list [open [env_value MECO_RELEASED] w]

@@ -585,11 +585,11 @@ def assign(args):
             spans[key] = 0.0
 
     write_edit(args, structure, layout, library, clusters, free, assigned, remap_cells, port_net,
-               outputs, output_source, fits, spans)
+               outputs, output_source, fits, spans, register_clock)
 
 
 def write_edit(args, structure, layout, library, clusters, free, assigned, remap_cells, port_net,
-               outputs, output_source, fits, spans):
+               outputs, output_source, fits, spans, register_clock):
     prefix = args.name
     operations = []
     new_nets = []

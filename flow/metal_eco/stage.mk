@@ -227,7 +227,10 @@ meco-check-start: $(MECO_FINAL_DIR)/check.txt
 	echo "meco-check-start: the check failed on the moved wire, as it must"
 
 # A patch whose proof fails must stop the stage: the result's netlist with every moved load
-# put back on its old net, which is the patch without its rectification points.
+# put back on its old net, which is the patch without its rectification points. This proof
+# names the resets, since without them the prover can find no relation between the
+# registers of such a netlist and stops undecided, which also stops the stage but shows
+# no difference.
 .PHONY: meco-check-proof
 
 meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
@@ -241,7 +244,7 @@ meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
 	  --findings $(MECO_EQUIV_DIR)/bad_test/inputs/new.findings
 	if $(EQUIV_JOB) --work $(MECO_EQUIV_DIR)/bad_test/proof --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
 	  --golden $(MECO_EQUIV_DIR)/bad_test/inputs/new.v --findings $(MECO_EQUIV_DIR)/bad_test/inputs/new.findings \
-	  --netlist $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --constant scan_en=0 \
+	  --netlist $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --constant scan_en=0 --reset rst_core_n=0 --reset rst_host_n=0 \
 	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) $(PHYSICAL_CELLS) > $(MECO_EQUIV_DIR)/bad_test/proof.log 2>&1; then \
 	  echo "meco-check-proof: the proof passed the patch without its points"; exit 1; fi
 	grep -q '"verdict": *"NOT-EQUIVALENT"' $(MECO_EQUIV_DIR)/bad_test/proof/report.json \
@@ -265,6 +268,30 @@ meco-check-clock: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_MAP_DIR)/registers.txt $(MEC
 	else \
 	  echo "meco-check-clock: every used spare flop was on its register's branch from the start, so the failing case was not run"; \
 	fi
+
+# A held clock net keeps its non-default rule's spacing: the rule net nearest a rerouted
+# wire, measured in the result and in the start. The measure must fail when asked for a
+# micron more than the rule.
+MECO_SPACING_DIR = $(MECO_DIR)/spacing
+MECO_SPACING_RUN = $(BACKEND_ENV) $(PNR) flow/metal_eco/rule_spacing.tcl
+
+.PHONY: meco-rule-spacing
+
+meco-rule-spacing: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_ROUTE_DIR)/rerouted.txt flow/metal_eco/rule_spacing.tcl $(TECH)/.done
+	mkdir -p $(MECO_SPACING_DIR)
+	SPACING_DEF=$< SPACING_TOUCHED=$(MECO_ROUTE_DIR)/rerouted.txt SPACING_NET= SPACING_EXTRA_UM=0 \
+	  SPACING_OUT=$(MECO_SPACING_DIR)/after.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/after.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_SPACING_DIR)/after.log | tail -5; exit 1; }
+	net=$$(sed -n 's/^net //p' $(MECO_SPACING_DIR)/after.txt); \
+	SPACING_DEF=$(MECO_START).def SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=0 \
+	  SPACING_OUT=$(MECO_SPACING_DIR)/before.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/before.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_SPACING_DIR)/before.log | tail -5; exit 1; }; \
+	if SPACING_DEF=$< SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=1 \
+	  SPACING_OUT=$(MECO_SPACING_DIR)/bad_test.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/bad_test.log 2>&1; then \
+	  echo "meco-rule-spacing: the measure passed a demand of a micron over the rule"; exit 1; fi
+	@echo "start:"; sed 's/^/  /' $(MECO_SPACING_DIR)/before.txt
+	@echo "result:"; sed 's/^/  /' $(MECO_SPACING_DIR)/after.txt
+	@echo "meco-rule-spacing: the measure failed on a micron over the rule, as it must"
 
 # Setup slack at SS and hold slack at FF through every rerouted net, in the start layout
 # and in the result, at both grades; a net that the start lacks is timed in the result only.
