@@ -935,9 +935,8 @@ proc check_scan {block chain_file} {
   judge chain_synchronizers [expr {[llength $synchronizers] == 0}] "reset synchronizer flops in chains: [llength $synchronizers]"
 
   # A chain that leaves a clock gate's flops and comes back to them crosses
-  # between branches of the tree twice where once would do. Spare flops are
-  # stitched into the run of their nearest flop's gate on purpose, so that a
-  # used spare's QN drives a short scan wire, and are left out of the runs.
+  # between branches of the tree twice where once would do. Spare flops take
+  # the clock and the run of their nearest flop, so they are judged with it.
   set split_groups {}
   set untraced {}
   set runs 0
@@ -952,7 +951,6 @@ proc check_scan {block chain_file} {
       }
       if {[string match spare_* $name]} {
         incr spares_in_runs
-        continue
       }
       set gate [clock_gate_of [[dict get $by_name $name] findITerm CLK]]
       if {$gate eq ""} {

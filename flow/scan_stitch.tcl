@@ -112,35 +112,57 @@ foreach inst [$block getInsts] {
   lappend domain_flops($clock) [concat [list $inst] [flop_center $inst] [list $gate]]
 }
 
-# Spare flops hang on the ungated clock all over the core. Each joins the
-# group of the nearest flop of its clock, so that its chain passes by and
-# its QN drives a short scan wire, which stays a load once the flop is used.
-set regular {}
-foreach entry $domain_flops(clk_core) {
-  if {![string match spare_* [[lindex $entry 0] getName]]} {
-    lappend regular $entry
-  }
-}
+# Spare flops
+#
+# Each spare flop takes the clock net of the nearest flop of its domain, the
+# gated net where that flop sits behind a clock gate, and joins that flop's
+# chain group. The tree then reaches it as a leaf of the same branch, so the
+# spares stay off the clock root, and the chain meets no extra crossing
+# between branches. Its QN drives a short scan wire, which stays a load once
+# the flop is used. A used spare that needs another branch has its clock pin
+# moved by the metal-only ECO.
 set moved_spares 0
-set flops {}
-foreach entry $domain_flops(clk_core) {
-  if {[string match spare_* [[lindex $entry 0] getName]]} {
-    set nearest ""
-    set nearest_distance ""
-    foreach other $regular {
-      set step [expr {abs([lindex $other 1] - [lindex $entry 1]) + abs([lindex $other 2] - [lindex $entry 2])}]
-      if {$nearest_distance eq "" || $step < $nearest_distance} {
-        set nearest $other
-        set nearest_distance $step
-      }
+set gated_spares 0
+set spare_steps {}
+foreach clock {clk_core clk_host} {
+  set regular {}
+  foreach entry $domain_flops($clock) {
+    if {![string match spare_* [[lindex $entry 0] getName]]} {
+      lappend regular $entry
     }
-    lset entry 3 [lindex $nearest 3]
-    incr moved_spares
   }
-  lappend flops $entry
+  set flops {}
+  foreach entry $domain_flops($clock) {
+    if {[string match spare_* [[lindex $entry 0] getName]]} {
+      set nearest ""
+      set nearest_distance ""
+      foreach other $regular {
+        set step [expr {abs([lindex $other 1] - [lindex $entry 1]) + abs([lindex $other 2] - [lindex $entry 2])}]
+        if {$nearest_distance eq "" || $step < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $step
+        }
+      }
+      if {$nearest eq ""} {
+        error "scan stitch: spare flop [plain_name [lindex $entry 0]] has no flop of $clock to join"
+      }
+      set clock_pin [[lindex $entry 0] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [[[lindex $nearest 0] findITerm CLK] getNet]
+      lset entry 3 [lindex $nearest 3]
+      if {[lindex $nearest 3] ne $clock} {
+        incr gated_spares
+      }
+      lappend spare_steps $nearest_distance
+      incr moved_spares
+    }
+    lappend flops $entry
+  }
+  set domain_flops($clock) $flops
 }
-set domain_flops(clk_core) $flops
-puts "scan stitch: $moved_spares spare flops join the group of their nearest flop"
+set spare_steps [lsort -real $spare_steps]
+puts "scan stitch: $moved_spares spare flops take the clock net and group of their nearest flop,\
+  $gated_spares of them behind a clock gate, farthest [format %.1f [lindex $spare_steps end]] um"
 
 # Split into near-equal groups along one axis
 proc split_even {flops count axis} {

@@ -184,7 +184,12 @@ def main():
         for kind, master, index in cells_here:
             width = widths[master]
             best = None
-            for row in sorted(rows.rows, key=lambda row: abs(row["y"] + row["height"] / 2 - cy))[:12]:
+            # Rows nearest first, out to 8 um, since a centre beside a macro can find
+            # the nearest dozen rows full
+            for row in sorted(rows.rows, key=lambda row: abs(row["y"] + row["height"] / 2 - cy)):
+                rise = abs(row["y"] + row["height"] / 2 - cy)
+                if rise > 8 * dbu or (best is not None and rise >= best[0]):
+                    break
                 x = rows.free_near(row, width, cx)
                 if x is None:
                     continue
