@@ -288,5 +288,5 @@ MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 .PHONY: meco-dev
 
 meco-dev: final meco-development-netlist
-	$(MAKE) --no-print-directory meco-final meco-check-proof meco-check-clock meco-rule-spacing meco-slack meco-inventory $(MECO_DEV)
+	$(MAKE) --no-print-directory meco-final meco-check-proof meco-check-clock meco-check-clock-reach meco-rule-spacing meco-slack meco-inventory $(MECO_DEV)
 	$(MAKE) --no-print-directory own-scan OWN_STAGE=meco_dev/final OWN_DIR=$(BUILD)/meco_dev/own

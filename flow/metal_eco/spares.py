@@ -243,10 +243,13 @@ class Layout:
         return None
 
     def nearest_leaf(self, branch, place):
-        """The net of a clock branch (root, gates) that drives the clock pin nearest to place."""
+        """The net of a clock branch (root, gates) that drives the register clock pin nearest to place.
+
+        A net that drives only clock gates is no leaf: it runs ahead of the registers behind them."""
         best = (None, None)
         for net, loads in self.loads.items():
-            clocked = [name for name, pin in loads if pin in ("CLK", "GCLK", "CK") and name in self.centres]
+            clocked = [name for name, pin in loads if pin in ("CLK", "CK") and name in self.centres
+                       and "GCLK" not in self.library[self.netlist.cells[name][0]]["pins"]]
             if not clocked or net not in self.driver:
                 continue
             root, gates, inverted = self.clock_root(net)
@@ -715,6 +718,10 @@ def write_edit(args, structure, layout, library, clusters, free, assigned, remap
         if net is None:
             raise SystemExit(f"spares: no leaf net of the branch {wanted[0]} {' '.join(wanted[1]) or '(ungated)'} "
                              f"for {spare}")
+        if reach_um > args.clock_reach_um:
+            raise SystemExit(f"spares: the nearest leaf net of the branch {wanted[0]} "
+                             f"{' '.join(wanted[1]) or '(ungated)'} is {reach_um:.1f} um from {spare}, "
+                             f"beyond the clock reach of {args.clock_reach_um:g} um")
         operations.append(("connect", spare, "CLK", now, net))
         clock_moves.append((spare, now, net, reach_um))
 
@@ -724,6 +731,16 @@ def write_edit(args, structure, layout, library, clusters, free, assigned, remap
             out.write(f"meco_net {{{net}}}\n")
         for kind, inst, pin, old, new in operations:
             out.write(f"meco_{kind} {{{inst}}} {{{pin}}} {{{old}}} {{{new}}}\n")
+
+    # The chain links into and out of a moved spare cross branches now, so its
+    # SI net and its QN net are timed with the touched nets.
+    with open(args.chain_nets, "w") as out:
+        for spare, old, new, reach_um in clock_moves:
+            if old != new:
+                for pin in ("SI", "QN"):
+                    net = layout.netlist.cells[spare][1].get(pin)
+                    if net is not None:
+                        out.write(f"{net}\n")
 
     with open(args.registers, "w") as out:
         for name, spare in sorted(register_spare.items()):
@@ -937,6 +954,17 @@ class ClockTrace:
         root, gates, inverted = self.clock_root(net)
         return root, gates, inverted
 
+    def beside_registers(self, inst):
+        """Whether the clock net of inst also clocks a register, rather than only clock gates."""
+        net = self.netlist.cells[inst][1].get("CLK")
+        for name, (master, pins) in self.netlist.cells.items():
+            if name == inst or pins.get("CLK") != net:
+                continue
+            cell = self.library.get(master)
+            if cell is not None and cell["state"] and "GCLK" not in cell["pins"]:
+                return True
+        return False
+
 
 def clock_check(args):
     library = read_liberty(args.liberty)
@@ -950,9 +978,11 @@ def clock_check(args):
         found = result.branch(spare)
         wanted = new.branch(register)
         same = found[0] == wanted[0] and found[1] == wanted[1] and not found[2] and not wanted[2]
-        wrong += not same
+        leaf = result.beside_registers(spare)
+        wrong += not (same and leaf)
         print(f"clock check: {spare} on {found[0]} {' '.join(found[1]) or '(ungated)'}, "
-              f"{register} on {wanted[0]} {' '.join(wanted[1]) or '(ungated)'}: {'same' if same else 'DIFFERENT'}")
+              f"{register} on {wanted[0]} {' '.join(wanted[1]) or '(ungated)'}: {'same' if same else 'DIFFERENT'} "
+              f"branch, {'a leaf beside registers' if leaf else 'NOT beside any register'}")
     if wrong:
         raise SystemExit(f"clock check: {wrong} of {len(pairs)} used spare flops are on another branch than their register")
     print(f"clock check: {len(pairs)} used spare flops on their registers' branches")
@@ -1108,6 +1138,9 @@ def main():
     command.add_argument("--tie-low", required=True, help="'CELL PIN'")
     command.add_argument("--tie-high", required=True, help="'CELL PIN'")
     command.add_argument("--reach-um", type=float, required=True)
+    command.add_argument("--clock-reach-um", type=float, required=True,
+                         help="farthest a used spare flop's clock pin may move to a leaf net")
+    command.add_argument("--chain-nets", required=True, help="the SI and QN nets of spares whose clock moved")
     command.add_argument("--name", required=True, help="the ECO's name, which names its new nets")
     command.add_argument("--edit", required=True)
     command.add_argument("--registers", required=True, help="spare flop and new register, one pair a line")

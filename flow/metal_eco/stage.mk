@@ -21,6 +21,10 @@ MECO_PATTERNS ?= 262144
 # patch and the next ring of them.
 MECO_REACH_UM ?= 60
 
+# A moved spare clock pin adds its wire to a leaf net of the tree, whose other
+# registers see the load: 20 um is about 3.4 fF (0.17 fF/um in the wire model).
+MECO_CLOCK_REACH_UM ?= 20
+
 # Register values under which the change shows, for logic that random values
 # seldom reach (derive_patch.py --scenarios); none by default.
 MECO_SCENARIOS ?=
@@ -52,7 +56,7 @@ meco_timed = started=$$(date +%s.%N); $(2); mkdir -p $(MECO_DIR); \
   awk -v step=$(1) -v started=$$started -v ended=$$(date +%s.%N) \
   'BEGIN { printf "step_seconds %s %.1f\n", step, ended - started }' >> $(MECO_DIR)/times.txt
 
-.PHONY: meco-derive meco-map meco-edit meco-route meco-final meco-check-reach meco-check-start
+.PHONY: meco-derive meco-map meco-edit meco-route meco-final meco-check-reach meco-check-clock-reach meco-check-start
 
 meco-derive: $(MECO_DERIVE_DIR)/patch.tcl
 meco-map: $(MECO_MAP_DIR)/edit.tcl
@@ -128,19 +132,35 @@ MECO_ASSIGN = $(MECO_SPARES) assign $(MECO_LIBS) --structure $(MECO_MAP_DIR)/pat
   --tie-high "$(TECH_TIE_HIGH)" --name $(MECO_NAME)
 
 $(MECO_MAP_DIR)/edit.tcl: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
-	$(call meco_timed,assign,$(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --edit $@.new \
-	  --registers $(MECO_MAP_DIR)/registers.txt --report $(MECO_MAP_DIR)/spares.txt)
+	$(call meco_timed,assign,$(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --clock-reach-um $(MECO_CLOCK_REACH_UM) \
+	  --edit $@.new --registers $(MECO_MAP_DIR)/registers.txt --chain-nets $(MECO_MAP_DIR)/chain_nets.txt \
+	  --report $(MECO_MAP_DIR)/spares.txt)
 	mv $@.new $@
 
 # The same patch with a reach that no cluster meets must stop.
 meco-check-reach: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
-	if $(MECO_ASSIGN) --reach-um 1 --edit $(MECO_MAP_DIR)/reach_test.tcl --registers $(MECO_MAP_DIR)/reach_test.registers \
+	if $(MECO_ASSIGN) --reach-um 1 --clock-reach-um $(MECO_CLOCK_REACH_UM) --edit $(MECO_MAP_DIR)/reach_test.tcl \
+	  --registers $(MECO_MAP_DIR)/reach_test.registers --chain-nets $(MECO_MAP_DIR)/reach_test.nets \
 	  --report $(MECO_MAP_DIR)/reach_test.txt \
 	  > $(MECO_MAP_DIR)/reach_test.log 2>&1; then \
 	  echo "meco-check-reach: a reach of 1 um was met, so the reach test proves nothing"; exit 1; fi
 	grep -q 'spares: the patch needs .* within 1 um' $(MECO_MAP_DIR)/reach_test.log \
 	  || { cat $(MECO_MAP_DIR)/reach_test.log; echo "meco-check-reach: the stop does not name type, count and reach"; exit 1; }
 	cat $(MECO_MAP_DIR)/reach_test.log
+
+# A used spare flop whose clock pin must move farther than the clock reach must stop the
+# assign step; the case is only there when the change moves one.
+meco-check-clock-reach: $(MECO_MAP_DIR)/edit.tcl
+	if grep -q '^meco_connect {[^}]*} {CLK} ' $<; then \
+	  if $(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --clock-reach-um 0.1 --edit $(MECO_MAP_DIR)/clock_reach_test.tcl \
+	    --registers $(MECO_MAP_DIR)/clock_reach_test.registers --chain-nets $(MECO_MAP_DIR)/clock_reach_test.nets \
+	    --report $(MECO_MAP_DIR)/clock_reach_test.txt > $(MECO_MAP_DIR)/clock_reach_test.log 2>&1; then \
+	    echo "meco-check-clock-reach: a clock reach of 0.1 um was met"; exit 1; fi; \
+	  grep 'beyond the clock reach of 0.1 um' $(MECO_MAP_DIR)/clock_reach_test.log \
+	    || { tail -3 $(MECO_MAP_DIR)/clock_reach_test.log; echo "meco-check-clock-reach: the stop does not name the distance"; exit 1; }; \
+	else \
+	  echo "meco-check-clock-reach: no spare clock pin moved, so the failing case was not run"; \
+	fi
 
 # Connections changed in the start database, and the touched nets' wires taken off
 $(MECO_EDIT_DIR)/patched.def: $(MECO_START).odb $(MECO_MAP_DIR)/edit.tcl \
@@ -306,7 +326,8 @@ $(MECO_SLACK_DIR)/touched_%.tsv: $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_ROUTE_DIR)/
 	mkdir -p $(MECO_SLACK_DIR)
 	period=$$(echo $* | cut -d_ -f2); \
 	if [ "$$(echo $* | cut -d_ -f1)" = before ]; then db=$(MECO_START).odb; spef=$(MECO_START); else db=$(MECO_FINAL_DIR)/$(TOP).odb; spef=$(MECO_FINAL_DIR)/$(TOP); fi; \
-	$(BACKEND_ENV) CORE_PERIOD_PS=$$period LAYOUT_IN=$$db SLACK_SPEF_PREFIX=$$spef SLACK_NETS=$(MECO_ROUTE_DIR)/rerouted.txt \
+	sort -u $(MECO_ROUTE_DIR)/rerouted.txt $(MECO_MAP_DIR)/chain_nets.txt > $(MECO_SLACK_DIR)/nets.txt
+	$(BACKEND_ENV) CORE_PERIOD_PS=$$period LAYOUT_IN=$$db SLACK_SPEF_PREFIX=$$spef SLACK_NETS=$(MECO_SLACK_DIR)/nets.txt \
 	  SLACK_OUT=$@.new $(PNR) flow/metal_eco/touched_slack.tcl > $(MECO_SLACK_DIR)/touched_$*.log 2>&1 \
 	  || { grep -v '^\[INFO' $(MECO_SLACK_DIR)/touched_$*.log | tail -20; exit 1; }
 	mv $@.new $@
