@@ -97,7 +97,7 @@ short, long     2      An earlier packet of the chunk was short or long
 
 A CONFIG is checked in the order given in Cyanite-RRE interface, Chunk table. The range check computes base + length on the full 16-bit fields, 17 bits wide, and rejects with code 0x03 any chunk that ends past slot 256 x LANES - 1. This matters because the macro address is 8 bits. A chunk at base 1016 with length 16 would reach slot 1,024 at LANES = 4, which is lane 0 at address 256, and the address would wrap to 0, on top of whatever chunk holds slots 0 to 7. The overlap check compares the new range with the 16 entries in parallel.
 
-Release 2.2 adds ECO 2, in which a CONFIG with tag 0 is rejected with code 0x07 ahead of the other checks. The compare of the 32 tag bits with 0 is made in the cycle in which ingress offers the header, and its result is held in a flop of its own (``h1_zero_tag``) beside the header register, so the decision cycle sees one more input and no wider compare. The flop loads at every edge, with no reset and no enable, because that is what a spare flop on the core clock gives. It is read only while ``h1_valid`` is high, after an edge at which ``header_valid`` was high and the header register took the same header, and an RTL assertion holds it to the tag of the registered header. In the layout the rule is a metal-only change on the spare cells of release 2.1 (Cyanite-RRE ECO 2 plan).
+From release 2.2 a CONFIG with tag 0 is rejected with code 0x07 ahead of the other checks (ECO 2). The compare of the 32 tag bits with 0 is made in the cycle in which ingress offers the header, and its result is held in a flop of its own (``h1_zero_tag``) beside the header register, so the decision cycle sees one more input and no wider compare. The flop loads at every edge, with no reset and no enable, because that is what release 2.2's spare flop on the core clock gave, and the RTL keeps that form. It is read only while ``h1_valid`` is high, after an edge at which ``header_valid`` was high and the header register took the same header, and an RTL assertion holds it to the tag of the registered header. Release 2.2 took the rule in metal alone onto the spare cells of release 2.1 (Cyanite-RRE ECO 2 plan), and from release 2.3 it is part of the RTL and of the base layers.
 
 At a DATA header for an active entry the tracker marks the packet first or last and counts it. At the chunk's last header it allocates B = ceil(length / 8) staging beats from a circular pointer, and queues a descriptor for egress with the chunk id, tag, length, the short and long flags of the earlier packets, and the first staging beat. Egress builds the RESULT header from this copy, so a CONFIG that rewrites the entry as soon as it is idle cannot change the RESULT in flight. The entry goes idle when the last packet ends.
 
@@ -352,7 +352,7 @@ The clusters are placed once the logic is placed. After the first placement (wir
 
 Each cluster has a TIELOx1, whose net takes every spare gate input and every spare flop's D, and a TIEHIx1 whose output stays open until a change needs a 1. Spare gate outputs are left open. The spare gates, the tie cells and the tie nets are dont_touch from the start, so no sizing, buffering, hold or ECO step can change them. Every stage writes the spares it holds and fails when one that the stage before it held was removed, resized or moved (``spares.txt`` in each stage's folder).
 
-The spare flops are scan flops on the clock tree from the start, each on its domain's ungated clock, with SE on ``scan_en``, D on the tie net and SI and QN in a scan chain, stitched by location like any other flop. Using one therefore needs no new tree and costs no scan coverage, because it stays in its chain and only its D and its QN loads change. A flop behind a clock gate whose enable is tied off would save its clock power, but then the gate's output is constant, so the timer leaves the flop unclocked until the change, and the change would also have to rewire the gate's enable. The flops are left free of dont_touch, because a dont_touch flop stops the tree builder. Both domains are served. The host pipe is one flop stage, so its clusters hold two flops and a few gates. The spares' clock power is given in run record Spare cells.
+The spare flops are scan flops on the clock tree from the start, with SE on ``scan_en``, D on the tie net and SI and QN in a scan chain. Up to release 2.2 each hung on its domain's ungated clock. From release 2.3 each takes the clock net of the nearest flop of its domain when the chains are stitched, the gated net where that flop sits behind a clock gate, and joins that flop's chain run, so the tree builder reaches it as a leaf of the same branch and its chain links stay inside the run's branch. A used spare flop keeps its chain connections and only its D and its QN loads change, and where its register needs another branch, the metal-only ECO moves its clock pin to the nearest leaf net of that branch (Cyanite-RRE release 2.3 recovery plan, Spare flops). Tying a spare flop's clock off in the base was rejected, since the flop would then leave its chain and the timer would see an unclocked register. The flops are left free of dont_touch, because a dont_touch flop stops the tree builder. Both domains are served. The host pipe is one flop stage, so its clusters hold two flops and a few gates. The spares' clock power is given in run records Spare cells and Release 2.3.
 
 Spare instances are named ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the tie cells ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, with the tie net ``spare_cNN_lo``. NN numbers the clusters from north-west to south-east, the host clusters last.
 
