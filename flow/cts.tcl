@@ -54,6 +54,20 @@ if {[llength $port_buffers] > 0} {
 }
 puts "cts: [llength $port_buffers] ports got a buffer"
 
+# Core clock root at the port
+#
+# Left alone, the tree builder put the core clock's root at the centre of its
+# sinks, so the port drove 110 um of bare wire and reached the root with an
+# 82 ps edge, about 30 ps late. A root-sized buffer beside the port before the
+# build gives the builder its root there again.
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found port_x port_y
+set die [$block getDieArea]
+set inward [expr {$port_x < ([$die xMin] + [$die xMax]) / 2 ? 1.0 : -1.0}]
+insert_buffer -net [get_nets -of_objects [get_ports clk_core]] -buffer_cell $tech(clock_root_buffer) \
+  -location [list [expr {[microns $port_x] + $inward}] [microns $port_y]] \
+  -buffer_name clk_core_port -net_name clk_core_port
+detailed_placement
+
 # Tree
 #
 # Skew is bounded because sign-off holds the registers at the ports close to
@@ -124,6 +138,7 @@ foreach sram $srams {
 }
 puts "cts: $sram_leaves SRAM leaf buffers taken out"
 
+
 # Timing with the tree
 #
 # The constraints are read again once the tree has wires, so that the port
@@ -176,29 +191,217 @@ foreach clock {clk_core clk_host} {
 puts "cts: $gates_resized clock gates resized"
 estimate_parasitics -placement
 read_constraints
+
+# A clock pin moved from its tree buffer's output to that buffer's input,
+# kept only where its arrival at SS comes at least 5 ps earlier and no pin of
+# the watch list comes more than 1 ps later, since the buffer's input can lie
+# far away. The buffer goes when it drives nothing else.
+proc lift_clock_pin {clock_pin {watch {}}} {
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq ""} {
+    return 0
+  }
+  set pin [get_pins "[[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]"]
+  set before [lmap watched [concat [list $pin] $watch] {pin_latency $watched clk_core ss}]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  estimate_parasitics -placement
+  set after [lmap watched [concat [list $pin] $watch] {pin_latency $watched clk_core ss}]
+  set keep [expr {"" ni $before && "" ni $after && [lindex $after 0] <= [lindex $before 0] - 5.0}]
+  foreach old [lrange $before 1 end] new [lrange $after 1 end] {
+    if {$keep && $new > $old + 1.0} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    estimate_parasitics -placement
+    return 0
+  }
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  return 1
+}
+
+# Input port register gates
+#
+# An input port's minimum delay of 0 counts from the reference register's
+# early arrival and its register's late one, so the early and late spread of
+# both clock paths, about 30 ps at FF, comes on top of the library hold and
+# the uncertainty, and each port bit needed one or two hold buffers. Once the
+# gate groups are balanced, a core gate whose registers all take input ports
+# (its spare flops aside) is clocked at the size, from its tree buffer's
+# output or input, that brings its registers nearest to 10 ps before the mean.
+# The net above the buffer leads the mean by 48 to 58 ps, beyond sign-off's
+# bound of 5% of the period (45 ps at 1.1 GHz), which the final clock report
+# checks, and a buffer of the gate's own on that net took lane 0's gate-group
+# spread from 14 to 34 ps (run record Release 2.3 recovery). The host gate is
+# left, since its registers are nearly all of the host clock's and its mean
+# would move with them.
+set port_register_lead 10.0
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en rst_core_n rst_host_n} && ![string match scan_in* [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set input_registers [dict create]
+foreach inst [get_fanout -from $data_inputs -endpoints_only -only_cells] {
+  dict set input_registers [get_full_name $inst] 1
+}
+set register_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[get_property [$pin instance] ref_name] ni $tech(macros)} {
+    lappend register_pins $pin
+  }
+}
+set lifted {}
+dict for {key pins} [gate_groups clk_core] {
+  lassign $key unit group
+  if {$group eq "ungated"} {
+    continue
+  }
+  set all_inputs_registers 1
+  foreach pin $pins {
+    set name [get_full_name [$pin instance]]
+    if {![string match spare_* $name] && ![dict exists $input_registers $name]} {
+      set all_inputs_registers 0
+      break
+    }
+  }
+  if {!$all_inputs_registers} {
+    continue
+  }
+  set gate [$block findInst $group]
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq ""} {
+    continue
+  }
+  set target [expr {[mean_latency $register_pins clk_core ss] - $port_register_lead}]
+  set branch_net [[$leaf findITerm A] getNet]
+  set best ""
+  foreach net [list $leaf_net $branch_net] {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    foreach size $tech(clock_gate_sizes) {
+      replace_cell [sta_cell $gate] $size
+      estimate_parasitics -placement
+      set miss [expr {abs([group_mean $pins clk_core ss] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $size]
+      }
+    }
+  }
+  lassign $best miss net size
+  $clock_pin disconnect
+  $clock_pin connect $net
+  replace_cell [sta_cell $gate] $size
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  estimate_parasitics -placement
+  lappend lifted [list $group [llength $pins] [expr {$net eq $branch_net ? "buffer input" : "buffer output"}] $size]
+}
+puts "cts: [llength $lifted] input port register gates clocked early: [join $lifted {, }]"
+set list [open $out/early_clock_gates.txt w]
+foreach entry $lifted {
+  puts $list [lindex $entry 0]
+}
+close $list
+estimate_parasitics -placement
+read_constraints
 write_figures $out/tree.txt tree
 
 # SRAM clocks
 #
-# An SRAM clocked far from its registers would need hundreds of hold buffers
-# on its inputs, so the stage stops if one lies more than 25 ps from the
-# registers' mean arrival.
-set registers {}
-set macros {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  set latency [pin_latency $pin clk_core ss]
-  if {[get_property [$pin instance] ref_name] in $tech(macros)} {
-    lappend macros [get_full_name $pin] $latency
-  } else {
-    lappend registers $latency
+# An SRAM clocked after its registers would need hundreds of hold buffers on
+# its inputs. A macro clocked after the registers' mean arrival takes its
+# clock one buffer earlier where that gains (its read data leaves 218 ps after
+# the clock, and its write paths have over 100 ps of setup slack), and the
+# stage stops if one still lies more than 25 ps after the mean.
+proc sram_offsets {} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set latency [pin_latency $pin clk_core ss]
+    if {[get_property [$pin instance] ref_name] in $::tech(macros)} {
+      lappend macros [get_full_name [$pin instance]] $latency
+    } else {
+      lappend registers $latency
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  return [lmap {name latency} $macros {list $name [expr {$latency - $mean}]}]
+}
+
+set sram_pins [lmap sram $srams {get_pins "[$sram getName]/clk"}]
+set sram_lifts 0
+foreach entry [lsort -real -decreasing -index 1 [sram_offsets]] {
+  lassign $entry name offset
+  if {$offset > 0.0} {
+    incr sram_lifts [lift_clock_pin [[$block findInst $name] findITerm clk] $sram_pins]
   }
 }
-set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
-foreach {pin latency} $macros {
-  set offset [expr {$latency - $mean}]
-  append_figure $out/tree.txt [format "sram_offset_ps ss clk_core %s %.1f" $pin $offset]
-  if {abs($offset) > 25.0} {
-    error [format "cts: %s is clocked %.1f ps from the registers' mean" $pin $offset]
+puts "cts: $sram_lifts SRAM clocks after the mean taken one buffer earlier"
+
+# A macro still more than 20 ps after the mean whose leaf buffer drives it
+# alone takes the smallest size of that buffer that brings it within 20 ps,
+# since the size pass gave the buffer the weakest size for its slew. A larger
+# buffer loads the net above it, which the unit's registers share.
+set sram_sized 0
+foreach entry [sram_offsets] {
+  lassign $entry name offset
+  if {$offset <= 20.0} {
+    continue
+  }
+  set clock_pin [[$block findInst $name] findITerm clk]
+  set leaf [sole_buffer [$clock_pin getNet]]
+  if {$leaf eq ""} {
+    continue
+  }
+  set cell [sta_cell $leaf]
+  set pin [get_pins "$name/clk"]
+  set start [pin_latency $pin clk_core ss]
+  set master [[$leaf getMaster] getName]
+  set best [list $start $master]
+  foreach size [lrange $tech(clock_buffer_sizes) [expr {[lsearch $tech(clock_buffer_sizes) $master] + 1}] end] {
+    replace_cell $cell $size
+    estimate_parasitics -placement
+    set latency [pin_latency $pin clk_core ss]
+    if {$latency ne "" && $latency < [lindex $best 0] - 0.5} {
+      set best [list $latency $size]
+    }
+    if {$latency ne "" && $latency <= $start - $offset + 20.0} {
+      break
+    }
+  }
+  replace_cell $cell [lindex $best 1]
+  estimate_parasitics -placement
+  incr sram_sized
+}
+puts "cts: $sram_sized SRAM leaf buffers sized up to clock their macro within 20 ps of the mean"
+foreach entry [sram_offsets] {
+  lassign $entry name offset
+  append_figure $out/tree.txt [format "sram_offset_ps ss clk_core %s/clk %.1f" $name $offset]
+  if {$offset > 25.0} {
+    error [format "cts: %s/clk is clocked %.1f ps after the registers' mean" $name $offset]
   }
 }
 
