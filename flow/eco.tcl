@@ -46,6 +46,46 @@ foreach corner $corners {
 }
 with_output_to_variable text {report_check_types -violators -max_slew -max_capacitance -max_fanout}
 set limit_misses [regexp -all {VIOLATED} $text]
+
+# Hold at the ends under the margin
+#
+# The resizer's hold repair took 644 buffers for one end under the margin on
+# a respin of release 2.3, most on paths with room, so each end that misses
+# gets a hold buffer in front of its pin instead, until it passes or three
+# stand there.
+proc buffer_hold_ends {margin} {
+  set inserted 0
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [dict create]
+    foreach corner $::corners {
+      foreach clock {clk_core clk_host} {
+        foreach path [find_timing_paths -path_group [list $clock] -path_delay min -scenes $corner \
+                        -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+          dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+      }
+    }
+    if {[dict size $ends] == 0} {
+      break
+    }
+    dict for {end found} $ends {
+      set load [get_ports -quiet $end]
+      if {$load eq ""} {
+        set load [get_pins $end]
+      }
+      insert_buffer -load_pins $load -buffer_cell [lindex $::tech(hold_only) 0] \
+        -buffer_name hold_end -net_name hold_end
+      incr inserted
+    }
+  }
+  set ::hold_ends_short 0
+  foreach corner $::corners {
+    foreach clock {clk_core clk_host} {
+      incr ::hold_ends_short [lindex [group_tns $clock min $corner $margin] 1]
+    }
+  }
+  return $inserted
+}
 puts "eco: $setup_misses setup, $hold_misses hold and $limit_misses limit misses"
 
 if {$setup_misses + $hold_misses + $limit_misses == 0} {
@@ -68,8 +108,10 @@ if {$setup_misses + $hold_misses + $limit_misses == 0} {
   if {$setup_misses > 0} {
     hold_buffers_only {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} 0
   }
+  set hold_ends_short 0
   if {$hold_misses > 0} {
-    hold_buffers_only {repair_timing -hold -hold_margin $hold_margin}
+    puts "eco: [buffer_hold_ends $hold_margin] hold buffers put in front of the ends under the margin,\
+      $hold_ends_short ends still under it"
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -125,5 +167,6 @@ append_figure $out/eco.txt "drc_markers $markers"
 append_figure $out/eco.txt "drc_markers_at_macros $macro_markers"
 append_figure $out/eco.txt "eco_setup_misses $setup_misses"
 append_figure $out/eco.txt "eco_hold_misses $hold_misses"
+append_figure $out/eco.txt "eco_hold_ends_short [expr {[info exists hold_ends_short] ? $hold_ends_short : 0}]"
 append_figure $out/eco.txt "eco_limit_misses $limit_misses"
 check_scan_enable $out/eco.txt
