@@ -50,8 +50,10 @@ $(CTS_DIR)/$(TOP).odb: $(PLACE_DIR)/$(TOP).odb $(call sources,cts,flow/cts.tcl $
 
 $(CTS_DIR)/$(TOP).def $(CTS_DIR)/$(TOP).v: $(CTS_DIR)/$(TOP).odb ;
 
-$(CTS_DIR)/clock_%.txt: $(CTS_DIR)/$(TOP).odb $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
-	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+$(CTS_DIR)/early_clock_gates.txt: $(CTS_DIR)/$(TOP).odb ;
+
+$(CTS_DIR)/clock_%.txt: $(CTS_DIR)/$(TOP).odb $(CTS_DIR)/early_clock_gates.txt $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_REPORT=$@ CLOCK_EARLY_GATES=$(CTS_DIR)/early_clock_gates.txt \
 	  $(STA) flow/clock_report.tcl > $(CTS_DIR)/clock_$*.log 2>&1 || { tail -20 $(CTS_DIR)/clock_$*.log; exit 1; }
 	cat $@
 
@@ -104,8 +106,12 @@ $(FINAL_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).odb $(call sources,finish,flow/finish
 
 $(FINAL_VIEWS): $(FINAL_DIR)/$(TOP).odb ;
 
-$(FINAL_DIR)/clock_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_%.spef $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+# sign-off's bound on the port registers' offset from the mean arrival, 5% of the period
+CLOCK_PORT_OFFSET_MAX_PS = $(shell echo "$(FLOW_CORE_PERIOD_PS) * 0.05" | bc -l)
+
+$(FINAL_DIR)/clock_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP)_%.spef $(CTS_DIR)/early_clock_gates.txt $(call sources,clock_report,flow/clock_report.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(BACKEND_ENV) LAYOUT_IN=$< CLOCK_CORNER=$* CLOCK_SPEF=$(FINAL_DIR)/$(TOP)_$*.spef CLOCK_REPORT=$@ \
+	  CLOCK_EARLY_GATES=$(CTS_DIR)/early_clock_gates.txt CLOCK_PORT_OFFSET_MAX_PS=$(CLOCK_PORT_OFFSET_MAX_PS) \
 	  $(STA) flow/clock_report.tcl > $(FINAL_DIR)/clock_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/clock_$*.log; exit 1; }
 	cat $@
 

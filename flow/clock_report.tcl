@@ -53,9 +53,27 @@ if {$unclocked != 0} {
   error "clock report: $unclocked register clock pins are reached by no clock"
 }
 
+# Gates clocked ahead of the tree's leaves on purpose (flow/cts.tcl), whose
+# registers are left out of the balanced skew
+set early_gates {}
+set list [open [env_value CLOCK_EARLY_GATES]]
+foreach line [split [read $list] "\n"] {
+  if {$line ne ""} {
+    if {[get_cells -quiet $line] eq ""} {
+      error "clock report: early clock gate $line is not in the design"
+    }
+    lappend early_gates $line
+  }
+}
+close $list
+
+set group_cache [dict create]
+set port_offset_misses {}
 set out [open [env_value CLOCK_REPORT] w]
 foreach clock {clk_core clk_host} {
   set registers {}
+  set balanced {}
+  set early {}
   set at_ports {}
   set slews {}
   set macros {}
@@ -73,6 +91,11 @@ foreach clock {clk_core clk_host} {
       continue
     }
     lappend registers $latency
+    if {[clock_group [[sta::sta_to_db_pin $pin] getNet] group_cache] in $early_gates} {
+      lappend early $latency
+    } else {
+      lappend balanced $latency
+    }
     lappend slews [get_property $pin slew_max_rise]
     if {[dict exists $port_registers [get_full_name $inst]]} {
       lappend at_ports $latency
@@ -95,6 +118,13 @@ foreach clock {clk_core clk_host} {
   puts $out [format "insertion_min_ps %s %s %.1f" $corner $clock $low]
   puts $out [format "insertion_max_ps %s %s %.1f" $corner $clock $high]
   puts $out [format "skew_ps %s %s %.1f" $corner $clock [expr {$high - $low}]]
+  if {[llength $early] > 0} {
+    lassign [summary $balanced] balanced_low balanced_high
+    lassign [summary $early] early_low early_high early_mean
+    puts $out [format "skew_balanced_ps %s %s %.1f" $corner $clock [expr {$balanced_high - $balanced_low}]]
+    puts $out [format "early_registers %s %s %d %.1f %.1f" $corner $clock [llength $early] \
+      [expr {$early_low - $mean}] [expr {$early_high - $mean}]]
+  }
   puts $out [format "clock_pin_slew_max_ps %s %s %.1f" $corner $clock [tcl::mathfunc::max {*}$slews]]
   if {[llength $at_ports] > 0} {
     set offset 0.0
@@ -103,6 +133,9 @@ foreach clock {clk_core clk_host} {
     }
     puts $out [format "port_registers %s %s %d" $corner $clock [llength $at_ports]]
     puts $out [format "port_register_offset_ps %s %s %.1f" $corner $clock $offset]
+    if {[info exists ::env(CLOCK_PORT_OFFSET_MAX_PS)] && $offset > $::env(CLOCK_PORT_OFFSET_MAX_PS)} {
+      lappend port_offset_misses [format "%s %.1f ps" $clock $offset]
+    }
   }
   if {[llength $gates] > 0} {
     lassign [summary $gates] gate_low gate_high gate_mean
@@ -133,3 +166,8 @@ foreach clock {clk_core clk_host} {
   }
 }
 close $out
+
+# Sign-off holds every port register within 5% of the period of the mean arrival.
+if {[llength $port_offset_misses] > 0} {
+  error "clock report: port registers beyond $::env(CLOCK_PORT_OFFSET_MAX_PS) ps of the mean at $corner: [join $port_offset_misses {, }]"
+}
