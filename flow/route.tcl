@@ -85,6 +85,38 @@ if {$step eq "global"} {
   # is padded with BUFx2 and BUFx4 here.
   hold_buffers_only {repair_after_route $setup_margin $hold_margin $rules} 0
 
+  # The repair on extracted wires can take a net of the scan-enable tree over
+  # a limit again (7 pins on layout rel23-10). Those nets are repaired once
+  # more, the new and moved cells' nets lose their wires, and the router
+  # wires them again.
+  set scan_enable_failing [llength [scan_enable_tree_failing]]
+  if {$scan_enable_failing > 0} {
+    puts "route: $scan_enable_failing pins of the scan-enable tree break a limit, repaired again"
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_scan_enable
+    detailed_placement
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name]
+          && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    route_in_detail $out/route_drc.rpt
+    extract_for_timing $rules $out/$design.spef
+  }
+
   # Checks
   #
   # The router's checker runs on the whole die once more, since the repair
@@ -110,6 +142,7 @@ if {$step eq "global"} {
   append_figure $out/route.txt "antenna_violations $antenna_violations"
   append_figure $out/route.txt "repair_cells [expr {[llength [$block getInsts]] - $cells_before}]"
   append_figure $out/route.txt "weak_drivers_over [lindex [strengthen_weak_drivers 0] 1]"
+  append_figure $out/route.txt "scan_enable_repaired_again $scan_enable_failing"
   foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $out/setup_paths_$corner.rpt
