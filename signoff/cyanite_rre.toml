@@ -41,3 +41,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_host_n"]
 reason = "each reset pin is asynchronous to its clock and enters a two-flop synchronizer whose output resets its domain"
+
+# workload power at 1.0 GHz no higher than release 2.0's, which had no spare cells
+[[goal]]
+figure = "power_mw"
+max = 74.84

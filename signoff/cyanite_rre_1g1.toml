@@ -52,3 +52,8 @@ reason = "each reset pin is asynchronous to its clock and enters a two-flop sync
 [[goal]]
 figure = "period_clk_core_ns"
 max = 0.909
+
+# workload power at 1.1 GHz no higher than release 2.0's, which had no spare cells
+[[goal]]
+figure = "power_mw"
+max = 78.87

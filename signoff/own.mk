@@ -149,9 +149,20 @@ own-ir: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/fu
 # Workload power by group at the typical corner, beside the clock report of the same layout
 POWER_OWN = $(OWN_DIR)/power
 
+# The clock network at TT on the 1.0 GHz workload, no higher than release 2.0's
+POWER_CLOCK_GOAL_MW_cyanite_rre = 2.581
+POWER_CLOCK_GOAL_MW ?= $(POWER_CLOCK_GOAL_MW_$(OWN_LEVEL))
+
 .PHONY: power-groups
 
 power-groups: $(POWER_OWN)/groups.txt
+	@clock=$$(awk '$$1 == "power_mw" && $$3 == "clock" { print $$NF }' $(POWER_OWN)/groups.txt); \
+	[ -n "$$clock" ] || { echo "power-groups: no clock network figure in $(POWER_OWN)/groups.txt"; exit 1; }; \
+	if [ -n "$(POWER_CLOCK_GOAL_MW)" ]; then \
+	  awk -v clock=$$clock -v goal=$(POWER_CLOCK_GOAL_MW) 'BEGIN { exit !(clock <= goal) }' \
+	    || { echo "power-groups: the clock network takes $$clock mW, over the goal of $(POWER_CLOCK_GOAL_MW) mW"; exit 1; }; \
+	  echo "power-groups: the clock network takes $$clock mW, within the goal of $(POWER_CLOCK_GOAL_MW) mW"; \
+	fi
 
 $(POWER_OWN)/groups.txt: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.tcl constraints/func.sdc flow/power_groups.tcl
 	mkdir -p $(POWER_OWN)

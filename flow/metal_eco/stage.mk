@@ -250,7 +250,10 @@ meco-check-start: $(MECO_FINAL_DIR)/check.txt
 # put back on its old net, which is the patch without its rectification points. This proof
 # names the resets, since without them the prover can find no relation between the
 # registers of such a netlist and stops undecided, which also stops the stage but shows
-# no difference.
+# no difference. Its search for a relation gets 30 minutes, since on the release 2.3 respin
+# the default share ran out at 555 s on a loaded machine.
+MECO_BAD_PROOF_SEARCH_S ?= 1800
+
 .PHONY: meco-check-proof
 
 meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
@@ -262,7 +265,7 @@ meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
 	  --new $(MECO_NEW) --top $(TOP) $(addprefix --remove-output ,$(SCAN_OUTPUTS)) \
 	  --candidate $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --golden $(MECO_EQUIV_DIR)/bad_test/inputs/new.v \
 	  --findings $(MECO_EQUIV_DIR)/bad_test/inputs/new.findings
-	if $(EQUIV_JOB) --work $(MECO_EQUIV_DIR)/bad_test/proof --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
+	if EQCHECK_SEARCH_S=$(MECO_BAD_PROOF_SEARCH_S) $(EQUIV_JOB) --work $(MECO_EQUIV_DIR)/bad_test/proof --top $(TOP) $(EQUIV_CLOCKS) $(EQUIV_LIBS) \
 	  --golden $(MECO_EQUIV_DIR)/bad_test/inputs/new.v --findings $(MECO_EQUIV_DIR)/bad_test/inputs/new.findings \
 	  --netlist $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --constant scan_en=0 --reset rst_core_n=0 --reset rst_host_n=0 \
 	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) $(PHYSICAL_CELLS) > $(MECO_EQUIV_DIR)/bad_test/proof.log 2>&1; then \
@@ -290,8 +293,9 @@ meco-check-clock: $(MECO_FINAL_DIR)/$(TOP).v $(MECO_MAP_DIR)/registers.txt $(MEC
 	fi
 
 # A held clock net keeps its non-default rule's spacing: the rule net nearest a rerouted
-# wire, measured in the result and in the start. The measure must fail when asked for a
-# micron more than the rule.
+# wire, measured in the start and in the result, where no layer may come nearer than both
+# the rule's spacing and the start's (the router gives up the rule where it reaches a pin).
+# The measure must fail when asked for a micron more.
 MECO_SPACING_DIR = $(MECO_DIR)/spacing
 MECO_SPACING_RUN = $(BACKEND_ENV) $(PNR) flow/metal_eco/rule_spacing.tcl
 
@@ -299,14 +303,17 @@ MECO_SPACING_RUN = $(BACKEND_ENV) $(PNR) flow/metal_eco/rule_spacing.tcl
 
 meco-rule-spacing: $(MECO_FINAL_DIR)/$(TOP).def $(MECO_ROUTE_DIR)/rerouted.txt flow/metal_eco/rule_spacing.tcl $(TECH)/.done
 	mkdir -p $(MECO_SPACING_DIR)
-	SPACING_DEF=$< SPACING_TOUCHED=$(MECO_ROUTE_DIR)/rerouted.txt SPACING_NET= SPACING_EXTRA_UM=0 \
-	  SPACING_OUT=$(MECO_SPACING_DIR)/after.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/after.log 2>&1 \
-	  || { grep -v '^\[INFO' $(MECO_SPACING_DIR)/after.log | tail -5; exit 1; }
-	net=$$(sed -n 's/^net //p' $(MECO_SPACING_DIR)/after.txt); \
-	SPACING_DEF=$(MECO_START).def SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=0 \
+	SPACING_DEF=$< SPACING_TOUCHED=$(MECO_ROUTE_DIR)/rerouted.txt SPACING_NET= SPACING_EXTRA_UM=0 SPACING_START= SPACING_JUDGE=0 \
+	  SPACING_OUT=$(MECO_SPACING_DIR)/chosen.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/chosen.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_SPACING_DIR)/chosen.log | tail -5; exit 1; }
+	net=$$(sed -n 's/^net //p' $(MECO_SPACING_DIR)/chosen.txt); \
+	SPACING_DEF=$(MECO_START).def SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=0 SPACING_START= SPACING_JUDGE=0 \
 	  SPACING_OUT=$(MECO_SPACING_DIR)/before.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/before.log 2>&1 \
 	  || { grep -v '^\[INFO' $(MECO_SPACING_DIR)/before.log | tail -5; exit 1; }; \
-	if SPACING_DEF=$< SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=1 \
+	SPACING_DEF=$< SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=0 SPACING_START=$(MECO_SPACING_DIR)/before.txt SPACING_JUDGE=1 \
+	  SPACING_OUT=$(MECO_SPACING_DIR)/after.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/after.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MECO_SPACING_DIR)/after.log | tail -5; exit 1; }; \
+	if SPACING_DEF=$< SPACING_TOUCHED= SPACING_NET=$$net SPACING_EXTRA_UM=1 SPACING_START=$(MECO_SPACING_DIR)/before.txt SPACING_JUDGE=1 \
 	  SPACING_OUT=$(MECO_SPACING_DIR)/bad_test.txt $(MECO_SPACING_RUN) > $(MECO_SPACING_DIR)/bad_test.log 2>&1; then \
 	  echo "meco-rule-spacing: the measure passed a demand of a micron over the rule"; exit 1; fi
 	@echo "start:"; sed 's/^/  /' $(MECO_SPACING_DIR)/before.txt
@@ -324,10 +331,10 @@ meco-slack: $(MECO_SLACK_DIR)/touched.txt
 
 $(MECO_SLACK_DIR)/touched_%.tsv: $(MECO_FINAL_DIR)/$(TOP).odb $(MECO_ROUTE_DIR)/spliced.def $(MECO_SLACK_STAMP)
 	mkdir -p $(MECO_SLACK_DIR)
+	sort -u $(MECO_ROUTE_DIR)/rerouted.txt $(MECO_MAP_DIR)/chain_nets.txt > $(MECO_SLACK_DIR)/nets_$*.txt
 	period=$$(echo $* | cut -d_ -f2); \
 	if [ "$$(echo $* | cut -d_ -f1)" = before ]; then db=$(MECO_START).odb; spef=$(MECO_START); else db=$(MECO_FINAL_DIR)/$(TOP).odb; spef=$(MECO_FINAL_DIR)/$(TOP); fi; \
-	sort -u $(MECO_ROUTE_DIR)/rerouted.txt $(MECO_MAP_DIR)/chain_nets.txt > $(MECO_SLACK_DIR)/nets.txt
-	$(BACKEND_ENV) CORE_PERIOD_PS=$$period LAYOUT_IN=$$db SLACK_SPEF_PREFIX=$$spef SLACK_NETS=$(MECO_SLACK_DIR)/nets.txt \
+	$(BACKEND_ENV) CORE_PERIOD_PS=$$period LAYOUT_IN=$$db SLACK_SPEF_PREFIX=$$spef SLACK_NETS=$(MECO_SLACK_DIR)/nets_$*.txt \
 	  SLACK_OUT=$@.new $(PNR) flow/metal_eco/touched_slack.tcl > $(MECO_SLACK_DIR)/touched_$*.log 2>&1 \
 	  || { grep -v '^\[INFO' $(MECO_SLACK_DIR)/touched_$*.log | tail -20; exit 1; }
 	mv $@.new $@
