@@ -397,3 +397,63 @@ Release 2.2 takes ECO 2 onto the spares of release 2.1 with a new derivation of 
      - The check puts every moved load back, which is the patch without its points, and the derivation drops loads that a point mends as well without.
      - ``make eco2-check-proof``.
      - Fixed. It fails with NOT-EQUIVALENT, as it must.
+
+Release 2.3
+-----------
+
+Release 2.3 is a base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch and the hold buffers taken at their causes (Cyanite-RRE release 2.3 recovery plan). An engineer who had the requirements, the specification, the plan and the run records Spare cells and ECO 2, and who could read and time the respin's layouts, was asked for faults that a failing case shows. Rows K1 to K9 come from that reading, on layout rel23-6 unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **K1.** Taking the ingress data gates' clock one buffer earlier put their 1,036 registers 53 to 59 ps ahead of the mean at SS (``port_register_offset_ps ss clk_core 58.7``), where sign-off holds port registers within 5% of the period (45.5 ps at 1.1 GHz).
+     - High
+     - The gate takes the buffer's input at the size that brings its registers nearest a set lead at the tree stage, and the final clock report stops the flow when a port register lies beyond 5% of the flow's period from the mean.
+     - The final clock report, seen to fail on rel23-6's database (``clk_core 58.7 ps``), and sign-off's clocks check at both levels.
+     - Fixed in the flow. The release run's figures are in run record Release 2.3.
+   * - **K2.** The metal-only stage took any net with a clock pin load as a leaf of the ungated branch, and 34 of the 47 such nets drive only clock gates, 38 to 72 ps ahead of an ungated register. The clock check called such a move the same branch.
+     - High
+     - A leaf must clock a register, never only gates, and the clock check also requires the spare's net to clock a register.
+     - ``make meco-check-clock`` on the development change, whose register is ungated.
+     - Fixed.
+   * - **K3.** A moved spare clock pin had no bound on the wire it adds to a leaf, and the slack check cannot time a clock net.
+     - Medium
+     - The move stops the stage beyond ``MECO_CLOCK_REACH_UM`` (20 um, about 3.4 fF). The moved spare's own paths are timed through its D, SI and QN nets. The other registers on the leaf are not timed again.
+     - ``make meco-check-clock-reach`` must see the stop with a reach of 0.1 um.
+     - Fixed, with the limit stated.
+   * - **K4.** A moved spare's chain links cross branches, and an estimate on rel23-6 put 94 of 1,272 possible moves under 0 ps of hold at FF on those links (``spare_c32_flop_0`` at -37.7 ps).
+     - Medium
+     - The moved spare's SI and QN nets join the touched nets of the slack table, at FF for hold. The stage places no hold buffer, so a miss there means a smaller move or a functional ECO.
+     - ``make meco-slack`` on the development change.
+     - Measured on the development change (run record Release 2.3). No shift-mode timing run of its own.
+   * - **K5.** On rel23-6 the skew (90.9 ps, 56.9 ps over the balanced registers), the lane spreads (12.2 to 34.6 ps) and the scan class (92) missed their targets, and the SRAM class rose to 941 and the logic class to 398.
+     - Medium
+     - The targets are reported on the release run's final database, met or not, with their causes (run record Release 2.3 recovery).
+     - The release run's clock and hold reports.
+     - Open where the release run misses them.
+   * - **K6.** The plan said the SRAM class gets no fix, while the tree stage moves or resizes the clock of a macro after the mean.
+     - Medium
+     - The plan describes what the stage does: a macro after the mean takes its clock one buffer earlier where that gains, and its leaf buffer a larger size up to 20 ps after the mean; the stage stops above 25 ps.
+     - The tree stage's SRAM offsets.
+     - Fixed in the text. No macro was put ahead of the mean by a set amount.
+   * - **K7.** The timing ECO decides on its own extraction and read 8.7 ps where the final stage reads 7.6 ps at ``u_host_pipe.data_q[177]/D``, under the ECO's 8 ps margin.
+     - Medium
+     - None in this release. Sign-off's hold at FF is the bar.
+     - Sign-off's slack check at both levels.
+     - Open, listed in the README.
+   * - **K8.** The ECO's buffer in front of each end under the margin was not followed by a setup check and did not report an end still short.
+     - Low
+     - The ECO writes the ends still under the margin (``eco_hold_ends_short``), and its figures after the edit give setup at SS.
+     - The ECO's figures.
+     - Partly fixed. It does not stop on an end still short.
+   * - **K9.** The specification still gave the old spare-flop clock as the reason for ``h1_zero_tag``'s form, and said a chain crosses no extra branch.
+     - Low
+     - The text names release 2.2's spare flop as the reason and keeps the chain statement to unused spares.
+     - None.
+     - Fixed in the text.

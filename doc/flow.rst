@@ -117,7 +117,7 @@ The edit step applies the patch in one session of the router, so that incrementa
 Metal-only ECO
 --------------
 
-A small functional change can also be taken on the spare cells of a signed-off layout, so that only metal and vias change and the base layers stay as they were. Release 2.1 places spare clusters for this over the standard-cell area, about 20 to 30 um apart. Each cluster holds gates and scan flops named ``spare_cNN_<type>_<k>``, and one tie-low and one tie-high cell (``spare_cNN_tielo``, ``spare_cNN_tiehi``). Every input of a spare gate and the D pin of every spare flop sit on the tie-low net, gate outputs are open, and the spare flops are clocked from a leaf of their domain's ungated tree and stitched into the scan chains. The stage lives in ``flow/metal_eco/``. It does not run in CI. ``make signoff`` runs it for ECO 2, the change that release 2.2 takes onto the release 2.1 layout (Cyanite-RRE ECO 2 plan).
+A small functional change can also be taken on the spare cells of a signed-off layout, so that only metal and vias change and the base layers stay as they were. Release 2.1 places spare clusters for this over the standard-cell area, about 20 to 30 um apart. Each cluster holds gates and scan flops named ``spare_cNN_<type>_<k>``, and one tie-low and one tie-high cell (``spare_cNN_tielo``, ``spare_cNN_tiehi``). Every input of a spare gate and the D pin of every spare flop sit on the tie-low net, and gate outputs are open. From release 2.3 each spare flop takes the clock net of its nearest flop, a leaf of that flop's branch behind its clock gate, and sits in that flop's chain run (Cyanite-RRE specification, Spare cells). The stage lives in ``flow/metal_eco/``. It does not run in CI. ``make signoff`` runs it with the development change below on the final layout (``make meco-dev``). Release 2.2 took ECO 2 through it onto the release 2.1 layout (Cyanite-RRE ECO 2 plan).
 
 The stage never adds, removes, moves or resizes a cell. Logic that the change leaves without a load stays where it is, and fill, tap and decap cells are exactly those of the start. A spare gate is free while its output is open and a spare flop while its D is on the tie-low net, so a second ECO on the same layout finds only the spares that are left.
 
@@ -157,7 +157,7 @@ Remap
     Writes the patch's gates as one Verilog module of assignments from their Liberty functions, with the start nets and new register outputs as its inputs, and synthesizes it for area with every cell barred except the gate types of the free spares and the tie cells. The types are read from the start netlist, so a block with other spare types needs no change here.
 
 Assign
-    Puts each remapped gate and each new register on a free spare. A cell's place is the mean of the pins that it joins (the drivers of its start inputs, the points that it drives and the cells of the patch next to it), and it takes the nearest free spare of its type. Where a cluster within reach has no spare of the exact type, a type that gives the same function with some inputs tied serves (a NAND3 with one input tied high for a NAND2, an AO22 with one pair tied low for an AND2), and the tied inputs go to the cluster's tie-low or tie-high net. The cell with the fewest choices goes first. A new register needs a spare flop on the same clock port with no clock gate between, and keeps the flop's chain connections while its QN also drives the patch. The step stops when the clusters within ``MECO_REACH_UM`` of a type's cells hold too few free spares of it, with a message that names the type, the count and the reach, for example ``the patch needs 11 AND2x2_ASAP7_75t_L within 15 um of the pins they join, and the clusters within that reach hold 8 free``.
+    Puts each remapped gate and each new register on a free spare. A cell's place is the mean of the pins that it joins (the drivers of its start inputs, the points that it drives and the cells of the patch next to it), and it takes the nearest free spare of its type. Where a cluster within reach has no spare of the exact type, a type that gives the same function with some inputs tied serves (a NAND3 with one input tied high for a NAND2, an AO22 with one pair tied low for an AND2), and the tied inputs go to the cluster's tie-low or tie-high net. The cell with the fewest choices goes first. A new register takes a spare flop of its clock port and keeps the flop's chain connections while its QN also drives the patch. Its clock is traced in the new netlist to the port through buffers and gates, and where the spare sits on another branch, its clock pin moves to the leaf net of the register's branch whose nearest clock pin lies closest to the spare. ``map/spares.txt`` lists each used spare's clock net before and after. The step stops when the clusters within ``MECO_REACH_UM`` of a type's cells hold too few free spares of it, with a message that names the type, the count and the reach, for example ``the patch needs 11 AND2x2_ASAP7_75t_L within 15 um of the pins they join, and the clusters within that reach hold 8 free``.
 
 Edit
     Changes the connections in the start database. Each change names the net that the pin must be on before it, so a patch written for another database stops there. The spares, their tie nets and the port buffers are dont_touch, and keep the mark. The step then checks that every cell has its start master, place, orientation and status, takes the wires off every net whose pins changed, and writes the patched DEF and the database's dont_touch marks.
@@ -198,25 +198,25 @@ Variable                   Default                 Meaning
 ``MECO_CHECK_ROUNDS``                              the rounds
 =========================  ======================  =================================================
 
-``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-proof`` puts every moved load back on its old net in a copy of the final netlist, which is the patch without its points, and passes only when eqcheck finds it not equivalent. ``make meco-slack`` times every rerouted net in the start and in the result, at SS for setup and FF for hold and at both grades, and ``make meco-inventory`` counts the spares used and free by type and cluster. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
+``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-proof`` puts every moved load back on its old net in a copy of the final netlist, which is the patch without its points, and passes only when eqcheck finds it not equivalent. That proof names the resets, since without them the prover finds no relation between such a netlist's registers and stops undecided. ``make meco-check-clock`` traces each used spare flop's clock in the result to its register's branch in the new netlist, and must fail with the moved clock pins put back. ``make meco-rule-spacing`` takes the held clock net with a non-default rule that lies nearest a rerouted wire and measures, layer by layer, its nearest other wire in the start and in the result against the rule's spacing; it must fail when asked for a micron more than the rule. ``make meco-slack`` times every rerouted net in the start and in the result, at SS for setup and FF for hold and at both grades, and ``make meco-inventory`` counts the spares used and free by type and cluster. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
 
-The stage has run on two changes on the release 2.1 layout (final DEF sha256 169da712cb75). ECO 2 is described in its plan and in run record ECO 2. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. The figures below come from ``make meco-final meco-slack meco-inventory`` with ``MECO_NAME=meco_dev`` and that netlist, in 5 minutes 41 seconds, against the copy method's run of release 2.1 on an earlier layout of the same flow (rel21, final DEF sha256 230ea9f583fe).
+Release 2.2 took ECO 2 through the stage onto the release 2.1 layout (final DEF sha256 169da712cb75), as its plan and run record ECO 2 describe. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. ``make signoff`` takes it through the stage on the final layout (``make meco-dev``). The new register is on the ungated core clock, and the spare flop nearest its pins sits behind a clock gate, so the change also moves a spare's clock pin. The figures below come from ``make meco-dev`` on rel23-12 (final DEF sha256 72ef8a9b0336, run record Release 2.3 recovery), against release 2.2's run on the release 2.1 layout.
 
 ==========================================  ==========================  ==========================
-Figure                                      Rectification (meco_dev)    Copy (meco21)
+Figure                                      Release 2.3 layout          Release 2.1 layout
 ==========================================  ==========================  ==========================
-Changed points                              8                           8
-Points or loads moved, patch cells          1 load of ``net1897``       8 points attached, 27
-                                            (``rebuffer1898/A``), 13
-Spares used                                 8 in 7 clusters             34 in 14 clusters
-Nets rerouted, wire added                   25, 453 um                  93, 1,448 um
-Core setup slack at SS, 909 ps              +37.0 ps, as the start      -5.7 ps
-Worst slack through a touched net, SS       +222.5 ps                   \-
-Slew, load and fanout violations            0                           3
-Equivalence with the new netlist            Proved                      Not recorded
+Changed points, rectification points        8, 1                        8, 1
+Patch cells, spares used                    8, 6 in 5 clusters          13, 8 in 7 clusters
+Spare clock pins moved                      1, 10.6 um                  \-
+Nets rerouted, wire added                   20, 363 um                  25, 453 um
+Core setup slack at SS, 909 ps              +36.6 ps, as the start      +37.0 ps, as the start
+Worst slack through a touched net           +262.8 ps setup at SS,      +222.5 ps setup at SS
+                                            +24.6 ps hold at FF
+Slew, load and fanout violations            0                           0
+Equivalence with the new netlist            Proved                      Proved
 ==========================================  ==========================  ==========================
 
-The point is the net in front of the late flag's buffer, where the copy method took the eight ``late_q`` registers' D logic that synthesis had rebuilt.
+The spare flop ``spare_c36_flop_1`` took the new register. It stood on ``clknet_leaf_2__016217_`` behind a clock gate, and its clock pin moved to ``clknet_leaf_42_clk_core_port9258``, a leaf of the ungated tree 10.6 um away. Its QN net, which carries the chain link to the next flop as well as the new register's output, reads +24.6 ps of hold at FF after the change (+12.6 ps before). The held clock net nearest a rerouted wire, ``clknet_2_0__f_clk_core_port9258`` (rule ``CTS_NDR_0``), keeps its nearest wires on M3 to M7 at 0.054 to 0.096 um against the rule's 0.036 to 0.064 um, as in the start. On M2 a pin's wire stands 0.018 um from it in the start and the result alike.
 
 The stage has these limits.
 
@@ -224,8 +224,8 @@ The stage has these limits.
 - A rectification point is a start net gated with a new register's output. A change that needs a new function of several start nets at one point, or no new register, takes the copy method or a hand-written ECO netlist.
 - The points are chosen on patterns, so a case that the patterns miss can make a wrong choice, which only the proof finds. The fix is a scenario that reaches the case.
 - The remap maps for area, and AND2, OR2 and the 2-input gates that stand in for them cost the same, so a wide compare takes a tree of 2-input spares rather than the NAND3 and NOR3 of the clusters.
-- A new register behind a clock gate, on a falling edge or on another clock port than a free spare flop's is refused, and so is a point that becomes a constant.
-- Held clock nets lose their non-default rule in the scratch session, so a new wire can run at the default spacing beside a clock wire. Whether the router's check of the result flags that was not tried.
+- A new register on a falling edge or on another clock port than a free spare flop's is refused, and so is a point that becomes a constant. A moved spare clock pin joins an existing leaf net, so that net's other registers see its load and a little more wire.
+- Held clock nets keep their non-default spacing through obstructions grown by the rule's extra spacing around their wires, which the session takes away again before the DEF is written. A touched clock net is routed with its own rule.
 - No antenna check runs on the result beyond what the router does while it routes the touched nets.
 - The final database is written from the spliced DEF, so it holds only what a DEF carries, and the dont_touch marks that the stage sets again.
 
