@@ -290,12 +290,13 @@ Target                 Runs
                        ``NEIGHBOUR_DB``, with capacitance fitted near and far from the clock;
                        ``wire-neighbours-compare`` tables several runs against the wire model
                        (run record Wire beside the clock)
-``ci``                 Lint, the model's tests, sign-off's function checks, the contribution limit run,
-                       ``rc-fit-check``, ``place`` with both checks above, ``equiv`` and sign-off's early
-                       check of the placed DEF
+``ci``                 Lint, the model's tests, sign-off's function checks, the gate's and the zero-tag
+                       rule's mutants, the contribution limit and zero-tag runs, ``rc-fit-check``,
+                       ``place`` with both checks above, ``equiv`` and sign-off's early check of the
+                       placed DEF
 ``signoff``            ``final``, the bump feed points, the whole sign-off command, ``power-groups`` and
-                       ``own-checks`` at both levels, then ECO 2 on the final layout with the same at its
-                       two levels (``eco2-signoff``) and its views (``eco2-views``)
+                       ``own-checks`` at both levels, then the development change through the
+                       metal-only stage (``meco-dev``) and ``views views-check``
 ``readme-picture``     The floorplan picture of the final DEF into ``doc/layout.png``
 =====================  ==================================================================================
 

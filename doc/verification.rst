@@ -191,6 +191,27 @@ in CI)
 
 Sign-off draws its own mutants over the whole RTL, and its draw need not land on the gate, so six mutants of the gate run beside it. Five are release 1.3's: the gate dropped on ``out_last``, on data bit 0, 7 or 511, or taken from ``port_valid`` instead of ``out_valid``. The sixth takes the gate out, which is release 1.2's RTL at these lines and fails at core cycle 3 of the first reset, as the patched bench did on the release 1.2 RTL. The mutant on ``port_valid`` survives ``+test=gaps`` and is killed only where a reset falls while a beat is offered, which ``reset_core`` does (at cycle 1723). Bit 511 is the hard pick among the data bits, because it is 0 in every header, STATUS beat and padding position. A probe of the release 1.2 RTL, a copy of the bench that records instead of failing, saw every one of the 512 data bits and ``out_last`` at 1 on some edge without a beat in each of the twelve sign-off runs, so no bit is held at 0 by the traffic. ``make gate-mutants`` was seen to fail on a mutant that changes only a comment. No test judges the outputs in scan shift, where the rule does not apply.
 
+The zero-tag rule
+-----------------
+
+From release 2.3 the RTL holds ECO 2's rule: a CONFIG with tag 0 is answered with STATUS 0x07 ahead of every other check, and its entry is left as it was (Cyanite-RRE interface, Chunk table). The bench is release 2.2's patched bench. It predicts the rule in its reference model, sends zero-tag CONFIGs in the errors, stalls and reset runs, and has a run of its own, ``+test=zero_tag``, that sign-off's twelve runs have no room for.
+
+============================================  =========================================================================
+Test                                          Passes when
+============================================  =========================================================================
+``+test=zero_tag`` (``make sim-all``, and in  A zero-tag CONFIG alone and over each field error, on an idle and an
+CI on Verilator)                              active entry and over an overlap, answered with 0x07 ahead of the other
+                                              codes and with its entry left as it was, then random traffic with 30%
+                                              zero tags; the reset runs send zero-tag CONFIGs after every core reset
+                                              and in flight at one
+Mutants of the rule (``make rule-mutants``,   Each of the eleven fails ``+test=errors`` on a message that names the
+in CI)                                        zero tag rule, with the RTL's assertions off
+The RTL's assertion (``make rule-assertion``,  The mutant whose flop lags one header behind stops the bench on
+in CI)                                        ``zero_tag_of_header``
+============================================  =========================================================================
+
+The eleven mutants are release 2.2's: the compare without bit 0 or bit 31, the rule applied after each of the three table checks or to every opcode, its code taken as the field-range code, the STATUS dropped, a DATA header rejected on a zero tag, the accept ignoring the rule, and the flop one header late. On the folded RTL all eleven were killed by ``+test=errors`` in 4 minutes, and the assertion fired on the late flop.
+
 Both speed grades
 -----------------
 
