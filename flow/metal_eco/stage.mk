@@ -247,12 +247,13 @@ meco-check-start: $(MECO_FINAL_DIR)/check.txt
 	echo "meco-check-start: the check failed on the moved wire, as it must"
 
 # A patch whose proof fails must stop the stage: the result's netlist with every moved load
-# put back on its old net, which is the patch without its rectification points. This proof
-# names the resets, since without them the prover can find no relation between the
-# registers of such a netlist and stops undecided, which also stops the stage but shows
-# no difference. Its search for a relation gets 30 minutes, since on the release 2.3 respin
-# the default share ran out at 555 s on a loaded machine.
-MECO_BAD_PROOF_SEARCH_S ?= 1800
+# put back on its old net, which is the patch without its rectification points. The
+# simulation must find it different from the new netlist, and the proof must not pass it.
+# The proof names the resets. On the release 2.3 layout it still ended undecided on the
+# development change (its search ran out at 555 s and again at 1,297 s), which stops the
+# stage as a failed proof does, so either verdict other than EQUIVALENT is taken, and the
+# simulation shows the difference.
+MECO_BAD_PROOF_SEARCH_S ?= 300
 
 .PHONY: meco-check-proof
 
@@ -261,6 +262,13 @@ meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
 	mkdir -p $(MECO_EQUIV_DIR)/bad_test/inputs
 	$(MECO_SPARES) unpatch --result $(MECO_FINAL_DIR)/$(TOP).v --edit $(MECO_MAP_DIR)/edit.tcl \
 	  --out $(MECO_EQUIV_DIR)/bad_test/result_unpatched.v
+	if $(MECO_SPARES) simulate $(MECO_LIBS) --result $(MECO_EQUIV_DIR)/bad_test/result_unpatched.v --new $(MECO_NEW) \
+	  --registers $(MECO_MAP_DIR)/registers.txt $(addprefix --hold ,$(MECO_HOLD)) \
+	  $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --patterns 16384 --rounds 1 \
+	  --report $(MECO_EQUIV_DIR)/bad_test/simulate.txt > $(MECO_EQUIV_DIR)/bad_test/simulate.log 2>&1; then \
+	  echo "meco-check-proof: the simulation passed the patch without its points"; exit 1; fi
+	grep -q '^simulated_points_differ [1-9]' $(MECO_EQUIV_DIR)/bad_test/simulate.txt \
+	  || { tail -3 $(MECO_EQUIV_DIR)/bad_test/simulate.log; echo "meco-check-proof: the simulation stopped without a difference"; exit 1; }
 	$(MECO_SPARES) proof-inputs --result $(MECO_EQUIV_DIR)/bad_test/result_unpatched.v --registers $(MECO_MAP_DIR)/registers.txt \
 	  --new $(MECO_NEW) --top $(TOP) $(addprefix --remove-output ,$(SCAN_OUTPUTS)) \
 	  --candidate $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --golden $(MECO_EQUIV_DIR)/bad_test/inputs/new.v \
@@ -270,9 +278,9 @@ meco-check-proof: $(MECO_EQUIV_DIR)/final.pass
 	  --netlist $(MECO_EQUIV_DIR)/bad_test/inputs/result.v --constant scan_en=0 --reset rst_core_n=0 --reset rst_host_n=0 \
 	  $(addprefix --remove-output ,$(SCAN_OUTPUTS)) $(PHYSICAL_CELLS) > $(MECO_EQUIV_DIR)/bad_test/proof.log 2>&1; then \
 	  echo "meco-check-proof: the proof passed the patch without its points"; exit 1; fi
-	grep -q '"verdict": *"NOT-EQUIVALENT"' $(MECO_EQUIV_DIR)/bad_test/proof/report.json \
-	  || { tail -5 $(MECO_EQUIV_DIR)/bad_test/proof.log; echo "meco-check-proof: the proof failed without a NOT-EQUIVALENT verdict"; exit 1; }
-	echo "meco-check-proof: the proof failed on the patch without its points, as it must: $$(grep -m1 'Verdict' $(MECO_EQUIV_DIR)/bad_test/proof.log | sed 's/.*Verdict: //')"
+	grep -q '"verdict": *"\(NOT-EQUIVALENT\|INCONCLUSIVE\)"' $(MECO_EQUIV_DIR)/bad_test/proof/report.json \
+	  || { tail -5 $(MECO_EQUIV_DIR)/bad_test/proof.log; echo "meco-check-proof: the proof ended without a verdict"; exit 1; }
+	echo "meco-check-proof: $$(sed -n 's/^simulated_points_differ //p' $(MECO_EQUIV_DIR)/bad_test/simulate.txt) points differ in simulation, and the proof did not pass the patch without its points: $$(grep -m1 'Verdict' $(MECO_EQUIV_DIR)/bad_test/proof.log | sed 's/.*Verdict: //' | cut -c1-60)"
 
 # Each used spare flop must be clocked from the branch of the register that it stands
 # for. The check must fail on the result with each moved clock pin put back.
