@@ -1,6 +1,8 @@
 Cyanite-RRE ECO 2 plan
 ======================
 
+This plan records release 2.2. From release 2.3 the rule is part of the RTL and the base layers, and ECO 2's patches, levels and make rules are retired. They stand at the commit that the ``v2.2`` tag marks (b201865).
+
 ECO 2 rejects a CONFIG whose tag is 0 with STATUS code 0x07, ahead of every other check. The rule, the code table and what happens to the chunk table entry are stated in Cyanite-RRE interface, Chunk table. Release 2.2 is ECO 2 taken onto the spare cells of release 2.1 in metal and vias alone. The base layers, ports, pins, pin order and outline are those of the release 2.1 layout (release run of d0084c7, final DEF sha256 169da712cb75), and nothing else changes: packets, order, throughput, latency, resets, the host bus and scan stay as they are.
 
 The RTL, testbench, constraints and flow of release 2.1 are left as they are. The RTL and test changes are patches in ``eco/`` that make applies to copies (``eco/eco2_rtl.patch``, ``eco/eco2_test.patch``), and the layout change is the metal-only ECO stage run on the release 2.1 database (Cyanite-RRE flow guide, Metal-only ECO). ``make eco2-layout`` stops unless the final DEF that make rebuilt has the release's sha256.
