@@ -316,7 +316,7 @@ Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to th
      - Medium
      - Taken as the cost of flops that need no new tree. Hanging each spare on the input net of its nearest clock gate after the tree was not run.
      - Sign-off at both levels.
-     - See run record Spare cells.
+     - Closed in release 2.3, where each spare flop takes its nearest flop's clock net: insertion 293.6 ps, register class 686, scan class 90 (run record Release 2.3). The skew (47.2 ps) stays over release 2.0's for another cause (K5).
    * - **H7.** Each cluster's TIELOx1 drives about 51 inputs over up to 14 um. No fanout limit is set, so the electrical check passes, and the layout tool warns on every tie net at every repair.
      - Low
      - None. The tie nets carry no switching and their loads are gate inputs.
