@@ -273,6 +273,18 @@ Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the li
                                                and 1.87% (own runs)
 =============================================  ===============================================================
 
+Release 2.3 for chip integration
+--------------------------------
+
+Release 2.3 is a new layout of the block from RTL that holds ECO 2's rule, so every mask changes while the pins, the pin order, the outline and the abstract stay release 2.1's. A chip that placed release 2.1 or 2.2 keeps its floorplan and its routes to the block. The figures below come from the release run, ``make signoff`` in a clean checkout of commit 4c992de (run record Release 2.3).
+
+* Function. A CONFIG whose tag is 0 is answered with code 0x07, as in release 2.2, now from the RTL (Cyanite-RRE interface, Chunk table). Nothing else changes at the ports.
+* Views. The LEF is release 2.1's file byte for byte (sha256 ff1e3147cd2c), which ``make views-check`` now checks. The GDS, netlist, SPEF and timing models are new, and the SDC files are unchanged.
+* Scan. The chains keep their count and lengths (926 or 927 core flops, 276 host), but their order follows the new placement, and each spare flop now sits on its nearest flop's gated clock, which ``scan_en`` opens in shift. Test patterns must be generated again.
+* Clock. Core insertion at SS is 293.6 ps and skew 47.2 ps (release 2.2 360.0 and 46.8 ps). The ingress data registers are clocked 2 to 8 ps ahead of the mean, inside the 5% that the port budgets allow.
+* Timing and power. Setup at SS is +102.0 ps at 1.0 GHz (``hbus_in_side[0]`` into the host pipe's clock gate) and +43.8 ps at 1.1 GHz (inside lane 1), hold at FF +10.2 ps (inside lane 1, every port above it). Workload power is 74.83 mW at 1.0 GHz and 78.86 mW at 1.1 GHz (release 2.2 75.25 and 79.31 mW).
+* Spares. All 1,577 spare gates and flops are free again. A used spare flop may need its clock pin moved to its register's branch in metal, within 20 um (Cyanite-RRE flow guide, Metal-only ECO).
+
 Release 2.2 (ECO 2) for chip integration
 ----------------------------------------
 

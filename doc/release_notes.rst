@@ -3,6 +3,49 @@ Cyanite-RRE release notes
 
 Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
 
+Release 2.3
+-----------
+
+Release 2.3 is a base respin. The RTL holds ECO 2's zero-tag rule, which release 2.2 had taken in metal, and the layout is built again from it with the spare flops off the clock root and the clock root back at the port (Cyanite-RRE release 2.3 recovery plan). Pins, pin order, outline and the LEF are release 2.1's. ECO 2's patches, levels and make rules are retired. They stand at the commit of the ``v2.2`` tag. The rule's eleven mutants and its assertion run as ``make rule-mutants`` and ``make rule-assertion``, and ``+test=zero_tag`` runs in ``make sim-all``, all three in CI.
+
+Each spare flop takes the clock net of its nearest flop, so the tree reaches it as a leaf of that flop's gated branch, and the metal-only stage moves a used spare's clock pin to the branch its register needs, within 20 um, onto a net that clocks registers. ``make signoff`` takes the flow guide's development change through the stage on the final layout, with its proof and the proof's failing case, the clock check, the held clock nets' spacing, the touched nets' slack and a shift through every chain of the result. The reroute keeps held clock nets at their non-default spacing. The timing ECO puts one hold buffer in front of each end under its margin instead of calling the resizer's hold repair.
+
+The figures below are from the release runs (run record Release 2.3 for release 2.3, run record Release 2.2 and the ECO 2 levels for release 2.2).
+
+=============================================  ========================  ========================
+Figure                                         Release 2.2                Release 2.3
+=============================================  ========================  ========================
+Setup at SS, sign-off, 1.0 and 1.1 GHz         +104.7, +42.9 ps          +102.0, +43.8 ps
+Hold at FF, sign-off                           +10.6 ps                  +10.2 ps
+Workload power, sign-off, 1.0 and 1.1 GHz      75.25, 79.31 mW           74.83, 78.86 mW
+Core insertion and skew at SS (flow)           360.0, 46.8 ps            293.6, 47.2 ps
+Lane gate-group spreads at SS (flow)           9.9 to 22.0 ps            6.4 to 13.8 ps
+Hold buffers: port, SRAM, register, scan,      1,671, 632, 1,663, 451,   1,970, 904, 686, 90,
+logic, all                                     4, 4,421                  2, 3,652
+Cells placed, cell area                        60,183, 10,203.2 um2      59,024, 10,125.7 um2
+Layer RC path half, 1.0 and 1.1 GHz            -13.0 to +13.2 ps         -9.3 to +10.9 ps
+Layer RC per layer, worst                      M2 -4.2%                  M6 +5.0%
+=============================================  ========================  ========================
+
+The power groups are at TT on the 1.0 GHz workload (``make power-groups``).
+
+=============  ================  ================
+Group          Release 2.2 (mW)  Release 2.3 (mW)
+=============  ================  ================
+Sequential     6.656             6.507
+Combinational  7.302             7.294
+Clock network  2.835             2.540
+Macros         28.459            28.472
+Total          45.252            44.813
+=============  ================  ================
+
+Known when the release was made:
+
+- The core skew at SS (47.2 ps) misses release 2.0's 33.5 ps, and lane 0's gate-group spread (13.8 ps) misses the 10 ps bound. The earliest registers sit on a single leaf under a gate already at ICGx1, which the gate balancing cannot slow.
+- The hold buffers total 3,652 against the 3,000 aimed at. The port class (1,970) rose above release 2.2's, since the taps that took it back broke sign-off's port-skew bound or lane 0's spread (run record Release 2.3 recovery), and the SRAM class (904) rose with the new tree.
+- Workload power meets release 2.0's bounds by 0.008 and 0.007 mW, so any growth of the design will cross them.
+- M6's capacitance reads +5.0% against the wire model, at the edge of the layer RC limit. The model was not fitted again.
+
 Release 2.2
 -----------
 
