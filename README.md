@@ -78,7 +78,7 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
-| 2.3 | `v2.3` | the record commit (below) | 4c992de | Base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch, the clock root at the port; signed off at both grades |
+| 2.3 | `v2.3` | 2e25291 | 4c992de | Base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch, the clock root at the port; signed off at both grades |
 | 2.2 | `v2.2` | b201865 | b2deed2 (ECO levels at 2caeef2) | ECO 2 on release 2.1's base layers in metal alone: a zero-tag CONFIG answered with STATUS 0x07; signed off at both grades |
 | 2.1 | `v2.1` | 24b4045 | d0084c7 | Release 2.0's RTL with 1,719 spare cells in the base layers, hold timed on sign-off's extraction, the metal-only ECO stage; trial change not signed off |
 | 2.0 | `v2.0` | 412b72f | e4dde0e | One layout signed off at 1.0 GHz and 1.1 GHz, ECO 1 in the RTL, release 1.2's pins and LEF kept, host bus drivers held to their wire |
