@@ -285,8 +285,17 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 # chain of the result. The change has no sign-off level.
 MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
-.PHONY: meco-dev
+# The stage starts from the release's final DEF, release 2.3's run of 4c992de.
+MECO_DEV_START_SHA256 ?= 72ef8a9b033608c6f77381f863136da7ba975ceeec60ba465340760a203c84fe
 
-meco-dev: final meco-development-netlist
+.PHONY: meco-dev meco-dev-start
+
+meco-dev-start: $(FINAL_DIR)/$(TOP).def
+	@found=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$found" != "$(MECO_DEV_START_SHA256)" ]; then \
+	  echo "meco-dev: $< has sha256 $$found, not the release layout's $(MECO_DEV_START_SHA256)"; exit 1; fi; \
+	echo "meco-dev: the start is the release layout (sha256 $(MECO_DEV_START_SHA256))"
+
+meco-dev: final meco-development-netlist meco-dev-start
 	$(MAKE) --no-print-directory meco-final meco-check-proof meco-check-clock meco-check-clock-reach meco-rule-spacing meco-slack meco-inventory $(MECO_DEV)
 	$(MAKE) --no-print-directory own-scan OWN_STAGE=meco_dev/final OWN_DIR=$(BUILD)/meco_dev/own
