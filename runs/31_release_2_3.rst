@@ -55,3 +55,4 @@ What was not done
 - The skew, lane 0's spread and the total of hold buffers miss their targets (run record Release 2.3 recovery).
 - The hold classes were not read path by path again on this layout.
 - The development change needs no sign-off level and has none.
+- The release run's ``meco-dev`` did not check the start DEF's sha256. 9923f26 added that check, and ``make meco-dev`` at 9923f26 in the release run's build passed it (72ef8a9b0336) and repeated the stage's checks.
