@@ -151,12 +151,16 @@ proc check_macros {block} {
       lappend macros $inst
     }
   }
-  judge macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros (target 10)"
+  set lanes [expr {[info exists ::env(CHECK_LANES)] ? $::env(CHECK_LANES) : 4}]
+  set macro_target [expr {2 * $lanes + 2}]
+  judge macro_count [expr {[llength $macros] == $macro_target}] "[llength $macros] macros (target $macro_target)"
 
   # each lane: 256x128 on the north edge over 256x64 on the south edge, one
-  # column; the 256x128 stops less than a row short of the north edge
-  set expected_orient {0 R0 1 MY 2 R0 3 MY}
-  for {set lane 0} {$lane < 4} {incr lane} {
+  # column; the 256x128 stops less than a row short of the north edge. The
+  # gap at mid-height is the core height less the 126 um of macro, about
+  # 45 um at four lanes and 72 um at six.
+  set gap_target [dict get {4 45.0 6 72.0} $lanes]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
     set high [macros_of $block fakeram_256x128 "*lane*$lane*"]
     set low [macros_of $block fakeram_256x64 "*lane*$lane*"]
     if {[llength $high] != 1 || [llength $low] != 1} {
@@ -167,7 +171,7 @@ proc check_macros {block} {
     set low [lindex $low 0]
     lassign [box_of $high] high_left high_bottom high_right high_top
     lassign [box_of $low] low_left low_bottom low_right low_top
-    set orient [dict get $expected_orient $lane]
+    set orient [expr {$lane % 2 ? "MY" : "R0"}]
     judge lane_${lane}_orientation [expr {[$high getOrient] eq $orient && [$low getOrient] eq $orient}] \
       "256x128 [$high getOrient], 256x64 [$low getOrient] (target $orient)"
     judge lane_${lane}_column [near $high_left $low_left] \
@@ -175,22 +179,37 @@ proc check_macros {block} {
     judge lane_${lane}_edges [expr {$core_top - $high_top >= 0 && $core_top - $high_top < $row_height && [near $low_bottom $core_bottom]}] \
       [format "256x128 top %.3f (core %.3f), 256x64 bottom %.3f (core %.3f)" $high_top $core_top $low_bottom $core_bottom]
     set gap [expr {$high_bottom - $low_top}]
-    judge lane_${lane}_gap [expr {$gap >= 35.0 && $gap <= 55.0}] [format "gap %.2f um at mid-height (target about 45)" $gap]
+    judge lane_${lane}_gap [expr {abs($gap - $gap_target) <= 10.0}] \
+      [format "gap %.2f um at mid-height (target about %.0f)" $gap $gap_target]
     set column($lane) [list $high_left $high_right]
   }
-  if {[array size column] == 4} {
-    set abut_1 [expr {[lindex $column(1) 0] - [lindex $column(0) 1]}]
-    set abut_2 [expr {[lindex $column(3) 0] - [lindex $column(2) 1]}]
+  if {[array size column] == $lanes} {
     # back to back, at least the M4 spacing apart and less than a site more
     set m4_spacing 0.072
     set most [expr {$m4_spacing + $site_width}]
-    judge spines [expr {$abut_1 >= $m4_spacing && $abut_1 < $most && $abut_2 >= $m4_spacing && $abut_2 < $most}] \
-      [format "columns of lanes 0 and 1 %.3f um apart, of lanes 2 and 3 %.3f um" $abut_1 $abut_2]
-    set west [expr {[lindex $column(0) 0] - $core_left}]
-    set middle [expr {[lindex $column(2) 0] - [lindex $column(1) 1]}]
-    set east [expr {$core_right - [lindex $column(3) 1]}]
-    judge regions [expr {$west > 10.0 && $middle > 10.0 && $east > 30.0}] \
-      [format "west %.2f um, between the spines %.2f um, east %.2f um" $west $middle $east]
+    set ok 1
+    set apart {}
+    for {set lane 0} {$lane < $lanes} {incr lane 2} {
+      set abut [expr {[lindex $column([expr {$lane + 1}]) 0] - [lindex $column($lane) 1]}]
+      if {$abut < $m4_spacing || $abut >= $most} {
+        set ok 0
+      }
+      lappend apart [format "lanes %d and %d %.3f um" $lane [expr {$lane + 1}] $abut]
+    }
+    judge spines $ok "columns apart: [join $apart {, }]"
+    set widths [list [expr {[lindex $column(0) 0] - $core_left}]]
+    for {set lane 2} {$lane < $lanes} {incr lane 2} {
+      lappend widths [expr {[lindex $column($lane) 0] - [lindex $column([expr {$lane - 1}]) 1]}]
+    }
+    set east [expr {$core_right - [lindex $column([expr {$lanes - 1}]) 1]}]
+    set ok [expr {$east > 30.0}]
+    foreach width $widths {
+      if {$width <= 10.0} {
+        set ok 0
+      }
+    }
+    judge regions $ok [format "west %.2f um, between the spines %s um, east %.2f um" [lindex $widths 0] \
+      [join [lmap width [lrange $widths 1 end] {format %.2f $width}] " and "] $east]
   }
 
   # staging: east edge, one on the north and one on the south edge, facing

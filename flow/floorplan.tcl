@@ -93,7 +93,11 @@ set core_top [microns [$core yMax]]
 set bins_master fakeram_256x128
 set low_master fakeram_256x64
 set lane_pattern {*lane*%d*}
-set lanes 4
+set lanes [expr {[info exists ::env(LAYOUT_LANES)] ? $::env(LAYOUT_LANES) : 4}]
+if {$lanes % 2 != 0 || $lanes < 4} {
+  error "floorplan: the spines take lanes in pairs, and $lanes lanes is not drawn"
+}
+set spines [expr {$lanes / 2}]
 
 proc only_one {list what} {
   if {[llength $list] != 1} {
@@ -122,16 +126,21 @@ lassign $staging staging_north staging_south
 
 # Region widths from the logic each region holds
 #
-# West of spine 1: ingress, tracker and lane 0. Between the spines: lanes 1
-# and 2. East of spine 2: lane 3, finalizer and egress, beside the staging
-# macros. Registers and macros carry their hierarchy in their names, but
-# synthesis numbers the gates, so a gate joins the region of a cell that it
-# drives, pass after pass back from the registers. Glue and the host pipe are
-# left out of the split.
-set region_patterns [list \
-  west [list u_ingress.* u_tracker.* $lane_prefix(0).*] \
-  middle [list $lane_prefix(1).* $lane_prefix(2).*] \
-  east [list $lane_prefix(3).* u_finalizer.* u_egress.*]]
+# West of spine 1: ingress, tracker and lane 0. Between spines k and k + 1:
+# lanes 2k - 1 and 2k. East of the last spine: the last lane, finalizer and
+# egress, beside the staging macros. Registers and macros carry their
+# hierarchy in their names, but synthesis numbers the gates, so a gate joins
+# the region of a cell that it drives, pass after pass back from the
+# registers. Glue and the host pipe are left out of the split.
+set regions [list west]
+set region_patterns [list west [list u_ingress.* u_tracker.* $lane_prefix(0).*]]
+for {set spine 1} {$spine < $spines} {incr spine} {
+  set region [expr {$spines == 2 ? "middle" : "middle$spine"}]
+  lappend regions $region
+  lappend region_patterns $region [list $lane_prefix([expr {2 * $spine - 1}]).* $lane_prefix([expr {2 * $spine}]).*]
+}
+lappend regions east
+lappend region_patterns east [list $lane_prefix([expr {$lanes - 1}]).* u_finalizer.* u_egress.*]
 
 proc region_of_name {name} {
   foreach {region patterns} $::region_patterns {
@@ -184,7 +193,7 @@ for {set pass 0} {$pass < 200 && [llength $unassigned] > 0} {incr pass} {
   set unassigned $left
 }
 
-foreach region {west middle east} {
+foreach region $regions {
   set logic($region) 0.0
 }
 dict for {inst region} $region_of {
@@ -193,13 +202,12 @@ dict for {inst region} $region_of {
     set logic($region) [expr {$logic($region) + [master_area $master]}]
   }
 }
-set west_logic $logic(west)
-set middle_logic $logic(middle)
-set east_logic $logic(east)
-foreach {region area} [list west $west_logic middle $middle_logic east $east_logic] {
-  if {$area <= 0.0} {
+set all_logic 0.0
+foreach region $regions {
+  if {$logic($region) <= 0.0} {
     error "floorplan: no cells found for the $region region"
   }
+  set all_logic [expr {$all_logic + $logic($region)}]
 }
 
 set macro_width [microns [[$bins(0) getMaster] getWidth]]
@@ -212,26 +220,30 @@ set staging_width [microns [[$staging_north getMaster] getWidth]]
 set staging_height [microns [[$staging_north getMaster] getHeight]]
 set staging_footprint [expr {2 * $staging_width * $staging_height}]
 
-set free_width [expr {$core_width - 2 * $spine_width}]
-set region_density [expr {($west_logic + $middle_logic + $east_logic) / ($free_width * $core_height - $staging_footprint)}]
-set west_width [expr {$west_logic / $region_density / $core_height}]
-set middle_width [expr {$middle_logic / $region_density / $core_height}]
+set free_width [expr {$core_width - $spines * $spine_width}]
+set region_density [expr {$all_logic / ($free_width * $core_height - $staging_footprint)}]
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-set spine_x(1) [expr {$core_left + [snap $west_width $site_width]}]
-set spine_x(2) [expr {$core_left + [snap [expr {$spine_x(1) - $core_left + $spine_width + $middle_width}] $site_width]}]
+set spine_x(1) [expr {$core_left + [snap [expr {$logic(west) / $region_density / $core_height}] $site_width]}]
+for {set spine 2} {$spine <= $spines} {incr spine} {
+  set width [expr {$logic([lindex $regions [expr {$spine - 1}]]) / $region_density / $core_height}]
+  set spine_x($spine) [expr {$core_left + [snap [expr {$spine_x([expr {$spine - 1}]) - $core_left + $spine_width + $width}] $site_width]}]
+}
 
 # Spines of release 1.2
 #
 # The host bus pins and the M9 straps follow the spines, and chip integration
-# keeps those of release 1.2, so the spines stay where release 1.2's netlist
-# put them. A later netlist's areas move the computed spines a little. A move
-# of more than 2 um would mean that the regions no longer fit, and stops here.
-foreach {spine frozen} {1 34.020 2 89.964} {
+# keeps those of release 1.2, so the four-lane block's spines stay where
+# release 1.2's netlist put them. A later netlist's areas move the computed
+# spines a little. A move of more than 2 um would mean that the regions no
+# longer fit, and stops here. The six-lane derivative keeps its computed spines.
+for {set spine 1} {$spine <= $spines} {incr spine} {
   set computed_x($spine) $spine_x($spine)
+}
+foreach {spine frozen} [expr {$lanes == 4 ? {1 34.020 2 89.964} : {}}] {
   if {abs($computed_x($spine) - $frozen) > 2.0} {
     error [format "floorplan: spine %d computed at %.3f um, over 2 um from release 1.2's %.3f um" \
       $spine $computed_x($spine) $frozen]
@@ -247,7 +259,10 @@ foreach {spine frozen} {1 34.020 2 89.964} {
 set bins_y [expr {$core_top - $tall_macro_rows}]
 set low_y $core_bottom
 
-foreach {lane spine column orientation} {0 1 0 R0 1 1 1 MY 2 2 0 R0 3 2 1 MY} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set spine [expr {$lane / 2 + 1}]
+  set column [expr {$lane % 2}]
+  set orientation [expr {$column ? "MY" : "R0"}]
   set x [expr {$spine_x($spine) + $column * $column_pitch}]
   place_macro -macro_name [$bins($lane) getName] -location [list $x $bins_y] -orientation $orientation -exact
   place_macro -macro_name [$low($lane) getName] -location [list $x $low_y] -orientation $orientation -exact
@@ -290,11 +305,21 @@ puts $figures [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro
 puts $figures [format "die_um %.3f %.3f" $die_width $die_height]
 puts $figures [format "core_um %.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 puts $figures [format "aspect %.3f" [expr {$die_width / $die_height}]]
-puts $figures [format "region_logic_um2 %.1f %.1f %.1f" $west_logic $middle_logic $east_logic]
+set area_figures {}
+set spine_figures {}
+set computed_figures {}
+foreach region $regions {
+  lappend area_figures [format %.1f $logic($region)]
+}
+for {set spine 1} {$spine <= $spines} {incr spine} {
+  lappend spine_figures [format %.3f $spine_x($spine)]
+  lappend computed_figures [format %.3f $computed_x($spine)]
+}
+puts $figures "region_logic_um2 $area_figures"
 puts $figures "region_unassigned_cells [llength $unassigned]"
 puts $figures [format "region_density %.3f" $region_density]
-puts $figures [format "spine_x_um %.3f %.3f" $spine_x(1) $spine_x(2)]
-puts $figures [format "spine_x_computed_um %.3f %.3f" $computed_x(1) $computed_x(2)]
+puts $figures "spine_x_um $spine_figures"
+puts $figures "spine_x_computed_um $computed_figures"
 puts $figures "pins_moved_to_table $pins_moved"
 puts $figures [format "spine_gap_um %.3f" $spine_gap]
 foreach line $host_pin_report {

@@ -7,7 +7,7 @@ LAYOUT_RC = flow/layer_rc.tcl
 LAYOUT_MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC) \
-  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) CORE_PERIOD_PS=$(FLOW_CORE_PERIOD_PS)
+  LAYOUT_MODE_SDCS="$(LAYOUT_MODE_SDCS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) CORE_PERIOD_PS=$(FLOW_CORE_PERIOD_PS) LAYOUT_LANES=$(LANES)
 # Scripts and settings count by content through a stamp, so a new checkout of
 # the same files does not run the layout again. Generated files count by date.
 LAYOUT_SOURCES = flow/layout_setup.tcl $(LAYOUT_RC) $(SDC_FILES) tools/flow.mk
@@ -55,7 +55,7 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/$(TOP).def $(call sources,picture,flow/pic
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
 # The scan-swapped floorplan is held to the starting utilization, the placed design to the rest.
-CHECK_ENV = CHECK_TECH=$(TECH)/tech.tcl CHECK_LIMITS=signoff/$(TOP).limits.toml
+CHECK_ENV = CHECK_TECH=$(TECH)/tech.tcl CHECK_LIMITS=$(LEVEL_LIMITS) CHECK_LANES=$(LANES)
 
 check-floorplan: $(SCAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).def flow/check_floorplan.tcl
 	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(SCAN_DIR)/$(TOP).def \

@@ -87,13 +87,16 @@ lassign $tech(pin_layers_vertical) lower_layer upper_layer
 set spine_bands [spine_bands]
 set host_in_bits [concat [bus_bits hbus_in_data 512] [bus_bits hbus_in_side 32]]
 set host_out_bits [concat [bus_bits hbus_out_data 512] [bus_bits hbus_out_side 32]]
-set bits_per_spine [expr {[llength $host_in_bits] / [llength $spine_bands]}]
+set spine_count [llength $spine_bands]
 set die_top [microns [[$block getDieArea] yMax]]
 set die_bottom [microns [[$block getDieArea] yMin]]
 set host_pin_report {}
 
 set first_bit 0
+set spine 0
 foreach band $spine_bands {
+  incr spine
+  set bits_per_spine [expr {[llength $host_in_bits] * $spine / $spine_count - $first_bit}]
   set left [lindex $band 0]
   set right [lindex $band 1]
   set on_upper [expr {$bits_per_spine / 2}]
@@ -169,54 +172,57 @@ place_pins -hor_layers $tech(pin_layers_horizontal) -ver_layers $tech(pin_layers
 
 # Pins of release 1.2
 #
-# Chip integration keeps the pins of release 1.2, so each signal pin takes its
-# layer, shape and status from the table written from that release's DEF
-# (flow/pin_table.py), in place of what the rules above gave it. The table and
-# the netlist must name the same pins.
-set pin_table [file join [file dirname [info script]] pins_release_1_2.tsv]
-set table_pins [dict create]
-set in [open $pin_table]
-while {[gets $in line] >= 0} {
-  if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
-    continue
-  }
-  set fields [split $line "\t"]
-  if {[llength $fields] != 7} {
-    error "pins: unread line in $pin_table: $line"
-  }
-  dict set table_pins [lindex $fields 0] [lrange $fields 1 end]
-}
-close $in
+# Chip integration keeps the four-lane block's pins of release 1.2, so each
+# signal pin takes its layer, shape and status from the table written from
+# that release's DEF (flow/pin_table.py), in place of what the rules above
+# gave it. The table and the netlist must name the same pins. The six-lane
+# derivative keeps the pins that the rules give.
 set pins_moved 0
-set tech_db [$block getTech]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $table_pins $name]} {
-    error "pins: $name is not in $pin_table"
-  }
-  lassign [dict get $table_pins $name] layer_name x_min y_min x_max y_max status
-  set layer [$tech_db findLayer $layer_name]
-  if {$layer eq "NULL"} {
-    error "pins: $name is on $layer_name, which the technology lacks"
-  }
-  set before {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend before [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+if {$lanes == 4} {
+  set pin_table [file join [file dirname [info script]] pins_release_1_2.tsv]
+  set table_pins [dict create]
+  set in [open $pin_table]
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+      continue
     }
-    odb::dbBPin_destroy $bpin
+    set fields [split $line "\t"]
+    if {[llength $fields] != 7} {
+      error "pins: unread line in $pin_table: $line"
+    }
+    dict set table_pins [lindex $fields 0] [lrange $fields 1 end]
   }
-  if {$before ne [list $layer_name $x_min $y_min $x_max $y_max]} {
-    incr pins_moved
+  close $in
+  set tech_db [$block getTech]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $table_pins $name]} {
+      error "pins: $name is not in $pin_table"
+    }
+    lassign [dict get $table_pins $name] layer_name x_min y_min x_max y_max status
+    set layer [$tech_db findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pins: $name is on $layer_name, which the technology lacks"
+    }
+    set before {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend before [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    if {$before ne [list $layer_name $x_min $y_min $x_max $y_max]} {
+      incr pins_moved
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus $status
+    dict unset table_pins $name
   }
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
-  $bpin setPlacementStatus $status
-  dict unset table_pins $name
-}
-if {[dict size $table_pins] > 0} {
-  error "pins: $pin_table names pins that the netlist lacks: [dict keys $table_pins]"
+  if {[dict size $table_pins] > 0} {
+    error "pins: $pin_table names pins that the netlist lacks: [dict keys $table_pins]"
+  }
 }

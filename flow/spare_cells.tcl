@@ -63,10 +63,15 @@ foreach name $spare_masters {
 close $table
 
 # The planner's clusters: 64 in the core domain, more where a register would
-# be beyond 30 um of one, and two beside each host fence
+# be beyond 30 um of one, and two beside each host fence. The six-lane
+# derivative keeps its cluster centres off the macros.
+set plan_options {}
+if {[info exists ::env(LAYOUT_LANES)] && $::env(LAYOUT_LANES) != 4} {
+  lappend plan_options --centres-off-macros
+}
 exec $::env(LAYOUT_PYTHON) [file join [file dirname [info script]] spare_plan.py] \
   --rows $out/spare_rows.tsv --fixed $out/spare_fixed.tsv --cells $out/spare_cells.tsv \
-  --dbu [$block getDbUnitsPerMicron] --core-clusters 64 --reach-um 30 --out $out/spare_plan.tsv >@ stdout
+  --dbu [$block getDbUnitsPerMicron] --core-clusters 64 --reach-um 30 {*}$plan_options --out $out/spare_plan.tsv >@ stdout
 
 # Spares, fixed where the planner put them
 #

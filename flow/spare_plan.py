@@ -74,18 +74,22 @@ class Rows:
             if row["y"] < y1 and row["y"] + row["height"] > y0 and row["x"] < x1 and row["end"] > x0:
                 row["taken"].append((x0, x1))
 
-    def free_near(self, row, width, cx):
-        """The legal x nearest cx where width fits in the row, or None."""
+    def free_near(self, row, width, cx, reach_um=20, past_row=False):
+        """The legal x nearest cx, within reach_um, where width fits in the row, or None.
+        The steps run as far as the row is long, or with past_row out to reach_um,
+        which reaches a short row that lies beyond its own length from cx."""
         site = row["site"]
         start = row["x"] + round((cx - width / 2 - row["x"]) / site) * site
         limit = (row["end"] - row["x"]) // site
+        if past_row:
+            limit = max(limit, reach_um * self.dbu // site + 1)
         for step in range(0, limit + 1):
             for x in ((start + step * site, start - step * site) if step else (start,)):
                 if x < row["x"] or x + width > row["end"]:
                     continue
                 if all(x + width <= a or x >= b for a, b in row["taken"]):
                     return x
-            if step * site > 20 * self.dbu:
+            if step * site > reach_um * self.dbu:
                 break
         return None
 
@@ -120,17 +124,22 @@ def main():
     parser.add_argument("--core-clusters", type=int, required=True)
     parser.add_argument("--reach-um", type=float, required=True,
                         help="largest distance from a register to a core cluster")
+    parser.add_argument("--centres-off-macros", action="store_true",
+                        help="move cluster centres only to cells that are not over a macro")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     dbu = args.dbu
 
     rows = Rows(read_table(args.rows), dbu)
     host_boxes = []
+    macro_boxes = []
     for fields in read_table(args.fixed):
         kind, x0, y0, x1, y1 = fields[0], *map(int, fields[1:5])
         rows.block(x0, y0, x1, y1)
         if kind == "host_fence":
             host_boxes.append((x0, y0, x1, y1))
+        elif kind == "fixed" and (x1 - x0) * (y1 - y0) > 100 * dbu * dbu:
+            macro_boxes.append((x0, y0, x1, y1))
 
     cells = read_table(args.cells)
     if not cells:
@@ -153,9 +162,18 @@ def main():
         centers = np.vstack([centers, reg_points[worst]])
         added += 1
     # A centre can fall inside a macro that its cells surround, so each one
-    # moves to the nearest placed cell.
+    # moves to the nearest placed cell. Global placement leaves some cells over
+    # the macros, where no spare can stand, so with --centres-off-macros only
+    # cells off the macros count. The four-lane block keeps the clusters of
+    # release 2.3, two of which stand over macros and spread up to 19 um.
+    off_macros = np.ones(len(points), dtype=bool)
+    for x0, y0, x1, y1 in macro_boxes if args.centres_off_macros else []:
+        inside = (points[:, 0] * dbu > x0) & (points[:, 0] * dbu < x1) & \
+                 (points[:, 1] * dbu > y0) & (points[:, 1] * dbu < y1)
+        off_macros &= ~inside
+    landing = points[off_macros]
     for index, center in enumerate(centers):
-        centers[index] = points[int(np.argmin(np.abs(points - center).sum(axis=1)))]
+        centers[index] = landing[int(np.argmin(np.abs(landing - center).sum(axis=1)))]
     order = np.lexsort((centers[:, 0], -centers[:, 1]))
     centers = centers[order]
 
@@ -185,17 +203,22 @@ def main():
             width = widths[master]
             best = None
             # Rows nearest first, out to 8 um, since a centre beside a macro can find
-            # the nearest dozen rows full
-            for row in sorted(rows.rows, key=lambda row: abs(row["y"] + row["height"] / 2 - cy)):
-                rise = abs(row["y"] + row["height"] / 2 - cy)
-                if rise > 8 * dbu or (best is not None and rise >= best[0]):
+            # the nearest dozen rows full. A centre in the middle of a spine, on a
+            # cell that global placement left over the macros, has no row within
+            # 20 um, and only then are 40 um searched, past the end of short rows.
+            for reach_um in (20, 40):
+                for row in sorted(rows.rows, key=lambda row: abs(row["y"] + row["height"] / 2 - cy)):
+                    rise = abs(row["y"] + row["height"] / 2 - cy)
+                    if rise > 8 * dbu or (best is not None and rise >= best[0]):
+                        break
+                    x = rows.free_near(row, width, cx, reach_um, past_row=reach_um > 20)
+                    if x is None:
+                        continue
+                    cost = abs(x + width / 2 - cx) + abs(row["y"] + row["height"] / 2 - cy)
+                    if best is None or cost < best[0]:
+                        best = (cost, row, x)
+                if best is not None:
                     break
-                x = rows.free_near(row, width, cx)
-                if x is None:
-                    continue
-                cost = abs(x + width / 2 - cx) + abs(row["y"] + row["height"] / 2 - cy)
-                if best is None or cost < best[0]:
-                    best = (cost, row, x)
             if best is None:
                 sys.exit(f"spare plan: no free site for {master} near ({cx / dbu:.1f}, {cy / dbu:.1f}) um")
             cost, row, x = best
