@@ -4,7 +4,7 @@
 OWN_PNR = timeout 3600 laypnr -threads 4 -exit
 
 # Simulation: $(call OWN_SIM_RUN,include folder,files,top)
-OWN_SIM_RUN = timeout 1800 poppy sim --timescale 1ns/1ps --threads 4 -I $(1) $(2) --top $(3)
+OWN_SIM_RUN = timeout 1800 poppy sim --timescale 1ns/1ps --threads 4 -D RRE_LANES=$(LANES) -I $(1) $(2) --top $(3)
 
 # The same, writing the switching activity of one instance as SAIF:
 # $(call OWN_SIM_ACTIVITY,include folder,files,top,instance,SAIF file)
