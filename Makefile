@@ -17,23 +17,41 @@ ifeq ($(strip $(FLOW_HOME)),)
 $(error FLOW_HOME is not set; it names the installed flow with the ASAP7 platform)
 endif
 
-# Speed grade of the flow: every stage builds against the 1.1 GHz grade's core period, in ps.
-# Sign-off signs the one layout at both grades: signoff/cyanite_rre.toml at 1000 ps, the
-# specification's, and signoff/cyanite_rre_1g1.toml at 909 ps. The period counts in every
-# stage's stamp, and it can't be set from outside, so no stage is rebuilt at another grade.
-FLOW_CORE_PERIOD_PS = 909
+# Speed grade of the flow. The four-lane block builds against the 1.1 GHz grade's core
+# period, in ps, and sign-off signs the one layout at both grades: signoff/cyanite_rre.toml
+# at 1000 ps, the specification's, and signoff/cyanite_rre_1g1.toml at 909 ps. The six-lane
+# derivative (LANES = 6, in a build folder of its own) is signed at 1.0 GHz only and builds
+# at 1000 ps. The period counts in every stage's stamp, and it can't be set from outside,
+# so no stage is rebuilt at another grade.
+FLOW_CORE_PERIOD_PS = $(if $(filter 6,$(LANES)),1000,909)
 ifneq ($(origin FLOW_CORE_PERIOD_PS),file)
-$(error FLOW_CORE_PERIOD_PS is set from outside; the flow builds at the 1.1 GHz grade's 909 ps only)
+$(error FLOW_CORE_PERIOD_PS is set from outside; the flow builds at the grade that LANES gives)
 endif
 
-# Sign-off levels of the one layout and their core periods: the specification's 1.0 GHz
-# and the 1.1 GHz grade
+# Sign-off levels and their core periods: the four-lane layout at the specification's
+# 1.0 GHz and the 1.1 GHz grade, the six-lane derivative at 1.0 GHz
+ifeq ($(LANES),4)
 LEVELS = cyanite_rre cyanite_rre_1g1
+POWER_SOURCES = signoff/power_sources.toml
+SIGNOFF_AFTER_LEVELS = meco-dev views derivative
+else ifeq ($(LANES),6)
+LEVELS = cyanite_rre_l6
+POWER_SOURCES = signoff/power_sources_l6.toml
+SIGNOFF_AFTER_LEVELS = views
+else
+$(error LANES = $(LANES) has no floorplan or sign-off level; the flow builds 4 and 6)
+endif
 LEVEL_PERIOD_PS_cyanite_rre = 1000
 LEVEL_PERIOD_NS_cyanite_rre = 1
 LEVEL_PERIOD_PS_cyanite_rre_1g1 = 909
 LEVEL_PERIOD_NS_cyanite_rre_1g1 = 0.909
+LEVEL_PERIOD_PS_cyanite_rre_l6 = 1000
+LEVEL_PERIOD_NS_cyanite_rre_l6 = 1
 GRADE_DESIGN = $(BUILD)/grades/design_1g1.json
+LEVEL_LIMITS = signoff/$(firstword $(LEVELS)).limits.toml
+
+# The derivative's build folder, under the four-lane block's
+DERIVATIVE_BUILD = $(BUILD)/l6
 
 # RTL, package first
 RTL_FILES ?= rtl/rre_pkg.sv $(filter-out rtl/rre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -229,29 +247,41 @@ $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
 	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --out $@
 
 # sign-off: the whole flow, the bump feed points of the final grid, then for each level in turn
-# the sign-off command, the workload power by group and the project's own checks, then the
-# flow guide's development change through the metal-only stage and the hand-off views. A
-# level's sign-off runs alone, and every later step runs even when an earlier one fails.
+# the sign-off command, the workload power by group and the project's own checks. The
+# four-lane block then takes the flow guide's development change through the metal-only
+# stage, writes its hand-off views, and builds and signs the six-lane derivative in its own
+# folder, which writes its views in turn. A level's sign-off runs alone, and every later step
+# runs even when an earlier one fails.
 LEVEL_CONFIG_cyanite_rre = signoff/cyanite_rre.toml
 LEVEL_CONFIG_cyanite_rre_1g1 = signoff/cyanite_rre_1g1.toml
-SIGNOFF_LEVEL ?= $(TOP)
+LEVEL_CONFIG_cyanite_rre_l6 = signoff/cyanite_rre_l6.toml
+SIGNOFF_LEVEL ?= $(firstword $(LEVELS))
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)
+LEVEL_DESIGNS = $(if $(filter cyanite_rre_1g1,$(LEVELS)),$(GRADE_DESIGN))
 
-.PHONY: signoff signoff-run signoff-level
+.PHONY: signoff signoff-run signoff-level signoff-meco-dev signoff-views signoff-derivative
 
-signoff: final $(GRADE_DESIGN)
-	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def signoff/power_sources.toml
+signoff: final $(LEVEL_DESIGNS)
+	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def $(POWER_SOURCES)
 	failed=""; \
 	for level in $(LEVELS); do \
 	  echo "== $$level"; \
 	  $(MAKE) --no-print-directory signoff-level SIGNOFF_LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
-	echo "== meco-dev"; \
-	$(MAKE) --no-print-directory meco-dev || failed="$$failed meco-dev"; \
-	echo "== views"; \
-	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
-	echo "signoff: failed:$${failed:- none}"; \
+	for step in $(SIGNOFF_AFTER_LEVELS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory signoff-$$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff (LANES = $(LANES)): failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+signoff-meco-dev: meco-dev
+
+signoff-views:
+	$(MAKE) --no-print-directory views views-check
+
+signoff-derivative:
+	$(MAKE) --no-print-directory signoff LANES=6 BUILD=$(DERIVATIVE_BUILD)
 
 # one level: its sign-off run, its power by group and its own checks, all at that level's grade
 signoff-level:
@@ -262,7 +292,7 @@ signoff-level:
 	echo "$(SIGNOFF_LEVEL): sign-off, power and own checks $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
 	exit $$status
 
-signoff-run: $(GRADE_DESIGN)
+signoff-run: $(LEVEL_DESIGNS)
 	@test -n "$(LEVEL_CONFIG_$(SIGNOFF_LEVEL))" || { echo "signoff-run: $(SIGNOFF_LEVEL) is not a level: $(LEVELS)"; exit 1; }
 	$(SIGNOFF) run $(LEVEL_CONFIG_$(SIGNOFF_LEVEL)) -j 8 $(if $(SIGNOFF_RECORD),--record) --out $(SIGNOFF_DIR)
 

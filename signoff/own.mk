@@ -6,7 +6,7 @@ include tools/signoff_tools.mk
 # 1.1 GHz grade (cyanite_rre_1g1). Both judge the one layout. The level sets the core period
 # of the SDC, the bench's period for the workload's activity, the sign-off report that the
 # drop and margin checks compare with, and the folder of the results.
-OWN_LEVEL ?= $(TOP)
+OWN_LEVEL ?= $(firstword $(LEVELS))
 OWN_CORE_PERIOD_PS = $(LEVEL_PERIOD_PS_$(OWN_LEVEL))
 OWN_CORE_PERIOD_NS = $(LEVEL_PERIOD_NS_$(OWN_LEVEL))
 ifeq ($(strip $(OWN_CORE_PERIOD_PS)),)
