@@ -264,7 +264,7 @@ LANES  Slots  Macros  Macros (um2)  Lanes to pipes             Data beat (cycles
 6      1,536  14      14,045        Lane l to pipe l mod 2     2.67                4
 =====  =====  ======  ============  =========================  ==================  ===================
 
-The data beat time is 8 / (LANES / 2) cycles. The two pipes take two results a cycle, so at LANES = 5 or 6 last packets run at 4 / LANES of the lanes' rate, one beat every four cycles. At LANES = 3 the lanes themselves take 5.33 cycles a beat, which misses the ``beat_cycles`` limit of 4.04, so LANES = 3 cannot sign off against the current limits. The workload run of the testbench measures ``beat_cycles`` of 5.637, 3.993, 3.456 and 3.079 at LANES = 3, 4, 5 and 6 (simulation of commit 109a834). At LANES = 3 it lies above the 5.33 of the table, and that difference has not been analysed, since LANES = 3 is not built. The floorplan below is drawn for LANES = 4. Any other value needs a new floorplan.
+The data beat time is 8 / (LANES / 2) cycles. The two pipes take two results a cycle, so at LANES = 5 or 6 last packets run at 4 / LANES of the lanes' rate, one beat every four cycles. At LANES = 3 the lanes themselves take 5.33 cycles a beat, which misses the ``beat_cycles`` limit of 4.04, so LANES = 3 cannot sign off against the current limits. The workload run of the testbench measures ``beat_cycles`` of 5.637, 3.993, 3.456 and 3.079 at LANES = 3, 4, 5 and 6 (simulation of commit 109a834). At LANES = 3 it lies above the 5.33 of the table, and that difference has not been analysed, since LANES = 3 is not built. The floorplan below is drawn for LANES = 4. LANES = 6 is built as a derivative with a floorplan of its own (Six-lane derivative), and any other value needs a new floorplan.
 
 Floorplan
 ---------
@@ -355,6 +355,78 @@ Each cluster has a TIELOx1, whose net takes every spare gate input and every spa
 The spare flops are scan flops on the clock tree from the start, with SE on ``scan_en``, D on the tie net and SI and QN in a scan chain. Up to release 2.2 each hung on its domain's ungated clock. From release 2.3 each takes the clock net of the nearest flop of its domain when the chains are stitched, the gated net where that flop sits behind a clock gate, and joins that flop's chain run, so the tree builder reaches it as a leaf of the same branch and its chain links stay inside the run's branch. A used spare flop keeps its chain connections and only its D and its QN loads change, and where its register needs another branch, the metal-only ECO moves its clock pin to the nearest leaf net of that branch (Cyanite-RRE release 2.3 recovery plan, Spare flops). Tying a spare flop's clock off in the base was rejected, since the flop would then leave its chain and the timer would see an unclocked register. The flops are left free of dont_touch, because a dont_touch flop stops the tree builder. Both domains are served. The host pipe is one flop stage, so its clusters hold two flops and a few gates. The spares' clock power is given in run records Spare cells and Release 2.3.
 
 Spare instances are named ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the tie cells ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, with the tie net ``spare_cNN_lo``. NN numbers the clusters from north-west to south-east, the host clusters last.
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative ``cyanite_rre_l6`` is the same RTL, bench, ports, clocks, modes, port budgets and constraints with ``RRE_LANES`` set to 6 (``designs/cyanite_rre_l6.json``). It holds 1,536 slots in 14 SRAM macros, six 256x128 and six 256x64 in the lanes and the two 256x64 staging macros, and the testbench's workload run measures 3.079 cycles a data beat against 3.993 at four lanes. It is signed off at the specification's 1.0 GHz only, so its flow builds at 1000 ps, in ``build/l6``. The top module and the cell name stay ``cyanite_rre``.
+
+Size
+~~~~
+
+The trial synthesis of the RTL at LANES = 6 (run record Six-lane trial synthesis and floorplan) gives these figures. Cell areas are the library's, and the floorplan counts each flop at its scan twin's size.
+
+==============================================  ==============  ==============
+Item                                            Four lanes      Six lanes
+==============================================  ==============  ==============
+Cells (standard cells and macros)               47,243          57,732
+Registers                                       15,240          18,399
+Clock gates                                     177             197
+Standard cells before scan                      7,826 um2       9,527 um2
+Standard cells after scan                       8,937 um2       10,868 um2
+Macros                                          9,831 um2       14,045 um2
+==============================================  ==============  ==============
+
+The locked limit holds the derivative to 120,000 cells, twice its trial synthesis.
+
+Outline and macros
+~~~~~~~~~~~~~~~~~~
+
+The floorplan script computes the outline from the derivative's own netlist in the same way as at four lanes: 52% starting utilization, 1.2 : 1, a 2.16 um margin, and a core height of 84.24 um plus whole 2.16 um steps. It gives a die of 243.648 x 203.040 um (49,470 um2) at 52.38%, which the derivative's sign-off configuration holds as a goal on ``die_area_um2``.
+
+The lane macros stand in three spines of two columns, lanes 0 and 1 in the first, 2 and 3 in the second, 4 and 5 in the third, each even lane facing west and each odd lane east. As at four lanes the 256x128 stands against the north edge and the 256x64 against the south edge, so the gap at mid-height is 72.5 um (45 um at four lanes). The regions between the spines take their widths from the logic that each holds:
+
+============  =====================================  ===========  =========
+Region        Logic                                  Logic (um2)  Width (um)
+============  =====================================  ===========  =========
+West          Ingress, tracker, lane 0               1,847        26.2
+Middle 1      Lanes 1 and 2                          1,251        17.7
+Middle 2      Lanes 3 and 4                          1,282        18.2
+East          Lane 5, finalizer, egress, staging     4,903        76.6
+============  =====================================  ===========  =========
+
+The spines stand at x = 28.350, 79.596 and 131.328 um. The staging macros stand against the north and south edges of the east region and face west. The derivative keeps no pins or spines of an earlier release, so its spines stay where its regions put them.
+
+Pins
+~~~~
+
+The edges are those of the four-lane block. Ingress, the core clock and reset and the test ports are on the west edge (203 um), egress on the east edge between the staging macros (111.4 um, 0.22 um a pin for 515 pins), and the host bus over the three spines on the north and south edges, 181, 181 and 182 bits a spine on M5 and M7, every seventh M5 and every fifth M7 track. The host clock and reset are on the north edge between the first and last spine.
+
+Host bus
+~~~~~~~~
+
+The host pipe's 544 flops sit in three fences, one in each spine gap at mid-height. Each half of a host path runs from the edge to mid-height, about 101 um against 88 um at four lanes. At the 1.1 GHz host clock each half has 402 ps (909 ps less the 480 ps budget and 27 ps of uncertainty), and a 101 um wire on M5 or M7 with one buffer takes about 60 ps at SS, so the taller die leaves the halves most of their budget.
+
+Ingress rotation and long wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At six lanes element j of beat k goes to lane (base + 8k + j) mod 6, so ingress rotates the eight elements by the base and beat instead of wiring them straight, and each lane queue takes one or two elements a beat. The rotation is a mux level in ingress, in the west region.
+
+The longest wires are ingress to the far lanes (about 150 um from the west region to lane 5 beside the third spine) and the lanes of the first spine to the finalizer (about 170 um, from x = 30 to 60 um to the east region). Each is a register-to-register crossing at the core clock. Their budget at SS is the 1000 ps period less 30 ps of uncertainty and about 40 ps of flop set-up and clock-to-output, and a buffered 170 um wire on M5 and M6 takes about 80 ps of it. Placement of the derivative reads them as wire-limited on no path within 100 ps of failing (run record Six-lane trial synthesis and floorplan).
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the four-lane block's: M5 and M6 straps over the rows, an M8 and M9 mesh, and M9 widened over the spines. The 14 SRAMs draw 42 mW at 3 mW each, four a spine (12 mW over 33.4 x 126 um, as at four lanes) and two at the east edge. The block's power density stays about 2 W/mm2, so the static drop is expected near the four-lane block's 1.4% against the 3% limit. It is checked by sign-off at the bump grid of the integration notes and by the project run at the grid's worst offset.
+
+Scan, spares and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan keeps 16 core and 2 host chains and their ports. The core chains hold about 1,124 flops each (about 950 at four lanes), which shift in 11.2 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
+
+The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within reach of one, and two host clusters at each of the three fences. Two things differ. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um. Clusters are added from 22.5 um of the first placement instead of 25.5 um, since the timed placement moved egress registers beside the south staging macro up to 6 um further (31.7 um against the 30 um reach). The four-lane block keeps release 2.3's plan.
+
+The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the register tree built with the SRAM clock pins taken off and hung on the register tree after, gate sizing by group, and the port-register bound. The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
 
 Flow
 ----
