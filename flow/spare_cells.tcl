@@ -64,10 +64,12 @@ close $table
 
 # The planner's clusters: 64 in the core domain, more where a register would
 # be beyond 30 um of one, and two beside each host fence. The six-lane
-# derivative keeps its cluster centres off the macros.
+# derivative keeps its cluster centres off the macros, and adds clusters from
+# 22.5 um rather than 25.5, since its timed placement moved egress registers
+# beside the south staging macro 6 um further from their cluster (31.7 um).
 set plan_options {}
 if {[info exists ::env(LAYOUT_LANES)] && $::env(LAYOUT_LANES) != 4} {
-  lappend plan_options --centres-off-macros
+  lappend plan_options --centres-off-macros --reach-share 0.75
 }
 exec $::env(LAYOUT_PYTHON) [file join [file dirname [info script]] spare_plan.py] \
   --rows $out/spare_rows.tsv --fixed $out/spare_fixed.tsv --cells $out/spare_cells.tsv \

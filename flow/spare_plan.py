@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--core-clusters", type=int, required=True)
     parser.add_argument("--reach-um", type=float, required=True,
                         help="largest distance from a register to a core cluster")
+    parser.add_argument("--reach-share", type=float, default=0.85,
+                        help="share of the reach that the first placement's registers may lie from a cluster")
     parser.add_argument("--centres-off-macros", action="store_true",
                         help="move cluster centres only to cells that are not over a macro")
     parser.add_argument("--out", required=True)
@@ -151,7 +153,7 @@ def main():
     # Core clusters follow the cell area, then each register beyond reach
     # gets a cluster of its own until none is left.
     centers = kmeans(points, areas, args.core_clusters, 25)
-    reach = args.reach_um * 0.85
+    reach = args.reach_um * args.reach_share
     reg_points = points[registers]
     added = 0
     while True:
