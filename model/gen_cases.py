@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the directed vector files in tests/cases from the reference model."""
+"""Writes the directed vector files in tests/cases from the reference model.
+
+The files serve the bench at every accepted LANES (3 to 6, Cyanite-RRE specification, Sizing
+parameter LANES), so no case may depend on the slot count: each file's egress is computed at
+every one of those lane counts, and the generator stops if two of them differ. It also stops
+if the model accepts a CONFIG with tag 0, which the bench's zero tag rule would reject.
+"""
 
 import argparse
 import pathlib
@@ -20,6 +26,12 @@ MAX_FINITE = 0x7FEFFFFFFFFFFFFF
 MIN_NORMAL = 0x0010000000000000
 MAX_SUBNORMAL = 0x000FFFFFFFFFFFFF
 SIGN = 1 << 63
+
+# The lane counts that the files must hold at, and the slot spaces of the smallest and largest.
+# The last slot at the bench's own LANES is the bench's to test (rre_tb, test_errors).
+LANE_COUNTS = (3, 4, 5, 6)
+MIN_SLOTS = rm.LANE_SLOTS * min(LANE_COUNTS)
+MAX_SLOTS = rm.LANE_SLOTS * max(LANE_COUNTS)
 
 
 def bits(value):
@@ -133,6 +145,9 @@ def extremes():
         length = rng.choice([5, 8, 8, 13, 16])
         group, cases = cases[:length], cases[length:]
         length = len(group)
+        # the chunks walk up the three-lane slot space, which every LANES holds
+        if base + length > MIN_SLOTS:
+            base = 0
         contributions = max(len(c) for c in group)
         columns = []
         for element in group:
@@ -144,14 +159,13 @@ def extremes():
         for peer in range(contributions):
             packets.append(rm.data_packet(chunk, [column[peer] for column in columns], peer=peer))
         chunk = (chunk + 1) % rm.CHUNKS
-        base = (base + 8 * rm.beats_for(length) + 64) % 960
+        base = base + 8 * rm.beats_for(length) + 64
     return packets
 
 
 # packet errors and ordering
 
-def errors(lanes=4):
-    slots = rm.LANE_SLOTS * lanes
+def errors():
     one = bits(1.0)
     two = bits(2.0)
     nan = rm.QUIET_NAN
@@ -169,12 +183,14 @@ def errors(lanes=4):
     add(rm.config_packet(2, 32, 0, 1, 0))
     add(rm.config_packet(2, 32, 513, 1, 0))
     add(rm.config_packet(2, 32, 8, 0, 0))
-    add(rm.config_packet(2, slots - 8, 9, 1, 0))
+    # one past the last slot at six lanes, so past it at every LANES
+    add(rm.config_packet(2, MAX_SLOTS - 8, 9, 1, 0))
     add(rm.config_packet(2, 0xFFF8, 16, 1, 0))
     add(rm.config_packet(2, 0xFFF8, 8, 1, 0))
     add([(rm.config_header(2, 32, 8, 1, 0xA6), False), (rm.config_header(3, 32, 8, 1, 0xA7), False),
          (0, True)])
-    add(rm.config_packet(2, slots - 8, 8, 1, 0xA8))
+    # the last 8 slots at three lanes, legal at every LANES
+    add(rm.config_packet(2, MIN_SLOTS - 8, 8, 1, 0xA8))
     add(rm.config_packet(3, 32, 512, 1, 0xA9))
 
     # unknown opcodes and DATA for idle entries, discarded whole
@@ -185,7 +201,7 @@ def errors(lanes=4):
     add(rm.data_packet(4, [one] * 8, peer=9))
     add(rm.data_packet(5, [one] * 16, beats=4))
 
-    # chunk 2 (the last 8 slots) and chunk 3 (512 slots) complete at once
+    # chunk 2 (the last 8 slots at three lanes) and chunk 3 (512 slots) complete at once
     add(rm.data_packet(2, [bits(-0.5)] * 8, peer=1))
     add(rm.data_packet(3, [bits(float(i)) for i in range(512)], peer=1))
 
@@ -248,16 +264,56 @@ def limit():
         yield rm.data_packet(0, limit_values(peer), peer=peer)
 
 
-def build(name):
-    generators = {"extremes": (extremes, "arithmetic extremes"), "errors": (errors, "packet errors"),
-                  "limit": (limit, "contribution limit")}
+class CaseError(Exception):
+    """A vector file that would not hold at every lane count, or that the bench would reject."""
+
+
+def run_checked(ingress, lanes):
+    """Egress at one lane count; a CONFIG with tag 0 must get a STATUS from the other checks."""
+    engine = rm.Engine(lanes=lanes)
+    for index, (word, last) in enumerate(ingress):
+        zero_tag = (engine.state == "header" and rm.field(word, 0, 8) == rm.OP_CONFIG
+                    and rm.field(word, 80, 32) == 0)
+        before = len(engine.output)
+        engine.beat(word, last)
+        if zero_tag and len(engine.output) == before:
+            raise CaseError(f"ingress beat {index}: the model accepts a CONFIG with tag 0 at LANES = {lanes} "
+                            f"({word & ((1 << 112) - 1):#030x}), which the bench rejects with 0x07")
+    return engine.output
+
+
+def checked_egress(ingress, lane_counts=LANE_COUNTS):
+    """The egress packets, the same at every lane count, or CaseError."""
+    first = None
+    for lanes in lane_counts:
+        output = run_checked(ingress, lanes)
+        if first is None:
+            first = lanes, output
+            continue
+        got = [packet.beats for packet in output]
+        want = [packet.beats for packet in first[1]]
+        if got != want:
+            index = next((k for k, (a, b) in enumerate(zip(got, want)) if a != b), min(len(got), len(want)))
+            raise CaseError(f"egress differs between LANES = {first[0]} ({len(want)} packets) and LANES = {lanes} "
+                            f"({len(got)} packets) from packet {index} on")
+    return first[1]
+
+
+GENERATORS = {"extremes": (extremes, "arithmetic extremes"), "errors": (errors, "packet errors"),
+              "limit": (limit, "contribution limit")}
+
+
+def build(name, generators=None):
     stem, direction = name.removesuffix(".hex").rsplit("_", 1)
-    generator, title = generators[stem]
+    generator, title = (generators or GENERATORS)[stem]
     packets = generator()
     ingress = [beat for packet in packets for beat in packet]
+    try:
+        output = checked_egress(ingress)
+    except CaseError as error:
+        raise CaseError(f"{stem}: {error}") from None
     if direction == "in":
         return hex_lines(ingress, f"{title}, ingress beats in arrival order")
-    output = rm.Engine(lanes=4).run(ingress)
     return hex_lines(egress_beats(output), f"{title}, expected egress beats in order")
 
 
@@ -268,13 +324,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--print", dest="show", metavar="NAME", help="print one file instead of writing")
     arguments = parser.parse_args()
-    if arguments.show:
-        sys.stdout.write(build(arguments.show))
-        return
+    try:
+        if arguments.show:
+            sys.stdout.write(build(arguments.show))
+            return
+        # every file is built and checked before any is written
+        texts = {name: build(name) for name in NAMES}
+    except CaseError as error:
+        sys.exit(f"gen_cases.py: {error}; no file written")
     CASES.mkdir(parents=True, exist_ok=True)
     for name in NAMES:
-        (CASES / name).write_text(build(name))
+        (CASES / name).write_text(texts[name])
         print(f"wrote {CASES / name}")
+    print(f"egress the same at LANES = {', '.join(str(lanes) for lanes in LANE_COUNTS)}")
 
 
 if __name__ == "__main__":

@@ -12,6 +12,7 @@ from fractions import Fraction
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+import gen_cases  # noqa: E402
 import rre_model as rm  # noqa: E402
 
 MAX_FINITE = 0x7FEFFFFFFFFFFFFF
@@ -267,12 +268,74 @@ def test_elements_past_length_are_ignored():
 
 
 def test_cases_are_current():
-    """The committed vector files are what the generator writes now."""
+    """The committed vector files are what the generator writes now, its lane check included."""
     folder = ROOT / "tests" / "cases"
-    for path in sorted(folder.glob("*.hex")):
-        fresh = subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--print", path.name],
-                               capture_output=True, text=True, check=True).stdout
-        assert fresh == path.read_text(), f"{path.name} is stale, run model/gen_cases.py"
+    paths = sorted(folder.glob("*.hex"))
+    assert sorted(path.name for path in paths) == sorted(gen_cases.NAMES)
+    for path in paths:
+        done = subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--print", path.name],
+                              capture_output=True, text=True)
+        assert done.returncode == 0, f"{path.name}: {done.stderr.strip()}"
+        assert done.stdout == path.read_text(), f"{path.name} is stale, run model/gen_cases.py"
+
+
+# the vector files at every lane count
+
+def read_case(name):
+    """The beats of a committed vector file, up to its all-zero end line."""
+    beats = []
+    for line in (ROOT / "tests" / "cases" / name).read_text().splitlines():
+        if line.startswith("//") or not line.strip():
+            continue
+        value = int(line, 16)
+        if not value >> 513 & 1:
+            break
+        beats.append((value & ((1 << 512) - 1), bool(value >> 512 & 1)))
+    return beats
+
+
+def test_case_lanes_agree():
+    """Each committed ingress file gives the committed egress file at LANES = 3, 4, 5 and 6."""
+    assert gen_cases.LANE_COUNTS == (3, 4, 5, 6)
+    for stem in ("extremes", "errors", "limit"):
+        if stem == "limit":
+            ingress = [beat for packet in gen_cases.limit() for beat in packet]
+        else:
+            ingress = read_case(f"{stem}_in.hex")
+        want = read_case(f"{stem}_out.hex")
+        for lanes in gen_cases.LANE_COUNTS:
+            got = gen_cases.egress_beats(gen_cases.run_checked(ingress, lanes))
+            assert got == want, f"{stem}_out.hex differs from the model at LANES = {lanes}"
+
+
+def test_lane_check_stops_on_bad_cases():
+    """The generator's check stops on a case whose egress depends on LANES, and on an accepted zero tag."""
+    def egress(*packets):
+        return gen_cases.checked_egress([beat for packet in packets for beat in packet])
+
+    one = [bits_of(1.0)] * 8
+    egress(rm.config_packet(2, 760, 8, 1, 0xA8), rm.data_packet(2, one))
+    egress(rm.config_packet(2, 1528, 9, 1, 0))
+    bad = [
+        # the four-lane case of release 2.3: a range error only up to LANES = 4, so 0x07 where it is not one
+        (rm.config_packet(2, 1016, 9, 1, 0),),
+        # a legal chunk at the top of the four-lane slots: 0x03 and 0x04 at LANES = 3, a RESULT at 4 and up
+        (rm.config_packet(2, 1016, 8, 1, 0xA8), rm.data_packet(2, one)),
+        # legal at every LANES, but a zero tag
+        (rm.config_packet(2, 0, 8, 1, 0),),
+    ]
+    for packets in bad:
+        try:
+            egress(*packets)
+        except gen_cases.CaseError:
+            continue
+        raise AssertionError(f"no CaseError for {packets}")
+    try:
+        gen_cases.build("errors_out.hex", {"errors": (lambda: bad[1], "bad")})
+    except gen_cases.CaseError as error:
+        assert str(error).startswith("errors: egress differs between LANES = 3"), error
+    else:
+        raise AssertionError("build wrote a file from a lane-dependent case")
 
 
 if __name__ == "__main__":
