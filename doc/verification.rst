@@ -206,11 +206,40 @@ CI on Verilator)                              active entry and over an overlap, 
                                               and in flight at one
 Mutants of the rule (``make rule-mutants``,   Each of the eleven fails ``+test=errors`` on a message that names the
 in CI)                                        zero tag rule, with the RTL's assertions off
-The RTL's assertion (``make rule-assertion``,  The mutant whose flop lags one header behind stops the bench on
-in CI)                                        ``zero_tag_of_header``
+RTL assertion (``make rule-assertion``, in    The mutant whose flop lags one header behind stops the bench on
+CI)                                           ``zero_tag_of_header``
 ============================================  =========================================================================
 
 The eleven mutants are release 2.2's: the compare without bit 0 or bit 31, the rule applied after each of the three table checks or to every opcode, its code taken as the field-range code, the STATUS dropped, a DATA header rejected on a zero tag, the accept ignoring the rule, and the flop one header late. On the folded RTL all eleven were killed by ``+test=errors`` in 4 minutes, and the assertion fired on the late flop.
+
+Vector files and mutants at each lane count
+-------------------------------------------
+
+The four-lane block and the six-lane derivative (``designs/cyanite_rre_l6.json``, ``RRE_LANES`` = 6) load the same ``tests/cases``, so no directed case depends on the slot count. The files are the same at every accepted LANES, 3 to 6. The range error at the last slot is one past the six-lane space (base 1,528, length 9), which makes it a range error at every LANES. The legal chunk that completes is on the last 8 slots of the three-lane space (base 760), so it is legal at every LANES. The extremes chunks stay below slot 768. The last slot at the bench's own LANES is left to the bench (``test_errors`` sends base ``SLOTS`` - 8 with lengths 8 and 9, and more). ``model/gen_cases.py`` runs the model at LANES = 3, 4, 5 and 6 for every file. It stops without writing anything if the egress of any two lane counts differs, or if the model accepts a CONFIG with tag 0, which the bench's zero tag rule would answer with 0x07 (the message that release 2.3's files met at six lanes: ``the vector file accepts a CONFIG with tag 0 and must be written again``). Release 2.3's cases at base 1,016, the four-lane space's last slot, fail that check. ``tests/test_model.py`` checks that the committed files are the generator's output, and that each committed ingress file gives the committed egress at all four lane counts. It also checks that the generator's check stops on three bad cases. Once, on a scratch copy with the legal chunk put back at base 1,016, pytest failed ``test_cases_are_current`` with ``errors: egress differs between LANES = 3 (37 packets) and LANES = 4 (36 packets) from packet 13 on``. With release 2.3's ``errors`` files put back, it failed both that test (``errors_in.hex is stale``) and ``test_case_lanes_agree`` (``errors_out.hex differs from the model at LANES = 3``).
+
+``make gate-mutants``, ``make rule-mutants`` and ``make rule-assertion`` run at LANES = 4 and 6 (``GATE_LANES`` and ``RULE_LANES``, default ``4 6``), each count in its own folder under ``$(BUILD)/gate_mutants/lN`` and ``$(BUILD)/rule_mutants/lN``. At each count the unmutated RTL must pass the run before any mutant is judged. The bench as it stands fails ``+test=errors`` at LANES = 3, outside the vectors, because its full-table case puts 16 chunks of 64 on 1,024 slots. The vectors themselves pass there.
+
+These runs used the working tree on commit 10dcdaf, whose RTL and bench equal those of 49ff5e9. Each run had its own folder under ``/var/cache/cyanite_rre/hA``:
+
+=======================================================================  ==================================================
+Command                                                                  Result
+=======================================================================  ==================================================
+``signoff run`` of the six-lane try configuration (``design.json`` =     Before the change: bench FAIL, ``+test=errors``
+``designs/cyanite_rre_l6.json``) ``--only design,bench``                 on the message above. After: PASS
+The same with ``--only design,bench,coverage,mutants``                   PASS: 4 passed, coverage 99.261 % and 98.077 %,
+                                                                         mutants 29 of 30 and 19 of 20
+``signoff run signoff/cyanite_rre.toml``                                 PASS: 5 passed, ``beat_cycles`` 3.993, coverage
+``--only lock,design,bench,coverage,mutants -j 8``                       98.961 % and 97.683 %, mutants 30 of 30 and 20 of 20
+``make gate-mutants``                                                    12 of 12 killed by ``+test=reset_core`` at LANES = 4
+                                                                         and 6
+``make rule-mutants rule-assertion``                                     22 of 22 killed by ``+test=errors`` at LANES = 4 and
+                                                                         6. ``zero_tag_of_header`` fired at both
+``python3 -m pytest -q tests``                                           16 passed
+Bench (Verilator) ``errors`` and ``extremes`` at LANES = 3, 5 and 6,     All pass except ``errors`` at LANES = 3 (full
+``errors``, ``extremes`` and ``zero_tag`` at 4                           table, above)
+=======================================================================  ==================================================
+
+The six-lane mutant check's two survivors are sign-off's own random draw, within its limits: a constant bit in ingress's lane wrap (``rre_ingress.sv:260``) and ``enter_pending`` in egress (``rre_egress.sv:293``). They are not analysed here.
 
 Both speed grades
 -----------------
