@@ -155,9 +155,13 @@ read_constraints
 # below it. The host clock's tree keeps the builder's sizes: the input delays
 # of the host bus count from its registers' arrival, and its clock gate takes
 # its enable from those inputs, so every ps of insertion there comes off that
-# path's setup slack.
+# path's setup slack. The six-lane derivative keeps the builder's sizes on
+# the core tree too: on its larger die the smallest sizes took the skew from
+# 16.7 to 108.8 ps, and evening the tree out again left 54.9 ps, against
+# 34.1 ps with the builder's sizes.
 set resized [dict create]
-foreach pass {1 2} {
+set sizing_passes [expr {[env_value LAYOUT_LANES] == 4 ? {1 2} : {}}]
+foreach pass $sizing_passes {
   foreach entry [clock_tree_cells clk_core] {
     set inst [lindex $entry 0]
     set master [[$inst getMaster] getName]
