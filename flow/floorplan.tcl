@@ -290,6 +290,33 @@ set tap [lindex $tech(tap_cell) 0]
 tapcell -tapcell_master $tap -endcap_master $tap \
   -distance 25 -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Pin corners of the six-lane derivative
+#
+# Each 256x128's 267 pins run the whole height of its pin face, and the lane
+# logic lies below the macro, so the pin wires turn at the face's south
+# corner. At six lanes the logic packs up to that corner, and global routing
+# overflowed there by one track (lanes 1 and 5). A placement blockage beside
+# each corner keeps the placer's cells back from it. It is soft, so the rows
+# and taps under it stay and legalization may still use it.
+set corner_width 5.4
+set corner_height 10.8
+if {$lanes != 4} {
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set box [$bins($lane) getBBox]
+    if {$lane % 2} {
+      set left [microns [$box xMax]]
+      set right [expr {$left + $corner_width}]
+    } else {
+      set right [microns [$box xMin]]
+      set left [expr {$right - $corner_width}]
+    }
+    set bottom [expr {[microns [$box yMin]] - $corner_height}]
+    set top [expr {[microns [$box yMin]] + $corner_height}]
+    set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+    $blockage setSoft
+  }
+}
+
 # Power grid and pins
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
