@@ -184,16 +184,16 @@ include flow/metal_eco/stage.mk
 include tests/gate_mutants.mk
 include tests/rule_mutants.mk
 
-# continuous integration: the function checks of sign-off (with the bench at both grades), the
-# egress gate's and the zero-tag rule's mutants, the contribution limit and zero-tag runs,
-# the wire model against its runs, the flow
-# through placement at 909 ps with its own checks, equivalence of the placed netlist, and the
-# early sign-off of the placed DEF at both levels
+# continuous integration: the function checks of sign-off (with the bench at both grades and
+# at six lanes), the egress gate's and the zero-tag rule's mutants, the contribution limit and
+# zero-tag runs, the wire model against its runs, the flow through placement at 909 ps with
+# its own checks, equivalence of the placed netlist, the early sign-off of the placed DEF at
+# both levels, and that of the derivative's synthesized netlist
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-gate-mutants ci-rule-mutants ci-limit ci-zero-tag \
-  ci-fit ci-flow ci-equiv ci-early ci-early-1g1
+CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-function-l6 ci-gate-mutants ci-rule-mutants ci-limit ci-zero-tag \
+  ci-fit ci-flow ci-equiv ci-early ci-early-1g1 ci-early-l6
 
 .PHONY: ci $(CI_STEPS)
 
@@ -225,6 +225,10 @@ ci-function:
 ci-function-1g1: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_1g1) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_function_1g1
 
+# the derivative's lock, design file and bench, at six lanes
+ci-function-l6:
+	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_l6) --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_function_l6
+
 ci-gate-mutants: gate-mutants
 
 ci-rule-mutants: rule-mutants rule-assertion
@@ -240,6 +244,12 @@ ci-early: $(PLACE_DIR)/$(TOP).def
 
 ci-early-1g1: $(PLACE_DIR)/$(TOP).def $(GRADE_DESIGN)
 	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_1g1) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/ci_early_1g1
+
+# CI does not place the derivative, so its early sign-off reads the synthesized netlist, and
+# its floorplan check runs where it is placed, in make signoff.
+ci-early-l6:
+	$(MAKE) --no-print-directory synth LANES=6 BUILD=$(DERIVATIVE_BUILD)
+	$(SIGNOFF) run $(LEVEL_CONFIG_cyanite_rre_l6) --early $(DERIVATIVE_BUILD)/synth/$(TOP).v --out $(BUILD)/signoff/ci_early_l6
 
 # The 1.1 GHz level's design file: design.json with the core clock at 909 ps
 $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
