@@ -364,12 +364,12 @@ The six-lane derivative ``cyanite_rre_l6`` is the same RTL, bench, ports, clocks
 Size
 ~~~~
 
-The trial synthesis of the RTL at LANES = 6 (run record Six-lane trial synthesis and floorplan) gives these figures. Cell areas are the library's, and the floorplan counts each flop at its scan twin's size.
+The trial synthesis of the RTL at LANES = 6, at the derivative's 1000 ps core period (run record Six-lane trial synthesis and floorplan), gives these figures. Cell areas are the library's, and the floorplan counts each flop at its scan twin's size.
 
 ==============================================  ==============  ==============
 Item                                            Four lanes      Six lanes
 ==============================================  ==============  ==============
-Cells (standard cells and macros)               47,243          57,732
+Cells (standard cells and macros)               47,243          57,301
 Registers                                       15,240          18,399
 Clock gates                                     177             197
 Standard cells before scan                      7,826 um2       9,527 um2
@@ -377,7 +377,7 @@ Standard cells after scan                       8,937 um2       10,868 um2
 Macros                                          9,831 um2       14,045 um2
 ==============================================  ==============  ==============
 
-The locked limit holds the derivative to 120,000 cells, twice its trial synthesis.
+The locked limit holds the derivative to 120,000 cells, about twice its trial synthesis.
 
 Outline and macros
 ~~~~~~~~~~~~~~~~~~
@@ -400,33 +400,33 @@ The spines stand at x = 28.350, 79.596 and 131.328 um. The staging macros stand 
 Pins
 ~~~~
 
-The edges are those of the four-lane block. Ingress, the core clock and reset and the test ports are on the west edge (203 um), egress on the east edge between the staging macros (111.4 um, 0.22 um a pin for 515 pins), and the host bus over the three spines on the north and south edges, 181, 181 and 182 bits a spine on M5 and M7, every seventh M5 and every fifth M7 track. The host clock and reset are on the north edge between the first and last spine.
+The edges are those of the four-lane block. Ingress, the core clock and reset and the test ports are on the west edge (203 um), egress on the east edge between the staging macros (113.5 um, 111.4 um inside their halos, 0.22 um a pin for 515 pins), and the host bus over the three spines on the north and south edges, 181, 181 and 182 bits a spine on M5 and M7, every seventh M5 and every fifth M7 track. The host clock and reset are on the north edge between the first and last spine.
 
 Host bus
 ~~~~~~~~
 
-The host pipe's 544 flops sit in three fences, one in each spine gap at mid-height. Each half of a host path runs from the edge to mid-height, about 101 um against 88 um at four lanes. At the 1.1 GHz host clock each half has 402 ps (909 ps less the 480 ps budget and 27 ps of uncertainty), and a 101 um wire on M5 or M7 with one buffer takes about 60 ps at SS, so the taller die leaves the halves most of their budget.
+The host pipe's 544 flops sit in three fences, one in each spine gap at mid-height. The north half of a host path runs from the north edge to the fence, at least 120 um, and the south half from the fence to the south edge, about 78 um. At the 1.1 GHz host clock each half has 402 ps (909 ps less the 480 ps budget and 27 ps of uncertainty). The binding path is not a data bit but ``hbus_in_side[0]`` into the enable of the host pipe's one data clock gate, whose flops now spread over all three fences. That gate's clock arrives 186 ps ahead of the host registers (166 ps at four lanes), and the wire from the pin to the enable takes 119 ps (73 ps), so the path uses about 361 of its 402 ps at the clock tree stage. Its slack there is the figure to watch, and the stages report it as the host clock's setup slack.
 
 Ingress rotation and long wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At six lanes element j of beat k goes to lane (base + 8k + j) mod 6, so ingress rotates the eight elements by the base and beat instead of wiring them straight, and each lane queue takes one or two elements a beat. The rotation is a mux level in ingress, in the west region.
 
-The longest wires are ingress to the far lanes (about 150 um from the west region to lane 5 beside the third spine) and the lanes of the first spine to the finalizer (about 170 um, from x = 30 to 60 um to the east region). Each is a register-to-register crossing at the core clock. Their budget at SS is the 1000 ps period less 30 ps of uncertainty and about 40 ps of flop set-up and clock-to-output, and a buffered 170 um wire on M5 and M6 takes about 80 ps of it. Placement of the derivative reads them as wire-limited on no path within 100 ps of failing (run record Six-lane trial synthesis and floorplan).
+The longest named wires are ingress to the far lanes (about 150 um from the west region to lane 5 beside the third spine) and the lanes of the first spine to the finalizer (about 170 um, from x = 30 to 60 um to the east region). Each is a register-to-register crossing at the core clock, with the 1000 ps period less 30 ps of uncertainty and about 40 ps of flop set-up and clock-to-output. A buffered wire of that length on M5 and M6 takes about 80 ps of it, an estimate from the wire model and not a timed figure. Placement packs cells across the regions rather than inside them (the tracker lies in the east region, and some of lane 5's queue logic in the middle spine's gap), so the tightest crossings at the clock tree stage are others: ingress to the tracker, the tracker to egress, and egress to lane 5 over about 250 um, with 89, 96 and 123 ps of slack. None of them is wire-limited within 100 ps of failing at placement.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is the four-lane block's: M5 and M6 straps over the rows, an M8 and M9 mesh, and M9 widened over the spines. The 14 SRAMs draw 42 mW at 3 mW each, four a spine (12 mW over 33.4 x 126 um, as at four lanes) and two at the east edge. The block's power density stays about 2 W/mm2, so the static drop is expected near the four-lane block's 1.4% against the 3% limit. It is checked by sign-off at the bump grid of the integration notes and by the project run at the grid's worst offset.
+The grid is the four-lane block's: M5 and M6 straps over the rows, an M8 and M9 mesh, and M9 widened over the spines. Each SRAM counts with its Liberty power and 3 mW on top, 5.86 mW in release 2.3's sign-off, so the 14 SRAMs draw about 82 mW, a spine 23.4 mW over 33.4 x 126 um (as at four lanes) and the staging macros two more at the east edge. The whole block draws about 102 mW over 49,470 um2, about 2.06 W/mm2 against 1.99 at four lanes. The four-lane block read 1.41% of static drop in sign-off and 2.06% at the bump grid's worst offset in the project run, against the 3% limit. The derivative's drop is not derived here. It is measured by sign-off at the bump grid of the integration notes and by the project run at the grid's worst offset.
 
 Scan, spares and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Scan keeps 16 core and 2 host chains and their ports. The core chains hold about 1,124 flops each (about 950 at four lanes), which shift in 11.2 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
+Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,123 or 1,124 flops each (926 or 927 at four lanes), which shift in 11.2 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
 
 The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within reach of one, and two host clusters at each of the three fences. Two things differ. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um. Clusters are added from 22.5 um of the first placement instead of 25.5 um, since the timed placement moved egress registers beside the south staging macro up to 6 um further (31.7 um against the 30 um reach). The four-lane block keeps release 2.3's plan.
 
-The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the register tree built with the SRAM clock pins taken off and hung on the register tree after, gate sizing by group, and the port-register bound. The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
+The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the SRAM leaf buffers taken out, gate sizing by group, the input port registers' gates, and the port-register bound. One step differs. The four-lane block sizes every buffer of the core tree down to the smallest size that holds the slew aim, which saves clock power, and evens the tree out again. On the derivative's larger die that step took the builder's skew of 16.7 ps to 108.8 ps, and evening out left 54.9 ps, so the derivative keeps the builder's sizes (34.1 ps after evening out, 22.0 ps at SS in the clock report of the clock tree stage). Its clock network therefore draws more power than the four-lane block's sizing would give. The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
 
 Flow
 ----
