@@ -6,8 +6,9 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = ss tt ff
 # Constraints by mode and speed grade: func at the specification's 1.0 GHz, func_1g1 at the
-# 1.1 GHz grade (the period that the flow builds at), shift at 100 MHz
-VIEW_MODES = func func_1g1 shift
+# 1.1 GHz grade (the period that the four-lane flow builds at), shift at 100 MHz. The
+# six-lane derivative has no 1.1 GHz grade, and its flow builds at 1.0 GHz.
+VIEW_MODES = func $(if $(filter cyanite_rre_1g1,$(LEVELS)),func_1g1) shift
 VIEW_SDC_func = constraints/func.sdc
 VIEW_PERIOD_PS_func = $(LEVEL_PERIOD_PS_cyanite_rre)
 VIEW_SDC_func_1g1 = constraints/func.sdc
@@ -19,15 +20,21 @@ VIEW_CORE_CLOCK_PS_func = $(LEVEL_PERIOD_PS_cyanite_rre)
 VIEW_CORE_CLOCK_PS_func_1g1 = $(LEVEL_PERIOD_PS_cyanite_rre_1g1)
 VIEW_CORE_CLOCK_PS_shift = 10000
 # the mode whose constraints the final stage wrote, and from which the timing models come
-VIEW_FLOW_MODE = func_1g1
+VIEW_FLOW_MODE = $(if $(filter cyanite_rre_1g1,$(LEVELS)),func_1g1,func)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 VIEWS_COMMON = $(call sources,views,flow/views.tcl flow/layout_setup.tcl $(BACKEND_HOOKS)) $(TECH_FILES)
-VIEWS_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) LAYOUT_IN=$(VIEWS_FROM)/$(TOP).odb
+# The timing models' library is named after the level, so that the four-lane block's
+# (cyanite_rre_ss) and the derivative's (cyanite_rre_l6_ss) can be read side by side,
+# both with the cell cyanite_rre.
+VIEWS_LIBRARY = $(firstword $(LEVELS))
+VIEWS_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) LAYOUT_IN=$(VIEWS_FROM)/$(TOP).odb VIEWS_LIBRARY=$(VIEWS_LIBRARY)
 
 # The abstract that chip integration holds: pins, pin order, outline and blockages are
-# release 2.1's, so every release since must write its LEF byte for byte.
-VIEWS_LEF_SHA256 ?= ff1e3147cd2c97c2600682c7edf7fef5d4a1aa50b0a064e954efba9f5dd4afb6
+# release 2.1's, so every four-lane release since must write its LEF byte for byte. The
+# six-lane derivative has no abstract of record yet.
+VIEWS_LEF_SHA256_4 = ff1e3147cd2c97c2600682c7edf7fef5d4a1aa50b0a064e954efba9f5dd4afb6
+VIEWS_LEF_SHA256 ?= $(VIEWS_LEF_SHA256_$(LANES))
 
 # Warnings of an SDC line that matches nothing
 SDC_UNMATCHED = STA-03[0-9][0-9]|STA-0471|not found
@@ -92,7 +99,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_FROM)/$(TOP).odb $(VIEWS_DIR)/$(TOP)_%.spef $
 # scan_en is held by case analysis in the functional mode and has no arc in
 # the models. The reset pins are bound in context by a path delay that no
 # model arc can carry, so their arcs are printed and not compared.
-VIEWS_CHECK_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) VIEWS_DIR=$(VIEWS_DIR) CHECK_UNTIMED=scan_en \
+VIEWS_CHECK_ENV = $(LAYOUT_ENV) BACKEND_HOOKS=$(BACKEND_HOOKS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBRARY=$(VIEWS_LIBRARY) CHECK_UNTIMED=scan_en \
   CHECK_ASYNCHRONOUS="rst_core_n rst_host_n"
 VIEWS_CHECK_DIR = $(VIEWS_WORK)/check
 
@@ -107,9 +114,13 @@ for file in $(VIEW_FILES); do \
   test -s $$file || { echo "views-check: $$file is missing or empty"; exit 1; }; \
 done
 found=$$(sha256sum $(VIEWS_DIR)/$(TOP).lef | cut -d' ' -f1); \
-[ "$$found" = "$(VIEWS_LEF_SHA256)" ] \
-  || { echo "views-check: the LEF has sha256 $$found, not the abstract's $(VIEWS_LEF_SHA256)"; exit 1; }
-echo "views check: the LEF is the abstract of record (sha256 $(VIEWS_LEF_SHA256))"
+if [ -z "$(VIEWS_LEF_SHA256)" ]; then \
+  echo "views check: no abstract of record at LANES = $(LANES), the LEF is new (sha256 $$found)"; \
+else \
+  [ "$$found" = "$(VIEWS_LEF_SHA256)" ] \
+    || { echo "views-check: the LEF has sha256 $$found, not the abstract's $(VIEWS_LEF_SHA256)"; exit 1; }; \
+  echo "views check: the LEF is the abstract of record (sha256 $(VIEWS_LEF_SHA256))"; \
+fi
 mkdir -p $(VIEWS_CHECK_DIR)
 sed -E $(DRIVER_LIBRARY) $(VIEWS_FROM)/$(TOP).sdc | cmp -s - $(VIEWS_DIR)/$(TOP)_$(VIEW_FLOW_MODE).sdc \
   || { echo "views-check: the $(VIEW_FLOW_MODE) constraints differ from those of the final stage"; exit 1; }

@@ -27,7 +27,7 @@ if {$step eq "abstract"} {
   read_sdc [env_value VIEWS_SDC]
   read_spef [env_value VIEWS_SPEF]
   time_inputs_apart
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out
+  write_timing_model -library_name [env_value VIEWS_LIBRARY]_$corner -cell_name $design $out
 
 # Constraints of one mode
 #

@@ -304,9 +304,9 @@ if {$step eq "layout"} {
   read_lef [lindex $tech(lef) 0]
   read_lef $lef
   read_liberty $model
-  set cells [get_lib_cells -quiet ${design}_$corner/$design]
+  set cells [get_lib_cells -quiet [env_value VIEWS_LIBRARY]_$corner/$design]
   if {[llength $cells] != 1} {
-    error "views check: $model holds no cell $design in a library ${design}_$corner"
+    error "views check: $model holds no cell $design in a library [env_value VIEWS_LIBRARY]_$corner"
   }
   set pins [dict create]
   foreach pin [get_lib_pins -of_objects $cells] {
@@ -446,9 +446,9 @@ if {$step eq "layout"} {
   # The model in a top of its own
   set model $views/${design}_$corner.lib
   read_liberty $model
-  set cells [get_lib_cells -quiet ${design}_$corner/$design]
+  set cells [get_lib_cells -quiet [env_value VIEWS_LIBRARY]_$corner/$design]
   if {[llength $cells] != 1} {
-    error "views check: $model holds no cell $design in a library ${design}_$corner"
+    error "views check: $model holds no cell $design in a library [env_value VIEWS_LIBRARY]_$corner"
   }
   set buses [dict create]
   set scalars {}
