@@ -308,16 +308,17 @@ signoff-run: $(LEVEL_DESIGNS)
 
 # The README's picture: the floorplan of the layout that is handed off (that of the views),
 # with the macros outlined, the registers coloured by unit and the wires left out.
-# PICTURE_TITLE names the run.
+# PICTURE_TITLE names the run. The derivative's picture is doc/layout_l6.png.
 .PHONY: readme-picture
 PICTURE_TITLE ?=
+PICTURE_OUT = doc/$(if $(filter 6,$(LANES)),layout_l6,layout).png
 
 readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_floorplan.py
 	LAYOUT_TECH=$(TECH)/tech.tcl PICTURE_DEF=$< PICTURE_TABLE=$(VIEWS_FROM)/instances.tsv \
 	  $(OPENROAD) -exit -no_init -no_splash flow/floorplan_picture.tcl > $(VIEWS_FROM)/floorplan_picture.log 2>&1 \
 	  || { tail -20 $(VIEWS_FROM)/floorplan_picture.log; exit 1; }
 	$(PYTHON) flow/draw_floorplan.py --table $(VIEWS_FROM)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
-	  --out doc/layout.png
+	  --out $(PICTURE_OUT)
 
 # The metal-only stage on this layout, with the flow guide's development change: the
 # stage's result and proof, the proof's own failing case, the touched nets' slack at both

@@ -16,6 +16,8 @@ UNITS = [
     ("lane 1", r"gen_lane\[1\]\.", (60, 200, 230)),
     ("lane 2", r"gen_lane\[2\]\.", (90, 220, 120)),
     ("lane 3", r"gen_lane\[3\]\.", (200, 230, 70)),
+    ("lane 4", r"gen_lane\[4\]\.", (255, 215, 120)),
+    ("lane 5", r"gen_lane\[5\]\.", (150, 255, 200)),
     ("finalizer", r"u_finalizer\.", (255, 150, 40)),
     ("egress", r"u_egress\.", (240, 70, 70)),
     ("ingress and tracker", r"u_(ingress|tracker)\.", (230, 110, 220)),
@@ -56,6 +58,7 @@ def main():
     image = np.zeros((height, width, 3), dtype=np.uint8)
     image[:, :] = BACKGROUND
     patterns = [(re.compile(pattern), colour) for _, pattern, colour in UNITS]
+    units_seen = set()
 
     def box(row):
         x0, y0, x1, y1 = (float(value) for value in row[3:7])
@@ -82,6 +85,7 @@ def main():
                     if pattern.match(name):
                         colour = unit_colour
                         counts["register"] += 1
+                        units_seen.add(unit_colour)
                         break
             image[top:bottom, left:right] = colour
             counts["cell"] += 1
@@ -111,7 +115,7 @@ def main():
         label = macro_label(row[1])
         draw += ["-draw", f"translate {(left + right) // 2 + 5},{(top + bottom) // 2} rotate -90 "
                           f"text -{len(label) * 4},0 '{label}'"]
-    entries = UNITS + [("other cells", "", OTHER_CELL)] + ([("spare clusters", "", SPARE)] if clusters else [])
+    entries = [unit for unit in UNITS if unit[2] in units_seen] + [("other cells", "", OTHER_CELL)] + ([("spare clusters", "", SPARE)] if clusters else [])
     legend_height = 28 * ((len(entries) + 2) // 3) + 36
     legend = ["-gravity", "NorthWest", "-background", "rgb(%d,%d,%d)" % BACKGROUND,
               "-extent", f"{width}x{height + legend_height}", "+gravity"]
