@@ -428,6 +428,33 @@ Clocks and scan outputs of equivalence      ``Makefile``
 18 scan chains                              ``signoff/own.mk``
 ==========================================  ==========================================================
 
+The six-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The six-lane derivative ``cyanite_rre_l6`` is the first second block through this flow. It is not a new block in the sense above: it keeps the RTL, bench, ports, constraints and sign-off checks, and only ``LANES`` changes. ``make ... LANES=6 BUILD=build/l6`` runs every stage for it in its own folder, and ``make signoff`` does so after the four-lane block's levels. These settings follow from ``LANES``:
+
+==============================  ============================================  =================================================
+Setting                         Where                                         At six lanes
+==============================  ============================================  =================================================
+Core period of the flow         ``FLOW_CORE_PERIOD_PS`` in the ``Makefile``   1000 ps, since the derivative has no 1.1 GHz grade
+Levels and limits               ``LEVELS``, ``LEVEL_LIMITS``,                 ``cyanite_rre_l6``, with
+                                ``POWER_SOURCES`` in the ``Makefile``         ``signoff/power_sources_l6.toml``
+Spines and regions              ``flow/floorplan.tcl``                        Three spines from the regions' logic; release
+                                                                              1.2's spines and pin table stay four-lane only
+Pin corners                     ``flow/floorplan.tcl``                        A soft placement blockage of 5.4 x 21.6 um at the
+                                                                              south corner of each 256x128's pin face
+Host bits                       ``flow/pins.tcl``                             544 bits shared over the spines, 181, 181 and 182
+Spare plan                      ``flow/spare_cells.tcl``,                     Centres kept off the macros, clusters added from
+                                ``flow/spare_plan.py``                        22.5 um of the first placement
+Clock tree sizes                ``flow/cts.tcl``                              The builder's sizes, without the sizing pass
+Floorplan check                 ``CHECK_LANES`` in ``flow/layout.mk``         14 macros, three spines
+Views                           ``flow/views.mk``                             func and shift only, models from func, library
+                                                                              ``cyanite_rre_l6_<corner>``, no LEF of record
+Picture                         ``make readme-picture LANES=6``               ``doc/layout_l6.png``
+==============================  ============================================  =================================================
+
+Each of these keeps the four-lane block's results as they were, which the final DEF's sha256 shows (``make meco-dev`` checks it before the metal-only stage). Run record Six-lane trial synthesis and floorplan gives the cause of each derivative setting.
+
 Refitting the wire model
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
