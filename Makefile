@@ -30,14 +30,23 @@ endif
 
 # Sign-off levels and their core periods: the four-lane layout at the specification's
 # 1.0 GHz and the 1.1 GHz grade, the six-lane derivative at 1.0 GHz
+# Wire models. The four-lane block keeps the model fitted on its layouts layout-21 and
+# layout-22. The derivative's is fitted on both blocks' routed layouts, release 2.3's and its
+# own first (l6-4): on the derivative, the four-lane model read M2 and M4 capacitance 9.0%
+# and 7.8% under extraction, and the fit of both blocks would read the four-lane block's
+# 9.7% and 7.4% over it (run record Six-lane first layout).
 ifeq ($(LANES),4)
 LEVELS = cyanite_rre cyanite_rre_1g1
 POWER_SOURCES = signoff/power_sources.toml
 SIGNOFF_AFTER_LEVELS = meco-dev views derivative
+WIRE_MODEL = flow/layer_rc.tcl
+WIRE_MODEL_RUNS = layout-21 layout-22
 else ifeq ($(LANES),6)
 LEVELS = cyanite_rre_l6
 POWER_SOURCES = signoff/power_sources_l6.toml
 SIGNOFF_AFTER_LEVELS = views
+WIRE_MODEL = flow/layer_rc_l6.tcl
+WIRE_MODEL_RUNS = v2.3 l6-4
 else
 $(error LANES = $(LANES) has no floorplan or sign-off level; the flow builds 4 and 6)
 endif
@@ -96,7 +105,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = constraints/func.sdc
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/resets.sdc
-SYNTH_RC = flow/layer_rc.tcl
+SYNTH_RC = $(WIRE_MODEL)
 SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_RC),$(call SYNTH_RUN,,) $(RTL_FILES))
 
 synth: $(SYNTH_NETLIST)
@@ -234,6 +243,7 @@ ci-gate-mutants: gate-mutants
 ci-rule-mutants: rule-mutants rule-assertion
 
 ci-fit: rc-fit-check
+	$(MAKE) --no-print-directory rc-fit-check LANES=6 BUILD=$(DERIVATIVE_BUILD)
 
 ci-flow: place check-place check-floorplan spare-distances
 

@@ -1,7 +1,7 @@
 # Wire model fit: flow/layer_rc.tcl from the per-net tables of routed runs
 
 FIT_DIR ?= flow/fit
-FIT_RUNS = layout-21 layout-22
+FIT_RUNS = $(WIRE_MODEL_RUNS)
 FIT_TABLES = $(foreach run,$(FIT_RUNS),$(FIT_DIR)/$(run)_nets.tsv.xz)
 FIT_SCRIPT = flow/tech/layer_rc.py
 FIT = $(PYTHON) $(FIT_SCRIPT) --lef $(TECH)/lef/tech.lef $(foreach run,$(FIT_RUNS),--run $(run)=$(FIT_DIR)/$(run)_nets.tsv.xz)

@@ -3,7 +3,7 @@
 OPENROAD ?= openroad
 
 LAYOUT_SDC = constraints/func.sdc
-LAYOUT_RC = flow/layer_rc.tcl
+LAYOUT_RC = $(WIRE_MODEL)
 LAYOUT_MODE_SDCS = constraints/func.sdc constraints/shift.sdc
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_ENV = LAYOUT_TECH=$(TECH)/tech.tcl LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RC=$(LAYOUT_RC) \
