@@ -426,7 +426,7 @@ Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,123
 
 The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within reach of one, and two host clusters at each of the three fences. Two things differ. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um. Clusters are added from 22.5 um of the first placement instead of 25.5 um, since the timed placement moved egress registers beside the south staging macro up to 6 um further (31.7 um against the 30 um reach). The four-lane block keeps release 2.3's plan.
 
-The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the SRAM leaf buffers taken out, gate sizing by group, the input port registers' gates, and the port-register bound. One step differs. The four-lane block sizes every buffer of the core tree down to the smallest size that holds the slew aim, which saves clock power, and evens the tree out again. On the derivative's larger die that step took the builder's skew of 16.7 ps to 108.8 ps, and evening out left 54.9 ps, so the derivative keeps the builder's sizes (34.1 ps after evening out, 22.0 ps at SS in the clock report of the clock tree stage). Its clock network therefore draws more power than the four-lane block's sizing would give. The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
+The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the SRAM leaf buffers taken out, gate sizing by group, the input port registers' gates, and the port-register bound. One step differs. The four-lane block sizes every buffer of the core tree down to the smallest size that holds the slew aim, which saves clock power, and evens the tree out again. On the derivative's larger die that step took the builder's skew of 16.7 ps to 108.8 ps, and evening out left 54.9 ps, so the derivative keeps the builder's sizes (34.1 ps after evening out, 22.0 ps at SS in the clock report of the clock tree stage). Its clock network therefore draws more power than the four-lane block's sizing would give. The derivative's wires carry more capacitance per micron on M2 and M4 than the four-lane block's, so it has a wire model of its own, fitted on both blocks' routed layouts (run record Six-lane first layout). The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
 
 Flow
 ----
@@ -481,3 +481,16 @@ The project's own scripts cover the rest:
 * the two flow results and the stage margins.
 
 The project's own checks run at both levels, each with its grade's period for the constraints and the workload. The stages time the core clock at 909 ps, so the stage margins at the 1.0 GHz level add the 91 ps to each stage's core figure before they compare it with that level's sign-off. Release 1.3, ECO 1 on the release 1.2 layout, was signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes (run record ECO 1). The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.
+
+The six-lane derivative is signed off by a level of its own, ``cyanite_rre_l6`` (``signoff/cyanite_rre_l6.toml``), at 1.0 GHz only. It includes its own locked limits, ``signoff/cyanite_rre_l6.limits.toml``, and reads the derivative's design file, which sets ``RRE_LANES`` to 6 for the RTL and the bench, and its own build folder. Its limits are the four-lane block's but for these:
+
+=========================================  ============================================
+Limit                                      Value
+=========================================  ============================================
+Planned size                               120,000 cells (about twice the trial
+                                           synthesis)
+``bench_beat_cycles``                      3.11 at most (3.079 in simulation, with 1%)
+Die area (goal of the level)               49,471 um2 at most (the trial outline)
+=========================================  ============================================
+
+The project's own checks run at that level too, with the derivative's floorplan and its own wire model (Cyanite-RRE flow guide, The six-lane derivative).
