@@ -273,6 +273,31 @@ Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the li
                                                and 1.87% (own runs)
 =============================================  ===============================================================
 
+Six-lane derivative for chip integration
+----------------------------------------
+
+The six-lane derivative is a second hard block built from the same RTL with ``RRE_LANES`` set to 6 (Cyanite-RRE specification, Six-lane derivative). Its ports, pin edges and layers, clocks, resets, port budgets, scan ports and modes are those of the four-lane block as this page gives them, and so is the bump grid rule. It is signed off at 1.0 GHz only, as the level ``cyanite_rre_l6``. What differs:
+
+======================  ==========================================  ==========================================
+Item                    Four-lane block                             Six-lane derivative
+======================  ==========================================  ==========================================
+Outline                 212.544 x 177.120 um (37,645.8 um2)         243.648 x 203.040 um (49,470.3 um2)
+Lanes, slots, SRAMs     4, 1,024, 10 (four 256x128, six 256x64)     6, 1,536, 14 (six 256x128, eight 256x64)
+Data beat rate          3.993 cycles a beat                         3.079 cycles a beat
+Grades                  1.0 and 1.1 GHz                             1.0 GHz
+Host bus pins           over two spines, release 1.2's places       over three spines (181, 181 and 182 bits)
+Egress pins             between the staging macros, 87 um           between the staging macros, 111.4 um
+Scan chains             16 core of 926 or 927, 2 host of 276        16 core of 1,124 or 1,125, 2 host of 278
+Wire model              ``flow/layer_rc.tcl``                       ``flow/layer_rc_l6.tcl``
+Views                   ``build/views/``                            ``build/l6/views/``
+Liberty libraries       ``cyanite_rre_ss`` and so on                ``cyanite_rre_l6_ss`` and so on
+LEF                     release 2.1's abstract (ff1e3147cd2c)       its own, new in release 3.0
+======================  ==========================================  ==========================================
+
+Both blocks' cell is ``cyanite_rre``, since the bench and the RTL name the top so, and a chip that holds both must keep them apart. The timing models are named after their level, so the Liberty libraries ``cyanite_rre_<corner>`` and ``cyanite_rre_l6_<corner>`` can be read in one session, each holding a cell ``cyanite_rre``, and the chip picks the library by its own name (``get_lib_cells cyanite_rre_l6_ss/cyanite_rre``). The LEF, GDS and netlist carry no library name, so a chip with both blocks must rename one cell when it reads them, for example by streaming the derivative's GDS under a renamed top and editing the LEF's ``MACRO`` line and the netlist's module name to match, and link each instance to its own views. A chip with one of the two needs nothing of this.
+
+The bump grid follows the same rule from the die's lower left corner, with the first VDD pad at (25 um, 25 um) and the VSS grid 25 um further in x and y, and the derivative's feed points are in ``signoff/power_sources_l6.toml``. The 14 SRAMs have the four-lane block's Liberty figures each, so with the 3 mW allowances they draw about 82 mW of the derivative's workload power. The derivative's figures, from the release run, are in run record Release 3.0.
+
 Release 2.3 for chip integration
 --------------------------------
 
