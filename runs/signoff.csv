@@ -55,3 +55,17 @@ cyanite_rre_eco2_1g1,setup_slack_ns,0.042864
 cyanite_rre_eco2_1g1,synth_cells,47233
 cyanite_rre_eco2_1g1,timed_endpoints,65634
 cyanite_rre_eco2_1g1,wire_length_um,608236
+cyanite_rre_l6,bench_beat_cycles,3.079
+cyanite_rre_l6,cell_area_um2,12441.7
+cyanite_rre_l6,core_area_um2,47559.3
+cyanite_rre_l6,die_area_um2,49470.3
+cyanite_rre_l6,excepted_endpoints,8
+cyanite_rre_l6,exceptions,4
+cyanite_rre_l6,hold_slack_ns,0.008064
+cyanite_rre_l6,max_delays_ns,0.8
+cyanite_rre_l6,period_ns,1
+cyanite_rre_l6,power_mw,103.953
+cyanite_rre_l6,setup_slack_ns,0.040685
+cyanite_rre_l6,synth_cells,57232
+cyanite_rre_l6,timed_endpoints,79180
+cyanite_rre_l6,wire_length_um,846638
