@@ -218,7 +218,7 @@ own-margins: $(STAGE_DATABASES) signoff/stage_margins.csv signoff/scripts/stage_
 OWN_XCHECK_RULE ?=
 
 own-xcheck:
-	$(if $(OWN_XCHECK_RULE),$(MAKE) --no-print-directory $(OWN_XCHECK_RULE),$(MAKE) --no-print-directory -f tools/sim.mk xcheck)
+	$(if $(OWN_XCHECK_RULE),$(MAKE) --no-print-directory $(OWN_XCHECK_RULE),$(MAKE) --no-print-directory -f tools/sim.mk xcheck LANES=$(LANES) SIM_BUILD=$(BUILD)/sim)
 
 # floorplan and scan of the layout: macros, pins, regions, chains and their clock-gate groups
 own-floorplan: check-floorplan

@@ -116,8 +116,12 @@ bench-random-start-poppy:
 # four-state from unknown: no control output is X once reset has acted
 XCHECK_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) tb/rre_ref_pkg.sv tb/xcheck_tb.sv
 
+# at the lane count that make was given, 4 by default
+XCHECK_LANES = $(or $(LANES),4)
+
 xcheck: $(XCHECK_FILES)
 	@mkdir -p $(SIM_BUILD)/xcheck
-	$(POPPY_BENCH) $(XCHECK_FILES) --top xcheck_tb > $(SIM_BUILD)/xcheck/xcheck.log 2>&1 && status=0 || status=$$?; \
+	$(POPPY_BENCH) -D RRE_LANES=$(XCHECK_LANES) $(XCHECK_FILES) --top xcheck_tb > $(SIM_BUILD)/xcheck/xcheck.log 2>&1 && status=0 || status=$$?; \
 	  tail -n 5 $(SIM_BUILD)/xcheck/xcheck.log; \
-	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck/xcheck.log
+	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck/xcheck.log; \
+	  echo "xcheck: RTL at LANES = $(XCHECK_LANES)"
