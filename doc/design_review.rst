@@ -457,3 +457,50 @@ Release 2.3 is a base respin with ECO 2 in the RTL, the spare flops on their nea
      - The text names release 2.2's spare flop as the reason and keeps the chain statement to unused spares.
      - None.
      - Fixed in the text.
+
+Six-lane derivative
+-------------------
+
+The rows below come from a reading of the derivative's plan (Cyanite-RRE specification, Six-lane derivative) against the requirements, each with a failing case. The figures are those of the derivative's trial build in ``build/l6`` (synthesis, floorplan, first placement and clock tree of the RTL of commit deed293), timed again at SS with the flow's wire model and the clock report of the flow, and of the release 2.3 layout (run record Release 2.3). The four-lane tree was measured the same way on its own clock-tree database, so the two trees are compared stage for stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 27 25 10
+
+   * - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - **L1.** The tree targets are already missed at the clock-tree stage. The derivative's tree has a ``clk_core`` skew of 51.4 ps and a lane 0 gate-group spread of 19.9 ps (lane 1 12.8 ps), against 47.2 and 13.8 ps. The same report on the four-lane tree gives 37.0 ps and 9.3 ps at this stage, and these grew to 47.2 and 13.8 ps on the extracted final layout, so the derivative can be expected near 61 ps. The tree stage's own log ends at 54.2 ps, over its ``-max_skew``. Insertion rises from 310.6 to 366.4 ps (345.0 to 396.4 ps), which adds about 3 ps of 5% OCV on every path whose clock paths part at the root.
+     - High
+     - Derive the derivative's skew and spread targets from its own tree, with the die and the insertion in the sum, or add a tree level that spans the three spines before the gates. Balance lane 0's gate groups as the four-lane stage does.
+     - The clock report on the derivative's tree and final databases, against the targets that the plan states.
+     - Partly fixed. The flow's sizing pass was the cause: it took the builder's 16.7 ps to 108.8 ps, and the derivative keeps the builder's sizes (0a14140). The skew is 22.0 ps at the tree stage and 26.4 ps on the final layout (l6-7, the release layout), and the lane spreads 4.0 to 15.7 ps. Lane 5 stays over 13.8 ps at 15.7 ps (lanes 0 and 5 on l6-4, at 14.0 and 14.6 ps), with its l3 gate at ICGx1 ahead of its ungated registers. A BUFx4 ahead of lane 0's l2 gate added 25.6 ps against the 13.3 ps needed and was not kept. Skew met, the spread missed in one lane.
+   * - **L2.** The host bus halves are not 101 um. The north pins are at y = 203.04 um and the fences at y = 77.76 to 82.89 um, so the north half is at least 120 um and the south half at most 78 um. The binding path is not a data flop but ``hbus_in_side[0]`` into ``u_host_pipe.u_data_gate.u_icg``, the one gate for all 512 data flops. That gate stands at (160.9, 82.6) um in the east fence, while its flops spread over x = 28.4 to 159.9 um, so its clock arrives 186 ps before the flops' (166 ps at four lanes), and the pin to ENA takes 119 ps (73 ps). The slack at the tree stage is 40.7 ps, against 85.6 ps at the four-lane tree stage and 101.7 ps on the release layout. The path takes 361 ps of its 402 ps, not the 60 ps that the plan gives.
+     - Medium
+     - Give each fence its own data gate, beside the fence and under its spine's bits, with ``hbus_in_side[0]`` buffered to each. If the single gate stays, the plan states the gate's budget (402 ps less its clock lead and setup, about 174 ps for the wire) and the real half lengths.
+     - The setup report of the tree stage and of sign-off at ``hbus_in_side[0]``. The derivative should come back to at least the four-lane block's 85 ps at the tree stage.
+     - Plan corrected with these figures. The single data gate stays, because the RTL is the four-lane block's. On the release layout ``hbus_in_side[0]`` into the gate has +40.9 ps of setup at SS in sign-off, 0.2 ps above the block's worst path, against +102.0 ps on the four-lane block at 1.0 GHz. Met, with less than half the four-lane margin, and listed as a weakness.
+   * - **L3.** The SRAM power in the drop argument leaves out the Liberty power. The 3 mW is an allowance on top of each macro's own draw, and the release layout's sign-off gives 58.60 mW for its ten SRAMs at 1.0 GHz, 5.86 mW each. The 14 SRAMs then draw about 82 mW, not 42 mW, and a spine 23.4 mW, not 12 mW. The 1.4% is the four-lane block's drop at the nominal bump grid, taken over without a run and not marked as an estimate. The same block reads 2.06% on VDD at the grid's worst offset at 1.0 GHz, 69% of the limit, and the plan does not carry that figure.
+     - Medium
+     - State the SRAM draw as Liberty plus allowance (about 82 mW). Mark the expected drop as an estimate from the four-lane runs and give the worst-offset figure beside the nominal one. The block's power density holds near 2 W/mm2 (about 102 mW over 49,470 um2, against 74.8 mW over 37,646 um2).
+     - The project's own drop run at the worst grid offset and sign-off's drop check, both on the derivative's final layout with the six-lane workload.
+     - Plan corrected. Sign-off read 1.81% at the bump grid on the release layout, and the own run 1.93% (VDD) and 1.99% (VSS) at the grid's worst offsets, against 3%.
+   * - **L4.** The derivative's placed layout fails the spare reach check. A core register lies 31.7 um from its nearest core cluster, against 30 um. The 22.5 um rule that the plan gives as the fix has no run, because the placed layout was built before it. On the plan's own figure it leaves 1.5 um (22.5 um plus the 6 um that timed placement moved the egress registers, against 30 um). The clusters are also sparser, since the 66 core clusters share 33,514 um2 of standard-cell room, 508 um2 each, against 390 um2 at four lanes.
+     - Medium
+     - Run the spare planner with the 22.5 um rule and place again. If the reach still falls within 2 um of the limit, set the core cluster count so that each cluster covers about the four-lane block's 390 um2 (86 clusters).
+     - ``make spare-distances`` on the derivative's timed placement, in CI.
+     - Fixed in 3807d8a. Every register lies within 27.6 um of a cluster and within 28.4 um of a spare of each type on the derivative's placement, and ``make spare-distances`` runs on every placement of the derivative in ``make signoff``. CI does not place the derivative, so CI does not run it there.
+   * - **L5.** The regions and the long wires that the plan names are not those of the placement. The tracker is placed in the east region (centre at x = 187.5 um), not in the west. Lane 5's ``push_ready`` register is at (99.5, 54.0) um in the middle spine's gap, and finalizer skid 0 is centred at x = 45.6 um. At the tree stage the named crossings have 127.0 ps (ingress to lane 5) and 528.4 ps (lane 0 to the finalizer). The tightest crossings between units are elsewhere: ingress to the tracker's ``h1_limit`` (89.2 ps, a 17-bit ripple add), the tracker to egress's ``order_count`` (95.8 ps) and egress's window over about 250 um of wire to lane 5's ``push_ready`` (123.4 ps), none of them in the plan.
+     - Low
+     - Describe the regions as what they are (widths for the macro spines, not fences for the units), and list the measured crossings in place of the estimated 150 and 170 um wires.
+     - The path report of the placement and the tree stage, by unit pair.
+     - Plan corrected: the regions are widths for the spines, and the measured crossings are listed.
+   * - **L6.** Several figures of the plan do not match their run or have none. It gives 57,732 cells, where the trial synthesis reports 57,301 and the locked limits' note 58,477. The 120,000-cell limit covers twice each of them. The cited run record Six-lane trial synthesis and floorplan is not in runs/. The trial synthesis was run at 909 ps, while the derivative builds at 1000 ps. The ``beat_cycles`` of 3.079, on which the locked goal of 3.11 rests with 1% margin, comes from simulation of commit 109a834, and five changes to the RTL and the testbench have landed since. The egress room is 113.52 um in the floorplan (44.160 to 157.680 um), not 111.4 um, and the four-lane core chains hold 926 or 927 flops, not about 950.
+     - Low
+     - Correct the figures, write the run record that they come from, synthesize the derivative at 1000 ps, and measure ``beat_cycles`` at six lanes on the current RTL.
+     - The six-lane workload run (``bench_beat_cycles`` of the derivative's sign-off level) and the run record.
+     - Corrected: 57,301 cells at 1000 ps, run record Six-lane trial synthesis and floorplan, and ``bench_beat_cycles`` of 3.079 from the derivative's sign-off bench on the current RTL, within the locked 3.11.
+
+These claims of the plan hold under the same figures. The outline arithmetic is right: 10,867.5 um2 of cells and 14,044.8 um2 of macros over a 239.328 x 198.720 um core give 52.38%, the die is 1.200 : 1, and the core height is 84.24 um plus 53 rows. The region widths match the spine positions. The north and south edges have room for the host bits (93 M5 and 91 to 93 M7 tracks a spine at every seventh and every fifth track, for 181 or 182 bits). The west edge holds 554 pins in 203 um, and the 515 egress pins have 0.22 um each between the staging macros, against the 0.17 um that the four-lane block routes. The host pipe's flop paths themselves keep their budgets, with at least 225 ps into the flops at placement and 149 ps to the south pins at the tree stage. No crossing of the plan's long wires is wire-limited within 100 ps at placement. The core chains hold 1,123 or 1,124 flops, which shift in 11.2 us at 100 MHz, and ``scan_en`` reaches its 18,736 enables within 898 ps at SS, inside the protocol's 2 ns. SLVT is 4.2% of the cells at placement. The IR drop and the routed timing were not run.
