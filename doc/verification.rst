@@ -224,8 +224,8 @@ These runs used the working tree on commit 10dcdaf, whose RTL and bench equal th
 =======================================================================  ==================================================
 Command                                                                  Result
 =======================================================================  ==================================================
-``signoff run`` of the six-lane try configuration (``design.json`` =     Before the change: bench FAIL, ``+test=errors``
-``designs/cyanite_rre_l6.json``) ``--only design,bench``                 on the message above. After: PASS
+``signoff run`` of a configuration with the derivative's design file     Before the change: bench FAIL, ``+test=errors``
+(``designs/cyanite_rre_l6.json``) ``--only design,bench``                on the message above. After: PASS
 The same with ``--only design,bench,coverage,mutants``                   PASS: 4 passed, coverage 99.261 % and 98.077 %,
                                                                          mutants 29 of 30 and 19 of 20
 ``signoff run signoff/cyanite_rre.toml``                                 PASS: 5 passed, ``beat_cycles`` 3.993, coverage
@@ -239,7 +239,7 @@ Bench (Verilator) ``errors`` and ``extremes`` at LANES = 3, 5 and 6,     All pas
 ``errors``, ``extremes`` and ``zero_tag`` at 4                           table, above)
 =======================================================================  ==================================================
 
-The six-lane mutant check's two survivors are sign-off's own random draw, within its limits: a constant bit in ingress's lane wrap (``rre_ingress.sv:260``) and ``enter_pending`` in egress (``rre_egress.sv:293``). They are not analysed here.
+The six-lane mutant check's two survivors are sign-off's own random draw, within its limits: a constant bit in ingress's lane wrap (``rre_ingress.sv:260``) and ``enter_pending`` in egress (``rre_egress.sv:293``). They were not analysed, and no test was added for them, so they stand as misses. The derivative's sign-off level ``cyanite_rre_l6`` ran the same bench, coverage and mutant checks on the release layout's run with the same figures (run record Release 3.0).
 
 Both speed grades
 -----------------
