@@ -3,6 +3,44 @@ Cyanite-RRE release notes
 
 Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
 
+Release 3.0
+-----------
+
+Release 3.0 adds the six-lane derivative ``cyanite_rre_l6``: the release 2.3 RTL with ``RRE_LANES`` set to 6, 1,536 slots and 14 SRAM macros, on a floorplan of its own with three macro spines, signed off at 1.0 GHz (Cyanite-RRE specification, Six-lane derivative). The four-lane block is release 2.3's layout, rebuilt by ``make signoff`` to the same final DEF and signed off again at both grades, with the same development change through the metal-only stage and the same LEF.
+
+The directed vectors now hold at every accepted LANES, and the generator checks the model's egress at three to six lanes, since the six-lane bench had rejected them. The egress gate's and the zero-tag rule's mutants run at four and six lanes. The flow takes the lane count from ``LANES``: the floorplan draws a spine for each lane pair, and the derivative builds at 1000 ps in ``build/l6`` with four settings of its own, each found on its first layouts (run records Six-lane trial synthesis and floorplan and Six-lane first layout). The spare planner keeps its cluster centres off the macros and adds clusters from 22.5 um, the clock tree keeps the builder's buffer sizes, soft placement blockages and a fifth of the vertical tracks held back keep the pin corners of the 256x128 macros routable, and the derivative has a wire model fitted on both blocks' routed layouts. The hand-off views are written for each block, with the models' libraries named after the level. CI adds the derivative's bench and its early sign-off on the synthesized netlist.
+
+The figures below are from the release run (run record Release 3.0). The four-lane block's are release 2.3's again, since its layout is the same DEF.
+
+=============================================  ========================  ==========================
+Figure                                         Four-lane block            Six-lane derivative
+=============================================  ========================  ==========================
+Sign-off levels                                1.0 and 1.1 GHz, PASS      1.0 GHz, PASS
+Setup at SS, sign-off                          +102.0 and +43.8 ps        +40.7 ps (lane 4)
+Hold at FF, sign-off                           +10.2 ps                   +8.1 ps (host bus input)
+Workload power, sign-off, 1.0 GHz              74.83 mW                   103.95 mW (SRAMs 82.11)
+Static drop, sign-off and worst offset         1.41%, 2.06%               1.81%, 1.99%
+Die, utilization (final)                       212.544 x 177.120 um,      243.648 x 203.040 um,
+                                               55.84%                     56.06%
+Cells synthesized and placed                   47,233 and 59,024          57,232 and 71,643
+Core insertion and skew at SS (flow)           293.6, 47.2 ps             335.3, 26.4 ps
+Lane gate-group spreads at SS (flow)           6.4 to 13.8 ps             4.0 to 15.7 ps
+Hold buffers: port, SRAM, register, scan,      1,970, 904, 686, 90,       1,920, 1,154, 1,098, 117,
+logic, all                                     2, 3,652                   0, 4,289
+Layer RC per layer, worst                      M6 +5.0%                   M7 -4.7%
+Worst 200 paths, estimate less extraction      -9.3 to +10.9 ps           -11.1 to +10.9 ps
+Stage margins (place, tree, route)             0.1, -16.4, -0.2 ps        3.0, -4.2, -4.0 ps
+``bench_beat_cycles``                          3.993                      3.079
+=============================================  ========================  ==========================
+
+Known when the release was made:
+
+- Lane 5's gate-group spread on the derivative (15.7 ps) misses the 13.8 ps of release 2.3. Its l3 gate sits at ICGx1 and leads the lane's ungated registers, and a clock buffer ahead of such a gate adds about twice the lead.
+- The derivative's M7 capacitance reads -4.7% against its wire model, near the 5% limit, and no single wire model serves both blocks (M2 and M4 differ by 14% and 11%).
+- The derivative's host side-band input ``hbus_in_side[0]`` reaches the host pipe's one data clock gate across the three fences, and its setup slack in sign-off (+40.9 ps) is less than half the four-lane block's (+102.0 ps at 1.0 GHz). The RTL keeps the one gate.
+- The four-lane block's weaknesses of release 2.3 stand.
+- CI took 1,211 s on 5f795d4 beside the release run, at its 20-minute aim, with the mutants at both lane counts.
+
 Release 2.3
 -----------
 

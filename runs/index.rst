@@ -78,6 +78,8 @@ l6-4        aa6e075   final (GDS)      +37.0   0      +8.2    0         0      1
 l6-5        aa6e075+  final (GDS)      +37.0   0      +8.5    0         0      12,452  Six-lane first layout
 l6-6        baf708c   global route     +24.6   0      \-      1         \-     \-      Six-lane first layout
 l6-7        98f388c   final (GDS)      +36.4   0      +8.9    0         0      12,442  Six-lane first layout
+v3.0        5f795d4   final (GDS)      +36.7   0      +9.0    0         0      10,126  Release 3.0
+v3.0-l6     5f795d4   final (GDS)      +36.4   0      +8.9    0         0      12,442  Release 3.0
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -137,4 +139,4 @@ Notes on the rows:
 * rel23-1 to rel23-12 are the respin of release 2.3 from the RTL with ECO 2 folded in, the spare flops on their nearest flop's branch from rel23-1, and the tree and hold changes that run record Release 2.3 recovery gives layout by layout (hold buffers by class, clock figures, the taps tried for the ingress data gates). rel23-2 repeated rel23-1 and is not listed. rel23-4 stopped in the clock tree stage on an SRAM clocked 51 ps after the mean, and rel23-10 in the final clock report on port registers 49.7 ps ahead of it. rel23-11's first route stopped on the scan-enable tree, and the row is its second run. rel23-12 is rel23-9's flow as committed and repeats its figures and hold buffers class by class. Its final DEF has sha256 72ef8a9b0336, and release 2.3 takes its flow.
 * trial-1 and trial-2 take the trial change onto the spares of the release layout with the metal-only ECO stage (slack at SS at 909 ps in the flow's timing of the result, area the start's). trial-1 derived an incomplete patch on random patterns and failed its equivalence proof. trial-2 derived on scenarios, took 344 spares and stopped at its finishing step's scan-enable check. Neither was signed off.
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
-* The l6 rows are the six-lane derivative ``cyanite_rre_l6``, built at 1000 ps in its own folder, so their slack is at 1000 ps and not at the four-lane flow's 909 ps. l6-1 placed with the spare planner that searched short rows past their length (``+``: the change was not yet committed) and left a register 30.7 um from its cluster. l6-2 kept the planner of 3807d8a and the tree's sizing pass (skew 78.1 ps at SS). l6-3 kept the builder's sizes (skew 22.0 ps at the tree stage). l6-4 added the soft blockages at the pin corners, and its DEF was built again by ``make signoff LANES=6 BUILD=build/l6`` with the same sha256 (e4ec3581a66f). l6-5 had a wire model fitted on l6-4 alone (``+``), l6-6 and l6-7 the model fitted on v2.3 and l6-4, and l6-7 the vertical route reserve of a fifth.
+* The l6 rows are the six-lane derivative ``cyanite_rre_l6``, built at 1000 ps in its own folder, so their slack is at 1000 ps and not at the four-lane flow's 909 ps. l6-1 placed with the spare planner that searched short rows past their length (``+``: the change was not yet committed) and left a register 30.7 um from its cluster. l6-2 kept the planner of 3807d8a and the tree's sizing pass (skew 78.1 ps at SS). l6-3 kept the builder's sizes (skew 22.0 ps at the tree stage). l6-4 added the soft blockages at the pin corners, and its DEF was built again by ``make signoff LANES=6 BUILD=build/l6`` with the same sha256 (e4ec3581a66f). l6-5 had a wire model fitted on l6-4 alone (``+``), l6-6 and l6-7 the model fitted on v2.3 and l6-4, and l6-7 the vertical route reserve of a fifth. v3.0 and v3.0-l6 are the release run's two blocks, whose final DEFs are v2.3's and l6-7's.

@@ -1,16 +1,39 @@
 # Cyanite-RRE
 
-Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold 1,719 spare cells in 71 clusters, boxed in the picture, for fixes in metal alone. Release 2.2 was the first such fix, ECO 2: a CONFIG whose tag is 0 is answered with STATUS code 0x07, taken onto the spares of the release 2.1 layout in metal alone ([close view](doc/eco2_layout.png)). Release 2.3 holds that rule in the RTL and is a new layout, with the spare flops off the clock root and the clock root back at the port.
+Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold 1,719 spare cells in 71 clusters, boxed in the picture, for fixes in metal alone. Release 2.2 was the first such fix, ECO 2: a CONFIG whose tag is 0 is answered with STATUS code 0x07, taken onto the spares of the release 2.1 layout in metal alone ([close view](doc/eco2_layout.png)). Release 2.3 holds that rule in the RTL and is a new layout, with the spare flops off the clock root and the clock root back at the port. Release 3.0 adds the six-lane derivative `cyanite_rre_l6` (LANES = 6, 14 SRAM macros, 3.08 cycles a data beat), the same RTL on a floorplan of its own with three macro spines, signed off at 1.0 GHz beside the four-lane block, which stays as release 2.3 built it.
 
-![Layout](doc/layout.png)
+| Four-lane block (`cyanite_rre`, `cyanite_rre_1g1`) | Six-lane derivative (`cyanite_rre_l6`) |
+|---|---|
+| ![Layout](doc/layout.png) | ![Six-lane layout](doc/layout_l6.png) |
 
 ## Status
 
-**Release 2.3 (base respin with ECO 2 in the RTL): signed off at both grades, every own check passed.**
+**Release 3.0: the four-lane block signed off at both grades as release 2.3 built it, and the six-lane derivative `cyanite_rre_l6` signed off at 1.0 GHz, every own check passed at every level.**
 
-The figures come from the release run of commit 4c992de: `make signoff` in a clean checkout with an empty build folder and HOME, which passed end to end in 76 minutes (run record Release 2.3). It built the layout from synthesis (final DEF sha256 72ef8a9b0336), gave SIGNOFF PASS at `cyanite_rre` (1.0 GHz) and `cyanite_rre_1g1` (1.1 GHz) with the lock and the record compared and the power goals met, passed the project's own checks 8 of 8 at each, took the flow guide's development change through the metal-only stage with its proof, and wrote the hand-off views with the LEF byte for byte release 2.1's. The pending list is empty. Against release 2.2, the clock insertion, the register and scan hold classes, the clock network's power and the workload power are back within release 2.0's; the core skew, one lane's gate-group spread and the total of hold buffers are not (below).
+The figures come from the release run of commit 5f795d4: `make signoff` in a clean checkout with an empty build folder and HOME, which passed end to end in 108 minutes (run record Release 3.0). It rebuilt the four-lane layout from synthesis to the same final DEF as release 2.3 (sha256 72ef8a9b0336), gave SIGNOFF PASS at `cyanite_rre` (1.0 GHz) and `cyanite_rre_1g1` (1.1 GHz) with the lock and the record compared, passed the project's own checks 8 of 8 at each, took the flow guide's development change through the metal-only stage and wrote the hand-off views with the LEF byte for byte release 2.1's. It then built the derivative from synthesis in `build/l6` (final DEF sha256 899c3d49a8fd), gave SIGNOFF PASS at `cyanite_rre_l6` with the lock and the record compared, passed the own checks 8 of 8 and wrote and checked its views (a new LEF, sha256 b599125a3c83). The pending list is empty. One target of the derivative is missed: lane 5's gate-group spread (below).
 
 ## Targets and results
+
+### Six-lane derivative, `cyanite_rre_l6` (1.0 GHz)
+
+| Target | Limit or goal | Measured | Status |
+|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C) | 1000 ps, setup uncertainty 30 ps | setup slack +40.7 ps (lane 4, `l2_forward` to `l3_bin2[51]`); `hbus_in_side[0]` into the host pipe's clock gate +40.9 ps | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.1 ps at FF (`hbus_in_data[408]`) | met |
+| Cells | at most 120,000 | 57,232 synthesized; 71,643 placed with scan, spares, tree and repair | met |
+| SRAM macros | 14 | 14 | met |
+| Outline (goal) | at most 49,471 um2, the trial outline at 52% and 1.2:1 | 243.648 x 203.040 um, 49,470.3 um2, utilization 56.06% | met |
+| Throughput `bench_beat_cycles` | at most 3.11 | 3.079 | met |
+| Static IR drop, workload at 1.0 GHz | at most 3% per rail, 3 mW per SRAM | 1.81% at the bump grid (sign-off); 1.93% VDD, 1.99% VSS at the worst offset (own run) | met, estimate |
+| Spare cells | every register within 30 um of a spare of each type | `make spare-distances` passes on the placement | met |
+| Layer RC | within 5% per layer, worst 200 paths within 15 ps | every layer within 4.7% (M7) of the derivative's own wire model; paths -11.1 to +10.9 ps | met |
+| Stage margins | each stage's fall within its margin | place 3.0, clock tree -4.2, route -4.0 ps against 45, 15, 20 ps | met |
+| Core clock skew at SS | at most 47.2 ps (release 2.3's) | 26.4 ps, insertion 335.3 ps | met |
+| Lane gate-group spreads at SS | at most 13.8 ps each (release 2.3's) | 9.8, 8.2, 11.0, 4.0, 7.3, 15.7 ps | missed in lane 5 |
+| Hold buffers by class | recorded | port 1,920, SRAM 1,154, register 1,098, scan 117, logic 0, all 4,289 | recorded |
+| Workload power by group at TT | recorded | sign-off 103.95 mW at SS (SRAMs 82.11, clock 3.86) | recorded |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 99.3% lines, 98.1% branches, mutants 29 of 30 and 19 of 20; 6 of 6 gate and 11 of 11 rule mutants killed at four and at six lanes | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
 ### 1.1 GHz grade, `cyanite_rre_1g1`
 
@@ -62,6 +85,13 @@ Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure. P
 
 ## Known weaknesses
 
+- Derivative: lane 5's gate-group spread (15.7 ps) misses release 2.3's 13.8 ps. Its l3 gate sits at ICGx1 and leads the lane's ungated registers, and a clock buffer ahead of such a gate adds about twice the lead (run record Six-lane first layout).
+- Derivative: `hbus_in_side[0]` into the host pipe's one data clock gate has +40.9 ps of setup at SS, against +102.0 ps on the four-lane block, since the gate's flops spread over three fences (design review L2). The RTL keeps the one gate.
+- Derivative: M7's capacitance reads -4.7% against its wire model, near the 5% limit. No one wire model serves both blocks (their M2 and M4 differ by 14% and 11%), so each has its own.
+- Both blocks' cell is `cyanite_rre`. Their Liberty libraries are named apart, but a chip that holds both must rename one cell in its LEF, GDS and netlist (Cyanite-RRE integration notes, Six-lane derivative).
+- CI took 1,211 s (about 20 minutes) on 5f795d4 beside the release run, at its aim, since the mutants run at both lane counts.
+- The locked bench fails `+test=errors` at LANES = 3, which is not built, since its full-table case needs 1,024 slots.
+- At six lanes sign-off's mutant draw leaves two survivors, within its bars: a constant bit in ingress's lane wrap and egress's `enter_pending`. They were not analysed and have no test of their own yet.
 - The core skew (47.2 ps at SS) and lane 0's gate-group spread (13.8 ps) miss release 2.0's. The earliest registers sit on a single leaf under a gate already at ICGx1, which the gate balancing cannot slow (design review K5).
 - The hold buffers total 3,652. The port class carries the early and late spread of both clock paths at each input port, and the taps that clocked the ingress data registers early enough to take it back broke sign-off's port-skew bound or lane 0's spread (run record Release 2.3 recovery). The SRAM class carries the macros' flat 50 ps hold.
 - Workload power meets release 2.0's bounds by 0.008 mW (1.0 GHz) and 0.007 mW (1.1 GHz).
@@ -78,6 +108,7 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
+| 3.0 | `v3.0` | RELEASE_TAG | 5f795d4 | The six-lane derivative `cyanite_rre_l6` signed off at 1.0 GHz beside the four-lane block, which is release 2.3's layout signed off again at both grades |
 | 2.3 | `v2.3` | 2e25291 | 4c992de | Base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch, the clock root at the port; signed off at both grades |
 | 2.2 | `v2.2` | b201865 | b2deed2 (ECO levels at 2caeef2) | ECO 2 on release 2.1's base layers in metal alone: a zero-tag CONFIG answered with STATUS 0x07; signed off at both grades |
 | 2.1 | `v2.1` | 24b4045 | d0084c7 | Release 2.0's RTL with 1,719 spare cells in the base layers, hold timed on sign-off's extraction, the metal-only ECO stage; trial change not signed off |
@@ -94,11 +125,11 @@ What each release changed, and its figures against the release before, are in th
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | The design: number format, units, pipelines, memories, clocks and grades, resets, floorplan, power grid, sign-off levels |
+| [doc/specification.rst](doc/specification.rst) | The design: number format, units, pipelines, memories, clocks and grades, resets, floorplan, power grid, the six-lane derivative, sign-off levels |
 | [doc/interface.rst](doc/interface.rst) | Ports, packets, error codes, ordering, resets and results, as the testbench checks them |
 | [doc/integration.rst](doc/integration.rst) | Pins, clocks, resets, port budgets, scan, bump grid, SRAM power, hand-off views and the figures of the release layout |
 | [doc/flow.rst](doc/flow.rst) | The flow for the next block: stages, technology set-up, the functional and metal-only ECO stages, and what a block inherits |
-| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and in the derivative's plan, their fixes and the tests that cover them |
 | [doc/recovery_plan.rst](doc/recovery_plan.rst) | Release 2.3: where the spare flops' clocks connect, what the metal-only stage does with a used one, the hold classes and their causes, the clock root |
 | [doc/eco2_plan.rst](doc/eco2_plan.rst) | ECO 2 as release 2.2 took it in metal: the rule, its rectification points, the spares used and the touched paths' slack |
 | [doc/eco1_plan.rst](doc/eco1_plan.rst) | ECO 1 as release 1.3 took it: the rule, the gate, the patches, tests, layout stages and sign-off |
@@ -117,16 +148,17 @@ What each release changed, and its figures against the release before, are in th
 | `tests/` | The model's tests, the directed vectors and the mutants of the egress gate and the zero-tag rule |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface, in ps and fF; the core period comes from `CORE_PERIOD_PS` |
 | `flow/` | Technology set-up, floorplan, power grid, pins (with release 1.2's pin table), scan, placement, clock tree, routing, ECO, finishing, views, path classes, and the functional and metal-only ECO stages |
-| `signoff/` | Sign-off configurations of both levels with the locked limits, the project's own checks and the pending list |
+| `signoff/` | Sign-off configurations of the four-lane levels and the derivative with their locked limits, the project's own checks and the pending list |
+| `designs/` | The derivative's design file, which sets `RRE_LANES` to 6 for the RTL and the bench |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building
 
-The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_HOME` names the flow with the ASAP7 platform). Every result is rebuilt from the committed files under `build/`. The flow builds every stage at the 1.1 GHz grade's 909 ps.
+The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_HOME` names the flow with the ASAP7 platform). Every result is rebuilt from the committed files under `build/`. The flow builds the four-lane block at the 1.1 GHz grade's 909 ps. Any target with `LANES=6 BUILD=build/l6` builds the six-lane derivative instead, at 1000 ps (for example `make place LANES=6 BUILD=build/l6`).
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench, coverage and mutant checks, the 1.1 GHz level's bench, the egress gate's and the zero-tag rule's mutants, the contribution limit and zero-tag runs, the wire model against the runs it was fitted on, the flow through placement at 909 ps with its constraint, macro, supply and floorplan checks and the spare distances, equivalence of the synthesized and placed netlists, and the early sign-off of the placed DEF at both levels |
+| `make ci` | The test command of CI: lint, model self-test, sign-off's lock, design, bench, coverage and mutant checks, the 1.1 GHz level's bench, the derivative's lock, design file and bench at six lanes, the egress gate's and the zero-tag rule's mutants at four and six lanes, the contribution limit and zero-tag runs, the wire model against the runs it was fitted on, the flow through placement at 909 ps with its constraint, macro, supply and floorplan checks and the spare distances, equivalence of the synthesized and placed netlists, and the early sign-off of the placed DEF at both levels and of the derivative's synthesized netlist |
 | `make synth` | Synthesized netlist and its summary |
 | `make place` | Floorplan, scan swap, placement and a picture |
 | `make final` | Clock tree, routing, ECO and finishing: final DEF, netlist, SPEF, SDC and GDS |
@@ -137,10 +169,10 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make rc-fit` | The wire model `flow/layer_rc.tcl` fitted on the routed runs whose tables are in `flow/fit/` (`make rc-fit-check` compares instead of writing) |
 | `make spare-distances` | The distance from every register and logic cell of the placed layout to the nearest spare of each type, held to 30 um |
 | `make meco-dev` | The flow guide's development change through the metal-only ECO stage on the final layout: proof and its failing case, the used spare's clock branch, the clock move's reach, the held clock nets' spacing, the touched nets' slack at both grades, the spares left and a shift through every chain of the result; `make meco-final MECO_NEW=...` runs the stage for any changed netlist |
-| `make signoff` | The whole flow from a clean build, then at each level in turn the sign-off command, the workload power by group and the project's own checks, then `meco-dev` and `views views-check` |
-| `make rule-mutants`, `make rule-assertion` | The eleven mutants of the zero-tag rule, each of which must fail `+test=errors` on the rule, and the mutant that must fire the RTL's assertion |
-| `make gate-mutants` | The six mutants of the egress gate, each of which must fail the bench on the rule |
-| `make readme-picture` | The README's floorplan picture from the handed-off layout (`PICTURE_TITLE` names the run) |
+| `make signoff` | The whole flow from a clean build, then at each level in turn the sign-off command, the workload power by group and the project's own checks, then `meco-dev` and `views views-check`, then the same for the six-lane derivative in `build/l6` (its level `cyanite_rre_l6`, its views) |
+| `make rule-mutants`, `make rule-assertion` | The eleven mutants of the zero-tag rule, each of which must fail `+test=errors` on the rule, and the mutant that must fire the RTL's assertion, at four and six lanes (`RULE_LANES`) |
+| `make gate-mutants` | The six mutants of the egress gate, each of which must fail the bench on the rule, at four and six lanes (`GATE_LANES`) |
+| `make readme-picture` | The README's floorplan picture from the handed-off layout (`PICTURE_TITLE` names the run); with `LANES=6 BUILD=build/l6` the derivative's, `doc/layout_l6.png` |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode and grade (`func`, `func_1g1`, `shift`) |
 | `make views-check` | Read-back of every view, with the LEF held to release 2.1's sha256, the pins of the abstract, GDS and final DEF compared, each mode's core period, and each timing model against the block's in-context port timing |
 | `make sim-all` | Every testbench run in both simulators (`+test=zero_tag` among them), the random-start runs, the six-lane run and the four-state check |
