@@ -178,9 +178,9 @@ Each clock domain has its own reset, and a reset of one domain leaves the other 
 When ``rst_core_n`` falls, transfers can still happen at the first two rising edges of ``clk_core``, or at the first three when the fall lies within the setup and hold window of the first edge. From the edge after those on, ``in_ready`` and ``out_valid`` are low, and they stay low until at least the second edge after ``rst_core_n`` rises. The core reset clears the chunk table, every queue and every result in flight, and it aborts the packets in progress on both streams.
 
 * The ingress source must end any packet that it was sending and start again with a header once ``in_ready`` rises. The block takes the first beat after reset as a header.
-* The egress sink must discard a packet that it was receiving when ``rst_core_n`` fell, since its remaining beats will never come. The first egress beat after reset is a header.
+* The egress sink must discard a packet that it was receiving when ``rst_core_n`` fell, since its remaining beats will never come. A packet whose last beat is transferred at one of those first edges is complete. The sink discards only a packet that is still unfinished after them. The first egress beat after reset is a header.
 
-A beat offered in the first cycle in which ``in_ready`` is high after reset is accepted, and ``in_ready`` rises no later than the eighth edge after ``rst_core_n`` rises.
+A beat offered in the first cycle in which ``in_ready`` is high after reset is accepted, and ``in_ready`` is high at the eighth rising edge of ``clk_core`` after ``rst_core_n`` rises, at the latest.
 
 When ``rst_host_n`` falls, ``hbus_out_side[0]`` is low from the third rising edge of ``clk_host`` on (from the fourth when the fall lies within the setup and hold window of the first edge), and it stays low until at least the second edge after ``rst_host_n`` rises. The reset clears the sideband register. The data register has no reset, and its value is defined only after a write.
 
@@ -189,10 +189,12 @@ Host pass-through
 
 At every rising edge of ``clk_host`` the sideband register takes ``hbus_in_side``, and the data register takes ``hbus_in_data`` when ``hbus_in_side[0]`` is high. ``hbus_out_side`` and ``hbus_out_data`` show these registers, with bit 0 of the sideband forced low while the host domain is in reset. A write therefore leaves the block exactly one cycle after it enters.
 
+While ``scan_en`` is high, ``hbus_out_side`` and ``hbus_out_data`` follow the chains, and a receiver must ignore them. After shift the pass-through needs no reset. The sideband passes from the first functional edge of ``clk_host``, and ``hbus_out_data`` is defined after the next write.
+
 Throughput
 ----------
 
-Each lane takes one element every two cycles, so with four lanes the block accepts a data beat every four cycles when ``out_ready`` is high. Headers and CONFIG beats go into the two-beat buffer while the lanes are busy and cost no lane time. Results leave at the same rate, one beat every four cycles, also when the last packets of many chunks arrive back to back. The testbench's sustained workload measures this as ``beat_cycles`` (cycles from the first to the last accepted data beat, divided by the data beats in between), and the limit is 4.04.
+Each lane takes one element every two cycles, so with four lanes the block accepts a data beat every four cycles when ``out_ready`` is high. Headers and CONFIG beats go into the two-beat buffer while the lanes are busy. A header, or a run of up to four CONFIG beats, costs no lane time, and each further CONFIG beat of a run costs about one cycle. Results leave at the same rate, one beat every four cycles, also when the last packets of many chunks arrive back to back. The testbench's sustained workload measures this as ``beat_cycles`` (cycles from the first to the last accepted data beat, divided by the number of data beats less one), and the limit is 4.04.
 
 Requests that meet
 ------------------

@@ -62,7 +62,7 @@ SRAMs, clock gates and reset synchronizers sit behind the wrappers ``rre_sram_25
 Ingress
 ~~~~~~~
 
-A beat is registered at the port, and ``in_ready`` comes from a flop. Behind the port register is a two-beat buffer, which lets headers and CONFIG beats arrive while the lanes are busy, so they cost no lane time.
+A beat is registered at the port, and ``in_ready`` comes from a flop. Behind the port register is a two-beat buffer, which lets headers and CONFIG beats arrive while the lanes are busy. What they cost in lane time is given in Throughput and latency.
 
 =====  ===========================================================================
 Stage  Work
@@ -214,11 +214,11 @@ The kit's macros are single-ported. A read word appears 218 ps after the clock a
 Throughput and latency
 ----------------------
 
-A lane takes one element every two cycles, so four lanes take two elements a cycle, and a data beat of eight elements every four cycles. Headers and CONFIG beats go through the two-beat buffer while the lanes work on data, so the ingress rate is one data beat every four cycles for any packet mix.
+A lane takes one element every two cycles, so four lanes take two elements a cycle, and a data beat of eight elements every four cycles. Headers and CONFIG beats go through the two-beat buffer while the lanes work on data. The buffer and the lane queues hold only a few beats of lane work, so at LANES = 4 a header, or a run of up to four CONFIG beats, costs no lane time, and each further CONFIG beat of a run costs about one cycle. At LANES = 6 each CONFIG beat costs about one cycle.
 
 Every element's result appears after its N contributions, so results come at 2 / N a cycle on average. During a last packet they come at two a cycle, one from each pipe, which is one output data beat every four cycles. The RESULT header fits into the gaps between data beats. The direct window carries this rate with ``out_ready`` high for any N, even when all peers' last packets arrive back to back.
 
-The testbench's sustained workload measures this rate as ``beat_cycles``, with the traffic and limit given in Cyanite-RRE interface, Throughput, and sign-off reads it as the goal ``bench_beat_cycles``.
+The testbench's sustained workload measures this rate as ``beat_cycles``, with the traffic given in Cyanite-RRE testbench, Runs, and the limit in Cyanite-RRE interface, Throughput. Sign-off reads it as the goal ``bench_beat_cycles``.
 
 The element latency is 5 or 6 cycles from beat acceptance to bins written, against a bound of 8 (see Accumulate lane).
 
@@ -264,7 +264,7 @@ LANES  Slots  Macros  Macros (um2)  Lanes to pipes             Data beat (cycles
 6      1,536  14      14,045        Lane l to pipe l mod 2     2.67                4
 =====  =====  ======  ============  =========================  ==================  ===================
 
-The data beat time is 8 / (LANES / 2) cycles. The two pipes take two results a cycle, so at LANES = 5 or 6 last packets run at 4 / LANES of the lanes' rate, one beat every four cycles. At LANES = 3 the lanes themselves take 5.33 cycles a beat, which misses the ``beat_cycles`` limit of 4.04, so LANES = 3 cannot sign off against the current limits. The workload run of the testbench measures ``beat_cycles`` of 5.637, 3.993, 3.456 and 3.079 at LANES = 3, 4, 5 and 6 (simulation of commit 109a834). At LANES = 3 it lies above the 5.33 of the table, and that difference has not been analysed, since LANES = 3 is not built. The floorplan below is drawn for LANES = 4. LANES = 6 is built as a derivative with a floorplan of its own (Six-lane derivative), and any other value needs a new floorplan.
+The data beat time is 8 / (LANES / 2) cycles when the beats spread their elements evenly over the lanes. At LANES = 6 a beat puts two elements on two of the lanes, so the figure holds for packets of many beats, and one-beat packets take up to four cycles a beat. The two pipes take two results a cycle, so at LANES = 5 or 6 last packets run at 4 / LANES of the lanes' rate, one beat every four cycles. At LANES = 3 the lanes themselves take 5.33 cycles a beat, which misses the ``beat_cycles`` limit of 4.04, so LANES = 3 cannot sign off against the current limits. The workload run of the testbench measures ``beat_cycles`` of 5.637, 3.993, 3.456 and 3.079 at LANES = 3, 4, 5 and 6 (simulation of commit 109a834). At LANES = 3 it lies above the 5.33 of the table, and that difference has not been analysed, since LANES = 3 is not built. The floorplan below is drawn for LANES = 4. LANES = 6 is built as a derivative with a floorplan of its own (Six-lane derivative), and any other value needs a new floorplan.
 
 Floorplan
 ---------
