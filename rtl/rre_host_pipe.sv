@@ -25,7 +25,7 @@ module rre_host_pipe (
   // data, on write valid
   rre_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_side[0] | ~reset_n),
+    .enable      (in_side[0]),
     .test_enable (scan_en),
     .gated_clk   (data_gated_clk)
   );
