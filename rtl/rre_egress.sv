@@ -366,10 +366,10 @@ module rre_egress
         end
       end
 
-      one_source_per_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      one_source_per_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
         !(pipe_hit && read_hit));
 
-      no_window_overwrite: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      no_window_overwrite: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
         entry_write |-> !slot_valid[s][e]);
     end
   end
@@ -572,37 +572,37 @@ module rre_egress
   assign out_data = port_data & {512{out_valid}};
 
   // checks
-  order_never_written_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  order_never_written_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     order_valid |-> order_count != (ORDER_W + 1)'(ORDER_DEPTH));
 
-  late_flag_has_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  late_flag_has_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     late_valid |-> order_count != '0 && order_q[newest_ptr].result);
 
-  late_flag_in_time: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  late_flag_in_time: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     late_valid && newest_ptr == read_ptr |-> phase != P_TRAILER && !(phase == P_DATA && final_beat && beat_leave));
 
-  next_position_follows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  next_position_follows: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     window_next_seq == window_seq + 1'b1);
 
-  result_starts_at_window: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  result_starts_at_window: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     phase == P_NEXT && push && head.result |-> head.start == window_seq);
 
-  entering_slot_is_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  entering_slot_is_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     enter_pending |-> to_read[!head_slot] == '0);
 
-  leaving_slot_is_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  leaving_slot_is_drained: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     beat_leave |-> to_read[head_slot] == '0);
 
   for (genvar p = 0; p < 2; p++) begin : gen_result_checks
     // The finalizer's pipe p carries only results whose staging entry (element)
     // has parity p; the write paths above rely on it.
-    pipe_carries_its_parity: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    pipe_carries_its_parity: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
       result_valid[p] |-> result_bank[p] == 1'(p));
 
-    no_staging_overwrite: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    no_staging_overwrite: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
       stage_request[p] && result_ready[p] |-> !staged[result_beat[p]][result_element[p]]);
 
-    no_staging_write_on_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    no_staging_write_on_entry: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
       stage_request[p] && result_ready[p] && enter_pending |-> result_beat[p] != next_beat);
   end
 

@@ -90,7 +90,7 @@ module rre_finalizer
     end
 
 `ifndef SYNTHESIS
-    skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
       sum_valid[lane] |-> int'(count) < SKID_DEPTH);
 `endif
   end

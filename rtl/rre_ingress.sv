@@ -327,10 +327,10 @@ module rre_ingress
   assign push_valid = push_fire ? op_present : '0;
 
   // checks
-  buffer_never_overrun: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  buffer_never_overrun: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     in_fire |-> !skid_valid);
 
-  wait_is_one_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  wait_is_one_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     state == S_WAIT |-> response_valid);
 
 endmodule

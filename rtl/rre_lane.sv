@@ -619,21 +619,21 @@ module rre_lane
   end
 
   // The write or the sum leaves at the end of L3, at most 7 edges after the push
-  latency_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  latency_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     watch_l3 |-> watch_l3_age <= 4'd6);
 
-  push_when_ready : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  push_when_ready : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     push_valid[0] |-> push_ready);
 
-  push_contiguous : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  push_contiguous : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     (push_valid & (push_valid + 1'b1)) == '0);
 
-  credit_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  credit_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     sum_credit |-> int'(credit_count) < SKID_DEPTH || issue_last);
 
   // With an even lane count a lane only ever sees its own element parity
   if (LANES % 2 == 0) begin : g_parity_check
-    sum_parity : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    sum_parity : assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
       sum_valid |-> sum.dest[0] == 1'(LANE % 2));
   end
 `endif

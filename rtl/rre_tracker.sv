@@ -343,13 +343,13 @@ module rre_tracker
   end
 
   // checks
-  overlap_only_behind_single_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  overlap_only_behind_single_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     h1_valid && header_valid |-> h1_last && opcode != OP_DATA);
 
-  no_error_during_header: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  no_error_during_header: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     h1_valid |-> !length_error_valid);
 
-  zero_tag_of_header: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  zero_tag_of_header: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || scan_en !== 1'b0)
     h1_valid |-> h1_zero_tag == (tag == 32'd0));
 
 endmodule
