@@ -119,9 +119,10 @@ XCHECK_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) tb/rre_ref_pkg.sv tb/xcheck
 # at the lane count that make was given, 4 by default
 XCHECK_LANES = $(or $(LANES),4)
 
+# The verdict is the recipe's last command: the run's status and its PASS line.
 xcheck: $(XCHECK_FILES)
 	@mkdir -p $(SIM_BUILD)/xcheck
+	@echo "xcheck: RTL at LANES = $(XCHECK_LANES)"
 	$(POPPY_BENCH) -D RRE_LANES=$(XCHECK_LANES) $(XCHECK_FILES) --top xcheck_tb > $(SIM_BUILD)/xcheck/xcheck.log 2>&1 && status=0 || status=$$?; \
 	  tail -n 5 $(SIM_BUILD)/xcheck/xcheck.log; \
-	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck/xcheck.log; \
-	  echo "xcheck: RTL at LANES = $(XCHECK_LANES)"
+	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck/xcheck.log
