@@ -192,17 +192,19 @@ include flow/functional_eco/stage.mk
 include flow/metal_eco/stage.mk
 include tests/gate_mutants.mk
 include tests/rule_mutants.mk
+include tests/xcheck_fault.mk
 
 # continuous integration: the function checks of sign-off (with the bench at both grades and
 # at six lanes), the egress gate's and the zero-tag rule's mutants, the contribution limit and
-# zero-tag runs, the wire model against its runs, the flow through placement at 909 ps with
+# zero-tag runs, the four-state reset check at both lane counts with its failing case, the
+# wire model against its runs, the flow through placement at 909 ps with
 # its own checks, equivalence of the placed netlist, the early sign-off of the placed DEF at
 # both levels, and that of the derivative's synthesized netlist
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-function-l6 ci-gate-mutants ci-rule-mutants ci-limit ci-zero-tag \
-  ci-fit ci-flow ci-equiv ci-early ci-early-1g1 ci-early-l6
+  ci-xcheck ci-fit ci-flow ci-equiv ci-early ci-early-1g1 ci-early-l6
 
 .PHONY: ci $(CI_STEPS)
 
@@ -241,6 +243,11 @@ ci-function-l6:
 ci-gate-mutants: gate-mutants
 
 ci-rule-mutants: rule-mutants rule-assertion
+
+# the four-state reset check at both lane counts, and its own failing case
+ci-xcheck: xcheck-fault
+	$(MAKE) --no-print-directory -f tools/sim.mk xcheck LANES=4
+	$(MAKE) --no-print-directory -f tools/sim.mk xcheck LANES=6 SIM_BUILD=build/sim/l6
 
 ci-fit: rc-fit-check
 	$(MAKE) --no-print-directory rc-fit-check LANES=6 BUILD=$(DERIVATIVE_BUILD)
