@@ -58,7 +58,7 @@ $(CTS_DIR)/clock_%.txt: $(CTS_DIR)/$(TOP).odb $(CTS_DIR)/early_clock_gates.txt $
 	cat $@
 
 # global routing, whose overflow must be zero before detailed routing starts
-$(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb $(call sources,global_route,flow/route.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+$(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb $(call sources,global_route,flow/route.tcl flow/route_adjustment.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	$(call run_stage,flow/route.tcl,$<,$(GLOBAL_ROUTE_DIR),global_route,ROUTE_STEP=global)
 	$(call overflow,$(GLOBAL_ROUTE_DIR)/global_route.log,$(GLOBAL_ROUTE_DIR)/global_route.txt)
 	cat $(GLOBAL_ROUTE_DIR)/global_route.txt
@@ -69,7 +69,7 @@ $(GLOBAL_ROUTE_DIR)/$(TOP).odb: $(CTS_DIR)/$(TOP).odb $(call sources,global_rout
 # repair after routing can still close.
 ROUTE_START_WNS_PS = -20
 
-$(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb $(call sources,route,flow/route.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
+$(ROUTE_DIR)/$(TOP).odb: $(GLOBAL_ROUTE_DIR)/$(TOP).odb $(call sources,route,flow/route.tcl flow/route_adjustment.tcl $(BACKEND_SOURCES)) $(BACKEND_COMMON)
 	awk -v least=$(ROUTE_START_WNS_PS) '$$1 == "setup_wns_ps" && $$4 < least { bad = 1; \
 	  print "route: setup slack on the global routes is", $$4, "ps on", $$3, "at", $$2 ", under", least } \
 	  END { exit bad }' \

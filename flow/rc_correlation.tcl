@@ -13,7 +13,8 @@ set sdc [env_value RC_SDC]
 set rc_file [env_value RC_RC]
 set rules [env_value RC_RULES]
 set out [env_value RC_OUT]
-set adjustment [env_value RC_LAYER_ADJUSTMENT]
+set adjustment_file [env_value RC_ROUTE_ADJUSTMENT]
+set lanes [env_value RC_LANES]
 set clock_spef [env_value RC_CLOCK_SPEF]
 set step [env_value RC_STEP]
 if {$step ni {measure refit}} {
@@ -21,7 +22,7 @@ if {$step ni {measure refit}} {
 }
 set suffix [expr {$step eq "refit" ? "_fitted" : ""}]
 set fitted [expr {$step eq "refit" ? [env_value RC_FITTED] : ""}]
-foreach file [concat [list $tech_file $database $sdc $rc_file $rules $clock_spef] $fitted] {
+foreach file [concat [list $tech_file $database $sdc $rc_file $rules $clock_spef $adjustment_file] $fitted] {
   if {![file readable $file]} {
     error "rc correlation: cannot read $file"
   }
@@ -137,8 +138,8 @@ proc worst_endpoints {file count} {
 
 # Estimate
 #
-# The routed block is routed globally once more, with the flow's layer
-# adjustment, and timed on those routes as the flow times it before
+# The routed block is routed globally once more, with the layer adjustments
+# that the flow's global routing takes at the block's lane count, and timed on those routes as the flow times it before
 # detailed routing: signal nets on the estimate, and clock nets on the
 # parasitics that global routing extracted from its trial route. Every clock
 # net of the block must be in that file.
@@ -182,7 +183,12 @@ if {[llength $clock_names] != $clock_nets || $missing > 0} {
 }
 puts "rc correlation: $clock_nets clock nets timed on the parasitics of global routing"
 
-set_global_routing_layer_adjustment $signal_layers $adjustment
+source $adjustment_file
+set adjustments [set_route_layer_adjustments $lanes]
+set handle [open $out/layer_adjustments.txt w]
+puts $handle $adjustments
+close $handle
+puts "rc correlation: layer adjustments at $lanes lanes: $adjustments"
 global_route
 estimate
 set endpoints [write_slacks $out/slack_estimate$suffix.tsv]

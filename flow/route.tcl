@@ -13,19 +13,9 @@ set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set cells_before [llength [$block getInsts]]
 
 if {$step eq "global"} {
-  # A quarter of each layer's tracks is held back for the detailed router,
-  # as in the platform's own set-up.
-  set_global_routing_layer_adjustment M2-M7 0.25
-
-  # At six lanes the pin wires of each 256x128 drop along its pin face to the
-  # lane logic below, and the gcells at the face's south corner overflowed by
-  # one track on the vertical layers in two layouts of five, with the die at 25%
-  # of its capacity. The derivative holds back a fifth of the vertical tracks.
-  if {[env_value LAYOUT_LANES] != 4} {
-    foreach layer {M3 M5 M7} {
-      set_global_routing_layer_adjustment $layer 0.20
-    }
-  }
+  # The layer adjustments of the lane count (flow/route_adjustment.tcl)
+  source [file join [file dirname [info script]] route_adjustment.tcl]
+  puts "route: layer adjustments [set_route_layer_adjustments [env_value LAYOUT_LANES]]"
 
   global_route -congestion_report_file $out/congestion.rpt -verbose
   set clock_spef $out/clock.spef

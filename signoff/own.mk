@@ -48,9 +48,6 @@ OWN_IR_OFFSET_STEP_UM = 5
 # so a lower share means that the file comes from another netlist or scope.
 OWN_IR_ACTIVITY_MIN_PCT = 99
 
-# The flow's global routing keeps this share of M2 to M7 back.
-OWN_LAYER_ADJUSTMENT = 0.25
-
 OWN_CHECKS = own-scan own-vt own-outline own-ir own-rc own-margins own-xcheck own-floorplan
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -178,13 +175,15 @@ $(POWER_OWN)/groups.txt: $(OWN_DB) $(OWN_SPEF_TT) $(OWN_ACTIVITY) $(TECH)/tech.t
 RC_OWN = $(OWN_DIR)/rc
 RC_DB = $(BUILD)/route/$(TOP).odb
 RC_CLOCK_SPEF = $(BUILD)/route/global/clock.spef
+# the flow's global-routing layer adjustments, taken at the block's lane count
+RC_ADJUSTMENT = flow/route_adjustment.tcl
 RC_ENV = CORE_PERIOD_PS=$(OWN_CORE_PERIOD_PS) RC_TECH=$(TECH)/tech.tcl RC_DB=$(RC_DB) RC_SDC=constraints/func.sdc RC_RC=$(OWN_RC) \
-  RC_RULES=$(OWN_RULES) RC_OUT=$(RC_OWN) RC_LAYER_ADJUSTMENT=$(OWN_LAYER_ADJUSTMENT) RC_CLOCK_SPEF=$(RC_CLOCK_SPEF)
+  RC_RULES=$(OWN_RULES) RC_OUT=$(RC_OWN) RC_ROUTE_ADJUSTMENT=$(RC_ADJUSTMENT) RC_LANES=$(LANES) RC_CLOCK_SPEF=$(RC_CLOCK_SPEF)
 RC_JUDGE = $(PYTHON) signoff/scripts/rc_correlation.py --run $(RC_OWN) --fitted-out $(RC_OWN)/fitted_layer_rc.tcl \
   --rc-limit-pct $(OWN_RC_MAX_PCT) --slack-limit-ps $(OWN_SLACK_MAX_PS) --paths $(OWN_SLACK_PATHS)
 
 # The fitted values are timed once more for information; the verdict is that of the flow's values.
-own-rc: $(RC_DB) $(RC_CLOCK_SPEF) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/rc_correlation.tcl signoff/scripts/rc_correlation.py
+own-rc: $(RC_DB) $(RC_CLOCK_SPEF) $(TECH)/tech.tcl constraints/func.sdc $(SDC_FILES) flow/rc_correlation.tcl $(RC_ADJUSTMENT) signoff/scripts/rc_correlation.py
 	rm -rf $(RC_OWN)
 	mkdir -p $(RC_OWN)
 	$(RC_ENV) RC_STEP=measure $(OWN_PNR) flow/rc_correlation.tcl > $(RC_OWN)/measure.log 2>&1 \
