@@ -47,7 +47,7 @@ endef
 
 .PHONY: sim-all bench-verilator bench-limit bench-poppy bench-lanes bench-random-start xcheck model-test cases
 
-sim-all: model-test bench-verilator bench-poppy bench-lanes bench-random-start xcheck
+sim-all: model-test bench-verilator bench-poppy bench-lanes bench-random-start xcheck bench-rules bench-rules-verilator
 
 # the reference model against exact arithmetic, and the vector files against the model
 model-test:
@@ -126,3 +126,52 @@ xcheck: $(XCHECK_FILES)
 	$(POPPY_BENCH) -D RRE_LANES=$(XCHECK_LANES) $(XCHECK_FILES) --top xcheck_tb > $(SIM_BUILD)/xcheck/xcheck.log 2>&1 && status=0 || status=$$?; \
 	  tail -n 5 $(SIM_BUILD)/xcheck/xcheck.log; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(SIM_BUILD)/xcheck/xcheck.log
+
+# directed rules at both lane counts: the host data register through a host reset, and scan shift
+RULES_FILES = $(SIM_RTL) $(SIM_MACROS) $(SIM_CELLS) tb/rre_ref_pkg.sv tb/rre_stim_pkg.sv tb/rre_rules_tb.sv
+RULES_TESTS ?= host_reset_data scan_shift
+RULES_LANES ?= 4 6
+RULES_SEEDS ?= 1 2 3 4 5 6
+RULES_JOBS ?= 4
+
+# The first error ends a run, so a failed assertion is the last report in its log, and the
+# bench's final block then writes the FAIL line. Assertions stay on (no --no-assert).
+RULES_POPPY = $(POPPY_BENCH) --threads 1 --build-threads 1 --stop-after-errors 1
+RULES_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(RULES_JOBS)
+
+# A run passes when the simulator exits 0 and the log has RULES PASS and no RULES FAIL. The
+# note names the first failed RTL assertion, or else the bench's FAIL line.
+# $(call rules_runs,folder,command for $$lanes)
+define rules_runs
+	@mkdir -p $(1); failed=0; total_start=$$(date +%s.%N); \
+	for lanes in $(RULES_LANES); do for test in $(RULES_TESTS); do for seed in $(RULES_SEEDS); do \
+	  log=$(1)/$${test}_lanes$${lanes}_seed$${seed}.log; start=$$(date +%s.%N); \
+	  $(2) +test=$$test +seed=$$seed > $$log 2>&1 && status=0 || status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); note=""; \
+	  if [ $$status -eq 0 ] && grep -q '^RULES PASS' $$log && ! grep -q 'RULES FAIL' $$log; then verdict=pass; else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	    note=$$(grep -m1 -A1 'ProcAssertFail' $$log | sed -n 's/.*Scope: /assertion /p'); \
+	    [ -n "$$note" ] || note=$$(grep -m1 -o 'Assertion failed in rre_rules_tb\.dut\.[^:]*' $$log); \
+	    [ -n "$$note" ] || note=$$(grep -m1 '^RULES FAIL' $$log | cut -c1-150); \
+	    [ -n "$$note" ] || note="exit status $$status and no verdict line"; \
+	  fi; \
+	  printf '%-6s %-16s LANES=%s seed=%-3s %6.2f s  %s\n' $$verdict $$test $$lanes $$seed $$seconds "$$note"; \
+	done; done; done; \
+	printf 'all runs %.2f s, %d failed, logs in %s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed $(1); \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench-rules bench-rules-verilator
+
+# four-state
+bench-rules: $(RULES_FILES)
+	$(call rules_runs,$(SIM_BUILD)/rules,$(RULES_POPPY) -D RRE_LANES=$$lanes $(RULES_FILES) --top rre_rules_tb --seed $$seed)
+
+# the same runs in Verilator with its assertions on
+$(SIM_BUILD)/rules/verilator_lanes%/rre_rules_tb: $(RULES_FILES)
+	@mkdir -p $(@D)
+	$(RULES_VERILATOR) -DRRE_LANES=$* --top-module rre_rules_tb -Mdir $(@D)/obj -o ../rre_rules_tb $(RULES_FILES) \
+	  > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+bench-rules-verilator: $(foreach lanes,$(RULES_LANES),$(SIM_BUILD)/rules/verilator_lanes$(lanes)/rre_rules_tb)
+	$(call rules_runs,$(SIM_BUILD)/rules/verilator,$(SIM_BUILD)/rules/verilator_lanes$$lanes/rre_rules_tb)
