@@ -197,14 +197,14 @@ include tests/xcheck_fault.mk
 # continuous integration: the function checks of sign-off (with the bench at both grades and
 # at six lanes), the egress gate's and the zero-tag rule's mutants, the contribution limit and
 # zero-tag runs, the four-state reset check at both lane counts with its failing case, the
-# wire model against its runs, the flow through placement at 909 ps with
+# directed bench of host reset and scan shift, the wire model against its runs, the flow through placement at 909 ps with
 # its own checks, equivalence of the placed netlist, the early sign-off of the placed DEF at
 # both levels, and that of the derivative's synthesized netlist
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = ci-lint ci-model ci-function ci-function-1g1 ci-function-l6 ci-gate-mutants ci-rule-mutants ci-limit ci-zero-tag \
-  ci-xcheck ci-fit ci-flow ci-equiv ci-early ci-early-1g1 ci-early-l6
+  ci-xcheck ci-rules ci-fit ci-flow ci-equiv ci-early ci-early-1g1 ci-early-l6
 
 .PHONY: ci $(CI_STEPS)
 
@@ -248,6 +248,11 @@ ci-rule-mutants: rule-mutants rule-assertion
 ci-xcheck: xcheck-fault
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck LANES=4
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck LANES=6 SIM_BUILD=build/sim/l6
+
+# the directed bench of the host data register through a host reset and of scan shift, at
+# both lane counts, in both simulators
+ci-rules:
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-rules bench-rules-verilator
 
 ci-fit: rc-fit-check
 	$(MAKE) --no-print-directory rc-fit-check LANES=6 BUILD=$(DERIVATIVE_BUILD)
