@@ -4,8 +4,12 @@
 # The tree is built without looking at the data paths. Left to spend skew on
 # them, the builder clocked the gates of one lane up to 10 ps apart and the
 # ungated registers last, which paths between the gated stages paid for.
+# The builder may also copy a cell of the clock network, and it copied the
+# core clock's root buffer at the port: a leaf buffer 105 um east then drove
+# both copies, and the ungated registers of two lanes came 50 ps after the
+# mean. No cell of the clock network is copied.
 proc clock_tree_limits {slew skew} {
-  return [list -max_slew $slew -max_skew $skew -no_timing]
+  return [list -max_slew $slew -max_skew $skew -no_timing -no_gate_clones]
 }
 
 # Skew of a standing tree evened out after its cells were sized, without
