@@ -638,13 +638,18 @@ proc repair_scan_enable {} {
 }
 
 # Pins of the tree that break a slew, load or fanout limit under the
-# constraints read
+# constraints read. The database escapes the brackets of bus bits in its
+# names and the timer's report does not, so both are compared unescaped.
 proc scan_enable_failing {names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set failing {}
   foreach line [split $text "\n"] {
     set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words end] eq "(VIOLATED)" && [lindex $words 0] in $names} {
+    if {[lindex $words end] eq "(VIOLATED)" && [dict exists $wanted [string map {\\ {}} [lindex $words 0]]]} {
       lappend failing [lindex $words 0]
     }
   }
