@@ -52,14 +52,25 @@ OWN_CHECKS = own-scan own-vt own-outline own-ir own-rc own-margins own-xcheck ow
 
 .PHONY: own-checks $(OWN_CHECKS)
 
+# A check that fails and has a row own:LEVEL:CHECK in signoff/pending is open, not failed,
+# and a row under which the check passes must be removed, so the run fails on it. The rows
+# start with own: because the sign-off command takes a row that starts with a level's name
+# as one of its own checks.
+OWN_PENDING = signoff/pending
+
 own-checks:
-	passed=0; failed=""; \
+	passed=0; failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  listed=0; grep -qs "^own:$(OWN_LEVEL):$$check[[:space:]]" $(OWN_PENDING) && listed=1; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    passed=$$((passed + 1)); \
+	    if [ "$$listed" != 0 ]; then failed="$$failed $$check"; \
+	      echo "== $$check passed, but $(OWN_PENDING) lists it: remove the row"; fi; \
+	  elif [ "$$listed" != 0 ]; then open="$$open $$check"; echo "== $$check failed, open in $(OWN_PENDING)"; \
 	  else failed="$$failed $$check"; echo "== $$check failed"; fi; \
 	done; \
-	echo "own checks at $(OWN_LEVEL): $$passed passed, failed:$${failed:- none}"; \
+	echo "own checks at $(OWN_LEVEL): $$passed passed, open:$${open:- none}, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
 # simulation models of the kit's cells and macros
