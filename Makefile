@@ -38,7 +38,7 @@ endif
 ifeq ($(LANES),4)
 LEVELS = cyanite_rre cyanite_rre_1g1
 POWER_SOURCES = signoff/power_sources.toml
-SIGNOFF_AFTER_LEVELS = meco-dev views derivative
+SIGNOFF_AFTER_LEVELS = views derivative
 WIRE_MODEL = flow/layer_rc.tcl
 WIRE_MODEL_RUNS = layout-21 layout-22
 else ifeq ($(LANES),6)
@@ -280,9 +280,8 @@ $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
 
 # sign-off: the whole flow, the bump feed points of the final grid, then for each level in turn
 # the sign-off command, the workload power by group and the project's own checks. The
-# four-lane block then takes the flow guide's development change through the metal-only
-# stage, writes its hand-off views, and builds and signs the six-lane derivative in its own
-# folder, which writes its views in turn. A level's sign-off runs alone, and every later step
+# four-lane block then writes its hand-off views, and builds and signs the six-lane
+# derivative in its own folder, which writes its views in turn. A level's sign-off runs alone, and every later step
 # runs even when an earlier one fails.
 LEVEL_CONFIG_cyanite_rre = signoff/cyanite_rre.toml
 LEVEL_CONFIG_cyanite_rre_1g1 = signoff/cyanite_rre_1g1.toml
@@ -291,7 +290,7 @@ SIGNOFF_LEVEL ?= $(firstword $(LEVELS))
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)
 LEVEL_DESIGNS = $(if $(filter cyanite_rre_1g1,$(LEVELS)),$(GRADE_DESIGN))
 
-.PHONY: signoff signoff-run signoff-level signoff-meco-dev signoff-views signoff-derivative
+.PHONY: signoff signoff-run signoff-level signoff-views signoff-derivative
 
 signoff: final $(LEVEL_DESIGNS)
 	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def $(POWER_SOURCES)
@@ -306,8 +305,6 @@ signoff: final $(LEVEL_DESIGNS)
 	done; \
 	echo "signoff (LANES = $(LANES)): failed:$${failed:- none}"; \
 	test -z "$$failed"
-
-signoff-meco-dev: meco-dev
 
 signoff-views:
 	$(MAKE) --no-print-directory views views-check
@@ -342,10 +339,12 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 	$(PYTHON) flow/draw_floorplan.py --table $(VIEWS_FROM)/instances.tsv --scale 3 --title "$(PICTURE_TITLE)" \
 	  --out $(PICTURE_OUT)
 
-# The metal-only stage on this layout, with the flow guide's development change: the
-# stage's result and proof, the proof's own failing case, the touched nets' slack at both
-# grades, the spares left, the used spare flop's clock branch, and scan shift through every
-# chain of the result. The change has no sign-off level.
+# The metal-only stage with the flow guide's development change: the stage's result and
+# proof, the proof's own failing case, the touched nets' slack at both grades, the spares
+# left, the used spare flop's clock branch, and scan shift through every chain of the
+# result. The change has no sign-off level. These rules run on release 2.3's layout, which
+# the RTL of commit 9f7204c builds, and they are not part of make signoff or CI, since the
+# release layout is another one.
 MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
 # The stage starts from the release's final DEF, release 2.3's run of 4c992de.
