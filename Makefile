@@ -312,11 +312,16 @@ signoff-views:
 signoff-derivative:
 	$(MAKE) --no-print-directory signoff LANES=6 BUILD=$(DERIVATIVE_BUILD)
 
-# one level: its sign-off run, its power by group and its own checks, all at that level's grade
+# one level: its sign-off run, its power by group and its own checks, all at that level's grade.
+# The power by group and the own checks take the pending list as own-checks does.
 signoff-level:
-	status=0; \
+	status=0; listed="^own:$(SIGNOFF_LEVEL):power-groups[[:space:]]"; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory power-groups OWN_LEVEL=$(SIGNOFF_LEVEL) || status=1; \
+	if $(MAKE) --no-print-directory power-groups OWN_LEVEL=$(SIGNOFF_LEVEL); then \
+	  ! grep -qs "$$listed" $(OWN_PENDING) \
+	    || { echo "power-groups passed, but $(OWN_PENDING) lists it: remove the row"; status=1; }; \
+	elif grep -qs "$$listed" $(OWN_PENDING); then echo "power-groups failed, open in $(OWN_PENDING)"; \
+	else status=1; fi; \
 	$(MAKE) --no-print-directory own-checks OWN_LEVEL=$(SIGNOFF_LEVEL) || status=1; \
 	echo "$(SIGNOFF_LEVEL): sign-off, power and own checks $$( [ $$status -eq 0 ] && echo passed || echo failed )"; \
 	exit $$status
