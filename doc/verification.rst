@@ -19,6 +19,7 @@ Stimulus             ``rre_stim_pkg``       Seeded random numbers, FP64 values a
 Vector files         ``tests/cases``        Ingress and expected egress beats from ``model/gen_cases.py``
                                             (the expected egress alone for the limit run)
 Four-state check     ``xcheck_tb``          No control output is unknown once reset has acted
+Directed rules       ``rre_rules_tb``       The host data register through a host reset, and scan shift
 ===================  =====================  ==============================================================
 
 We keep the bench to what sign-off accepts. It never reaches inside the design, writes no file and has twelve runs in ``design.json``.
@@ -240,6 +241,21 @@ Bench (Verilator) ``errors`` and ``extremes`` at LANES = 3, 5 and 6,     All pas
 =======================================================================  ==================================================
 
 The six-lane mutant check's two survivors are sign-off's own random draw, within its limits: a constant bit in ingress's lane wrap (``rre_ingress.sv:260``) and ``enter_pending`` in egress (``rre_egress.sv:293``). They were not analysed, and no test was added for them, so they stand as misses. The derivative's sign-off level ``cyanite_rre_l6`` ran the same bench, coverage and mutant checks on the release layout's run with the same figures (run record Release 3.0).
+
+Host reset and scan shift
+-------------------------
+
+Two rules that ``rre_tb`` does not reach have a bench of their own, ``tb/rre_rules_tb.sv``, outside sign-off's twelve runs. ``make bench-rules`` runs both tests at LANES = 4 and 6 with seeds 1 to 6 in the four-state simulator, and ``make bench-rules-verilator`` the same runs in Verilator with its assertions on. Both are in ``make sim-all`` and in CI (``make ci-rules``), and a run passes on exit 0 with ``RULES PASS`` and no ``RULES FAIL``.
+
+``+test=host_reset_data`` writes five words, then drives new data at every host edge with ``hbus_in_side[0]`` low and holds ``rst_host_n`` low for 16 host cycles. ``hbus_out_data`` must keep the fifth word through the reset and for 20 cycles after it, and a sixth write must appear one cycle later. A second part resets the host domain at a random point of random traffic, and a model that holds the data of the last edge with ``hbus_in_side[0]`` high must agree at every edge. A monitor fails any change of ``hbus_out_data`` that is not one edge after a write.
+
+``+test=scan_shift`` runs random CONFIG and DATA traffic for 60 to 260 core cycles with ``out_ready`` high in 30% of cycles, stops both clocks low, raises ``scan_en`` 2.5 ns later, shifts 40 cycles at 10 ns with random scan inputs, stops the clocks, lowers ``scan_en``, returns to 1000 ps and 909 ps and resets both domains for 16 cycles. A short workload must then pass against the scoreboard, and a host write must pass through. Each run does this eight times, since one round reached a failing state in about three of four rounds. No RTL assertion may fire at any point. Every assertion of the RTL is disabled while ``scan_en`` is not 0, as well as in reset, because in shift the gates are open and the registers hold the chains' bits.
+
+Both tests fail on the RTL before these rules were mended, at both lane counts and on every seed: the host test at the third host edge after ``rst_host_n`` falls, and the scan test on ``late_flag_has_entry``, ``no_staging_overwrite``, ``result_starts_at_window`` or ``pipe_carries_its_parity`` in egress (run record Host reset and scan shift).
+
+Only egress assertions fired in shift on that RTL, so the test shows nothing of the scan condition of the ingress, lane, tracker and finalizer assertions. The sideband's bits 31 to 1 inside a host reset are not checked, and neither is the pass-through after shift without a host reset, since the test resets the host domain. The first two functional core edges after shift, before the core reset has passed the synchronizer, run with the assertions live, and none fired there.
+
+The four-state check has a failing case of its own, ``make xcheck-fault``: a copy of the RTL without the reset of egress's ``port_valid`` must fail it on ``out_valid``. CI runs the check at LANES = 4 and 6 and the failing case (``make ci-xcheck``).
 
 Both speed grades
 -----------------
