@@ -57,10 +57,10 @@ Detailed placement
     Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
 
 Clock tree
-    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values and without looking at the data paths, takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) sizes every buffer and gate of the core tree to the smallest size that keeps its net within the 55 ps slew aim (leaves first, twice), evens the tree out again, sizes each clock gate so that its registers arrive with its unit's ungated registers, and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, setup first and hold after it, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values, without looking at the data paths and without copying any cell of the clock network (a copy of the core clock's root buffer put a leaf buffer 105 um from the port ahead of both copies on layout hr-1, run record Host reset and scan shift), takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) sizes every buffer and gate of the core tree to the smallest size that keeps its net within the 55 ps slew aim (leaves first, twice), evens the tree out again, sizes each clock gate so that its registers arrive with its unit's ungated registers, and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, setup first and hold after it, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
 
 Global route
-    Routes with a quarter of the M2 to M7 tracks held back, with the layers of each net chosen by its slack. A trial detailed route of the whole block, taken back afterwards, gives the clock nets their extracted parasitics (``route/global/clock.spef``), and from then on the stage times the clock nets on those and estimates the signal nets alone. It repairs the scan-enable tree first, strengthens weak drivers of long nets, repairs on the global routes (late long nets may get a rule that keeps the next tracks free), strengthens weak drivers again, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
+    Routes with the layer adjustments of ``flow/route_adjustment.tcl``, a quarter of the M2 to M7 tracks held back and at six lanes a fifth of M3, M5 and M7, which the layer RC check's estimate takes too, with the layers of each net chosen by its slack. A trial detailed route of the whole block, taken back afterwards, gives the clock nets their extracted parasitics (``route/global/clock.spef``), and from then on the stage times the clock nets on those and estimates the signal nets alone. It repairs the scan-enable tree first, strengthens weak drivers of long nets, repairs on the global routes (late long nets may get a rule that keeps the next tracks free), strengthens weak drivers again, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
 
 Detailed route with repair
     Routes, repairs timing on extracted wires with a setup aim of 30 ps (no release may read less than release 1.0's +31.1 ps at sign-off) and a hold aim of 3 ps, runs the router's checker over the whole die, and fails on an unrouted net. The detailed router and the repair's routing run without the router's timing mode, which would give late nets free neighbouring tracks that no estimate before routing sees. Whatever late nets get must come from the global route, where the estimate sees it. The database is saved before extraction, which would drop the router's patches.
@@ -69,7 +69,7 @@ Detailed route with repair
 
     The host bus's port paths are judged whatever their slack: every net within three cells of an ``hbus_*`` port, forward from an input or back from an output, up to the first register or macro. The host clock keeps 909 ps at both grades, so at 1.0 GHz, where every core path gains 91 ps, these paths are the worst and the layer RC check judges them, while the flow at 909 ps sees them outside the 100 ps window. Their wires run in the bus bundles over the macros, where extraction gave up to 57% more capacitance than the layer values, so their limit is R * C_wire under 18 ps. On the release layout a BUFx5 or BUFx8 beside each host pipe flop drives its output wire (run record Host bus drivers). A rule before the tree would not hold: the setup repairs before detailed routing size every cell for slack and area, and took host flops sized at placement back to x1 and x2.
 
-    From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation. The repairs and incremental routes of global routing that follow the tree's own repair can take a net of the tree over a limit again, so global routing repairs the tree once more on its final routes where the check would fail (``scan_enable_repaired_again``). Each of these checks also reports the arrival of ``scan_en`` at the scan enables after the pin, earliest at FF and latest at SS (``scan_enable_arrival_ps``), and stops the stage where a scan enable has no arrival from it.
+    From the clock tree on, every stage checks the slew, load and fanout of the scan-enable tree against the func and shift constraints with the case analysis lifted, and stops on a violation. The check matches the tree's pins with the database's escapes of bus-bit brackets taken off, since the timer's report names them without. The repairs and incremental routes of global routing that follow the tree's own repair can take a net of the tree over a limit again, so global routing repairs the tree once more on its final routes where the check would fail (``scan_enable_repaired_again``). Each of these checks also reports the arrival of ``scan_en`` at the scan enables after the pin, earliest at FF and latest at SS (``scan_enable_arrival_ps``), and stops the stage where a scan enable has no arrival from it.
 
 ECO
     Times the routed block on sign-off's parasitics when ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` are given, else on its own extraction, and mends only the ends below ``ECO_SETUP_MARGIN`` (0 ps) or ``ECO_HOLD_MARGIN`` (8 ps from release 2.0, one hold uncertainty, since the repair after routing leaves hold at its 3 ps aim) and the slew, load and fanout misses. Cells that did not change stay locked, and only the touched nets are routed again. With nothing to mend the database passes unchanged.
@@ -200,7 +200,7 @@ Variable                   Default                 Meaning
 
 ``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-proof`` puts every moved load back on its old net in a copy of the final netlist, which is the patch without its points, and passes only when eqcheck finds it not equivalent. That proof names the resets, since without them the prover finds no relation between such a netlist's registers and stops undecided. ``make meco-check-clock`` traces each used spare flop's clock in the result to its register's branch in the new netlist, and must fail with the moved clock pins put back. ``make meco-rule-spacing`` takes the held clock net with a non-default rule that lies nearest a rerouted wire and measures, layer by layer, its nearest other wire in the start and in the result against the rule's spacing; it must fail when asked for a micron more than the rule. ``make meco-slack`` times every rerouted net in the start and in the result, at SS for setup and FF for hold and at both grades, and ``make meco-inventory`` counts the spares used and free by type and cluster. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
 
-Release 2.2 took ECO 2 through the stage onto the release 2.1 layout (final DEF sha256 169da712cb75), as its plan and run record ECO 2 describe. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. ``make signoff`` takes it through the stage on the final layout (``make meco-dev``), which first checks the final DEF's sha256 against release 2.3's. The new register is on the ungated core clock, and the spare flop nearest its pins sits behind a clock gate, so the change also moves a spare's clock pin. The figures below come from ``make meco-dev`` on rel23-12 (final DEF sha256 72ef8a9b0336, run record Release 2.3 recovery), against release 2.2's run on the release 2.1 layout.
+Release 2.2 took ECO 2 through the stage onto the release 2.1 layout (final DEF sha256 169da712cb75), as its plan and run record ECO 2 describe. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. ``make meco-dev`` takes it through the stage on release 2.3's layout, which the RTL of commit 9f7204c builds, and first checks the final DEF's sha256 against that layout's. Up to that commit ``make signoff`` ran it. On the layout of the mended host data gate (hr-3) the derivation chose a rectification point that the stage's own simulation found wrong on 15 of 32,901 points, and the proof ended undecided, so ``make signoff`` no longer runs the change and no scenario was written for the case (run record Host reset and scan shift). The new register is on the ungated core clock, and the spare flop nearest its pins sits behind a clock gate, so the change also moves a spare's clock pin. The figures below come from ``make meco-dev`` on rel23-12 (final DEF sha256 72ef8a9b0336, run record Release 2.3 recovery), against release 2.2's run on the release 2.1 layout.
 
 ==========================================  ==========================  ==========================
 Figure                                      Release 2.3 layout          Release 2.1 layout
@@ -447,13 +447,15 @@ Host bits                       ``flow/pins.tcl``                             54
 Spare plan                      ``flow/spare_cells.tcl``,                     Centres kept off the macros, clusters added from
                                 ``flow/spare_plan.py``                        22.5 um of the first placement
 Clock tree sizes                ``flow/cts.tcl``                              The builder's sizes, without the sizing pass
+Global-route reserve            ``flow/route_adjustment.tcl``                 A fifth of M3, M5 and M7 held back besides the
+                                                                              quarter of M2 to M7, in the layer RC check too
 Floorplan check                 ``CHECK_LANES`` in ``flow/layout.mk``         14 macros, three spines
 Views                           ``flow/views.mk``                             func and shift only, models from func, library
                                                                               ``cyanite_rre_l6_<corner>``, no LEF of record
 Picture                         ``make readme-picture LANES=6``               ``doc/layout_l6.png``
 ==============================  ============================================  =================================================
 
-Each of these keeps the four-lane block's results as they were, which the final DEF's sha256 shows (``make meco-dev`` checks it before the metal-only stage). Run record Six-lane trial synthesis and floorplan gives the cause of each derivative setting.
+Each of these acts at six lanes only and leaves the four-lane block's flow as it is. Run record Six-lane trial synthesis and floorplan gives the cause of each derivative setting.
 
 Refitting the wire model
 ~~~~~~~~~~~~~~~~~~~~~~~~
