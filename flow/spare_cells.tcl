@@ -63,13 +63,15 @@ foreach name $spare_masters {
 close $table
 
 # The planner's clusters: 64 in the core domain, more where a register would
-# be beyond 30 um of one, and two beside each host fence. The six-lane
-# derivative keeps its cluster centres off the macros, and adds clusters from
-# 22.5 um rather than 25.5, since its timed placement moved egress registers
-# beside the south staging macro 6 um further from their cluster (31.7 um).
-set plan_options {}
+# be beyond 30 um of one, and two beside each host fence. Clusters are added
+# from 22.5 um rather than 25.5, since the timed placement moves registers
+# after the plan: the derivative's egress registers beside the south staging
+# macro came 6 um further from their cluster (31.7 um), and a register of the
+# four-lane layout of the mended host data gate 30.7 um from its cluster. The
+# six-lane derivative also keeps its cluster centres off the macros.
+set plan_options {--reach-share 0.75}
 if {[info exists ::env(LAYOUT_LANES)] && $::env(LAYOUT_LANES) != 4} {
-  lappend plan_options --centres-off-macros --reach-share 0.75
+  lappend plan_options --centres-off-macros
 }
 exec $::env(LAYOUT_PYTHON) [file join [file dirname [info script]] spare_plan.py] \
   --rows $out/spare_rows.tsv --fixed $out/spare_fixed.tsv --cells $out/spare_cells.tsv \
