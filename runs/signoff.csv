@@ -1,18 +1,18 @@
 name,figure,value
 cyanite_rre,bench_beat_cycles,3.993
-cyanite_rre,cell_area_um2,10203.2
+cyanite_rre,cell_area_um2,10100.7
 cyanite_rre,core_area_um2,35981.1
 cyanite_rre,die_area_um2,37645.8
 cyanite_rre,excepted_endpoints,8
 cyanite_rre,exceptions,4
-cyanite_rre,hold_slack_ns,0.01063
+cyanite_rre,hold_slack_ns,0.008215
 cyanite_rre,max_delays_ns,0.8
 cyanite_rre,period_ns,1
-cyanite_rre,power_mw,75.2277
-cyanite_rre,setup_slack_ns,0.104605
-cyanite_rre,synth_cells,47074
-cyanite_rre,timed_endpoints,65632
-cyanite_rre,wire_length_um,606216
+cyanite_rre,power_mw,74.7472
+cyanite_rre,setup_slack_ns,0.108611
+cyanite_rre,synth_cells,46976
+cyanite_rre,timed_endpoints,65636
+cyanite_rre,wire_length_um,612532
 cyanite_rre_1g1,bench_beat_cycles,3.993
 cyanite_rre_1g1,cell_area_um2,10203.2
 cyanite_rre_1g1,core_area_um2,35981.1
