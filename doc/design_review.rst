@@ -476,12 +476,12 @@ The rows below come from a reading of the derivative's plan (Cyanite-RRE specifi
      - High
      - Derive the derivative's skew and spread targets from its own tree, with the die and the insertion in the sum, or add a tree level that spans the three spines before the gates. Balance lane 0's gate groups as the four-lane stage does.
      - The clock report on the derivative's tree and final databases, against the targets that the plan states.
-     - Partly fixed. The flow's sizing pass was the cause: it took the builder's 16.7 ps to 108.8 ps, and the derivative keeps the builder's sizes (0a14140). The skew is 22.0 ps at the tree stage and 26.4 ps on the final layout (l6-7, the release layout), and the lane spreads 4.0 to 15.7 ps. Lane 5 stays over 13.8 ps at 15.7 ps (lanes 0 and 5 on l6-4, at 14.0 and 14.6 ps), with its l3 gate at ICGx1 ahead of its ungated registers. A BUFx4 ahead of lane 0's l2 gate added 25.6 ps against the 13.3 ps needed and was not kept. Skew met, the spread missed in one lane.
+     - Partly fixed. The flow's sizing pass was the cause: it took the builder's 16.7 ps to 108.8 ps, and the derivative keeps the builder's sizes (0a14140). On release 3.0's layout (l6-7) the skew was 26.4 ps and lane 5's spread missed at 15.7 ps, with its l3 gate at ICGx1 ahead of its ungated registers. On release 3.1's layout (l6-11), built with no copies of clock network cells, the skew is 29.7 ps and the lane spreads 3.6 to 10.1 ps. Met.
    * - **L2.** The host bus halves are not 101 um. The north pins are at y = 203.04 um and the fences at y = 77.76 to 82.89 um, so the north half is at least 120 um and the south half at most 78 um. The binding path is not a data flop but ``hbus_in_side[0]`` into ``u_host_pipe.u_data_gate.u_icg``, the one gate for all 512 data flops. That gate stands at (160.9, 82.6) um in the east fence, while its flops spread over x = 28.4 to 159.9 um, so its clock arrives 186 ps before the flops' (166 ps at four lanes), and the pin to ENA takes 119 ps (73 ps). The slack at the tree stage is 40.7 ps, against 85.6 ps at the four-lane tree stage and 101.7 ps on the release layout. The path takes 361 ps of its 402 ps, not the 60 ps that the plan gives.
      - Medium
      - Give each fence its own data gate, beside the fence and under its spine's bits, with ``hbus_in_side[0]`` buffered to each. If the single gate stays, the plan states the gate's budget (402 ps less its clock lead and setup, about 174 ps for the wire) and the real half lengths.
      - The setup report of the tree stage and of sign-off at ``hbus_in_side[0]``. The derivative should come back to at least the four-lane block's 85 ps at the tree stage.
-     - Plan corrected with these figures. The single data gate stays, because the RTL is the four-lane block's. On the release layout ``hbus_in_side[0]`` into the gate has +40.9 ps of setup at SS in sign-off, 0.2 ps above the block's worst path, against +102.0 ps on the four-lane block at 1.0 GHz. Met, with less than half the four-lane margin, and listed as a weakness.
+     - Plan corrected with these figures. The single data gate stays, because the RTL is the four-lane block's. On release 3.1's layout ``hbus_in_side[0]`` into the gate has +83.8 ps of setup at SS in sign-off, against +114.6 ps on the four-lane block at 1.0 GHz, since the gate's enable no longer passes an OR with the reset (+40.9 ps on release 3.0's layout). Met, and listed as a weakness.
    * - **L3.** The SRAM power in the drop argument leaves out the Liberty power. The 3 mW is an allowance on top of each macro's own draw, and the release layout's sign-off gives 58.60 mW for its ten SRAMs at 1.0 GHz, 5.86 mW each. The 14 SRAMs then draw about 82 mW, not 42 mW, and a spine 23.4 mW, not 12 mW. The 1.4% is the four-lane block's drop at the nominal bump grid, taken over without a run and not marked as an estimate. The same block reads 2.06% on VDD at the grid's worst offset at 1.0 GHz, 69% of the limit, and the plan does not carry that figure.
      - Medium
      - State the SRAM draw as Liberty plus allowance (about 82 mW). Mark the expected drop as an estimate from the four-lane runs and give the worst-offset figure beside the nominal one. The block's power density holds near 2 W/mm2 (about 102 mW over 49,470 um2, against 74.8 mW over 37,646 um2).

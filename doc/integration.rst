@@ -291,12 +291,25 @@ Scan chains             16 core of 926 or 927, 2 host of 276        16 core of 1
 Wire model              ``flow/layer_rc.tcl``                       ``flow/layer_rc_l6.tcl``
 Views                   ``build/views/``                            ``build/l6/views/``
 Liberty libraries       ``cyanite_rre_ss`` and so on                ``cyanite_rre_l6_ss`` and so on
-LEF                     release 2.1's abstract (ff1e3147cd2c)       its own, new in release 3.0
+LEF                     release 2.1's abstract (ff1e3147cd2c)       its own, new again in release 3.1
 ======================  ==========================================  ==========================================
 
 Both blocks' cell is ``cyanite_rre``, since the bench and the RTL name the top so, and a chip that holds both must keep them apart. The timing models are named after their level, so the Liberty libraries ``cyanite_rre_<corner>`` and ``cyanite_rre_l6_<corner>`` can be read in one session, each holding a cell ``cyanite_rre``, and the chip picks the library by its own name (``get_lib_cells cyanite_rre_l6_ss/cyanite_rre``). The LEF, GDS and netlist carry no library name, so a chip with both blocks must rename one cell when it reads them, for example by streaming the derivative's GDS under a renamed top and editing the LEF's ``MACRO`` line and the netlist's module name to match, and link each instance to its own views. A chip with one of the two needs nothing of this.
 
-The bump grid follows the same rule from the die's lower left corner, with the first VDD pad at (25 um, 25 um) and the VSS grid 25 um further in x and y, and the derivative's feed points are in ``signoff/power_sources_l6.toml``. The 14 SRAMs have the four-lane block's Liberty figures each, so with the 3 mW allowances they draw about 82 mW of the derivative's workload power. The derivative's figures, from the release run, are in run record Release 3.0.
+The bump grid follows the same rule from the die's lower left corner, with the first VDD pad at (25 um, 25 um) and the VSS grid 25 um further in x and y, and the derivative's feed points are in ``signoff/power_sources_l6.toml``. The 14 SRAMs have the four-lane block's Liberty figures each, so with the 3 mW allowances they draw about 82 mW of the derivative's workload power. The derivative's figures, from the release run, are in run record Release 3.1.
+
+Release 3.1 for chip integration
+--------------------------------
+
+Release 3.1 lays out both blocks again from RTL in which the host data register keeps its word through a host reset. Every mask of both blocks changes. The figures of both blocks are in run record Release 3.1.
+
+* Function. ``hbus_out_data`` now changes only one edge after a write, also while ``rst_host_n`` is low and after it rises (Cyanite-RRE interface, Host pass-through). Up to release 3.0 it took ``hbus_in_data`` at every host edge from the third after ``rst_host_n`` fell to the second after it rose, and after the reset it held a word that was never written. A receiver that ignored ``hbus_out_data`` without a write sees no change. The interface now also states what the pass-through does in scan shift. Nothing else changes at the ports.
+* Four-lane views. The LEF is release 2.1's file byte for byte (sha256 ff1e3147cd2c), so a chip that placed an earlier release keeps its floorplan and its routes to the block. The GDS, netlist, SPEF, SDC and timing models are written again from the new layout.
+* Derivative views. The derivative has no abstract of record, and its pins follow its three spines, which the netlist's region areas place. The middle spine moved by -0.108 um and the east one by +0.378 um, so 1,757 of the 2,159 signal pins moved, by 1.5 um at the median and 42.0 um at most, and its LEF is new (sha256 8b9b9a22de4a). A chip that placed release 3.0's derivative must place it again with the new abstract. The outline is unchanged.
+* Scan. The chains keep their count and lengths, but their order follows the new placements. Test patterns must be generated again.
+* Clock. The four-lane core insertion at SS is 312.1 ps and its skew 44.9 ps (release 2.3 293.6 and 47.2 ps), the derivative's 306.2 and 29.7 ps. Port registers lie within 17.8 ps of the mean on the four-lane block.
+* Timing and power. The four-lane block has +114.6 ps of setup at SS at 1.0 GHz (``hbus_in_side[0]`` into the host pipe's clock gate), +46.5 ps at 1.1 GHz (inside lane 3) and +8.3 ps of hold at FF (a host bus input), and takes 74.76 mW and 78.79 mW on the workload. The derivative has +43.1 ps (inside the finalizer), +8.2 ps of hold and 103.76 mW.
+* Spares. The four-lane block holds 1,744 spare cells in 72 clusters (release 2.3 1,719 in 71), and the derivative 1,891 in 79. All are free.
 
 Release 2.3 for chip integration
 --------------------------------

@@ -3,6 +3,44 @@ Cyanite-RRE release notes
 
 Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
 
+Release 3.1
+-----------
+
+Release 3.1 lays out both blocks again from mended RTL. The host data register's clock gate opens on write valid alone, so ``hbus_out_data`` keeps its last written word through a host reset instead of taking ``hbus_in_data`` at every edge of it. Every RTL assertion is also off while ``scan_en`` is high, since in shift the registers hold the chains' bits, and a chip simulation in shift no longer stops on egress's assertions. A bench of its own, ``tb/rre_rules_tb.sv``, holds a test of each rule at four and six lanes in both simulators, and both fail on release 3.0's RTL.
+
+The four-state reset check now fails when its simulation fails (its recipe had ended on an ``echo``), and CI runs it at both lane counts with a failing case. The layer RC check takes its layer adjustments from the flow's global routing, so the derivative's path half is now timed as its flow routes. The flow copies no clock network cell in the tree (the builder had copied the core clock's root buffer), matches the scan-enable tree's bus-register pins in its check, and plans spare clusters from 22.5 um at four lanes too. The sign-off levels read ``signoff/pending`` for the project's own checks and the power by group. ``make signoff`` no longer takes the flow guide's development change through the metal-only stage. The documents also give the CONFIG beats' cost in lane time, the condition of the six-lane beat time, the divisor of ``beat_cycles``, the edge by which ``in_ready`` is high after a core reset, the egress packets that end at the first edges of a core reset, and the host pass-through in and after scan shift.
+
+The figures below are from the release run (run record Release 3.1).
+
+=============================================  ========================  ==========================
+Figure                                         Four-lane block            Six-lane derivative
+=============================================  ========================  ==========================
+Sign-off levels                                1.0 and 1.1 GHz, PASS      1.0 GHz, PASS
+Setup at SS, sign-off                          +114.6 and +46.5 ps        +43.1 ps (finalizer)
+Hold at FF, sign-off                           +8.3 ps                    +8.2 ps (host bus input)
+Workload power, sign-off, 1.0 GHz              74.76 mW                   103.76 mW
+Static drop, sign-off and worst offset         1.41%, 2.04%               1.82%, 2.00%
+Die, utilization (final)                       212.544 x 177.120 um,      243.648 x 203.040 um,
+                                               55.88%                     55.87%
+Cells synthesized and placed                   46,976 and 59,397          57,087 and 71,043
+Core insertion and skew at SS (flow)           312.1, 44.9 ps             306.2, 29.7 ps
+Lane gate-group spreads at SS (flow)           11.9 to 17.7 ps            3.6 to 10.1 ps
+Hold buffers: port, SRAM, register, scan,      2,015, 826, 1,032, 107,    1,946, 1,019, 1,124, 101,
+logic, all                                     2, 3,982                   0, 4,190
+Spare cells, clusters                          1,744, 72                  1,891, 79
+Layer RC per layer, worst                      M3 +2.3%                   M4 -2.7%
+Worst 200 paths, estimate less extraction      -11.8 to +10.2 ps          -27.1 to +14.3 ps
+Clock network at TT (own)                      2.604 mW                   3.700 mW
+=============================================  ========================  ==========================
+
+Known when the release was made:
+
+- The four-lane clock network at TT (2.604 mW) misses release 2.0's 2.581 mW, open in ``signoff/pending``. Its skew, lane spreads and hold buffers are worse than release 2.3's.
+- The derivative's layer RC path half misses 15 ps (-27.1 to +14.3 ps), open in ``signoff/pending``.
+- 94 of the derivative's egress registers lie beyond the 30 um spare reach, the farthest 40.6 um from a core cluster.
+- The derivative's pins moved against release 3.0, and its LEF is new.
+- The development change does not go through the metal-only stage on this layout.
+
 Release 3.0
 -----------
 

@@ -89,6 +89,8 @@ l6-8        bd3d0f1   final (GDS)      +36.4   0      +9.1    0         0      1
 l6-9        0dc0c2a   final (GDS)      +36.6   0      +7.5    0         0      12,351  Host reset and scan shift
 l6-10       3c3f6a4   final (GDS)      +36.6   0      +7.5    0         0      12,351  Host reset and scan shift
 l6-11       6c9652a   final (GDS)      +36.6   0      +7.5    0         0      12,351  Host reset and scan shift
+v3.1        fa0cb20   final (GDS)      +36.7   0      +6.6    0         0      10,140  Release 3.1
+v3.1-l6     fa0cb20   final (GDS)      +36.6   0      +7.5    0         0      12,351  Release 3.1
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -150,3 +152,4 @@ Notes on the rows:
 * The own IR run on layout-3 with the workload's activity is recorded in Own IR drop on the workload.
 * The l6 rows are the six-lane derivative ``cyanite_rre_l6``, built at 1000 ps in its own folder, so their slack is at 1000 ps and not at the four-lane flow's 909 ps. l6-1 placed with the spare planner that searched short rows past their length (``+``: the change was not yet committed) and left a register 30.7 um from its cluster. l6-2 kept the planner of 3807d8a and the tree's sizing pass (skew 78.1 ps at SS). l6-3 kept the builder's sizes (skew 22.0 ps at the tree stage). l6-4 added the soft blockages at the pin corners, and its DEF was built again by ``make signoff LANES=6 BUILD=build/l6`` with the same sha256 (e4ec3581a66f). l6-5 had a wire model fitted on l6-4 alone (``+``), l6-6 and l6-7 the model fitted on v2.3 and l6-4, and l6-7 the vertical route reserve of a fifth. v3.0 and v3.0-l6 are the release run's two blocks, whose final DEFs are v2.3's and l6-7's.
 * base-9f7 is release 2.3's layout built again from the RTL of 9f7204c on the machine of the hr runs, to the same final DEF (sha256 72ef8a9b0336), so its figures are v3.0's. hr-1 to hr-4 are the four-lane block with the host data gate and the assertions mended: hr-1 with the tree builder free to copy clock network cells, which stopped the final clock report on port registers 55.5 ps from the mean; hr-2 without the copies, which sign-off's electrical check failed on two scan enables over 320 ps; hr-3 with the scan-enable check matching bus registers' pins (final DEF sha256 d2d9ce371851), which CI's spare-distance check failed; hr-4 with spare clusters from 22.5 um (final DEF sha256 f280dfdeabc7). l6-8 to l6-11 are the derivative with the same changes, l6-10's and l6-11's final DEF sha256 312caf05ad05.
+* v3.1 and v3.1-l6 are the release run's two blocks, whose final DEFs are hr-4's and l6-11's.
