@@ -116,7 +116,7 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
-| 3.1 | `v3.1` | \- | fa0cb20 | Both blocks laid out again from RTL whose host data register keeps its word through a host reset and whose assertions are off in scan shift; signed off at every level, with the four-lane clock network's power goal and the derivative's layer RC path half open |
+| 3.1 | `v3.1` | d5c8cbc | fa0cb20 | Both blocks laid out again from RTL whose host data register keeps its word through a host reset and whose assertions are off in scan shift; signed off at every level, with the four-lane clock network's power goal and the derivative's layer RC path half open |
 | 3.0 | `v3.0` | 358dfb3 | 5f795d4 | The six-lane derivative `cyanite_rre_l6` signed off at 1.0 GHz beside the four-lane block, which is release 2.3's layout signed off again at both grades |
 | 2.3 | `v2.3` | 2e25291 | 4c992de | Base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch, the clock root at the port; signed off at both grades |
 | 2.2 | `v2.2` | b201865 | b2deed2 (ECO levels at 2caeef2) | ECO 2 on release 2.1's base layers in metal alone: a zero-tag CONFIG answered with STATUS 0x07; signed off at both grades |
