@@ -8,7 +8,7 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Release 3.1: both blocks laid out again and signed off at every level, with two of the project's own items open: the four-lane clock network's power goal and the derivative's layer RC path half.**
+**Release 3.1: both blocks laid out again and signed off at every level. Two of the project's own items are open (the four-lane clock network's power goal and the derivative's layer RC path half), and the derivative's spare reach is missed.**
 
 The figures come from the release run of commit fa0cb20: `make signoff` in a clean checkout with an empty build folder and HOME, which passed end to end in 108 minutes (run record Release 3.1). It built the four-lane layout from synthesis (final DEF sha256 f280dfdeabc7), gave SIGNOFF PASS at `cyanite_rre` (1.0 GHz) and `cyanite_rre_1g1` (1.1 GHz) with the lock and the record compared, passed the project's own checks 8 of 8 at each, and wrote the hand-off views with the LEF byte for byte release 2.1's. It then built the derivative from synthesis in `build/l6` (final DEF sha256 312caf05ad05), gave SIGNOFF PASS at `cyanite_rre_l6` with the lock and the record compared, passed 7 own checks with the layer RC check open, and wrote and checked its views (a new LEF, sha256 8b9b9a22de4a). The flow guide's development change no longer goes through the metal-only stage in `make signoff`; it last did at commit 9f7204c, on release 2.3's layout.
 
@@ -91,9 +91,9 @@ Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure. P
 
 ## Known weaknesses
 
-- Four-lane: the clock network takes 2.6044 mW at TT, over release 2.0's 2.581 mW, and its skew (44.9 ps), lane spreads (up to 17.7 ps) and hold buffers (3,982) are worse than release 2.3's. The tree builder made a deeper core tree on the mended RTL's placement, and the tree was not tuned again (run record Host reset and scan shift).
+- Four-lane: the clock network takes 2.6044 mW at TT, over release 2.0's 2.581 mW, and its skew (44.9 ps), lane spreads (up to 17.7 ps) and hold buffers (3,982) are worse than release 2.3's. The tree builder made a deeper core tree on the mended RTL's placement (path depth 7 to 9 on the release layout, 6 to 7 on release 2.3's), and the tree was not tuned again (run record Host reset and scan shift).
 - Derivative: the layer RC check's path half misses 15 ps (-27.1 to +14.3 ps) on the flow's own layer adjustments. Release 3.0's figure (-11.1 to +10.9 ps) had come from a global route that held back a quarter of M3, M5 and M7, which the flow does not. All six endpoints beyond lie on one tracker path, whose buffered M6 nets the estimate reads slow.
-- Derivative: 94 egress registers at the north-east corner lie beyond the 30 um spare reach (the farthest 40.6 um from a core cluster). The spare plan is made on the first placement, and the timed placement moved them about 30 um north, beyond what the plan's margin of 7.5 um covers. The spare-distance check runs in CI for the four-lane block only, and this was found by running it by hand on l6-11, whose DEF the release run built again.
+- Derivative: 94 egress registers at the north-east corner lie beyond the 30 um spare reach (the farthest 40.6 um from a core cluster). The spare plan is made on the first placement, and the timed placement moved them north, the farthest by 29 um, beyond what the plan's margin of 7.5 um covers. The spare-distance check runs in CI for the four-lane block only, and this was found by running it by hand on l6-11, whose DEF the release run built again.
 - Derivative: it has no abstract of record, and its pins follow its spines, so 1,757 of its 2,159 signal pins moved against release 3.0 (up to 42.0 um) and a chip that placed it must place it again (Cyanite-RRE integration notes, Release 3.1 for chip integration).
 - Derivative: `hbus_in_side[0]` into the host pipe's one data clock gate has +83.8 ps of setup at SS (release 3.0 +40.9 ps, before the gate lost its OR with the reset), against +114.6 ps on the four-lane block at 1.0 GHz, since the gate's flops spread over three fences (design review L2). The RTL keeps the one gate.
 - The flow guide's development change does not go through the metal-only stage on the release layout: on hr-3 the derivation chose a rectification point that the stage's own simulation found wrong on 15 of 32,901 points, and no scenario was written. The stage's rules run on release 2.3's layout at 9f7204c.
