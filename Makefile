@@ -38,13 +38,13 @@ endif
 ifeq ($(LANES),4)
 LEVELS = cyanite_rre cyanite_rre_1g1
 POWER_SOURCES = signoff/power_sources.toml
-SIGNOFF_AFTER_LEVELS = views derivative
+SIGNOFF_AFTER_LEVELS = spares views derivative
 WIRE_MODEL = flow/layer_rc.tcl
 WIRE_MODEL_RUNS = layout-21 layout-22
 else ifeq ($(LANES),6)
 LEVELS = cyanite_rre_l6
 POWER_SOURCES = signoff/power_sources_l6.toml
-SIGNOFF_AFTER_LEVELS = views
+SIGNOFF_AFTER_LEVELS = spares views
 WIRE_MODEL = flow/layer_rc_l6.tcl
 WIRE_MODEL_RUNS = v2.3 l6-4
 else
@@ -279,10 +279,10 @@ $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
 	  --period-ns $(LEVEL_PERIOD_NS_cyanite_rre_1g1) --out $@
 
 # sign-off: the whole flow, the bump feed points of the final grid, then for each level in turn
-# the sign-off command, the workload power by group and the project's own checks. The
-# four-lane block then writes its hand-off views, and builds and signs the six-lane
-# derivative in its own folder, which writes its views in turn. A level's sign-off runs alone, and every later step
-# runs even when an earlier one fails.
+# the sign-off command, the workload power by group and the project's own checks. Each block
+# then checks its spares' reach on its placement and writes its hand-off views, and the
+# four-lane block builds and signs the six-lane derivative in its own folder. A level's
+# sign-off runs alone, and every later step runs even when an earlier one fails.
 LEVEL_CONFIG_cyanite_rre = signoff/cyanite_rre.toml
 LEVEL_CONFIG_cyanite_rre_1g1 = signoff/cyanite_rre_1g1.toml
 LEVEL_CONFIG_cyanite_rre_l6 = signoff/cyanite_rre_l6.toml
@@ -290,7 +290,7 @@ SIGNOFF_LEVEL ?= $(firstword $(LEVELS))
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)
 LEVEL_DESIGNS = $(if $(filter cyanite_rre_1g1,$(LEVELS)),$(GRADE_DESIGN))
 
-.PHONY: signoff signoff-run signoff-level signoff-views signoff-derivative
+.PHONY: signoff signoff-run signoff-level signoff-spares signoff-views signoff-derivative
 
 signoff: final $(LEVEL_DESIGNS)
 	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def $(POWER_SOURCES)
@@ -305,6 +305,9 @@ signoff: final $(LEVEL_DESIGNS)
 	done; \
 	echo "signoff (LANES = $(LANES)): failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+signoff-spares:
+	$(MAKE) --no-print-directory spare-distances
 
 signoff-views:
 	$(MAKE) --no-print-directory views views-check

@@ -1,4 +1,4 @@
-# Spare cells, sourced by the global placement stage after its first placement
+# Spare cells, sourced by the global placement stage after its timed placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,12 +63,9 @@ foreach name $spare_masters {
 close $table
 
 # The planner's clusters: 64 in the core domain, more where a register would
-# be beyond 30 um of one, and two beside each host fence. Clusters are added
-# from 22.5 um rather than 25.5, since the timed placement moves registers
-# after the plan: the derivative's egress registers beside the south staging
-# macro came 6 um further from their cluster (31.7 um), and a register of the
-# four-lane layout of the mended host data gate 30.7 um from its cluster. The
-# six-lane derivative also keeps its cluster centres off the macros.
+# lie beyond 22.5 um of one, and two beside each host fence. The last quarter
+# of the 30 um reach is left for what detailed placement and repair move.
+# The six-lane derivative also keeps its cluster centres off the macros.
 set plan_options {--reach-share 0.75}
 if {[info exists ::env(LAYOUT_LANES)] && $::env(LAYOUT_LANES) != 4} {
   lappend plan_options --centres-off-macros

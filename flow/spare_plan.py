@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare cell clusters: where they go and which legal sites each spare takes.
 
-Reads the rows, the fixed boxes and the cells of a first placement, as the
+Reads the rows, the fixed boxes and the cells of the timed placement, as the
 global placement stage writes them, and writes one line a spare cell.
 """
 
@@ -125,7 +125,7 @@ def main():
     parser.add_argument("--reach-um", type=float, required=True,
                         help="largest distance from a register to a core cluster")
     parser.add_argument("--reach-share", type=float, default=0.85,
-                        help="share of the reach that the first placement's registers may lie from a cluster")
+                        help="share of the reach that the timed placement's registers may lie from a cluster")
     parser.add_argument("--centres-off-macros", action="store_true",
                         help="move cluster centres only to cells that are not over a macro")
     parser.add_argument("--out", required=True)
