@@ -318,7 +318,7 @@ signoff-derivative:
 # one level: its sign-off run, its power by group and its own checks, all at that level's grade.
 # The power by group and the own checks take the pending list as own-checks does.
 signoff-level:
-	status=0; listed="^own:$(SIGNOFF_LEVEL):power-groups[[:space:]]"; \
+	status=0; listed="^$(SIGNOFF_LEVEL)\.power-groups[[:space:]]"; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	if $(MAKE) --no-print-directory power-groups OWN_LEVEL=$(SIGNOFF_LEVEL); then \
 	  ! grep -qs "$$listed" $(OWN_PENDING) \

@@ -52,17 +52,16 @@ OWN_CHECKS = own-scan own-vt own-outline own-ir own-rc own-margins own-xcheck ow
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-# A check that fails and has a row own:LEVEL:CHECK in signoff/pending is open, not failed,
-# and a row under which the check passes must be removed, so the run fails on it. The rows
-# start with own: because the sign-off command takes a row that starts with a level's name
-# as one of its own checks.
+# A check that fails and has a row LEVEL.CHECK in signoff/pending is open, not failed, and a
+# row under which the check passes must be removed, so the run fails on it. The key has no
+# colon, since the sign-off command reads a key with one as a level's check of its own.
 OWN_PENDING = signoff/pending
 
 own-checks:
 	passed=0; failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  listed=0; grep -qs "^own:$(OWN_LEVEL):$$check[[:space:]]" $(OWN_PENDING) && listed=1; \
+	  listed=0; grep -qs "^$(OWN_LEVEL)\.$$check[[:space:]]" $(OWN_PENDING) && listed=1; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 	    passed=$$((passed + 1)); \
 	    if [ "$$listed" != 0 ]; then failed="$$failed $$check"; \
