@@ -444,8 +444,8 @@ Spines and regions              ``flow/floorplan.tcl``                        Th
 Pin corners                     ``flow/floorplan.tcl``                        A soft placement blockage of 5.4 x 21.6 um at the
                                                                               south corner of each 256x128's pin face
 Host bits                       ``flow/pins.tcl``                             544 bits shared over the spines, 181, 181 and 182
-Spare plan                      ``flow/spare_cells.tcl``,                     Centres kept off the macros, clusters added from
-                                ``flow/spare_plan.py``                        22.5 um of the first placement
+Spare plan                      ``flow/spare_cells.tcl``,                     Centres kept off the macros
+                                ``flow/spare_plan.py``
 Clock tree sizes                ``flow/cts.tcl``                              The builder's sizes, without the sizing pass
 Global-route reserve            ``flow/route_adjustment.tcl``                 A fifth of M3, M5 and M7 held back besides the
                                                                               quarter of M2 to M7, in the layer RC check too

@@ -348,13 +348,13 @@ All spares are LVT, the design's base Vt, because a metal change cannot swap the
 
 The amount is about 2% of the placed standard-cell area. At 1% clusters would stand about 40 um apart, and a reconnection over that length adds about 7 fF of wire (0.17 fF/um in the wire model) for an x1 spare to drive, on paths near the worst that have a few tens of picoseconds to spare. At 4% the spares would take a quarter of the utilization left for the tree and repair. The design holds 67 core clusters and 4 host clusters, 1,719 cells and 212.9 um2 (run record Spare cells).
 
-The clusters are placed once the logic is placed. After the first placement (wire length only) the cells' area is clustered by k-means into 64 groups, so the clusters are dense where the logic is: the lanes, the finalizer, egress, ingress and the tracker. A cluster is then added at any core register that lies more than 25.5 um from one, until none does, which keeps every register within 30 um of a cluster after legalization. Each centre moves to the nearest placed cell, since a k-means centre can fall inside a macro that its cells surround. The host pipe's flops sit in the two fences in the spine gaps, so each fence gets a host cluster just south and just north of it. Each spare takes the free legal site nearest its cluster's centre, and all are FIRM from then on, so the timed placement and every legalization place the logic around them. The project's own script measures, on the placed layout, the distance from every register and logic cell to the nearest spare of each type, as maximum and 95th percentile, and fails when a register lies more than 30 um from the nearest cluster of its clock (``make spare-distances``, in CI). The reset synchronizer flops stand at their reset pins and are reported apart.
+The clusters are placed once the logic is placed. After the first placement (wire length only) the cells' area is clustered by k-means into 64 groups, so the clusters are dense where the logic is: the lanes, the finalizer, egress, ingress and the tracker. A cluster is then added at any core register that lies more than 22.5 um from one, until none does. Each centre moves to the nearest placed cell, since a k-means centre can fall inside a macro that its cells surround. The host pipe's flops sit in the two fences in the spine gaps, so each fence gets a host cluster just south and just north of it. Each spare takes the free legal site nearest its cluster's centre, and all are FIRM from then on, so the timed placement and every legalization place the logic around them. The timed placement moves registers, up to 29 um on the derivative, so after it a cluster is added again at any core register that has come more than 22.5 um from the nearest one. Each spare flop of such a cluster takes the clock net of the nearest chained flop and follows it in its scan chain. The last 7.5 um of the 30 um reach is left for legalization and timing repair. The project's own script measures, on the placed layout, the distance from every register and logic cell to the nearest spare of each type, as maximum and 95th percentile, and fails when a register lies more than 30 um from the nearest cluster of its clock (``make spare-distances``, run by CI on the four-lane block and by ``make signoff`` on both blocks). The reset synchronizer flops stand at their reset pins and are reported apart.
 
 Each cluster has a TIELOx1, whose net takes every spare gate input and every spare flop's D, and a TIEHIx1 whose output stays open until a change needs a 1. Spare gate outputs are left open. The spare gates, the tie cells and the tie nets are dont_touch from the start, so no sizing, buffering, hold or ECO step can change them. Every stage writes the spares it holds and fails when one that the stage before it held was removed, resized or moved (``spares.txt`` in each stage's folder).
 
 The spare flops are scan flops on the clock tree from the start, with SE on ``scan_en``, D on the tie net and SI and QN in a scan chain. Up to release 2.2 each hung on its domain's ungated clock. From release 2.3 each takes the clock net of the nearest flop of its domain when the chains are stitched, the gated net where that flop sits behind a clock gate, and joins that flop's chain run, so the tree builder reaches it as a leaf of the same branch and its chain links stay inside the run's branch. A used spare flop keeps its chain connections and only its D and its QN loads change, and where its register needs another branch, the metal-only ECO moves its clock pin to the nearest leaf net of that branch (Cyanite-RRE release 2.3 recovery plan, Spare flops). Tying a spare flop's clock off in the base was rejected, since the flop would then leave its chain and the timer would see an unclocked register. The flops are left free of dont_touch, because a dont_touch flop stops the tree builder. Both domains are served. The host pipe is one flop stage, so its clusters hold two flops and a few gates. The spares' clock power is given in run records Spare cells and Release 2.3.
 
-Spare instances are named ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the tie cells ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, with the tie net ``spare_cNN_lo``. NN numbers the clusters from north-west to south-east, the host clusters last.
+Spare instances are named ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the tie cells ``spare_cNN_tielo`` and ``spare_cNN_tiehi``, with the tie net ``spare_cNN_lo``. NN numbers the clusters of the first plan from north-west to south-east, the host clusters last, and the clusters added after the timed placement follow in the same order.
 
 Six-lane derivative
 -------------------
@@ -424,7 +424,7 @@ Scan, spares and clock tree
 
 Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,123 or 1,124 flops each (926 or 927 at four lanes), which shift in 11.2 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
 
-The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within reach of one, and two host clusters at each of the three fences. Two things differ. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um. Clusters are added from 22.5 um of the first placement instead of 25.5 um, since the timed placement moved egress registers beside the south staging macro up to 6 um further (31.7 um against the 30 um reach). The four-lane block keeps release 2.3's plan.
+The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within 22.5 um of one, before and after the timed placement, and two host clusters at each of the three fences. One thing differs. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um.
 
 The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the SRAM leaf buffers taken out, gate sizing by group, the input port registers' gates, and the port-register bound. One step differs. The four-lane block sizes every buffer of the core tree down to the smallest size that holds the slew aim, which saves clock power, and evens the tree out again. On the derivative's larger die that step took the builder's skew of 16.7 ps to 108.8 ps, and evening out left 54.9 ps, so the derivative keeps the builder's sizes (34.1 ps after evening out, 22.0 ps at SS in the clock report of the clock tree stage). Its clock network therefore draws more power than the four-lane block's sizing would give. The derivative's wires carry more capacitance per micron on M2 and M4 than the four-lane block's, so it has a wire model of its own, fitted on both blocks' routed layouts (run record Six-lane first layout). The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
 

@@ -36,11 +36,11 @@ $(SCAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/$(TOP).odb $(call sources,scan_swap,flo
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(SCAN_DIR) \
 	  $(PNR) flow/scan_swap.tcl 2>&1 | tee $(SCAN_DIR)/scan_swap.log
 
-$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_plan.py $(LAYOUT_HOOKS) $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
+$(GLOBAL_DIR)/$(TOP).odb: $(SCAN_DIR)/$(TOP).odb $(call sources,global_place,flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_top_up.tcl flow/spare_plan.py $(LAYOUT_HOOKS) $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	mkdir -p $(GLOBAL_DIR)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(GLOBAL_DIR) LAYOUT_CHAINS=$(PLACE_DIR)/scan_chains.txt LAYOUT_PYTHON=$(PYTHON) \
 	  $(PNR) flow/place.tcl > $(GLOBAL_DIR)/place.log 2>&1 || { tail -20 $(GLOBAL_DIR)/place.log; exit 1; }
-	grep -E '^(place|scan stitch|spare plan|spare cells|spare check):' $(GLOBAL_DIR)/place.log
+	grep -E '^(place|scan stitch|spare plan|spare cells|spare check|spare top-up):' $(GLOBAL_DIR)/place.log
 
 $(PLACE_DIR)/$(TOP).odb: $(GLOBAL_DIR)/$(TOP).odb $(call sources,detail_place,flow/detail_place.tcl $(LAYOUT_SOURCES)) $(LAYOUT_COMMON)
 	$(LAYOUT_ENV) LAYOUT_IN=$< LAYOUT_OUT=$(PLACE_DIR) \

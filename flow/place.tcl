@@ -99,22 +99,20 @@ for {set spine 0} {$spine < [llength $spine_bands]} {incr spine} {
     $spine [llength $members($spine)] $area [expr {$right - $left}] $height $bottom]
 }
 
-# First and timed placement
+# First placement, for the scan order
 #
-# The target density sits a little above the 0.37 of the free rows that the
-# cells fill. At 0.6 the cells gathered in a band at mid-height and left the
-# macros' pin faces bare, for 7 ps more setup slack on clk_core.
+# Wire length alone is enough to put each flop near its logic. The target
+# density sits a little above the 0.37 of the free rows that the cells fill.
+# At 0.6 the cells gathered in a band at mid-height and left the macros' pin
+# faces bare, for 7 ps more setup slack on clk_core.
 set place_density 0.45
 global_placement -density $place_density
-global_placement -timing_driven -density $place_density
-
-# Spares and scan chains on the timed placement
-#
-# A spare plan made on the first placement lost registers that the timed
-# placement then moved up to 29 um, past the plan's margin, so the plan and
-# the scan order follow the timed placement.
 source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Timed placement
+global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spare_top_up.tcl]
 
 # The functional constraints hold scan_en at 0, and repairs leave the nets of
 # such ports alone unless told, so this repair also gives it its buffer tree.

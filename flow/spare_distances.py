@@ -75,7 +75,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, action="append")
-    parser.add_argument("--clocks", required=True, help="the cell table of the timed placement (name x y area kind clock)")
+    parser.add_argument("--clocks", required=True, help="the cell table of the first placement (name x y area kind clock)")
     parser.add_argument("--limit-um", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

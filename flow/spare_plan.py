@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare cell clusters: where they go and which legal sites each spare takes.
 
-Reads the rows, the fixed boxes and the cells of the timed placement, as the
+Reads the rows, the fixed boxes and the cells of a first placement, as the
 global placement stage writes them, and writes one line a spare cell.
 """
 
@@ -125,7 +125,10 @@ def main():
     parser.add_argument("--reach-um", type=float, required=True,
                         help="largest distance from a register to a core cluster")
     parser.add_argument("--reach-share", type=float, default=0.85,
-                        help="share of the reach that the timed placement's registers may lie from a cluster")
+                        help="share of the reach that the first placement's registers may lie from a cluster")
+    parser.add_argument("--existing",
+                        help="plan of the spares already placed: only clusters for registers beyond reach "
+                             "of its core clusters are planned, numbered after its own")
     parser.add_argument("--centres-off-macros", action="store_true",
                         help="move cluster centres only to cells that are not over a macro")
     parser.add_argument("--out", required=True)
@@ -151,8 +154,22 @@ def main():
     registers = np.array([c[4] == "register" and c[5] == "clk_core" for c in cells])
 
     # Core clusters follow the cell area, then each register beyond reach
-    # gets a cluster of its own until none is left.
-    centers = kmeans(points, areas, args.core_clusters, 25)
+    # gets a cluster of its own until none is left. On a plan already placed
+    # the clusters are its own, at the mean of their cells, as the distance
+    # check takes them.
+    first_number = 0
+    if args.existing:
+        placed = {}
+        for name, master, x, y, orient, clock, cluster in read_table(args.existing):
+            if clock == "clk_core":
+                placed.setdefault(cluster, []).append((float(x), float(y)))
+            first_number = max(first_number, int(cluster[1:]) + 1)
+        if not placed:
+            sys.exit(f"spare plan: {args.existing} holds no core cluster")
+        centers = np.array([np.mean(cells_of, axis=0) for cells_of in placed.values()]) / dbu
+    else:
+        centers = kmeans(points, areas, args.core_clusters, 25)
+    given = len(centers)
     reach = args.reach_um * args.reach_share
     reg_points = points[registers]
     added = 0
@@ -163,6 +180,8 @@ def main():
             break
         centers = np.vstack([centers, reg_points[worst]])
         added += 1
+    if args.existing:
+        centers = centers[given:]
     # A centre can fall inside a macro that its cells surround, so each one
     # moves to the nearest placed cell. Global placement leaves some cells over
     # the macros, where no spare can stand, so with --centres-off-macros only
@@ -181,7 +200,7 @@ def main():
 
     # Host clusters sit just south and north of each host fence.
     host_centers = []
-    for x0, y0, x1, y1 in sorted(host_boxes):
+    for x0, y0, x1, y1 in [] if args.existing else sorted(host_boxes):
         middle = (x0 + x1) / 2 / dbu
         host_centers.append((middle, y0 / dbu - 1.5))
         host_centers.append((middle, y1 / dbu + 1.5))
@@ -192,7 +211,7 @@ def main():
                [(c, "clk_host", HOST_CLUSTER) for c in host_centers]
     widths = dict(read_widths(args.cells))
     spread = []
-    for number, (center, clock, recipe) in enumerate(clusters):
+    for number, (center, clock, recipe) in enumerate(clusters, start=first_number):
         cx, cy = center[0] * dbu, center[1] * dbu
         cells_here = []
         for kind, master, count in recipe:
@@ -237,6 +256,10 @@ def main():
         if spread[-1] > 8.0:
             print(f"spare plan: cluster c{number:02d} at ({cx / dbu:.1f}, {cy / dbu:.1f}) um spreads {spread[-1]:.1f} um")
     out.close()
+    if args.existing:
+        print(f"spare plan: {added} core clusters added for reach to the {given} placed"
+              + (f", cells at most {max(spread):.1f} um from their cluster's centre" if spread else ""))
+        return
     print(f"spare plan: {len(centers)} core clusters ({added} added for reach) and {len(host_centers)} host "
           f"clusters, cells at most {max(spread):.1f} um from their cluster's centre")
 
