@@ -77,20 +77,17 @@ class Design:
             if not model.is_state(master):
                 self.combinational[name] = master
 
-    def output_pin(self, name):
+    def output_pins(self, name):
+        """Every output pin of a cell with its net; a full adder has two."""
         if name not in self.outputs:
             master, pins = self.model.netlist.cells[name]
-            self.outputs[name] = (None, None)
-            for pin, info in self.library[master]["pins"].items():
-                if info["direction"] == "output":
-                    self.outputs[name] = (pin, pins.get(pin))
-                    break
+            self.outputs[name] = [(pin, pins.get(pin)) for pin, info in self.library[master]["pins"].items()
+                                  if info["direction"] == "output"]
         return self.outputs[name]
 
-    def evaluate_cell(self, name, values, replaced):
-        """The output value of a cell whose input nets may carry replaced values."""
+    def evaluate_cell(self, name, pin, values, replaced):
+        """The value of one output of a cell whose input nets may carry replaced values."""
         master, pins = self.model.netlist.cells[name]
-        pin, _ = self.output_pin(name)
         code, inputs = self.model._function(master, pin)
         env = {}
         for input_pin in inputs:
@@ -121,15 +118,24 @@ class Design:
             cells.add(name)
             if len(cells) > limit:
                 return None, None
-            _, net = self.output_pin(name)
-            if net is None:
-                continue
-            for load in self.model.loads.get(net, []):
-                stack.append(load)
-            for port in self.output_ports.get(net, []):
-                state_pins.add(("port", port))
-        order = sorted(cells, key=lambda name: self.model.levels.get(self.output_pin(name)[1], 0))
-        return order, state_pins
+            for _, net in self.output_pins(name):
+                if net is None:
+                    continue
+                for load in self.model.loads.get(net, []):
+                    stack.append(load)
+                for port in self.output_ports.get(net, []):
+                    state_pins.add(("port", port))
+
+        def level(name):
+            return max([self.model.levels.get(net, 0) for _, net in self.output_pins(name) if net] + [0])
+        return sorted(cells, key=level), state_pins
+
+    def evaluate(self, order, values, replaced):
+        for name in order:
+            for pin, net in self.output_pins(name):
+                if net is not None:
+                    values[net] = self.evaluate_cell(name, pin, values, replaced)
+        return values
 
 
 def main():
@@ -309,10 +315,7 @@ def main():
         if value == old:
             return None
         replaced = {sink: value for sink in sinks}
-        values = {}
-        for name in order:
-            _, output = design.output_pin(name)
-            values[output] = design.evaluate_cell(name, values, replaced)
+        values = design.evaluate(order, {}, replaced)
         mended = 0
         for key in keys:
             name, pin = ("port", key[5:]) if key.startswith("port:") else key[4:].rsplit("/", 1)
