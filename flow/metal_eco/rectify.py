@@ -8,15 +8,19 @@ net of the start netlist (or a part of its loads) that, gated with the output
 of a new register or of a start net, makes every changed point take its new
 value and leaves every other point as it was. The points are taken one at a
 time, the one that mends most changed points first and, among those, the one
-with most setup slack. New registers are copied from the new netlist with the
-logic in front of them, down to start nets of equal value. The result is
-written as the stage's patch, and the equivalence proof of the stage judges it.
+with most setup slack. The patterns test a gate only where they carry its
+change to a point, so a solver (z3 by default) confirms each chosen gate on
+every point behind it, and a gate that it refuses gives way to the next.
+New registers are copied from the new netlist with the logic in front of
+them, down to start nets of equal value. The result is written as the
+stage's patch, and the equivalence proof of the stage judges it.
 """
 
 import argparse
 import fnmatch
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -32,6 +36,8 @@ OPERATIONS = {
     "and": (lambda p, g, mask: p & g, "AND2x2_ASAP7_75t_L", False),
     "or_not": (lambda p, g, mask: (p | ~g) & mask, "OR2x2_ASAP7_75t_L", True),
 }
+SOLVER_OPERATIONS = {"or": "(or {p} {g})", "and_not": "(and {p} (not {g}))", "and": "(and {p} {g})",
+                     "or_not": "(or {p} (not {g}))"}
 INVERTER = "INVx1_ASAP7_75t_L"
 
 
@@ -58,6 +64,130 @@ def read_slack(path):
     if not slack:
         raise SystemExit(f"rectify: {path} holds no slack")
     return slack
+
+
+class Term:
+    """A Boolean term in SMT-LIB, built by evaluating a cell's compiled function on terms."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(item):
+        if isinstance(item, Term):
+            return item
+        if item == 0:
+            return Term("false")
+        raise SystemExit(f"rectify: a cell function gave {item!r}, which has no term")
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {Term.of(other).text})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {Term.of(other).text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {Term.of(other).text})")
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+class Formula:
+    """Nets of the start and new models as solver terms. A leaf is named by the key from
+    which the models draw its random values, so both netlists share their registers,
+    inputs and macro outputs exactly as the simulation pairs them."""
+
+    def __init__(self):
+        self.lines = []
+        self.names = {}
+        self.leaves = {}
+        self.count = 0
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = f"l{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[key]} Bool)")
+        return self.leaves[key]
+
+    def define(self, text):
+        self.count += 1
+        name = f"t{self.count}"
+        self.lines.append(f"(define-fun {name} () Bool {text})")
+        return name
+
+    def cell(self, model, master, pin, source):
+        code, inputs = model._function(master, pin)
+        env = {input_pin: Term(source(input_pin)) for input_pin in inputs}
+        return self.define(Term.of(eval(code, {"ALL": Term("true")}, {"v": env})).text)
+
+    # Same leaves as Model._leaf
+    def leaf_term(self, model, net):
+        if net == "1'b0":
+            return "false"
+        if net == "1'b1":
+            return "true"
+        if net in model.netlist.ports and model.netlist.ports[net] == "input":
+            if net in model.holds:
+                return "true" if model.holds[net] else "false"
+            return self.leaf("port:" + net)
+        if net not in model.driver:
+            return self.leaf("undriven:" + net)
+        name, pin = model.driver[net]
+        if model.is_state(model.netlist.cells[name][0]):
+            return self.leaf(f"state:{name}/{pin}")
+        return None
+
+    def net(self, model, tag, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.names:
+                stack.pop()
+                continue
+            leaf = self.leaf_term(model, current)
+            if leaf is not None:
+                self.names[(tag, current)] = leaf
+                stack.pop()
+                continue
+            name, pin = model.driver[current]
+            master, pins = model.netlist.cells[name]
+            _, inputs = model._function(master, pin)
+            missing = [pins[item] for item in inputs if pins.get(item) is not None and (tag, pins[item]) not in self.names]
+            if missing:
+                stack.extend(missing)
+                if len(stack) > 10 ** 6:
+                    raise SystemExit("rectify: combinational loop")
+                continue
+            self.names[(tag, current)] = self.cell(
+                model, master, pin, lambda item: self.names[(tag, pins[item])] if pins.get(item) is not None else "false")
+            stack.pop()
+        return self.names[(tag, net)]
+
+
+def solve(solver, lines, goals, timeout_s):
+    """Each goal (a, b) as sat, unsat or unknown: whether a and b can differ."""
+    script = [f"(set-option :timeout {int(timeout_s * 1000)})"] + lines
+    for first, second in goals:
+        script.append(f"(push 1) (assert (not (= {first} {second}))) (check-sat) (pop 1)")
+    try:
+        run = subprocess.run([solver, "-in", "-smt2"], input="\n".join(script) + "\n", capture_output=True,
+                             text=True, timeout=timeout_s * (len(goals) + 1) + 60)
+    except FileNotFoundError:
+        raise SystemExit(f"rectify: the solver {solver} is not there, so no point can be confirmed")
+    except subprocess.TimeoutExpired:
+        raise SystemExit(f"rectify: the solver ran out of time on {len(goals)} goals")
+    answers = run.stdout.split()
+    if run.returncode != 0 or len(answers) != len(goals) or any(word not in ("sat", "unsat", "unknown")
+                                                                for word in answers):
+        message = (run.stdout + run.stderr).strip().splitlines()
+        raise SystemExit(f"rectify: the solver gave {len(answers)} answers to {len(goals)} goals, exit "
+                         f"{run.returncode}: {' | '.join(message[:3])}")
+    return answers
 
 
 class Design:
@@ -154,6 +284,10 @@ def main():
     parser.add_argument("--max-points", type=int, default=8)
     parser.add_argument("--cone-limit", type=int, default=4000,
                         help="largest fanout, in cells, of a candidate net")
+    parser.add_argument("--solver", default="z3", help="SMT-LIB solver that confirms each point")
+    parser.add_argument("--solver-timeout-s", type=float, default=60, help="time for one goal of the solver")
+    parser.add_argument("--max-refused", type=int, default=64,
+                        help="candidates that the solver may refuse for one point before the derivation stops")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -316,7 +450,7 @@ def main():
             return None
         replaced = {sink: value for sink in sinks}
         values = design.evaluate(order, {}, replaced)
-        mended = 0
+        mended = []
         for key in keys:
             name, pin = ("port", key[5:]) if key.startswith("port:") else key[4:].rsplit("/", 1)
             point_net = start_points[key]
@@ -326,15 +460,73 @@ def main():
                 result = values.get(point_net, start.value(point_net))
             good = result == compared[key]
             if key in changed and good:
-                mended += 1
+                mended.append(key)
             elif key not in changed and not good:
                 return None
-        return (mended, len(keys)) if mended else None
+        return (len(mended), len(keys), mended) if mended else None
+
+    # The patterns judge a gate only where they carry its change to a point, and a point
+    # that they never reach that way is not checked at all. So the solver confirms each
+    # chosen gate on every point behind it: a point that the gate mends on the patterns
+    # must equal the new netlist's, and every other point, compared or not, must keep its
+    # function. Points that still differ are left to later points. Returns the points
+    # that can differ, those left undecided, and the goals proved.
+    def confirm(net, sinks, gate_net, operation, mended, without_gate=False):
+        order, reached = design.fanout(sinks, args.cone_limit)
+        if order is None:
+            return [], ["cone"], 0
+        formula = Formula()
+        old = formula.net(start, "b", net)
+        if without_gate:
+            point = old
+        else:
+            gate = formula.net(start, "b", gate_net)
+            point = formula.define(SOLVER_OPERATIONS[operation].format(p=old, g=gate))
+        moved = set(sinks)
+        after = {}
+        for name in order:
+            master, pins = start.netlist.cells[name]
+
+            def source(input_pin):
+                if (name, input_pin) in moved:
+                    return point
+                input_net = pins.get(input_pin)
+                if input_net is None:
+                    return "false"
+                return after[input_net] if input_net in after else formula.net(start, "b", input_net)
+            for pin, output in design.output_pins(name):
+                if output is not None:
+                    after[output] = formula.cell(start, master, pin, source)
+        goals = []
+        labels = []
+        for name, pin in sorted(reached):
+            key = f"port:{pin}" if name == "port" else f"pin:{name}/{pin}"
+            if key in changed and key not in mended:
+                continue
+            point_net = start.port_nets[pin] if name == "port" else start.netlist.cells[name][1][pin]
+            if (name, pin) in moved:
+                result = point
+            else:
+                result = after[point_net] if point_net in after else formula.net(start, "b", point_net)
+            if key in mended:
+                expected = formula.net(new, "n", new_points[key])
+            else:
+                expected = formula.net(start, "b", point_net)
+            if result != expected:
+                goals.append((result, expected))
+                labels.append(key)
+        if not goals:
+            return [], [], 0
+        answers = solve(args.solver, formula.lines, goals, args.solver_timeout_s)
+        differ = [label for label, answer in zip(labels, answers) if answer == "sat"]
+        undecided = [label for label, answer in zip(labels, answers) if answer == "unknown"]
+        return differ, undecided, len(goals)
 
     # Points, one at a time
     design = Design(start, library)
     chosen = []
     rounds = []
+    refused = []
     while True:
         start.values.clear()
         start.levels.clear()
@@ -374,7 +566,7 @@ def main():
                 changed_pins.add(("port", key[5:]))
 
         input_port_nets = {net for port, net in start.port_nets.items() if start.netlist.ports[port] == "input"}
-        best = None
+        candidates = []
         tried = 0
         for net in sorted(behind):
             if net in ("1'b0", "1'b1") or net not in start.driver and net not in input_port_nets:
@@ -404,25 +596,59 @@ def main():
                         judged = judge(net, sinks, gate_value, operation, changed)
                         if judged is None:
                             continue
-                        mended, observed = judged
-                        score = (mended, slack.get(net, 0.0), -len(sinks), -start.levels.get(net, 0), net)
-                        if best is None or score > best[0]:
-                            best = (score, net, variant, sinks, gate_net, operation, mended, observed)
-        if best is None:
+                        score = (judged[0], slack.get(net, 0.0), -len(sinks), -start.levels.get(net, 0), net)
+                        candidates.append((score, net, variant, sinks, gate_net, operation))
+        if not candidates:
             raise SystemExit(f"rectify: no single net gated with a new register mends any of {len(changed)} "
                              f"changed points (first {changed[0]}); {tried} gates tried")
 
-        # Loads that the point mends as well without are left on the old net.
-        score, net, variant, sinks, gate_net, operation, mended, observed = best
-        sinks = list(sinks)
-        for sink in sorted(sinks):
-            if len(sinks) == 1:
+        # Best first; a candidate that the solver refuses gives way to the next.
+        candidates.sort(key=lambda item: item[0], reverse=True)
+        accepted = None
+        seen = set()
+        refused_now = []
+        for score, net, variant, sinks, gate_net, operation in candidates:
+
+            # Loads that the point mends as well without are left on the old net.
+            mended = score[0]
+            sinks = list(sinks)
+            for sink in sorted(sinks):
+                if len(sinks) == 1:
+                    break
+                fewer = [item for item in sinks if item != sink]
+                judged = judge(net, fewer, gates[gate_net], operation, changed)
+                if judged is not None and judged[0] >= mended:
+                    sinks = fewer
+                    variant = "part"
+            identity = (net, tuple(sorted(sinks)), gate_net, operation)
+            if identity in seen:
+                continue
+            seen.add(identity)
+            mended, observed, mended_keys = judge(net, sinks, gates[gate_net], operation, changed)
+            differ, undecided, goals = confirm(net, sinks, gate_net, operation, set(mended_keys))
+            if not differ and not undecided:
+                accepted = (net, variant, sinks, gate_net, operation, mended, observed, mended_keys, goals)
                 break
-            fewer = [item for item in sinks if item != sink]
-            judged = judge(net, fewer, gates[gate_net], operation, changed)
-            if judged is not None and judged[0] >= mended:
-                sinks = fewer
-                variant = "part"
+            reason = (f"{len(differ)} points can differ, first {differ[0]}" if differ
+                      else f"{len(undecided)} points undecided, first {undecided[0]}")
+            refused_now.append({"round": len(chosen), "net": net, "loads": len(sinks), "gate": gate_net,
+                                "operation": operation, "mended": mended, "reason": reason, "differ": differ})
+            print(f"rectify: point {len(chosen)}: candidate {net} ({len(sinks)} loads) {operation} {gate_net}, "
+                  f"mended {mended} of {len(changed)} on the patterns, refused: {reason}")
+            if len(refused_now) >= args.max_refused:
+                break
+        refused.extend(refused_now)
+        if accepted is None:
+            raise SystemExit(f"rectify: the solver refused {len(refused_now)} candidates for point {len(chosen)} "
+                             f"and none is left to try; {len(changed)} points differ, first {changed[0]}")
+        net, variant, sinks, gate_net, operation, mended, observed, mended_keys, goals = accepted
+
+        # The same goals with the gate taken out must fail, or the proof shows nothing.
+        differ, undecided, _ = confirm(net, sinks, gate_net, operation, set(mended_keys), without_gate=True)
+        if not differ:
+            raise SystemExit(f"rectify: the solver passed point {len(chosen)} ({net}) without its gate")
+        print(f"rectify: point {len(chosen)}: {net} without its gate is refused, as it must be: "
+              f"{len(differ)} points can differ, first {differ[0]}")
 
         # The chosen point joins the start netlist, so that the next round sees it.
         _, master, inverted = OPERATIONS[operation]
@@ -443,7 +669,8 @@ def main():
         chosen.append({"net": net, "variant": variant, "sinks": sinks, "gate": gate_net, "operation": operation,
                        "cell": point_cell, "point_net": point_net, "mended": mended, "observed": observed,
                        "slack": slack.get(net), "changed_before": len(changed), "tried": tried,
-                       "level": start.levels.get(net, 0), "master": master, "inverted": inverted})
+                       "level": start.levels.get(net, 0), "master": master, "inverted": inverted,
+                       "proved": goals, "refused": len(refused_now)})
         rounds.append((len(changed), mended, tried))
 
         # Patch the model: the gate on the register output, then the sinks moved
@@ -513,8 +740,10 @@ def main():
         out.write(f"cells added        {len(cells)}\n")
         for master, count in sorted(masters.items()):
             out.write(f"  {master:28s} {count}\n")
+        out.write(f"candidates refused {len(refused)}\n")
         out.write("\nRectification points: net, loads moved, gate, points mended of those still changed, "
-                  "setup slack of the net (ps), logic level, gates tried\n")
+                  "setup slack of the net (ps), logic level, gates tried, goals that the solver proved, "
+                  "candidates that it refused before\n")
         for index, point in enumerate(chosen):
             operation = {"or": "OR", "and_not": "AND NOT", "and": "AND", "or_not": "OR NOT"}[point["operation"]]
             slack_text = "-" if point["slack"] is None else f"{point['slack']:.1f}"
@@ -522,9 +751,19 @@ def main():
             out.write(f"point {index} net {point['net']} loads {len(point['sinks'])} ({point['variant']}) "
                       f"new = net {operation} {point['gate']} mended {point['mended']} of {point['changed_before']} "
                       f"slack {slack_text} level {point['level']} tried {point['tried']} "
-                      f"driver_at {place}\n")
+                      f"proved {point['proved']} refused {point['refused']} driver_at {place}\n")
             for sink_name, sink_pin in sorted(point["sinks"]):
                 out.write(f"  load {sink_name}/{sink_pin}\n")
+        out.write("\nCandidates refused by the solver: point, net, loads, gate, points mended on the patterns, "
+                  "and the first 20 points that can differ\n")
+        for item in refused:
+            operation = {"or": "OR", "and_not": "AND NOT", "and": "AND", "or_not": "OR NOT"}[item["operation"]]
+            out.write(f"point {item['round']} net {item['net']} loads {item['loads']} new = net {operation} "
+                      f"{item['gate']} mended {item['mended']}: {item['reason']}\n")
+            for key in item["differ"][:20]:
+                out.write(f"  {key}\n")
+            if len(item["differ"]) > 20:
+                out.write(f"  and {len(item['differ']) - 20} more\n")
         out.write("\nchanged points\n")
         for key in changed_first:
             out.write(f"  {key}\n")

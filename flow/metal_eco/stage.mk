@@ -85,16 +85,24 @@ $(MECO_NET_SLACK): $(MECO_START).odb $(MECO_START)_ss.spef \
 MECO_METHOD ?= rectify
 MECO_RECTIFY_PATTERNS ?= 16384
 
+# The patterns test a gate only where they carry its change to a point. On the release
+# layout a gate on h1_last's flop output mended 8 of 8 on them and yet changed 367 other
+# points that they never reached, so every chosen gate is proved by an SMT solver on all
+# points behind it, and the derivation stops when the solver is missing.
+MECO_SOLVER ?= z3
+MECO_SOLVER_TIMEOUT_S ?= 60
+
 ifeq ($(MECO_METHOD),rectify)
 $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def $(MECO_NET_SLACK) \
-  $(call stamp,$(MECO_NAME)_derive,flow/metal_eco/rectify.py flow/functional_eco/derive_patch.py $(MECO_SCENARIOS),$(MECO_METHOD) $(MECO_RECTIFY_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE) $(MECO_SCENARIOS)) $(TECH)/.done
+  $(call stamp,$(MECO_NAME)_derive,flow/metal_eco/rectify.py flow/functional_eco/derive_patch.py $(MECO_SCENARIOS),$(MECO_METHOD) $(MECO_RECTIFY_PATTERNS) $(MECO_HOLD) $(MECO_IGNORE) $(MECO_SCENARIOS) $(MECO_SOLVER) $(MECO_SOLVER_TIMEOUT_S)) $(TECH)/.done
 	rm -f $(MECO_DIR)/times.txt
 	mkdir -p $(MECO_DERIVE_DIR)
 	$(call meco_timed,derive,$(PYTHON) flow/metal_eco/rectify.py $(MECO_LIBS) \
 	  --start $(MECO_START).v --def $(MECO_START).def --new $(MECO_NEW) --slack $(MECO_NET_SLACK) \
 	  $(addprefix --hold ,$(MECO_HOLD)) $(foreach port,$(MECO_IGNORE),--ignore-port '$(port)') --prefix $(MECO_NAME) \
 	  --patterns $(MECO_RECTIFY_PATTERNS) --weighted $(if $(MECO_SCENARIOS),--scenarios $(MECO_SCENARIOS)) \
-	  --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt)
+	  --solver $(MECO_SOLVER) --solver-timeout-s $(MECO_SOLVER_TIMEOUT_S) \
+	  --tcl $@.new --report $(MECO_DERIVE_DIR)/patch.txt | tee $(MECO_DERIVE_DIR)/derive.log)
 	mv $@.new $@
 else ifeq ($(MECO_METHOD),copy)
 $(MECO_DERIVE_DIR)/patch.tcl: $(MECO_NEW) $(MECO_START).v $(MECO_START).def \
