@@ -261,6 +261,19 @@ class Layout:
                     best = (net, step)
         return best
 
+    def leaf_pins(self, branch):
+        """Places of the register clock pins on the leaf nets of a clock branch (root, gates)."""
+        places = []
+        for net, loads in self.loads.items():
+            clocked = [name for name, pin in loads if pin in ("CLK", "CK") and name in self.centres
+                       and "GCLK" not in self.library[self.netlist.cells[name][0]]["pins"]]
+            if not clocked or net not in self.driver:
+                continue
+            root, gates, inverted = self.clock_root(net)
+            if (root, gates) == branch and not inverted:
+                places.extend(self.centres[name] for name in clocked)
+        return places
+
     def clock_root(self, net):
         """Port behind a clock net through buffers and inverters, and the clock gates met on the way."""
         gates = []
@@ -516,7 +529,26 @@ def assign(args):
                              f"{', '.join(gates) or 'logic'}, which no clock branch of the layout gives")
         register_clock[name] = (root, gates)
 
-    def fits(key, spare):
+    # A spare flop serves only where its clock pin can reach a leaf of the register's
+    # branch, so that the assignment picks the nearest flop that the clock reach allows
+    # rather than stopping on the nearest flop of all.
+    leaf_pins = {}
+    clock_steps = {}
+
+    def clock_step(spare, branch):
+        if (spare, branch) not in clock_steps:
+            root, gates, inverted = layout.clock_root(layout.netlist.cells[spare][1].get("CLK"))
+            if (root, gates) == branch and not inverted:
+                clock_steps[(spare, branch)] = 0.0
+            else:
+                if branch not in leaf_pins:
+                    leaf_pins[branch] = layout.leaf_pins(branch)
+                place = layout.centres[spare]
+                clock_steps[(spare, branch)] = min((distance(centre, place) for centre in leaf_pins[branch]),
+                                                   default=None)
+        return clock_steps[(spare, branch)]
+
+    def fits(key, spare, clock_reach=True):
         master = layout.netlist.cells[spare][0]
         if key.startswith("register:"):
             if not library[master]["state"]:
@@ -525,6 +557,10 @@ def assign(args):
             root, gates, inverted = layout.clock_root(clock)
             if root != register_clock[key[9:]][0] or inverted:
                 return None
+            if clock_reach:
+                step = clock_step(spare, register_clock[key[9:]])
+                if step is None or step > args.clock_reach_um:
+                    return None
             return (master, None, {})
         wanted = needs[key]
         if master == wanted:
@@ -545,6 +581,17 @@ def assign(args):
     for master, keys in sorted(by_type.items()):
         near = {spare for spare in free for key in keys
                 if distance(layout.centres[spare], place[key]) <= reach and fits(key, spare)}
+        if len(near) < len(keys) and master == "register":
+            beyond = sorted((clock_step(spare, register_clock[key[9:]]), spare, key) for spare in free for key in keys
+                            if spare not in near and distance(layout.centres[spare], place[key]) <= reach
+                            and fits(key, spare, clock_reach=False)
+                            and clock_step(spare, register_clock[key[9:]]) is not None)
+            if beyond:
+                step, spare, key = beyond[0]
+                branch = register_clock[key[9:]]
+                raise SystemExit(f"spares: the nearest leaf net of the branch {branch[0]} "
+                                 f"{' '.join(branch[1]) or '(ungated)'} is {step:.1f} um from {spare}, "
+                                 f"beyond the clock reach of {args.clock_reach_um:g} um")
         if len(near) < len(keys):
             label = "SDFHx1 flops" if master == "register" else master
             raise SystemExit(f"spares: the patch needs {len(keys)} {label} within {reach:g} um of the pins "
