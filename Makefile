@@ -355,8 +355,8 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 # release layout is another one.
 MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
-# The stage starts from the release's final DEF, release 2.3's run of 4c992de.
-MECO_DEV_START_SHA256 ?= 72ef8a9b033608c6f77381f863136da7ba975ceeec60ba465340760a203c84fe
+# The stage starts from the release's final DEF, release 3.1's run of fa0cb20.
+MECO_DEV_START_SHA256 ?= f280dfdeabc7cd51553dd56b4af0c3c801f36916c69788bf3c774231e6dbadec
 
 .PHONY: meco-dev meco-dev-start
 
