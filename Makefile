@@ -38,7 +38,7 @@ endif
 ifeq ($(LANES),4)
 LEVELS = cyanite_rre cyanite_rre_1g1
 POWER_SOURCES = signoff/power_sources.toml
-SIGNOFF_AFTER_LEVELS = spares views derivative
+SIGNOFF_AFTER_LEVELS = spares meco-dev views derivative
 WIRE_MODEL = flow/layer_rc.tcl
 WIRE_MODEL_RUNS = layout-21 layout-22
 else ifeq ($(LANES),6)
@@ -280,9 +280,10 @@ $(GRADE_DESIGN): design.json signoff/scripts/grade_design.py
 
 # sign-off: the whole flow, the bump feed points of the final grid, then for each level in turn
 # the sign-off command, the workload power by group and the project's own checks. Each block
-# then checks its spares' reach on its placement and writes its hand-off views, and the
-# four-lane block builds and signs the six-lane derivative in its own folder. A level's
-# sign-off runs alone, and every later step runs even when an earlier one fails.
+# then checks its spares' reach on its placement and writes its hand-off views. The four-lane
+# block also takes the flow guide's development change through the metal-only stage, and
+# builds and signs the six-lane derivative in its own folder. A level's sign-off runs alone,
+# and every later step runs even when an earlier one fails.
 LEVEL_CONFIG_cyanite_rre = signoff/cyanite_rre.toml
 LEVEL_CONFIG_cyanite_rre_1g1 = signoff/cyanite_rre_1g1.toml
 LEVEL_CONFIG_cyanite_rre_l6 = signoff/cyanite_rre_l6.toml
@@ -290,7 +291,7 @@ SIGNOFF_LEVEL ?= $(firstword $(LEVELS))
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)
 LEVEL_DESIGNS = $(if $(filter cyanite_rre_1g1,$(LEVELS)),$(GRADE_DESIGN))
 
-.PHONY: signoff signoff-run signoff-level signoff-spares signoff-views signoff-derivative
+.PHONY: signoff signoff-run signoff-level signoff-spares signoff-meco-dev signoff-views signoff-derivative
 
 signoff: final $(LEVEL_DESIGNS)
 	$(PYTHON) signoff/scripts/power_sources.py $(FINAL_DIR)/$(TOP).def $(POWER_SOURCES)
@@ -308,6 +309,8 @@ signoff: final $(LEVEL_DESIGNS)
 
 signoff-spares:
 	$(MAKE) --no-print-directory spare-distances
+
+signoff-meco-dev: meco-dev
 
 signoff-views:
 	$(MAKE) --no-print-directory views views-check
@@ -350,13 +353,13 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 # The metal-only stage with the flow guide's development change: the stage's result and
 # proof, the proof's own failing case, the touched nets' slack at both grades, the spares
 # left, the used spare flop's clock branch, and scan shift through every chain of the
-# result. The change has no sign-off level. These rules run on release 2.3's layout, which
-# the RTL of commit 9f7204c builds, and they are not part of make signoff or CI, since the
-# release layout is another one.
+# result. The change has no sign-off level. make signoff runs these rules on the release
+# layout, and CI does not.
 MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
-# The stage starts from the release's final DEF, release 3.1's run of fa0cb20.
-MECO_DEV_START_SHA256 ?= f280dfdeabc7cd51553dd56b4af0c3c801f36916c69788bf3c774231e6dbadec
+# The stage starts from the release layout's final DEF (sp-5 and sp-7 of the run record Spare reach,
+# the tree's buffer distance and the metal-only stage).
+MECO_DEV_START_SHA256 ?= e3b95d42bc2b5aa725703b2ae00749c6c6a268960f29dba6583c7f3773a56c8b
 
 .PHONY: meco-dev meco-dev-start
 

@@ -147,9 +147,9 @@ Picture        ``flow/metal_eco/eco_picture.py``                      ``picture.
 The steps do the following.
 
 Derive
-    Simulates the start netlist and the new one on the same values of every register, macro output and input, and takes the points whose values differ. A new register of the new netlist joins the start as a free value, since a spare flop will hold it. The derivation then looks for rectification points: a start net, or the part of its loads that leads to changed points, that is gated with a new register's output (AND, AND NOT, OR or OR NOT) so that every changed point it reaches takes its new value and no other point changes. Every net in front of the changed points is tried, and the one that mends most points goes in first. Among equals the one with most setup slack at SS and 1.1 GHz in the start layout wins (``net_slack.tcl``), then the one with fewest loads. Loads that the point mends as well without stay on the old net. The point is added to the start netlist, and the search starts again on the points that still differ. Only the logic in front of a new register is copied from the new netlist, down to start nets of equal value, and of those the net with the strongest driver is taken, or its complement through an inverter of the patch where that drives harder. A register's output counts as the weakest, because a long wire to a spare slows its own paths too. Constants come from the clusters' tie cells.
+    Simulates the start netlist and the new one on the same values of every register, macro output and input, and takes the points whose values differ. A new register of the new netlist joins the start as a free value, since a spare flop will hold it. The derivation then looks for rectification points: a start net, or the part of its loads that leads to changed points, that is gated with a new register's output (AND, AND NOT, OR or OR NOT) so that every changed point it reaches takes its new value and no other point changes. Every net in front of the changed points is tried, and the one that mends most points goes in first. Among equals the one with most setup slack at SS and 1.1 GHz in the start layout wins (``net_slack.tcl``), then the one with fewest loads. Loads that the point mends as well without stay on the old net. Each point so chosen is then proved with the SMT solver z3 on every point that its moved loads reach, through every output of each cell, for free register values: a point that it mends must equal the new netlist's, and every other point must keep its function. A difference, an undecided goal (``MECO_SOLVER_TIMEOUT_S``, 60 s a goal) or a missing solver refuses the point, and the next candidate is tried. The same goals with the gate taken out must fail, or the derivation stops. The point is added to the start netlist, and the search starts again on the points that still differ. Only the logic in front of a new register is copied from the new netlist, down to start nets of equal value, and of those the net with the strongest driver is taken, or its complement through an inverter of the patch where that drives harder. A register's output counts as the weakest, because a long wire to a spare slows its own paths too. Constants come from the clusters' tie cells.
 
-    Points are judged on patterns, so a case that the patterns miss can be judged wrongly, and the proof at the end of the stage is the check. Logic that random values seldom reach needs scenarios: shares of the patterns in which named registers hold given values (``MECO_SCENARIOS``). Each eighth of the patterns is drawn with its own chance of a 1, so that a compare of a wide field with 0 is true on some of them. For ECO 2, with a CONFIG that passes every check for each chunk id and every entry idle, the derivation took the CONFIG decode as one point, and a zero-tag CONFIG on an active entry read code 0x05. The proof refused it, and a scenario with the entries' state left random gave the two points that ECO 2 uses.
+    The changed points themselves are found on patterns, so a change that the patterns never show is missed, and the proof at the end of the stage is the check. On release 3.1's layout the patterns alone accepted a gate that reached 375 points and changed only the 8 that they saw, since the other 367 take the change on about one pattern in 2^17, and the proof then failed. Logic that random values seldom reach needs scenarios: shares of the patterns in which named registers hold given values (``MECO_SCENARIOS``). Each eighth of the patterns is drawn with its own chance of a 1, so that a compare of a wide field with 0 is true on some of them. For ECO 2, with a CONFIG that passes every check for each chunk id and every entry idle, the derivation took the CONFIG decode as one point, and a zero-tag CONFIG on an active entry read code 0x05. The proof refused it, and a scenario with the entries' state left random gave the two points that ECO 2 uses.
 
     The earlier method (``MECO_METHOD=copy``, ``flow/functional_eco/derive_patch.py``) copies the new synthesis's logic behind every changed point. It serves where the change has no start net to gate, such as a new datapath or a change of a register's next-state function, and it is how the functional ECO derives. On gated logic it copies whatever synthesis rebuilt around the change: the release 2.1 trial of the ECO 2 rule came out as 298 cells on 344 spares and -1,015.7 ps (run record Metal-only ECO trial). Where neither fits, an ECO netlist written by hand can stand in for ``derive/patch.tcl``, and the rest of the stage, the proof included, treats it the same way.
 
@@ -157,7 +157,7 @@ Remap
     Writes the patch's gates as one Verilog module of assignments from their Liberty functions, with the start nets and new register outputs as its inputs, and synthesizes it for area with every cell barred except the gate types of the free spares and the tie cells. The types are read from the start netlist, so a block with other spare types needs no change here.
 
 Assign
-    Puts each remapped gate and each new register on a free spare. A cell's place is the mean of the pins that it joins (the drivers of its start inputs, the points that it drives and the cells of the patch next to it), and it takes the nearest free spare of its type. Where a cluster within reach has no spare of the exact type, a type that gives the same function with some inputs tied serves (a NAND3 with one input tied high for a NAND2, an AO22 with one pair tied low for an AND2), and the tied inputs go to the cluster's tie-low or tie-high net. The cell with the fewest choices goes first. A new register takes a spare flop of its clock port and keeps the flop's chain connections while its QN also drives the patch. Its clock is traced in the new netlist to the port through buffers and gates, and where the spare sits on another branch, its clock pin moves to the leaf net of the register's branch whose nearest clock pin lies closest to the spare. ``map/spares.txt`` lists each used spare's clock net before and after. The step stops when the clusters within ``MECO_REACH_UM`` of a type's cells hold too few free spares of it, with a message that names the type, the count and the reach, for example ``the patch needs 11 AND2x2_ASAP7_75t_L within 15 um of the pins they join, and the clusters within that reach hold 8 free``.
+    Puts each remapped gate and each new register on a free spare. A cell's place is the mean of the pins that it joins (the drivers of its start inputs, the points that it drives and the cells of the patch next to it), and it takes the nearest free spare of its type. Where a cluster within reach has no spare of the exact type, a type that gives the same function with some inputs tied serves (a NAND3 with one input tied high for a NAND2, an AO22 with one pair tied low for an AND2), and the tied inputs go to the cluster's tie-low or tie-high net. The cell with the fewest choices goes first. A new register takes a spare flop of its clock port whose clock pin lies within ``MECO_CLOCK_REACH_UM`` of a leaf net of the register's branch, and keeps the flop's chain connections while its QN also drives the patch. Its clock is traced in the new netlist to the port through buffers and gates, and where the spare sits on another branch, its clock pin moves to the leaf net of the register's branch whose nearest clock pin lies closest to the spare. ``map/spares.txt`` lists each used spare's clock net before and after. The step stops when the clusters within ``MECO_REACH_UM`` of a type's cells hold too few free spares of it, with a message that names the type, the count and the reach, for example ``the patch needs 11 AND2x2_ASAP7_75t_L within 15 um of the pins they join, and the clusters within that reach hold 8 free``.
 
 Edit
     Changes the connections in the start database. Each change names the net that the pin must be on before it, so a patch written for another database stops there. The spares, their tie nets and the port buffers are dont_touch, and keep the mark. The step then checks that every cell has its start master, place, orientation and status, takes the wires off every net whose pins changed, and writes the patched DEF and the database's dont_touch marks.
@@ -222,7 +222,7 @@ The stage has these limits.
 
 - Timing is only reported. A patch whose wires are too slow must be made smaller or taken as a functional ECO. No spare buffer is placed for a long new load, and none for hold.
 - A rectification point is a start net gated with a new register's output. A change that needs a new function of several start nets at one point, or no new register, takes the copy method or a hand-written ECO netlist.
-- The points are chosen on patterns, so a case that the patterns miss can make a wrong choice, which only the proof finds. The fix is a scenario that reaches the case.
+- The changed points are found on patterns, so a change that the patterns miss is not mended, which only the proof finds. The fix is a scenario that reaches the case. The solver proves each rectification point for free register values, so it can refuse a point that holds only in the reachable states.
 - The remap maps for area, and AND2, OR2 and the 2-input gates that stand in for them cost the same, so a wide compare takes a tree of 2-input spares rather than the NAND3 and NOR3 of the clusters.
 - A new register on a falling edge or on another clock port than a free spare flop's is refused, and so is a point that becomes a constant. A moved spare clock pin joins an existing leaf net, so that net's other registers see its load and a little more wire.
 - Held clock nets keep their non-default spacing through obstructions grown by the rule's extra spacing around their wires, which the session takes away again before the DEF is written. A touched clock net is routed with its own rule.

@@ -174,11 +174,11 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make path-classes PATHS_STAGE=place` | Every setup endpoint of the placed (or `cts`) database within a tenth of the period, by unit and cause |
 | `make hold-report HOLD_STAGE=route` | Hold buffers of one stage's database by class (port, SRAM, register, scan, logic), with count and area; fails on a hold buffer whose master is not on the set-up's hold list |
 | `make power-groups OWN_LEVEL=cyanite_rre_1g1` | Workload power at TT of the final layout by group (registers, logic, clock network, macros) at a level's grade, with the clock network by cell |
-| `make own-checks OWN_LEVEL=cyanite_rre_1g1` | The project's own checks at one level (`cyanite_rre` by default), after that level's sign-off run; a failing check with a row `own:LEVEL:CHECK` in `signoff/pending` is open, and a listed check that passes fails |
+| `make own-checks OWN_LEVEL=cyanite_rre_1g1` | The project's own checks at one level (`cyanite_rre` by default), after that level's sign-off run; a failing check with a row `LEVEL.CHECK` in `signoff/pending` is open, and a listed check that passes fails |
 | `make rc-fit` | The wire model `flow/layer_rc.tcl` fitted on the routed runs whose tables are in `flow/fit/` (`make rc-fit-check` compares instead of writing) |
-| `make spare-distances` | The distance from every register and logic cell of the placed layout to the nearest spare of each type, held to 30 um |
-| `make meco-dev` | The flow guide's development change through the metal-only ECO stage on release 2.3's layout, which the RTL of commit 9f7204c builds (not part of `make signoff` since release 3.1): proof and its failing case, the used spare's clock branch, the clock move's reach, the held clock nets' spacing, the touched nets' slack at both grades, the spares left and a shift through every chain of the result; `make meco-final MECO_NEW=...` runs the stage for any changed netlist |
-| `make signoff` | The whole flow from a clean build, then at each level in turn the sign-off command, the workload power by group and the project's own checks, then `views views-check`, then the same for the six-lane derivative in `build/l6` (its level `cyanite_rre_l6`, its views) |
+| `make spare-distances` | The distance from every register and logic cell of the placed layout to the nearest spare of each type, held to 30 um (in CI for the four-lane block, in `make signoff` for both) |
+| `make meco-dev` | The flow guide's development change through the metal-only ECO stage on the release layout, whose final DEF's sha256 it checks first: proof and its failing case, the used spare's clock branch, the clock move's reach, the held clock nets' spacing, the touched nets' slack at both grades, the spares left and a shift through every chain of the result; `make meco-final MECO_NEW=...` runs the stage for any changed netlist |
+| `make signoff` | The whole flow from a clean build, then at each level in turn the sign-off command, the workload power by group and the project's own checks, then `spare-distances`, `meco-dev` and `views views-check`, then the same for the six-lane derivative in `build/l6` (its level `cyanite_rre_l6`, its spare distances and views) |
 | `make rule-mutants`, `make rule-assertion` | The eleven mutants of the zero-tag rule, each of which must fail `+test=errors` on the rule, and the mutant that must fire the RTL's assertion, at four and six lanes (`RULE_LANES`) |
 | `make gate-mutants` | The six mutants of the egress gate, each of which must fail the bench on the rule, at four and six lanes (`GATE_LANES`) |
 | `make readme-picture` | The README's floorplan picture from the handed-off layout (`PICTURE_TITLE` names the run); with `LANES=6 BUILD=build/l6` the derivative's, `doc/layout_l6.png` |
@@ -187,4 +187,4 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make sim-all` | Every testbench run in both simulators (`+test=zero_tag` among them), the random-start runs, the six-lane run, the four-state check and the directed bench of host reset and scan shift (`make bench-rules`, `make bench-rules-verilator`) |
 | `make xcheck-fault` | The four-state check on an RTL copy whose egress port register has no reset, which must fail on `out_valid` |
 
-The sign-off command `signoff` is required. It is the project's sign-off, and only its SIGNOFF PASS verdict counts as signed off.
+The sign-off command `signoff` is required. It is the project's sign-off, and only its SIGNOFF PASS verdict counts as signed off. The metal-only stage of `make signoff` also needs the SMT solver `z3` on the path, which proves its rectification points.
