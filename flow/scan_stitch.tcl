@@ -46,6 +46,9 @@ proc remove_dead_driver {net} {
       odb::dbNet_destroy $net
       return
     }
+    if {[[$driver getMaster] isSequential]} {
+      return
+    }
     set upstream "NULL"
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
@@ -360,6 +363,22 @@ foreach gap [split_even $domain_flops(clk_host) 2 1] {
 # SI of the first flop takes the scan input, each later SI the QN of the flop
 # before it, and the last QN drives the scan output in place of the tie-off
 # that the RTL gave it.
+# Stitched again after the spare top-up, every scan input leaves its old
+# link first, and a buffer that the timed placement put on a link goes with
+# the link once nothing reads it.
+set old_links {}
+if {[info exists ::restitch] && $::restitch} {
+  foreach chain $chains {
+    foreach entry [lindex $chain 3] {
+      set scan_input [[lindex $entry 0] findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        lappend old_links [$scan_input getNet]
+        $scan_input disconnect
+      }
+    }
+  }
+}
+
 set chain_file [open [env_value LAYOUT_CHAINS] w]
 puts $chain_file "# scan chains by clock gate group, by location within a group; every scan flop has only QN, so each stage inverts"
 puts $chain_file "# chain NAME CLOCK SCAN_IN SCAN_OUT LENGTH, then one flop a line from the scan-in side"
@@ -400,3 +419,11 @@ foreach chain $chains {
   incr chain_number
 }
 close $chain_file
+
+set cells_before [llength [$block getInsts]]
+foreach net [lsort -unique $old_links] {
+  remove_dead_driver $net
+}
+if {[llength $old_links] > 0} {
+  puts "scan stitch: [expr {$cells_before - [llength [$block getInsts]]}] buffers of the old links removed"
+}
