@@ -357,9 +357,9 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 # layout, and CI does not.
 MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
-# The stage starts from the release layout's final DEF (sp-5 and sp-7 of the run record Spare reach,
+# The stage starts from the release layout's final DEF (sp-8 of the run record Spare reach,
 # the tree's buffer distance and the metal-only stage).
-MECO_DEV_START_SHA256 ?= e3b95d42bc2b5aa725703b2ae00749c6c6a268960f29dba6583c7f3773a56c8b
+MECO_DEV_START_SHA256 ?= 8abca5e302d4c710a2a06570423777beb19cbb6fb7310f48594e63d397e2c44a
 
 .PHONY: meco-dev meco-dev-start
 

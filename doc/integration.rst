@@ -92,7 +92,7 @@ The block has full scan in both domains, with 16 core chains and 2 host chains. 
 Domain          Chains  Stitching
 ==============  ======  ==================================================================
 ``clk_core``    16      The flops are grouped by clock gate, and the groups are dealt from
-                        north to south into 16 chains of equal flop count (926 or 927 from release 2.1,
+                        north to south into 16 chains of equal flop count (927 or 928 from release 3.2,
                         spare flops included).
                         Inside a group the order is a short path through the flops.
 ``clk_host``    2       The same, with two chains of 276 flops (272 before release 2.1).
@@ -287,7 +287,7 @@ Data beat rate          3.993 cycles a beat                         3.079 cycles
 Grades                  1.0 and 1.1 GHz                             1.0 GHz
 Host bus pins           over two spines, release 1.2's places       over three spines (181, 181 and 182 bits)
 Egress pins             between the staging macros, 87 um           between the staging macros, 111.4 um
-Scan chains             16 core of 926 or 927, 2 host of 276        16 core of 1,124 or 1,125, 2 host of 278
+Scan chains             16 core of 927 or 928, 2 host of 276        16 core of 1,126 or 1,127, 2 host of 278
 Wire model              ``flow/layer_rc.tcl``                       ``flow/layer_rc_l6.tcl``
 Views                   ``build/views/``                            ``build/l6/views/``
 Liberty libraries       ``cyanite_rre_ss`` and so on                ``cyanite_rre_l6_ss`` and so on

@@ -348,7 +348,7 @@ All spares are LVT, the design's base Vt, because a metal change cannot swap the
 
 The amount is about 2% of the placed standard-cell area. At 1% clusters would stand about 40 um apart, and a reconnection over that length adds about 7 fF of wire (0.17 fF/um in the wire model) for an x1 spare to drive, on paths near the worst that have a few tens of picoseconds to spare. At 4% the spares would take a quarter of the utilization left for the tree and repair. The design holds 67 core clusters and 4 host clusters, 1,719 cells and 212.9 um2 (run record Spare cells).
 
-The clusters are placed once the logic is placed. After the first placement (wire length only) the cells' area is clustered by k-means into 64 groups, so the clusters are dense where the logic is: the lanes, the finalizer, egress, ingress and the tracker. A cluster is then added at any core register that lies more than 22.5 um from one, until none does. Each centre moves to the nearest placed cell, since a k-means centre can fall inside a macro that its cells surround. The host pipe's flops sit in the two fences in the spine gaps, so each fence gets a host cluster just south and just north of it. Each spare takes the free legal site nearest its cluster's centre, and all are FIRM from then on, so the timed placement and every legalization place the logic around them. The timed placement moves registers, up to 29 um on the derivative, so after it a cluster is added again at any core register that has come more than 22.5 um from the nearest one. Each spare flop of such a cluster takes the clock net of the nearest chained flop and follows it in its scan chain. The last 7.5 um of the 30 um reach is left for legalization and timing repair. The project's own script measures, on the placed layout, the distance from every register and logic cell to the nearest spare of each type, as maximum and 95th percentile, and fails when a register lies more than 30 um from the nearest cluster of its clock (``make spare-distances``, run by CI on the four-lane block and by ``make signoff`` on both blocks). The reset synchronizer flops stand at their reset pins and are reported apart.
+The clusters are placed once the logic is placed. After the first placement (wire length only) the cells' area is clustered by k-means into 64 groups, so the clusters are dense where the logic is: the lanes, the finalizer, egress, ingress and the tracker. A cluster is then added at any core register that lies more than 22.5 um from one, until none does. Each centre moves to the nearest placed cell, since a k-means centre can fall inside a macro that its cells surround. The host pipe's flops sit in the two fences in the spine gaps, so each fence gets a host cluster just south and just north of it. Each spare takes the free legal site nearest its cluster's centre, and all are FIRM from then on, so the timed placement and every legalization place the logic around them. The timed placement moves registers, up to 29 um on the derivative, so after it a cluster is added again at any core register that has come more than 22.5 um from the nearest one. The added spare flops take the scan-enable net of their nearest scan flop, and the chains are then stitched again on the timed placement, so every spare flop is in a chain and the core chains stay within one flop of each other. The last 7.5 um of the 30 um reach is left for legalization and timing repair. The project's own script measures, on the placed layout, the distance from every register and logic cell to the nearest spare of each type, as maximum and 95th percentile, and fails when a register lies more than 30 um from the nearest cluster of its clock (``make spare-distances``, run by CI on the four-lane block and by ``make signoff`` on both blocks). The reset synchronizer flops stand at their reset pins and are reported apart.
 
 Each cluster has a TIELOx1, whose net takes every spare gate input and every spare flop's D, and a TIEHIx1 whose output stays open until a change needs a 1. Spare gate outputs are left open. The spare gates, the tie cells and the tie nets are dont_touch from the start, so no sizing, buffering, hold or ECO step can change them. Every stage writes the spares it holds and fails when one that the stage before it held was removed, resized or moved (``spares.txt`` in each stage's folder).
 
@@ -422,7 +422,7 @@ The grid is the four-lane block's: M5 and M6 straps over the rows, an M8 and M9 
 Scan, spares and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,123 or 1,124 flops each (926 or 927 at four lanes), which shift in 11.2 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
+Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,126 or 1,127 flops each (927 or 928 at four lanes), which shift in 11.3 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
 
 The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within 22.5 um of one, before and after the timed placement, and two host clusters at each of the three fences. One thing differs. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um.
 
