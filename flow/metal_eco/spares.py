@@ -557,6 +557,8 @@ def assign(args):
             root, gates, inverted = layout.clock_root(clock)
             if root != register_clock[key[9:]][0] or inverted:
                 return None
+            if args.moved_clocks_only and clock_step(spare, register_clock[key[9:]]) == 0.0:
+                return None
             if clock_reach:
                 step = clock_step(spare, register_clock[key[9:]])
                 if step is None or step > args.clock_reach_um:
@@ -1187,6 +1189,8 @@ def main():
     command.add_argument("--reach-um", type=float, required=True)
     command.add_argument("--clock-reach-um", type=float, required=True,
                          help="farthest a used spare flop's clock pin may move to a leaf net")
+    command.add_argument("--moved-clocks-only", action="store_true",
+                         help="leave out the spare flops already on a new register's branch")
     command.add_argument("--chain-nets", required=True, help="the SI and QN nets of spares whose clock moved")
     command.add_argument("--name", required=True, help="the ECO's name, which names its new nets")
     command.add_argument("--edit", required=True)

@@ -157,10 +157,11 @@ meco-check-reach: $(MECO_MAP_DIR)/patch_remap.v $(MECO_START).def
 	cat $(MECO_MAP_DIR)/reach_test.log
 
 # A used spare flop whose clock pin must move farther than the clock reach must stop the
-# assign step; the case is only there when the change moves one.
+# assign step; the case is only there when the change moves one. The spare flops already on
+# the register's branch are left out, since one of them meets any reach.
 meco-check-clock-reach: $(MECO_MAP_DIR)/edit.tcl
 	if grep -q '^meco_connect {[^}]*} {CLK} ' $<; then \
-	  if $(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --clock-reach-um 0.1 --edit $(MECO_MAP_DIR)/clock_reach_test.tcl \
+	  if $(MECO_ASSIGN) --reach-um $(MECO_REACH_UM) --clock-reach-um 0.1 --moved-clocks-only --edit $(MECO_MAP_DIR)/clock_reach_test.tcl \
 	    --registers $(MECO_MAP_DIR)/clock_reach_test.registers --chain-nets $(MECO_MAP_DIR)/clock_reach_test.nets \
 	    --report $(MECO_MAP_DIR)/clock_reach_test.txt > $(MECO_MAP_DIR)/clock_reach_test.log 2>&1; then \
 	    echo "meco-check-clock-reach: a clock reach of 0.1 um was met"; exit 1; fi; \
