@@ -200,7 +200,7 @@ Variable                   Default                 Meaning
 
 ``make meco-check-reach`` runs the assign step again with a reach of 1 um and passes only when it stops with the message above. ``make meco-check-proof`` puts every moved load back on its old net in a copy of the final netlist, which is the patch without its points, and passes only when eqcheck finds it not equivalent. That proof names the resets, since without them the prover finds no relation between such a netlist's registers and stops undecided. ``make meco-check-clock`` traces each used spare flop's clock in the result to its register's branch in the new netlist, and must fail with the moved clock pins put back. ``make meco-rule-spacing`` takes the held clock net with a non-default rule that lies nearest a rerouted wire and measures, layer by layer, its nearest other wire in the start and in the result against the rule's spacing; it must fail when asked for a micron more than the rule. ``make meco-slack`` times every rerouted net in the start and in the result, at SS for setup and FF for hold and at both grades, and ``make meco-inventory`` counts the spares used and free by type and cluster. ``make meco-check-start`` moves one wire of an untouched net by one track in a copy of the final DEF and passes only when the check fails on it. The simulation was seen to fail on the result of a derivation at 4,096 patterns (5 of 32,899 points on 262,144 patterns), and eqcheck found that result not equivalent. The report ``meco.txt`` gives one ``key value`` line a figure (spares used by type, nets rerouted, cells reconnected, layers changed, wire added by layer, router markers, setup and hold slack at SS and FF, and the time of each step), and then the tables of spares, rerouted nets and changed connections.
 
-Release 2.2 took ECO 2 through the stage onto the release 2.1 layout (final DEF sha256 169da712cb75), as its plan and run record ECO 2 describe. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. ``make meco-dev`` takes it through the stage on release 2.3's layout, which the RTL of commit 9f7204c builds, and first checks the final DEF's sha256 against that layout's. Up to that commit ``make signoff`` ran it. On the layout of the mended host data gate (hr-3) the derivation chose a rectification point that the stage's own simulation found wrong on 15 of 32,901 points, and the proof ended undecided, so ``make signoff`` no longer runs the change and no scenario was written for the case (run record Host reset and scan shift). The new register is on the ungated core clock, and the spare flop nearest its pins sits behind a clock gate, so the change also moves a spare's clock pin. The figures below come from ``make meco-dev`` on rel23-12 (final DEF sha256 72ef8a9b0336, run record Release 2.3 recovery), against release 2.2's run on the release 2.1 layout.
+Release 2.2 took ECO 2 through the stage onto the release 2.1 layout (final DEF sha256 169da712cb75), as its plan and run record ECO 2 describe. The development change (``flow/metal_eco/development_change.patch``, whose netlist ``make meco-development-netlist`` synthesizes) adds one register that loads a compare of eight header bits (``header[87:80] == 0``, with the synchronous reset), and clears the order's late flag when it is set. ``make meco-dev`` takes it through the stage on the release layout, after checking the final DEF's sha256 against that layout's, and ``make signoff`` runs it (run record Spare reach, the tree's buffer distance and the metal-only stage). On release 3.1's layout the derivation had chosen a point that its patterns judged right and the proof found wrong, which the solver's proof of each point now refuses. The new register is on the ungated core clock, and the spare flop nearest its pins sits behind a clock gate, so the change also moves a spare's clock pin. On the release 3.2 layout it takes 6 spares, moves ``spare_c34_flop_0``'s clock pin 17.7 um and reroutes 21 nets, and its touched nets read -3.7 ps of hold at FF, which the stage does not judge. The figures below come from ``make meco-dev`` on rel23-12 (final DEF sha256 72ef8a9b0336, run record Release 2.3 recovery), against release 2.2's run on the release 2.1 layout.
 
 ==========================================  ==========================  ==========================
 Figure                                      Release 2.3 layout          Release 2.1 layout
@@ -295,8 +295,8 @@ Target                 Runs
                        ``place`` with both checks above, ``equiv`` and sign-off's early check of the
                        placed DEF
 ``signoff``            ``final``, the bump feed points, the whole sign-off command, ``power-groups`` and
-                       ``own-checks`` at both levels, then the development change through the
-                       metal-only stage (``meco-dev``) and ``views views-check``
+                       ``own-checks`` at both levels, then ``spare-distances``, the development change
+                       through the metal-only stage (``meco-dev``) and ``views views-check``
 ``readme-picture``     The floorplan picture of the final DEF into ``doc/layout.png``
 =====================  ==================================================================================
 

@@ -298,6 +298,18 @@ Both blocks' cell is ``cyanite_rre``, since the bench and the RTL name the top s
 
 The bump grid follows the same rule from the die's lower left corner, with the first VDD pad at (25 um, 25 um) and the VSS grid 25 um further in x and y, and the derivative's feed points are in ``signoff/power_sources_l6.toml``. The 14 SRAMs have the four-lane block's Liberty figures each, so with the 3 mW allowances they draw about 82 mW of the derivative's workload power. The derivative's figures, from the release run, are in run record Release 3.1.
 
+Release 3.2 for chip integration
+--------------------------------
+
+Release 3.2 lays out both blocks again from release 3.1's RTL, so every mask of both blocks changes while the ports, their function and the outlines stay as they were. The figures of both blocks are in run record Release 3.2.
+
+* Four-lane views. The LEF is release 2.1's file byte for byte (sha256 ff1e3147cd2c), so a chip that placed an earlier release keeps its floorplan and its routes to the block. The GDS, netlist, SPEF, SDC and timing models are written again from the new layout.
+* Derivative views. The LEF is release 3.1's derivative file byte for byte (sha256 8b9b9a22de4a), since its floorplan and pins did not change. The other views are written again.
+* Scan. Spare flops added after the timed placement join the chains, which are stitched again on that placement: core chains of 927 or 928 flops at four lanes (926 or 927 before) and 1,126 or 1,127 at six, host chains of 276 and 278 as before. The order follows the new placements, so test patterns must be generated again.
+* Clock. The four-lane core insertion at SS is 348.2 ps and its skew 39.6 ps (release 3.1 312.1 and 44.9 ps), and the port registers lie within 19.0 ps of the mean. The derivative's are 289.5 and 29.1 ps (release 3.1 306.2 and 29.7 ps).
+* Timing and power. The four-lane block has +107.1 ps of setup at SS at 1.0 GHz (``hbus_in_side[0]`` into the host pipe's clock gate), +42.8 ps at 1.1 GHz (inside lane 3) and +8.0 ps of hold at FF (a host bus input), and takes 74.83 mW and 78.87 mW on the workload. The derivative has +43.9 ps (inside lane 2), +8.1 ps of hold and 103.26 mW.
+* Spares. The four-lane block holds 1,819 spare cells in 75 clusters and the derivative 2,191 in 91, every register within 23.0 and 22.3 um of a cluster on the placement. All are free.
+
 Release 3.1 for chip integration
 --------------------------------
 

@@ -3,6 +3,43 @@ Cyanite-RRE release notes
 
 Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
 
+Release 3.2
+-----------
+
+Release 3.2 lays out both blocks again with the RTL of release 3.1. The spare plan is topped up after the timed placement, which had moved the derivative's egress registers beyond the 30 um spare reach, and the scan chains are stitched again on that placement so that the added spare flops join them. The tree stage builds the core tree at three buffer distances on trials and keeps the one of least clock power, since the builder's topology swings with small changes of placement. The metal-only stage proves each rectification point with an SMT solver (z3) on every point that its moved loads reach, so the flow guide's development change goes through it on the release layout again, in ``make signoff``. ``make signoff`` also checks both blocks' spare reach, and the pending list keys the project's own checks as ``LEVEL.CHECK``.
+
+The figures below are from the release run (run record Release 3.2).
+
+=============================================  ========================  ==========================
+Figure                                         Four-lane block            Six-lane derivative
+=============================================  ========================  ==========================
+Sign-off levels                                1.0 and 1.1 GHz, PASS      1.0 GHz, PASS
+Setup at SS, sign-off                          +107.1 and +42.8 ps        +43.9 ps (lane 2)
+Hold at FF, sign-off                           +8.0 ps                    +8.1 ps (a scan link)
+Workload power, sign-off, 1.0 GHz              74.83 mW                   103.26 mW
+Static drop, sign-off and worst offset         1.41%, 2.04%               1.81%, 2.00%
+Die, utilization (final)                       212.544 x 177.120 um,      243.648 x 203.040 um,
+                                               56.05%                     55.84%
+Cells synthesized and placed                   46,976 and 60,037          57,087 and 70,842
+Core insertion and skew at SS (flow)           348.2, 39.6 ps             289.5, 29.1 ps
+Lane gate-group spreads at SS (flow)           4.2 to 10.0 ps             3.7 to 8.9 ps
+Hold buffers: port, SRAM, register, scan,      2,032, 957, 1,263, 80,     1,894, 1,266, 196, 78,
+logic, all                                     0, 4,332                   1, 3,435
+Spare cells, clusters, farthest register       1,819, 75, 23.0 um         2,191, 91, 22.3 um
+Layer RC per layer, worst                      M6 +5.4%                   M2 -5.1%
+Worst 200 paths, estimate less extraction      -12.3 to +6.8 ps           -16.8 to +7.0 ps
+Clock network at TT (own)                      2.660 mW                   \-
+=============================================  ========================  ==========================
+
+
+Known when the release was made:
+
+- The four-lane clock network at TT (2.660 mW) misses release 2.0's 2.581 mW, open in ``signoff/pending``. Its core insertion (348.2 ps) and its register-class and total hold buffers (1,263 and 4,332) are over release 2.3's figures.
+- The layer RC check fails at every level: the four-lane wire model reads M6's capacitance 5.4% over extraction, and the derivative's reads M2's 5.1% under it, with two paths beyond 15 ps. All are open in ``signoff/pending``.
+- The 1.1 GHz level was run again in the release build, and the metal-only stage with a fix of its clock-reach check (run record Release 3.2).
+- The development change's result on the release layout has -3.7 ps of hold at FF on a touched net, which the stage does not judge.
+- Workload power meets release 2.0's goals by 0.009 mW at 1.0 GHz and 0.002 mW at 1.1 GHz.
+
 Release 3.1
 -----------
 

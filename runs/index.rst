@@ -91,6 +91,22 @@ l6-10       3c3f6a4   final (GDS)      +36.6   0      +7.5    0         0      1
 l6-11       6c9652a   final (GDS)      +36.6   0      +7.5    0         0      12,351  Host reset and scan shift
 v3.1        fa0cb20   final (GDS)      +36.7   0      +6.6    0         0      10,140  Release 3.1
 v3.1-l6     fa0cb20   final (GDS)      +36.6   0      +7.5    0         0      12,351  Release 3.1
+sp-1        195f914   final (GDS)      +36.5   0      +9.1    0         0      10,144  Spare reach, the tree's buffer distance and the metal-only stage
+l6-12       195f914   final (GDS)      +36.5   0      +6.3    0         0      12,358  Spare reach, the tree's buffer distance and the metal-only stage
+sp-2        18cfdf8   final (GDS)      +36.3   0      +8.5    0         0      10,107  Spare reach, the tree's buffer distance and the metal-only stage
+l6-13       18cfdf8   final (GDS)      +36.7   0      +6.2    0         0      12,545  Spare reach, the tree's buffer distance and the metal-only stage
+sp-3        18cfdf8+  final (GDS)      +36.3   0      +8.5    0         0      10,107  Spare reach, the tree's buffer distance and the metal-only stage
+sp-4        18cfdf8+  global route     +19.7   0      \-      1         \-     \-      Spare reach, the tree's buffer distance and the metal-only stage
+sp-5        fe7c1d0+  final (GDS)      +36.8   0      +6.7    0         0      10,108  Spare reach, the tree's buffer distance and the metal-only stage
+l6-14       fe7c1d0+  final (GDS)      +36.9   0      +6.7    0         0      12,442  Spare reach, the tree's buffer distance and the metal-only stage
+sp-6        fe7c1d0+  final (GDS)      +36.7   0      +9.2    0         0      10,181  Spare reach, the tree's buffer distance and the metal-only stage
+l6-15       fe7c1d0+  final (GDS)      +36.3   0      +9.0    0         0      12,451  Spare reach, the tree's buffer distance and the metal-only stage
+sp-7        4cdd48e   final (GDS)      +36.8   0      +6.7    0         0      10,108  Spare reach, the tree's buffer distance and the metal-only stage
+l6-16       4cdd48e   final (GDS)      +36.9   0      +6.7    0         0      12,442  Spare reach, the tree's buffer distance and the metal-only stage
+sp-8        40845e1   final (GDS)      +36.7   0      +6.1    0         0      10,202  Spare reach, the tree's buffer distance and the metal-only stage
+l6-17       40845e1   final (GDS)      +36.5   0      +7.5    0         0      12,338  Spare reach, the tree's buffer distance and the metal-only stage
+v3.2        273ff01   final (GDS)      +36.7   0      +6.1    0         0      10,202  Release 3.2
+v3.2-l6     273ff01   final (GDS)      +36.5   0      +7.5    0         0      12,338  Release 3.2
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -153,3 +169,5 @@ Notes on the rows:
 * The l6 rows are the six-lane derivative ``cyanite_rre_l6``, built at 1000 ps in its own folder, so their slack is at 1000 ps and not at the four-lane flow's 909 ps. l6-1 placed with the spare planner that searched short rows past their length (``+``: the change was not yet committed) and left a register 30.7 um from its cluster. l6-2 kept the planner of 3807d8a and the tree's sizing pass (skew 78.1 ps at SS). l6-3 kept the builder's sizes (skew 22.0 ps at the tree stage). l6-4 added the soft blockages at the pin corners, and its DEF was built again by ``make signoff LANES=6 BUILD=build/l6`` with the same sha256 (e4ec3581a66f). l6-5 had a wire model fitted on l6-4 alone (``+``), l6-6 and l6-7 the model fitted on v2.3 and l6-4, and l6-7 the vertical route reserve of a fifth. v3.0 and v3.0-l6 are the release run's two blocks, whose final DEFs are v2.3's and l6-7's.
 * base-9f7 is release 2.3's layout built again from the RTL of 9f7204c on the machine of the hr runs, to the same final DEF (sha256 72ef8a9b0336), so its figures are v3.0's. hr-1 to hr-4 are the four-lane block with the host data gate and the assertions mended: hr-1 with the tree builder free to copy clock network cells, which stopped the final clock report on port registers 55.5 ps from the mean; hr-2 without the copies, which sign-off's electrical check failed on two scan enables over 320 ps; hr-3 with the scan-enable check matching bus registers' pins (final DEF sha256 d2d9ce371851), which CI's spare-distance check failed; hr-4 with spare clusters from 22.5 um (final DEF sha256 f280dfdeabc7). l6-8 to l6-11 are the derivative with the same changes, l6-10's and l6-11's final DEF sha256 312caf05ad05.
 * v3.1 and v3.1-l6 are the release run's two blocks, whose final DEFs are hr-4's and l6-11's.
+* sp-1 and l6-12 made the spare plan and the scan order after the timed placement, which kept every register within 22.4 um of a cluster but gave the four-lane core tree 1,115 buffers and 342.0 ps of insertion at SS. sp-2 and l6-13 top the first plan up after the timed placement (1,819 and 2,191 spares) with release 3.1's tree stage; l6-13's tree took 1,505 buffers and 361.0 ps of insertion. sp-3 evened the tree over up to six rounds and gave sp-2's final DEF (sha256 aa6359f7a89c). sp-4 sized only the leaf buffers and stopped at global routing on an overflow of 1. sp-5 and l6-14 take the tree of least clock power among the builder's own buffer distance, 100 and 120 um (four-lane final DEF sha256 e3b95d42bc2b), sp-6 and l6-15 the least power among five distances whose lane gate groups lay within 13.8 ps in the trial, which was not taken. sp-7 and l6-16 are the committed flow of sp-5 built again, sp-7 to sp-5's DEF and l6-16 to sha256 80cb42686e4a (l6-14's DEF was not kept); their added spare flops left the core chains 926 to 929 flops long, which CI's floorplan check failed. sp-8 and l6-17 stitch the chains again after the top-up (final DEFs sha256 8abca5e302d4 and ae6634730b5b), and release 3.2 takes their flow.
+* v3.2 and v3.2-l6 are the release run's two blocks, whose final DEFs are sp-8's and l6-17's.

@@ -1,6 +1,6 @@
 # Cyanite-RRE
 
-Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold spare cells for fixes in metal alone, boxed in the picture. Release 2.2 was the first such fix, ECO 2: a CONFIG whose tag is 0 is answered with STATUS code 0x07, taken onto the spares of the release 2.1 layout in metal alone ([close view](doc/eco2_layout.png)), and release 2.3 holds that rule in the RTL. Release 3.0 added the six-lane derivative `cyanite_rre_l6` (LANES = 6, 14 SRAM macros, 3.08 cycles a data beat), the same RTL on a floorplan of its own with three macro spines, signed off at 1.0 GHz beside the four-lane block. Release 3.1 lays out both blocks again from RTL in which the host data register keeps its last written word through a host reset and the RTL's assertions are off in scan shift.
+Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold spare cells for fixes in metal alone, boxed in the picture. Release 2.2 was the first such fix, ECO 2: a CONFIG whose tag is 0 is answered with STATUS code 0x07, taken onto the spares of the release 2.1 layout in metal alone ([close view](doc/eco2_layout.png)), and release 2.3 holds that rule in the RTL. Release 3.0 added the six-lane derivative `cyanite_rre_l6` (LANES = 6, 14 SRAM macros, 3.08 cycles a data beat), the same RTL on a floorplan of its own with three macro spines, signed off at 1.0 GHz beside the four-lane block. Release 3.1 lays out both blocks again from RTL in which the host data register keeps its last written word through a host reset and the RTL's assertions are off in scan shift. Release 3.2 lays them out again with the spare plan topped up after the timed placement and the clock tree built at the buffer distance of least clock power, and takes the flow guide's development change through the metal-only stage again.
 
 | Four-lane block (`cyanite_rre`, `cyanite_rre_1g1`) | Six-lane derivative (`cyanite_rre_l6`) |
 |---|---|
@@ -8,16 +8,19 @@ Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It 
 
 ## Status
 
-**Release 3.1: both blocks laid out again and signed off at every level. Two of the project's own items are open (the four-lane clock network's power goal and the derivative's layer RC path half), and the derivative's spare reach is missed.**
+**Release 3.2: not signed off.** The sign-off command gave SIGNOFF PASS at every level, but the project's own checks leave items open: the four-lane clock network's power goal, and the layer RC check at every level (four-lane M6 capacitance at both grades; the derivative's M2 capacitance and two paths). Three clock and hold figures of the four-lane block also stay over release 2.3's.
 
-The figures come from the release run of commit fa0cb20: `make signoff` in a clean checkout with an empty build folder and HOME, which passed end to end in 108 minutes (run record Release 3.1). It built the four-lane layout from synthesis (final DEF sha256 f280dfdeabc7), gave SIGNOFF PASS at `cyanite_rre` (1.0 GHz) and `cyanite_rre_1g1` (1.1 GHz) with the lock and the record compared, passed the project's own checks 8 of 8 at each, and wrote the hand-off views with the LEF byte for byte release 2.1's. It then built the derivative from synthesis in `build/l6` (final DEF sha256 312caf05ad05), gave SIGNOFF PASS at `cyanite_rre_l6` with the lock and the record compared, passed 7 own checks with the layer RC check open, and wrote and checked its views (a new LEF, sha256 8b9b9a22de4a). The flow guide's development change no longer goes through the metal-only stage in `make signoff`; it last did at commit 9f7204c, on release 2.3's layout.
+The figures come from the release run of commit 273ff01, `make signoff` in a clean checkout with an empty build folder and HOME (run record Release 3.2). It built the four-lane layout from synthesis (final DEF sha256 8abca5e302d4), gave SIGNOFF PASS at `cyanite_rre` (1.0 GHz) with the lock and the record compared, found every register within 23.0 um of a spare cluster, and wrote and checked the hand-off views with the LEF byte for byte release 2.1's. The 1.1 GHz level's sign-off was refused there, since an earlier run had written into its folder, and it gave SIGNOFF PASS when run again in the release build at 273ff01. The flow guide's development change stopped in the metal-only stage on the failing case of its clock-reach check, and passed end to end in the release build with the fix of 743f7da. It then built the derivative from synthesis in `build/l6` (final DEF sha256 ae6634730b5b), gave SIGNOFF PASS at `cyanite_rre_l6` with the lock and the record compared, found every register within 22.3 um of a spare cluster (94 registers had lain beyond 30 um on release 3.1's derivative), and wrote and checked its views. The layer RC check failed at all three levels, and its rows were written into `signoff/pending` after the run.
 
-Open in `signoff/pending`, which the sign-off levels read for the project's own checks and the power by group:
+Open in `signoff/pending`, which the sign-off levels and `make own-checks` read for the project's own checks (keys `LEVEL.CHECK`):
 
 | Row | Figure |
 |---|---|
-| `own:cyanite_rre:power-groups` | Four-lane clock network at TT on the 1.0 GHz workload 2.6044 mW, over the goal of 2.581 mW (release 2.0's) |
-| `own:cyanite_rre_l6:own-rc` | Derivative's worst 200 paths, estimate less extraction, -27.1 to +14.3 ps on the flow's own layer adjustments, 6 endpoints beyond the specification's 15 ps, all on one tracker path |
+| `cyanite_rre.power-groups` | Four-lane clock network at TT on the 1.0 GHz workload 2.6602 mW, over the goal of 2.581 mW (release 2.0's) |
+| `cyanite_rre.own-rc`, `cyanite_rre_1g1.own-rc` | Four-lane layer RC check: M6 capacitance of the wire model 5.4% over extraction, against 5%; the worst 200 paths within 15 ps |
+| `cyanite_rre_l6.own-rc` | Derivative's layer RC check: M2 capacitance of the wire model 5.1% under extraction, and 2 of its worst 200 paths beyond 15 ps (-16.8 ps at worst) |
+| `cyanite_rre.clock-report` | Four-lane core insertion at SS 348.2 ps, against release 2.3's 306.4 ps (not judged by `make signoff`) |
+| `cyanite_rre.hold-report` | Four-lane hold buffers: register class 1,263 against 783, all 4,332 against release 2.3's 3,652 (not judged by `make signoff`) |
 
 ## Targets and results
 
@@ -25,20 +28,20 @@ Open in `signoff/pending`, which the sign-off levels read for the project's own 
 
 | Target | Limit or goal | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1000 ps, setup uncertainty 30 ps | setup slack +43.1 ps (finalizer pipe 0, `normalize_significand[3]` to `result[57]`) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.2 ps at FF (`hbus_in_data[488]` into its data register) | met |
-| Cells | at most 120,000 | 57,087 synthesized; 71,043 placed with scan, spares, tree and repair | met |
+| Core clock at SS (0.63 V, 100 C) | 1000 ps, setup uncertainty 30 ps | setup slack +43.9 ps (lane 2, `l2_bin2_keep` to `l3_bin2[31]`) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.1 ps at FF (`spare_c62_flop_1` into the scan input of lane 1's `stored_op[56]`) | met |
+| Cells | at most 120,000 | 57,087 synthesized; 70,842 placed with scan, spares, tree and repair | met |
 | SRAM macros | 14 | 14 | met |
-| Outline (goal) | at most 49,471 um2, the trial outline at 52% and 1.2:1 | 243.648 x 203.040 um, 49,470.3 um2, utilization 55.87% | met |
+| Outline (goal) | at most 49,471 um2, the trial outline at 52% and 1.2:1 | 243.648 x 203.040 um, 49,470.3 um2, utilization 55.84% | met |
 | Throughput `bench_beat_cycles` | at most 3.11 | 3.079 | met |
-| Static IR drop, workload at 1.0 GHz | at most 3% per rail, 3 mW per SRAM | 1.82% at the bump grid (sign-off); 1.94% VDD, 2.00% VSS at the worst offset (own run) | met, estimate |
-| Spare cells | every register within 30 um of a spare of each type | 1,891 cells in 79 clusters; 94 egress registers at the north-east corner lie beyond 30 um of a core cluster, the farthest 40.6 um (`make spare-distances LANES=6 BUILD=build/l6` fails) | missed |
-| Layer RC | within 5% per layer, worst 200 paths within 15 ps | every layer within 2.7% (M4); paths -27.1 to +14.3 ps, 6 of 217 endpoints beyond, on the flow's own layer adjustments | missed, open |
-| Stage margins | each stage's fall within its margin | place 8.4, clock tree -5.7, route -6.2 ps against 45, 15, 20 ps | met |
-| Core clock skew at SS | at most 47.2 ps (release 2.3's) | 29.7 ps, insertion 306.2 ps | met |
-| Lane gate-group spreads at SS | at most 13.8 ps each (release 2.3's) | 5.6, 4.8, 10.1, 3.6, 8.8, 6.8 ps | met |
-| Hold buffers by class | recorded | port 1,946, SRAM 1,019, register 1,124, scan 101, logic 0, all 4,190 | recorded |
-| Workload power | recorded | sign-off 103.76 mW at SS (SRAMs 82.16) | recorded |
+| Static IR drop, workload at 1.0 GHz | at most 3% per rail, 3 mW per SRAM | 1.81% at the bump grid (sign-off); 1.93% VDD, 2.00% VSS at the worst offset (own run) | met, estimate |
+| Spare cells | every register within 30 um of a spare of each type | 2,191 cells in 91 clusters, farthest register 22.3 um from its cluster; `make spare-distances` passes | met |
+| Layer RC | within 5% per layer, worst 200 paths within 15 ps | M2 capacitance -5.1%, the other layers within 1.8%; paths -16.8 to +7.0 ps, 2 of 214 endpoints beyond (`gen_lane[4].u_lane.l3_bin0[41]`) | missed, open |
+| Stage margins | each stage's fall within its margin | place 26.9, clock tree -42.3, route 0.2 ps against 45, 15, 20 ps | met |
+| Core clock skew at SS | at most 47.2 ps (release 2.3's) | 29.1 ps, insertion 289.5 ps | met |
+| Lane gate-group spreads at SS | at most 13.8 ps each (release 2.3's) | 5.5, 8.9, 7.6, 3.7, 4.3, 8.0 ps | met |
+| Hold buffers by class | recorded | port 1,894, SRAM 1,266, register 196, scan 78, logic 1, all 3,435 | recorded |
+| Workload power | recorded | sign-off 103.26 mW at SS | recorded |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 99.3% lines, 98.1% branches, mutants 29 of 30 and 19 of 20; 6 of 6 gate and 11 of 11 rule mutants killed at each of four and six lanes | met |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
@@ -46,69 +49,67 @@ Open in `signoff/pending`, which the sign-off levels read for the project's own 
 
 | Target | Limit or goal | Measured | Status |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 909 ps, setup uncertainty 30 ps | setup slack +46.5 ps (lane 3, `l2_forward` to `l3_bin1[50]`); +114.6 ps at 1.0 GHz on `hbus_in_side[0]` into the host pipe's clock gate | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +8.3 ps at FF | met |
-| Scan shift | 100 MHz, 16 core and 2 host chains | hold +8.3 ps; all 18 chains flushed, every spare flop in its chain | met |
-| Port budgets, drive and load | the specification's absolute delays, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass; port registers within 17.8 ps of the mean at SS | met |
-| Cells | about 50,000, at most 100,000 | 46,976 synthesized; 59,397 placed with scan, spares, tree and repair | met |
+| Core clock at SS (0.63 V, 100 C) | 909 ps, setup uncertainty 30 ps | setup slack +42.8 ps (lane 3, `l2_forward` to `l3_bin1[40]`); +107.1 ps at 1.0 GHz on `hbus_in_side[0]` into the host pipe's clock gate | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | worst hold slack +8.0 ps at FF | met |
+| Scan shift | 100 MHz, 16 core and 2 host chains | hold +8.0 ps; all 18 chains flushed, every spare flop in its chain | met |
+| Port budgets, drive and load | the specification's absolute delays, BUFx4 drive, 5 fF | sign-off `sdc`, `constrained` and `clocks` pass; port registers within 19.0 ps of the mean at SS | met |
+| Cells | about 50,000, at most 100,000 | 46,976 synthesized; 60,037 placed with scan, spares, tree and repair | met |
 | SRAM macros | 10 | 10 | met |
-| Outline and pins | frozen 212.544 x 177.120 um; release 2.1's pins and LEF | 37,645.8 um2, utilization 55.88%; LEF sha256 ff1e3147cd2c (`make views-check`) | met |
-| Vt mix | SLVT at most 28% | SLVT 2.76% of cells | met |
+| Outline and pins | frozen 212.544 x 177.120 um; release 2.1's pins and LEF | 37,645.8 um2, utilization 56.05%; LEF sha256 ff1e3147cd2c (`make views-check`) | met |
+| Vt mix | SLVT at most 28% | SLVT 2.77% of cells | met |
 | Static IR drop, workload at 1.1 GHz | at most 3% per rail, 3 mW per SRAM | 1.47% at the bump grid (sign-off); 2.13% VDD, 1.99% VSS at the worst offset (own run) | met, estimate |
 | Throughput `beat_cycles` | at most 4.04 | 3.993 | met |
-| Layer RC | within 5% per layer, worst 200 paths within 15 ps | every layer within 2.3%; paths -11.8 to +10.2 ps, 0 of 227 endpoints beyond | met |
-| Stage margins | each stage's fall within its margin | place -12.4, clock tree -36.7, route -9.4 ps against 45, 15, 20 ps | met |
+| Layer RC | within 5% per layer, worst 200 paths within 15 ps | M6 capacitance +5.4%, the other layers within 4.2%; paths -12.3 to +6.7 ps, 0 of 216 endpoints beyond | missed, open |
+| Stage margins | each stage's fall within its margin | place 20.8, clock tree -48.4, route -5.9 ps against 45, 15, 20 ps | met |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant bars | 99.0% lines, 97.7% branches, sign-off's mutants all caught; 6 of 6 gate and 11 of 11 rule mutants killed at each of four and six lanes | met |
-| Workload power (goal) | at most 78.87 mW (release 2.0) | 78.79 mW | met |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
+| Workload power (goal) | at most 78.87 mW (release 2.0) | 78.87 mW (78.868) | met |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared; the level was run again in the release build, see Status) | met |
 
 ### 1.0 GHz, the specification's, `cyanite_rre`
 
 | Target | Limit or goal | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 1000 ps, setup uncertainty 30 ps | setup slack +114.6 ps (`hbus_in_side[0]` into the host pipe's data clock gate) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +8.3 ps at FF (`hbus_in_data[172]` into its data register) | met |
+| Core clock at SS | 1000 ps, setup uncertainty 30 ps | setup slack +107.1 ps (`hbus_in_side[0]` into the host pipe's data clock gate) | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +8.0 ps at FF (`hbus_in_data[127]` into its data register) | met |
 | Static IR drop, workload at 1.0 GHz | at most 3% per rail | 1.41% (sign-off); 2.04% VDD, 1.89% VSS at the worst offset (own run) | met, estimate |
-| Layer RC, worst 200 paths | within 15 ps | -11.8 to +10.2 ps, 0 of 226 endpoints beyond | met |
-| Stage margins | each stage's fall within its margin | place 4.4, clock tree -13.8, route -2.0 ps against 45, 15, 20 ps | met |
-| Workload power (goal) | at most 74.84 mW (release 2.0) | 74.76 mW | met |
-| Clock network at TT (goal, own) | at most 2.581 mW (release 2.0) | 2.6044 mW (`make power-groups`) | missed, open |
+| Layer RC | within 5% per layer, worst 200 paths within 15 ps | M6 capacitance +5.4%; paths -12.3 to +6.8 ps, 0 of 223 endpoints beyond | missed, open |
+| Stage margins | each stage's fall within its margin | place 44.1, clock tree -21.7, route -1.1 ps against 45, 15, 20 ps | met |
+| Workload power (goal) | at most 74.84 mW (release 2.0) | 74.83 mW | met |
+| Clock network at TT (goal, own) | at most 2.581 mW (release 2.0) | 2.6602 mW (`make power-groups`) | missed, open |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks, lock and record compared) | met |
 
 ### Four-lane clock and hold figures against release 2.3's (flow's reports on the final database)
 
-| Figure | Release 2.3's bound or figure | Release 3.1 | Status |
+| Figure | Release 2.3's bound or figure | Release 3.2 | Status |
 |---|---|---|---|
-| Core clock insertion at SS | at most 306.4 ps | 312.1 ps | missed |
-| Core clock skew at SS | at most 33.5 ps (release 2.3 47.2 ps) | 44.9 ps | missed |
-| Lane gate-group spreads at SS | at most 10 ps each (release 2.3 13.8 ps at most) | 11.9, 17.7, 16.2, 14.1 ps | missed |
-| Hold buffers, register class | at most 783 | 1,032 | missed |
-| Hold buffers, scan class | at most 91 | 107 | missed |
-| Hold buffers, all | at most 3,000 (release 2.3 3,652) | 3,982: port 2,015, SRAM 826, register 1,032, scan 107, logic 2 | missed |
-| Spare cells | every register within 30 um of a spare of each type | 1,744 cells in 72 clusters, farthest register 25.1 um from its cluster; `make spare-distances` passes | met |
+| Core clock insertion at SS | at most 306.4 ps | 348.2 ps | missed, open |
+| Core clock skew at SS | at most 33.5 ps (release 2.3 47.2 ps) | 39.6 ps | within release 2.3's figure |
+| Lane gate-group spreads at SS | at most 10 ps each (release 2.3 13.8 ps at most) | 10.0, 4.2, 10.0, 9.9 ps | met |
+| Hold buffers, register class | at most 783 | 1,263 | missed, open |
+| Hold buffers, scan class | at most 91 | 80 | met |
+| Hold buffers, all | at most 3,000 (release 2.3 3,652) | 4,332: port 2,032, SRAM 957, register 1,263, scan 80, logic 0 | missed, open |
+| Spare cells | every register within 30 um of a spare of each type | 1,819 cells in 75 clusters, farthest register 23.0 um from its cluster; `make spare-distances` passes | met |
 
 Every other target of the 1.1 GHz table holds at 1.0 GHz with the same figure. Power and IR figures rest on the SRAMs' typical-only Liberty, so they are estimates.
 
 ## Known weaknesses
 
-- Four-lane: the clock network takes 2.6044 mW at TT, over release 2.0's 2.581 mW, and its skew (44.9 ps), lane spreads (up to 17.7 ps) and hold buffers (3,982) are worse than release 2.3's. The tree builder made a deeper core tree on the mended RTL's placement (path depth 7 to 9 on the release layout, 6 to 7 on release 2.3's), and the tree was not tuned again (run record Host reset and scan shift).
-- Derivative: the layer RC check's path half misses 15 ps (-27.1 to +14.3 ps) on the flow's own layer adjustments. Release 3.0's figure (-11.1 to +10.9 ps) had come from a global route that held back a quarter of M3, M5 and M7, which the flow does not. All six endpoints beyond lie on one tracker path, whose buffered M6 nets the estimate reads slow.
-- Derivative: 94 egress registers at the north-east corner lie beyond the 30 um spare reach (the farthest 40.6 um from a core cluster). The spare plan is made on the first placement, and the timed placement moved them north, the farthest by 29 um, beyond what the plan's margin of 7.5 um covers. The spare-distance check runs in CI for the four-lane block only, and this was found by running it by hand on l6-11, whose DEF the release run built again.
-- Derivative: it has no abstract of record, and its pins follow its spines, so 1,757 of its 2,159 signal pins moved against release 3.0 (up to 42.0 um) and a chip that placed it must place it again (Cyanite-RRE integration notes, Release 3.1 for chip integration).
+- Four-lane: the clock network takes 2.6602 mW at TT, over release 2.0's 2.581 mW, its core insertion at SS is 348.2 ps against release 2.3's 306.4 ps, and it has 1,263 register-class and 4,332 hold buffers in all against release 2.3's 783 and 3,652 (run record Spare reach, the tree's buffer distance and the metal-only stage). Over the layouts of this release's attempts the same placement gave insertions from 266.3 to 380.8 ps and register hold buffers from 801 to 1,600, since the tree builder's topology swings with small changes of placement. The tree stage now keeps the least-power tree of three buffer distances, which no attempt made meet every bound.
+- The layer RC check fails at every level of release 3.2: the four-lane wire model (fitted on layout-21 and layout-22) reads M6's capacitance 5.4% over extraction, and the derivative's reads M2's 5.1% under it, with two of its worst 200 paths beyond 15 ps (-16.8 ps at worst). The derivative's check had passed on l6-16, before the chains were stitched again, and neither model was fitted again.
+- Derivative: it has no abstract of record, and its pins follow its spines (Cyanite-RRE integration notes, Release 3.1 for chip integration).
 - Derivative: `hbus_in_side[0]` into the host pipe's one data clock gate has +83.8 ps of setup at SS (release 3.0 +40.9 ps, before the gate lost its OR with the reset), against +114.6 ps on the four-lane block at 1.0 GHz, since the gate's flops spread over three fences (design review L2). The RTL keeps the one gate.
-- The flow guide's development change does not go through the metal-only stage on the release layout: on hr-3 the derivation chose a rectification point that the stage's own simulation found wrong on 15 of 32,901 points, and no scenario was written. The stage's rules run on release 2.3's layout at 9f7204c.
 - The directed bench reaches only egress assertions in shift, so it shows nothing of the scan condition of the other units' assertions, and it does not run the host pass-through after shift without a host reset (Cyanite-RRE testbench, Host reset and scan shift).
 - Both blocks' cell is `cyanite_rre`. Their Liberty libraries are named apart, but a chip that holds both must rename one cell in its LEF, GDS and netlist (Cyanite-RRE integration notes, Six-lane derivative).
 - The locked bench fails `+test=errors` at LANES = 3, which is not built, since its full-table case needs 1,024 slots.
 - At six lanes sign-off's mutant draw leaves two survivors, within its bars: a constant bit in ingress's lane wrap and egress's `enter_pending`. They were not analysed and have no test of their own yet.
 - The hold buffers' port class carries the early and late spread of both clock paths at each input port, and the SRAM class the macros' flat 50 ps hold.
-- Workload power meets release 2.0's bounds by 0.08 mW (1.0 GHz) and 0.08 mW (1.1 GHz).
-- The metal-only stage chooses its rectification points on simulated patterns, so a case that the patterns miss can make a wrong choice, which only the simulation and the proof find (J6, and the development change above). A moved spare clock pin is bounded at 20 um, and the other registers on that leaf are not timed again (K3); its chain links are timed in the functional mode only (K4).
+- Workload power meets release 2.0's bounds by 0.009 mW at 1.0 GHz (74.831 against 74.84 mW) and 0.002 mW at 1.1 GHz (78.868 against 78.87 mW), so a layout with a little more clock power would miss them.
+- The metal-only stage finds its changed points on simulated patterns, so a change that the patterns miss is not mended, which only the simulation and the proof find (J6). Each rectification point is proved by z3 for free register values, which can refuse a point that holds only in reachable states. The development change's result on the release layout has -3.7 ps of hold at FF on a touched net, which the stage reports and does not judge. A moved spare clock pin is bounded at 20 um, and the other registers on that leaf are not timed again (K3); its chain links are timed in the functional mode only (K4).
 - The timing ECO decides on its own extraction and can leave an end a little under its 8 ps margin on the final one (K7); sign-off's hold is the bar.
 - Spare gate outputs are open, so their faults are not testable, and the project has no ATPG (H10). The functional ECO stage clears the dont_touch of the cells it holds (H8).
 - The 1.1 GHz bound lives in the project's files (the mode's period, the generated design file and a goal). The locked limits hold only the specification's 1.0 GHz (G2).
 - The bench does not judge throughput itself (sign-off's goal does), nor result latency or arbiter fairness, and the egress rule is not simulated for a reset edge inside a setup window.
-- CI took 1,492 s on fa0cb20 beside the release run, over its 20-minute aim.
+- CI took 2,034 s on 273ff01 beside the release run, over its 20-minute aim.
 
 ## Releases
 
@@ -116,6 +117,7 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
+| 3.2 | `v3.2` | {TAGC} | 273ff01 (the 1.1 GHz level run again in that build; the metal-only stage at 743f7da) | Both blocks laid out again with the spare plan topped up after the timed placement, the tree built at the buffer distance of least clock power, and the development change through the metal-only stage with solver-proved points; not signed off, with the four-lane clock network's power goal and the layer RC check open |
 | 3.1 | `v3.1` | d5c8cbc | fa0cb20 | Both blocks laid out again from RTL whose host data register keeps its word through a host reset and whose assertions are off in scan shift; signed off at every level, with the four-lane clock network's power goal and the derivative's layer RC path half open |
 | 3.0 | `v3.0` | 358dfb3 | 5f795d4 | The six-lane derivative `cyanite_rre_l6` signed off at 1.0 GHz beside the four-lane block, which is release 2.3's layout signed off again at both grades |
 | 2.3 | `v2.3` | 2e25291 | 4c992de | Base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch, the clock root at the port; signed off at both grades |
