@@ -237,7 +237,7 @@ Release 2.0 signs one layout at the specification's 1.0 GHz and at 1.1 GHz, and 
      - Both levels' rows of ``runs/signoff.csv`` were renewed with ``--record`` on the release 2.0 layout before the release run.
      - The record check at both levels in the release run.
      - Pass (run record Release 2.0).
-   * - **G4.** ``make signoff-level SIGNOFF_LEVEL=cyanite_rre_1g1`` signed off at 909 ps but ran the own checks at the 1.0 GHz level, with its period, workload and report.
+   * - **G4.** ``make signoff-level SIGNOFF_LEVEL=cyanite_rre_1g1`` ran the sign-off command at 909 ps but ran the own checks at the 1.0 GHz level, with its period, workload and report.
      - Low
      - The level's own checks and power take ``OWN_LEVEL`` from ``SIGNOFF_LEVEL``, and their summary names the level.
      - ``make signoff``, whose own checks print their level.
@@ -301,7 +301,7 @@ Release 2.1 adds spare cells to the base layers and a metal-only ECO stage to th
      - High
      - The stage times its result and reports it at both grades. A change that misses stays listed with its cause, since the spares are not resized.
      - The trial's sign-off at 1.0 and 1.1 GHz.
-     - Closed in release 2.2. The trial read -398 and -1,016 ps in the flow's timing and was not signed off. ECO 2, derived at rectification points with most slack, signed off at +104.7 ps (1.0 GHz) and +42.9 ps (1.1 GHz), and its worst new path has +95.5 ps at 1.1 GHz in the flow's timing (run record ECO 2).
+     - Closed in release 2.2. The trial read -398 and -1,016 ps in the flow's timing and was not signed off. ECO 2, derived at rectification points with most slack, gave SIGNOFF PASS with +104.7 ps (1.0 GHz) and +42.9 ps (1.1 GHz), and its worst new path has +95.5 ps at 1.1 GHz in the flow's timing (run record ECO 2).
    * - **H4.** Every core spare flop sat in scan chain 7, which grew to 4,650 um, and 12 spare QN nets carried over 30 um of scan wire that a used spare would drive as a functional load.
      - Medium
      - Each spare flop joins the scan group of its nearest flop, and the floorplan check leaves spares out of the gate runs.

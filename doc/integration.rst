@@ -34,7 +34,7 @@ Clock           Edge   Functional period    Shift   Hold uncertainty  Setup unce
 ``clk_host``    North  909 ps (1.1 GHz)     10 ns   8 ps              27 ps
 ==============  =====  ===================  ======  ================  =================
 
-From release 2.0 the block has two speed grades of ``clk_core`` on one layout: 1.0 GHz, the specification's, and 1.1 GHz. Both are signed off. Only the core period differs between them. The uncertainties, the port budgets and every other constraint are the same absolute figures at both grades, so a chip that runs the core clock at 1.1 GHz uses the same pins, abstract, timing models and budgets, and takes the 1.1 GHz constraints (``cyanite_rre_func_1g1.sdc``, see Hand-off views).
+From release 2.0 the block has two speed grades of ``clk_core`` on one layout: 1.0 GHz, the specification's, and 1.1 GHz. Each grade is a sign-off level of that one layout. Whether the current release is signed off is stated in the README, under Status. Only the core period differs between the grades. The uncertainties, the port budgets and every other constraint are the same absolute figures at both grades, so a chip that runs the core clock at 1.1 GHz uses the same pins, abstract, timing models and budgets, and takes the 1.1 GHz constraints (``cyanite_rre_func_1g1.sdc``, see Hand-off views).
 
 The two clocks are asynchronous, and no signal crosses between them inside the block, so they can come from unrelated sources. The block's constraints declare no clock groups, and its timing models have no arc from one domain to the other, so the chip sees no path between them through the block. Each clock drives its own tree inside the block, and the insertion delay from the clock pin to the registers is given in the table at the end. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 
@@ -276,7 +276,7 @@ Static drop at the worst grid offset           VDD 15.1 mV (2.16%, 72% of the li
 Six-lane derivative for chip integration
 ----------------------------------------
 
-The six-lane derivative is a second hard block built from the same RTL with ``RRE_LANES`` set to 6 (Cyanite-RRE specification, Six-lane derivative). Its ports, pin edges and layers, clocks, resets, port budgets, scan ports and modes are those of the four-lane block as this page gives them, and so is the bump grid rule. It is signed off at 1.0 GHz only, as the level ``cyanite_rre_l6``. What differs:
+The six-lane derivative is a second hard block built from the same RTL with ``RRE_LANES`` set to 6 (Cyanite-RRE specification, Six-lane derivative). Its ports, pin edges and layers, clocks, resets, port budgets, scan ports and modes are those of the four-lane block as this page gives them, and so is the bump grid rule. Its one sign-off level, ``cyanite_rre_l6``, is at 1.0 GHz. What differs:
 
 ======================  ==========================================  ==========================================
 Item                    Four-lane block                             Six-lane derivative
@@ -363,7 +363,7 @@ Release 2.0 for chip integration
 
 Release 2.0 is the block implemented again from the RTL at the 1.1 GHz grade, with ECO 1's gate in the RTL. Against release 1.3, chip integration sees these changes.
 
-* Clock. ``clk_core`` may run at 1.1 GHz as well as at 1.0 GHz. Both grades are signed off on this one layout, with the same budgets and uncertainties, and the views hold the constraints of each (``cyanite_rre_func.sdc`` at 1.0 GHz, ``cyanite_rre_func_1g1.sdc`` at 1.1 GHz). ``clk_host`` is unchanged.
+* Clock. ``clk_core`` may run at 1.1 GHz as well as at 1.0 GHz. Both grades are sign-off levels of this one layout, with the same budgets and uncertainties, and the views hold the constraints of each (``cyanite_rre_func.sdc`` at 1.0 GHz, ``cyanite_rre_func_1g1.sdc`` at 1.1 GHz). ``clk_host`` is unchanged.
 * Pins and abstract. The pins are release 1.2's and 1.3's, pin for pin, and the LEF is the same file (sha256 ff1e3147cd2c), so the chip's routes to the block stand. The supply straps are those of release 1.2 as well, and so are the bump feed points.
 * Arcs. The timing models are new, since the layout is. The models' latest clock-to-output at SS falls from 673.2 ps (release 1.3) to 603.6 ps, and the minimum period of ``clk_core`` at SS is 872.5 ps, under the 909 ps of the faster grade. The models now time two inputs of a gate that one net drives one by one, as the chip's timer does, so the models and the block's own timing agree within 0.65 ps at every corner.
 * Egress outputs. The ECO 1 rule, ``out_data`` and ``out_last`` 0 at every edge without a beat, is now part of the RTL, so it holds in the chip's RTL simulation as well as in the netlist. Their arrival changes with the new layout: the latest ``out_data`` at SS is 642.1 ps after the clock edge (737.5 ps in release 1.3), and the earliest at FF 237.8 ps (213.9 ps).

@@ -47,7 +47,7 @@ Release 3.1 lays out both blocks again from mended RTL. The host data register's
 
 The four-state reset check now fails when its simulation fails (its recipe had ended on an ``echo``), and CI runs it at both lane counts with a failing case. The layer RC check takes its layer adjustments from the flow's global routing, so the derivative's path half is now timed as its flow routes. The flow copies no clock network cell in the tree (the builder had copied the core clock's root buffer), matches the scan-enable tree's bus-register pins in its check, and plans spare clusters from 22.5 um at four lanes too. The sign-off levels read ``signoff/pending`` for the project's own checks and the power by group. ``make signoff`` no longer takes the flow guide's development change through the metal-only stage. The documents also give the CONFIG beats' cost in lane time, the condition of the six-lane beat time, the divisor of ``beat_cycles``, the edge by which ``in_ready`` is high after a core reset, the egress packets that end at the first edges of a core reset, and the host pass-through in and after scan shift.
 
-The figures below are from the release run (run record Release 3.1).
+The release run gave SIGNOFF PASS at all three levels, but the release is not signed off, since two of the project's own checks stayed open (the four-lane clock network's power goal and the derivative's layer RC path half). The figures below are from that run (run record Release 3.1).
 
 =============================================  ========================  ==========================
 Figure                                         Four-lane block            Six-lane derivative
@@ -257,9 +257,9 @@ Release 1.2 is one respin of the layout with the RTL and testbench of release 1.
 Release 1.1
 -----------
 
-Release 1.1 is one respin of the layout with the RTL unchanged. It brought the limit tests and a clock tree built without skew on purpose, and weak drivers of long near-critical nets were resized. The wire model was fitted without a via term on three runs of its flow, and its fit is rebuilt from committed tables. ``make signoff`` at the tag gave SIGNOFF PASS with setup +56.4 ps and hold +6.3 ps, with the layer RC path half open (run record Release 1.1).
+Release 1.1 is one respin of the layout with the RTL unchanged. It brought the limit tests and a clock tree built without skew on purpose, and weak drivers of long near-critical nets were resized. The wire model was fitted without a via term on three runs of its flow, and its fit is rebuilt from committed tables. ``make signoff`` at the tag gave SIGNOFF PASS with setup +56.4 ps and hold +6.3 ps. The layer RC path half stayed open, so the release is not signed off (run record Release 1.1).
 
 Release 1.0
 -----------
 
-Release 1.0 is the first release. It has the RTL with egress pipes that write only their own parity, scan chains kept within clock-gate groups, the router without its timing mode, and the hand-off views with their pin and arc checks. It signed off with setup +31.1 ps and hold +5.6 ps, with the layer RC path half open (run record Release 1.0).
+Release 1.0 is the first release. It has the RTL with egress pipes that write only their own parity, scan chains kept within clock-gate groups, the router without its timing mode, and the hand-off views with their pin and arc checks. Its release run gave SIGNOFF PASS with setup +31.1 ps and hold +5.6 ps. The layer RC path half stayed open, so the release is not signed off (run record Release 1.0).

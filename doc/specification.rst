@@ -1,7 +1,7 @@
 Cyanite-RRE specification
 =========================
 
-Cyanite-RRE is the reproducible sum engine of the NIC. It adds the FP64 vectors that the peers of a collective send, and it returns for each element a sum that is bit-identical in any arrival order. It is one flat block, ``cyanite_rre``, on ASAP7. From release 2.0 one layout is signed off at two speed grades of the core clock at the slow corner (SS, 0.63 V, 100 C): the specification's 1.0 GHz and 1.1 GHz, the rate of the host bus clock. Hold is closed at FF at both. At the planned four lanes it has about 50,000 standard cells and 10 SRAM macros.
+Cyanite-RRE is the reproducible sum engine of the NIC. It adds the FP64 vectors that the peers of a collective send, and it returns for each element a sum that is bit-identical in any arrival order. It is one flat block, ``cyanite_rre``, on ASAP7. From release 2.0 one layout has a sign-off level at each of two speed grades of the core clock at the slow corner (SS, 0.63 V, 100 C): the specification's 1.0 GHz and 1.1 GHz, the rate of the host bus clock. Hold is closed at FF at both. At the planned four lanes it has about 50,000 standard cells and 10 SRAM macros.
 
 Work arrives as packets on a 512-bit ingress stream. A CONFIG packet loads one entry of a 16-entry chunk table, and each DATA packet carries one peer's contribution to all elements of a chunk. When the last contribution to a chunk arrives, the block rounds each element's sum to FP64 and sends the results in a RESULT packet on a 512-bit egress stream. A 544-bit host bus also passes through the block with one flop stage, in a separate clock domain. What is seen at the ports (ports, packet formats, error codes, ordering, resets and results) is given in Cyanite-RRE interface, and this page does not repeat it. Here we describe how the block works inside, how it is sized, and how it is laid out.
 
@@ -359,7 +359,7 @@ Spare instances are named ``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the 
 Six-lane derivative
 -------------------
 
-The six-lane derivative ``cyanite_rre_l6`` is the same RTL, bench, ports, clocks, modes, port budgets and constraints with ``RRE_LANES`` set to 6 (``designs/cyanite_rre_l6.json``). It holds 1,536 slots in 14 SRAM macros, six 256x128 and six 256x64 in the lanes and the two 256x64 staging macros, and the testbench's workload run measures 3.079 cycles a data beat against 3.993 at four lanes. It is signed off at the specification's 1.0 GHz only, so its flow builds at 1000 ps, in ``build/l6``. The top module and the cell name stay ``cyanite_rre``.
+The six-lane derivative ``cyanite_rre_l6`` is the same RTL, bench, ports, clocks, modes, port budgets and constraints with ``RRE_LANES`` set to 6 (``designs/cyanite_rre_l6.json``). It holds 1,536 slots in 14 SRAM macros, six 256x128 and six 256x64 in the lanes and the two 256x64 staging macros, and the testbench's workload run measures 3.079 cycles a data beat against 3.993 at four lanes. Its only sign-off level is at the specification's 1.0 GHz, so its flow builds at 1000 ps, in ``build/l6``. The top module and the cell name stay ``cyanite_rre``.
 
 Size
 ~~~~
@@ -451,7 +451,7 @@ Signals are routed on M2 to M7, since M1 holds the cell pins and rails, so M1 ca
 Sign-off
 --------
 
-The one layout is signed off twice by the sign-off command, once at each grade of the core clock. ``cyanite_rre`` (``signoff/cyanite_rre.toml``) signs it at the specification's 1.0 GHz and ``cyanite_rre_1g1`` (``signoff/cyanite_rre_1g1.toml``) at 1.1 GHz. Both include the locked limits ``signoff/cyanite_rre.limits.toml`` and read the same files, modes, macros and SDC files. They differ in the functional mode's ``CORE_PERIOD_PS`` and in two settings that follow from it. The 1.1 GHz level's design file is ``design.json`` with the core clock at 0.909 ns, which make writes under ``build/grades/``, so that its bench and workload power run at 1.1 GHz and its constraint check holds the SDC to 909 ps. A goal on the figure ``period_clk_core_ns`` (at most 0.909) keeps that level from passing at the locked 1.0 ns. The locked limits are:
+The sign-off command judges the one layout twice, once at each grade of the core clock. ``cyanite_rre`` (``signoff/cyanite_rre.toml``) signs it at the specification's 1.0 GHz and ``cyanite_rre_1g1`` (``signoff/cyanite_rre_1g1.toml``) at 1.1 GHz. Both include the locked limits ``signoff/cyanite_rre.limits.toml`` and read the same files, modes, macros and SDC files. They differ in the functional mode's ``CORE_PERIOD_PS`` and in two settings that follow from it. The 1.1 GHz level's design file is ``design.json`` with the core clock at 0.909 ns, which make writes under ``build/grades/``, so that its bench and workload power run at 1.1 GHz and its constraint check holds the SDC to 909 ps. A goal on the figure ``period_clk_core_ns`` (at most 0.909) keeps that level from passing at the locked 1.0 ns. The locked limits are:
 
 =========================================  ============================================
 Limit                                      Value
@@ -482,7 +482,7 @@ The project's own scripts cover the rest:
 
 The project's own checks run at both levels, each with its grade's period for the constraints and the workload. The stages time the core clock at 909 ps, so the stage margins at the 1.0 GHz level add the 91 ps to each stage's core figure before they compare it with that level's sign-off. Release 1.3, ECO 1 on the release 1.2 layout, was signed off with a configuration of its own, as Cyanite-RRE ECO 1 plan describes (run record ECO 1). The design is one flat level, so timing across a hierarchy does not arise. A target that is not yet met stands in the pending list with its figure until it is.
 
-The six-lane derivative is signed off by a level of its own, ``cyanite_rre_l6`` (``signoff/cyanite_rre_l6.toml``), at 1.0 GHz only. It includes its own locked limits, ``signoff/cyanite_rre_l6.limits.toml``, and reads the derivative's design file, which sets ``RRE_LANES`` to 6 for the RTL and the bench, and its own build folder. Its limits are the four-lane block's but for these:
+The six-lane derivative has a sign-off level of its own, ``cyanite_rre_l6`` (``signoff/cyanite_rre_l6.toml``), at 1.0 GHz only. It includes its own locked limits, ``signoff/cyanite_rre_l6.limits.toml``, and reads the derivative's design file, which sets ``RRE_LANES`` to 6 for the RTL and the bench, and its own build folder. Its limits are the four-lane block's but for these:
 
 =========================================  ============================================
 Limit                                      Value

@@ -160,8 +160,8 @@ Notes on the rows:
 * rel21 is the first layout with spare cells (1,719 in 71 clusters). Its sign-off at 1.1 GHz passed every check but ``record`` (+40.8 ps setup, +8.3 ps hold), since the cell area had grown 2.5%. The floorplan check found the spares' supply pins unconnected at placement, and every core spare flop was in scan chain 7. It was not taken.
 * rel21b connects the spares' supplies when they are placed and stitches each spare flop into the scan group of its nearest flop (final DEF sha256 169da712cb75). Its sign-off with ``--record`` passed at both levels, +104.6 ps setup at 1.0 GHz, +41.9 ps at 1.1 GHz and +10.6 ps hold. Release 2.1 takes its flow.
 * v2.1 is ``make signoff`` from a clean checkout of d0084c7, rel21b's flow, in 67 minutes. Its final DEF is rel21b's. The sign-off command gave SIGNOFF PASS at both levels with the record compared, every own check passed at both, and ``make views views-check`` passed on its database.
-* v2.2 is the release run: ``make signoff`` from a clean checkout of b2deed2 rebuilt the v2.1 layout (the same DEF) and ECO 2 on it (the same DEF as eco2-3); the ECO levels were signed off in that build at 2caeef2, after two fixes of the rules (run record Release 2.2).
-* eco2-1 to eco2-3 take ECO 2 onto the spares of the release 2.1 layout with the stage's rectification points (slack and hold in the flow's timing of the result, area the start's). eco2-1 and eco2-2 ran on the draft of the derivation that 0a5795e committed. eco2-1 failed its equivalence proof, eco2-2 broke the slew limit on one tag bit's net, and eco2-3 is the ECO, signed off at both levels.
+* v2.2 is the release run: ``make signoff`` from a clean checkout of b2deed2 rebuilt the v2.1 layout (the same DEF) and ECO 2 on it (the same DEF as eco2-3); the ECO level at 1.0 GHz gave SIGNOFF FAIL on its count of bench runs, and both ECO levels gave SIGNOFF PASS with every own check in that build at 2caeef2, after two fixes of the rules (run record Release 2.2).
+* eco2-1 to eco2-3 take ECO 2 onto the spares of the release 2.1 layout with the stage's rectification points (slack and hold in the flow's timing of the result, area the start's). eco2-1 and eco2-2 ran on the draft of the derivation that 0a5795e committed. eco2-1 failed its equivalence proof, eco2-2 broke the slew limit on one tag bit's net, and eco2-3 is the ECO, with SIGNOFF PASS at both levels.
 * v2.3 is ``make signoff`` from a clean checkout of 4c992de, rel23-12's flow, in 76 minutes. Its final DEF is rel23-12's (sha256 72ef8a9b0336). The sign-off command gave SIGNOFF PASS at both levels, +102.0 ps setup at 1.0 GHz and +43.8 ps at 1.1 GHz, +10.2 ps hold at FF, with the record compared and the power goals met; every own check passed at both levels, the development change went through the metal-only stage, and ``make views views-check`` passed with the LEF release 2.1's.
 * rel23-1 to rel23-12 are the respin of release 2.3 from the RTL with ECO 2 folded in, the spare flops on their nearest flop's branch from rel23-1, and the tree and hold changes that run record Release 2.3 recovery gives layout by layout (hold buffers by class, clock figures, the taps tried for the ingress data gates). rel23-2 repeated rel23-1 and is not listed. rel23-4 stopped in the clock tree stage on an SRAM clocked 51 ps after the mean, and rel23-10 in the final clock report on port registers 49.7 ps ahead of it. rel23-11's first route stopped on the scan-enable tree, and the row is its second run. rel23-12 is rel23-9's flow as committed and repeats its figures and hold buffers class by class. Its final DEF has sha256 72ef8a9b0336, and release 2.3 takes its flow.
 * trial-1 and trial-2 take the trial change onto the spares of the release layout with the metal-only ECO stage (slack at SS at 909 ps in the flow's timing of the result, area the start's). trial-1 derived an incomplete patch on random patterns and failed its equivalence proof. trial-2 derived on scenarios, took 344 spares and stopped at its finishing step's scan-enable check. Neither was signed off.

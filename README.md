@@ -1,6 +1,6 @@
 # Cyanite-RRE
 
-Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout is signed off at two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold spare cells for fixes in metal alone, boxed in the picture. Release 2.2 was the first such fix, ECO 2: a CONFIG whose tag is 0 is answered with STATUS code 0x07, taken onto the spares of the release 2.1 layout in metal alone ([close view](doc/eco2_layout.png)), and release 2.3 holds that rule in the RTL. Release 3.0 added the six-lane derivative `cyanite_rre_l6` (LANES = 6, 14 SRAM macros, 3.08 cycles a data beat), the same RTL on a floorplan of its own with three macro spines, signed off at 1.0 GHz beside the four-lane block. Release 3.1 lays out both blocks again from RTL in which the host data register keeps its last written word through a host reset and the RTL's assertions are off in scan shift. Release 3.2 lays them out again with the spare plan topped up after the timed placement and the clock tree built at the buffer distance of least clock power, and takes the flow guide's development change through the metal-only stage again.
+Cyanite-RRE is the reproducible-sum reduction engine of a supercomputer NIC. It adds FP64 vectors from the peers of a collective on a fixed exponent grid, so each result is bit-identical in any arrival order. Work arrives as packets on a 512-bit valid/ready stream, results leave as packets on another, and a 544-bit host DMA write bus passes through the block with one flop stage in its own clock domain. The block is one flat level, `cyanite_rre`, on ASAP7 with four accumulate lanes and 10 SRAM macros. From release 2.0 one layout has a sign-off level at each of two speed grades of the core clock: the specification's 1.0 GHz and 1.1 GHz (909 ps). `out_data` and `out_last` read 0 at every edge at which `out_valid` is low, which release 1.3 brought as ECO 1 and release 2.0 holds in the RTL. From release 2.1 the base layers hold spare cells for fixes in metal alone, boxed in the picture. Release 2.2 was the first such fix, ECO 2: a CONFIG whose tag is 0 is answered with STATUS code 0x07, taken onto the spares of the release 2.1 layout in metal alone ([close view](doc/eco2_layout.png)), and release 2.3 holds that rule in the RTL. Release 3.0 added the six-lane derivative `cyanite_rre_l6` (LANES = 6, 14 SRAM macros, 3.08 cycles a data beat), the same RTL on a floorplan of its own with three macro spines, signed off at 1.0 GHz beside the four-lane block. Release 3.1 lays out both blocks again from RTL in which the host data register keeps its last written word through a host reset and the RTL's assertions are off in scan shift. Release 3.2 lays them out again with the spare plan topped up after the timed placement and the clock tree built at the buffer distance of least clock power, and takes the flow guide's development change through the metal-only stage again.
 
 | Four-lane block (`cyanite_rre`, `cyanite_rre_1g1`) | Six-lane derivative (`cyanite_rre_l6`) |
 |---|---|
@@ -118,17 +118,17 @@ Tags do not travel with every copy of the repository, so each release is listed 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
 | 3.2 | `v3.2` | e1b6cdb | 273ff01 (the 1.1 GHz level run again in that build; the metal-only stage at 743f7da) | Both blocks laid out again with the spare plan topped up after the timed placement, the tree built at the buffer distance of least clock power, and the development change through the metal-only stage with solver-proved points; not signed off, with the four-lane clock network's power goal and the layer RC check open |
-| 3.1 | `v3.1` | d5c8cbc | fa0cb20 | Both blocks laid out again from RTL whose host data register keeps its word through a host reset and whose assertions are off in scan shift; signed off at every level, with the four-lane clock network's power goal and the derivative's layer RC path half open |
+| 3.1 | `v3.1` | d5c8cbc | fa0cb20 | Both blocks laid out again from RTL whose host data register keeps its word through a host reset and whose assertions are off in scan shift; SIGNOFF PASS at every level, not signed off, with the four-lane clock network's power goal and the derivative's layer RC path half open |
 | 3.0 | `v3.0` | 358dfb3 | 5f795d4 | The six-lane derivative `cyanite_rre_l6` signed off at 1.0 GHz beside the four-lane block, which is release 2.3's layout signed off again at both grades |
 | 2.3 | `v2.3` | 2e25291 | 4c992de | Base respin with ECO 2 in the RTL, the spare flops on their nearest flop's branch, the clock root at the port; signed off at both grades |
-| 2.2 | `v2.2` | b201865 | b2deed2 (ECO levels at 2caeef2) | ECO 2 on release 2.1's base layers in metal alone: a zero-tag CONFIG answered with STATUS 0x07; signed off at both grades |
-| 2.1 | `v2.1` | 24b4045 | d0084c7 | Release 2.0's RTL with 1,719 spare cells in the base layers, hold timed on sign-off's extraction, the metal-only ECO stage; trial change not signed off |
+| 2.2 | `v2.2` | b201865 | b2deed2 (ECO levels at 2caeef2) | ECO 2 on release 2.1's base layers in metal alone: a zero-tag CONFIG answered with STATUS 0x07; the release run failed the 1.0 GHz ECO level on its count of bench runs, and both ECO levels gave SIGNOFF PASS with every own check when run again at 2caeef2 |
+| 2.1 | `v2.1` | 24b4045 | d0084c7 | Release 2.0's RTL with 1,719 spare cells in the base layers, hold timed on sign-off's extraction, the metal-only ECO stage, whose trial change was not signed off; signed off at both grades |
 | 2.0 | `v2.0` | 412b72f | e4dde0e | One layout signed off at 1.0 GHz and 1.1 GHz, ECO 1 in the RTL, release 1.2's pins and LEF kept, host bus drivers held to their wire |
-| 2.0, candidate | none | \- | 3d6fe81 | Not tagged: the layer RC path half failed at 1.0 GHz |
+| 2.0, candidate | none | \- | 3d6fe81 | Not tagged: SIGNOFF PASS at both grades, but the layer RC path half failed at 1.0 GHz |
 | 1.3 | `v1.3` | 684a9be | 066c7ff | ECO 1 on the release 1.2 layout, signed off as the level `cyanite_rre_eco1` |
-| 1.2 | `v1.2` | 8d7fadb | bbbdeb5 | Respin: the core tree sized, clock wires timed on their own extraction, wire model refitted |
-| 1.1 | `v1.1` | d1cac55 | 4b5d0cd | Respin with the RTL unchanged: limit tests, wire model without a via term |
-| 1.0 | `v1.0` | 82b5407 | 17d5869 | First release |
+| 1.2 | `v1.2` | 8d7fadb | bbbdeb5 | Respin: the core tree sized, clock wires timed on their own extraction, wire model refitted; signed off |
+| 1.1 | `v1.1` | d1cac55 | 4b5d0cd | Respin with the RTL unchanged: limit tests, wire model without a via term; SIGNOFF PASS, not signed off, with the layer RC path half open |
+| 1.0 | `v1.0` | 82b5407 | 17d5869 | First release; SIGNOFF PASS, not signed off, with the layer RC path half open |
 
 What each release changed, and its figures against the release before, are in the [release notes](doc/release_notes.rst).
 
@@ -189,4 +189,4 @@ The tools and the ASAP7 kit must be installed as on the team's machines (`FLOW_H
 | `make sim-all` | Every testbench run in both simulators (`+test=zero_tag` among them), the random-start runs, the six-lane run, the four-state check and the directed bench of host reset and scan shift (`make bench-rules`, `make bench-rules-verilator`) |
 | `make xcheck-fault` | The four-state check on an RTL copy whose egress port register has no reset, which must fail on `out_valid` |
 
-The sign-off command `signoff` is required. It is the project's sign-off, and only its SIGNOFF PASS verdict counts as signed off. The metal-only stage of `make signoff` also needs the SMT solver `z3` on the path, which proves its rectification points.
+The sign-off command `signoff` is required. It is the project's sign-off. A release is signed off only when one `make signoff` run gives SIGNOFF PASS at every level and every one of the project's own checks passes. The metal-only stage of `make signoff` also needs the SMT solver `z3` on the path, which proves its rectification points.
