@@ -75,68 +75,23 @@ detailed_placement
 # paths. The slew aim at the slow corner keeps the typical corner inside its
 # 60 ps limit at the clock pins.
 #
-# The builder's topology swings with small changes of placement: the
-# derivative's core tree took 1,505 buffers on a placement that differed from
-# the one before by twelve spare clusters, against 1,027 there. So the tree is
-# built on trials with the builder's own buffer distance and with 100 and
-# 120 um, each sized and evened as below, and the one whose clock network
-# takes the least power at SS is built.
+# Left to itself, the builder fills each leaf buffer with registers until the
+# slew aim binds, and that fill swings with small moves of the registers: on
+# the four-lane placements of releases 3.1 and 3.2, with the same gates and
+# groups, it built 683 and 838 leaf buffers. Capped at 28 registers, the
+# leaves fill to the cap before the slew binds, so their count follows the
+# size of each gate's group (811 and 806 leaves on those placements). Every
+# level above the register nets takes the wider spacing, which took
+# 0.008 mW off the four-lane clock network at TT. The derivative's die is
+# wider, and at the builder's own buffer distance its tree came 3 ps later
+# and took 259 more hold buffers than at 120 um.
 set clock_buffers $tech(clock_buffers)
 set tree_slew 55
 set tree_skew 40
-proc build_tree {distance} {
-  set spacing [expr {$distance eq "builder" ? {} : [list -distance_between_buffers $distance]}]
-  clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::clock_buffers -apply_ndr half \
-    {*}[clock_tree_limits $::tree_slew $::tree_skew] {*}$spacing
-}
-
-# Each buffer and gate of the core clock's tree takes the smallest size that
-# keeps the slew on its net within the tree's aim. The pass runs from the
-# leaves up, twice, since a smaller cell hands a slower edge to the cells
-# below it. The host clock's tree keeps the builder's sizes: the input delays
-# of the host bus count from its registers' arrival, and its clock gate takes
-# its enable from those inputs, so every ps of insertion there comes off that
-# path's setup slack. The six-lane derivative keeps the builder's sizes on
-# the core tree too: on its larger die the smallest sizes took the skew from
-# 16.7 to 108.8 ps, and evening the tree out again left 54.9 ps, against
-# 34.1 ps with the builder's sizes. Returns the cells resized.
-proc size_tree {} {
-  set resized [dict create]
-  foreach pass [expr {[env_value LAYOUT_LANES] == 4 ? {1 2} : {}}] {
-    foreach entry [clock_tree_cells clk_core] {
-      set inst [lindex $entry 0]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set sizes $::tech(clock_gate_sizes)
-      } else {
-        set sizes $::tech(clock_buffer_sizes)
-      }
-      if {[size_to_slew $inst $sizes $::tree_slew] ne $master} {
-        dict set resized [$inst getName] 1
-      }
-    }
-  }
-  return [dict size $resized]
-}
-
-set trials {}
-foreach distance {builder 100 120} {
-  lappend trials [in_trial {
-    build_tree $distance
-    set ::clock_tree_built 1
-    estimate_parasitics -placement
-    read_constraints
-    size_tree
-    even_clock_tree $tree_slew $tree_skew
-    estimate_parasitics -placement
-    list $distance [clock_network_power ss]
-  }]
-  set ::clock_tree_built 0
-  puts [format "cts: buffer distance %s, clock network %.4f mW at SS" {*}[lindex $trials end]]
-}
-set distance [lindex [lsort -real -index 1 $trials] 0 0]
-puts "cts: tree built with buffer distance $distance"
-build_tree $distance
+set leaf_registers 28
+set spacing [expr {[env_value LAYOUT_LANES] == 6 ? {-distance_between_buffers 120} : {}}]
+clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $clock_buffers -apply_ndr full \
+  {*}[clock_tree_limits $tree_slew $tree_skew] -sink_clustering_size $leaf_registers {*}$spacing
 report_cts -out_file $out/cts.rpt
 
 # A clock of a few registers can be left without a tree, which sign-off
@@ -206,8 +161,29 @@ estimate_parasitics -placement
 read_constraints
 
 # Sizes of the tree
-set resized [size_tree]
-puts "cts: $resized tree cells resized"
+#
+# Each buffer and gate of the core clock's tree takes the smallest size that
+# keeps the slew on its net within the tree's aim. The pass runs from the
+# leaves up, twice, since a smaller cell hands a slower edge to the cells
+# below it. The host clock's tree keeps the builder's sizes: the input delays
+# of the host bus count from its registers' arrival, and its clock gate takes
+# its enable from those inputs, so every ps of insertion there comes off that
+# path's setup slack. The six-lane derivative keeps the builder's sizes on
+# the core tree too: on its larger die the smallest sizes took the skew from
+# 16.7 to 108.8 ps, and evening the tree out again left 54.9 ps, against
+# 34.1 ps with the builder's sizes.
+set resized [dict create]
+foreach pass [expr {[env_value LAYOUT_LANES] == 4 ? {1 2} : {}}] {
+  foreach entry [clock_tree_cells clk_core] {
+    set inst [lindex $entry 0]
+    set master [[$inst getMaster] getName]
+    set sizes [expr {[string match ICG* $master] ? $tech(clock_gate_sizes) : $tech(clock_buffer_sizes)}]
+    if {[size_to_slew $inst $sizes $tree_slew] ne $master} {
+      dict set resized [$inst getName] 1
+    }
+  }
+}
+puts "cts: [dict size $resized] tree cells resized"
 even_clock_tree $tree_slew $tree_skew
 
 estimate_parasitics -placement
