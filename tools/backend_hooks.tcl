@@ -111,23 +111,3 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
-# Steps run on a trial, then taken back with everything that they changed;
-# returns what the steps return
-proc in_trial {body} {
-  begin_trial
-  set status [catch {uplevel 1 $body} result options]
-  end_trial -undo
-  return -options $options $result
-}
-
-# Power of the clock network at one corner, mW, with the default activity
-proc clock_network_power {corner} {
-  with_output_to_variable text [list report_power -scene $corner -digits 6]
-  foreach line [split $text "\n"] {
-    set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "Clock" && [llength $words] >= 5 && [string is double -strict [lindex $words 4]]} {
-      return [expr {1000.0 * [lindex $words 4]}]
-    }
-  }
-  error "clock network power: no Clock line in the power report at $corner"
-}
