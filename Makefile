@@ -30,23 +30,23 @@ endif
 
 # Sign-off levels and their core periods: the four-lane layout at the specification's
 # 1.0 GHz and the 1.1 GHz grade, the six-lane derivative at 1.0 GHz
-# Wire models. The four-lane block keeps the model fitted on its layouts layout-21 and
-# layout-22. The derivative's is fitted on both blocks' routed layouts, release 2.3's and its
-# own first (l6-4): on the derivative, the four-lane model read M2 and M4 capacitance 9.0%
-# and 7.8% under extraction, and the fit of both blocks would read the four-lane block's
-# 9.7% and 7.4% over it (run record Six-lane first layout).
+# Wire models. Each block's model is fitted on three routed layouts of its own, release 3.2's
+# and two of the tree with capped leaves, so that it sits inside the spread of its layer
+# capacitance between layouts (run record Leaf clusters and wire models). The four-lane model
+# of layout-21 and layout-22 sat at the top of M6's spread, and the derivative's, fitted
+# together with a four-lane layout, under its own M2.
 ifeq ($(LANES),4)
 LEVELS = cyanite_rre cyanite_rre_1g1
 POWER_SOURCES = signoff/power_sources.toml
 SIGNOFF_AFTER_LEVELS = spares meco-dev views derivative
 WIRE_MODEL = flow/layer_rc.tcl
-WIRE_MODEL_RUNS = layout-21 layout-22
+WIRE_MODEL_RUNS = v3.2 ct-3 ct-4
 else ifeq ($(LANES),6)
 LEVELS = cyanite_rre_l6
 POWER_SOURCES = signoff/power_sources_l6.toml
 SIGNOFF_AFTER_LEVELS = spares views
 WIRE_MODEL = flow/layer_rc_l6.tcl
-WIRE_MODEL_RUNS = v2.3 l6-4
+WIRE_MODEL_RUNS = v3.2-l6 ct-6 ct-7
 else
 $(error LANES = $(LANES) has no floorplan or sign-off level; the flow builds 4 and 6)
 endif
