@@ -57,7 +57,7 @@ Detailed placement
     Legalizes, repairs setup once and writes the netlist and the routing layers in force (``layout_settings.txt``) for the floorplan check.
 
 Clock tree
-    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees with the fitted clock wire values, without looking at the data paths and without copying any cell of the clock network (a copy of the core clock's root buffer put a leaf buffer 105 um from the port ahead of both copies on layout hr-1, run record Host reset and scan shift), takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) sizes every buffer and gate of the core tree to the smallest size that keeps its net within the 55 ps slew aim (leaves first, twice), evens the tree out again, sizes each clock gate so that its registers arrive with its unit's ungated registers, and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, setup first and hold after it, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
+    Buffers every port other than the clocks whose net reaches a cell other than a buffer, builds the trees once with the fitted clock wire values, without looking at the data paths and without copying any cell of the clock network (a copy of the core clock's root buffer put a leaf buffer 105 um from the port ahead of both copies on layout hr-1, run record Host reset and scan shift), takes out the last buffer of each SRAM's branch (it only delayed the SRAM to the registers' mean, which cost hold buffers on the SRAM inputs) sizes every buffer and gate of the core tree to the smallest size that keeps its net within the 55 ps slew aim (leaves first, twice), evens the tree out again, sizes each clock gate so that its registers arrive with its unit's ungated registers, and stops if an SRAM clock pin lies more than 25 ps from the registers' mean arrival. It then repairs setup and hold at SS and FF in one session, setup first and hold after it, with the set-up's hold buffers as the only buffers on offer, repairs the scan-enable tree with its case analysis lifted, and strengthens weak drivers of long nets (below). The tree gets no skew on purpose. The builder fills each leaf buffer with at most 28 registers, a cap that binds before the 55 ps slew aim does (the evening out may later move a few registers between leaves), so the number of leaves follows the size of each gate's group rather than small moves of the registers, and every level above the register nets takes the double-spacing rule (run record Leaf clusters and wire models). The four-lane block builds at the builder's own buffer distance and the derivative at 120 um. The clock reports give the spread of mean arrival between the clock-gate groups of each unit (``gate_group_spread_ps``), which run record Clock-gate branches compares across releases. The constraints are read again once the tree exists, because the port budgets count from the mean clock arrival. The stages before the clock tree time at SS alone.
 
 Global route
     Routes with the layer adjustments of ``flow/route_adjustment.tcl``, a quarter of the M2 to M7 tracks held back and at six lanes a fifth of M3, M5 and M7, which the layer RC check's estimate takes too, with the layers of each net chosen by its slack. A trial detailed route of the whole block, taken back afterwards, gives the clock nets their extracted parasitics (``route/global/clock.spef``), and from then on the stage times the clock nets on those and estimates the signal nets alone. It repairs the scan-enable tree first, strengthens weak drivers of long nets, repairs on the global routes (late long nets may get a rule that keeps the next tracks free), strengthens weak drivers again, and routes the changes again. Make then requires zero overflow, and detailed routing starts only when no path group misses setup by more than ``ROUTE_START_WNS_PS`` (-20 ps, 2% of the core period).
@@ -447,6 +447,7 @@ Host bits                       ``flow/pins.tcl``                             54
 Spare plan                      ``flow/spare_cells.tcl``,                     Centres kept off the macros
                                 ``flow/spare_plan.py``
 Clock tree sizes                ``flow/cts.tcl``                              The builder's sizes, without the sizing pass
+Clock tree buffer distance      ``flow/cts.tcl``                              120 um
 Global-route reserve            ``flow/route_adjustment.tcl``                 A fifth of M3, M5 and M7 held back besides the
                                                                               quarter of M2 to M7, in the layer RC check too
 Floorplan check                 ``CHECK_LANES`` in ``flow/layout.mk``         14 macros, three spines
