@@ -111,7 +111,13 @@ source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Timed placement
-global_placement -timing_driven -density $place_density
+#
+# On the derivative the channels between the spines run full where they meet
+# the macros' south edges, and with the refitted wire model the middle channel
+# reached 103% at global routing (overflow 2 on M3 at x 122 um, y 116 um), so
+# its timed placement also spreads the cells by the router's estimate.
+set routability [expr {[env_value LAYOUT_LANES] == 6 ? {-routability_driven} : {}}]
+global_placement -timing_driven {*}$routability -density $place_density
 source [file join [file dirname [info script]] spare_top_up.tcl]
 
 # The functional constraints hold scan_en at 0, and repairs leave the nets of
