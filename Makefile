@@ -357,9 +357,9 @@ readme-picture: $(VIEWS_FROM)/$(TOP).def flow/floorplan_picture.tcl flow/draw_fl
 # layout, and CI does not.
 MECO_DEV = MECO_NEW=$(MECO_DEVELOPMENT)/synth/$(TOP).v MECO_NAME=meco_dev
 
-# The stage starts from the release layout's final DEF (sp-8 of the run record Spare reach,
-# the tree's buffer distance and the metal-only stage).
-MECO_DEV_START_SHA256 ?= 8abca5e302d4c710a2a06570423777beb19cbb6fb7310f48594e63d397e2c44a
+# The stage starts from the release layout's final DEF (the four-lane block of run record
+# Release 3.3).
+MECO_DEV_START_SHA256 ?= 1ef7322cd2cb433e10757c908b4e788f2adcadd22c6fa1410a41ccd7d334a4d8
 
 .PHONY: meco-dev meco-dev-start
 
