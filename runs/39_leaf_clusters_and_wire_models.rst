@@ -58,7 +58,27 @@ ct-3          60,641    0.469          5,029        0.1741
 
 At the 0.068 to 0.086 fF per occupied side and um of run record Wire beside the clock, M6's own crowding accounts for about half of the drop from release 3.1's layout. We did not separate the rest. The four-lane model was the fit of layout-21 and layout-22, whose M6 read 0.1830 and 0.1833, the top of the spread, so every layout of the current flow failed M6 (v3.2 +5.4%, ct-1 +5.7%, ct-3 +5.1%, ct-4 +6.6%). The derivative's model pooled release 2.3's four-lane layout (M2 0.1676) with l6-4 (0.1913). The derivative's own layouts read 0.1909 to 0.1939, so its M2 sat 3.6 to 5.1% under them.
 
-Each block's model is now fitted on three of its own routed layouts of this flow (four lanes: v3.2, ct-3 and ct-4; the derivative: v3.2-l6, ct-6 and ct-7). M6 comes to 0.1732 fF/um at four lanes and M2 to 0.1927 on the derivative, with every run within 1.3% of its pooled value. The release run's layouts are built with the new models, so they are not among the fitted runs.
+Each block's model is now fitted on three of its own routed layouts of this flow (four lanes: v3.2, ct-3 and ct-4; the derivative: v3.2-l6, ct-6 and ct-7). M6 comes to 0.1732 fF/um at four lanes and M2 to 0.1927 on the derivative, with every run within 1.3% of its pooled value. The layouts built with the new models are not among the fitted runs.
+
+With the refitted models
+------------------------
+
+The new models change synthesis and every layout stage, so both blocks were built again from synthesis at f93dff4 before the release run:
+
+=========  ==========================  =========  =====  ==========  ==================================  ==============  ==================================
+Run        Block                       Insertion  Skew   Lane        Hold buffers                        Clock network   Layer RC check
+                                       (ps, SS)   (ps)   spreads     (port, SRAM, register, scan; all)   (mW, TT)
+=========  ==========================  =========  =====  ==========  ==================================  ==============  ==================================
+ct-8       four-lane                   322.0      34.6   4.8-9.0     2,005, 1,117, 151, 81; 3,355        2.6202          layers within 2.9%, 1 of 213
+                                                                                                                         endpoints beyond 15 ps (-17.2)
+ct-9       derivative                  \-         \-     \-          \-                                  \-              \-
+ct-10      derivative, routability-    346.2      39.3   5.7-11.2    1,887, 1,287, 551, 87; 3,816        3.4205          layers within 2.1%, 3 of 211
+           driven timed placement                                                                                        endpoints beyond 15 ps (-16.4)
+=========  ==========================  =========  =====  ==========  ==================================  ==============  ==================================
+
+Every layer now lies within 5% on both blocks. The four-lane path half misses on one endpoint, ``u_host_pipe.side_q[7]``, by 2.2 ps. Its largest share (-6.8 ps) is the 0.36 um stub between ``_053239_`` and the hold buffer that the repair after detailed routing put beside it. The global-route estimate gives that stub 3.42 fF, the wire of the net that it was cut from, against 0.05 fF on extraction. It still does so when every guide is cleared and the block is routed globally again, while 3,000 other nets of under 1 um read under 1 fF. We did not find where the estimate keeps that wire.
+
+ct-9 stopped at global routing on an overflow of 2 on M3, where the derivative's middle channel meets the macros' south edges (103% at x 122 um, y 116 um). ct-10 spreads the derivative's timed placement by the router's estimate and routed with no overflow, and the release takes it. Its tree came 30 ps later than ct-7's with the same leaf cap and distance (gate latencies 217.6 to 297.5 ps against 191.2 to 280.1 ps), and ct-8's 20 ps later than ct-4's, so the depth above the gates still moves with the placement, although the leaves no longer do.
 
 Not done
 --------
