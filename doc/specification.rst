@@ -426,7 +426,7 @@ Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,126
 
 The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within 22.5 um of one, before and after the timed placement, and two host clusters at each of the three fences. One thing differs. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um.
 
-The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the SRAM leaf buffers taken out, gate sizing by group, the input port registers' gates, and the port-register bound. One step differs. The four-lane block sizes every buffer of the core tree down to the smallest size that holds the slew aim, which saves clock power, and evens the tree out again. On the derivative's larger die that step took the builder's skew of 16.7 ps to 108.8 ps, and evening out left 54.9 ps, so the derivative keeps the builder's sizes (34.1 ps after evening out, 22.0 ps at SS in the clock report of the clock tree stage). Its clock network therefore draws more power than the four-lane block's sizing would give. The derivative's wires carry more capacitance per micron on M2 and M4 than the four-lane block's, so it has a wire model of its own, fitted on both blocks' routed layouts (run record Six-lane first layout). The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
+The clock tree uses the four-lane block's scripts: a root buffer at the ``clk_core`` port, the SRAM leaf buffers taken out, gate sizing by group, the input port registers' gates, and the port-register bound. One step differs. The four-lane block sizes every buffer of the core tree down to the smallest size that holds the slew aim, which saves clock power, and evens the tree out again. On the derivative's larger die that step took the builder's skew of 16.7 ps to 108.8 ps, and evening out left 54.9 ps, so the derivative keeps the builder's sizes (34.1 ps after evening out, 22.0 ps at SS in the clock report of the clock tree stage). Its clock network therefore draws more power than the four-lane block's sizing would give. Its tree is built with 120 um between buffers, against the builder's own distance at four lanes, and its timed placement is routability-driven, since its middle channel overflowed at global routing without it. The derivative's wires carry more capacitance per micron on M2 and M4 than the four-lane block's, so it has a wire model of its own, fitted on three of its own routed layouts (run record Leaf clusters and wire models). The targets at SS are the four-lane block's release 2.3 figures, a skew of at most 47.2 ps and a spread of at most 13.8 ps in every lane's gate groups, so that the tree holds on the larger die.
 
 Flow
 ----
