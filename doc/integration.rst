@@ -287,16 +287,28 @@ Data beat rate          3.993 cycles a beat                         3.079 cycles
 Grades                  1.0 and 1.1 GHz                             1.0 GHz
 Host bus pins           over two spines, release 1.2's places       over three spines (181, 181 and 182 bits)
 Egress pins             between the staging macros, 87 um           between the staging macros, 111.4 um
-Scan chains             16 core of 927 or 928, 2 host of 276        16 core of 1,126 or 1,127, 2 host of 278
+Scan chains             16 core of 927 or 928, 2 host of 276        16 core of 1,125 or 1,126, 2 host of 278
 Wire model              ``flow/layer_rc.tcl``                       ``flow/layer_rc_l6.tcl``
 Views                   ``build/views/``                            ``build/l6/views/``
 Liberty libraries       ``cyanite_rre_ss`` and so on                ``cyanite_rre_l6_ss`` and so on
-LEF                     release 2.1's abstract (ff1e3147cd2c)       its own, new again in release 3.1
+LEF                     release 2.1's abstract (ff1e3147cd2c)       its own, new again in release 3.3
 ======================  ==========================================  ==========================================
 
 Both blocks' cell is ``cyanite_rre``, since the bench and the RTL name the top so, and a chip that holds both must keep them apart. The timing models are named after their level, so the Liberty libraries ``cyanite_rre_<corner>`` and ``cyanite_rre_l6_<corner>`` can be read in one session, each holding a cell ``cyanite_rre``, and the chip picks the library by its own name (``get_lib_cells cyanite_rre_l6_ss/cyanite_rre``). The LEF, GDS and netlist carry no library name, so a chip with both blocks must rename one cell when it reads them, for example by streaming the derivative's GDS under a renamed top and editing the LEF's ``MACRO`` line and the netlist's module name to match, and link each instance to its own views. A chip with one of the two needs nothing of this.
 
-The bump grid follows the same rule from the die's lower left corner, with the first VDD pad at (25 um, 25 um) and the VSS grid 25 um further in x and y, and the derivative's feed points are in ``signoff/power_sources_l6.toml``. The 14 SRAMs have the four-lane block's Liberty figures each, so with the 3 mW allowances they draw about 82 mW of the derivative's workload power. The derivative's figures, from the release run, are in run record Release 3.1.
+The bump grid follows the same rule from the die's lower left corner, with the first VDD pad at (25 um, 25 um) and the VSS grid 25 um further in x and y, and the derivative's feed points are in ``signoff/power_sources_l6.toml``. The 14 SRAMs have the four-lane block's Liberty figures each, so with the 3 mW allowances they draw about 82 mW of the derivative's workload power. The derivative's figures, from the release run, are in run record Release 3.3.
+
+Release 3.3 for chip integration
+--------------------------------
+
+Release 3.3 lays out both blocks again from release 3.1's RTL, so every mask of both blocks changes while the ports, their function and the outlines stay as they were. The figures of both blocks are in run record Release 3.3.
+
+* Four-lane views. The LEF is release 2.1's file byte for byte (sha256 ff1e3147cd2c), so a chip that placed an earlier release keeps its floorplan and its routes to the block. The GDS, netlist, SPEF, SDC and timing models are written again from the new layout.
+* Derivative views. The LEF is new (sha256 6f004d229750, against 8b9b9a22de4a for releases 3.1 and 3.2). The derivative's wire model is now fitted on its own layouts, which changes its synthesis, and its pins follow the spines that its logic sets: 1,760 of its 2,159 signal pins moved along their edges (2.3 um at the median, 41.1 um at most, ``in_data[166]``), 576 of them on another layer, and ``clk_core`` lies 7.9 um further south on the west edge. The outline, the pin edges and the macro places are unchanged. A chip that placed release 3.1's or 3.2's derivative must take its pins and routes to them again.
+* Scan. The chains are stitched on the new placements: core chains of 927 or 928 flops at four lanes and 1,125 or 1,126 at six (1,126 or 1,127 before), host chains of 276 and 278. Test patterns must be generated again.
+* Clock. The four-lane core insertion at SS is 322.0 ps and its skew 34.6 ps (release 3.2 348.2 and 39.6 ps), and the port registers lie within 15.0 ps of the mean. The derivative's are 346.2 and 39.3 ps (release 3.2 289.5 and 29.1 ps).
+* Timing and power. The four-lane block has +112.5 ps of setup at SS at 1.0 GHz (``hbus_in_side[0]`` into the host pipe's clock gate), +42.1 ps at 1.1 GHz (inside the finalizer) and +8.9 ps of hold at FF (a host bus input), and takes 74.76 mW and 78.78 mW on the workload. The derivative has +45.7 ps (inside lane 2), +8.1 ps of hold and 103.43 mW.
+* Spares. The four-lane block holds 1,894 spare cells in 78 clusters and the derivative 2,066 in 86, every register within 21.8 and 21.7 um of a cluster on the placement. All are free.
 
 Release 3.2 for chip integration
 --------------------------------

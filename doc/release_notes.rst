@@ -3,6 +3,43 @@ Cyanite-RRE release notes
 
 Each release of Cyanite-RRE is listed here, newest first, with what it changed against the release before and the weaknesses known when it was made. The commits that the tags mark and the commits of the release runs are in the releases table of the README.
 
+Release 3.3
+-----------
+
+Release 3.3 lays out both blocks again with the RTL of release 3.1. The tree builder's leaves are capped at 28 registers, so their number follows each gate's group instead of small moves of the registers, and every tree level above the register nets takes the double-spacing rule. The trials at three buffer distances are gone, and the derivative builds at 120 um between buffers. Each block's wire model is fitted on three routed layouts of its own flow: the four-lane model had sat at the top of M6's spread between layouts, and the derivative's, pooled with a four-lane layout, under its own M2. The derivative's timed placement is routability-driven, since with its new model the middle channel overflowed at global routing.
+
+The release run gave SIGNOFF PASS at all three levels, but the release is not signed off, since the four-lane clock network's power goal and the layer RC check's path half on both blocks stay open. The figures below are from that run (run record Release 3.3).
+
+=============================================  ========================  ==========================
+Figure                                         Four-lane block            Six-lane derivative
+=============================================  ========================  ==========================
+Sign-off levels                                1.0 and 1.1 GHz, PASS      1.0 GHz, PASS
+Setup at SS, sign-off                          +112.5 and +42.1 ps        +45.7 ps (lane 2)
+Hold at FF, sign-off                           +8.9 ps                    +8.1 ps (host bus input)
+Workload power, sign-off, 1.0 GHz              74.76 mW                   103.43 mW
+Static drop, sign-off and worst offset         1.41%, 2.06%               1.80%, 1.99%
+Die, utilization (final)                       212.544 x 177.120 um,      243.648 x 203.040 um,
+                                               55.81%                     55.89%
+Cells synthesized and placed                   47,015 and 58,694          57,650 and 71,058
+Core insertion and skew at SS (flow)           322.0, 34.6 ps             346.2, 39.3 ps
+Lane gate-group spreads at SS (flow)           4.8 to 9.0 ps              5.7 to 11.2 ps
+Hold buffers: port, SRAM, register, scan,      2,005, 1,117, 151, 81,     1,887, 1,287, 551, 87,
+logic, all                                     1, 3,355                   4, 3,816
+Spare cells, clusters, farthest register       1,894, 78, 21.8 um         2,066, 86, 21.7 um
+Layer RC per layer, worst                      M3 +2.9%                   M7 -2.1%
+Worst 200 paths, estimate less extraction      -17.2 to +11.7 ps          -16.4 to +5.4 ps
+Clock network at TT (own)                      2.620 mW                   3.421 mW
+=============================================  ========================  ==========================
+
+
+Known when the release was made:
+
+- The four-lane clock network at TT (2.620 mW) misses release 2.0's 2.581 mW and is over release 3.1's 2.604 mW. Its core insertion (322.0 ps) is over release 2.3's 306.4 ps and release 3.1's 312.1 ps. Both are open in ``signoff/pending``. The register-class and total hold buffers (151 and 3,355) are within release 2.3's figures again.
+- The layer RC check's path half misses at 1.0 GHz on the four-lane block (one endpoint at -17.2 ps, behind a stub that the repair after detailed routing made) and on the derivative (3 of 211 endpoints, -16.4 ps at worst). Every layer of both blocks lies within 2.9%, and at 1.1 GHz the check passes.
+- The derivative's insertion (346.2 ps) and hold buffers (3,816) are over release 3.2's (289.5 ps and 3,435), whose tree was a trial that happened to be shallow on that placement.
+- The derivative's LEF is new, since its pins follow the spines that its synthesis sets (Cyanite-RRE integration notes, Release 3.3 for chip integration).
+- The 1.1 GHz level was run again in the release build after its stale pending row was taken out (run record Release 3.3).
+
 Release 3.2
 -----------
 

@@ -422,7 +422,7 @@ The grid is the four-lane block's: M5 and M6 straps over the rows, an M8 and M9 
 Scan, spares and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,126 or 1,127 flops each (927 or 928 at four lanes), which shift in 11.3 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
+Scan keeps 16 core and 2 host chains and their ports. The core chains hold 1,125 or 1,126 flops each (927 or 928 at four lanes), which shift in 11.3 us at 100 MHz. The host chains take the host flops west and east of the middle of the block, 278 each, so the middle spine gap is shared between them.
 
 The spare plan is the four-lane block's, with 64 core clusters placed by k-means and more added until every register lies within 22.5 um of one, before and after the timed placement, and two host clusters at each of the three fences. One thing differs. A cluster's centre moves only to a cell that is not over a macro, since at six lanes a centre landed over the middle spine and its spares spread 19.8 um.
 

@@ -117,6 +117,8 @@ ct-7        74a6777   final (GDS)      +37.4   0      +8.6    0         0      1
 ct-8        f93dff4   final (GDS)      +36.2   0      +9.2    0         0      10,116  Leaf clusters and wire models
 ct-9        f93dff4   global route     \-      \-     \-      2         \-     \-      Leaf clusters and wire models
 ct-10       6f5efc7   final (GDS)      +37.0   0      +8.3    0         0      12,360  Leaf clusters and wire models
+v3.3        b3683b6   final (GDS)      +36.2   0      +9.2    0         0      10,116  Release 3.3
+v3.3-l6     b3683b6   final (GDS)      +37.0   0      +8.3    0         0      12,360  Release 3.3
 ==========  ========  ===============  ======  =====  ======  ========  =====  ======  ===========================
 
 Notes on the rows:
@@ -182,3 +184,4 @@ Notes on the rows:
 * sp-1 and l6-12 made the spare plan and the scan order after the timed placement, which kept every register within 22.4 um of a cluster but gave the four-lane core tree 1,115 buffers and 342.0 ps of insertion at SS. sp-2 and l6-13 top the first plan up after the timed placement (1,819 and 2,191 spares) with release 3.1's tree stage; l6-13's tree took 1,505 buffers and 361.0 ps of insertion. sp-3 evened the tree over up to six rounds and gave sp-2's final DEF (sha256 aa6359f7a89c). sp-4 sized only the leaf buffers and stopped at global routing on an overflow of 1. sp-5 and l6-14 take the tree of least clock power among the builder's own buffer distance, 100 and 120 um (four-lane final DEF sha256 e3b95d42bc2b), sp-6 and l6-15 the least power among five distances whose lane gate groups lay within 13.8 ps in the trial, which was not taken. sp-7 and l6-16 are the committed flow of sp-5 built again, sp-7 to sp-5's DEF and l6-16 to sha256 80cb42686e4a (l6-14's DEF was not kept); their added spare flops left the core chains 926 to 929 flops long, which CI's floorplan check failed. sp-8 and l6-17 stitch the chains again after the top-up (final DEFs sha256 8abca5e302d4 and ae6634730b5b), and release 3.2 takes their flow.
 * v3.2 and v3.2-l6 are the release run's two blocks, whose final DEFs are sp-8's and l6-17's.
 * ct-1 to ct-7 build the clock tree with the leaves capped, on release 3.2's placements and with release 3.2's wire models, from working trees of 74a6777 whose tree stage differed only in the settings that run record Leaf clusters and wire models gives for each (ct-1 to ct-4 four-lane, ct-5 to ct-7 the derivative). ct-1, ct-2 and ct-5 were built in folders that later runs reused, so only the figures in the record remain of them. Release 3.2 takes ct-4's and ct-7's settings (2826593), and the wire models are fitted on ct-3, ct-4, ct-6, ct-7 and both blocks of v3.2 built again to their release DEFs (f93dff4). ct-8 to ct-10 are both blocks with the refitted models; ct-10 is ct-9 with the derivative's timed placement routability-driven (6f5efc7).
+* v3.3 and v3.3-l6 are the release run's two blocks, whose final DEFs are ct-8's and ct-10's.
