@@ -117,7 +117,7 @@ Tags do not travel with every copy of the repository, so each release is listed 
 
 | Release | Tag | Tag on | Release run from | What it is |
 |---|---|---|---|---|
-| 3.3 | `v3.3` | the commit of run record Release 3.3 | b3683b6 (the 1.1 GHz level at 607ab10, after its stale pending row was taken out) | Both blocks laid out again with the tree's leaves capped at 28 registers, the wider spacing on every tree level above the register nets, each block's wire model fitted on its own layouts and the derivative's timed placement routability-driven; SIGNOFF PASS at every level, not signed off, with the four-lane clock network's power goal and both blocks' layer RC path half open |
+| 3.3 | `v3.3` | 6f5b8e7 | b3683b6 (the 1.1 GHz level at 607ab10, after its stale pending row was taken out) | Both blocks laid out again with the tree's leaves capped at 28 registers, the wider spacing on every tree level above the register nets, each block's wire model fitted on its own layouts and the derivative's timed placement routability-driven; SIGNOFF PASS at every level, not signed off, with the four-lane clock network's power goal and both blocks' layer RC path half open |
 | 3.2 | `v3.2` | e1b6cdb | 273ff01 (the 1.1 GHz level run again in that build; the metal-only stage at 743f7da) | Both blocks laid out again with the spare plan topped up after the timed placement, the tree built at the buffer distance of least clock power, and the development change through the metal-only stage with solver-proved points; not signed off, with the four-lane clock network's power goal and the layer RC check open |
 | 3.1 | `v3.1` | d5c8cbc | fa0cb20 | Both blocks laid out again from RTL whose host data register keeps its word through a host reset and whose assertions are off in scan shift; SIGNOFF PASS at every level, not signed off, with the four-lane clock network's power goal and the derivative's layer RC path half open |
 | 3.0 | `v3.0` | 358dfb3 | 5f795d4 | The six-lane derivative `cyanite_rre_l6` signed off at 1.0 GHz beside the four-lane block, which is release 2.3's layout signed off again at both grades |
